@@ -1,0 +1,458 @@
+Interface
+=========
+
+loughrea-brc takes two ADC bands, each on its own forwarded clock, resamples both onto the 5.0 GS/s output grid, aligns them, re-mixes the upper band and merges the two with complementary crossover filters. This note gives everything that can be seen at the ports and in the registers, in enough detail to build a bit-exact model of the block. Sizes that are internal to the RTL (pipeline depths, word widths that cannot overflow) are not given, except where they fix a latency that the user sees.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``timebase_sync``
+     - in
+     - 1
+     - ``core_clk``
+     - one-cycle pulse that restarts the timebase counter
+   * - ``fclk_a``, ``fclk_b``
+     - in
+     - 1
+     -
+     - forwarded clocks of the low band (550 MHz) and the upper band (512.5 MHz)
+   * - ``rst_a_n``, ``rst_b_n``
+     - in
+     - 1
+     - async
+     - resets of the two capture domains, active low
+   * - ``adc_a_data``, ``adc_b_data``
+     - in
+     - 80
+     - ``fclk_a`` / ``fclk_b``
+     - eight 10-bit two's-complement samples; lane k is bits 10k+9 to 10k, lane 0 the earliest
+   * - ``adc_a_over``, ``adc_b_over``
+     - in
+     - 8
+     - ``fclk_a`` / ``fclk_b``
+     - overrange bit of each lane
+   * - ``adc_a_marker``, ``adc_b_marker``
+     - in
+     - 1
+     - ``fclk_a`` / ``fclk_b``
+     - frame marker of the word on the bus
+   * - ``out_data``
+     - out
+     - 48
+     - ``core_clk``
+     - four 12-bit two's-complement samples; sample k is bits 12k+11 to 12k, sample 0 the earliest
+   * - ``out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``out_data`` holds samples
+   * - ``out_marker``
+     - out
+     - 1
+     - ``core_clk``
+     - the word carries the low band's frame marker
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``ring_clk``
+     - ring bytes from the previous block
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``ring_clk``
+     - ring bytes to the next block
+   * - ``ring_id``
+     - in
+     - 2
+     - static
+     - this block's address on the ring
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static in functional mode
+     - scan shift enable and test mode, both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - each chain's own clock
+     - scan chain ends
+
+All resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. A domain's logic is out of reset from the third rising edge of its clock at which its reset pin is high: a transfer on that edge is accepted, and one on an earlier edge is ignored. While ``test_mode`` is 1 the synchronizers are bypassed.
+
+Normal operation
+----------------
+
+Capture and elastic buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band's receiver registers its 89 bus signals on every rising edge of its forwarded clock. Out of reset, and while the core's ready level for the band is high, the receiver waits for a word with the marker set. That word is written to address 0 of the band's elastic buffer, and every following word to the next address, one word per forwarded-clock cycle, modulo 32. A word holds the eight samples, their overrange bits and the marker. A bit that flips on every wrap of the write address (the lap bit) is stored with it. Once the first word is written, the band is running. A reset of the capture domain, or a low ready level, stops the writes, and the receiver waits again for a marked word.
+
+The core's ready level for band x is low during a core reset and stays low after it until both of these have happened: a ``timebase_sync`` has restarted the timebase counter, and the band's running level, read through its synchronizer once that synchronizer has refilled (from the third cycle after the reset ends), has been seen low. So every core reset, however short, restarts both receivers, and no band can write, arm or start before the counter is aligned to the timebase.
+
+The system ties the markers to the timebase: the ADC marks one word in each timebase period (every 44 words of band A and every 41 of band B at the specified rates, 80 ns), and ``timebase_sync`` pulses once in the same period, with a fixed phase to the markers.
+
+Timebase and release
+~~~~~~~~~~~~~~~~~~~~
+
+A timebase counter counts core cycles from 0 to ``TB_PERIOD`` - 1 and wraps. A cycle with ``timebase_sync`` sampled high makes the counter 0 on the next edge. The core sees each band's running level through a synchronizer. A rising running level arms the band's read side, and the counter's value at that moment is kept in ``ARM_COUNT_x``. If that value lies within 3 counts of ``TB_RELEASE`` (circular distance 0 to 3), the sticky flag ``ARM_NEAR_x`` is set, because the synchronizer's uncertain cycle then decides which period the band starts in. An armed band starts on the next cycle at which the counter equals ``TB_RELEASE``. It then reads its elastic buffer from address 0 in order. A falling running level stops the band's read side at once, and the band stays stopped until running rises again and the next release comes. The release point must be chosen by integration so that a band starts fewer than 32 words after its marked word was written.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+Each band keeps a position in input samples, counted from sample 0 (lane 0) of the marked word at address 0. It has an integer part B and a 32-bit fraction F. For band x the configuration gives the increment S = ``STEP_INT`` x 2^32 + ``STEP_FRAC`` (4r in 3.32 fixed point, from 2.0 to 4.0 inclusive), a modulus M (``MOD_M``, 1 to 255) and a count K (``MOD_K``, 0 to M - 1). A residue counter Q, 0 at the start, adds a carry of one LSB in K of every M cycles.
+
+At the start (cycle t = 0): B = ``START_INT`` (0 to 7), F = ``START_FRAC`` x 2^16, Q = 0. In every cycle t:
+
+- carry c = 1 if Q + K >= M, else 0; next Q = Q + K - c x M
+- sum = F + S + c (35 bits, no overflow)
+- advance a = floor(sum / 2^32), from 2 to 4; next F = sum mod 2^32; next B = B + a
+
+Output sample j of cycle t (j = 0 to 3) sits at position B + (F + O_j) / 2^32, where O_j = floor(j x S / 4). With p_j = F + O_j, the integer offset is n_j = floor(p_j / 2^32) (0 to 3) and the interpolation fraction is mu_j = bits 31 to 22 of p_j, a 10-bit value u_j from 0 to 1023. The carry c is not added to O_j.
+
+For the specified rates the defaults are S = 3 x 2^32 + 0x851EB851, M = 25, K = 23 for band A (4r = 88/25) and S = 3 x 2^32 + 0x47AE147A, M = 25, K = 22 for band B (4r = 82/25). The position is then exact every 25 cycles, and the band consumes exactly 352 and 328 samples every 100 cycles.
+
+Resampler
+~~~~~~~~~
+
+Input sample i of a band is x[i], a 10-bit signed value (the overrange bits do not enter the datapath). x[i] = 0 for i < 0. For output sample j with m = B + n_j the window is a = x[m-1], b = x[m], c = x[m+1], d = x[m+2], and the cubic Lagrange interpolator in Farrow form gives, with all values exact integers and floor() rounding towards minus infinity (an arithmetic right shift):
+
+- C3 = -a + 3b - 3c + d
+- C2 = 3a - 6b + 3c
+- C1 = -2a - 3b + 6c - d
+- C0 = 6b
+- h2 = 4 C2 + floor(C3 u / 256)
+- h1 = 4 C1 + floor(h2 u / 1024)
+- h0 = 4 C0 + floor(h1 u / 1024)
+- y = floor((683 h0 + 512) / 1024)
+
+y is the resampled sample in units of 1/16 of an input LSB, a 15-bit signed value. The four values of a cycle form the band's resampled word, in order j = 0 to 3.
+
+The resampled word of cycle t carries the band's marker if the consumed range B to B + a - 1 contains the index 8w of sample 0 of a word w that was marked at the ADC. With ``START_INT`` = 0 the word of cycle 0 therefore carries the marker of the start word. With ``START_INT`` > 0 that first marker is dropped, and later ones move earlier by the start offset, as the signal does.
+
+A resampled word is valid from cycle 0 of a start until the band stops. A word that is not valid is zero and carries no marker.
+
+Alignment delay
+~~~~~~~~~~~~~~~
+
+Each band's word stream is delayed by ``DELAY_x`` core cycles (0 to 64; a larger value is taken as 64): the output in cycle t is the input of cycle t - D, with valid and marker. The stream before the end of the last core reset reads as invalid. A change of D takes effect in the cycle the core loads its configuration: from then on the output is the input of D_new cycles earlier, so words can be repeated or skipped at the change, but no word is corrupted.
+
+Upper-band mixer
+~~~~~~~~~~~~~~~~
+
+The upper band (band B) is multiplied by a cosine from a 24-bit NCO and trimmed in gain. ``NCO_STEP`` is the phase advance of one core cycle (four output samples) in units of 2^-24 turn, truncated, and a residue counter with ``NCO_MOD_M`` and ``NCO_MOD_K`` adds one LSB in K of every M cycles, exactly as in the phase accumulator, so that the NCO does not drift. While band B's delayed word is not valid, the phase P is ``NCO_PHASE`` x 2^8 and the residue counter is 0. After each valid word, c = 1 if Q + K >= M (else 0), Q becomes Q + K - c x M and P becomes (P + ``NCO_STEP`` + c) mod 2^24. Sample j of a word uses the phase theta_j = (P + floor(j x ``NCO_STEP`` / 4)) mod 2^24. The phase is thus set by band B's start, which comes at the release point of the timebase, so it has the same relation to the timebase after every reset; a re-mix frequency that is a multiple of 12.5 MHz makes a whole number of turns in each 80 ns timebase period. With q = bits 23 to 22 and i = bits 21 to 14 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 1024)) for i = 0 to 255:
+
+- q = 0: cos = T[i]; q = 1: cos = -T[255 - i]; q = 2: cos = -T[i]; q = 3: cos = T[255 - i]
+- w_j = floor(``GAIN`` x cos / 2048) (``GAIN`` is unsigned 12-bit, 2048 is unity)
+- z_j = floor(y_j x w_j / 2048)
+
+z is a 16-bit signed value. The low band (band A) is delayed by the mixer's latency, so that equal ``DELAY_A`` and ``DELAY_B`` settings keep the bands aligned.
+
+Crossover and merge
+~~~~~~~~~~~~~~~~~~~
+
+Each band becomes a sample stream s(n), n = 4t + j, equal to the word's samples when the word is valid and 0 otherwise. The crossover filters are the 15-tap symmetric low-pass h[k] on band A and its complement, 32768 delta(k - 7) - h[k], on band B:
+
+h = 70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70 (sum 32768)
+
+- L(n) = sum over k = 0 to 14 of h[k] s_A(n - k)
+- H(n) = 32768 s_B(n - 7) - sum over k = 0 to 14 of h[k] s_B(n - k)
+- S(n) = L(n) + H(n)
+- out(n) = sat12(floor((S(n) + 65536) / 131072))
+
+sat12 limits to -2048 to 2047. One output LSB is a quarter of an input LSB. The word of cycle t is valid if band A's or band B's word of cycle t was valid, and carries band A's marker. ``out_data`` is 0 in every cycle in which ``out_valid`` is 0. A band that is stopped adds zero, so the output keeps running on the other band.
+
+Output
+~~~~~~
+
+``out_data``, ``out_valid`` and ``out_marker`` come straight from registers. The output is four samples in every core cycle while ``out_valid`` is 1, with no backpressure. The latency from the elastic-buffer read of a word to the east pins is fixed by the pipeline (see the plan) and does not depend on resets, so the ADC marker to ``out_marker`` latency is the same number of core cycles after every reset.
+
+Register ring
+-------------
+
+The ring carries packets of four bytes on consecutive cycles with ``ring_in_valid`` high. A byte counter counts the bytes of a packet and returns to byte 0 after byte 3 and after any cycle with ``ring_in_valid`` low, so packets may follow each other back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - content
+   * - 0
+     - 7:6
+     - target ring address
+   * - 0
+     - 5
+     - 1 for a write, 0 for a read
+   * - 0
+     - 4
+     - taken: set by the block that served the packet
+   * - 0
+     - 3:0
+     - register address bits 11 to 8
+   * - 1
+     - 7:0
+     - register address bits 7 to 0
+   * - 2
+     - 7:0
+     - data bits 15 to 8
+   * - 3
+     - 7:0
+     - data bits 7 to 0
+
+Every byte is forwarded to ``ring_out_data`` with ``ring_out_valid`` exactly 3 ``ring_clk`` cycles after it arrived. A packet for another address passes unchanged. A packet whose target equals ``ring_id`` is served: its taken bit is set, a write stores bytes 2 and 3 into the register when byte 3 arrives, and a read replaces bytes 2 and 3 with the register's value, read when byte 1 arrives. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A packet cut short by a low ``ring_in_valid`` is forwarded as far as it came and writes nothing. While the ring domain is in reset, ``ring_out_valid`` and ``ring_out_data`` are 0 and incoming bytes are dropped.
+
+Registers
+---------
+
+Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5B2C
+     - block identifier
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``APPLY_REQ``, bit 1 ``SNAP_REQ``
+   * - 0x002
+     - ``A_STEP_INT``
+     - RW
+     - 3
+     - bits 2:0, integer part of S for band A
+   * - 0x003
+     - ``A_STEP_FRAC_HI``
+     - RW
+     - 0x851E
+     - fraction of S, bits 31:16
+   * - 0x004
+     - ``A_STEP_FRAC_LO``
+     - RW
+     - 0xB851
+     - fraction of S, bits 15:0
+   * - 0x005
+     - ``A_MOD_M``
+     - RW
+     - 25
+     - bits 7:0, modulus M
+   * - 0x006
+     - ``A_MOD_K``
+     - RW
+     - 23
+     - bits 7:0, carries K in every M cycles
+   * - 0x007
+     - ``A_START_INT``
+     - RW
+     - 0
+     - bits 2:0, integer part of the start position
+   * - 0x008
+     - ``A_START_FRAC``
+     - RW
+     - 0
+     - bits 15:0, top 16 bits of the start fraction
+   * - 0x009
+     - ``A_DELAY``
+     - RW
+     - 0
+     - bits 6:0, delay in core cycles, 0 to 64
+   * - 0x00A to 0x011
+     - ``B_STEP_INT`` to ``B_DELAY``
+     - RW
+     - 3, 0x47AE, 0x147A, 25, 22, 0, 0, 0
+     - the same fields for band B, in the same order
+   * - 0x012
+     - ``NCO_STEP_HI``
+     - RW
+     - 0
+     - bits 7:0, NCO step per core cycle, bits 23:16
+   * - 0x013
+     - ``NCO_STEP_LO``
+     - RW
+     - 0
+     - bits 15:0, NCO step per core cycle, bits 15:0
+   * - 0x014
+     - ``GAIN``
+     - RW
+     - 2048
+     - bits 11:0, upper-band gain, 2048 is unity
+   * - 0x015
+     - ``TB_PERIOD``
+     - RW
+     - 100
+     - bits 9:0, timebase period in core cycles, 2 or more
+   * - 0x016
+     - ``TB_RELEASE``
+     - RW
+     - 50
+     - bits 9:0, release point, below ``TB_PERIOD``
+   * - 0x017
+     - ``NCO_MOD_M``
+     - RW
+     - 25
+     - bits 7:0, NCO residue modulus
+   * - 0x018
+     - ``NCO_MOD_K``
+     - RW
+     - 0
+     - bits 7:0, NCO carries per modulus period
+   * - 0x019
+     - ``NCO_PHASE``
+     - RW
+     - 0
+     - bits 15:0, NCO start phase, bits 23:8
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - see below
+   * - 0x021
+     - ``ARM_COUNT_A``
+     - RO
+     - 0
+     - bits 9:0, timebase count when band A last armed
+   * - 0x022
+     - ``ARM_COUNT_B``
+     - RO
+     - 0
+     - the same for band B
+   * - 0x023
+     - ``FILL_A``
+     - RO
+     - 0
+     - bits 5:0, words written and not yet read in band A's buffer
+   * - 0x024
+     - ``FILL_B``
+     - RO
+     - 0
+     - the same for band B
+   * - 0x025
+     - ``MARKER_SKEW_B``
+     - RO
+     - 0
+     - bits 7:0, core cycles from band A's marker to band B's marker at the crossover input, modulo 256
+   * - 0x400 to 0x5FF
+     - ``SNAP_A``
+     - RO
+     -
+     - snapshot of band A; bits 8:2 of the address select the word, bits 1:0 the sample
+   * - 0x600 to 0x7FF
+     - ``SNAP_B``
+     - RO
+     -
+     - snapshot of band B after mixing
+   * - 0x800 to 0x9FF
+     - ``SNAP_MERGED``
+     - RO
+     -
+     - snapshot of the merged sum
+
+``STATUS`` bits. The sticky flags are cleared by a core reset and by every configuration load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``APPLY_ACK``
+     - the core's acknowledge of ``APPLY_REQ``
+   * - 1
+     - ``SNAP_DONE``
+     - the snapshot requested by ``SNAP_REQ`` is complete
+   * - 2, 3
+     - ``RUNNING_A``, ``RUNNING_B``
+     - the band's read side is started
+   * - 4, 5
+     - ``OVERFLOW_A``, ``OVERFLOW_B``
+     - sticky: the writer came within one word of the reader's unread data
+   * - 6, 7
+     - ``UNDERFLOW_A``, ``UNDERFLOW_B``
+     - sticky: the reader read a word whose lap bit showed it was not yet written
+   * - 8, 9
+     - ``OVERRANGE_A``, ``OVERRANGE_B``
+     - sticky: an overrange bit was set in a word that was read
+   * - 10, 11
+     - ``ARM_NEAR_A``, ``ARM_NEAR_B``
+     - sticky: the band armed within 3 counts of the release point
+   * - 12
+     - ``OUT_VALID``
+     - ``out_valid`` level
+
+Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. A read therefore returns a coherent value that was true at most about 60 ns earlier.
+
+Configuration and apply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core works from its own copy of the configuration. It loads the copy from the ring registers in two cases:
+
+- on a rising ``APPLY_REQ``, seen through its synchronizer. ``APPLY_ACK`` then follows ``APPLY_REQ`` through synchronizers both ways, as a four-phase handshake: software writes the fields, sets ``APPLY_REQ``, waits for ``APPLY_ACK`` = 1, clears ``APPLY_REQ`` and waits for ``APPLY_ACK`` = 0. Fields must not change between setting ``APPLY_REQ`` and seeing ``APPLY_ACK``.
+- once, unconditionally, on the third cycle after a core reset ends.
+
+A ring reset returns the ring registers to their reset values without a load, so the core keeps running on its copy. A load clears the sticky status flags.
+
+Snapshot
+~~~~~~~~
+
+Software sets ``SNAP_REQ``. On the first word after that which carries band A's marker at the crossover input, the core writes 128 consecutive words of band A (after alignment, 15-bit values sign-extended to 16) and band B (after mixing, 16-bit) into ``SNAP_A`` and ``SNAP_B``. ``SNAP_MERGED`` holds 128 words of sat16(floor(S(n) / 32768)), starting with the first marked word at the merge. When all three are written, ``SNAP_DONE`` rises. Software reads the snapshot only while ``SNAP_DONE`` is 1, and clears ``SNAP_REQ``, upon which ``SNAP_DONE`` falls. An invalid word is captured as zero.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_a_n`` (or ``rst_b_n``)
+     - the band's writes stop and its running level falls, which stops its read side at once. The band restarts at the first marked word after the reset ends and starts reading at the next release point. The other band and the output keep running; the stopped band adds zero.
+   * - ``rst_core_n``
+     - ``out_valid`` falls and both receivers stop; they restart on the next marked word after the reset ends, so the reader never meets a writer in the middle of a lap. The configuration copy is reloaded on the third cycle after the reset ends.
+   * - ``rst_ring_n``
+     - the ring is silent and the registers return to their reset values; the core keeps its copy and keeps running.
+
+Requests that can meet
+----------------------
+
+- A ring write and the core's load of the same field: the load takes the value that the synchronizer holds, which is the old or the new value. Software must not write fields between ``APPLY_REQ`` and ``APPLY_ACK``.
+- A ring read of ``SNAP_x`` while a capture writes it: the value is undefined. Reads are allowed only while ``SNAP_DONE`` is 1, when no capture runs.
+- A ring read of a status register on the cycle its synchronized value changes returns the old or the new value; the order is free.
+- Elastic-buffer write and read of the same address in one core cycle cannot happen in normal operation, because a started band reads only words that the lap bit shows as written; if it does, ``UNDERFLOW_x`` is set.
+- A packet addressed to this block with the taken bit already set is served as any other, and the bit stays set.
