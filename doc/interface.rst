@@ -127,15 +127,15 @@ A timebase counter counts core cycles from 0 to ``TB_PERIOD`` - 1 and wraps. A c
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
 
-Each band keeps a position in input samples, counted from sample 0 (lane 0) of the marked word at address 0. It has an integer part B and a 32-bit fraction F. For band x the configuration gives the increment S = ``STEP_INT`` x 2^32 + ``STEP_FRAC`` (4r in 3.32 fixed point, from 2.0 to 4.0 inclusive), a modulus M (``MOD_M``, 1 to 255) and a count K (``MOD_K``, 0 to M - 1). A residue counter Q, 0 at the start, adds a carry of one LSB in K of every M cycles.
+Each band keeps a position in input samples, counted from sample 0 (lane 0) of the marked word at address 0. It has an integer part B and a 32-bit fraction F. For band x the configuration gives the increment S = ``STEP_INT`` x 2^32 + ``STEP_FRAC`` (4r in 3.32 fixed point, from 2.0 to 4.0 inclusive), a modulus M (``MOD_M``, 1 to 255) and a count K (``MOD_K``, 0 to M - 1). K must be 0 when S = 4.0, so that a cycle never advances by more than 4. Other settings are not supported. A residue counter Q, 0 at the start, adds a carry of one LSB in K of every M cycles.
 
-At the start (cycle t = 0): B = ``START_INT`` (0 to 7), F = ``START_FRAC`` x 2^16, Q = 0. In every cycle t:
+Sample 0 of the start word (the marked word at address 0) is input sample 0, and word w of the start is the w-th word written after it. At the start (cycle t = 0): B = ``START_INT`` (0 to 7), F = ``START_FRAC`` x 2^16, Q = 0. In every cycle t, from the values of B, F and Q at the beginning of the cycle:
 
 - carry c = 1 if Q + K >= M, else 0; next Q = Q + K - c x M
 - sum = F + S + c (35 bits, no overflow)
 - advance a = floor(sum / 2^32), from 2 to 4; next F = sum mod 2^32; next B = B + a
 
-Output sample j of cycle t (j = 0 to 3) sits at position B + (F + O_j) / 2^32, where O_j = floor(j x S / 4). With p_j = F + O_j, the integer offset is n_j = floor(p_j / 2^32) (0 to 3) and the interpolation fraction is mu_j = bits 31 to 22 of p_j, a 10-bit value u_j from 0 to 1023. The carry c is not added to O_j.
+Output sample j of cycle t (j = 0 to 3) uses B and F of the beginning of the cycle and sits at position B + (F + O_j) / 2^32, where O_j = floor(j x S / 4). With p_j = F + O_j, the integer offset is n_j = floor(p_j / 2^32) (0 to 3) and the interpolation fraction is mu_j = bits 31 to 22 of p_j, a 10-bit value u_j from 0 to 1023. The carry c is not added to O_j.
 
 For the specified rates the defaults are S = 3 x 2^32 + 0x851EB851, M = 25, K = 23 for band A (4r = 88/25) and S = 3 x 2^32 + 0x47AE147A, M = 25, K = 22 for band B (4r = 82/25). The position is then exact every 25 cycles, and the band consumes exactly 352 and 328 samples every 100 cycles.
 
@@ -162,14 +162,14 @@ A resampled word is valid from cycle 0 of a start until the band stops. A word t
 Alignment delay
 ~~~~~~~~~~~~~~~
 
-Each band's word stream is delayed by ``DELAY_x`` core cycles (0 to 64; a larger value is taken as 64): the output in cycle t is the input of cycle t - D, with valid and marker. The stream before the end of the last core reset reads as invalid. A change of D takes effect in the cycle the core loads its configuration: from then on the output is the input of D_new cycles earlier, so words can be repeated or skipped at the change, but no word is corrupted.
+Each band's word stream is delayed by ``DELAY_x`` core cycles (0 to 64; a larger value is taken as 64): the output in cycle t is the input of cycle t - D, with valid and marker. At the input of the delay, the stream before the end of the last core reset reads as invalid, so no word from before a core reset can come out after it. A change of D takes effect in the cycle the core loads its configuration: from then on the output is the input of D_new cycles earlier, so words can be repeated or skipped at the change, but no word is corrupted.
 
 Upper-band mixer
 ~~~~~~~~~~~~~~~~
 
-The upper band (band B) is multiplied by a cosine from a 24-bit NCO and trimmed in gain. ``NCO_STEP`` is the phase advance of one core cycle (four output samples) in units of 2^-24 turn, truncated, and a residue counter with ``NCO_MOD_M`` and ``NCO_MOD_K`` adds one LSB in K of every M cycles, exactly as in the phase accumulator, so that the NCO does not drift. While band B's delayed word is not valid, the phase P is ``NCO_PHASE`` x 2^8 and the residue counter is 0. After each valid word, c = 1 if Q + K >= M (else 0), Q becomes Q + K - c x M and P becomes (P + ``NCO_STEP`` + c) mod 2^24. Sample j of a word uses the phase theta_j = (P + floor(j x ``NCO_STEP`` / 4)) mod 2^24. The phase is thus set by band B's start, which comes at the release point of the timebase, so it has the same relation to the timebase after every reset; a re-mix frequency that is a multiple of 12.5 MHz makes a whole number of turns in each 80 ns timebase period. With q = bits 23 to 22 and i = bits 21 to 14 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 1024)) for i = 0 to 255:
+The upper band (band B) is multiplied by a cosine from a 24-bit NCO and trimmed in gain. ``NCO_STEP`` (26 bits, 0 to 2 turns) is the phase advance of one core cycle (four output samples) in units of 2^-24 turn, truncated, and a residue counter with ``NCO_MOD_M`` and ``NCO_MOD_K`` adds one LSB in K of every M cycles, exactly as in the phase accumulator, so that the NCO does not drift. While band B's delayed word is not valid, the phase P is ``NCO_PHASE`` x 2^8 and the residue counter is 0. After each valid word, c = 1 if Q + K >= M (else 0), Q becomes Q + K - c x M and P becomes (P + ``NCO_STEP`` + c) mod 2^24. Sample j of a word uses the phase theta_j = (P + floor(j x ``NCO_STEP`` / 4)) mod 2^24. A configuration load while band B runs changes the step and the gain at once, and leaves P and Q running. The phase is thus set by band B's start, which comes at the release point of the timebase, so it has the same relation to the timebase after every reset; a re-mix frequency that is a multiple of 12.5 MHz makes a whole number of turns in each 80 ns timebase period. With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
 
-- q = 0: cos = T[i]; q = 1: cos = -T[255 - i]; q = 2: cos = -T[i]; q = 3: cos = T[255 - i]
+- q = 0: cos = T[i]; q = 1: cos = -T[1023 - i]; q = 2: cos = -T[i]; q = 3: cos = T[1023 - i]
 - w_j = floor(``GAIN`` x cos / 2048) (``GAIN`` is unsigned 12-bit, 2048 is unity)
 - z_j = floor(y_j x w_j / 2048)
 
@@ -182,12 +182,14 @@ Each band becomes a sample stream s(n), n = 4t + j, equal to the word's samples 
 
 h = 70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70 (sum 32768)
 
+The taps are a Hamming-windowed sinc with its cutoff at 0.3 of the output rate (1.5 GHz), scaled by 32768, rounded, and with the centre tap adjusted so that they sum to 32768 exactly. Other lengths from 11 to 23 taps follow the same rule, with the centre delay (TAPS - 1) / 2. Before a band's first valid word the filter history holds zeros, because a band never starts within the first few cycles after a core reset.
+
 - L(n) = sum over k = 0 to 14 of h[k] s_A(n - k)
 - H(n) = 32768 s_B(n - 7) - sum over k = 0 to 14 of h[k] s_B(n - k)
 - S(n) = L(n) + H(n)
 - out(n) = sat12(floor((S(n) + 65536) / 131072))
 
-sat12 limits to -2048 to 2047. One output LSB is a quarter of an input LSB. The word of cycle t is valid if band A's or band B's word of cycle t was valid, and carries band A's marker. ``out_data`` is 0 in every cycle in which ``out_valid`` is 0. A band that is stopped adds zero, so the output keeps running on the other band.
+sat12 limits to -2048 to 2047. One output LSB is a quarter of an input LSB, so a full-scale input of one band is close to full scale at the output, and the interpolator's overshoot or the sum of both bands near the crossover saturates. The ADC levels must leave that headroom. The word of cycle t is valid if band A's or band B's word of cycle t was valid, and carries band A's marker. ``out_data`` is 0 in every cycle in which ``out_valid`` is 0. A band that is stopped adds zero, so the output keeps running on the other band.
 
 Output
 ~~~~~~
@@ -301,7 +303,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``NCO_STEP_HI``
      - RW
      - 0
-     - bits 7:0, NCO step per core cycle, bits 23:16
+     - bits 9:0, NCO step per core cycle, bits 25:16
    * - 0x013
      - ``NCO_STEP_LO``
      - RW
@@ -366,7 +368,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``MARKER_SKEW_B``
      - RO
      - 0
-     - bits 7:0, core cycles from band A's marker to band B's marker at the crossover input, modulo 256
+     - bits 7:0, at the crossover input, the number of cycles from the latest band A marker to band B's marker, modulo 256 (0 when both come in one cycle); latched at each band B marker
    * - 0x400 to 0x5FF
      - ``SNAP_A``
      - RO
@@ -431,7 +433,7 @@ A ring reset returns the ring registers to their reset values without a load, so
 Snapshot
 ~~~~~~~~
 
-Software sets ``SNAP_REQ``. On the first word after that which carries band A's marker at the crossover input, the core writes 128 consecutive words of band A (after alignment, 15-bit values sign-extended to 16) and band B (after mixing, 16-bit) into ``SNAP_A`` and ``SNAP_B``. ``SNAP_MERGED`` holds 128 words of sat16(floor(S(n) / 32768)), starting with the first marked word at the merge. When all three are written, ``SNAP_DONE`` rises. Software reads the snapshot only while ``SNAP_DONE`` is 1, and clears ``SNAP_REQ``, upon which ``SNAP_DONE`` falls. An invalid word is captured as zero.
+Software sets ``SNAP_REQ``. On the first word after that which carries band A's marker at the crossover input, the core writes 128 consecutive words of band A (after alignment, 15-bit values sign-extended to 16) and band B (after mixing, 16-bit) into ``SNAP_A`` and ``SNAP_B``. ``SNAP_MERGED`` holds 128 words of sat16(floor(S(n) / 32768)), starting with the merge's word of that same marked cycle, so the three snapshots cover the same 128 cycles. When all three are written, ``SNAP_DONE`` rises. Software reads the snapshot only while ``SNAP_DONE`` is 1, and clears ``SNAP_REQ``, upon which ``SNAP_DONE`` falls. An invalid word is captured as zero.
 
 Resets of one domain
 --------------------

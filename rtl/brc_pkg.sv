@@ -15,7 +15,7 @@ package brc_pkg;
   typedef struct packed {
     band_cfg_t   a;
     band_cfg_t   b;
-    logic [23:0] nco_step;     // per core cycle
+    logic [25:0] nco_step;     // per core cycle, 2^-24 turn
     logic [7:0]  nco_mod_m;
     logic [7:0]  nco_mod_k;
     logic [15:0] nco_phase;    // start phase, bits 23:8
@@ -31,7 +31,7 @@ package brc_pkg;
                                          start_int: 3'd0, start_frac: 16'd0, delay: 7'd0};
   localparam band_cfg_t BAND_B_RESET = '{step_int: 3'd3, step_frac: 32'h47AE_147A, mod_m: 8'd25, mod_k: 8'd22,
                                          start_int: 3'd0, start_frac: 16'd0, delay: 7'd0};
-  localparam cfg_t CFG_RESET = '{a: BAND_A_RESET, b: BAND_B_RESET, nco_step: 24'd0, nco_mod_m: 8'd25, nco_mod_k: 8'd0,
+  localparam cfg_t CFG_RESET = '{a: BAND_A_RESET, b: BAND_B_RESET, nco_step: 26'd0, nco_mod_m: 8'd25, nco_mod_k: 8'd0,
                                  nco_phase: 16'd0, gain: 12'd2048,
                                  tb_period: 10'd100, tb_release: 10'd50};
 

@@ -1,0 +1,160 @@
+Implementation plan
+===================
+
+loughrea-brc serves one channel of a four-channel wideband digitizer. Two ADCs sample the two bands of the channel at unrelated rates (4.4 GS/s for the low band A, 4.1 GS/s for the upper band B) and forward eight 10-bit samples, their overrange bits and a frame marker on every cycle of their own clock. The block resamples each band onto the common 5.0 GS/s grid with a cubic Lagrange interpolator in Farrow form ("A Configurable Sampling Rate Converter for All-Digital 4G Transmitters", Section III.C), delays each band by a programmable number of core cycles, re-mixes the upper band with an NCO and a gain trim, and merges the bands with complementary crossover filters. It emits four 12-bit samples on every 800 ps core cycle. A daisy-chained register ring configures it and reads calibration snapshots. The chip carries four copies.
+
+The block is built in ASAP7 and hardened as one flat level, ``loughrea_brc``. Everything that can be seen at the ports and registers is defined in the interface note (:doc:`interface`), which is the functional specification that the model, the RTL and the testbench are built from.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - functional period
+     - shift period
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - chip PLL, north edge
+     - 800 ps
+     - 10 ns
+     - 25 / 10 ps
+   * - ``fclk_a``
+     - low-band ADC, west edge
+     - 1818 ps
+     - 10 ns
+     - 50 / 10 ps
+   * - ``fclk_b``
+     - upper-band ADC, west edge
+     - 1951 ps
+     - 10 ns
+     - 50 / 10 ps
+   * - ``ring_clk``
+     - register ring, north edge
+     - 10 ns
+     - 10 ns
+     - 200 / 10 ps
+
+The four clocks are asynchronous to each other in both modes. In ``func`` the scan enable and the test mode are held at 0, and in ``shift`` both are held at 1, which bypasses the reset synchronizers so that the tester controls every reset from its pin. Each chain shifts on its own domain's clock. Crossings are Gray pointers, synchronized levels or status words held under a request and acknowledge pair of synchronized levels. Each crossing is bounded by a maximum delay of one core period in ``func`` and 2 ns in ``shift``, with no hold check between the asynchronous clocks.
+
+Every domain has its own active-low reset, asserted asynchronously and released by a two-flop synchronizer. All other registers reset synchronously from their domain's synchronized reset, because the ASAP7 scan flops have no reset pin.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``brc_rx`` (2)
+     - ``fclk_x``
+     - capture flops, marker search, write address and lap bit, Gray write pointer
+   * - ``brc_ebuf`` (2)
+     - ``fclk_x`` / ``core_clk``
+     - two 32x46 register files per band, pointer and running-level crossing
+   * - ``brc_timebase``
+     - ``core_clk``
+     - timebase counter, ready levels, arming and release of each band
+   * - ``brc_resampler`` (2)
+     - ``core_clk``
+     - ``brc_phase`` (advance loop with modulo-M residue), ``brc_window`` (staging buffer and window muxes), four ``brc_farrow``
+   * - ``brc_delay`` (2)
+     - ``core_clk``
+     - 64x64 register file circular buffer, 0 to 64 cycles, valid and marker in the spare bits
+   * - ``brc_mix``
+     - ``core_clk``
+     - NCO with residue correction, quarter-wave cosine table with the gain folded in, one multiplier a sample; low band delayed alike
+   * - ``brc_xover`` (2)
+     - ``core_clk``
+     - 4-parallel 15-tap symmetric FIR, low-pass on band A and its complement on band B
+   * - ``brc_merge``
+     - ``core_clk``
+     - sum, round, saturate, output registers
+   * - ``brc_snapshot``
+     - ``core_clk`` / ``ring_clk``
+     - three 128x64 register files for the calibration snapshots
+   * - ``brc_cfg_cross``
+     - ``ring_clk`` / ``core_clk``
+     - configuration and status crossings, the core's working copy
+   * - ``brc_ring``
+     - ``ring_clk``
+     - packet ring and register file
+
+The phase accumulator is the only loop in the datapath. Its position register, one 35-bit add of the truncated increment and the residue carry, and the register again must close in one core cycle with no timing exception. The three other output positions of a cycle are formed outside the loop from precomputed offsets. Because the forwarded clocks are locked in frequency to the core reference, the ratio 4r is exact (88/25 and 82/25 at the specified rates), and the residue counter makes the position exact every M cycles, so the elastic buffers never drift.
+
+Word lengths
+------------
+
+The input is 10 bits and the output 12 bits, with an output LSB of a quarter of an input LSB. The Farrow branch filters work on exact integers (the coefficients scaled by 6), Horner's steps carry two guard bits, the interpolation fraction is 10 bits and the resampled sample is 15 bits in units of 1/16 of an input LSB. The mixer's coefficient is 13 bits and its product 16 bits, and the crossover sums are exact. The error budget run on the model is in :doc:`error_budget`.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - write clock
+     - read clock
+     - contents
+   * - ``u_ebuf_a.u_ram0``, ``u_ram1``
+     - fakeregfile_32x46
+     - ``fclk_a``
+     - ``core_clk``
+     - lanes 0 to 3 and 4 to 7 of band A, with marker and lap bit
+   * - ``u_ebuf_b.u_ram0``, ``u_ram1``
+     - fakeregfile_32x46
+     - ``fclk_b``
+     - ``core_clk``
+     - the same for band B
+   * - ``u_delay_a.u_ram``, ``u_delay_b.u_ram``
+     - fakeregfile_64x64
+     - ``core_clk``
+     - ``core_clk``
+     - four 15-bit samples, valid and marker
+   * - ``u_snapshot.u_ram0`` to ``u_ram2``
+     - fakeregfile_128x64
+     - ``core_clk``
+     - ``ring_clk``
+     - four 16-bit samples a word, 128 cycles
+
+The macros' Liberty views are typical only, so they are timed with a 10% derate and every figure that rests on them is an estimate. Each sits behind a wrapper (``brc_ram_32x46``, ``brc_ram_64x64``, ``brc_ram_128x64``), and the project has its own behavioural models of them because the kit's models have other ports.
+
+Latency
+-------
+
+The latency from the elastic-buffer read of a word to the east pins, at delay 0, must be at most 40 core cycles. Because the release point of each band is a fixed count of the timebase and the pipeline has no variable stage, the marker-to-marker latency is the same in core cycles after every reset.
+
+Floorplan
+---------
+
+The outline is 1.4 times wider (west to east) than tall and is sized from the synthesized netlist for 52% utilization (cells, taps and macros over the core).
+
+- West edge: band A's ADC pins in the north half and band B's in the south half, each forwarded clock at the centre of its group, lanes in pin order. The capture flops stand in a column by their pins, and each band's two 32x46 macros are stacked just east of it.
+- Band A's read side, resampler and delay macro run west to east across the north half, band B's across the south half, with the mixer east of band B's delay. The crossover filters meet on the horizontal centre line near the east edge, and the merge and output registers line the east edge under the ``out_*`` pins.
+- North edge: ``core_clk`` at the centre, with the ring, timebase and scan pins beside it. The ring logic sits under its pins, and the three snapshot macros stand along the north edge east of the centre.
+- Macro pins are on M4 on one vertical edge, so macros are placed R0 or MY only, with a halo and channels for hold buffers at their pins. Signals route on M1 to M7, and M8 and M9 carry power.
+
+Clock trees
+-----------
+
+- ``core_clk``: one tree from the north centre, skew at most 80 ps (aim 50) and insertion at most 350 ps at SS (aim 280). The macros' clock pins hang on the register tree.
+- ``fclk_a``, ``fclk_b``: one local tree each. A bit's path from pin to capture flop is about 30 ps at SS, so the capture flops' insertion must stay at most about 130 ps for data delay minus clock insertion to lie within +/-100 ps. The rest of each band's flops and both macro write clocks stay within 80 ps of them. The 11 bits of a lane must lie within 40 ps of each other at SS and FF.
+- ``ring_clk``: one small tree.
+- Clock gates (ICG cells behind ``brc_clock_gate``) sit on the ring registers, the core's configuration copy and the snapshot capture path. Their test enable is ``scan_en``.
+
+Power and test
+--------------
+
+- Power: M1 rails, M5 and M7 straps over the cells and across the macros' M4 supply pins, and an M8/M9 mesh that carries the supply pins. The static IR drop on each rail must stay within 3% (21 mV at 0.7 V). For the analysis each 32x46 macro draws 2 mW and each other macro 3 mW.
+- Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, 24 chains (chain 0 on ``fclk_a``, 1 on ``fclk_b``, 2 on ``ring_clk``, 3 to 23 on ``core_clk``), none longer than about 1,000 flops and none mixing clocks. The reset-synchronizer flops stay off the chains, and ``scan_en`` gets its own buffer tree. The SDFH scan flop has only an inverting output, so chains invert.
+
+Budgets
+-------
+
+After the scan swap every flop is an SDFH, whose clock-to-output and setup at SS cost about 120 ps with OCV. With 25 ps of uncertainty and 30 ps of local skew, about 625 ps remain for logic and wires in a core stage. The RTL stages are cut to about 500 ps at synthesis, so that placed timing at SS with scan, clock gates, OCV and uncertainty lands within 5% of the period. Synthesis maps to LVT first, then RVT, so flops and clock buffers are LVT. Only timing repair may use SLVT, which must stay at most 25% of the instances.

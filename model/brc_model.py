@@ -1,0 +1,378 @@
+import copy
+import math
+from collections import namedtuple
+
+import numpy as np
+
+Word = namedtuple("Word", "valid marker data")
+PhaseState = namedtuple("PhaseState", "position fraction residue carry advance offsets fractions")
+
+INVALID = Word(0, 0, (0, 0, 0, 0))
+
+
+# CONFIGURATION
+
+BAND_A_RESET = {"step_int": 3, "step_frac": 0x851EB851, "mod_m": 25, "mod_k": 23,
+                "start_int": 0, "start_frac": 0, "delay": 0}
+BAND_B_RESET = {"step_int": 3, "step_frac": 0x47AE147A, "mod_m": 25, "mod_k": 22,
+                "start_int": 0, "start_frac": 0, "delay": 0}
+CFG_RESET = {"a": BAND_A_RESET, "b": BAND_B_RESET, "nco_step": 0, "nco_mod_m": 25, "nco_mod_k": 0,
+             "nco_phase": 0, "gain": 2048, "tb_period": 100, "tb_release": 50}
+
+H15 = (70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70)
+
+
+def default_config():
+    return copy.deepcopy(CFG_RESET)
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+# PHASE ACCUMULATOR
+
+def band_step(band):
+    return (band["step_int"] << 32) + band["step_frac"]
+
+
+def sample_offsets(step):
+    return [(j * step) // 4 for j in range(4)]
+
+
+def phase_accumulator(band, cycles):
+    step = band_step(band)
+    offsets = sample_offsets(step)
+    modulus = band["mod_m"]
+    count = band["mod_k"]
+
+    position = band["start_int"]
+    fraction = band["start_frac"] << 16
+    residue = 0
+    states = []
+    for _ in range(cycles):
+        carry = 1 if residue + count >= modulus else 0
+        total = fraction + step + carry
+        advance = total >> 32
+
+        points = [fraction + offset for offset in offsets]
+        integer_offsets = tuple(point >> 32 for point in points)
+        mu = tuple((point >> 22) & 0x3FF for point in points)
+        states.append(PhaseState(position, fraction, residue, carry, advance, integer_offsets, mu))
+
+        residue = residue + count - carry * modulus
+        fraction = total & 0xFFFFFFFF
+        position = position + advance
+    return states
+
+
+# RESAMPLER
+
+def farrow(a, b, c, d, u):
+    c3 = -a + 3 * b - 3 * c + d
+    c2 = 3 * a - 6 * b + 3 * c
+    c1 = -2 * a - 3 * b + 6 * c - d
+    c0 = 6 * b
+
+    h2 = 4 * c2 + (c3 * u) // 256
+    h1 = 4 * c1 + (h2 * u) // 1024
+    h0 = 4 * c0 + (h1 * u) // 1024
+    return (683 * h0 + 512) // 1024
+
+
+def input_sample(samples, index):
+    if index < 0:
+        return 0
+    if index >= len(samples):
+        raise IndexError("input stream ends at sample %d, sample %d needed" % (len(samples), index))
+    return samples[index]
+
+
+def resample_band(samples, band, cycles, marks=()):
+    marked_samples = sorted(8 * word for word in marks)
+    words = []
+    for state in phase_accumulator(band, cycles):
+        outputs = []
+        for j in range(4):
+            m = state.position + state.offsets[j]
+            window = [input_sample(samples, m + k) for k in (-1, 0, 1, 2)]
+            outputs.append(farrow(*window, state.fractions[j]))
+
+        first = state.position
+        last = state.position + state.advance - 1
+        marker = int(any(first <= index <= last for index in marked_samples))
+        words.append(Word(1, marker, tuple(outputs)))
+    return words
+
+
+def band_stream(runs, band, cycles):
+    """Place each start of a band on the core-cycle timeline.
+
+    runs is a list of (start_cycle, stop_cycle, samples, marks). The samples of a run are
+    indexed from sample 0 of its start word, and stop_cycle may be None for a band that keeps
+    running.
+    """
+    stream = [INVALID] * cycles
+    for start, stop, samples, marks in runs:
+        stop = cycles if stop is None else min(stop, cycles)
+        if stop <= start:
+            continue
+        words = resample_band(samples, band, stop - start, marks)
+        for t in range(max(start, 0), stop):
+            stream[t] = words[t - start]
+    return stream
+
+
+# ALIGNMENT DELAY
+
+def delay_stage(words, delay, reset_end=None):
+    """delay is one setting for every cycle or a list with the setting in force in each cycle."""
+    delayed = []
+    for t in range(len(words)):
+        setting = delay[t] if isinstance(delay, (list, tuple)) else delay
+        source = t - min(setting, 64)
+        if source < 0 or (reset_end is not None and source < reset_end):
+            delayed.append(INVALID)
+        else:
+            delayed.append(words[source])
+    return delayed
+
+
+# UPPER-BAND MIXER
+
+COSINE_TABLE = tuple(round(2047 * math.cos(2 * math.pi * (i + 0.5) / 4096)) for i in range(1024))
+
+
+def nco_cosine(theta):
+    quadrant = (theta >> 22) & 3
+    index = (theta >> 12) & 0x3FF
+    if quadrant == 0:
+        return COSINE_TABLE[index]
+    if quadrant == 1:
+        return -COSINE_TABLE[1023 - index]
+    if quadrant == 2:
+        return -COSINE_TABLE[index]
+    return COSINE_TABLE[1023 - index]
+
+
+def mixer(words, cfg):
+    step = cfg["nco_step"]
+    modulus = cfg["nco_mod_m"]
+    count = cfg["nco_mod_k"]
+    gain = cfg["gain"]
+    start_phase = cfg["nco_phase"] << 8
+
+    phase = start_phase
+    residue = 0
+    mixed = []
+    for word in words:
+        if not word.valid:
+            phase = start_phase
+            residue = 0
+            mixed.append(INVALID)
+            continue
+
+        outputs = []
+        for j in range(4):
+            theta = (phase + (j * step) // 4) & 0xFFFFFF
+            weight = (gain * nco_cosine(theta)) // 2048
+            outputs.append((word.data[j] * weight) // 2048)
+        mixed.append(Word(1, word.marker, tuple(outputs)))
+
+        carry = 1 if residue + count >= modulus else 0
+        residue = residue + count - carry * modulus
+        phase = (phase + step + carry) & 0xFFFFFF
+    return mixed
+
+
+# CROSSOVER
+
+def crossover_taps(taps=15):
+    """Hamming-windowed sinc at 0.3 of the output rate, normalized to unity DC gain and rounded.
+
+    The centre tap takes the rounding remainder, so that the taps sum to exactly 32768 and the
+    complement has no DC gain.
+    """
+    if taps % 2 == 0 or not 11 <= taps <= 23:
+        raise ValueError("crossover length must be odd, 11 to 23")
+    centre = (taps - 1) // 2
+    cutoff = 0.3
+    ideal = []
+    for k in range(taps):
+        window = 0.54 - 0.46 * math.cos(2 * math.pi * k / (taps - 1))
+        x = 2 * cutoff * (k - centre)
+        sinc = 1.0 if x == 0 else math.sin(math.pi * x) / (math.pi * x)
+        ideal.append(2 * cutoff * sinc * window)
+    total = sum(ideal)
+    h = [round(32768 * value / total) for value in ideal]
+    h[centre] = 32768 - (sum(h) - h[centre])
+    return tuple(h)
+
+
+def sample_stream(words):
+    return [value if word.valid else 0 for word in words for value in word.data]
+
+
+def lowpass(samples, h):
+    taps = len(h)
+    return [sum(h[k] * samples[n - k] for k in range(taps) if n - k >= 0) for n in range(len(samples))]
+
+
+def highpass(samples, h):
+    centre = (len(h) - 1) // 2
+    low = lowpass(samples, h)
+    return [(32768 * samples[n - centre] if n >= centre else 0) - low[n] for n in range(len(samples))]
+
+
+def crossover(words_a, words_b, h=H15):
+    low = lowpass(sample_stream(words_a), h)
+    high = highpass(sample_stream(words_b), h)
+    return [low[n] + high[n] for n in range(len(low))]
+
+
+# MERGE
+
+def merge(sums, words_a, words_b):
+    output = []
+    snapshot = []
+    for t, (word_a, word_b) in enumerate(zip(words_a, words_b)):
+        if not (word_a.valid or word_b.valid):
+            output.append(INVALID)
+            snapshot.append((0, 0, 0, 0))
+            continue
+        block = sums[4 * t:4 * t + 4]
+        samples = tuple(saturate((s + 65536) // 131072, 12) for s in block)
+        output.append(Word(1, word_a.marker if word_a.valid else 0, samples))
+        snapshot.append(tuple(saturate(s // 32768, 16) for s in block))
+    return output, snapshot
+
+
+# TOP LEVEL
+
+def run(cfg, cycles, runs_a, runs_b, reset_end=None, delay_a=None, delay_b=None, taps=15, detail=False):
+    """Output words per core cycle, cycle 0 being the release.
+
+    runs_a and runs_b are band_stream() run lists. delay_a and delay_b override the configured
+    delay, for instance with a per-cycle list that models a change of setting.
+    """
+    delay_a = cfg["a"]["delay"] if delay_a is None else delay_a
+    delay_b = cfg["b"]["delay"] if delay_b is None else delay_b
+
+    resampled_a = band_stream(runs_a, cfg["a"], cycles)
+    resampled_b = band_stream(runs_b, cfg["b"], cycles)
+
+    aligned_a = delay_stage(resampled_a, delay_a, reset_end)
+    aligned_b = delay_stage(resampled_b, delay_b, reset_end)
+
+    mixed_b = mixer(aligned_b, cfg)
+
+    h = H15 if taps == 15 else crossover_taps(taps)
+    sums = crossover(aligned_a, mixed_b, h)
+    output, snapshot = merge(sums, aligned_a, mixed_b)
+    if not detail:
+        return output
+    return {"output": output, "snap_a": aligned_a, "snap_b": mixed_b, "snap_merged": snapshot,
+            "resampled_a": resampled_a, "resampled_b": resampled_b}
+
+
+def run_from_release(cfg, cycles, samples_a, marks_a, samples_b, marks_b, start_a=0, start_b=0):
+    runs_a = [(start_a, None, samples_a, marks_a)] if samples_a is not None else []
+    runs_b = [(start_b, None, samples_b, marks_b)] if samples_b is not None else []
+    return run(cfg, cycles, runs_a, runs_b)
+
+
+def pack_output(word):
+    data = 0
+    for k, value in enumerate(word.data):
+        data |= (value & 0xFFF) << (12 * k)
+    return (word.valid << 49) | (word.marker << 48) | data
+
+
+# SELF-TEST
+
+def self_test():
+    failures = []
+
+    def check(name, condition, detail=""):
+        print("%-44s %s %s" % (name, "pass" if condition else "FAIL", detail))
+        if not condition:
+            failures.append(name)
+
+    # crossover taps
+    check("crossover taps, 15", crossover_taps(15) == H15)
+    sums_ok = all(sum(crossover_taps(n)) == 32768 for n in range(11, 24, 2))
+    check("crossover taps sum to 32768, 11 to 23", sums_ok)
+
+    # phase accumulator period
+    for name in ("a", "b"):
+        band = CFG_RESET[name]
+        states = phase_accumulator(band, 101)
+        consumed = states[100].position - states[0].position
+        exact = all(states[t].fraction == 0 for t in (0, 25, 50, 75, 100))
+        expected = 352 if name == "a" else 328
+        check("band %s consumes %d per 100 cycles" % (name.upper(), expected),
+              consumed == expected and exact, "(%d)" % consumed)
+        advances = {s.advance for s in states}
+        check("band %s advance within 2 to 4" % name.upper(), advances <= {2, 3, 4}, str(sorted(advances)))
+
+    # farrow on constants and ramps
+    constant_ok = all(farrow(x, x, x, x, u) == (683 * 24 * x + 512) // 1024
+                      for x in (-512, -1, 0, 1, 100, 511) for u in (0, 1, 511, 1023))
+    check("farrow holds a constant", constant_ok)
+    ramp_error = max(abs(farrow(0, 64, 128, 192, u) - (64 + u * 64 / 1024) * 16 * 16392 / 16384)
+                     for u in range(1024))
+    check("farrow follows a ramp", ramp_error <= 1.0, "(max error %.2f)" % ramp_error)
+
+    # DC through each band
+    cycles = 300
+    dc = [100] * 2000
+    out = run_from_release(CFG_RESET, cycles, dc, {0, 44}, None, ())
+    settled = {v for w in out[8:] for v in w.data}
+    check("DC 100 on band A gives 400", settled == {400}, str(sorted(settled)))
+    markers = [t for t, w in enumerate(out) if w.marker]
+    check("band A marker every 100 cycles", markers == [0, 100], str(markers))
+    out = run_from_release(CFG_RESET, cycles, None, (), dc, {0})
+    settled = {v for w in out[8:] for v in w.data}
+    check("DC 100 on band B is blocked", settled == {0}, str(sorted(settled)))
+    check("band B alone keeps out_valid", all(w.valid for w in out) and not any(w.marker for w in out))
+
+    # sine through band A
+    frequency = 0.5e9
+    amplitude = 400
+    samples = [round(amplitude * math.sin(2 * math.pi * frequency * i / 4.4e9 + 0.3)) for i in range(4000)]
+    out = run_from_release(CFG_RESET, 1000, samples, (), None, ())
+    measured = np.array([v for w in out[20:] for v in w.data], dtype=float)
+    phase = 2 * np.pi * frequency / 5.0e9 * np.arange(measured.size)
+    basis = np.column_stack([np.sin(phase), np.cos(phase), np.ones(phase.size)])
+    fit, *_ = np.linalg.lstsq(basis, measured, rcond=None)
+    residual = measured - basis @ fit
+    level = 20 * math.log10(math.hypot(fit[0], fit[1]) / (4 * amplitude))
+    sinad = 10 * math.log10(math.hypot(fit[0], fit[1]) ** 2 / 2 / np.mean(residual ** 2))
+    check("0.5 GHz sine on band A, SINAD above 50 dB", sinad > 50, "(%.1f dB)" % sinad)
+    check("0.5 GHz sine on band A, level within 0.2 dB", abs(level) < 0.2, "(%+.3f dB)" % level)
+
+    # delay and reset
+    words = [Word(1, int(t % 7 == 0), (t, t, t, t)) for t in range(40)]
+    delayed = delay_stage(words, 5, reset_end=10)
+    check("delay 5 after a reset ending at cycle 10",
+          all(not w.valid for w in delayed[:15]) and delayed[15].data[0] == 10 and delayed[19].marker == 1)
+    check("delay above 64 taken as 64", delay_stage(words * 3, 100)[100].data[0] == 36 % 40)
+
+    # mixer
+    check("cosine table ends", COSINE_TABLE[0] == 2047 and COSINE_TABLE[1023] == 2)
+    quadrants = [nco_cosine(q << 22) for q in range(4)]
+    check("cosine quadrants", quadrants == [2047, -2, -2047, 2], str(quadrants))
+    cfg = default_config()
+    cfg["nco_step"] = 1 << 23
+    mixed = mixer([Word(1, 0, (2048, 2048, 2048, 2048))] * 2, cfg)
+    expected = [(2047, 1446, -2, -1449), (-2047, -1446, 2, 1449)]
+    check("NCO at half the core rate", [w.data for w in mixed] == expected, str([w.data for w in mixed]))
+
+    return failures
+
+
+if __name__ == "__main__":
+    failed = self_test()
+    print("self-test %s" % ("FAILED: " + ", ".join(failed) if failed else "passed"))
+    raise SystemExit(1 if failed else 0)
