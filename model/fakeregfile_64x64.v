@@ -1,0 +1,26 @@
+// Behavioural model of the 64-word by 64-bit register file macro.
+module fakeregfile_64x64 (rdata_out, raddr_in, ren_in, wdata_in, waddr_in, wen_in, wmask_in, rclk, wclk);
+
+  output reg [63:0]  rdata_out;
+  input      [5:0]   raddr_in;
+  input              ren_in;
+  input      [63:0]  wdata_in;
+  input      [5:0]   waddr_in;
+  input              wen_in;
+  input      [63:0]  wmask_in;
+  input              rclk;
+  input              wclk;
+
+  reg [63:0] mem [0:63];
+
+  // WRITE PORT
+  always @(posedge wclk)
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  // READ PORT
+  always @(posedge rclk)
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+
+endmodule
