@@ -1,0 +1,88 @@
+// Alignment delay of one band's word stream, 0 to 64 core cycles.
+module brc_delay (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [6:0]  cfg_delay,
+  input  logic        in_valid,
+  input  logic        in_marker,
+  input  logic [59:0] in_data,
+  output logic        out_valid,
+  output logic        out_marker,
+  output logic [59:0] out_data
+);
+
+  // DELAY SETTING
+  logic [6:0] delay;
+  logic [5:0] delay_low;
+  logic       use_ram;
+
+  assign delay     = cfg_delay[6] ? 7'd64 : cfg_delay;
+  assign delay_low = delay[5:0];
+  assign use_ram   = delay > 7'd1;
+
+  // INPUT AND BYPASS REGISTERS
+  // The RAM is written with the input one cycle late, so that a read for delay D
+  // trails the write address by D - 1 and never meets it. Delays 0 and 1 bypass it.
+  logic [61:0] in_word;
+  logic [61:0] in_reg;
+  logic [61:0] bypass_reg;
+
+  assign in_word = {in_valid, in_valid & in_marker, in_data};
+
+  always_ff @(posedge clk) begin
+    in_reg     <= in_word;
+    bypass_reg <= (delay == 7'd0) ? in_word : in_reg;
+  end
+
+  // ADDRESSES
+  logic [5:0] write_addr;
+  logic [5:0] read_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) write_addr <= '0;
+    else        write_addr <= write_addr + 6'd1;
+  end
+
+  assign read_addr = write_addr + 6'd1 - delay_low;
+
+  // RAM
+  logic [63:0] ram_rdata;
+
+  brc_ram_64x64 u_ram (
+    .wclk  (clk),
+    .wen   (1'b1),
+    .waddr (write_addr),
+    .wdata ({2'b00, in_reg}),
+    .rclk  (clk),
+    .ren   (use_ram),
+    .raddr (read_addr),
+    .rdata (ram_rdata)
+  );
+
+  // AGE SINCE RESET
+  // Words written before the end of a reset are old; the age count masks them.
+  logic [6:0] age;
+  logic       age_ok;
+  logic       from_ram;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age      <= '0;
+      age_ok   <= 1'b0;
+      from_ram <= 1'b0;
+    end else begin
+      if (age != 7'd64) age <= age + 7'd1;
+      age_ok   <= age >= delay;
+      from_ram <= use_ram;
+    end
+  end
+
+  // OUTPUT
+  logic [61:0] word;
+
+  assign word       = from_ram ? ram_rdata[61:0] : bypass_reg;
+  assign out_valid  = age_ok & word[61];
+  assign out_marker = out_valid & word[60];
+  assign out_data   = out_valid ? word[59:0] : '0;
+
+endmodule

@@ -1,0 +1,282 @@
+// Upper-band re-mix by a gain-scaled NCO cosine, with the low band delayed to match.
+module brc_mix (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [25:0] cfg_nco_step,
+  input  logic [7:0]  cfg_nco_mod_m,
+  input  logic [7:0]  cfg_nco_mod_k,
+  input  logic [15:0] cfg_nco_phase,
+  input  logic [11:0] cfg_gain,
+  input  logic        a_valid,
+  input  logic        a_marker,
+  input  logic [59:0] a_data,
+  input  logic        b_valid,
+  input  logic        b_marker,
+  input  logic [59:0] b_data,
+  output logic        a_out_valid,
+  output logic        a_out_marker,
+  output logic [63:0] a_out_data,
+  output logic        b_out_valid,
+  output logic        b_out_marker,
+  output logic [63:0] b_out_data,
+  output logic [7:0]  marker_skew_b
+);
+
+  // HELPERS
+  function automatic logic [8:0] residue_step(input logic [7:0] residue, input logic [7:0] k,
+                                              input logic [7:0] m);
+    logic [8:0] sum;
+    sum = {1'b0, residue} + {1'b0, k};
+    if (sum >= {1'b0, m}) residue_step = {1'b1, 8'(sum - {1'b0, m})};
+    else                  residue_step = {1'b0, sum[7:0]};
+  endfunction
+
+  // Cosine index and sign from the top twelve phase bits.
+  function automatic logic [10:0] fold(input logic [11:0] phase_top);
+    fold = {phase_top[11] ^ phase_top[10], phase_top[10] ? ~phase_top[9:0] : phase_top[9:0]};
+  endfunction
+
+  // The cosine travels in ones' complement ({sign, magnitude ^ sign}), so that no
+  // negation sits behind the table. The gain is split in two six-bit halves to keep
+  // each product stage short, and the missing LSB of the complement is added back here.
+  function automatic logic [12:0] gain_weight(input logic signed [18:0] part_high,
+                                              input logic signed [18:0] part_low,
+                                              input logic negative, input logic [11:0] gain);
+    logic signed [24:0] product;
+    product = (25'(part_high) <<< 6) + 25'(part_low) + (negative ? 25'(gain) : 25'd0);
+    gain_weight = 13'(product >>> 11);
+  endfunction
+
+  // SETTINGS DERIVED
+  // These follow the configuration a few cycles late, which is harmless because
+  // the NCO fields are only changed while band B is idle.
+  logic [23:0] base_phase;
+  logic [23:0] offset [4];
+  logic [27:0] step_triple;
+  logic [8:0]  residue1, residue2, residue3;
+  logic [23:0] step_triple_reg;
+  logic [1:0]  carries2;
+  logic [1:0]  carries3;
+  logic [23:0] restart_phase;
+  logic [7:0]  restart_residue;
+
+  assign base_phase  = {cfg_nco_phase, 8'd0};
+  assign step_triple = {2'b00, cfg_nco_step} + {1'b0, cfg_nco_step, 1'b0};
+
+  always_ff @(posedge clk) begin
+    offset[0]       <= '0;
+    offset[1]       <= cfg_nco_step[25:2];
+    offset[2]       <= cfg_nco_step[24:1];
+    offset[3]       <= step_triple[25:2];
+    step_triple_reg <= step_triple[23:0];
+
+    residue1 <= residue_step(8'd0, cfg_nco_mod_k, cfg_nco_mod_m);
+    residue2 <= residue_step(residue1[7:0], cfg_nco_mod_k, cfg_nco_mod_m);
+    residue3 <= residue_step(residue2[7:0], cfg_nco_mod_k, cfg_nco_mod_m);
+    carries2 <= 2'(residue1[8]) + 2'(residue2[8]);
+    carries3 <= carries2 + 2'(residue3[8]);
+
+    restart_phase   <= base_phase + step_triple_reg + 24'(carries3);
+    restart_residue <= residue3[7:0];
+  end
+
+  // The gain fans out to ten product stages; a local copy keeps that tree here.
+  logic [11:0] gain;
+
+  always_ff @(posedge clk) gain <= cfg_gain;
+
+  // LOOK-AHEAD PHASE
+  // ahead_phase is the phase of the word three cycles on, if this word and the next
+  // two are valid. The word's own phase is chosen only at the end, from the run of
+  // valid words before it, because an invalid word restarts the phase.
+  logic [23:0] ahead_phase;
+  logic [7:0]  ahead_residue;
+  logic [8:0]  ahead_next;
+  logic [23:0] ahead_sum;
+  logic [23:0] ahead_sum_carry;
+
+  assign ahead_next      = residue_step(ahead_residue, cfg_nco_mod_k, cfg_nco_mod_m);
+  assign ahead_sum       = ahead_phase + cfg_nco_step[23:0];
+  assign ahead_sum_carry = ahead_phase + cfg_nco_step[23:0] + 24'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !b_valid) begin
+      ahead_phase   <= restart_phase;
+      ahead_residue <= restart_residue;
+    end else begin
+      ahead_phase   <= ahead_next[8] ? ahead_sum_carry : ahead_sum;
+      ahead_residue <= ahead_next[7:0];
+    end
+  end
+
+  // VALID HISTORY
+  logic [2:0] valid_history;     // b_valid one, two and three cycles ago
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) valid_history <= '0;
+    else        valid_history <= {valid_history[1:0], b_valid};
+  end
+
+  // CONTINUING WEIGHTS
+  logic [10:0]        run_index    [4];
+  logic signed [11:0] run_cosine   [4];
+  logic signed [18:0] run_high     [4];
+  logic signed [18:0] run_low      [4];
+  logic               run_negative [4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [23:0] theta;
+      theta        = ahead_phase + offset[j];
+      run_index[j] <= fold(theta[23:12]);
+
+      run_cosine[j] <= {run_index[j][10], brc_cos_table_pkg::cos_quarter(run_index[j][9:0]) ^ {11{run_index[j][10]}}};
+
+      run_high[j]     <= run_cosine[j] * $signed({1'b0, gain[11:6]});
+      run_low[j]      <= run_cosine[j] * $signed({1'b0, gain[5:0]});
+      run_negative[j] <= run_cosine[j][11];
+    end
+  end
+
+  // RESTART WEIGHTS
+  // Weights of the first three words after an invalid word depend on the settings
+  // alone. One slot is refreshed per cycle, 12 in turn (three words of four samples).
+  logic [3:0]         slot;
+  logic [25:0]        slot_offset;      // slot x NCO step, modulo 2^26
+  logic [3:0]         slot_tag [3];
+  logic [10:0]        slot_index;
+  logic signed [11:0] slot_cosine;
+  logic signed [18:0] slot_high;
+  logic signed [18:0] slot_low;
+  logic               slot_negative;
+  logic [12:0]        restart_weight [12];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot        <= '0;
+      slot_offset <= '0;
+    end else if (slot == 4'd11) begin
+      slot        <= '0;
+      slot_offset <= '0;
+    end else begin
+      slot        <= slot + 4'd1;
+      slot_offset <= slot_offset + 26'(cfg_nco_step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [23:0] theta;
+    logic [1:0]  carries;
+    carries     = (slot < 4'd4) ? 2'd0 : (slot < 4'd8) ? 2'(residue1[8]) : carries2;
+    theta       = base_phase + slot_offset[25:2] + 24'(carries);
+    slot_index  <= fold(theta[23:12]);
+    slot_tag[0] <= slot;
+
+    slot_cosine <= {slot_index[10], brc_cos_table_pkg::cos_quarter(slot_index[9:0]) ^ {11{slot_index[10]}}};
+    slot_tag[1] <= slot_tag[0];
+
+    slot_high     <= slot_cosine * $signed({1'b0, gain[11:6]});
+    slot_low      <= slot_cosine * $signed({1'b0, gain[5:0]});
+    slot_negative <= slot_cosine[11];
+    slot_tag[2]   <= slot_tag[1];
+
+    restart_weight[slot_tag[2]] <= gain_weight(slot_high, slot_low, slot_negative, gain);
+  end
+
+  // WEIGHT SELECT
+  logic [12:0] weight [4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (!valid_history[0])      weight[j] <= restart_weight[j];
+      else if (!valid_history[1]) weight[j] <= restart_weight[4 + j];
+      else if (!valid_history[2]) weight[j] <= restart_weight[8 + j];
+      else                        weight[j] <= gain_weight(run_high[j], run_low[j], run_negative[j], gain);
+    end
+  end
+
+  // UPPER-BAND DATA
+  // z = floor(y w / 2048), with w split into a signed high part and an unsigned
+  // low part of seven bits so that each stage holds one short multiplier.
+  logic signed [14:0] sample [4];
+  logic               b_valid_pipe [2];
+  logic               b_marker_pipe [2];
+  logic signed [20:0] product_high [4];
+  logic signed [22:0] product_low  [4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      sample[j] <= b_data[15 * j +: 15];
+
+    for (int j = 0; j < 4; j++) begin
+      product_high[j] <= sample[j] * $signed(weight[j][12:7]);
+      product_low[j]  <= sample[j] * $signed({1'b0, weight[j][6:0]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid_pipe  <= '{default: 1'b0};
+      b_marker_pipe <= '{default: 1'b0};
+      b_out_valid   <= 1'b0;
+      b_out_marker  <= 1'b0;
+    end else begin
+      b_valid_pipe[0]  <= b_valid;
+      b_valid_pipe[1]  <= b_valid_pipe[0];
+      b_marker_pipe[0] <= b_valid & b_marker;
+      b_marker_pipe[1] <= b_marker_pipe[0];
+      b_out_valid      <= b_valid_pipe[1];
+      b_out_marker     <= b_marker_pipe[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic signed [27:0] full;
+      full = (28'(product_high[j]) <<< 7) + 28'(product_low[j]);
+      b_out_data[16 * j +: 16] <= b_valid_pipe[1] ? full[26:11] : 16'd0;
+    end
+  end
+
+  // LOW BAND
+  logic [63:0] low_word [2];
+  logic        a_valid_pipe [2];
+  logic        a_marker_pipe [2];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      low_word[0][16 * j +: 16] <= (a_valid && rst_n) ? 16'(signed'(a_data[15 * j +: 15])) : 16'd0;
+    low_word[1] <= low_word[0];
+    a_out_data  <= low_word[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid_pipe  <= '{default: 1'b0};
+      a_marker_pipe <= '{default: 1'b0};
+      a_out_valid   <= 1'b0;
+      a_out_marker  <= 1'b0;
+    end else begin
+      a_valid_pipe[0]  <= a_valid;
+      a_valid_pipe[1]  <= a_valid_pipe[0];
+      a_marker_pipe[0] <= a_valid & a_marker;
+      a_marker_pipe[1] <= a_marker_pipe[0];
+      a_out_valid      <= a_valid_pipe[1];
+      a_out_marker     <= a_marker_pipe[1];
+    end
+  end
+
+  // MARKER SKEW
+  logic [7:0] since_a;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_a       <= '0;
+      marker_skew_b <= '0;
+    end else begin
+      since_a <= a_out_marker ? 8'd1 : since_a + 8'd1;
+      if (b_out_marker) marker_skew_b <= a_out_marker ? 8'd0 : since_a;
+    end
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+#!/bin/sh
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit_backend}
+simulate=${SIMULATE:-$root/tools/simulate}      # simulate FILE_LIST TOP SEED
+seeds=${*:-1 2 3}
+mkdir -p "$build"
+
+rtl=$root/rtl
+failed=0
+
+run() {
+  bench=$1
+  shift
+  list=$build/$bench.f
+  printf '%s\n' "$@" "$here/$bench.sv" > "$list"
+  for seed in $seeds; do
+    log=$build/$bench.$seed.log
+    if "$simulate" "$list" "$bench" "$seed" > "$log" 2>&1 \
+       && grep -q "PASSED" "$log"; then
+      echo "PASS $bench seed $seed"
+    else
+      echo "FAIL $bench seed $seed (see $log)"
+      failed=1
+    fi
+  done
+}
+
+run brc_delay_tb "$root/model/fakeregfile_64x64.v" "$rtl/brc_ram_64x64.sv" "$rtl/brc_delay.sv"
+run brc_mix_tb "$rtl/brc_cos_table_pkg.sv" "$rtl/brc_mix.sv"
+run brc_xover_tb "$rtl/brc_xover_coef_pkg.sv" "$rtl/brc_xover.sv"
+run brc_merge_tb "$rtl/brc_merge.sv"
+
+exit $failed
