@@ -1,0 +1,2 @@
+#!/bin/sh
+cd "$(dirname "$0")/../.." && mkdir -p "${BUILD_DIR:-build}/unit/resampler" && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module brc_resampler_tb -Mdir "${BUILD_DIR:-build}/unit/resampler" rtl/brc_pkg.sv rtl/brc_phase.sv rtl/brc_window.sv rtl/brc_farrow.sv rtl/brc_resampler.sv tests/unit/brc_resampler_tb.sv && "${BUILD_DIR:-build}/unit/resampler/Vbrc_resampler_tb" "$@"
