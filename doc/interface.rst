@@ -229,7 +229,7 @@ The ring carries packets of four bytes on consecutive cycles with ``ring_in_vali
      - 7:0
      - data bits 7 to 0
 
-Every byte is forwarded to ``ring_out_data`` with ``ring_out_valid`` exactly 3 ``ring_clk`` cycles after it arrived. A packet for another address passes unchanged. A packet whose target equals ``ring_id`` is served: its taken bit is set, a write stores bytes 2 and 3 into the register when byte 3 arrives, and a read replaces bytes 2 and 3 with the register's value, read when byte 1 arrives. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A packet cut short by a low ``ring_in_valid`` is forwarded as far as it came and writes nothing. While the ring domain is in reset, ``ring_out_valid`` and ``ring_out_data`` are 0 and incoming bytes are dropped.
+Every byte is forwarded to ``ring_out_data`` with ``ring_out_valid`` exactly 3 ``ring_clk`` cycles after it arrived. A packet for another address passes unchanged. A packet whose target equals ``ring_id`` is served: its taken bit is set, a write stores bytes 2 and 3 into the register when byte 3 arrives, and a read replaces bytes 2 and 3 with the register's value, read when byte 1 arrives. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A packet cut short by a low ``ring_in_valid`` is forwarded as far as it came and writes nothing; a cut-short read still carries the register's data in byte 2 if byte 2 arrived. ``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is 0. While the ring domain is in reset, ``ring_out_valid`` and ``ring_out_data`` are 0 and incoming bytes are dropped. The ring outputs come from registers, so a byte already on its way can still leave on the first ``ring_clk`` edge after ``rst_ring_n`` falls.
 
 Registers
 ---------
@@ -418,7 +418,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``OUT_VALID``
      - ``out_valid`` level
 
-Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. A read therefore returns a coherent value that was true at most about 60 ns earlier.
+Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
