@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and later cases were found by a second reading of the plan. Each row is a failing case that was shown by working it through by hand, with the fix that the design now carries and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``) or unit testbenches under ``tests/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - A 32-bit binary increment cannot hold 4r = 88/25 or 82/25, so the read rate drifts and a half-full buffer underruns after about 92 minutes (band A).
+     - high
+     - Truncated fraction plus a carry of one LSB in K of every M cycles from a modulo-M residue counter, exact every M cycles.
+     - ``brc_resampler_tb`` (352 samples and 44 reads per 100 cycles, position repeating every 25); ``+test=workload`` (fill equal at start and end)
+   * - R2
+     - frac + 4r lies in [2, 5), so a 34-bit sum loses the carry of 4 and 4r = 4.0 cannot be set.
+     - medium
+     - 3-bit integer advance and a 35-bit add; 4r from 2.0 to 4.0, with K = 0 required at 4.0.
+     - ``brc_resampler_tb`` (S = 4.0, S = 2.0 and 2 + 2^-32); ``+test=range``
+   * - R3
+     - A start position below one input sample cannot align band offsets of 244 to 573 ps modulo 800 ps, leaving a notch at the crossover.
+     - high
+     - The start position has a 3-bit integer part (0 to 7 input samples) above its fraction.
+     - ``brc_resampler_tb`` (START_INT 0 to 7 with random fractions); ``+test=offset``
+   * - R4
+     - The running level reaches the core in one of two cycles, so a start tied to the sync can move by a period between resets.
+     - medium
+     - The reader arms on running and starts at the release count R of a timebase counter restarted by each sync; the count at arming is status and an arming within 3 counts of R sets a sticky flag.
+     - ``brc_capture_tb`` (release corners, arming near R); ``+test=resets``
+   * - R5
+     - A core reset alone restarts the reader against writers in the middle of a lap.
+     - high
+     - The core's ready level, synchronized into each receiver's domain, restarts both writers; the reader arms only on a new rising running level.
+     - ``brc_capture_tb`` (1-cycle and 4-cycle core resets); ``+test=resets``
+   * - R6
+     - With a toggled apply bit, a ring reset after one apply loads defaults, and a core reset after two applies loads nothing.
+     - high
+     - Four-phase request and acknowledge of synchronized levels; the core loads on a rising request only, and once on the third cycle after its own reset.
+     - ``brc_ring_tb`` (12 handshakes, core resets with the request held, load during ring reset); ``+test=single_resets``
+   * - R7
+     - A 6-bit delay field stops at 63, and D = 63 read the address being written on the same edge.
+     - medium
+     - 7-bit field, 0 to 64; register-file addresses kept 1 to 63 apart, bypass registers at 0 and 1.
+     - ``brc_delay_tb`` (D = 0, 1, 62 to 66, changed every cycle, same-address check); ``+test=delay``
+   * - R8
+     - The delay word had no room for markers, so ``out_marker`` would come D cycles early; the merged sum needs 17 bits.
+     - medium
+     - Valid and marker travel in the delay word's spare bits; the merged snapshot is saturated to 16 bits.
+     - ``brc_delay_tb``; ``+test=delay`` (marker with its sample at D = 20 and 64); ``+test=snapshot``
+   * - R9
+     - With 350 ps allowed for the forwarded-clock tree, capture flops clocked at 200 ps or later break the +/-100 ps lane window.
+     - high
+     - Capture flops' insertion at most about 130 ps at SS, the rest of the band within 80 ps of them.
+     - ``scripts/lane_skew.tcl`` at SS and FF from extracted parasitics
+   * - R10
+     - A 90 ps flop overhead with no skew deducted was optimistic, and RVT-first flops and clock buffers push the core tree past 350 ps.
+     - medium
+     - LVT named first; 120 ps of flop overhead and 30 ps of skew budgeted; stages cut to about 500 ps at synthesis.
+     - placed timing at SS with scan, clock gates and OCV, recorded in ``runs/``
+   * - R11
+     - The latency sum left out the staging residency and had no room for added stages.
+     - medium
+     - Residency in the budget, gain folded into the NCO coefficient, delay register file bypassed at 0.
+     - ``scripts/latency.sh`` (elastic-buffer read to the east pins)
+   * - R12
+     - Unit estimates were low, so the total would be 60,000 to 80,000 cells against about 50,000.
+     - medium
+     - Word lengths from the error budget; crossover length as the final trim; the planned size corrected rather than the function cut or padded.
+     - cell count per unit at synthesis, in ``runs/``
+   * - S1
+     - After a core reset with a single sync at system start, the counter restarts unaligned and the bands release 30 cycles late for ever.
+     - high
+     - After a core reset, each band's ready level stays low until a ``timebase_sync`` has restarted the counter, so no band writes, arms or starts before then.
+     - ``brc_capture_tb`` (no sync, ready stays low); ``+test=resets``
+   * - S2
+     - The NCO has no start event and its truncated step drifts, so the upper band turns against the low band after a reset and over seconds.
+     - high
+     - The NCO phase is loaded from ``NCO_PHASE`` while band B is idle, so it starts with band B at the release point, and its step has the same modulo-M residue carry as the resampler.
+     - ``brc_mix_tb`` (restart phase, residue carries); ``+test=resets``
+   * - S3
+     - A core reset shorter than a forwarded-clock period can be missed by a receiver, which keeps writing in mid-lap.
+     - high
+     - Ready stays low until the band's running level has been seen low through its refilled synchronizer, so every core reset restarts both writers whatever its width.
+     - ``brc_capture_tb`` (1-cycle core reset); ``+test=single_resets`` (short core reset)
+   * - S4
+     - After a core reset the delay register file can replay old samples and an old marker as valid.
+     - medium
+     - An age count since the core reset masks every word older than the reset at the delay's input; ``out_valid`` follows the bands' valid words only.
+     - ``brc_delay_tb`` (random resets); ``+test=single_resets`` (core reset at D = 64)
+   * - S5
+     - Multi-bit fill levels crossing through independent synchronizers can read 0 or 31 between 15 and 16.
+     - medium
+     - Multi-bit status is copied into a holding register on a synchronized request and taken by the ring only after the synchronized acknowledge.
+     - ``brc_ring_tb`` (held counts never change in the cycle before they are taken)
