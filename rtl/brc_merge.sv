@@ -72,10 +72,17 @@ module brc_merge (
   end
 
   // OUTPUT REGISTERS
+  // The data register is reset with out_valid, so that out_data is zero in the first cycle of a core reset
+  // rather than showing a word already in the round stage.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      out_data[12*j +: 12]  <= out_sample[j];
-      snap_data[16*j +: 16] <= snap_sample[j];
+    if (!rst_n) begin
+      out_data  <= '0;
+      snap_data <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        out_data[12*j +: 12]  <= out_sample[j];
+        snap_data[16*j +: 16] <= snap_sample[j];
+      end
     end
   end
 

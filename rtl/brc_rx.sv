@@ -33,11 +33,22 @@ module brc_rx (
     for (int k = 0; k < 8; k++)
       lane[k] = {cap_over[k], cap_data[10*k +: 10]};
 
+  // RESET RELEASE
+  // The capture flops have no reset, so the word that they took on the edge that released the reset is dropped.
+  logic live;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      live <= 1'b0;
+    else
+      live <= 1'b1;
+  end
+
   // WRITE POINTER
   logic [5:0] next_ptr;   // {lap, address} of the word the write stage takes next
   logic       take;
 
-  assign take = core_ready && (running || cap_marker);
+  assign take = live && core_ready && (running || cap_marker);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !core_ready) begin
