@@ -178,16 +178,16 @@ z is a 16-bit signed value. The low band (band A) is delayed by the mixer's late
 Crossover and merge
 ~~~~~~~~~~~~~~~~~~~
 
-Each band becomes a sample stream s(n), n = 4t + j, equal to the word's samples when the word is valid and 0 otherwise. The crossover filters are the 15-tap symmetric low-pass h[k] on band A and its complement, 32768 delta(k - 7) - h[k], on band B:
+Each band becomes a sample stream s(n), n = 4t + j, equal to the word's samples when the word is valid and 0 otherwise. The crossover filters are the 11-tap symmetric low-pass h[k] on band A and its complement, 32768 delta(k - 5) - h[k], on band B:
 
-h = 70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70 (sum 32768)
+h = 0, 416, -813, -2090, 9045, 19652, 9045, -2090, -813, 416, 0 (sum 32768)
 
-The taps are a Hamming-windowed sinc with its cutoff at 0.3 of the output rate (1.5 GHz), scaled by 32768, rounded, and with the centre tap adjusted so that they sum to 32768 exactly. Other lengths from 11 to 23 taps follow the same rule, with the centre delay (TAPS - 1) / 2. Before a band's first valid word the filter history holds zeros, because a band never starts within the first few cycles after a core reset.
-
-- L(n) = sum over k = 0 to 14 of h[k] s_A(n - k)
-- H(n) = 32768 s_B(n - 7) - sum over k = 0 to 14 of h[k] s_B(n - k)
+- L(n) = sum over k = 0 to 10 of h[k] s_A(n - k)
+- H(n) = 32768 s_B(n - 5) - sum over k = 0 to 10 of h[k] s_B(n - k)
 - S(n) = L(n) + H(n)
 - out(n) = sat12(floor((S(n) + 65536) / 131072))
+
+The taps are a Hamming-windowed sinc with its cutoff at 0.3 of the output rate (1.5 GHz), scaled by 32768, rounded, and with the centre tap adjusted so that they sum to 32768 exactly. Other lengths from 11 to 23 taps follow the same rule, with the centre delay (TAPS - 1) / 2; 15 taps give 70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70. Before a band's first valid word the filter history holds zeros, because a band never starts within the first few cycles after a core reset.
 
 sat12 limits to -2048 to 2047. One output LSB is a quarter of an input LSB, so a full-scale input of one band is close to full scale at the output, and the interpolator's overshoot or the sum of both bands near the crossover saturates. The ADC levels must leave that headroom. The word of cycle t is valid if band A's or band B's word of cycle t was valid, and carries band A's marker. ``out_data`` is 0 in every cycle in which ``out_valid`` is 0. A band that is stopped adds zero, so the output keeps running on the other band.
 

@@ -20,6 +20,8 @@ CFG_RESET = {"a": BAND_A_RESET, "b": BAND_B_RESET, "nco_step": 0, "nco_mod_m": 2
              "nco_phase": 0, "gain": 2048, "tb_period": 100, "tb_release": 50}
 
 H15 = (70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70)
+H11 = (0, 416, -813, -2090, 9045, 19652, 9045, -2090, -813, 416, 0)
+TAPS = 11
 
 
 def default_config():
@@ -225,7 +227,7 @@ def highpass(samples, h):
     return [(32768 * samples[n - centre] if n >= centre else 0) - low[n] for n in range(len(samples))]
 
 
-def crossover(words_a, words_b, h=H15):
+def crossover(words_a, words_b, h=H11):
     low = lowpass(sample_stream(words_a), h)
     high = highpass(sample_stream(words_b), h)
     return [low[n] + high[n] for n in range(len(low))]
@@ -250,7 +252,7 @@ def merge(sums, words_a, words_b):
 
 # TOP LEVEL
 
-def run(cfg, cycles, runs_a, runs_b, reset_end=None, delay_a=None, delay_b=None, taps=15, detail=False):
+def run(cfg, cycles, runs_a, runs_b, reset_end=None, delay_a=None, delay_b=None, taps=TAPS, detail=False):
     """Output words per core cycle, cycle 0 being the release.
 
     runs_a and runs_b are band_stream() run lists. delay_a and delay_b override the configured
@@ -267,7 +269,7 @@ def run(cfg, cycles, runs_a, runs_b, reset_end=None, delay_a=None, delay_b=None,
 
     mixed_b = mixer(aligned_b, cfg)
 
-    h = H15 if taps == 15 else crossover_taps(taps)
+    h = {15: H15, 11: H11}.get(taps) or crossover_taps(taps)
     sums = crossover(aligned_a, mixed_b, h)
     output, snapshot = merge(sums, aligned_a, mixed_b)
     if not detail:
@@ -301,6 +303,7 @@ def self_test():
 
     # crossover taps
     check("crossover taps, 15", crossover_taps(15) == H15)
+    check("crossover taps, 11", crossover_taps(11) == H11)
     sums_ok = all(sum(crossover_taps(n)) == 32768 for n in range(11, 24, 2))
     check("crossover taps sum to 32768, 11 to 23", sums_ok)
 

@@ -63,7 +63,7 @@ def float_chain(samples_a, samples_b, cfg, cycles, mu_bits=None, table_bits=None
     band_a = zero if samples_a is None else float_resample(samples_a, cfg["a"], cycles, mu_bits, shift)
     band_b = zero if samples_b is None else float_mix(float_resample(samples_b, cfg["b"], cycles, mu_bits, shift),
                                                       cfg, table_bits)
-    merged = float_crossover(band_a, band_b, model.H15)
+    merged = float_crossover(band_a, band_b, model.H11)
     if output_lsb is not None:
         merged = np.floor(merged / output_lsb + 0.5) * output_lsb
     return merged
@@ -92,7 +92,7 @@ def ideal_chain(tone_a, tone_b, cfg, cycles, shift=0.0):
             continue
         position = output_positions(cfg[name], cycles, shift)
         bands.append(tone(settings[0], INPUT_RATE[name], position, settings[1]))
-    return float_crossover(bands[0], float_mix(bands[1], cfg), model.H15)
+    return float_crossover(bands[0], float_mix(bands[1], cfg), model.H11)
 
 
 def noise_power(reference, slope, measured):
@@ -187,7 +187,7 @@ def crossover_table(h):
 
 
 def main():
-    h = model.H15
+    h = model.H11
     if not check_complement(h) or sum(h) != 32768:
         print("crossover taps are not complementary")
         return 1

@@ -226,13 +226,13 @@ module loughrea_brc
   logic         snap_m_marker;
   logic [63:0]  snap_m_data;
 
-  brc_xover #(.TAPS(15), .COMPLEMENT(0)) u_xover_a (
+  brc_xover #(.TAPS(11), .COMPLEMENT(0)) u_xover_a (
     .clk(core_clk), .rst_n(core_rst_n),
     .in_valid(mx_valid_a), .in_marker(mx_marker_a), .in_data(mx_data_a),
     .out_valid(low_valid), .out_marker(low_marker), .out_sum(low_sum)
   );
 
-  brc_xover #(.TAPS(15), .COMPLEMENT(1)) u_xover_b (
+  brc_xover #(.TAPS(11), .COMPLEMENT(1)) u_xover_b (
     .clk(core_clk), .rst_n(core_rst_n),
     .in_valid(mx_valid_b), .in_marker(mx_marker_b), .in_data(mx_data_b),
     .out_valid(high_valid), .out_marker(high_marker), .out_sum(high_sum)

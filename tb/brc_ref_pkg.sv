@@ -69,7 +69,7 @@ package brc_ref_pkg;
     49, 46, 42, 39, 36, 33, 30, 27, 24, 20, 17, 14, 11, 8, 5, 2
   };
 
-  localparam int XOVER_TAPS [15] = '{70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70};
+  localparam int XOVER_TAPS [11] = '{0, 416, -813, -2090, 9045, 19652, 9045, -2090, -813, 416, 0};
 
   // RESAMPLER
   function automatic int farrow(input int a, input int b, input int c, input int d, input int u);

@@ -757,14 +757,14 @@ module loughrea_brc_tb;
     for (int sample = 0; sample < 4; sample++) begin
       low = 0;
       high = 0;
-      for (int tap = 0; tap < 15; tap++) begin
+      for (int tap = 0; tap < 11; tap++) begin
         n = 4 * t + sample - tap;
         if (n >= 0) begin
           low += longint'(XOVER_TAPS[tap]) * cross_a[n / 4][n % 4];
           high -= longint'(XOVER_TAPS[tap]) * cross_b[n / 4][n % 4];
         end
       end
-      n = 4 * t + sample - 7;
+      n = 4 * t + sample - 5;
       if (n >= 0)
         high += 32768 * longint'(cross_b[n / 4][n % 4]);
       sum = low + high;
