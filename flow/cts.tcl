@@ -1,0 +1,113 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 3_place
+set block [ord::get_db_block]
+
+# RAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocked them well
+# ahead of the registers. Their clock pins come off before the tree is built and
+# go onto the nearest register leaf afterwards.
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend ram_clock_pins [list $inst $pin [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREES
+# The skew bound keeps the tree builder from spending skew on timing.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+proc register_leaves {net_name} {
+  set leaves {}
+  set pending [list [$::block findNet $net_name]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} {
+        set is_leaf 1
+      } elseif {[$master getType] eq "CORE" && ![$master isBlock]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  return {0 0 0}
+}
+
+foreach entry $ram_clock_pins {
+  lassign $entry inst pin net_name
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance inf
+  foreach leaf [register_leaves $net_name] {
+    lassign [driver_location $leaf] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best [$block findNet $net_name]
+  }
+  $iterm connect $best
+  puts [format "clock pin %s/%s on %s, %.1f um from its driver" [$inst getName] $pin [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# TIMING WITH THE TREE
+# Port budgets count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+foreach band {a b} {
+  set clock_pins [get_pins -of_objects [get_cells $capture_pattern($band)] -filter "is_register_clock==1"]
+  set arrivals [lmap clock_pin $clock_pins {get_property $clock_pin arrival_max_rise}]
+  puts [format "capture flops %s: clock arrival %.1f to %.1f" $band \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# TIMING REPAIR
+repair_with_slvt
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+save_stage 4_cts
