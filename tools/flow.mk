@@ -1,0 +1,136 @@
+# TOOLS
+SYNTH_TOOL = gatesyn
+PNR_TOOL   = laypnr
+EQ_TOOL    = eqcheck
+
+THREADS      ?= 8
+SIDE_THREADS ?= 4
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR  ?= /opt/signoff
+
+# Files of this folder that steer a stage, for its content stamp
+SYNTH_SCRIPT   = tools/synth.tcl
+EQ_JOB_RTL     = tools/eqcheck/rtl.yaml.in
+EQ_JOB_NETLIST = tools/eqcheck/netlist.yaml.in
+EQ_STRIP_PORTS = tools/eqcheck/strip_ports.py
+EQ_EXPORT      = tools/eqcheck/export_netlist.tcl
+
+# RUN-TIME LIBERTY COPIES
+# Slow corner only. LVT is named first, then RVT. SLVT is copied for the checks of repaired netlists but
+# never given to synthesis. The macros' views come last because they are in ns.
+LIB_GROUPS  = AO INVBUF OA SEQ SIMPLE
+MACROS      = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
+ss_libs     = $(foreach group,$(LIB_GROUPS),$(notdir $(basename $(basename $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(1)_SS_nldm_2*.lib*)))).lib)
+SYNTH_LIBS  = $(addprefix $(BUILD)/lib/,$(call ss_libs,LVT) $(call ss_libs,RVT) $(addsuffix .lib,$(MACROS)))
+CHECK_LIBS  = $(SYNTH_LIBS) $(addprefix $(BUILD)/lib/,$(call ss_libs,SLVT))
+SYNTH_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz | $(BUILD)/lib
+	@gunzip -c $< > $@.tmp && mv $@.tmp $@
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib | $(BUILD)/lib
+	@cp $< $@
+
+$(BUILD)/lib:
+	@mkdir -p $@
+
+# SYNTHESIS
+# $(1): output folder
+define run_synth
+	@rm -rf $(1) && mkdir -p $(1)
+	@echo "synthesis: $(SYNTH_TOOL) $(SYNTH_SCRIPT), log in $(1)/synth.log"
+	@env SYNTH_TOP=$(TOP) SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(SIDE_THREADS) \
+	  SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_INCLUDE=$(abspath rtl) \
+	  SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+	  SYNTH_LIBS="$(abspath $(SYNTH_LIBS))" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  /usr/bin/time -f 'run time %e s, peak memory %M kB' \
+	  $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@{ grep -E '^Note: \[FLOW-04[0-6]\]|^run time' $(1)/synth.log; \
+	  echo; cat $(1)/reports/results.txt; \
+	  echo; cat $(1)/reports/flops_by_clock.txt; \
+	  echo; cat $(1)/reports/setup_ends.txt; } > $(1)/reports/summary.txt
+	@cat $(1)/reports/summary.txt
+endef
+
+# LAYOUT STAGES
+# $(1): script in flow/, $(2): log name, $(3): more environment
+define run_stage
+	@mkdir -p $(PNR_DIR) $(BUILD)/logs
+	@echo "layout: flow/$(1).tcl, log in $(BUILD)/logs/$(2).log"
+	@env FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) \
+	  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SCAN_STITCH=$(SCAN_STITCH) \
+	  $(3) \
+	  $(PNR_TOOL) -exit -no_init flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
+	@grep -E 'worst setup slack|^Design area|^scan:' $(BUILD)/logs/$(2).log || true
+endef
+
+# Layout picture, drawn by OpenROAD from the DEF. A picture that fails stops nothing.
+define run_picture
+	@env FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	  || echo "picture: not drawn, see $(BUILD)/logs/picture.log"
+endef
+
+# SIMULATION
+# The simulator (poppy) is reached through this hook, which the unit and scan scripts call too.
+SIM_HOOK = tools/simulate
+
+# $(1): netlist, $(2): chain description, $(3): output folder
+define run_scan_sim
+	python3 scripts/scan_shift_sim.py --simulate $(SIM_HOOK) $(1) $(2) $(3)
+endef
+
+# EQUIVALENCE
+# The checker refuses inputs reached through a link and inputs in its working folder, so each job runs in
+# the real path of its folder with its inputs one level below.
+EQ_WALL_S ?= 1800
+eq_libs = $(foreach lib,$(abspath $(CHECK_LIBS)),'$(shell readlink -f $(lib))',)
+
+# $(1): job folder, $(2): job template
+define run_job
+	@sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(eq_libs)|" -e 's|,]|]|' \
+	  -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(SIDE_THREADS)|" \
+	  -e "s|@GOLDEN_X@|$$(cat $(1)/golden_x)|" $(2) > $(1)/job.yaml
+	@cd $$(readlink -f $(1)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E 'Verdict' run.log; exit $$status
+endef
+
+# The synthesized netlist against the RTL, with the inner stages of synthesis as hints. Where the reference
+# holds unknown values, these may take any value in the netlist.
+# $(1): job folder, $(2): synthesis folder
+define run_equiv_rtl
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@echo "equivalence: $(2)/$(TOP).v against the RTL, in $(1)"
+	@cp $(2)/$(TOP).v $(1)/in/netlist.v
+	@cp -r $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(1)/in/
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/reference.findings; \
+	  then echo dont_care; else echo free; fi > $(1)/golden_x
+	$(call run_job,$(1),$(EQ_JOB_RTL))
+endef
+
+# A layout netlist against the synthesized one, register by register, with scan_en held low. Scan outputs
+# are stitched in the layout only, so both copies lose them.
+# $(1): job folder, $(2): layout netlist, $(3): synthesized netlist
+define run_equiv_netlist
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@echo "equivalence: $(2) against $(3), in $(1)"
+	@python3 $(EQ_STRIP_PORTS) $(3) $(1)/in/golden.v scan_out
+	@python3 $(EQ_STRIP_PORTS) $(2) $(1)/in/netlist.v scan_out
+	@echo free > $(1)/golden_x
+	$(call run_job,$(1),$(EQ_JOB_NETLIST))
+endef
+
+# Netlist of a layout database, for the equivalence check
+# $(1): database, $(2): netlist
+define export_netlist
+	@env FLOW_HOME=$(FLOW_HOME) EXPORT_DB=$(abspath $(1)) EXPORT_NETLIST=$(abspath $(2)) \
+	  $(PNR_TOOL) -exit -no_init $(EQ_EXPORT) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
