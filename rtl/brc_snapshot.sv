@@ -34,15 +34,18 @@ module brc_snapshot (
   logic [3:0] in_flight;
   logic [3:0] skip;
 
-  assign marked = {m_valid && m_marker, a_valid && a_marker};
+  logic       count_up;
+  logic       count_down;
+
+  assign marked     = {m_valid && m_marker, a_valid && a_marker};
+  assign count_up   = marked[0] && !marked[1] && in_flight != '1;
+  assign count_down = marked[1] && !marked[0] && in_flight != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       in_flight <= '0;
-    else if (marked[0] && !marked[1] && in_flight != '1)
-      in_flight <= in_flight + 4'd1;
-    else if (marked[1] && !marked[0] && in_flight != '0)
-      in_flight <= in_flight - 4'd1;
+    else
+      in_flight <= in_flight + {3'd0, count_up} - {3'd0, count_down};
   end
 
   // CAPTURE CONTROL

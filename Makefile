@@ -1,0 +1,148 @@
+TOP   = loughrea_brc
+BUILD = build
+
+# build/ may be a link made by hand to a cache disk, or a plain folder (CI)
+$(shell mkdir -p "$$(readlink -m $(BUILD))")
+
+SYNTH_DIR     = $(BUILD)/synth
+PNR_DIR       = $(BUILD)/pnr
+SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SDC_FUNC      = constraints/$(TOP).func.sdc
+SIGNOFF_CFG   = signoff/$(TOP).toml
+SCAN_STITCH  ?= 1
+SCAN_CHAINS   = $(PNR_DIR)/scan_chains.txt
+
+# The repair after sign-off reads that run's parasitics
+SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+
+# Packages first, in the order the design description gives, else by name
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+                  $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+all: finish
+
+include tools/flow.mk
+
+.PHONY: ci all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+        equiv-place equiv-final scan-sim model clean FORCE
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or settings changes, not their dates. Each stamp is rewritten
+# only when the hashes differ, and every stage depends on its own stamp alone.
+# $(1): stage, $(2): input files, $(3): settings
+define stamp
+$(BUILD)/$(1).inputs.sha256: $(2) FORCE
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FLOW_COMMON = flow/settings.tcl $(SDC_FUNC)
+SCAN_FILES  = $(if $(filter 1,$(SCAN_STITCH)),flow/scan_swap.tcl flow/scan_stitch.tcl)
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) tools/flow.mk,$(TOP)))
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
+$(eval $(call stamp,pdn,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
+$(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py flow/picture.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(BUILD)/synth.inputs.sha256
+	$(call run_synth,$(SYNTH_DIR))
+
+# LAYOUT
+floorplan: $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/1_floorplan.odb: $(BUILD)/floorplan.inputs.sha256
+	$(call run_stage,floorplan,1_floorplan)
+$(PNR_DIR)/2_pdn.odb: $(BUILD)/pdn.inputs.sha256
+	$(call run_stage,pdn,2_pdn)
+
+place: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.odb: $(BUILD)/place.inputs.sha256
+	$(call run_stage,place,3_place)
+
+cts: $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/4_cts.odb: $(BUILD)/cts.inputs.sha256
+	$(call run_stage,cts,4_cts)
+
+route: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
+	$(call run_stage,route,5_route)
+
+finish: $(PNR_DIR)/6_final.gds
+$(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
+	$(call run_stage,finish,6_final)
+	$(call run_picture,$(PNR_DIR)/6_final.def,$(PNR_DIR)/6_final.png)
+
+eco: $(PNR_DIR)/7_eco.odb
+$(PNR_DIR)/7_eco.odb: $(BUILD)/eco.inputs.sha256
+	$(call run_stage,eco,7_eco,SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST)))
+
+# EQUIVALENCE
+# The synthesized netlist is proved against the RTL, and each layout netlist against the synthesized one,
+# register by register with scan_en held low. A job reruns only when the content of its inputs changes.
+equiv: equiv-synth equiv-place
+equiv-synth: $(BUILD)/equiv/synth.pass
+equiv-place: $(BUILD)/equiv/place.pass
+equiv-final: $(BUILD)/equiv/final.pass
+
+EQ_LAYOUT = $(SYNTH_NETLIST) $(CHECK_LIBS) $(EQ_JOB_NETLIST) $(EQ_STRIP_PORTS)
+$(eval $(call stamp,equiv-synth,$(SYNTH_NETLIST) $(RTL_FILES) $(CHECK_LIBS) $(EQ_JOB_RTL),))
+$(eval $(call stamp,equiv-place,$(PNR_DIR)/3_place.v $(EQ_LAYOUT),))
+$(eval $(call stamp,equiv-final,$(PNR_DIR)/6_final.v $(EQ_LAYOUT),))
+
+$(BUILD)/equiv/synth.pass: $(BUILD)/equiv-synth.inputs.sha256
+	@rm -f $@
+	$(call run_equiv_rtl,$(BUILD)/equiv/synth,$(SYNTH_DIR))
+	@touch $@
+
+$(BUILD)/equiv/place.pass: $(BUILD)/equiv-place.inputs.sha256
+	@rm -f $@
+	$(call run_equiv_netlist,$(BUILD)/equiv/place,$(PNR_DIR)/3_place.v,$(SYNTH_NETLIST))
+	@touch $@
+
+$(BUILD)/equiv/final.pass: $(BUILD)/equiv-final.inputs.sha256
+	@rm -f $@
+	$(call run_equiv_netlist,$(BUILD)/equiv/final,$(PNR_DIR)/6_final.v,$(SYNTH_NETLIST))
+	@touch $@
+
+$(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
+	$(call export_netlist,$<,$@)
+
+$(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.gds
+
+# SCAN SHIFT
+scan-sim: $(PNR_DIR)/6_final.gds
+	$(call run_scan_sim,$(PNR_DIR)/6_final.v,$(SCAN_CHAINS),$(BUILD)/scan_sim)
+
+# SIGN-OFF
+# CI runs the flow through placement, then proves that netlist (make equiv) and judges the layout early.
+ci-flow: place
+
+early: place
+	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# Every part runs, and the target fails at the end if any part failed.
+signoff: finish
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) equiv-final || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	exit $$status
+
+model:
+	python3 model/brc_model.py
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
