@@ -31,6 +31,10 @@ set_design_rules -same_polarity
 # Units are kept only to name their cells; optimisation still crosses their borders.
 set_keep_hierarchy -all -across
 
+# Reset synchronizers and level synchronizers keep hard borders. Without them the reset's test bypass was
+# merged into downstream gates, and the raw asynchronous reset reached datapath logic.
+set_keep_hierarchy -ports brc_reset_sync brc_sync
+
 # TIE CELLS
 # A tie cell for each constant output, so that stitching can take scan_out away from its own.
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
