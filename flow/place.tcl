@@ -9,6 +9,10 @@ if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH)} {
   source $flow_dir/scan_stitch.tcl
 }
 
+# PORT BUFFERS
+# Every port gets its own buffer, which also gives the bits of each ADC lane the same input stage.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

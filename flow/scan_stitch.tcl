@@ -187,8 +187,15 @@ foreach domain $scan_domains {
       set sink [$inst findITerm A]
       set net [$sink getNet]
     }
+    # The chain's last flop reaches scan_out through an AND with scan_en, so that the output is held low, and
+    # never unknown, in functional mode.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$port"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm Y] connect $gated
     $sink disconnect
-    $sink connect $previous
+    $sink connect $gated
     if {$tie ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $net

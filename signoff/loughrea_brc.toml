@@ -16,6 +16,29 @@ sdc = ["constraints/loughrea_brc.func.sdc"]
 name = "shift"
 sdc = ["constraints/loughrea_brc.shift.sdc"]
 
+# PORT BUDGETS THAT THE PROJECT SETS
+# Drivers and loads of every port, the scan ends in functional mode and every port in scan shift.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_32x46"
@@ -35,3 +58,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# POWER
+# Supply bumps on the M9 straps, every other strap of each rail (43.2 um) and 42 um apart along them.
+[power]
+sources.VDD = [["M9", 9.76, 22.0], ["M9", 9.76, 64.0], ["M9", 9.76, 106.0], ["M9", 52.96, 22.0], ["M9", 52.96, 64.0], ["M9", 52.96, 106.0], ["M9", 96.16, 22.0], ["M9", 96.16, 64.0], ["M9", 96.16, 106.0], ["M9", 139.36, 22.0], ["M9", 139.36, 64.0], ["M9", 139.36, 106.0]]
+sources.VSS = [["M9", 28.76, 22.0], ["M9", 28.76, 64.0], ["M9", 28.76, 106.0], ["M9", 71.96, 22.0], ["M9", 71.96, 64.0], ["M9", 71.96, 106.0], ["M9", 115.16, 22.0], ["M9", 115.16, 64.0], ["M9", 115.16, 106.0], ["M9", 158.36, 22.0], ["M9", 158.36, 64.0], ["M9", 158.36, 106.0]]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_a_n", "rst_b_n", "rst_ring_n"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.wr_gray", "u_rx_b.wr_gray", "u_rx_a.running", "u_rx_b.running"]
+reason = "Gray write pointers and the writers' running levels, into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.ready"]
+reason = "the core's ready level, into each forwarded clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.g_cfg[*].value", "u_ring.control", "u_cfg_cross.hold_req"]
+reason = "configuration fields, apply and snapshot requests and the status request, quasi-static levels from the ring clock into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.apply_seen", "u_cfg_cross.hold_ack", "u_snapshot.snap_done", "u_merge.out_valid", "u_timebase.run", "u_timebase.arm_near", "u_resampler_a.u_window.overflow", "u_resampler_a.u_window.underflow", "u_resampler_a.u_window.overrange", "u_resampler_b.u_window.overflow", "u_resampler_b.u_window.underflow", "u_resampler_b.u_window.overrange"]
+reason = "acknowledges and single-bit status levels, from the core into the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.counts_held"]
+to = ["u_cfg_cross.counts_ring"]
+reason = "multi-bit status held in the core and taken by the ring only after the synchronized acknowledge of its own request"

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Four-state run of the RTL, or of a netlist given as the first argument, with no control output unknown.
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD_DIR:-$root/build/xcheck}
+netlist=${1:-}
+cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
+mkdir -p "$build"
+list=$build/files.f
+: > "$list"
+
+if [ -z "$netlist" ]; then
+  python3 -c 'import json; print("\n".join(json.load(open("'"$root"'/design.json"))["files"]))' | sed "s#^#$root/#" >> "$list"
+  echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
+else
+  # The kit models exist for RVT only; the LVT and SLVT cells have the same function under their own names.
+  for model in "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells"/empty.v; do
+    echo "$model" >> "$list"
+    for flavour in L SL; do
+      copy=$build/$(basename "$model" .v)_$flavour.v
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$model" > "$copy"
+      echo "$copy" >> "$list"
+    done
+  done
+  echo "$netlist" >> "$list"
+fi
+ls "$root"/model/fakeregfile_*.v >> "$list"
+echo "$root/tests/xcheck/xcheck_tb.sv" >> "$list"
+
+"$root/tools/simulate" "$list" xcheck_tb 1 | tee "$build/run.log"
+grep -q "^XCHECK PASS" "$build/run.log"
