@@ -134,3 +134,14 @@ define export_netlist
 	  $(PNR_TOOL) -exit -no_init $(EQ_EXPORT) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
+
+# OWN CHECKS
+# A layout-side script of scripts/ in one session of the router's timer.
+# $(1): script, $(2): log, $(3): environment
+define run_check_script
+	@mkdir -p $(BUILD)/logs
+	@env FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(SIDE_THREADS) SDC_FUNC=$(abspath $(SDC_FUNC)) \
+	  $(3) $(PNR_TOOL) -exit -no_init $(1) > $(BUILD)/logs/$(2).log 2>&1 \
+	  || { grep -E '^FAIL|^Error' $(BUILD)/logs/$(2).log; tail -5 $(BUILD)/logs/$(2).log; exit 1; }
+	@grep -E '^FIGURE|^FAIL|CHECKS' $(BUILD)/logs/$(2).log || true
+endef
