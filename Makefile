@@ -9,6 +9,7 @@ PNR_DIR       = $(BUILD)/pnr
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SDC_FUNC      = constraints/$(TOP).func.sdc
+SDC_SHIFT     = constraints/$(TOP).shift.sdc
 SIGNOFF_CFG   = signoff/$(TOP).toml
 SCAN_STITCH  ?= 1
 SCAN_CHAINS   = $(PNR_DIR)/scan_chains.txt
@@ -25,7 +26,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: ci all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+.PHONY: views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -133,6 +134,7 @@ signoff: finish
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 model:
@@ -142,6 +144,48 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# HAND-OFF VIEWS
+# LEF abstract, Liberty at the slow and fast corners, netlist, parasitics and both modes' constraints.
+VIEW_DIR = $(BUILD)/views
+
+views: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	grep -v set_driving_cell $(SDC_FUNC) > $(VIEW_DIR)/$(TOP).views.sdc
+	$(call run_stage,views,views_slow,VIEW_CORNER=slow VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR)/$(TOP).views.sdc))
+	$(call run_stage,views,views_fast,VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR)/$(TOP).views.sdc))
+	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+
+# OWN CHECKS
+# The targets that the sign-off command does not measure, on the final layout with the sign-off run's
+# parasitics: per-lane capture timing, clock trees, SLVT share and the accumulator loop at both corners,
+# latency, four-state outputs and the floorplan rules.
+CHECK_DB = $(PNR_DIR)/6_final.odb
+SPEF_OF_slow = $(SPEF_SLOW)
+SPEF_OF_fast = $(SPEF_FAST)
+
+checks: lane-skew clock-checks latency xcheck floorplan-check
+
+lane-skew: $(CHECK_DB)
+	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_slow,LANE_CORNER=slow LANE_OUT=$(abspath $(BUILD)/lane_skew/slow) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_SLOW)))
+	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_fast,LANE_CORNER=fast LANE_OUT=$(abspath $(BUILD)/lane_skew/fast) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_FAST)))
+	python3 scripts/lane_skew.py $(BUILD)/lane_skew/slow $(BUILD)/lane_skew/fast
+
+clock-checks: $(CHECK_DB)
+	@mkdir -p $(BUILD)/clock_checks
+	$(call run_check_script,scripts/clock_checks.tcl,clock_checks_slow,CHECK_CORNER=slow CHECK_OUT=$(abspath $(BUILD)/clock_checks) CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(SPEF_SLOW)))
+	$(call run_check_script,scripts/clock_checks.tcl,clock_checks_fast,CHECK_CORNER=fast CHECK_OUT=$(abspath $(BUILD)/clock_checks) CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(SPEF_FAST)))
+
+latency:
+	BUILD_DIR=$(abspath $(BUILD)/latency) scripts/latency.sh
+
+xcheck: $(PNR_DIR)/6_final.gds
+	BUILD_DIR=$(abspath $(BUILD)/xcheck/rtl) scripts/xcheck.sh
+	BUILD_DIR=$(abspath $(BUILD)/xcheck/final) scripts/xcheck.sh $(abspath $(PNR_DIR)/6_final.v)
+
+floorplan-check: $(CHECK_DB)
+	python3 scripts/check_floorplan.py $(PNR_DIR)/6_final.def --chains $(SCAN_CHAINS)
 
 # CONTINUOUS INTEGRATION
 ci:

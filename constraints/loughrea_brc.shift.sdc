@@ -80,37 +80,3 @@ set_input_delay {*}$ring_outside -min 1000 $ring_inputs
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[2]}]
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
-
-# CLOCK DOMAIN CROSSINGS
-# Gray pointers, synchronized levels and held status words are the only crossings. The clocks stay asynchronous
-# in this mode, and each crossing keeps a bound well inside the 10 ns shift period. Hold is not checked between asynchronous clocks.
-
-# The low band's Gray write pointer and running level into the core: asynchronous, bounded to 2 ns
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks fclk_a] -to [get_clocks core_clk]
-# The low band's Gray write pointer and running level into the core: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks fclk_a] -to [get_clocks core_clk]
-
-# The core's ready level into the low-band receiver: asynchronous, bounded to 2 ns
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk_a]
-# The core's ready level into the low-band receiver: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk_a]
-
-# The upper band's Gray write pointer and running level into the core: asynchronous, bounded to 2 ns
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks fclk_b] -to [get_clocks core_clk]
-# The upper band's Gray write pointer and running level into the core: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks fclk_b] -to [get_clocks core_clk]
-
-# The core's ready level into the upper-band receiver: asynchronous, bounded to 2 ns
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk_b]
-# The core's ready level into the upper-band receiver: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk_b]
-
-# Configuration fields, apply and snapshot requests, and the status request level: asynchronous, bounded to 2 ns
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Configuration fields, apply and snapshot requests, and the status request level: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
-# Status levels, held status words, acknowledges and the snapshot done level: asynchronous, bounded to 2 ns
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Status levels, held status words, acknowledges and the snapshot done level: no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

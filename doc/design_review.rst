@@ -21,7 +21,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - frac + 4r lies in [2, 5), so a 34-bit sum loses the carry of 4 and 4r = 4.0 cannot be set.
      - medium
      - 3-bit integer advance and a 35-bit add; 4r from 2.0 to 4.0, with K = 0 required at 4.0.
-     - ``brc_resampler_tb`` (S = 4.0, S = 2.0 and 2 + 2^-32); ``+test=range``
+     - ``brc_resampler_tb`` (S = 4.0, S = 2.0 and 2 + 2^-32); ``+test=rates``
    * - R3
      - A start position below one input sample cannot align band offsets of 244 to 573 ps modulo 800 ps, leaving a notch at the crossover.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - The running level reaches the core in one of two cycles, so a start tied to the sync can move by a period between resets.
      - medium
      - The reader arms on running and starts at the release count R of a timebase counter restarted by each sync; the count at arming is status and an arming within 3 counts of R sets a sticky flag.
-     - ``brc_capture_tb`` (release corners, arming near R); ``+test=resets``
+     - ``brc_capture_tb`` (release corners, arming near R); ``+test=arm_near``; ``+test=resets``
    * - R5
      - A core reset alone restarts the reader against writers in the middle of a lap.
      - high
@@ -41,7 +41,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - With a toggled apply bit, a ring reset after one apply loads defaults, and a core reset after two applies loads nothing.
      - high
      - Four-phase request and acknowledge of synchronized levels; the core loads on a rising request only, and once on the third cycle after its own reset.
-     - ``brc_ring_tb`` (12 handshakes, core resets with the request held, load during ring reset); ``+test=single_resets``
+     - ``brc_ring_tb`` (12 handshakes, core resets with the request held, load during ring reset); ``+test=domain_resets``
    * - R7
      - A 6-bit delay field stops at 63, and D = 63 read the address being written on the same edge.
      - medium
@@ -86,12 +86,12 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - A core reset shorter than a forwarded-clock period can be missed by a receiver, which keeps writing in mid-lap.
      - high
      - Ready stays low until the band's running level has been seen low through its refilled synchronizer, so every core reset restarts both writers whatever its width.
-     - ``brc_capture_tb`` (1-cycle core reset); ``+test=single_resets`` (short core reset)
+     - ``brc_capture_tb`` (1-cycle core reset); ``+test=domain_resets`` (short core reset)
    * - S4
      - After a core reset the delay register file can replay old samples and an old marker as valid.
      - medium
      - An age count since the core reset masks every word older than the reset at the delay's input; ``out_valid`` follows the bands' valid words only.
-     - ``brc_delay_tb`` (random resets); ``+test=single_resets`` (core reset at D = 64)
+     - ``brc_delay_tb`` (random resets); ``+test=domain_resets`` (core reset at D = 64)
    * - S5
      - Multi-bit fill levels crossing through independent synchronizers can read 0 or 31 between 15 and 16.
      - medium

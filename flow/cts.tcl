@@ -55,13 +55,18 @@ proc register_leaves {net_name} {
   return $leaves
 }
 
-proc driver_location {net} {
+# Distance from a pin to the nearest pin of a net, driver or sink, so that a macro joins a leaf that already
+# reaches its corner of the die.
+proc net_distance {net pin_x pin_y} {
+  set best inf
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getAvgXY]
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
     }
   }
-  return {0 0 0}
+  return $best
 }
 
 foreach entry $ram_clock_pins {
@@ -71,8 +76,7 @@ foreach entry $ram_clock_pins {
   set best {}
   set best_distance inf
   foreach leaf [register_leaves $net_name] {
-    lassign [driver_location $leaf] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [net_distance $leaf $pin_x $pin_y]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -82,9 +86,13 @@ foreach entry $ram_clock_pins {
     set best [$block findNet $net_name]
   }
   $iterm connect $best
-  puts [format "clock pin %s/%s on %s, %.1f um from its driver" [$inst getName] $pin [$best getName] \
+  puts [format "clock pin %s/%s on %s, %.1f um from its nearest pin" [$inst getName] $pin [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# A macro far from every leaf lengthens that leaf's wire and slows the edges of its registers, so long
+# clock wires get buffers.
+repair_clock_nets
 
 # TIMING WITH THE TREE
 # Port budgets count from the built tree, so the constraints are read again.

@@ -139,11 +139,14 @@ proc open_stage {name} {
 proc repair_with_slvt {} {
   # A first pass on LVT and RVT alone, then SLVT only on the paths that still fail, because a repair with
   # SLVT free from the start resizes most cells of the design, met paths included.
+  # Hold repair runs with SLVT barred too, because the setup repair inside it otherwise resizes the whole
+  # design again: with the macros' 50 ps hold it added 3,945 buffers and swapped 18,752 cells.
   repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
   unset_dont_use $::repair_only_cells
   repair_timing -setup -setup_margin $::setup_margin -few_cells
-  repair_timing -hold -hold_margin $::hold_margin
   set_dont_use $::repair_only_cells
+  repair_timing -hold -hold_margin $::hold_margin
 
   if {[slvt_share] > $::slvt_limit} {
     repair_timing -recover_power 100
