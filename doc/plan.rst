@@ -135,7 +135,7 @@ Floorplan
 
 The outline is 1.4 times wider (west to east) than tall and is sized from the synthesized netlist for 52% utilization (cells, taps and macros over the core).
 
-- West edge: band A's ADC pins in the north half and band B's in the south half, each forwarded clock at the centre of its group, lanes in pin order. The capture flops stand in a column by their pins, and each band's two 32x46 macros are stacked just east of it.
+- West edge: band A's ADC pins in the north half and band B's in the south half, each forwarded clock at the centre of its group, lanes in pin order. The capture flops are fenced in a 4.3 um column by their pins, and each band's two 32x46 macros are stacked just east of it, in a 16.2 um channel that holds the write logic. Their pins face west, toward the capture column, so that the forwarded-clock write paths stay short and inside the band's small local tree; the read data reach the core logic round the 6 um macro, which costs little against an 800 ps period.
 - Band A's read side, resampler and delay macro run west to east across the north half, band B's across the south half, with the mixer east of band B's delay. The crossover filters meet on the horizontal centre line near the east edge, and the merge and output registers line the east edge under the ``out_*`` pins.
 - North edge: ``core_clk`` at the centre, with the ring, timebase and scan pins beside it. The ring logic sits under its pins, and the three snapshot macros stand along the north edge east of the centre.
 - Macro pins are on M4 on one vertical edge, so macros are placed R0 or MY only, with a halo and channels for hold buffers at their pins. Signals route on M1 to M7, and M8 and M9 carry power.
@@ -153,6 +153,16 @@ Power and test
 
 - Power: M1 rails, M5 and M7 straps over the cells and across the macros' M4 supply pins, and an M8/M9 mesh that carries the supply pins. The static IR drop on each rail must stay within 3% (21 mV at 0.7 V). For the analysis each 32x46 macro draws 2 mW and each other macro 3 mW.
 - Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, 24 chains (chain 0 on ``fclk_a``, 1 on ``fclk_b``, 2 on ``ring_clk``, 3 to 23 on ``core_clk``), none longer than about 1,000 flops and none mixing clocks. The reset-synchronizer flops stay off the chains, and ``scan_en`` gets its own buffer tree. The SDFH scan flop has only an inverting output, so chains invert.
+
+Size
+----
+
+The specification estimates about 50,000 placed instances. The first synthesis of the whole RTL (run 1 in ``runs/``) counted 60,551 cells with the planned 15-tap crossover, and about 71,000 placed instances with taps and clock and repair buffers. The crossover length is the trim the specification gives, so it is set to 11 taps, the shortest accepted length, which brought synthesis to 58,003 cells. The design still misses the estimate, by about 16% at synthesis and about 35% in placed instances, for reasons that are not word lengths:
+
+- 11,700 cells are inverters behind the scan flops, whose only output is inverting, because every register keeps its polarity for register-by-register equivalence.
+- The eight Farrow units with their window muxes take 25,500 cells, and the mixer 11,200 with its four 1024-entry cosine tables (the 12-bit table phase that the error budget asks for) and the prepared restart weights.
+
+The planned size is therefore corrected to about 58,000 synthesized cells and 68,000 placed instances, well inside the ceiling of 100,000 in the locked limits. The outline follows from the netlist at 52% utilization: a core of 172.4 x 123.1 um and a die of 176.7 x 127.4 um (run 3).
 
 Budgets
 -------

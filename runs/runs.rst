@@ -1,0 +1,52 @@
+Layout runs
+===========
+
+Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV, extracted estimates before sign-off) unless the run says sign-off. WNS and hold are the worst slack of any clock in ps, TNS in ps, area the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells (synthesis)
+     - area (um2)
+   * - 1
+     - 3dd5b96 + layout scripts
+     - first full pass, 15-tap crossover
+     - GDS
+     - 6.8
+     - 0
+     - 2.2
+     - 0
+     - 0
+     - 60,551
+     - 11,883
+   * - 2
+     - 3cf6a54 + layout scripts
+     - 11-tap crossover
+     - clock tree (stopped: SLVT 28%)
+     - -4.7 (placed)
+     -
+     -
+     -
+     -
+     - 58,003
+     - 11,142 (placed)
+   * - 3
+     - 87b7e62
+     - SLVT only for paths that still fail after LVT/RVT repair
+     - GDS
+     - 36.6
+     - 0
+     - 1.6
+     - 0
+     - 0
+     - 58,003
+     - 11,506
