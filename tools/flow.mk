@@ -64,7 +64,8 @@ define run_stage
 	@mkdir -p $(PNR_DIR) $(BUILD)/logs
 	@echo "layout: flow/$(1).tcl, log in $(BUILD)/logs/$(2).log"
 	@env FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) \
-	  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SCAN_STITCH=$(SCAN_STITCH) \
+	  SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+	  SCAN_STITCH=$(SCAN_STITCH) \
 	  $(3) \
 	  $(PNR_TOOL) -exit -no_init flow/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
