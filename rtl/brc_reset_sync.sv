@@ -19,7 +19,12 @@ module brc_reset_sync (
     end
   end
 
-  // Scan needs direct control of the reset, so test mode bypasses the flops.
-  assign rst_n = test_mode ? rst_async_n : settled;
+  // Scan needs direct control of the reset, so test mode bypasses the flops. This is written as an OR rather
+  // than a mux because the flops clear as soon as rst_async_n falls: the function is the same, and the raw
+  // reset reaches the output only through the AND with test_mode, which the functional case analysis blocks.
+  logic bypass;
+
+  assign bypass = test_mode & rst_async_n;
+  assign rst_n  = bypass | settled;
 
 endmodule
