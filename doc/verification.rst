@@ -36,7 +36,7 @@ Reference model
 
 The bench carries its own bit-exact model of the data path, written from the Interface note: the phase accumulator with its modulo residue, the Farrow interpolator with the floor rules, the alignment delay, the NCO mixer with gain, both crossover filters and the merge, and the snapshot values. It also models the register ring byte by byte (forwarding, taken bit, reads, writes, cut packets and reset), so every byte on ``ring_out_data`` is compared with the expected byte three ring cycles after it arrived, and every read of a read-write register is compared with the expected value.
 
-The bench predicts each band start from what it drives. After a core reset, the band waits for the first marked word after the first ``timebase_sync`` on or after the third edge. After a reset of its own domain, it waits for the first marked word on or after the third rising edge of its clock. The band then starts on the first release point more than 4 core cycles after that word was taken. The cycle count from a start to the east pins is not given in the Interface note, so the bench learns it from the first ``out_valid`` of the run and then holds it fixed. Every later word is compared in full (``out_valid``, ``out_marker``, ``out_data``), and ``out_data`` must be zero in every cycle with ``out_valid`` low once the first core reset has been released.
+The bench predicts each band start from what it drives. After a core reset, the band waits for the first marked word after the first ``timebase_sync`` on or after the third edge. After a reset of its own domain, it waits for the first marked word on or after the third rising edge of its clock. The band then starts on the first release point more than 4 core cycles after that word was taken. The cycle count from a start to the east pins is not given in the Interface note, so the bench learns it from the first ``out_valid`` of the run and then holds it fixed. Every later word is compared in full (``out_valid``, ``out_marker``, ``out_data``), and ``out_data`` and ``out_marker`` must be zero in every cycle with ``out_valid`` low once the first core reset has been released, reset cycles included. An invalid word carries no marker.
 
 The comparison pauses only where the Interface note leaves the cycle open:
 
@@ -59,7 +59,7 @@ The sign-off command runs the bench once for each entry below, from the reposito
      - review finding
      - figure
    * - ``+test=workload``
-     - Default configuration with both bands for 4000 core cycles after the first word, every word compared. The model checks that each band's fraction repeats every M cycles. ``FILL_A`` and ``FILL_B`` are read at four timebase phases at the start and the end and must match. STATUS levels while running, and ``OVERRANGE_A`` set by one overrange bit with ``OVERRANGE_B`` clear. This run gives the activity for power.
+     - Default configuration with both bands for 4000 core cycles after the first word, every word compared. The model checks that each band's fraction repeats every M cycles. ``FILL_A`` and ``FILL_B`` are read at four timebase phases at the start and the end and must match. Within each set of four reads a fill may spread over at most 2 words, because both pointers advance by the same number of words in every timebase period and each moves in whole words across its crossing. STATUS levels while running, and ``OVERRANGE_A`` set by one overrange bit on lane 7 with ``OVERRANGE_B`` clear. This run gives the activity for power.
      - R1
      - ``output_samples_per_cycle``
    * - ``+test=ring``
@@ -83,7 +83,7 @@ The sign-off command runs the bench once for each entry below, from the reposito
      - R5
      - ``marker_latency_spread_cycles``
    * - ``+test=domain_resets``
-     - ``rst_a_n`` alone with the marked word on the third edge (accepted), ``rst_b_n`` alone with it on the second edge (ignored), a ring reset after one apply and after two applies with ``APPLY_REQ`` left high (no load, so the data keep the applied gain and delays), a core reset after those applies with a later ring write and ``timebase_sync`` on the third edge (reload), and a core reset of 0.6 cycles after which both receivers restart.
+     - ``rst_a_n`` alone with the marked word on the third edge (accepted), ``rst_b_n`` alone with it on the second edge (ignored), a ring reset after one apply and after two applies with ``APPLY_REQ`` left high (no load, so the data keep the applied gain and delays), a core reset after those applies with a later ring write and ``timebase_sync`` on the third edge (reload), and a core reset of 0.6 cycles, placed just before the edge of an expected ``out_marker``, after which both receivers restart.
      - R5, R6
      -
    * - ``+test=buffer_faults``
@@ -99,7 +99,7 @@ The sign-off command runs the bench once for each entry below, from the reposito
      - R3
      -
    * - ``+test=arm_near``
-     - Release point moved from 2 counts before to 8 counts after band A's arming count. ``ARM_COUNT_A`` must stay the same, ``ARM_NEAR_A`` must be set exactly when the circular distance is 3 or less, and where it is clear the marker latency must move with the release point.
+     - Release point moved from 2 counts before to 8 counts after band A's arming count. ``ARM_COUNT_A`` must stay the same, ``ARM_NEAR_A`` must be set exactly when the circular distance is 3 or less, and where it is clear the marker latency must move with the release point. Then ``TB_PERIOD`` = 400, with one sync and one marker per band every 400 cycles and both markers late in the period, so that the bands arm at counts 323 and 328. Two core resets, with release points 360 and 2 counts after band B's arming count. ``ARM_COUNT_A`` and ``ARM_COUNT_B`` must read 0 after each reset until the bands arm, must be above 255 and the same after both resets, and ``ARM_NEAR_x`` must follow the circular distance over 400 counts.
      - R4
      -
    * - ``+test=cases``
@@ -117,10 +117,67 @@ The bench also runs in the four-state simulator. Its own variables are all set b
 Results against the RTL
 -----------------------
 
-All twelve runs pass under the sign-off command's bench check (18 of 18 items, 38 s including the build), with ``output_samples_per_cycle`` at 4.000 and ``marker_latency_spread_cycles`` at 0 over nine core resets. The bench model agrees with all 2048 lines of the Python model's default case.
+All twelve runs pass under the sign-off command's bench check (18 of 18 items). The runs take 1.2 s together, and the check 74 s with the build, with ``output_samples_per_cycle`` at 4.000 and ``marker_latency_spread_cycles`` at 0 over nine core resets. The bench model agrees with all 2048 lines of the Python model's default case.
 
 The first runs against the RTL failed in seven places, and each was traced to a cause rather than eased:
 
 - ``NCO_STEP_HI`` and the cosine table: the bench followed an older reading of the NCO, with a 24-bit step and a 256-entry table. The interface note now gives a 26-bit step and a 1024-entry table indexed by phase bits 21 to 12, which the bench, the model and the RTL follow.
 - ``out_data`` held a word for up to two cycles after a core reset was asserted while ``out_valid`` was already low. The output data register is now reset with ``out_valid``.
 - A receiver took a marked word on the second edge of its forwarded clock after its reset was released, because the capture flops have no reset. The write stage now ignores the word captured on the releasing edge, so the first word accepted is the one on the third edge.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutation check passed its bars on its default draw but left eight survivors. We answered five of them with new checks, each of which follows from the Interface note and was seen to fail on its mutant. The other three cannot change any port under inputs that the Interface note allows, so we left them as they are. The design was not changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+     - what was done
+   * - 17: ``rd_en`` held at 1 on the read enable of band B's low-lane RAM (``brc_ram_32x46.sv`` line 13)
+     - The read address only moves on a fetch, so the extra reads return the word that was already fetched. They differ only if the writer rewrites that address between the fetch and the load of the word, which needs the writer a whole buffer (32 words) ahead of the reader. That is an overflow, for which the Interface note requires a different release point and defines only the ``OVERFLOW_B`` flag, not the data.
+     - None. Not observable in allowed operation.
+   * - 20: bit 2 of band A's synchronized write pointer stuck at 0 (``brc_ebuf.sv`` line 70)
+     - ``FILL_A`` read 7 to 11 instead of 11 at every phase. Band A writes 44 words per period, which flips the bit every period, so the reads at the start and at the end matched.
+     - Spread check on each set of four fill reads in ``workload``. Caught there: "fill level spread A 7..11".
+   * - 25: over bit of lane 7 of band A stuck at 0 (``brc_window.sv`` line 70)
+     - The ``workload`` overrange bit was on lane 4, and ``apply`` set lanes 4 to 0 together, so another lane always set the flag.
+     - The ``workload`` overrange bit moved to word 1503, which puts it on lane 7 alone. Caught: STATUS 100c at the end, 110c expected.
+   * - 29: bit 8 of the arming count stuck at 0 in the distance to the release point (``brc_timebase.sv`` line 99)
+     - Every arming count was below 100.
+     - ``arm_near`` adds a 400-cycle timebase period with arming counts 323 and 328. Caught: ``ARM_NEAR_B`` clear at count 328 with release point 330.
+   * - 95: reset term removed from the reader's arrival flag of band A (``brc_window.sv`` line 40)
+     - The flag is still cleared whenever the band's run level is low, and the same core reset clears run on its first edge. The flag is read only together with run, by ``UNDERFLOW_A`` and ``OVERRANGE_A``, which are themselves held in reset on that edge and the next. The synchronized core reset always covers two edges, and in test mode, where it can cover one, run is already low on the edge after.
+     - None. Not observable.
+   * - 106: reset removed from ``out_marker`` (``brc_merge.sv`` line 23)
+     - No core reset was asserted on the edge at which a marker reaches the output register, and ``out_marker`` was not checked with ``out_valid`` low.
+     - ``out_marker`` must be 0 in every cycle with ``out_valid`` low, and the short core reset in ``domain_resets`` is placed just before an expected ``out_marker``. Caught: "out_marker 1 while out_valid is 0" on the first reset edge.
+   * - 107: flush removed from the marker pipe of band B's interpolator (``brc_farrow.sv`` line 25)
+     - A marker left in the nine-stage pipe at a stop leaves it within eight cycles. Before a restart the band's word is masked by its run level. After a restart the marker can only ride an invalid word, because the first valid word needs the reader and all nine stages. The alignment delay keeps a marker only on a valid word, and band B's marker reaches the ports only through ``MARKER_SKEW_B``, behind that delay.
+     - None. Not observable.
+   * - 112: band B's arming count held in reset (``brc_timebase.sv`` line 105)
+     - ``ARM_COUNT_B`` was printed by ``workload`` but never checked.
+     - ``arm_near`` checks both arming counts on the long period: 0 after a core reset until the band arms (the register's reset value, for a count that the core holds), then above 255 and the same after both resets. Caught: "arming counts 323 and 0". The reset-value check was seen to fail on a copy of the timebase without the arming count's reset.
+
+With these checks the default draw gives these verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught now
+     - survived now
+     - proved equivalent
+   * - all modules
+     - 26
+     - 29
+     - 1 (17)
+     - 1
+   * - control logic
+     - 16
+     - 18
+     - 2 (95, 107)
+     - 3

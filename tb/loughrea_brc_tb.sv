@@ -9,6 +9,7 @@ module loughrea_brc_tb;
   localparam int MAX_PACKETS = 1024;
   localparam logic [1:0] OWN_ID = 2'd1;
   localparam int SYNC_PERIOD = 100;     // core cycles in one 80 ns timebase period
+  localparam int LONG_PERIOD = 400;     // timebase period that puts arming counts above 255
   localparam int ARM_CYCLES = 4;        // marker capture to arming, with margin
   localparam int RING_PERIOD = 10000;
 
@@ -117,6 +118,7 @@ module loughrea_brc_tb;
   bit marker_pending;
   int window_start;
   int window_end;
+  int sync_period;
 
   // ERROR REPORTING
   task automatic fail(input string message);
@@ -602,7 +604,7 @@ module loughrea_brc_tb;
     int edge_index;
     release_point = int'(core_cfg[REG_TB_RELEASE][9:0]);
     edge_index = edge_at_or_after(time_ps);
-    while ((edge_index % SYNC_PERIOD) != release_point)
+    while ((edge_index % sync_period) != release_point)
       edge_index++;
     return edge_index;
   endfunction
@@ -812,7 +814,7 @@ module loughrea_brc_tb;
 
   always @(negedge core_clk) begin
     int first;
-    timebase_sync = ((cycle + 1) % SYNC_PERIOD) == 0;
+    timebase_sync = ((cycle + 1) % sync_period) == 0;
     if (cycle >= 0 && cycle < MAX_EDGES && outputs_defined) begin
 
       // reset and idle levels
@@ -820,6 +822,8 @@ module loughrea_brc_tb;
         fail($sformatf("out_valid %b during core reset", out_valid));
       if (out_valid !== 1'b1 && out_data !== 48'h0)
         fail($sformatf("out_data %h while out_valid is %b", out_data, out_valid));
+      if (out_valid !== 1'b1 && out_marker !== 1'b0)
+        fail($sformatf("out_marker %b while out_valid is %b", out_marker, out_valid));
       if ($isunknown({out_valid, out_marker}))
         fail("out_valid or out_marker unknown after reset");
 
@@ -902,7 +906,7 @@ module loughrea_brc_tb;
     model_floor = first;
     reload_edge = first + 2;
     sync_edge = first + 2;
-    while (sync_edge % SYNC_PERIOD != 0)
+    while (sync_edge % sync_period != 0)
       sync_edge++;
     ready_edge = sync_edge;
     if (ready_edge < reset_low_from + 12)
@@ -972,7 +976,7 @@ module loughrea_brc_tb;
 
   task automatic wait_counter(input int value);
     @(posedge core_clk);
-    while (cycle % SYNC_PERIOD != value)
+    while (cycle % sync_period != value)
       @(posedge core_clk);
   endtask
 
@@ -1080,8 +1084,8 @@ module loughrea_brc_tb;
     int high_b [2];
     logic [15:0] values [$];
     logic [11:0] addresses [$];
-    over_from[0] = 1500;
-    over_to[0] = 1501;
+    over_from[0] = 1503;
+    over_to[0] = 1504;
     bring_up(30);
     wait_running(600);
     wait_cycles(50);
@@ -1100,6 +1104,12 @@ module loughrea_brc_tb;
       fail("fill levels moved over the workload");
     if (high_a[0] >= 31 || high_b[0] >= 31 || low_a[0] < 1 || low_b[0] < 1)
       fail("fill level outside the buffer");
+
+    // Both pointers move by the same number of words in every timebase period, so the
+    // fill can only wander by the word step of each pointer across the crossing.
+    for (int index = 0; index < 2; index++)
+      if (high_a[index] - low_a[index] > 2 || high_b[index] - low_b[index] > 2)
+        fail($sformatf("fill level spread A %0d..%0d, B %0d..%0d", low_a[index], high_a[index], low_b[index], high_b[index]));
     wait (cycle >= window_end);
     check_status("end", 16'h1FFE, 16'h110C);
     $display("FIGURE output_samples_per_cycle %0.3f", 4.0 * valid_count / (window_end - window_start));
@@ -1439,8 +1449,9 @@ module loughrea_brc_tb;
     wait_running(400);
     wait_cycles(300);
 
-    // core reset shorter than a cycle
-    wait_counter(60);
+    // core reset shorter than a cycle, on the edge of the next out_marker
+    wait_marker(2 * SYNC_PERIOD);
+    wait_cycles(SYNC_PERIOD - 1);
     #(200);
     core_reset_assert();
     #(500);
@@ -1543,6 +1554,8 @@ module loughrea_brc_tb;
     int distance;
     int latency_now;
     int offsets [8] = '{1, 2, 3, 4, 5, 8, 0, -2};
+    int arm_counts [2];
+    int first_counts [2];
     check_data = 1'b0;
     bring_up(30);
     wait_running(600);
@@ -1573,6 +1586,59 @@ module loughrea_brc_tb;
         if (latency_now != base_latency + release_point - 50)
           fail($sformatf("marker latency %0d with release %0d, expected %0d", latency_now, release_point, base_latency + release_point - 50));
       end
+    end
+
+    // LONG TIMEBASE PERIOD
+    // One sync and one marker per band every 400 cycles, the markers late in the period.
+    sync_period = LONG_PERIOD;
+    marker_origin[0] = 3 * 44;
+    marker_period[0] = 4 * 44;
+    marker_origin[1] = 3 * 41;
+    marker_period[1] = 4 * 41;
+    ring_write(REG_TB_PERIOD, 16'(LONG_PERIOD));
+    long_period_restart(LONG_PERIOD - 40, arm_counts);
+    if (arm_counts[0] < 256 || arm_counts[1] < 256)
+      fail($sformatf("arming counts %0d and %0d, expected above 255", arm_counts[0], arm_counts[1]));
+
+    // Band B arms last, so a release 2 counts after it also starts band A in the period of its marked word.
+    first_counts = arm_counts;
+    long_period_restart(first_counts[1] + 2, arm_counts);
+    if (arm_counts != first_counts)
+      fail($sformatf("ARM_COUNT_A %0d and ARM_COUNT_B %0d, earlier %0d and %0d", arm_counts[0], arm_counts[1], first_counts[0], first_counts[1]));
+  endtask
+
+  // Core reset with a new release point on the long period. Neither band can arm before the marker
+  // that follows the next sync, which leaves time to read the arming counts at their reset value.
+  task automatic long_period_restart(input int release_point, output int arm_counts [2]);
+    logic [11:0] addresses [$];
+    logic [15:0] values [$];
+    int distance;
+    ring_write(REG_TB_RELEASE, 16'(release_point));
+    wait_counter(2);
+    core_reset_assert();
+    wait_cycles(3);
+    core_reset_release();
+
+    // reset values before arming
+    wait_counter(150);
+    addresses = {REG_ARM_COUNT_A, REG_ARM_COUNT_A + 12'd1};
+    ring_read_burst(addresses, values);
+    if (values[0] !== 16'd0 || values[1] !== 16'd0)
+      fail($sformatf("ARM_COUNT_A %0d and ARM_COUNT_B %0d after a core reset, before arming", values[0], values[1]));
+
+    // arming counts and flags once both bands have armed, a period after the first sync
+    wait_cycles(LONG_PERIOD);
+    wait_counter(80);
+    addresses = {REG_ARM_COUNT_A, REG_ARM_COUNT_A + 12'd1, REG_STATUS};
+    ring_read_burst(addresses, values);
+    $display("NOTE release %0d of %0d: ARM_COUNT_A %0d, ARM_COUNT_B %0d, STATUS %h", release_point, LONG_PERIOD, values[0], values[1], values[2]);
+    for (int band = 0; band < 2; band++) begin
+      arm_counts[band] = int'(values[band]);
+      distance = (arm_counts[band] - release_point + LONG_PERIOD) % LONG_PERIOD;
+      if (LONG_PERIOD - distance < distance)
+        distance = LONG_PERIOD - distance;
+      if (values[2][10 + band] !== (distance <= 3))
+        fail($sformatf("ARM_NEAR_%s %b at count %0d, release %0d", band == 0 ? "A" : "B", values[2][10 + band], arm_counts[band], release_point));
     end
   endtask
 
@@ -1610,6 +1676,7 @@ module loughrea_brc_tb;
     compared_count = 0;
     window_start = MAX_EDGES;
     window_end = MAX_EDGES;
+    sync_period = SYNC_PERIOD;
     reset_low_from = MAX_EDGES;
     reset_low_to = MAX_EDGES;
     marker_pending = 1'b0;
