@@ -26,7 +26,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+.PHONY: picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -46,7 +46,7 @@ $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_LIBS)
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
 $(eval $(call stamp,pdn,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
-$(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),))
 $(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py flow/picture.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
@@ -70,6 +70,7 @@ $(PNR_DIR)/3_place.odb: $(BUILD)/place.inputs.sha256
 cts: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/4_cts.odb: $(BUILD)/cts.inputs.sha256
 	$(call run_stage,cts,4_cts)
+	$(call run_stage,shift_hold,4_cts_shift_hold)
 
 route: $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
@@ -78,7 +79,7 @@ $(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
 finish: $(PNR_DIR)/6_final.gds
 $(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
 	$(call run_stage,finish,6_final)
-	$(call run_picture,$(PNR_DIR)/6_final.def,$(PNR_DIR)/6_final.png)
+	$(call run_picture,$(PNR_DIR)/6_final.def,$(PNR_DIR)/6_final.png,$(PNR_DIR)/6_final_small.png)
 
 eco: $(PNR_DIR)/7_eco.odb
 $(PNR_DIR)/7_eco.odb: $(BUILD)/eco.inputs.sha256
@@ -145,6 +146,11 @@ clean:
 
 FORCE:
 
+# README PICTURE
+# The small layout picture in doc/ is generated from the final DEF; commit it with the run that made it.
+picture: $(PNR_DIR)/6_final.gds
+	cp $(PNR_DIR)/6_final_small.png doc/layout.png
+
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at the slow and fast corners, netlist, parasitics and both modes' constraints.
 VIEW_DIR = $(BUILD)/views
@@ -185,7 +191,7 @@ xcheck: $(PNR_DIR)/6_final.gds
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/final) scripts/xcheck.sh $(abspath $(PNR_DIR)/6_final.v)
 
 floorplan-check: $(CHECK_DB)
-	python3 scripts/check_floorplan.py $(PNR_DIR)/6_final.def --chains $(SCAN_CHAINS)
+	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --chains $(SCAN_CHAINS)
 
 # CONTINUOUS INTEGRATION
 ci:

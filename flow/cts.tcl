@@ -69,6 +69,8 @@ proc net_distance {net pin_x pin_y} {
   return $best
 }
 
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+set macro_buffers 0
 foreach entry $ram_clock_pins {
   lassign $entry inst pin net_name
   set iterm [$inst findITerm $pin]
@@ -76,6 +78,9 @@ foreach entry $ram_clock_pins {
   set best {}
   set best_distance inf
   foreach leaf [register_leaves $net_name] {
+    if {[string match clkbuf_macro_* [$leaf getName]]} {
+      continue
+    }
     set distance [net_distance $leaf $pin_x $pin_y]
     if {$distance < $best_distance} {
       set best $leaf
@@ -85,13 +90,30 @@ foreach entry $ram_clock_pins {
   if {$best eq ""} {
     set best [$block findNet $net_name]
   }
-  $iterm connect $best
-  puts [format "clock pin %s/%s on %s, %.1f um from its nearest pin" [$inst getName] $pin [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # Each macro clock pin gets a buffer of its own, placed by the leaf's driver, so that the wire to a far
+  # macro does not slow the edges of the leaf's registers.
+  set driver_x $pin_x
+  set driver_y $pin_y
+  foreach leaf_pin [$best getITerms] {
+    if {[$leaf_pin isOutputSignal]} {
+      lassign [$leaf_pin getAvgXY] found driver_x driver_y
+    }
+  }
+  set name "clkbuf_macro_[incr macro_buffers]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $branch
+  $iterm connect $branch
+  puts [format "clock pin %s/%s on %s through %s, %.1f um from its nearest pin" [$inst getName] $pin \
+    [$best getName] $name [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# A macro far from every leaf lengthens that leaf's wire and slows the edges of its registers, so long
-# clock wires get buffers.
+# Long clock wires, such as those to far macros, get buffers.
 repair_clock_nets
 
 # TIMING WITH THE TREE

@@ -18,3 +18,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 save_image -resolution 0.1 $::env(PICTURE_PNG)
+if {[info exists ::env(PICTURE_SMALL)]} {
+  save_image -resolution 0.4 $::env(PICTURE_SMALL)
+}

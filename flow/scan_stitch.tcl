@@ -189,13 +189,19 @@ foreach domain $scan_domains {
     }
     # The chain's last flop reaches scan_out through an AND with scan_en, so that the output is held low, and
     # never unknown, in functional mode.
+    # The port gets a buffer of its own behind the gate, which port buffering skips because the gate's output
+    # is constant under the functional case analysis.
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$port"]
     set gated [odb::dbNet_create $block "scan_out_gated_$port"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
     [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$port"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$port"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
     $sink disconnect
-    $sink connect $gated
+    $sink connect $buffered
     if {$tie ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $net

@@ -50,3 +50,47 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 58,003
      - 11,506
+   * - 4
+     - 479e3e7 + fixes of run 3's sign-off
+     - port buffers, gated scan outputs, synchronizer borders
+     - clock tree (stopped: SLVT 26.9%)
+     - -11.5 (placed)
+     -
+     -
+     -
+     -
+     - 57,994
+     - 10,883 (placed)
+   * - 5
+     - 4484549 + hold repair on LVT/RVT
+     - hold repair with SLVT barred
+     - GDS
+     - 6.1
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 57,994
+     - 11,484
+   * - 6
+     - 66b0e6b
+     - denser power grid, clock-wire repair
+     - GDS
+     - 10.2
+     - 0
+     - 10.0
+     - 0
+     - 45 (M8 spacing)
+     - 57,994
+     - 11,551
+   * - 7
+     - 72f8abf
+     - M8 straps 1.0 um apart
+     - GDS
+     - 8.8
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 57,994
+     - 11,524
