@@ -74,7 +74,8 @@ endef
 
 # Layout picture, drawn by OpenROAD from the DEF. A picture that fails stops nothing.
 define run_picture
-	@env FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
+	@env FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) \
+	  $(if $(3),PICTURE_SMALL=$(abspath $(3))) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	  || echo "picture: not drawn, see $(BUILD)/logs/picture.log"
 endef
