@@ -73,7 +73,7 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 57,994
      - 11,484
    * - 6
-     - 66b0e6b
+     - cb6006e
      - denser power grid, clock-wire repair
      - GDS
      - 10.2
@@ -84,7 +84,7 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 57,994
      - 11,551
    * - 7
-     - 72f8abf
+     - bf4f26e
      - M8 straps 1.0 um apart
      - GDS
      - 8.8
