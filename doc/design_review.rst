@@ -91,7 +91,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - After a core reset the delay register file can replay old samples and an old marker as valid.
      - medium
      - An age count since the core reset masks every word older than the reset at the delay's input; ``out_valid`` follows the bands' valid words only.
-     - ``brc_delay_tb`` (random resets); ``+test=domain_resets`` (core reset at D = 64)
+     - ``brc_delay_tb`` (random resets); ``+test=delay`` (core reset with band A at D = 64 and band B at 0)
    * - S5
      - Multi-bit fill levels crossing through independent synchronizers can read 0 or 31 between 15 and 16.
      - medium

@@ -164,6 +164,11 @@ The specification estimates about 50,000 placed instances. The first synthesis o
 
 The planned size is therefore corrected to about 58,000 synthesized cells and 68,000 placed instances, well inside the ceiling of 100,000 in the locked limits. The outline follows from the netlist at 52% utilization: a core of 172.4 x 123.1 um and a die of 176.7 x 127.4 um (run 3).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9471c73, after the first whole sign-off runs. Later RTL changes need a reason from a report, a review or a failing test.
+
 Budgets
 -------
 

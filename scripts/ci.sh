@@ -22,7 +22,7 @@ step() {
 }
 
 # FUNCTION
-step signoff-function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff-function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow

@@ -1267,6 +1267,17 @@ module loughrea_brc_tb;
     ring_write(REG_A_DELAY, 16'd64);
     apply_config(1'b1);
     wait_cycles(250);
+
+    // core reset with band A 64 cycles behind band B: words and markers from before the reset must not
+    // come out of band A's delay once the bands restart
+    ring_write(REG_B_DELAY, 16'd0);
+    apply_config(1'b1);
+    wait_cycles(150);
+    core_reset_assert();
+    #(core_period * 2 + 130);
+    core_reset_release();
+    wait_start_marker(700);
+    wait_cycles(200);
   endtask
 
   // SNAPSHOT
