@@ -94,3 +94,25 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 57,994
      - 11,524
+   * - 8
+     - 9471c73 + clock-tree edits
+     - macro clock buffers, buffered scan outputs, shift hold repair
+     - GDS
+     - 4.1
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 55,576
+     - 11,550
+   * - 9
+     - 08391c4
+     - macro clock buffers hang on register leaves only
+     - GDS, sign-off PASS
+     - 15.4 (sign-off)
+     - 0
+     - 7.6 (sign-off, FF)
+     - 0
+     - 0
+     - 55,576
+     - 9,733 (sign-off)
