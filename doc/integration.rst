@@ -29,6 +29,11 @@ Resets
 
 Each domain's reset may be asserted at any time, for any length, and released independently. A core reset takes effect only after the next ``timebase_sync``, because the receivers are held off until the counter is aligned, so a sync must follow every core reset. After power-up the order of the releases does not matter.
 
+Supply
+------
+
+The block draws about 120 mW from its 0.7 V supply on the sustained workload at the typical corner, about 5.4 W/mm2 over its 0.022 mm2. It must be fed from above through supply bumps (or chip-level straps of the same reach) on its M9 straps: the drop analysis assumes 16 um bumps on each rail at a 43.2 x 42 um pitch, VDD and VSS staggered so that neighbours stand 22 um apart, at the positions listed in the sign-off configuration. With them the block's own static drop is under 2% of the supply, which leaves the rest of the 3% budget for the levels above only if the chip-level grid is nearly ideal, so the share between levels has to be agreed at integration. A coarser bump pitch needs a new analysis.
+
 Configuration
 -------------
 

@@ -151,7 +151,7 @@ Clock trees
 Power and test
 --------------
 
-- Power: M1 rails, M5 and M7 straps over the cells and across the macros' M4 supply pins, and an M8/M9 mesh that carries the supply pins. The static IR drop on each rail must stay within 3% (21 mV at 0.7 V). For the analysis each 32x46 macro draws 2 mW and each other macro 3 mW.
+- Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and an M8/M9 mesh of 2 um straps (6.0 and 10.8 um pitch) that carries the supply pins on M9. Each macro has M5, M6 and M7 straps of its own over its M4 supply bars, up to the M8 mesh. The static IR drop on each rail must stay within 3% (21 mV at 0.7 V). For the analysis each 32x46 macro draws 2 mW and each other macro 3 mW on top of its Liberty view's own power. The first, sparser grid dropped 19% at about 120 mW (run 3); this one drops 1.96% with supply bumps at a 43.2 x 42 um pitch per rail (run 9).
 - Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, 24 chains (chain 0 on ``fclk_a``, 1 on ``fclk_b``, 2 on ``ring_clk``, 3 to 23 on ``core_clk``), none longer than about 1,000 flops and none mixing clocks. The reset-synchronizer flops stay off the chains, and ``scan_en`` gets its own buffer tree. The SDFH scan flop has only an inverting output, so chains invert.
 
 Size
