@@ -105,6 +105,8 @@ Ports
      - each chain's own clock
      - scan chain ends
 
+Every ``scan_out`` is 0 while ``scan_en`` is 0. In scan shift, chain 0 runs on ``fclk_a``, chain 1 on ``fclk_b``, chain 2 on ``ring_clk`` and chains 3 to 23 on ``core_clk``; each flop inverts, so a bit arrives at ``scan_out`` complemented once for every flop of its chain.
+
 All resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. A domain's logic is out of reset from the third rising edge of its clock at which its reset pin is high: a transfer on that edge is accepted, and one on an earlier edge is ignored. While ``test_mode`` is 1 the synchronizers are bypassed.
 
 Normal operation
