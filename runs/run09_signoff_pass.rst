@@ -44,4 +44,6 @@ Setup slack fell from +50.8 to +15.4 ps because the denser power grid takes trac
 
 The project's own checks on the same layout, with the sign-off run's parasitics (``excerpts/own_checks_run9.txt``): every lane within 49.2 ps of its clock and 14.6 ps of spread at both corners, the core clock at 280.4 ps of insertion and 71.2 ps of skew at SS over its registers and macro clock pins, the forwarded clocks at 77.4 ps and 3.0 ps, SLVT at 0.13% of instances, the accumulator loops at +46.7 ps and +49.8 ps in one cycle, a latency of 27 core cycles from elastic-buffer read to the east pins for both bands, all 24 scan chains shifting, no unknown control output in four-state runs of the RTL and the final netlist, and the placed design on its floorplan and scan rules.
 
-Run 9's layout stages from the clock tree on ran on 12 threads. The clean rebuild at the default 8 threads is run 10.
+Run 9's layout stages from the clock tree on ran on 12 threads. Run 10 rebuilt everything from an empty build folder at the default 8 threads (commit 5f1a1ce): its routed DEF is the same as run 9's to the byte, and a second whole sign-off run on it, with the final testbench, passed all 29 checks that apply, the record check included (``excerpts/signoff_run10.txt``).
+
+The ECO stage was tried once on run 10 with that run's parasitics. It found 105 ends under the flow's 10 ps hold margin, padded them and their neighbours with 1,941 buffers, and routed with no markers; the signed-off layout is the one without it.

@@ -116,3 +116,14 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 55,576
      - 9,733 (sign-off)
+   * - 10
+     - 5f1a1ce, empty build folder, 8 threads
+     - clean rebuild; routed DEF identical to run 9
+     - GDS, sign-off PASS (record too)
+     - 15.4 (sign-off)
+     - 0
+     - 7.6 (sign-off, FF)
+     - 0
+     - 0
+     - 55,576
+     - 9,733 (sign-off)
