@@ -3,7 +3,7 @@ Implementation plan
 
 loughrea-brc serves one channel of a four-channel wideband digitizer. Two ADCs sample the two bands of the channel at unrelated rates (4.4 GS/s for the low band A, 4.1 GS/s for the upper band B) and forward eight 10-bit samples, their overrange bits and a frame marker on every cycle of their own clock. The block resamples each band onto the common 5.0 GS/s grid with a cubic Lagrange interpolator in Farrow form ("A Configurable Sampling Rate Converter for All-Digital 4G Transmitters", Section III.C), delays each band by a programmable number of core cycles, re-mixes the upper band with an NCO and a gain trim, and merges the bands with complementary crossover filters. It emits four 12-bit samples on every 800 ps core cycle. A daisy-chained register ring configures it and reads calibration snapshots. The chip carries four copies.
 
-The block is built in ASAP7 and hardened as one flat level, ``loughrea_brc``. Everything that can be seen at the ports and registers is defined in the interface note (:doc:`interface`), which is the functional specification that the model, the RTL and the testbench are built from.
+The block is built in ASAP7 and hardened as one flat level, ``loughrea_brc``, so the sign-off command's timing, on the whole extracted layout, is the flat timing and no other level's views enter it. Everything that can be seen at the ports and registers is defined in the interface note (:doc:`interface`), which is the functional specification that the model, the RTL and the testbench are built from.
 
 Clocks and modes
 ----------------
