@@ -12,9 +12,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# The core holds cells, taps and macros at the target utilization, 1.4 times
-# wider than tall. Taps are counted from the rows of a first guess. With scan,
-# each flop is counted at the size of the scan flop that replaces it.
+# The die and core are fixed numbers (settings). The netlist's area is summed
+# only to report the starting utilization against them and to stop when it no
+# longer fits under the ceiling. With scan, each flop is counted at the size of
+# the scan flop that replaces it. Taps are counted from the fixed rows.
 set scan [expr {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH)}]
 set cell_area 0.0
 set scan_growth 0.0
@@ -38,25 +39,24 @@ foreach inst [$block getInsts] {
 }
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_master_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set width [expr {sqrt($core_area * $aspect_ratio)}]
-  set height [expr {$core_area / $width}]
-  set taps [expr {($height / $row_height) * (ceil($width / $tap_distance) + 2)}]
-  set tap_area [expr {$taps * $tap_master_area}]
-  set core_area [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-}
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $macro_grid_x) * $macro_grid_x}]
-set core_height [expr {ceil($core_area / $core_width / $macro_grid_y) * $macro_grid_y}]
+set taps [expr {($core_height / $row_height) * (ceil($core_width / $tap_distance) + 2)}]
+set tap_area [expr {$taps * $tap_master_area}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 puts [format "outline: %d cells of %.1f um2 (scan flops add %.1f), macros %.1f um2, taps about %.1f um2" \
   $cell_count $cell_area $scan_growth $macro_area $tap_area]
-puts [format "outline: (%.1f + %.1f + %.1f) / %.2f = %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $tap_area $target_utilization \
-  [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}] \
-  $core_width $core_height $die_width $die_height]
+puts [format "outline: fixed core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2)" \
+  $core_width $core_height $core_area $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "outline: starting utilization %.1f%% of the fixed core (ceiling %.1f%%)" \
+  [expr {100.0 * $utilization}] [expr {100.0 * $utilization_ceiling}]]
+if {$utilization > $utilization_ceiling} {
+  puts [format "Error: the netlist needs %.1f%% of the fixed core, above the %.1f%% ceiling; the outline is fixed at RTL freeze and is not moved by the flow" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_ceiling}]]
+  exit 1
+}
 
 set core_x0 $core_margin
 set core_y0 $core_margin

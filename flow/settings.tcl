@@ -54,8 +54,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set repair_only_cells {*_ASAP7_75t_SL}
 
 # FLOORPLAN
-set target_utilization 0.52
-set aspect_ratio 1.4                        ;# west-east over north-south
+# The outline is fixed at RTL freeze (derivation in the plan, section Size and
+# outline): 52% starting utilization of the frozen netlist with scan flops,
+# taps and macros, 1.4 times wider than tall, on the macro grid.
+set core_width 170.208
+set core_height 123.120
+# A later netlist (repair, ECO, derivative) must still fit the fixed core.
+# Above this starting utilization placement and repair lose the room that
+# closure at 52% used, so the floorplan stops instead of moving the die.
+set utilization_ceiling 0.56
 set core_margin 2.16                        ;# die edge to core, a multiple of rows and M4 tracks
 set row_height 0.270
 set macro_grid_x 0.432                      ;# sites and M3/M5 tracks

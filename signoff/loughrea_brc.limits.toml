@@ -114,3 +114,8 @@ min = 4.0
 [[goal]]
 figure = "bench_marker_latency_spread_cycles"
 max = 0.0
+
+# OUTLINE FIXED AT RTL FREEZE: 52% starting utilization, 1.4:1, die 174.528 x 127.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 22242.0
