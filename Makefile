@@ -13,6 +13,7 @@ SDC_SHIFT     = constraints/$(TOP).shift.sdc
 SIGNOFF_CFG   = signoff/$(TOP).toml
 SCAN_STITCH  ?= 1
 SCAN_CHAINS   = $(PNR_DIR)/scan_chains.txt
+PYTHON_EXE   ?= /opt/eda/bin/python3
 
 # The repair after sign-off reads that run's parasitics
 SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -48,7 +49,7 @@ $(eval $(call stamp,pdn,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),)
 $(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
 $(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),))
 $(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
-$(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py flow/picture.tcl $(FLOW_COMMON),))
+$(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON),))
 $(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
 
 # SYNTHESIS
@@ -79,7 +80,6 @@ $(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
 finish: $(PNR_DIR)/6_final.gds
 $(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
 	$(call run_stage,finish,6_final)
-	$(call run_picture,$(PNR_DIR)/6_final.def,$(PNR_DIR)/6_final.png,$(PNR_DIR)/6_final_small.png)
 
 eco: $(PNR_DIR)/7_eco.odb
 $(PNR_DIR)/7_eco.odb: $(BUILD)/eco.inputs.sha256
@@ -146,10 +146,12 @@ clean:
 
 FORCE:
 
-# README PICTURE
-# The small layout picture in doc/ is generated from the final DEF; commit it with the run that made it.
+# PICTURES
+# The floorplan picture in doc/ is generated from the final DEF; commit it with the run that made it.
 picture: $(PNR_DIR)/6_final.gds
-	cp $(PNR_DIR)/6_final_small.png doc/layout.png
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
+	  --clock $(PNR_DIR)/clock_tree.png
+	cp $(PNR_DIR)/floorplan.png doc/layout.png
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at the slow and fast corners, netlist, parasitics and both modes' constraints.
