@@ -72,14 +72,6 @@ define run_stage
 	@grep -E 'worst setup slack|^Design area|^scan:' $(BUILD)/logs/$(2).log || true
 endef
 
-# Layout picture, drawn by OpenROAD from the DEF. A picture that fails stops nothing.
-define run_picture
-	@env FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) \
-	  $(if $(3),PICTURE_SMALL=$(abspath $(3))) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
-	  || echo "picture: not drawn, see $(BUILD)/logs/picture.log"
-endef
-
 # SIMULATION
 # The simulator (poppy) is reached through this hook, which the unit and scan scripts call too.
 SIM_HOOK = tools/simulate
