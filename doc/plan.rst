@@ -133,7 +133,7 @@ The latency from the elastic-buffer read of a word to the east pins, at delay 0,
 Floorplan
 ---------
 
-The outline is 1.4 times wider (west to east) than tall and is sized from the synthesized netlist for 52% utilization (cells, taps and macros over the core).
+The outline was fixed at RTL freeze, 1.4 times wider (west to east) than tall, at 52% starting utilization (cells, taps and macros over the core). The die is 174.528 x 127.440 um (22,242 um2) and the core 170.208 x 123.120 um, 2.16 um in from each edge. The locked limits bound the die area to that figure. Its derivation is in the size section below.
 
 - West edge: band A's ADC pins in the north half and band B's in the south half, each forwarded clock at the centre of its group, lanes in pin order. The capture flops are fenced in a 4.3 um column by their pins, and each band's two 32x46 macros are stacked just east of it, in a 16.2 um channel that holds the write logic. Their pins face west, toward the capture column, so that the forwarded-clock write paths stay short and inside the band's small local tree; the read data reach the core logic round the 6 um macro, which costs little against an 800 ps period.
 - Band A's read side, resampler and delay macro run west to east across the north half, band B's across the south half, with the mixer east of band B's delay. The crossover filters meet on the horizontal centre line near the east edge, and the merge and output registers line the east edge under the ``out_*`` pins.
@@ -157,12 +157,36 @@ Power and test
 Size
 ----
 
-The specification estimates about 50,000 placed instances. The first synthesis of the whole RTL (run 1 in ``runs/``) counted 60,551 cells with the planned 15-tap crossover, and about 71,000 placed instances with taps and clock and repair buffers. The crossover length is the trim the specification gives, so it is set to 11 taps, the shortest accepted length, which brought synthesis to 58,003 cells. The design still misses the estimate, by about 16% at synthesis and about 35% in placed instances, for reasons that are not word lengths:
+The specification estimates about 50,000 placed instances. The first synthesis of the whole RTL (run 1 in ``runs/``) counted 60,551 cells with the planned 15-tap crossover, and about 71,000 placed instances with taps and clock and repair buffers. The crossover length is the trim the specification gives, so it is set to 11 taps, the shortest accepted length, which brought synthesis to 58,003 cells, and 55,576 at RTL freeze. The design still misses the estimate, by about 11% at synthesis and about 31% in placed instances, for reasons that are not word lengths:
 
 - 11,700 cells are inverters behind the scan flops, whose only output is inverting, because every register keeps its polarity for register-by-register equivalence.
 - The eight Farrow units with their window muxes take 25,500 cells, and the mixer 11,200 with its four 1024-entry cosine tables (the 12-bit table phase that the error budget asks for) and the prepared restart weights.
 
-The planned size is therefore corrected to about 58,000 synthesized cells and 68,000 placed instances, well inside the ceiling of 100,000 in the locked limits. The outline follows from the netlist at 52% utilization: a core of 172.4 x 123.1 um and a die of 176.7 x 127.4 um (run 3).
+The planned size is therefore corrected to about 55,600 synthesized cells and 65,300 placed instances, well inside the ceiling of 100,000 in the locked limits. The signed-off layout (run 10) has 55,576 synthesized cells and 65,347 placed instances, taps, fill and decap excluded.
+
+The outline was derived once from the frozen netlist and is now fixed in the floorplan settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 55,576 cells, each flop counted as the scan flop that replaces it
+     - 8,869.3
+   * - of which the growth from the scan swap
+     - 815.6
+   * - nine register-file macros
+     - 1,719.4
+   * - tap cells (rows of 0.27 um, a tap every 25 um)
+     - 119.7
+   * - total at 52% utilization
+     - 20,593
+   * - core, 1.4:1 rounded up to the macro grid (0.432 um across, 2.16 um up): 170.208 x 123.120 um
+     - 20,956
+   * - die, with a 2.16 um margin: 174.528 x 127.440 um
+     - 22,242
+
+The frozen netlist fills 51.1% of the fixed core. The floorplan stage prints the starting utilization of every later netlist against the fixed core and stops above 56%. Placement, the clock tree and repair add about 4 points (55% after routing on run 10), and the legalizer starts to move cells far once the final density passes 60% in this kit, so a netlist above 56% needs a new outline rather than a quieter flow.
 
 RTL freeze
 ----------
