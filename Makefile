@@ -27,7 +27,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+.PHONY: worst-paths picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -164,6 +164,16 @@ views: $(PNR_DIR)/6_final.gds
 	$(call run_stage,views,views_fast,VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR)/$(TOP).views.sdc))
 	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+
+# WORST PATHS
+# The worst paths by kind at SS (setup) and FF (hold) in both modes, from the sign-off run's parasitics.
+worst-paths: $(CHECK_DB)
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	python3 scripts/worst_paths.py $(BUILD)/worst_paths > $(BUILD)/worst_paths/summary.txt
+	@cat $(BUILD)/worst_paths/summary.txt
 
 # OWN CHECKS
 # The targets that the sign-off command does not measure, on the final layout with the sign-off run's

@@ -1,0 +1,53 @@
+# Worst paths of the final layout by kind, at one corner and mode, from the sign-off run's parasitics.
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+
+set corner $::env(PATHS_CORNER)
+set out_dir $::env(PATHS_OUT)
+file mkdir $out_dir
+
+# SESSION
+read_lef $::tech_lef
+foreach lef [concat $::cell_lefs $::macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat [corner_libs [dict get $::corners $corner]] $::macro_libs] {
+  read_liberty $lib
+}
+read_db $::env(PATHS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+read_spef $::env(PATHS_SPEF)
+
+# GROUPS
+set macros [get_cells -hierarchical -filter "ref_name=~fakeregfile_*"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction==input"]
+set macro_outputs [get_pins -of_objects $macros -filter "direction==output"]
+set flop_clocks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"]
+set flop_data [all_registers -edge_triggered -data_pins]
+set loop [get_cells u_resampler_*.u_phase.frac*]
+if {[llength $macros] != 9 || [llength $flop_data] == 0 || [llength $loop] == 0} {
+  puts "Error: expected 9 macros, registers and the accumulator registers; found [llength $macros], [llength $flop_data], [llength $loop]"
+  exit 1
+}
+
+set groups [dict create]
+dict set groups register [list -from $flop_clocks -through [all_registers -edge_triggered -output_pins] -to $flop_data]
+dict set groups macro_read [list -through $macro_outputs]
+dict set groups macro_write [list -to $macro_inputs]
+dict set groups input_port [list -from [all_inputs -no_clocks]]
+dict set groups output_port [list -to [all_outputs]]
+dict set groups loop [list -from $loop -to $loop]
+dict set groups all {}
+
+# REPORTS
+# One JSON report per group and side, five paths with distinct ends; the crossings are picked out of the
+# register and port groups afterwards by their clocks.
+foreach side {max min} {
+  dict for {name filter} $groups {
+    set file $out_dir/${name}_$side.json
+    report_checks -path_delay $side -group_path_count 40 -endpoint_path_count 1 -format json {*}$filter > $file
+    report_checks -path_delay $side -group_path_count 2 -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {input_pin fanout} -digits 1 {*}$filter > $out_dir/${name}_$side.rpt
+  }
+}
+puts "worst paths: $corner, reports in $out_dir"
