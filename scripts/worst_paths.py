@@ -12,12 +12,15 @@ import json
 import sys
 from pathlib import Path
 
-GROUPS = ("register", "macro_read", "macro_write", "input_port", "output_port", "loop", "all")
-KINDS = ("all", "core register", "forwarded-clock register", "ring register", "crossing max delay",
-         "macro read", "macro write", "input port", "output port", "accumulator loop")
+GROUPS = ("register", "scan", "macro_read", "macro_write", "input_port", "output_port", "loop", "all")
+KINDS = ("all", "scan shift path", "core register", "forwarded-clock register", "ring register", "crossing max delay",
+         "macro read", "macro write", "ADC input port", "other input port", "scan input port", "output port",
+         "accumulator loop")
 
 
 def kind_of(group, check):
+    if group == "scan":
+        return "scan shift path"
     if group == "loop":
         return "accumulator loop"
     if group == "macro_read":
@@ -25,11 +28,20 @@ def kind_of(group, check):
     if group == "macro_write":
         return "macro write"
     if group == "input_port":
-        return "input port"
+        start = check["startpoint"]
+        if start.startswith("adc_"):
+            return "ADC input port"
+        return "scan input port" if start.startswith(("scan_", "test_mode")) else "other input port"
     if group == "output_port":
         return "output port"
     if group == "all":
         return "all"
+    if check["endpoint"].endswith("/SI"):
+        return "scan shift path"
+    if ".u_macro/" in check["endpoint"]:
+        return "macro write"
+    if ".u_macro/" in check["startpoint"]:
+        return "macro read"
     if check["path_group"] == "path delay" or check.get("source_clock") != check.get("target_clock", check.get("source_clock")):
         return "crossing max delay"
     return {"core_clk": "core register", "ring_clk": "ring register"}.get(check.get("source_clock"), "forwarded-clock register")

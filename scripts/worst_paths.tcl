@@ -23,20 +23,35 @@ set macros [get_cells -hierarchical -filter "ref_name=~fakeregfile_*"]
 set macro_inputs [get_pins -of_objects $macros -filter "direction==input"]
 set macro_outputs [get_pins -of_objects $macros -filter "direction==output"]
 set flop_clocks [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"]
-set flop_data [all_registers -edge_triggered -data_pins]
+set flop_data {}
+set scan_data {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    lappend scan_data $pin
+  } else {
+    lappend flop_data $pin
+  }
+}
 set loop [get_cells u_resampler_*.u_phase.frac*]
-if {[llength $macros] != 9 || [llength $flop_data] == 0 || [llength $loop] == 0} {
-  puts "Error: expected 9 macros, registers and the accumulator registers; found [llength $macros], [llength $flop_data], [llength $loop]"
+if {[llength $macros] != 9 || [llength $flop_data] == 0 || [llength $scan_data] == 0 || [llength $loop] == 0} {
+  puts "Error: expected 9 macros, register and scan inputs and the accumulator registers; found [llength $macros], [llength $flop_data], [llength $scan_data], [llength $loop]"
   exit 1
 }
 
 set groups [dict create]
 dict set groups register [list -from $flop_clocks -through [all_registers -edge_triggered -output_pins] -to $flop_data]
+dict set groups scan [list -from $flop_clocks -to $scan_data]
 dict set groups macro_read [list -through $macro_outputs]
 dict set groups macro_write [list -to $macro_inputs]
 dict set groups input_port [list -from [all_inputs -no_clocks]]
 dict set groups output_port [list -to [all_outputs]]
-dict set groups loop [list -from $loop -to $loop]
+set loop_data {}
+foreach pin [get_pins -of_objects $loop -filter "direction==input"] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend loop_data $pin
+  }
+}
+dict set groups loop [list -from $loop -to $loop_data]
 dict set groups all {}
 
 # REPORTS
