@@ -1,6 +1,11 @@
-include = "signoff/loughrea_brc.limits.toml"
+include = ["signoff/loughrea_brc.limits.toml", "signoff/feed_$feed.toml"]
 design = "design.json"
 patience = 3
+
+# Supply feed points of the drop analysis (scripts/feed_points.py writes them). The block is signed off on
+# 16 um bumps at 43.2 x 42 um per rail; -D feed=NAME runs the analysis on a coarser chip grid.
+[vars]
+feed = "bumps"
 
 [files]
 synth = "build/synth/loughrea_brc.v"
@@ -58,36 +63,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# POWER
-# Supply bumps of 16 um on the M9 straps: VDD every 43.2 um across and 42 um up, VSS on the same pitch
-# between them, so that neighbouring bumps of the two nets stand 22 um apart. Each bump is five points along
-# its strap, 3 um apart.
-[power]
-sources.VDD = [
-  ["M9", 17.96, 16.0], ["M9", 17.96, 19.0], ["M9", 17.96, 22.0], ["M9", 17.96, 25.0], ["M9", 17.96, 28.0],
-  ["M9", 17.96, 58.0], ["M9", 17.96, 61.0], ["M9", 17.96, 64.0], ["M9", 17.96, 67.0], ["M9", 17.96, 70.0],
-  ["M9", 17.96, 100.0], ["M9", 17.96, 103.0], ["M9", 17.96, 106.0], ["M9", 17.96, 109.0], ["M9", 17.96, 112.0],
-  ["M9", 61.16, 16.0], ["M9", 61.16, 19.0], ["M9", 61.16, 22.0], ["M9", 61.16, 25.0], ["M9", 61.16, 28.0],
-  ["M9", 61.16, 58.0], ["M9", 61.16, 61.0], ["M9", 61.16, 64.0], ["M9", 61.16, 67.0], ["M9", 61.16, 70.0],
-  ["M9", 61.16, 100.0], ["M9", 61.16, 103.0], ["M9", 61.16, 106.0], ["M9", 61.16, 109.0], ["M9", 61.16, 112.0],
-  ["M9", 104.36, 16.0], ["M9", 104.36, 19.0], ["M9", 104.36, 22.0], ["M9", 104.36, 25.0], ["M9", 104.36, 28.0],
-  ["M9", 104.36, 58.0], ["M9", 104.36, 61.0], ["M9", 104.36, 64.0], ["M9", 104.36, 67.0], ["M9", 104.36, 70.0],
-  ["M9", 104.36, 100.0], ["M9", 104.36, 103.0], ["M9", 104.36, 106.0], ["M9", 104.36, 109.0], ["M9", 104.36, 112.0],
-  ["M9", 147.56, 16.0], ["M9", 147.56, 19.0], ["M9", 147.56, 22.0], ["M9", 147.56, 25.0], ["M9", 147.56, 28.0],
-  ["M9", 147.56, 58.0], ["M9", 147.56, 61.0], ["M9", 147.56, 64.0], ["M9", 147.56, 67.0], ["M9", 147.56, 70.0],
-  ["M9", 147.56, 100.0], ["M9", 147.56, 103.0], ["M9", 147.56, 106.0], ["M9", 147.56, 109.0], ["M9", 147.56, 112.0]
-]
-sources.VSS = [
-  ["M9", 25.76, 37.0], ["M9", 25.76, 40.0], ["M9", 25.76, 43.0], ["M9", 25.76, 46.0], ["M9", 25.76, 49.0],
-  ["M9", 25.76, 79.0], ["M9", 25.76, 82.0], ["M9", 25.76, 85.0], ["M9", 25.76, 88.0], ["M9", 25.76, 91.0],
-  ["M9", 68.96, 37.0], ["M9", 68.96, 40.0], ["M9", 68.96, 43.0], ["M9", 68.96, 46.0], ["M9", 68.96, 49.0],
-  ["M9", 68.96, 79.0], ["M9", 68.96, 82.0], ["M9", 68.96, 85.0], ["M9", 68.96, 88.0], ["M9", 68.96, 91.0],
-  ["M9", 112.16, 37.0], ["M9", 112.16, 40.0], ["M9", 112.16, 43.0], ["M9", 112.16, 46.0], ["M9", 112.16, 49.0],
-  ["M9", 112.16, 79.0], ["M9", 112.16, 82.0], ["M9", 112.16, 85.0], ["M9", 112.16, 88.0], ["M9", 112.16, 91.0],
-  ["M9", 155.36, 37.0], ["M9", 155.36, 40.0], ["M9", 155.36, 43.0], ["M9", 155.36, 46.0], ["M9", 155.36, 49.0],
-  ["M9", 155.36, 79.0], ["M9", 155.36, 82.0], ["M9", 155.36, 85.0], ["M9", 155.36, 88.0], ["M9", 155.36, 91.0]
-]
 
 # CROSSINGS
 [[crossing]]
