@@ -27,7 +27,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: worst-paths picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+.PHONY: release worst-paths picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -130,13 +130,23 @@ early: place
 	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 # Every part runs, and the target fails at the end if any part failed.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 10
+
 signoff: finish
 	@status=0; \
-	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# The release run: the whole sign-off with the release bars (no open item, the slow faults too) and a new
+# record, the own checks, the worst paths and then every hand-off view.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) worst-paths
+	$(MAKE) views
 
 model:
 	python3 model/brc_model.py
