@@ -1,7 +1,7 @@
 Run 11: what limits the signed-off layout
 =========================================
 
-Run 11 rebuilt the layout from an empty build folder at commit 871db28, with the outline fixed in the settings, at 8 threads. Its routed DEF has the same content as run 10's, so the paths below are those of the signed-off layout. They come from ``make worst-paths`` (``scripts/worst_paths.tcl`` and ``scripts/worst_paths.py``), which times the final database with the sign-off run's extracted parasitics and the project's constraints, setup at SS and hold at FF, and classes each path by kind. Its worst setup and hold slack equal the sign-off reports' to 0.1 ps (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of the sign-off run), from which the excerpts below are taken.
+Run 11 rebuilt the layout from an empty build folder at commit 871db28, with the outline fixed in the settings, at 8 threads. Its sign-off gave SIGNOFF PASS with every recorded figure equal to run 10's (wire length, cell area, slacks, power), so the paths below are those of the signed-off layout. They come from ``make worst-paths`` (``scripts/worst_paths.tcl`` and ``scripts/worst_paths.py``), which times the final database with the sign-off run's extracted parasitics and the project's constraints, setup at SS and hold at FF, and classes each path by kind. Its worst setup and hold slack equal the sign-off reports' to 0.1 ps (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of the sign-off run), from which the excerpts below are taken.
 
 In the tables, depth counts cells on the data path, wire is the sum of the net delays, and skew is the capture clock's arrival minus the launch clock's (negative hurts setup and helps hold). Times are in ps. Paths through a register file carry the 10% derate on its typical-only view.
 

@@ -129,7 +129,7 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 9,733 (sign-off)
    * - 11
      - 871db28, empty build folder, 8 threads
-     - outline as fixed numbers; routed DEF the same as run 10's
+     - outline as fixed numbers; every sign-off figure equal to run 10's
      - GDS, sign-off PASS (28 checks), own checks pass; worst paths in ``run11_worst_paths.rst``
      - 15.4 (sign-off)
      - 0
