@@ -26,7 +26,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+.PHONY: picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -86,6 +86,16 @@ $(PNR_DIR)/7_eco.odb: $(BUILD)/eco.inputs.sha256
 	$(call run_stage,eco,7_eco,SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST)))
 	@grep -E '^eco' $(BUILD)/logs/7_eco.log
 
+# The ECO stage on a damaged copy of the signed-off layout, in a build folder of its own. The copy keeps every
+# wire, so the sign-off run's parasitics still fit it.
+ECO_TRIAL = $(BUILD)/eco_trial
+
+eco-trial: $(PNR_DIR)/6_final.odb
+	$(call run_check_script,tests/faults/eco_damage.tcl,eco_damage,DAMAGE_DB=$(abspath $(PNR_DIR)/6_final.odb) \
+	  DAMAGE_OUT=$(abspath $(ECO_TRIAL)/pnr) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+	  SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST)))
+	@grep -E '^(damage|damaged):' $(BUILD)/logs/eco_damage.log
+	$(MAKE) eco BUILD=$(ECO_TRIAL) SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST))
 
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and each layout netlist against the synthesized one,
