@@ -49,7 +49,7 @@ $(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(S
 $(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),))
 $(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py flow/picture.tcl $(FLOW_COMMON),))
-$(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl flow/modes.tcl flow/eco_timing.tcl $(SDC_SHIFT) $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
+$(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl flow/modes.tcl flow/extract.tcl flow/def_nets.py $(SDC_SHIFT) $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)

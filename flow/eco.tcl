@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+write_def $report_dir/7_eco_start.def
 remove_fillers
 global_route -start_incremental
 
@@ -232,7 +233,7 @@ report_slack "eco edited, new wires not yet routed" $fail_below
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Only cells whose outline or pins differ from before may move. A swap of threshold voltage keeps both and
-# stays where it is, wires included.
+# stays where it is.
 proc footprint {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -286,8 +287,9 @@ foreach inst [$block getInsts] {
 }
 
 # WIRES OF CHANGED PINS
+# The nets of a swapped cell are routed again too, because the router takes new access points to its pins.
 set touched [dict create]
-foreach inst [lsort -unique [concat $moving $moved]] {
+foreach inst [lsort -unique [concat $added $resized $moved]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -317,7 +319,7 @@ if {[slvt_share] > $::slvt_limit} {
 save_stage 7_eco
 
 # SUMMARY
-puts [format "eco: %d cells changed (%d added, %d resized), %d cells moved, %d nets routed again" \
+puts [format "eco: %d cells changed (%d added, %d resized), %d cells moved, wires of %d nets taken off and routed again" \
   [expr {[llength $added] + [llength $resized]}] [llength $added] [llength $resized] \
   [llength [lsort -unique [concat $moving $moved]]] [dict size $touched]]
 foreach inst $resized {
@@ -327,15 +329,23 @@ foreach inst $added {
   puts "eco added: [$inst getName] [[$inst getMaster] getName]"
 }
 foreach name [concat $setup_left $hold_left] {
-  puts "eco: $name still fails"
+  puts "eco: $name still fails after the edits"
 }
 
+# The router may also move wires of neighbouring nets, so the wiring is compared net by net.
+exec python3 $flow_dir/def_nets.py $report_dir/7_eco_start.def $pnr_dir/7_eco.def > $report_dir/7_eco_nets.txt
+puts [lindex [split [exec cat $report_dir/7_eco_nets.txt] \n] 0]
+
 # TIMING AFTER
-# The layout is extracted again as the sign-off run extracts it, in a session of the open timer.
-set ::env(ECO_DEF) $pnr_dir/7_eco.def
-set ::env(ECO_SPEF) $pnr_dir/7_eco.spef
-exec openroad -exit -no_init $flow_dir/eco_timing.tcl >@ stdout 2>@ stderr
+# The routed layout is extracted again by the open tool that the sign-off run extracts with, which gives the
+# sign-off run's parasitics to the byte on the signed-off layout, and timed here as before.
+set ::env(EXTRACT_DEF) $pnr_dir/7_eco.def
+set ::env(EXTRACT_SPEF) $pnr_dir/7_eco.spef
+exec openroad -exit -no_init $flow_dir/extract.tcl >@ stdout 2>@ stderr
+read_parasitics $pnr_dir/7_eco.spef $pnr_dir/7_eco.spef
+lassign [report_slack "eco after, extracted" $fail_below] setup_after hold_after
 puts [format "eco: run time %d s" [expr {[clock seconds] - $start_time}]]
-if {[llength $setup_left] + [llength $hold_left] > 0} {
-  error "[expr {[llength $setup_left] + [llength $hold_left]}] ends still fail"
+set left [expr {[dict size $setup_after] + [dict size $hold_after]}]
+if {$left > 0} {
+  error "$left ends still fail after the ECO"
 }

@@ -56,6 +56,10 @@ proc report_slack {label limit} {
         [slack_text $setup] [slack_text $hold]]
     }
   }
+  # A session without clocks or constraints would pass every end.
+  if {[llength [all_clocks]] == 0 || [worst_slack -max] > 1e5 || [worst_slack -min] > 1e5} {
+    error "$label: timing is not constrained"
+  }
   set setup_ends [failing_ends max $limit]
   set hold_ends [failing_ends min $limit]
   puts [format "%s: %d setup ends and %d hold ends below %.0f ps, worst setup %.1f ps, worst hold %.1f ps" \
