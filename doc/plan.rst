@@ -169,6 +169,11 @@ RTL freeze
 
 The RTL is frozen at commit 9471c73, after the first whole sign-off runs. Later RTL changes need a reason from a report, a review or a failing test.
 
+Changes after sign-off
+----------------------
+
+A signed-off layout is changed only by the ECO stage (``make eco``), which times the routed database in both modes at both corners with the sign-off run's parasitics. It touches only ends whose setup or hold slack is below zero: a failing setup end is mended by sizing cells on its worst path, a failing hold pin by a delay cell in front of it, and an edit is kept only if no other end starts to fail. Each mended end is taken to 5 ps, because its edited nets have no extracted wires until they are routed again. Unchanged cells stay locked while new and resized cells are legalized, and only the nets of changed or moved cells are routed again. The result is written as ``7_eco`` beside ``6_final``, extracted again and timed, and the stage fails if any end is still below zero. With nothing failing, the layout is written unchanged.
+
 Budgets
 -------
 
