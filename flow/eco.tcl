@@ -60,7 +60,7 @@ if {[dict size $failing] == 0} {
   puts "eco: nothing fails, 0 cells changed, 0 nets routed again, layout unchanged"
   save_stage 7_eco
   puts [format "eco: run time %d s" [expr {[clock seconds] - $start_time}]]
-  return
+  exit 0
 }
 
 # LAYOUT AS IT STANDS
