@@ -27,7 +27,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: release worst-paths picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+.PHONY: release worst-paths picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -50,7 +50,7 @@ $(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(S
 $(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),))
 $(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON),))
-$(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
+$(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl flow/modes.tcl flow/extract.tcl flow/def_nets.py $(SDC_SHIFT) $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -84,6 +84,18 @@ $(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
 eco: $(PNR_DIR)/7_eco.odb
 $(PNR_DIR)/7_eco.odb: $(BUILD)/eco.inputs.sha256
 	$(call run_stage,eco,7_eco,SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST)))
+	@grep -E '^eco' $(BUILD)/logs/7_eco.log
+
+# The ECO stage on a damaged copy of the signed-off layout, in a build folder of its own. The copy keeps every
+# wire, so the sign-off run's parasitics still fit it.
+ECO_TRIAL = $(BUILD)/eco_trial
+
+eco-trial: $(PNR_DIR)/6_final.odb
+	$(call run_check_script,tests/faults/eco_damage.tcl,eco_damage,DAMAGE_DB=$(abspath $(PNR_DIR)/6_final.odb) \
+	  DAMAGE_OUT=$(abspath $(ECO_TRIAL)/pnr) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+	  SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST)))
+	@grep -E '^(damage|damaged):' $(BUILD)/logs/eco_damage.log
+	$(MAKE) eco BUILD=$(ECO_TRIAL) SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST))
 
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and each layout netlist against the synthesized one,
