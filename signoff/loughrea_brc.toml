@@ -6,11 +6,12 @@ patience = 3
 # 16 um bumps at 43.2 x 42 um per rail; -D feed=NAME runs the analysis on a coarser chip grid.
 [vars]
 feed = "bumps"
+layout = "build/pnr/6_final"                # -D layout=... judges another routed database, such as an ECO trial's
 
 [files]
 synth = "build/synth/loughrea_brc.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
