@@ -1357,9 +1357,11 @@ module loughrea_brc_tb;
     int spread;
     int lowest;
     int highest;
+    int released;
     ring_write(REG_TB_RELEASE, 16'd40);
     bring_up(30);
     wait_start_marker(700);
+    $display("START 0: first release, marker latency %0d core cycles", marker_latencies[$]);
     for (int index = 0; index < 8; index++) begin
       if (cycle % SYNC_PERIOD > 75)
         wait_counter(0);
@@ -1370,7 +1372,10 @@ module loughrea_brc_tb;
       shift_fclk(1, (index % 3 == 0) ? -60 : 50);
       #(core_period * (index % 5) + 250);
       core_reset_release();
+      released = cycle;
       wait_start_marker(400);
+      $display("START %0d: release at cycle %0d, fclk_a moved %0d ps, fclk_b %0d ps, marker latency %0d core cycles",
+               index + 1, released, (index % 2 == 0) ? 70 : -90, (index % 3 == 0) ? -60 : 50, marker_latencies[$]);
     end
     wait_cycles(50);
     lowest = 1 << 30;
