@@ -26,7 +26,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
+.PHONY: picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -151,18 +151,6 @@ FORCE:
 picture: $(PNR_DIR)/6_final.gds
 	cp $(PNR_DIR)/6_final_small.png doc/layout.png
 
-# HAND-OFF VIEWS
-# LEF abstract, Liberty at the slow and fast corners, netlist, parasitics and both modes' constraints.
-VIEW_DIR = $(BUILD)/views
-
-views: $(PNR_DIR)/6_final.gds
-	@mkdir -p $(VIEW_DIR)
-	grep -v set_driving_cell $(SDC_FUNC) > $(VIEW_DIR)/$(TOP).views.sdc
-	$(call run_stage,views,views_slow,VIEW_CORNER=slow VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR)/$(TOP).views.sdc))
-	$(call run_stage,views,views_fast,VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_SDC=$(abspath $(VIEW_DIR)/$(TOP).views.sdc))
-	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
-
 # OWN CHECKS
 # The targets that the sign-off command does not measure, on the final layout with the sign-off run's
 # parasitics: per-lane capture timing, clock trees, SLVT share and the accumulator loop at both corners,
@@ -176,7 +164,7 @@ checks: lane-skew clock-checks latency xcheck floorplan-check
 lane-skew: $(CHECK_DB)
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_slow,LANE_CORNER=slow LANE_OUT=$(abspath $(BUILD)/lane_skew/slow) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_SLOW)))
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_fast,LANE_CORNER=fast LANE_OUT=$(abspath $(BUILD)/lane_skew/fast) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_FAST)))
-	python3 scripts/lane_skew.py $(BUILD)/lane_skew/slow $(BUILD)/lane_skew/fast
+	python3 scripts/lane_skew.py $(BUILD)/lane_skew/slow $(BUILD)/lane_skew/fast | tee $(BUILD)/lane_skew/lane_skew.txt
 
 clock-checks: $(CHECK_DB)
 	@mkdir -p $(BUILD)/clock_checks
@@ -192,6 +180,84 @@ xcheck: $(PNR_DIR)/6_final.gds
 
 floorplan-check: $(CHECK_DB)
 	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --chains $(SCAN_CHAINS)
+
+# HAND-OFF VIEWS
+# From the final database and the sign-off run's parasitics: database, DEF, GDS, LEF abstract, netlist, SPEF,
+# plain constraints of each mode at each corner, and a Liberty model of each mode at each corner. Each view is
+# then read back: the plain constraints against the project's, and the LEF and Liberty in a wrapper.
+VIEW_DIR     = $(BUILD)/views
+HANDOFF_WORK = $(BUILD)/handoff
+VIEW_CHECK   = $(BUILD)/views_check
+VIEW_MODES   = func shift
+SDC_OF_func  = $(SDC_FUNC)
+SDC_OF_shift = $(SDC_SHIFT)
+PROCESS_OF_slow = SS
+PROCESS_OF_fast = FF
+HANDOFF_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEW_DIR)/$(TOP).$(mode).$(PROCESS_OF_$(corner)).sdc))
+VIEW_LIBS    = $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib $(VIEW_DIR)/$(TOP).shift.SS.lib $(VIEW_DIR)/$(TOP).shift.FF.lib
+
+# $(1): mode, $(2): corner, $(3): step
+handoff_env = HANDOFF_STEP=$(3) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(abspath $(SDC_OF_$(1))) \
+  HANDOFF_DB=$(abspath $(CHECK_DB)) HANDOFF_SPEF=$(abspath $(SPEF_OF_$(2))) HANDOFF_OUT=$(abspath $(HANDOFF_WORK)) \
+  HANDOFF_RESULT=$(abspath $(VIEW_DIR)/$(TOP).$(1).$(PROCESS_OF_$(2)).sdc)
+
+define handoff_rule
+$(VIEW_DIR)/$(TOP).$(1).$(PROCESS_OF_$(2)).sdc: $(CHECK_DB) $(SDC_OF_$(1)) $(SPEF_OF_$(2)) scripts/handoff_sdc.tcl scripts/port_timing.tcl
+	@mkdir -p $(VIEW_DIR)
+	$$(call run_check_script,scripts/handoff_sdc.tcl,handoff_project_$(1)_$(PROCESS_OF_$(2)),$$(call handoff_env,$(1),$(2),project))
+	$$(call run_check_script,scripts/handoff_sdc.tcl,handoff_plain_$(1)_$(PROCESS_OF_$(2)),$$(call handoff_env,$(1),$(2),plain))
+	$$(call run_check_script,scripts/handoff_sdc.tcl,handoff_check_$(1)_$(PROCESS_OF_$(2)),$$(call handoff_env,$(1),$(2),check))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(eval $(call handoff_rule,$(mode),$(corner)))))
+
+$(VIEW_DIR)/handoff_sdc.txt: $(HANDOFF_SDCS) scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py $(HANDOFF_WORK) $(BUILD)/logs --table $@
+
+# $(1): mode, $(2): corner, $(3): Liberty model
+define view_rule
+$(3): $(CHECK_DB) $(VIEW_DIR)/$(TOP).$(1).$(PROCESS_OF_$(2)).sdc $(SPEF_OF_$(2)) flow/views.tcl
+	$$(call run_stage,views,views_$(1)_$(PROCESS_OF_$(2)),VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	  VIEW_SPEF=$(abspath $(SPEF_OF_$(2))) VIEW_SDC=$(abspath $(VIEW_DIR)/$(TOP).$(1).$(PROCESS_OF_$(2)).sdc))
+endef
+$(eval $(call view_rule,func,slow,$(VIEW_DIR)/$(TOP).SS.lib))
+$(eval $(call view_rule,func,fast,$(VIEW_DIR)/$(TOP).FF.lib))
+$(eval $(call view_rule,shift,slow,$(VIEW_DIR)/$(TOP).shift.SS.lib))
+$(eval $(call view_rule,shift,fast,$(VIEW_DIR)/$(TOP).shift.FF.lib))
+
+# The wrapper times the LEF abstract and each Liberty model with the plain constraints of its mode and corner.
+$(VIEW_CHECK)/wrapper.v: $(VIEW_DIR)/$(TOP).SS.lib scripts/wrapper_netlist.py
+	@mkdir -p $(VIEW_CHECK)
+	python3 scripts/wrapper_netlist.py $(VIEW_DIR)/$(TOP).v $@
+
+# $(1): mode, $(2): corner, $(3): Liberty model
+define view_check_rule
+$(VIEW_CHECK)/$(1).$(PROCESS_OF_$(2)).ports: $(3) $(VIEW_CHECK)/wrapper.v $(VIEW_DIR)/$(TOP).$(1).$(PROCESS_OF_$(2)).sdc scripts/views_check.tcl scripts/port_timing.tcl
+	$$(call run_check_script,scripts/views_check.tcl,views_check_$(1)_$(PROCESS_OF_$(2)),CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+	  VIEW_DIR=$(abspath $(VIEW_DIR)) CHECK_OUT=$(abspath $(VIEW_CHECK)) CHECK_WRAPPER=$(abspath $(VIEW_CHECK)/wrapper.v) \
+	  CHECK_SDC=$(abspath $(VIEW_DIR)/$(TOP).$(1).$(PROCESS_OF_$(2)).sdc))
+endef
+$(eval $(call view_check_rule,func,slow,$(VIEW_DIR)/$(TOP).SS.lib))
+$(eval $(call view_check_rule,func,fast,$(VIEW_DIR)/$(TOP).FF.lib))
+$(eval $(call view_check_rule,shift,slow,$(VIEW_DIR)/$(TOP).shift.SS.lib))
+$(eval $(call view_check_rule,shift,fast,$(VIEW_DIR)/$(TOP).shift.FF.lib))
+
+VIEW_PORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEW_CHECK)/$(mode).$(PROCESS_OF_$(corner)).ports))
+$(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
+	python3 scripts/views_compare.py $(HANDOFF_WORK) $(VIEW_CHECK) --table $@
+
+# Copies of the layout, and the parasitics of the sign-off run itself. No text view may name the router.
+views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timing.txt lane-skew reset-latency
+	cp $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(TOP).odb
+	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(SPEF_SLOW) $(VIEW_DIR)/$(TOP).SS.spef
+	cp $(SPEF_FAST) $(VIEW_DIR)/$(TOP).FF.spef
+	cp $(BUILD)/lane_skew/lane_skew.txt $(BUILD)/reset_latency/reset_latency.txt $(VIEW_DIR)/
+	@if grep -il '$(PNR_TOOL)' $(VIEW_DIR)/*.lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/*.v $(VIEW_DIR)/*.def; then \
+	  echo "views: the files above name the router"; exit 1; fi
+	@ls -l $(VIEW_DIR)
+
+reset-latency:
+	BUILD_DIR=$(abspath $(BUILD)/reset_latency) scripts/reset_latency.sh
 
 # CONTINUOUS INTEGRATION
 ci:
