@@ -20,6 +20,9 @@ proc fail {message} {
 # The buffer library serves the constraints' port drivers, and the macros' libraries their derate lines.
 read_lef $::tech_lef
 read_lef [lindex $::cell_lefs 0]
+foreach lef $::macro_lefs {
+  read_lef $lef
+}
 read_lef $view_dir/$::top.lef
 set model [expr {$mode eq "func" ? "$view_dir/$::top.$process.lib" : "$view_dir/$::top.$mode.$process.lib"}]
 read_liberty $model
