@@ -120,3 +120,33 @@ scheme = "qualified"
 from = ["u_cfg_cross.counts_held"]
 to = ["u_cfg_cross.counts_ring"]
 reason = "multi-bit status held in the core and taken by the ring only after the synchronized acknowledge of its own request"
+
+# HAND-OFF VIEWS
+# The committed views equal the ones that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/loughrea_brc.lef"
+built = "build/views/loughrea_brc.lef"
+
+[[rebuilt]]
+committed = "views/loughrea_brc.SS.lib"
+built = "build/views/loughrea_brc.SS.lib"
+
+[[rebuilt]]
+committed = "views/loughrea_brc.FF.lib"
+built = "build/views/loughrea_brc.FF.lib"
+
+[[rebuilt]]
+committed = "views/loughrea_brc.func.SS.sdc"
+built = "build/views/loughrea_brc.func.SS.sdc"
+
+[[rebuilt]]
+committed = "views/loughrea_brc.func.FF.sdc"
+built = "build/views/loughrea_brc.func.FF.sdc"
+
+[[rebuilt]]
+committed = "views/loughrea_brc.shift.SS.sdc"
+built = "build/views/loughrea_brc.shift.SS.sdc"
+
+[[rebuilt]]
+committed = "views/loughrea_brc.shift.FF.sdc"
+built = "build/views/loughrea_brc.shift.FF.sdc"
