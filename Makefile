@@ -257,7 +257,7 @@ views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timi
 	@ls -l $(VIEW_DIR)
 
 reset-latency:
-	BUILD_DIR=$(abspath $(BUILD)/reset_latency) scripts/reset_latency.sh
+	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(BUILD)/reset_latency) scripts/reset_latency.sh
 
 # CONTINUOUS INTEGRATION
 ci:
