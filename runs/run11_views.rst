@@ -43,7 +43,21 @@ Views
      - 2,981, 2,238, 1,620 and 708
      - the reports below
 
-Each Liberty model is written in a session with one corner and one mode loaded, from the plain constraints of that corner and mode without their ``set_driving_cell`` lines. The LEF abstract, the Liberty files at SS and FF of the functional mode and the four constraint files are committed in ``views/`` and listed under ``[[rebuilt]]`` in the sign-off configuration. Each begins with a line that names its generator, and the writers' own banner line, which names the router, is dropped, so none of them names a tool.
+Each Liberty model is written in a session with one corner and one mode loaded, from the plain constraints of that corner and mode without their ``set_driving_cell`` lines. The LEF abstract, the Liberty files at SS and FF of the functional mode and the four constraint files are committed in ``views/`` and listed under ``[[rebuilt]]`` in the sign-off configuration. Each begins with a line that names its generator, and the writers' own banner line, which names the router, is dropped. The target fails if any text view still names the router, which was seen once on a DEF given that line back.
+
+The scripts' own lines from the run's logs:
+
+::
+
+    views: 16 M9 straps of VDD                                              (views_func_SS.log)
+    views: 20 M8 straps of VDD
+    views: 21 M8 straps of VSS
+    handoff: 238 port delays resolved, 48 from the reference pin's arrival alone   (handoff_plain_func_SS.log)
+    handoff: 602 port delays resolved, 0 from the reference pin's arrival alone    (handoff_plain_shift_SS.log)
+    views: 307 signal pins in the LEF abstract, 307 in the Liberty model    (views_check_*.log)
+    HANDOFF SDC PASS
+    VIEWS TIMING PASS
+    LANE SKEW PASS
 
 The writers printed two warnings. The timing-model writer warned in both functional sessions that it leaves out exceptions with ``-through`` or ``-to`` and that the model may then be too tight. These are the crossing bounds between clocks, and no port was seen to depend on them below. When the functional models were read back, the timer warned that the 24 scan outputs have no timing arcs. That is expected, since the scan outputs are held low in functional mode; the shift models carry their arcs. The repeated-reset simulation printed one warning of its own, that ``brc_pkg`` has no time unit. The log lines are kept in the Tools document, section Log excerpts.
 
