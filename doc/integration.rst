@@ -1,45 +1,161 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block must provide for the block to work as the interface note describes.
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 1.0's figures come from its release run, named in the README. What the block does at its ports is specified in the interface note (:doc:`interface`).
+
+Views
+-----
+
+``make views`` writes every view into ``build/views/`` from the final database. The text views that an integrator reads are also committed in ``views/``, and the sign-off run checks that they equal the ones just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - use
+   * - routed database, DEF
+     - ``loughrea_brc.odb``, ``.def``
+     - the layout as signed off, for a top that reads OpenROAD databases or DEF
+   * - GDS
+     - ``loughrea_brc.gds``
+     - stream-out. The nine register-file macros are empty cells in it (see estimates below).
+   * - LEF abstract
+     - ``loughrea_brc.lef`` (committed)
+     - placement and routing of the top: 307 signal pins as placed (M4 on the west and east edges, M5 on the north and south edges), VDD and VSS on their M9 straps and M8 straps, M1 to M7 obstructed over the whole block
+   * - Liberty, functional mode
+     - ``loughrea_brc.SS.lib``, ``.FF.lib`` (committed)
+     - top-level timing at SS and FF. Each was written with one corner loaded. They hold no arcs on ``scan_out``, which is held low in this mode.
+   * - Liberty, shift mode
+     - ``loughrea_brc.shift.SS.lib``, ``.shift.FF.lib``
+     - top-level timing of the scan ports in scan shift
+   * - netlist
+     - ``loughrea_brc.v``
+     - the final netlist without fill and tap cells, for equivalence and gate simulation
+   * - SPEF
+     - ``loughrea_brc.SS.spef``, ``.FF.spef``
+     - the extraction that sign-off times with. The kit has one set of RC rules, so the two files are the same.
+   * - constraints
+     - ``loughrea_brc.func.SS.sdc``, ``.func.FF.sdc``, ``.shift.SS.sdc``, ``.shift.FF.sdc`` (committed)
+     - plain SDC with every value resolved, one file per mode and corner. The port budgets count from the clock arrival inside the block, which differs by corner, so one plain file can't serve both corners. Each gives the same worst slack per clock as the project's constraints. The reasons for each exception are in the project's constraints (``constraints/``).
+   * - reports
+     - ``lane_skew.txt``, ``reset_latency.txt``, ``handoff_sdc.txt``, ``views_timing.txt``
+     - the per-lane capture report at SS and FF, the latency at every start of the repeated-reset run, and the read-back of the constraints and of the Liberty models in a wrapper
+
+The Liberty models match the block's own port timing within 1.6 ps at every functional port and 5 ps at the scan inputs (``runs/run11_views.rst``). A top should apply the same 5% early and late derates to them as the block's constraints do. The timing-model writer leaves out the bounds of the crossings between clocks, which lie inside the block.
 
 Clocks
 ------
 
-- ``core_clk`` comes from the chip PLL at 1.25 GHz, a quarter of the 5.0 GS/s output rate.
-- ``fclk_a`` and ``fclk_b`` are forwarded by the two ADCs. They are asynchronous in phase to the core clock, but the system must lock their frequency to the core reference, because the phase accumulators advance by an exact ratio (4r = 88/25 and 82/25 at the specified rates) and the elastic buffers hold only 32 words. A frequency error of 1 ppm would slip one word of band A every 23 us.
-- ``ring_clk`` is free-running at 100 MHz and unrelated to the others.
-- The block's timing assumes the uncertainties of the specification (setup 25 ps on ``core_clk``, 50 ps on the forwarded clocks, 200 ps on ``ring_clk``, hold 10 ps) and an ADC bus that is stable from 350 ps before to 350 ps after each rising edge at the block's pins.
+.. list-table::
+   :header-rows: 1
 
-Timebase, markers and the release point
----------------------------------------
+   * - clock
+     - source
+     - period (func)
+     - insertion at SS / FF
+     - skew at SS
+   * - ``core_clk``
+     - chip PLL, north edge centre
+     - 800 ps (1.25 GHz)
+     - 280.4 / 159.7 ps
+     - 71.2 ps
+   * - ``fclk_a``
+     - ADC A, forwarded, west edge (north half)
+     - 1,818 ps (4.4 GS/s / 8)
+     - 77.4 / 45.4 ps
+     - 3.0 ps
+   * - ``fclk_b``
+     - ADC B, forwarded, west edge (south half)
+     - 1,951 ps (4.1 GS/s / 8)
+     - 76.0 / 45.6 ps
+     - 2.8 ps
+   * - ``ring_clk``
+     - ring controller, north edge
+     - 10 ns (100 MHz)
+     - 224.7 / 126.2 ps
+     - 73.2 ps
 
-The shortest period common to all clocks is 80 ns: 100 core cycles, 44 words of band A and 41 words of band B. The system must send ``timebase_sync`` once in every such period (or once in every multiple of it, with ``TB_PERIOD`` set to match) and each ADC must mark one word in the same period, with a fixed phase to the sync.
+Insertion is the latest arrival at a register or macro clock pin after the block's clock pin. The four clocks are asynchronous to each other. The forwarded clocks must be locked in frequency to the core reference, because the phase accumulators advance by an exact ratio (4r = 88/25 and 82/25 at the specified rates) and the elastic buffers hold 32 words: an error of 1 ppm would slip one word of band A every 23 us. All four run at 100 MHz in scan shift. The block's timing assumes the specification's uncertainties (setup 25 ps on ``core_clk``, 50 ps on the forwarded clocks, 200 ps on ``ring_clk``, hold 10 ps).
 
-Each band starts reading its elastic buffer at the release point ``TB_RELEASE``, a count of the timebase. The count at which a band arms is shown in ``ARM_COUNT_x``. Integration chooses the release point once, at bring-up:
+ADC buses
+---------
 
-- It must lie at least 4 counts after both bands' arming counts (circular distance), or ``ARM_NEAR_x`` is set and the start may move by a period between resets.
-- A band must start fewer than 32 words after its marked word was written, or the writer overtakes the reader. At 0.44 and 0.41 words per core cycle that allows about 70 counts between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands well inside, with 6 to 17 words in each buffer at the start.
-- ``FILL_A`` and ``FILL_B`` read after a start must be the same after every reset. They are the simplest check that the release point is stable.
+Each bus must be stable from 350 ps before to 350 ps after each rising edge of its forwarded clock, at the block's pins. Inside the block every one of the 89 bits of a band runs from its pin to a capture flop in a column by the pins, on the forwarded clock's own small tree:
 
-Once chosen, the release point fixes the marker-to-output latency in core cycles. The latency from a band's elastic-buffer read of its start word to the east pins is 27 core cycles at delay 0 (measured by ``scripts/latency.sh``), and the programmed delay adds to it.
+- data delay minus clock insertion, per bit, lies between -49.2 and -22.4 ps at SS and FF, against the allowed +/-100 ps;
+- the bits of one lane lie within 14.6 ps of each other, against 40 ps;
+- the capture flops keep at least 311 ps of setup slack and 281.9 ps of hold slack against the pins' window, at SS and FF.
+
+``build/views/lane_skew.txt`` lists every lane at both corners.
 
 Resets
 ------
 
-Each domain's reset may be asserted at any time, for any length, and released independently. A core reset takes effect only after the next ``timebase_sync``, because the receivers are held off until the counter is aligned, so a sync must follow every core reset. After power-up the order of the releases does not matter.
+Every domain has its own active-low reset (``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``rst_ring_n``), asserted asynchronously and released through a two-flop synchronizer in its own domain. They may be asserted at any time, for any length, and released in any order. The effect of a reset of one domain alone is in the interface note (section Resets of one domain). In short, a capture reset restarts its band at the next marked word and the next release point while the other band keeps running; a core reset stops the output and both receivers, which restart after the next ``timebase_sync``; a ring reset returns the registers to their defaults while the core keeps its copy. A ``timebase_sync`` must follow every core reset, because the receivers are held off until the counter is aligned.
+
+Timebase, markers and the release point
+---------------------------------------
+
+The shortest period common to all clocks is 80 ns: 100 core cycles, 44 words of band A and 41 words of band B. The system sends ``timebase_sync`` once in every such period (or in every multiple of it, with ``TB_PERIOD`` set to match), and each ADC marks one word in the same period with a fixed phase to the sync.
+
+Each band starts reading its elastic buffer at the release point ``TB_RELEASE``, a count of the timebase. The count at which a band arms is shown in ``ARM_COUNT_x``. Integration chooses the release point once, at bring-up:
+
+- It must lie at least 4 counts after both bands' arming counts (circular distance), or ``ARM_NEAR_x`` is set and the start may move by a period between resets.
+- A band must start fewer than 32 words after its marked word was written, or the writer overtakes the reader. At 0.44 and 0.41 words per core cycle that allows about 70 counts between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands inside, with 6 to 17 words in each buffer at the start.
+- ``FILL_A`` and ``FILL_B`` read after a start must be the same after every reset. They are the simplest check that the release point is stable.
+
+Once chosen, the release point fixes the marker-to-output latency in core cycles. The latency from a band's elastic-buffer read of its start word to the east pins is 27 core cycles at delay 0, and the programmed delay adds to it. In the testbench's repeated-reset run the ADC marker to output marker latency was 49 core cycles at each of its 9 starts (``build/views/reset_latency.txt``).
+
+Register ring
+-------------
+
+The ring is a daisy chain at ``ring_clk``: bytes in on ``ring_in_data`` with ``ring_in_valid``, out on ``ring_out_data`` with ``ring_out_valid`` exactly 3 cycles later. Packets are four bytes. ``ring_id`` (2 bits) must be tied to a different value on each copy. Software writes the fields and then runs the apply handshake (``APPLY_REQ`` and ``APPLY_ACK``). NCO and gain settings should be applied at least 24 core cycles away from a release point, or the first three words of band B after a gap can use the previous settings. The register map is in the interface note.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flops)
+     - ports
+   * - 0
+     - ``fclk_a``
+     - 203
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1
+     - ``fclk_b``
+     - 203
+     - ``scan_in[1]``, ``scan_out[1]``
+   * - 2
+     - ``ring_clk``
+     - 385
+     - ``scan_in[2]``, ``scan_out[2]``
+   * - 3 to 23
+     - ``core_clk``
+     - 495 (496 on chains 13 and 23)
+     - ``scan_in[3..23]``, ``scan_out[3..23]``
+
+Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset from its pin. Every scan flop has only an inverting output, so a bit leaves a chain complemented once per flop of the chain. ``scan_out`` is held at 0 while ``scan_en`` is 0. Shift setup keeps over 7 ns of slack and shift hold 7.6 ps at FF. The eight reset-synchronizer flops are not on the chains.
 
 Supply
 ------
 
-The block draws about 120 mW from its 0.7 V supply on the sustained workload at the typical corner, about 5.4 W/mm2 over its 0.022 mm2. It must be fed from above through supply bumps (or chip-level straps of the same reach) on its M9 straps: the drop analysis assumes 16 um bumps on each rail at a 43.2 x 42 um pitch, VDD and VSS staggered so that neighbours stand 22 um apart, at the positions listed in the sign-off configuration. With them the block's own static drop is under 2% of the supply, which leaves the rest of the 3% budget for the levels above only if the chip-level grid is nearly ideal, so the share between levels has to be agreed at integration. A coarser bump pitch needs a new analysis.
+The block draws 119 mW from its 0.7 V supply on the sustained workload at the typical corner (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 5.4 W/mm2. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
 
-Configuration
--------------
+FEED_TABLE
 
-Software writes the fields, then runs the four-phase apply handshake (``APPLY_REQ`` and ``APPLY_ACK``). NCO and gain settings should be applied at least 24 core cycles away from a release point, or the first three words of band B after a gap can use the previous settings. The defaults of the registers are the specified rates with delay 0, no re-mix (NCO step 0) and unity gain.
+The chip must feed the block at least as densely as the coarsest feed that keeps 3%: FEED_RULE.
 
-Levels
-------
+Estimates and what was not checked
+----------------------------------
 
-One output LSB is a quarter of an input LSB, so a full-scale input of one band comes out close to full scale. The interpolator overshoots by up to 25% between samples and the two bands add near the crossover at 1.5 GHz, so the ADC levels must leave that headroom or the output saturates.
+- The register files have typical-only timing views. They are timed at SS and FF with a 10% derate, so their read and write paths, and everything that rests on them, are estimates. Their GDS cells are empty, so the DRC and LVS of the block see only their LEF pins and obstructions.
+- The power of the register files is what their views state plus the specification's 2 or 3 mW each, so the power and drop figures are estimates at the macros and pessimistic there.
+- The drop figures are static. No dynamic drop or electromigration limit was checked (the kit's LEF has no current limits).
+- The Liberty models were read with the LEF in a wrapper that was linked and timed, not placed or routed. The LEF abstract was not compared with the GDS by a tool.
+- The block was not timed inside a chip-level top, so the top's own clock skew to the block and its flat hold margin are open.
+- The chip-level supply and the chip's share of the 3% drop budget are not known here.

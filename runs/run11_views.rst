@@ -453,3 +453,34 @@ Not checked
 - The shift-mode models are built and read back but not committed.
 - After the testbench gained its per-start lines, the sign-off's bench check was run again (18 of 18 passed). The mutant and coverage checks were not run again.
 - The hand-off files carry the timer's own layout of the constraints and none of the project's comments. The reasons for each exception stay in ``constraints/``.
+
+Against the sign-off run's port slacks
+--------------------------------------
+
+The comparison above is made in our own timer session, with the project's constraints and with the plain ones. The sign-off run reads the same project constraints but keeps each output budget tied to a reference pin inside the block, so its timer credits the clock reconvergence between that pin and the launching flop. Its port slacks (from its ``sta.tsv`` at SS and FF, functional mode) agree with ours at every input group within 1.3 ps, and are better at the outputs, in setup and in hold alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - corner
+     - setup, sign-off / hand-off
+     - hold, sign-off / hand-off
+   * - ``out_*``
+     - SS
+     - 141.5 / 116.7
+     - 91.4 / 66.5
+   * - ``out_*``
+     - FF
+     - 280.2 / 266.8
+     - 38.2 / 24.7
+   * - ring outputs
+     - SS
+     - 4,580.8 / 4,563.7
+     - 116.7 / 98.3
+   * - ring outputs
+     - FF
+     - 4,696.8 / 4,687.8
+     - 53.8 / 44.3
+
+The plain hand-off constraints and the Liberty models written from them are therefore pessimistic at the outputs by 9 to 25 ps, in both setup and hold. This is listed as open in the README: an integrator who times the block with them sees less output margin than sign-off did, never more.

@@ -67,8 +67,8 @@ Setup at SS, functional mode
      - 18
      - 7.4
      - +17.4
-   * - output port
-     - 122.3
+   * - output port (sign-off's figure; 116.7 in our session, see below)
+     - 141.5
      - ``u_merge.out_valid``
      - ``out_valid``
      - 4
@@ -89,11 +89,11 @@ Setup at SS, functional mode
      - 1.1
      - port
    * - ADC input port
-     - 300.8
-     - ``adc_a_data[64]``
-     - ``u_rx_a.cap_data[64]``
+     - 311.6
+     - ``adc_b_data[24]``
+     - ``u_rx_b.cap_data[24]``
      - 1
-     - 0.3
+     - 1.0
      - port
    * - crossing max delay (800 ps)
      - 427.6
@@ -109,6 +109,8 @@ Setup at SS, functional mode
      - 9
      - 13.5
      - -12.0
+
+The output ports are the one group where our session and the sign-off run differ: sign-off applies each output budget against a reference pin inside the block and so credits the clock reconvergence of the launching flop, about 25 ps at SS and 13 ps at FF, in setup and in hold alike. Our session, and the plain hand-off constraints, take the budget as a number and are that much more pessimistic (``run11_views.rst``). Every other group agrees with the sign-off reports within 0.1 ps.
 
 The worst path in the sign-off report::
 
@@ -187,7 +189,7 @@ Hold in the functional mode still times the scan inputs (SI), whose mux select i
      - ``u_resampler_a.u_phase.frac[27]/SI``
      - 0
      - +16.7
-   * - output port
+   * - output port (sign-off 38.2)
      - 25.0
      - ``u_merge.out_data[31]``
      - ``out_data[31]``
@@ -211,6 +213,6 @@ What we would change first for a faster speed grade
 - Core registers: the crossover's group sums and the mixer's gain products end in ripple carries 18 to 22 cells deep, with about 30 ps of capture-early skew from the tree. We would first split each group sum into a carry-save stage and a registered final add (one more cycle, inside the 40-cycle latency with 13 to spare), then let the tree builder skew the capture flops of these two units (the placed registers' skew is -28 to -31 ps on every one of the five worst).
 - Accumulator loop: it is the one path that can't be pipelined. At 46.7 ps it is second in line. A faster grade would need its 35-bit add split into a carry-select adder on the low and high halves, with the residue carry precomputed a cycle ahead.
 - Macro paths: read paths have 109 ps of setup slack although the macros' clock pins arrive 90 ps late, because each macro hangs at the end of the register tree. On the write side the same late clock costs hold: 6-cell delay chains sit in front of every macro input. We would first move the macro clock pins to a branch 50 ps earlier, which trades read slack for fewer hold buffers, and then need real slow and fast views of the register files to drop the 10% derate.
-- Ports: the output budget is met with 122 ps and the ADC capture with 300 ps. The port budgets follow the tree's mean arrival, so a faster grade moves them with the tree rather than the logic.
+- Ports: the output budget is met with 141.5 ps (sign-off) and the ADC capture with 311 ps. The port budgets follow the tree's mean arrival, so a faster grade moves them with the tree rather than the logic.
 - Crossings: the 800 ps maximum delays have over 420 ps of slack. The chains of up to eight BUFx2 on the Gray and running bits are hold repair for the shift mode, whose constraints time the four clocks as one 10 ns family, so the core tree's later arrival (about 200 ps over a forwarded clock's at SS) counts as hold on these D pins although shift never selects them. They cost area and no timing. Holding the functional crossings false in shift as well would remove them, and is the first change we would make to the shift constraints.
 - Hold: the worst ends are scan shift paths from a flop to its chain neighbour (7.6 ps at FF). A faster grade leaves hold as it is, since it does not depend on the period, but a chain order that keeps neighbours on one clock leaf would remove most of these delay cells.

@@ -15,8 +15,10 @@ foreach lib [concat [corner_libs [dict get $::corners $corner]] $::macro_libs] {
 }
 read_db $::env(PATHS_DB)
 set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
+# Parasitics before the constraints: the port budgets are taken from clock arrivals when the constraints
+# are read, and must see the extracted wires, as in the sign-off run.
 read_spef $::env(PATHS_SPEF)
+read_sdc $::env(PATHS_SDC)
 
 # GROUPS
 set macros [get_cells -hierarchical -filter "ref_name=~fakeregfile_*"]
