@@ -92,7 +92,7 @@ The +0.1 ps hold end after the ECO is the third damaged end (``u_cfg_cross.u_cfg
 How it was judged, and what was not
 -----------------------------------
 
-- The sign-off command was not run on either ``7_eco``. Its configuration names ``build/pnr/6_final.def``, and a small configuration that includes it cannot name another DEF (``signoff validate``: "files.def is already set, to another value, by an included file"), so judging ``7_eco`` with it would need the main configuration edited.
-- In its place the flow's own timer judges the ECO, with parasitics extracted from ``7_eco.def`` by OpenROAD with the platform's rules (``flow/extract.tcl``). On the signed-off layout that extraction writes the sign-off run's SPEF to the byte, and the timer then reads the binding slacks within 0.11 ps of the sign-off report. A first version of the extraction, without the libraries and wire values loaded, merged 330,000 segments against the sign-off run's 447,000 and gave other slacks; that was corrected before the results above.
-- The damage is in cells only, so the damaged copy's own figures are timed with the sign-off parasitics, which fit its wires. No sign-off run was made on the damaged copy either.
+- The sign-off configuration now takes the judged layout as a variable, so the sign-off command's timing group was run on both databases of the trial, each in its own output folder (``signoff run signoff/loughrea_brc.toml -D layout=build/eco_trial/pnr/6_final --only timing`` and the same with ``7_eco``). On the damaged copy it failed ``slack`` with setup -27.0 ps at SS (3 of 22,926 ends, ``u_mix.gain[4]`` to ``u_mix.slot_low[17]``) and hold -4.6 ps (``timebase_sync`` to ``u_timebase.sync_q`` at TT and FF, ``scan_in[18]`` to ``u_xover_a.words[0][4]/SI`` at SS). On ``7_eco`` all eight timing checks passed, with worst setup +5.6 ps and worst hold +0.2 ps.
+- Inside the stage the flow's own timer judges the ECO, with parasitics extracted from ``7_eco.def`` by OpenROAD with the platform's rules (``flow/extract.tcl``). On the signed-off layout that extraction writes the sign-off run's SPEF to the byte, and the timer then reads the binding slacks within 0.11 ps of the sign-off report. A first version of the extraction, without the libraries and wire values loaded, merged 330,000 segments against the sign-off run's 447,000 and gave other slacks; that was corrected before the results above.
+- The damage is in cells only, so the damaged copy's own figures are timed with the sign-off parasitics, which fit its wires.
 - Not run on ``7_eco``: DRC and LVS decks, equivalence, the drop analysis, the project's own checks and the GDS merge, since the stage writes no GDS.
