@@ -11,11 +11,15 @@ import sys
 from pathlib import Path
 
 # M9 STRAPS
-# VDD and VSS alternate at 10.8 um; each strap runs from y = 2.151 to 125.289 um.
-VDD_STRAPS = [round(7.16 + 10.8 * index, 2) for index in range(16)]
-VSS_STRAPS = [round(4.16 + 10.8 * index, 2) for index in range(16)]
+# Each rail has a strap every 6.0 um (flow/pdn.tcl); each strap runs from y = 2.151 to 125.289 um.
+VDD_STRAPS = [round(7.16 + 6.0 * index, 2) for index in range(28)]
+VSS_STRAPS = [round(4.16 + 6.0 * index, 2) for index in range(29)]
 STRAP_BOTTOM = 2.151
 STRAP_TOP = 125.289
+
+
+def nearest(straps, x):
+    return min(straps, key=lambda strap: abs(strap - x))
 
 
 def bump(x, y):
@@ -23,24 +27,34 @@ def bump(x, y):
     return [(x, y + offset) for offset in (-6.0, -3.0, 0.0, 3.0, 6.0)]
 
 
-def nearest(straps, x):
-    return min(straps, key=lambda strap: abs(strap - x))
-
-
 FEEDS = {}
 
 # 16 um bumps at 43.2 x 42 um per rail, the two rails' bumps 22 um apart
 FEEDS["bumps"] = (
     "Bumps of 16 um at 43.2 x 42 um per rail, VSS between VDD",
-    [point for x in (17.96, 61.16, 104.36, 147.56) for y in (22.0, 64.0, 106.0) for point in bump(x, y)],
-    [point for x in (25.76, 68.96, 112.16, 155.36) for y in (43.0, 85.0) for point in bump(x, y)],
+    [point for x in (17.96, 61.16, 104.36, 147.56) for y in (22.0, 64.0, 106.0) for point in bump(nearest(VDD_STRAPS, x), y)],
+    [point for x in (25.76, 68.96, 112.16, 155.36) for y in (43.0, 85.0) for point in bump(nearest(VSS_STRAPS, x), y)],
 )
 
 # Every other bump in each direction: 86.4 x 84 um per rail
 FEEDS["bumps_86"] = (
     "Bumps of 16 um at 86.4 x 84 um per rail",
-    [point for x in (17.96, 104.36) for y in (22.0, 106.0) for point in bump(x, y)],
-    [point for x in (68.96, 155.36) for y in (64.0,) for point in bump(x, y)],
+    [point for x in (17.96, 104.36) for y in (22.0, 106.0) for point in bump(nearest(VDD_STRAPS, x), y)],
+    [point for x in (68.96, 155.36) for y in (64.0,) for point in bump(nearest(VSS_STRAPS, x), y)],
+)
+
+# Every other bump column: 86.4 x 42 um per rail
+FEEDS["bumps_86x42"] = (
+    "Bumps of 16 um at 86.4 x 42 um per rail",
+    [point for x in (17.96, 104.36) for y in (22.0, 64.0, 106.0) for point in bump(nearest(VDD_STRAPS, x), y)],
+    [point for x in (68.96, 155.36) for y in (43.0, 85.0) for point in bump(nearest(VSS_STRAPS, x), y)],
+)
+
+# Every other bump row: 43.2 x 84 um per rail
+FEEDS["bumps_43x84"] = (
+    "Bumps of 16 um at 43.2 x 84 um per rail",
+    [point for x in (17.96, 61.16, 104.36, 147.56) for y in (22.0, 106.0) for point in bump(nearest(VDD_STRAPS, x), y)],
+    [point for x in (25.76, 68.96, 112.16, 155.36) for y in (64.0,) for point in bump(nearest(VSS_STRAPS, x), y)],
 )
 
 # One point per rail per 80 um, on the nearest strap of the rail
