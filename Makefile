@@ -14,9 +14,11 @@ SIGNOFF_CFG   = signoff/$(TOP).toml
 SCAN_STITCH  ?= 1
 SCAN_CHAINS   = $(PNR_DIR)/scan_chains.txt
 
-# The repair after sign-off reads that run's parasitics
-SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+# The repair after sign-off and the own checks read that run's parasitics from a copy outside its folder,
+# because the sign-off command leaves its own folders out of the copies in which it plants faults.
+SPEF_DIR   = $(BUILD)/parasitics
+SPEF_SLOW ?= $(SPEF_DIR)/SS.spef
+SPEF_FAST ?= $(SPEF_DIR)/FF.spef
 
 # Packages first, in the order the design description gives, else by name
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
@@ -27,7 +29,7 @@ all: finish
 include tools/flow.mk
 
 .PHONY: picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
-        equiv-place equiv-final scan-sim model clean FORCE
+        equiv-place equiv-final scan-sim parasitics model clean FORCE
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs or settings changes, not their dates. Each stamp is rewritten
@@ -133,10 +135,15 @@ early: place
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) parasitics || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+parasitics:
+	@mkdir -p $(SPEF_DIR)
+	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef $(SPEF_DIR)/
 
 model:
 	python3 model/brc_model.py

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-PARASITICS = "build/signoff/loughrea_brc/parasitics"
+PARASITICS = "build/parasitics"
 
 
 def add_load(path, net, load_pf):
