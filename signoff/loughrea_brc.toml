@@ -52,6 +52,57 @@ model = ["model/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.v"]
 
+# FAULTS
+# Each own check is seen to fail on a bad design or a bad built input, planted in a copy of the project and
+# its build. Damaged files are named by paths relative to the project, because the build link is copied too.
+[[fault]]
+name = "lane_net_load"
+build = "python3 tests/faults/add_load.py 'adc_a_data[37]' 0.1"
+command = "make lane-skew"
+says = "band a lane 3: bit spread"
+needs = ["build/pnr/6_final.odb", "build/parasitics/SS.spef", "build/parasitics/FF.spef"]
+
+[[fault]]
+name = "clock_leaf_load"
+build = "python3 tests/faults/add_load.py clknet_leaf_3_fclk_a 0.1"
+command = "make clock-checks"
+says = "FAIL fclk_a skew"
+needs = ["build/pnr/6_final.odb", "build/parasitics/SS.spef", "build/parasitics/FF.spef"]
+
+[[fault]]
+name = "delay_reset_max"
+patch = "tests/faults/delay_reset_max.patch"
+command = "make latency"
+says = "LATENCY FAIL: above 40 core cycles"
+
+[[fault]]
+name = "delay_age_no_reset"
+patch = "tests/faults/delay_age_no_reset.patch"
+command = "make -o build/pnr/6_final.gds xcheck"
+says = "XCHECK FAIL"
+needs = ["build/pnr/6_final.v"]
+
+[[fault]]
+name = "macro_off_grid"
+build = "python3 tests/faults/move_macro.py u_delay_a.u_ram.u_macro -1.0 0"
+command = "make -o build/pnr/6_final.odb floorplan-check"
+says = "u_delay_a.u_ram.u_macro: a row at y"
+needs = ["build/pnr/3_place.def"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/cut_chain.py 'u_resampler_b.g_farrow[1].u_farrow.c0_4[7]$_DFF_P_'"
+command = "make -o build/pnr/6_final.gds scan-sim"
+says = "SCAN SHIFT FAIL"
+needs = ["build/pnr/6_final.v"]
+
+[[fault]]
+name = "netlist_over_ceiling"
+build = "python3 tests/faults/upsize_netlist.py --steps 2"
+command = "make THREADS=4 -o build/synth/loughrea_brc.v build/pnr/1_floorplan.odb"
+says = "above the 56.0% ceiling"
+needs = ["build/synth/loughrea_brc.v", "build/pnr/1_floorplan.odb"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
