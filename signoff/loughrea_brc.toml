@@ -55,6 +55,7 @@ model = ["model/fakeregfile_128x64.v"]
 # FAULTS
 # Each own check is seen to fail on a bad design or a bad built input, planted in a copy of the project and
 # its build. Damaged files are named by paths relative to the project, because the build link is copied too.
+# Where a target depends on a stage output, -o keeps make from remaking that stage in the copy.
 [[fault]]
 name = "lane_net_load"
 build = "python3 tests/faults/add_load.py 'adc_a_data[37]' 0.1"
@@ -96,6 +97,8 @@ command = "make -o build/pnr/6_final.gds scan-sim"
 says = "SCAN SHIFT FAIL"
 needs = ["build/pnr/6_final.v"]
 
+# Without the fault, make finds the floorplan current and runs nothing. The guard's pass on the signed-off
+# netlist is in the floorplan stage's own log.
 [[fault]]
 name = "netlist_over_ceiling"
 build = "python3 tests/faults/upsize_netlist.py --steps 2"
