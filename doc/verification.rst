@@ -181,3 +181,38 @@ With these checks the default draw gives these verdicts:
      - 18
      - 2 (95, 107)
      - 3
+
+Faults in the own checks
+------------------------
+
+Each of the project's own checks is seen to fail on one planted fault. The sign-off command's faults check plants each fault in a copy of the project and its build, runs the check's command there, and passes it only if the command fails with the check's own message and passes without the fault. The faults are listed in the sign-off configuration and their patches and scripts are in ``tests/faults/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - failure printed
+   * - lane skew
+     - 100 fF more on the pin net of ``adc_a_data[37]``
+     - bit spread of band A, lane 3 above 40 ps
+   * - clock checks
+     - 100 fF more on a leaf net of ``fclk_a``
+     - ``fclk_a`` skew above 80 ps
+   * - latency
+     - ``DELAY_A`` resets to 64 instead of 0
+     - latency above 40 core cycles
+   * - four-state outputs
+     - the alignment delay's age counter has no reset
+     - unknown ``out_valid`` in the RTL run
+   * - floorplan check
+     - a delay RAM 1.0 um off its place and grid
+     - a row inside the RAM's halo
+   * - scan shift
+     - the scan input of chain 3's last flop tied low
+     - wrong bits on chain 3
+   * - floorplan guard
+     - every cell of the synthesized netlist two drive strengths larger
+     - starting utilization above the 56% ceiling
+
+The lane skew and clock faults load the parasitics, which the own checks read from a copy of the sign-off run's, because the sign-off command does not copy its own folders into the fault copies.
