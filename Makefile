@@ -29,7 +29,7 @@ all: finish
 include tools/flow.mk
 
 .PHONY: picture views ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco signoff early ci-flow equiv equiv-synth \
-        equiv-place equiv-final scan-sim parasitics model clean FORCE
+        equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs or settings changes, not their dates. Each stamp is rewritten
@@ -135,15 +135,10 @@ early: place
 signoff: finish
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) parasitics || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
-
-parasitics:
-	@mkdir -p $(SPEF_DIR)
-	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef $(SPEF_DIR)/
 
 model:
 	python3 model/brc_model.py
@@ -178,7 +173,12 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: lane-skew clock-checks latency xcheck floorplan-check
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check
+
+.PHONY: parasitics
+parasitics:
+	@mkdir -p $(SPEF_DIR)
+	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef $(SPEF_DIR)/
 
 lane-skew: $(CHECK_DB)
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_slow,LANE_CORNER=slow LANE_OUT=$(abspath $(BUILD)/lane_skew/slow) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_SLOW)))
