@@ -3,7 +3,7 @@ Faults in the own checks
 
 The sign-off command's faults check had nothing to judge, because the configuration listed no fault, and nothing showed that each of the project's own checks fails on a bad input. We listed seven faults under ``# FAULTS`` in the sign-off configuration: one for each own check and one for the floorplan stage's utilization guard. Each is a bad design or a bad built file of the kind that a real failure would give, planted in a copy of the project and its build. The checks themselves were not changed.
 
-The build was the signed-off layout rebuilt from an empty folder at commit 871db28, whose whole sign-off run passed, with that run's parasitics.
+The build was run 11, the rebuild with the fixed outline at commit 871db28, whose whole sign-off run gave PASS, with that run's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ The sign-off command leaves the contents of its own output folders out of the co
 Run
 ---
 
-``signoff run signoff/loughrea_brc.toml --only faults -j 4 --out build/signoff/faults``, 78 s of wall time:
+``signoff run signoff/loughrea_brc.toml --only faults -j 4 --out build/signoff/faults`` took 78 s of wall time, and 77 s when repeated after the parasitics copy moved into ``make checks``:
 
 ::
 
