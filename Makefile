@@ -15,9 +15,11 @@ SCAN_STITCH  ?= 1
 SCAN_CHAINS   = $(PNR_DIR)/scan_chains.txt
 PYTHON_EXE   ?= /opt/eda/bin/python3
 
-# The repair after sign-off reads that run's parasitics
-SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+# The repair after sign-off and the own checks read that run's parasitics from a copy outside its folder,
+# because the sign-off command leaves its own folders out of the copies in which it plants faults.
+SPEF_DIR   = $(BUILD)/parasitics
+SPEF_SLOW ?= $(SPEF_DIR)/SS.spef
+SPEF_FAST ?= $(SPEF_DIR)/FF.spef
 
 # Packages first, in the order the design description gives, else by name
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
@@ -193,7 +195,12 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: lane-skew clock-checks latency xcheck floorplan-check
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check
+
+.PHONY: parasitics
+parasitics:
+	@mkdir -p $(SPEF_DIR)
+	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef $(SPEF_DIR)/
 
 lane-skew: $(CHECK_DB)
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_slow,LANE_CORNER=slow LANE_OUT=$(abspath $(BUILD)/lane_skew/slow) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_SLOW)))
