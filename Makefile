@@ -15,11 +15,11 @@ SCAN_STITCH  ?= 1
 SCAN_CHAINS   = $(PNR_DIR)/scan_chains.txt
 PYTHON_EXE   ?= /opt/eda/bin/python3
 
-# The repair after sign-off and the own checks read that run's parasitics from a copy outside its folder,
-# because the sign-off command leaves its own folders out of the copies in which it plants faults.
-SPEF_DIR   = $(BUILD)/parasitics
-SPEF_SLOW ?= $(SPEF_DIR)/SS.spef
-SPEF_FAST ?= $(SPEF_DIR)/FF.spef
+# Parasitics of the final layout, extracted as the sign-off run extracts them (one set of RC rules serves
+# both corners). The views, the own checks and the ECO read them, so the views exist before sign-off.
+SPEF_FINAL = $(PNR_DIR)/6_final.spef
+SPEF_SLOW ?= $(SPEF_FINAL)
+SPEF_FAST ?= $(SPEF_FINAL)
 
 # Packages first, in the order the design description gives, else by name
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
@@ -29,7 +29,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -52,6 +52,7 @@ $(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(S
 $(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),))
 $(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON),))
+$(eval $(call stamp,extract,$(PNR_DIR)/6_final.def flow/extract.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl flow/modes.tcl flow/extract.tcl flow/def_nets.py $(SDC_SHIFT) $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
 
 # SYNTHESIS
@@ -82,6 +83,14 @@ $(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
 finish: $(PNR_DIR)/6_final.gds
 $(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
 	$(call run_stage,finish,6_final)
+
+extract: $(SPEF_FINAL)
+$(SPEF_FINAL): $(BUILD)/extract.inputs.sha256
+	@echo "extraction: flow/extract.tcl, log in $(BUILD)/logs/6_extract.log"
+	@env FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) \
+	  EXTRACT_DEF=$(abspath $(PNR_DIR)/6_final.def) EXTRACT_SPEF=$(abspath $@) \
+	  openroad -exit -no_init flow/extract.tcl > $(BUILD)/logs/6_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/6_extract.log; exit 1; }
 
 eco: $(PNR_DIR)/7_eco.odb
 $(PNR_DIR)/7_eco.odb: $(BUILD)/eco.inputs.sha256
@@ -147,7 +156,7 @@ early: place
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 10
 
-signoff: finish
+signoff: finish views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-final || status=1; \
@@ -179,7 +188,7 @@ picture: $(PNR_DIR)/6_final.gds
 
 # WORST PATHS
 # The worst paths by kind at SS (setup) and FF (hold) in both modes, from the sign-off run's parasitics.
-worst-paths: $(CHECK_DB)
+worst-paths: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
@@ -197,17 +206,16 @@ SPEF_OF_fast = $(SPEF_FAST)
 
 checks: parasitics lane-skew clock-checks latency xcheck floorplan-check
 
-.PHONY: parasitics
-parasitics:
-	@mkdir -p $(SPEF_DIR)
-	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef $(SPEF_DIR)/
+# The flow's extraction must equal the sign-off run's, date line aside.
+parasitics: $(SPEF_FINAL)
+	python3 scripts/same_parasitics.py $(SPEF_FINAL) $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef
 
-lane-skew: $(CHECK_DB)
+lane-skew: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_slow,LANE_CORNER=slow LANE_OUT=$(abspath $(BUILD)/lane_skew/slow) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_SLOW)))
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_fast,LANE_CORNER=fast LANE_OUT=$(abspath $(BUILD)/lane_skew/fast) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_FAST)))
 	python3 scripts/lane_skew.py $(BUILD)/lane_skew/slow $(BUILD)/lane_skew/fast | tee $(BUILD)/lane_skew/lane_skew.txt
 
-clock-checks: $(CHECK_DB)
+clock-checks: $(CHECK_DB) $(SPEF_FINAL)
 	@mkdir -p $(BUILD)/clock_checks
 	$(call run_check_script,scripts/clock_checks.tcl,clock_checks_slow,CHECK_CORNER=slow CHECK_OUT=$(abspath $(BUILD)/clock_checks) CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(SPEF_SLOW)))
 	$(call run_check_script,scripts/clock_checks.tcl,clock_checks_fast,CHECK_CORNER=fast CHECK_OUT=$(abspath $(BUILD)/clock_checks) CHECK_DB=$(abspath $(CHECK_DB)) CHECK_SPEF=$(abspath $(SPEF_FAST)))

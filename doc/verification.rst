@@ -215,4 +215,4 @@ Each of the project's own checks is seen to fail on one planted fault. The sign-
      - every cell of the synthesized netlist two drive strengths larger
      - starting utilization above the 56% ceiling
 
-The lane skew and clock faults load the parasitics, which the own checks read from a copy of the sign-off run's, because the sign-off command does not copy its own folders into the fault copies.
+The lane skew and clock faults load the parasitics of the final layout, which the flow extracts before sign-off (``make extract``) because the sign-off command does not copy its own folders into the fault copies. ``scripts/same_parasitics.py`` (``make parasitics``) checks that this extraction equals the sign-off run's; it was seen to fail on a copy with changed net totals and on a missing file.

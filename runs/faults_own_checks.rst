@@ -53,7 +53,7 @@ The first faults run passed five items of seven. Lane skew and the clock checks 
     error lane_net_load: the command fails without the fault: Error: lane_skew.tcl, 19 STA-1640
     [ERROR STA-1640] cannot read .../build/signoff/loughrea_brc/parasitics/SS.spef: No such file or directory
 
-The sign-off command leaves the contents of its own output folders out of the copies in which it plants faults, even where a fault names the file under ``needs``. The own checks now read a copy of the sign-off run's SS and FF parasitics in ``build/parasitics``, which ``make parasitics`` makes and ``make checks`` runs first. Inside a whole sign-off run, the faults check therefore reads the copy of the previous ``make signoff``. After a new layout that copy belongs to the old one, so the faults check must be run again with ``--only faults`` once ``make signoff`` has finished.
+The sign-off command leaves the contents of its own output folders out of the copies in which it plants faults, even where a fault names the file under ``needs``. The own checks first read a copy of the sign-off run's parasitics in ``build/parasitics``, which a whole sign-off run would have read from the previous layout. They now read the flow's own extraction, ``build/pnr/6_final.spef`` (``make extract``), made before sign-off with the open extractor and the rules that sign-off uses; ``make parasitics`` checks after each sign-off run that it equals that run's SS and FF files line for line, the date aside.
 
 Run
 ---

@@ -67,14 +67,14 @@ name = "lane_net_load"
 build = "python3 tests/faults/add_load.py 'adc_a_data[37]' 0.1"
 command = "make lane-skew"
 says = "band a lane 3: bit spread"
-needs = ["build/pnr/6_final.odb", "build/parasitics/SS.spef", "build/parasitics/FF.spef"]
+needs = ["build/pnr/6_final.odb", "build/pnr/6_final.spef"]
 
 [[fault]]
 name = "clock_leaf_load"
 build = "python3 tests/faults/add_load.py clknet_leaf_3_fclk_a 0.1"
 command = "make clock-checks"
 says = "FAIL fclk_a skew"
-needs = ["build/pnr/6_final.odb", "build/parasitics/SS.spef", "build/parasitics/FF.spef"]
+needs = ["build/pnr/6_final.odb", "build/pnr/6_final.spef"]
 
 [[fault]]
 name = "delay_reset_max"

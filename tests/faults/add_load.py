@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Add a ground capacitance to one net of the sign-off parasitics, at both corners."""
+"""Add a ground capacitance to one net of the final layout's parasitics, which serve both corners."""
 import argparse
 import re
 import sys
 
-PARASITICS = "build/parasitics"
+PARASITICS = "build/pnr/6_final.spef"
 
 
 def add_load(path, net, load_pf):
@@ -49,10 +49,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("net")
     parser.add_argument("load_pf", type=float)
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     args = parser.parse_args()
-    for corner in args.corners:
-        add_load(f"{PARASITICS}/{corner}.spef", args.net, args.load_pf)
+    add_load(PARASITICS, args.net, args.load_pf)
 
 
 if __name__ == "__main__":
