@@ -101,4 +101,6 @@ Times of each command, taken from its log files, with four running at once:
      - 0
      - 4
 
+A whole run with the release bars on the same build (``signoff run signoff/loughrea_brc.toml --release -j 4 --out build/signoff/faults_release``) took 46 min 37 s and gave ``SIGNOFF PASS loughrea_brc: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with ``PASS  faults       7 of 7 items passed, 52 s``. Its faults check read the parasitics copy taken from run 11's own sign-off run, which belongs to the same layout.
+
 No fault is marked ``release``, because none takes more than 40 s. Every check already printed a failure line that names what failed, so no message was changed.
