@@ -29,7 +29,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -295,6 +295,12 @@ $(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
 	python3 scripts/views_compare.py $(HANDOFF_WORK) $(VIEW_CHECK) --table $@
 
 # Copies of the layout, and the parasitics of the sign-off run itself. No text view may name the router.
+# The committed text views in views/ are refreshed from a new build with make views-commit.
+VIEW_TEXTS = $(TOP).lef $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS))
+
+views-commit: views
+	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/views/
+
 views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timing.txt lane-skew reset-latency
 	cp $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(TOP).odb
 	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
