@@ -213,7 +213,8 @@ parasitics: $(SPEF_FINAL)
 lane-skew: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_slow,LANE_CORNER=slow LANE_OUT=$(abspath $(BUILD)/lane_skew/slow) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_SLOW)))
 	$(call run_check_script,scripts/lane_skew.tcl,lane_skew_fast,LANE_CORNER=fast LANE_OUT=$(abspath $(BUILD)/lane_skew/fast) LANE_DB=$(abspath $(CHECK_DB)) LANE_SPEF=$(abspath $(SPEF_FAST)))
-	python3 scripts/lane_skew.py $(BUILD)/lane_skew/slow $(BUILD)/lane_skew/fast | tee $(BUILD)/lane_skew/lane_skew.txt
+	@status=0; python3 scripts/lane_skew.py $(BUILD)/lane_skew/slow $(BUILD)/lane_skew/fast > $(BUILD)/lane_skew/lane_skew.txt || status=$$?; \
+	  cat $(BUILD)/lane_skew/lane_skew.txt; exit $$status
 
 clock-checks: $(CHECK_DB) $(SPEF_FINAL)
 	@mkdir -p $(BUILD)/clock_checks

@@ -104,3 +104,5 @@ Times of each command, taken from its log files, with four running at once:
 A whole run with the release bars on the same build (``signoff run signoff/loughrea_brc.toml --release -j 4 --out build/signoff/faults_release``) took 46 min 37 s and gave ``SIGNOFF PASS loughrea_brc: 30 passed; not applicable: frozen, antenna, rebuilt, levels``, with ``PASS  faults       7 of 7 items passed, 52 s``. Its faults check read the parasitics copy taken from run 11's own sign-off run, which belongs to the same layout.
 
 No fault is marked ``release``, because none takes more than 40 s. Every check already printed a failure line that names what failed, so no message was changed.
+
+After the views were added, ``make lane-skew`` wrote its table through ``tee``, which dropped the script's exit status. The faults check caught it on the next run (``lane_net_load``: "the command exited with 0 and printed 'band a lane 3: bit spread'", with ``LANE SKEW FAIL`` in the log). The target now writes the table to a file, prints it and exits with the script's status, and the faults check passed 7 of 7 again (81 s) on the layout with the denser M9 grid.
