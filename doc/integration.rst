@@ -146,9 +146,29 @@ Supply
 
 The block draws 119 mW from its 0.7 V supply on the sustained workload at the typical corner (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 5.4 W/mm2. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
 
-FEED_TABLE
+.. list-table::
+   :header-rows: 1
 
-The chip must feed the block at least as densely as the coarsest feed that keeps 3%: FEED_RULE.
+   * - feed on the M9 straps (points per rail)
+     - drop VDD / VSS
+   * - 16 um bumps at 43.2 x 42 um per rail, 12 on VDD and 8 on VSS (signed off)
+     - 1.34% / 1.77%
+   * - every strap fed at both ends, on the north and south edges (56 and 58)
+     - 2.96% / 2.71%
+   * - 16 um bumps at 43.2 x 84 um per rail (8 on VDD, 4 on VSS)
+     - 1.83% / 3.24%
+   * - 16 um bumps at 86.4 x 42 um per rail (6 on VDD, 4 on VSS)
+     - 3.54% / 4.55%
+   * - 16 um bumps at 86.4 x 84 um per rail (4 on VDD, 2 on VSS)
+     - 4.20% / 6.80%
+   * - every strap fed at its north end only (28 and 29)
+     - 8.04% / 7.20%
+   * - one point per rail per 80 x 80 um (4 on VDD, 2 on VSS)
+     - 4.10% / 10.78%
+
+Each row is a run of the sign-off command's power and drop checks with another set of feed points on a layout with release 1.0's grid (commit 807400b, ``runs/supply_feed.rst``) (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), at the 119 mW of the workload. The worst points are always at the register files on the west edge and at the north-east snapshot file, which draw 68 mW of the 119 between them. With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9%, so the M9 straps were made as dense as their spacing rule allows.
+
+The chip must feed the block at least as densely as the coarsest feed that keeps 3%: either 16 um bumps on the M9 straps at no more than 43.2 um across and 42 um up per rail (at least 12 on VDD and 8 on VSS over the block), or a ring that feeds every M9 strap at both its north and south end, which leaves 0.04% of the budget. Bumps at twice that pitch in either direction, a feed from one edge, or single points at 80 um exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
 
 Estimates and what was not checked
 ----------------------------------

@@ -151,7 +151,7 @@ Clock trees
 Power and test
 --------------
 
-- Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and an M8/M9 mesh of 2 um straps (6.0 and 10.8 um pitch) that carries the supply pins on M9. Each macro has M5, M6 and M7 straps of its own over its M4 supply bars, up to the M8 mesh. The static IR drop on each rail must stay within 3% (21 mV at 0.7 V). For the analysis each 32x46 macro draws 2 mW and each other macro 3 mW on top of its Liberty view's own power. The first, sparser grid dropped 19% at about 120 mW (run 3); this one drops 1.96% with supply bumps at a 43.2 x 42 um pitch per rail (run 9).
+- Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and an M8/M9 mesh of 2 um straps, a strap of each rail every 6.0 um on both layers, that carries the supply pins on M9. Each macro has M5, M6 and M7 straps of its own over its M4 supply bars, up to the M8 mesh. The static IR drop on each rail must stay within 3% (21 mV at 0.7 V). For the analysis each 32x46 macro draws 2 mW and each other macro 3 mW on top of its Liberty view's own power. The first, sparser grid dropped 19% at about 120 mW (run 3). With the M9 straps at 10.8 um the drop was 1.96% on supply bumps at a 43.2 x 42 um pitch per rail (run 9) but 4.05% when the chip feeds the straps only at the block's north and south edges, so M9 was made as dense as its spacing allows. The feeds that keep 3% are listed in the integration notes.
 - Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, 24 chains (chain 0 on ``fclk_a``, 1 on ``fclk_b``, 2 on ``ring_clk``, 3 to 23 on ``core_clk``), none longer than about 1,000 flops and none mixing clocks. The reset-synchronizer flops stay off the chains, and ``scan_en`` gets its own buffer tree. The SDFH scan flop has only an inverting output, so chains invert.
 
 Size
