@@ -29,7 +29,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -164,12 +164,15 @@ signoff: finish views
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-# The release run: the whole sign-off with the release bars (no open item, the slow faults too) and a new
-# record, the own checks, the worst paths and then every hand-off view.
+# The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
+# faults too, figures within the record's tolerance), the own checks and the worst paths. The sign-off
+# command writes a new record only in a run of its own (make record), which is committed after the release.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) worst-paths
-	$(MAKE) views
+
+record: finish views
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
 
 model:
 	python3 model/brc_model.py
