@@ -130,7 +130,7 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
    * - 11
      - 871db28, empty build folder, 8 threads
      - outline as fixed numbers; every sign-off figure equal to run 10's
-     - GDS, sign-off PASS (28 checks), own checks pass; worst paths in ``run11_worst_paths.rst``
+     - GDS, sign-off PASS (28 checks), own checks pass; views, ECO trial and faults on this build
      - 15.4 (sign-off)
      - 0
      - 7.6 (sign-off, FF)
@@ -138,3 +138,14 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 55,576
      - 9,733 (sign-off)
+   * - 12
+     - a29c287, empty build folder, 8 threads, ``make release``
+     - M9 strap of each rail every 6.0 um (was 10.8); extraction stage; release 1.0
+     - GDS, sign-off PASS with the release bars (31 checks), own checks, views, worst paths (``run12_worst_paths.rst``)
+     - 18.1 (sign-off)
+     - 0
+     - 8.0 (sign-off, FF)
+     - 0
+     - 0
+     - 55,576
+     - 9,751 (sign-off)
