@@ -4,7 +4,7 @@ Releases
 1.0
 ---
 
-Release 1.0 is the first hand-off of loughrea-brc to chip integration. It was built from an empty build folder at commit a29c287 by ``make release``, which runs the whole flow, the hand-off views, the sign-off command with its release bars (no open item, every fault) and a new record, the equivalence of the final netlist, the scan shift simulation, the project's own checks and the worst-path report. That run is run 12 in ``runs/runs.rst``, and it gave SIGNOFF PASS with the release bars (31 checks passed; frozen, antenna and levels not applicable), with the final equivalence, the scan shift simulation and the project's own checks passing. ``make views`` built every view in the same run, and the committed views equal them.
+Release 1.0 is the first hand-off of loughrea-brc to chip integration. It was built from an empty build folder at commit a29c287 by ``make release``, which runs the whole flow, the hand-off views, the sign-off command with its release bars (no open item, every fault, figures within 2% of the record), the equivalence of the final netlist, the scan shift simulation, the project's own checks and the worst-path report. That run is run 12 in ``runs/runs.rst``, and it gave SIGNOFF PASS with the release bars (31 checks passed; frozen, antenna and levels not applicable), with the final equivalence, the scan shift simulation and the project's own checks passing. ``make views`` built every view in the same run, and the committed views equal them.
 
 What it holds:
 
