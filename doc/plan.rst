@@ -162,7 +162,7 @@ The specification estimates about 50,000 placed instances. The first synthesis o
 - 11,700 cells are inverters behind the scan flops, whose only output is inverting, because every register keeps its polarity for register-by-register equivalence.
 - The eight Farrow units with their window muxes take 25,500 cells, and the mixer 11,200 with its four 1024-entry cosine tables (the 12-bit table phase that the error budget asks for) and the prepared restart weights.
 
-The planned size is therefore corrected to about 55,600 synthesized cells and 65,300 placed instances, well inside the ceiling of 100,000 in the locked limits. The signed-off layout (run 10) has 55,576 synthesized cells and 65,347 placed instances, taps, fill and decap excluded.
+The planned size is therefore corrected to about 55,600 synthesized cells and 65,300 placed instances, well inside the ceiling of 100,000 in the locked limits. The layout of release 1.0 (run 12) has 55,576 synthesized cells and 65,353 placed instances, taps, fill and decap excluded (65,347 on runs 9 to 11, before the denser M9 grid).
 
 The outline was derived once from the frozen netlist and is now fixed in the floorplan settings:
 
@@ -186,7 +186,7 @@ The outline was derived once from the frozen netlist and is now fixed in the flo
    * - die, with a 2.16 um margin: 174.528 x 127.440 um
      - 22,242
 
-The frozen netlist fills 51.1% of the fixed core. The floorplan stage prints the starting utilization of every later netlist against the fixed core and stops above 56%. Placement, the clock tree and repair add about 4 points (55% after routing on run 10), and the legalizer starts to move cells far once the final density passes 60% in this kit, so a netlist above 56% needs a new outline rather than a quieter flow.
+The frozen netlist fills 51.1% of the fixed core. The floorplan stage prints the starting utilization of every later netlist against the fixed core and stops above 56%. Placement, the clock tree and repair add about 4 points (55% after routing on runs 10 to 12), and the legalizer starts to move cells far once the final density passes 60% in this kit, so a netlist above 56% needs a new outline rather than a quieter flow.
 
 RTL freeze
 ----------

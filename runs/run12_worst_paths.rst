@@ -3,6 +3,8 @@ Run 12: what limits the released layout
 
 Run 12 is the release run of 1.0 (``make release`` from an empty build folder at commit a29c287), whose whole sign-off run with the release bars passed. The paths below come from ``make worst-paths`` in that run (``scripts/worst_paths.tcl`` and ``scripts/worst_paths.py``), which times the final database with the layout's extraction (equal to the sign-off run's, checked by ``make parasitics``) and the project's constraints, setup at SS and hold at FF, and classes each path by kind. The excerpts are from the sign-off run's own reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``).
 
+``clock_tree_run12.png`` beside this record shows the four clock trees of the same layout, each buffer joined to its sinks.
+
 In the tables, depth counts cells on the data path, wire is the sum of the net delays, and skew is the capture clock's arrival minus the launch clock's (negative hurts setup and helps hold). Times are in ps. Paths through a register file carry the 10% derate on its typical-only view. Our session and the sign-off run agree within 0.1 ps on every group but the output ports: sign-off applies each output budget against a reference pin inside the block and so credits the clock reconvergence of the launching flop, about 19 ps at SS and 10 ps at FF, in setup and in hold alike. The output rows give sign-off's figure.
 
 Setup at SS, functional mode

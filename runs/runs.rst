@@ -141,7 +141,7 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
    * - 12
      - a29c287, empty build folder, 8 threads, ``make release``
      - M9 strap of each rail every 6.0 um (was 10.8); extraction stage; release 1.0
-     - GDS, sign-off PASS with the release bars (31 checks), own checks, views, worst paths (``run12_worst_paths.rst``)
+     - GDS, sign-off PASS with the release bars (31 checks), own checks, views, records ``run12_release.rst`` and ``run12_worst_paths.rst``
      - 18.1 (sign-off)
      - 0
      - 8.0 (sign-off, FF)
