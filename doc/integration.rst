@@ -42,7 +42,7 @@ Views
      - ``lane_skew.txt``, ``reset_latency.txt``, ``handoff_sdc.txt``, ``views_timing.txt``
      - the per-lane capture report at SS and FF, the latency at every start of the repeated-reset run, and the read-back of the constraints and of the Liberty models in a wrapper
 
-The Liberty models match the block's own port timing within 1.6 ps at every functional port and 5 ps at the scan inputs (``runs/run11_views.rst``). A top should apply the same 5% early and late derates to them as the block's constraints do. The timing-model writer leaves out the bounds of the crossings between clocks, which lie inside the block.
+The Liberty models match the block's own port timing within 1.6 ps at every functional port and 5 ps at the scan inputs (``runs/run11_views.rst``, and again in run 12). They are 9 to 25 ps pessimistic at the output ports against the sign-off run, because the plain constraints can't carry the clock reconvergence credit that sign-off takes from a reference pin inside the block. A top should apply the same 5% early and late derates to them as the block's constraints do. The timing-model writer leaves out the bounds of the crossings between clocks, which lie inside the block.
 
 Clocks
 ------
@@ -58,23 +58,23 @@ Clocks
    * - ``core_clk``
      - chip PLL, north edge centre
      - 800 ps (1.25 GHz)
-     - 280.4 / 159.7 ps
-     - 71.2 ps
+     - 280.8 / 160.1 ps
+     - 71.3 ps
    * - ``fclk_a``
      - ADC A, forwarded, west edge (north half)
      - 1,818 ps (4.4 GS/s / 8)
      - 77.4 / 45.4 ps
-     - 3.0 ps
+     - 2.9 ps
    * - ``fclk_b``
      - ADC B, forwarded, west edge (south half)
      - 1,951 ps (4.1 GS/s / 8)
-     - 76.0 / 45.6 ps
+     - 76.1 / 45.7 ps
      - 2.8 ps
    * - ``ring_clk``
      - ring controller, north edge
      - 10 ns (100 MHz)
-     - 224.7 / 126.2 ps
-     - 73.2 ps
+     - 224.8 / 126.3 ps
+     - 73.6 ps
 
 Insertion is the latest arrival at a register or macro clock pin after the block's clock pin. The four clocks are asynchronous to each other. The forwarded clocks must be locked in frequency to the core reference, because the phase accumulators advance by an exact ratio (4r = 88/25 and 82/25 at the specified rates) and the elastic buffers hold 32 words: an error of 1 ppm would slip one word of band A every 23 us. All four run at 100 MHz in scan shift. The block's timing assumes the specification's uncertainties (setup 25 ps on ``core_clk``, 50 ps on the forwarded clocks, 200 ps on ``ring_clk``, hold 10 ps).
 
@@ -83,8 +83,8 @@ ADC buses
 
 Each bus must be stable from 350 ps before to 350 ps after each rising edge of its forwarded clock, at the block's pins. Inside the block every one of the 89 bits of a band runs from its pin to a capture flop in a column by the pins, on the forwarded clock's own small tree:
 
-- data delay minus clock insertion, per bit, lies between -49.2 and -22.4 ps at SS and FF, against the allowed +/-100 ps;
-- the bits of one lane lie within 14.6 ps of each other, against 40 ps;
+- data delay minus clock insertion, per bit, lies between -49.2 and -22.5 ps at SS and FF, against the allowed +/-100 ps;
+- the bits of one lane lie within 13.8 ps of each other, against 40 ps;
 - the capture flops keep at least 311 ps of setup slack and 281.9 ps of hold slack against the pins' window, at SS and FF.
 
 ``build/views/lane_skew.txt`` lists every lane at both corners.
@@ -139,12 +139,12 @@ Scan
      - 495 (496 on chains 13 and 23)
      - ``scan_in[3..23]``, ``scan_out[3..23]``
 
-Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset from its pin. Every scan flop has only an inverting output, so a bit leaves a chain complemented once per flop of the chain. ``scan_out`` is held at 0 while ``scan_en`` is 0. Shift setup keeps over 7 ns of slack and shift hold 7.6 ps at FF. The eight reset-synchronizer flops are not on the chains.
+Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset from its pin. Every scan flop has only an inverting output, so a bit leaves a chain complemented once per flop of the chain. ``scan_out`` is held at 0 while ``scan_en`` is 0. Shift setup keeps over 7 ns of slack and shift hold 8.0 ps at FF. The eight reset-synchronizer flops are not on the chains.
 
 Supply
 ------
 
-The block draws 119 mW from its 0.7 V supply on the sustained workload at the typical corner (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 5.4 W/mm2. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
+The block draws 119.2 mW from its 0.7 V supply on the sustained workload at the typical corner (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 5.4 W/mm2. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
 
 .. list-table::
    :header-rows: 1
