@@ -55,3 +55,8 @@ What failed on the way
 ----------------------
 
 The first release attempt at commit fc76053 asked the sign-off command for ``--release --record`` together. It refused ("CI and releases compare figures with the record; write it in a run of your own"), and ``make signoff`` carried on, so the own checks ran and ``make parasitics`` failed on the missing sign-off parasitics, as it should. The release target now leaves the record out, and ``make record`` writes it in a run of its own after the release. The release run compared its figures with run 11's record and passed all 18 (setup slack 18.1 against 15.4 ps, within the 16 ps that 2% of the period allows).
+
+Record
+------
+
+``make record`` then ran the whole sign-off once more on the same build, in its own output folder, and wrote run 12's figures to ``runs/signoff.csv``: ``SIGNOFF PASS loughrea_brc: 30 passed; not applicable: frozen, antenna, levels, record`` (``excerpts/record_run12.txt``). Later runs are compared with these figures.

@@ -2,16 +2,16 @@ name,figure,value
 loughrea_brc,bench_cycles,4758
 loughrea_brc,bench_marker_latency_spread_cycles,0
 loughrea_brc,bench_output_samples_per_cycle,4
-loughrea_brc,cell_area_um2,9733.08
+loughrea_brc,cell_area_um2,9750.48
 loughrea_brc,core_area_um2,20956
 loughrea_brc,die_area_um2,22241.8
 loughrea_brc,excepted_endpoints,658
 loughrea_brc,exceptions,18
-loughrea_brc,hold_slack_ns,0.007603
+loughrea_brc,hold_slack_ns,0.007989
 loughrea_brc,max_delays_ns,0.8
 loughrea_brc,period_ns,0.8
-loughrea_brc,power_mw,119.065
-loughrea_brc,setup_slack_ns,0.015385
+loughrea_brc,power_mw,119.172
+loughrea_brc,setup_slack_ns,0.018075
 loughrea_brc,synth_cells,55576
 loughrea_brc,timed_endpoints,46006
-loughrea_brc,wire_length_um,255940
+loughrea_brc,wire_length_um,255688
