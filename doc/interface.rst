@@ -191,7 +191,7 @@ h = 0, 416, -813, -2090, 9045, 19652, 9045, -2090, -813, 416, 0 (sum 32768)
 
 The taps are a Hamming-windowed sinc with its cutoff at 0.3 of the output rate (1.5 GHz), scaled by 32768, rounded, and with the centre tap adjusted so that they sum to 32768 exactly. Other lengths from 11 to 23 taps follow the same rule, with the centre delay (TAPS - 1) / 2; 15 taps give 70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70. Before a band's first valid word the filter history holds zeros, because a band never starts within the first few cycles after a core reset.
 
-sat12 limits to -2048 to 2047. One output LSB is a quarter of an input LSB, so a full-scale input of one band is close to full scale at the output, and the interpolator's overshoot or the sum of both bands near the crossover saturates. The ADC levels must leave that headroom. The word of cycle t is valid if band A's or band B's word of cycle t was valid, and carries band A's marker. ``out_data`` is 0 in every cycle in which ``out_valid`` is 0. A band that is stopped adds zero, so the output keeps running on the other band.
+sat12 limits to -2048 to 2047. One output LSB is a quarter of an input LSB, so a full-scale input of one band is close to full scale at the output, and the interpolator's overshoot or the sum of both bands near the crossover saturates. The ADC levels must leave that headroom. From release 1.1 the sticky flag ``OUT_CLIP`` in ``STATUS`` shows that sat12 has limited a valid word. The word of cycle t is valid if band A's or band B's word of cycle t was valid, and carries band A's marker. ``out_data`` is 0 in every cycle in which ``out_valid`` is 0. A band that is stopped adds zero, so the output keeps running on the other band.
 
 Output
 ~~~~~~
@@ -387,7 +387,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      -
      - snapshot of the merged sum
 
-``STATUS`` bits. The sticky flags are cleared by a core reset and by every configuration load.
+``STATUS`` bits. The sticky flags are cleared by a core reset and by every configuration load. Where the event that sets a flag and a load's clear come in the same core cycle, ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, so that the event is not lost, and ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared. ``OUT_CLIP`` is set only by a word with ``out_valid`` = 1. In a cycle with no valid word the filter history can still hold a large sum, which sets nothing.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +419,11 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
    * - 12
      - ``OUT_VALID``
      - ``out_valid`` level
+   * - 13
+     - ``OUT_CLIP``
+     - sticky, from release 1.1 (reads 0 in release 1.0): sat12 limited at least one of the four samples of a valid output word, that is floor((S(n) + 65536) / 131072) was outside -2048 to 2047
 
-Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
+Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. A read samples the register when byte 1 of its packet arrives, and sees a core flag as it stood two to three ``ring_clk`` edges earlier. The synchronizers have no reset and keep sampling through a ring reset, so the first read after a ring reset already returns the core's flags, and a ring reset alone leaves every core flag as it was. A core reset clears the sticky flags on its first ``core_clk`` edge, so a read whose byte 1 arrives three or more ``ring_clk`` cycles after ``rst_core_n`` falls returns them as 0. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,5 +461,6 @@ Requests that can meet
 - A ring write and the core's load of the same field: the load takes the value that the synchronizer holds, which is the old or the new value. Software must not write fields between ``APPLY_REQ`` and ``APPLY_ACK``.
 - A ring read of ``SNAP_x`` while a capture writes it: the value is undefined. Reads are allowed only while ``SNAP_DONE`` is 1, when no capture runs.
 - A ring read of a status register on the cycle its synchronized value changes returns the old or the new value; the order is free.
+- A sticky flag's event and a configuration load's clear in the same core cycle: ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared.
 - Elastic-buffer write and read of the same address in one core cycle cannot happen in normal operation, because a started band reads only words that the lap bit shows as written; if it does, ``UNDERFLOW_x`` is set.
 - A packet addressed to this block with the taken bit already set is served as any other, and the bit stays set.
