@@ -90,6 +90,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--chains", help="scan chain list, one chain a line: name, clock and length first; lines from # on are skipped")
+    parser.add_argument("--final", action="store_true",
+                        help="a final layout, whose tree and repair cells count: utilization is held to the ceiling of the settings")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -136,7 +138,11 @@ def main():
             cell_area += width * height
     utilization = 100.0 * cell_area / core_area
     print(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, utilization {utilization:.1f}%")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if args.final:
+        ceiling = 100.0 * float(settings.get("utilization_ceiling", "0"))
+        if not 0.0 < utilization <= ceiling:
+            failures.append(f"utilization {utilization:.1f}% above the {ceiling:.1f}% ceiling of the settings")
+    elif abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {utilization:.1f}% outside {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
 
     # MACROS AND HALOS

@@ -4,12 +4,13 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/latency}
 mkdir -p "$build"
+rtl=${RTL_DIR:-$root/rtl}
 cell_models=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ps/1ps \
   --top-module latency_tb -Mdir "$build/obj" \
-  "$root"/rtl/brc_pkg.sv "$root"/rtl/brc_cos_table_pkg.sv "$root"/rtl/brc_xover_coef_pkg.sv \
-  $(ls "$root"/rtl/*.sv | grep -v '_pkg.sv$') "$root"/model/fakeregfile_*.v "$cell_models" \
+  "$rtl"/brc_pkg.sv "$rtl"/brc_cos_table_pkg.sv "$rtl"/brc_xover_coef_pkg.sv \
+  $(ls "$rtl"/*.sv | grep -v '_pkg.sv$') "$root"/model/fakeregfile_*.v "$cell_models" \
   "$root"/tests/latency/latency_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 "$build/obj/Vlatency_tb" "$@" | tee "$build/run.log"
 grep -q "^LATENCY PASS" "$build/run.log"

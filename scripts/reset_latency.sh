@@ -5,9 +5,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/reset_latency}
 mkdir -p "$build"
 list=$build/files.f
+design=${DESIGN_JSON:-$root/design.json}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
 
-python3 -c 'import json; d = json.load(open("'"$root"'/design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["files"] + d["bench"]["files"]))' \
   | sed "s#^#$root/#" > "$list"
 echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
 ls "$root"/model/fakeregfile_*.v >> "$list"

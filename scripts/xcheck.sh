@@ -4,13 +4,14 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/xcheck}
 netlist=${1:-}
+design=${DESIGN_JSON:-$root/design.json}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 list=$build/files.f
 : > "$list"
 
 if [ -z "$netlist" ]; then
-  python3 -c 'import json; print("\n".join(json.load(open("'"$root"'/design.json"))["files"]))' | sed "s#^#$root/#" >> "$list"
+  python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))' | sed "s#^#$root/#" >> "$list"
   echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
 else
   # The kit models exist for RVT only; the LVT and SLVT cells have the same function under their own names.
