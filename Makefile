@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: patch eco-sources record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: unit patch eco-sources record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -132,12 +132,9 @@ $(PNR_DIR)/5_patch.odb: $(BUILD)/patch.inputs.sha256 | $(CHECK_LIBS)
 	@mkdir -p $(PNR_DIR) $(BUILD)/logs
 	python3 eco/cone.py $(SYNTH_NETLIST) $(ECO_START).v --liberty '$(BUILD)/lib/*.lib' --inserted 'scan_out*' \
 	  --prefix eco_$(ECO) --tcl $(PNR_DIR)/cone.tcl --report $(PNR_DIR)/cone.txt
-	@echo "layout: $(ECO_DIR)/$(ECO).tcl, log in $(BUILD)/logs/5_patch.log"
-	@env FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) SDC_FUNC=$(abspath $(SDC_FUNC)) \
-	  ECO_START_DB=$(abspath $(ECO_START).odb) ECO_START_DEF=$(abspath $(ECO_START).def) \
-	  ECO_START_CHAINS=$(abspath $(ECO_BASE)/pnr/scan_chains.txt) ECO_CONE=$(abspath $(PNR_DIR)/cone.tcl) \
-	  $(PNR_TOOL) -exit -no_init $(ECO_DIR)/$(ECO).tcl > $(BUILD)/logs/5_patch.log 2>&1 \
-	  || { tail -30 $(BUILD)/logs/5_patch.log; exit 1; }
+	$(call run_layout_script,$(ECO_DIR)/$(ECO).tcl,5_patch,ECO_START_DB=$(abspath $(ECO_START).odb) \
+	  ECO_START_DEF=$(abspath $(ECO_START).def) ECO_START_CHAINS=$(abspath $(ECO_BASE)/pnr/scan_chains.txt) \
+	  ECO_CONE=$(abspath $(PNR_DIR)/cone.tcl))
 	@grep -E '^eco' $(BUILD)/logs/5_patch.log
 
 $(PNR_DIR)/5_patch.spef: $(PNR_DIR)/5_patch.odb flow/extract.tcl
@@ -378,6 +375,16 @@ views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timi
 	  echo "views: the files above name the router"; exit 1; fi
 	@ls -l $(VIEW_DIR)
 
+# UNIT BENCHES
+# Each runner takes the RTL folder, so an ECO's build runs its patched copy of the benches on its patched RTL.
+UNIT_DIR ?= tests/unit
+
+unit:
+	FLOW_HOME=$(FLOW_HOME) RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/ring) $(UNIT_DIR)/run_ring.sh
+	FLOW_HOME=$(FLOW_HOME) RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/capture) $(UNIT_DIR)/run_capture.sh
+	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)) $(UNIT_DIR)/run_resampler.sh
+	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/backend) SIMULATE=$(abspath $(SIM_HOOK)) $(UNIT_DIR)/run_backend.sh
+
 reset-latency:
 	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(BUILD)/reset_latency) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/reset_latency.sh
 
@@ -394,11 +401,11 @@ ECO_BUILD = $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC   = $(ECO_BUILD)/src
 ECO_CFG   = signoff/$(TOP)_$(ECO_NAME).toml
 
-$(eval $(call stamp,eco-sources,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.v)) $(sort $(wildcard $(ECO_DIR)/*.patch)),))
+$(eval $(call stamp,eco-sources,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.v tests/unit/*)) $(sort $(wildcard $(ECO_DIR)/*.patch)),))
 
 # make eco-TARGET runs TARGET in the ECO's build, after this build's final layout and views.
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO=$(ECO_NAME) ECO_BASE=$(BUILD) DESIGN_JSON=$(ECO_DIR)/design.json \
-  RTL_DIR=$(ECO_SRC)/rtl SIGNOFF_CFG=$(ECO_CFG)
+  RTL_DIR=$(ECO_SRC)/rtl UNIT_DIR=$(ECO_SRC)/tests/unit SIGNOFF_CFG=$(ECO_CFG)
 
 ifeq ($(ECO),)
 eco-%: finish views eco-sources
@@ -408,7 +415,7 @@ endif
 eco-sources: $(ECO_SRC)/patched
 $(ECO_SRC)/patched: $(BUILD)/eco-sources.inputs.sha256
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC).new/
+	@mkdir -p $(ECO_SRC).new/tests && cp -r rtl tb model $(ECO_SRC).new/ && cp -r tests/unit $(ECO_SRC).new/tests/
 	@for patch_file in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch_file || exit 1; done
 	@rsync -rc --delete --exclude patched $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new

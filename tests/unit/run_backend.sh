@@ -8,7 +8,7 @@ simulate=${SIMULATE:-$root/tools/simulate}      # simulate FILE_LIST TOP SEED
 seeds=${*:-1 2 3}
 mkdir -p "$build"
 
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 failed=0
 
 run() {

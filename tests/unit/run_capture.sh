@@ -9,17 +9,18 @@ seeds=${SEEDS:-1 2 3 4}
 top=brc_capture_tb
 icg_model=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 cat > "$build/capture.f" <<LIST
 $root/tests/unit/brc_capture_tb.sv
-$root/rtl/brc_sync.sv
-$root/rtl/brc_reset_sync.sv
-$root/rtl/brc_clock_gate.sv
-$root/rtl/brc_ram_32x46.sv
+$rtl/brc_sync.sv
+$rtl/brc_reset_sync.sv
+$rtl/brc_clock_gate.sv
+$rtl/brc_ram_32x46.sv
 $root/model/fakeregfile_32x46.v
-$root/rtl/brc_rx.sv
-$root/rtl/brc_ebuf.sv
-$root/rtl/brc_timebase.sv
+$rtl/brc_rx.sv
+$rtl/brc_ebuf.sv
+$rtl/brc_timebase.sv
 $icg_model
 LIST
 

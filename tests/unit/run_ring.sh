@@ -5,19 +5,20 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/unit/ring}
 CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TOP=brc_ring_tb
+RTL=${RTL_DIR:-$ROOT/rtl}
 if [ $# -eq 0 ]; then set -- 1 2 3; fi
 
 mkdir -p "$BUILD_DIR"
 cat > "$BUILD_DIR/ring.f" <<LIST
-$ROOT/rtl/brc_pkg.sv
-$ROOT/rtl/brc_sync.sv
-$ROOT/rtl/brc_reset_sync.sv
-$ROOT/rtl/brc_clock_gate.sv
-$ROOT/rtl/brc_ram_128x64.sv
+$RTL/brc_pkg.sv
+$RTL/brc_sync.sv
+$RTL/brc_reset_sync.sv
+$RTL/brc_clock_gate.sv
+$RTL/brc_ram_128x64.sv
 $ROOT/model/fakeregfile_128x64.v
-$ROOT/rtl/brc_ring.sv
-$ROOT/rtl/brc_cfg_cross.sv
-$ROOT/rtl/brc_snapshot.sv
+$RTL/brc_ring.sv
+$RTL/brc_cfg_cross.sv
+$RTL/brc_snapshot.sv
 $ROOT/tests/unit/brc_ring_tb.sv
 -v $CELLS
 LIST
