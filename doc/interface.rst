@@ -387,7 +387,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      -
      - snapshot of the merged sum
 
-``STATUS`` bits. The sticky flags are cleared by a core reset and by every configuration load. Where the event that sets a flag and a load's clear come in the same core cycle, ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, so that the event is not lost, and ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared. ``OUT_CLIP`` is set only by a word with ``out_valid`` = 1. In a cycle with no valid word the filter history can still hold a large sum, which sets nothing.
+``STATUS`` bits. The sticky flags are cleared by a core reset and by every configuration load. Where the event that sets a flag and a load's clear come in the same core cycle, ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, so that the event is not lost, and ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared. ``OUT_CLIP`` is set only by a word with ``out_valid`` = 1. In a cycle with no valid word the filter history can still hold a large sum, which sets nothing. The merge limits a word in its rounding stage, so the flag is set on the ``core_clk`` edge before the one that puts the limited word on ``out_data``, and a load's clear on that earlier edge is the one that meets the clip. Words that were already in the pipeline when a load took effect were computed with the old settings and can set ``OUT_CLIP`` again after the load has cleared it. Software that lowers the gain and clears the flag with the same load must wait 1 us after ``APPLY_ACK`` rises before a read of ``OUT_CLIP`` tells about the new settings.
 
 .. list-table::
    :header-rows: 1
