@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: unit patch eco-sources record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: same-lef unit patch eco-sources record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -236,13 +236,16 @@ picture: $(PNR_DIR)/6_final.gds
 	cp $(PNR_DIR)/floorplan.png doc/layout.png
 
 # WORST PATHS
+# An ECO's build also reports the paths through its new cells.
+ECO_NEW_REGISTERS_out_clip = u_merge.out_clip* u_cfg_cross.u_clip_sync.*
+PATHS_THROUGH = $(if $(ECO),eco_$(ECO)_* $(ECO_NEW_REGISTERS_$(ECO)))
 # The worst paths by kind at SS (setup) and FF (hold) in both modes, from the sign-off run's parasitics.
 worst-paths: $(CHECK_DB) $(SPEF_FINAL)
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
-	python3 scripts/worst_paths.py $(BUILD)/worst_paths > $(BUILD)/worst_paths/summary.txt
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	python3 scripts/worst_paths.py $(BUILD)/worst_paths $(if $(PATHS_THROUGH),--new-logic) > $(BUILD)/worst_paths/summary.txt
 	@cat $(BUILD)/worst_paths/summary.txt
 
 # OWN CHECKS
@@ -370,7 +373,7 @@ views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timi
 	cp $(SPEF_SLOW) $(VIEW_DIR)/$(TOP).SS.spef
 	cp $(SPEF_FAST) $(VIEW_DIR)/$(TOP).FF.spef
 	cp $(BUILD)/lane_skew/lane_skew.txt $(BUILD)/reset_latency/reset_latency.txt $(VIEW_DIR)/
-	$(if $(ECO),@cmp $(VIEW_DIR)/$(TOP).lef $(ECO_BASE)/views/$(TOP).lef && echo "views: the LEF abstract equals the base build's")
+	$(if $(ECO),@$(MAKE) --no-print-directory same-lef)
 	@if grep -il '$(PNR_TOOL)' $(VIEW_DIR)/*.lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/*.v $(VIEW_DIR)/*.def; then \
 	  echo "views: the files above name the router"; exit 1; fi
 	@ls -l $(VIEW_DIR)
@@ -384,6 +387,11 @@ unit:
 	FLOW_HOME=$(FLOW_HOME) RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/capture) $(UNIT_DIR)/run_capture.sh
 	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)) $(UNIT_DIR)/run_resampler.sh
 	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/backend) SIMULATE=$(abspath $(SIM_HOOK)) $(UNIT_DIR)/run_backend.sh
+
+# An ECO keeps ports, pins and outline, so its LEF abstract must equal the base build's to the byte.
+same-lef:
+	@cmp $(VIEW_DIR)/$(TOP).lef $(ECO_BASE)/views/$(TOP).lef
+	@echo "views: the LEF abstract equals the base build's"
 
 reset-latency:
 	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(BUILD)/reset_latency) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/reset_latency.sh

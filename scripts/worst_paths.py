@@ -1,11 +1,12 @@
 """Summarizes the worst paths of scripts/worst_paths.tcl by kind.
 
-usage: worst_paths.py FOLDER
+usage: worst_paths.py FOLDER [--new-logic]
 
 FOLDER holds one folder per corner and mode (slow_func, fast_func, slow_shift,
 fast_shift), each with GROUP_max.json and GROUP_min.json. Setup is read at the
 slow corner and hold at the fast one. Every path is classed by kind, and the
 five worst of each kind are printed with their depth, wire delay and clocks.
+With --new-logic the paths through an ECO's new cells form a kind of their own.
 """
 
 import json
@@ -15,10 +16,12 @@ from pathlib import Path
 GROUPS = ("register", "scan", "macro_read", "macro_write", "input_port", "output_port", "loop", "all")
 KINDS = ("all", "scan shift path", "core register", "forwarded-clock register", "ring register", "crossing max delay",
          "macro read", "macro write", "ADC input port", "other input port", "scan input port", "output port",
-         "accumulator loop")
+         "accumulator loop", "through new logic")
 
 
 def kind_of(group, check):
+    if group == "new_logic":
+        return "through new logic"
     if group == "scan":
         return "scan shift path"
     if group == "loop":
@@ -80,9 +83,9 @@ def summary(check):
     }
 
 
-def load(folder, side):
+def load(folder, side, groups):
     by_kind = {kind: {} for kind in KINDS}
-    for group in GROUPS:
+    for group in groups:
         path = folder / f"{group}_{side}.json"
         if not path.exists():
             sys.exit(f"worst paths: {path} is missing")
@@ -106,16 +109,17 @@ def short(name, width=46):
 
 def main():
     root = Path(sys.argv[1])
+    groups = GROUPS + (("new_logic",) if "--new-logic" in sys.argv[2:] else ())
     for corner, mode, side, title in (("slow", "func", "max", "setup, SS, func"), ("fast", "func", "min", "hold, FF, func"),
                                       ("slow", "shift", "max", "setup, SS, shift"), ("fast", "shift", "min", "hold, FF, shift")):
         folder = root / f"{corner}_{mode}"
         if not folder.is_dir():
             sys.exit(f"worst paths: {folder} is missing")
-        kinds = load(folder, side)
+        kinds = load(folder, side, groups)
         print(f"== {title}")
         for kind in KINDS:
             rows = kinds[kind]
-            if mode == "shift" and kind != "all":
+            if mode == "shift" and kind != "all" or kind == "through new logic" and "new_logic" not in groups:
                 continue
             print(f"-- {kind}: {len(rows)} shown")
             for row in rows:

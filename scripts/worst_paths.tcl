@@ -56,6 +56,16 @@ foreach pin [get_pins -of_objects $loop -filter "direction==input"] {
 dict set groups loop [list -from $loop -to $loop_data]
 dict set groups all {}
 
+# An ECO's new cells, by name patterns
+if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
+  set new_pins [get_pins -quiet -of_objects [get_cells -quiet $::env(PATHS_THROUGH)]]
+  if {[llength $new_pins] == 0} {
+    puts "Error: no cell matches $::env(PATHS_THROUGH)"
+    exit 1
+  }
+  dict set groups new_logic [list -through $new_pins]
+}
+
 # REPORTS
 # One JSON report per group and side, five paths with distinct ends; the crossings are picked out of the
 # register and port groups afterwards by their clocks.

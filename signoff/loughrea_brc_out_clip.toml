@@ -121,3 +121,49 @@ max = 151
 [[goal]]
 figure = "cells_resized"
 max = 75
+
+# FAULTS
+# The checks that the ECO's build adds, each seen to fail on a bad built input in a copy.
+[[fault]]
+name = "eco_lef_pin_moved"
+build = "python3 tests/faults/shift_lef_pin.py build/eco/out_clip/views/loughrea_brc.lef out_valid 0.1"
+command = "make BUILD=build/eco/out_clip ECO=out_clip ECO_BASE=build same-lef"
+says = "differ"
+
+[[fault]]
+name = "eco_over_ceiling"
+build = "sed -i 's/^set utilization_ceiling 0.56/set utilization_ceiling 0.55/' flow/settings.tcl"
+command = "make BUILD=build/eco/out_clip ECO=out_clip ECO_BASE=build -o build/eco/out_clip/pnr/6_final.odb floorplan-check"
+says = "above the 55.0% ceiling"
+needs = ["build/eco/out_clip/pnr/6_final.odb", "build/eco/out_clip/pnr/6_final.def"]
+
+# HAND-OFF VIEWS
+# The LEF abstract is release 1.0's, since ports, pins and outline are frozen. The timing views and the plain
+# constraints of release 1.1 are kept in views/out_clip/.
+[[rebuilt]]
+committed = "views/loughrea_brc.lef"
+built = "build/eco/out_clip/views/loughrea_brc.lef"
+
+[[rebuilt]]
+committed = "views/out_clip/loughrea_brc.SS.lib"
+built = "build/eco/out_clip/views/loughrea_brc.SS.lib"
+
+[[rebuilt]]
+committed = "views/out_clip/loughrea_brc.FF.lib"
+built = "build/eco/out_clip/views/loughrea_brc.FF.lib"
+
+[[rebuilt]]
+committed = "views/out_clip/loughrea_brc.func.SS.sdc"
+built = "build/eco/out_clip/views/loughrea_brc.func.SS.sdc"
+
+[[rebuilt]]
+committed = "views/out_clip/loughrea_brc.func.FF.sdc"
+built = "build/eco/out_clip/views/loughrea_brc.func.FF.sdc"
+
+[[rebuilt]]
+committed = "views/out_clip/loughrea_brc.shift.SS.sdc"
+built = "build/eco/out_clip/views/loughrea_brc.shift.SS.sdc"
+
+[[rebuilt]]
+committed = "views/out_clip/loughrea_brc.shift.FF.sdc"
+built = "build/eco/out_clip/views/loughrea_brc.shift.FF.sdc"
