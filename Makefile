@@ -256,7 +256,7 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: parasitics lane-skew clock-checks latency xcheck floorplan-check
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check unit
 
 # The flow's extraction must equal the sign-off run's, date line aside.
 parasitics: $(SPEF_FINAL)

@@ -97,3 +97,48 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - medium
      - Multi-bit status is copied into a holding register on a synchronized request and taken by the ring only after the synchronized acknowledge.
      - ``brc_ring_tb`` (held counts never change in the cycle before they are taken)
+
+Release 1.1: output clip flag
+-----------------------------
+
+The change adds ``STATUS`` bit 13, a sticky flag set by the merge's saturation, with a level synchronizer into the ring clock. It was reviewed by working cases through the patched RTL and the interface note. C1 to C4 were settled before the ECO was run, and C5 and C6 were found on the way. The rows that the change touches were run again on the patched RTL: R5, R6 and S3 (``+test=resets``, ``+test=domain_resets``, ``brc_capture_tb``, ``brc_ring_tb``) and S5 (``brc_ring_tb``), all passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - C1
+     - A clip in the core cycle of a configuration load is lost if the load's clear has priority, so software that clears the flag by a load never learns of that word.
+     - medium
+     - The set wins over the clear, as for ``ARM_NEAR_x``. The interface note now states the outcome for every sticky flag, since ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` let the clear win.
+     - ``brc_merge_tb`` (clears on every edge around a clip, a clear held through a clip); ``+test=resets,out_clip`` (a load in the cycle of the last limited word)
+   * - C2
+     - The round stage still holds a large sum from the filter history when no word is valid (a band stopping), which would set the flag with nothing limited at the pins.
+     - medium
+     - The set is qualified by the valid bit of the word in the round stage.
+     - ``brc_merge_tb`` (invalid words with the largest sums); ``+test=resets,out_clip`` (filter tail over the limit with ``out_valid`` low)
+   * - C3
+     - A synchronizer with a ring reset would read 0 after a ring reset while the core's flag is set.
+     - low
+     - The synchronizer has no reset, as the other status synchronizers, and keeps sampling through a ring reset.
+     - ``+test=resets,out_clip`` (ring reset in mid-traffic, first read after it returns 1)
+   * - C4
+     - A read that samples within the synchronizer's delay after a core reset returns the old 1, and the note did not say when a read is sure to see the clear.
+     - low
+     - The note states that a read whose byte 1 arrives three or more ring cycles after ``rst_core_n`` falls returns 0.
+     - ``+test=resets,out_clip`` (a read at the first ring edge after the reset returns 1, the next returns 0)
+   * - C5
+     - The note did not fix the cycle of the flag against ``out_data``, so a load's clear one edge before the limited word leaves the pins can't be told from one on that edge. The first merge unit bench assumed the later edge and failed.
+     - low
+     - The note states that the flag is set on the edge before the limited word reaches ``out_data``, and that words already in the pipeline at a load can set it again (wait 1 us after ``APPLY_ACK``).
+     - ``brc_merge_tb`` (cycle-exact reference)
+   * - C6
+     - The clip decision is a 17-level cone from the merge's sum registers into one new flop at 1.25 GHz. Placed with the synthesized RVT gates, spread toward the configuration load in the west, it missed setup by 2.6 ps at SS.
+     - medium
+     - The ECO places the flag at the mean of its cone's base inputs and each new gate at the median of its neighbours, and maps new gates to LVT.
+     - the ECO's sign-off ``slack``; ``make eco-worst-paths`` (kind "through new logic")

@@ -216,3 +216,35 @@ Each of the project's own checks is seen to fail on one planted fault. The sign-
      - starting utilization above the 56% ceiling
 
 The lane skew and clock faults load the parasitics of the final layout, which the flow extracts before sign-off (``make extract``) because the sign-off command does not copy its own folders into the fault copies. ``scripts/same_parasitics.py`` (``make parasitics``) checks that this extraction equals the sign-off run's; it was seen to fail on a copy with changed net totals and on a missing file.
+
+Release 1.1: the output clip flag
+---------------------------------
+
+Release 1.1's RTL, bench, model and merge unit bench are patches in ``eco/out_clip/`` that ``make eco-sources`` applies to copies in ``build/eco/out_clip/src/``. The bench patch was written from the interface note, not from the RTL patch.
+
+- The bench drives each band with a DC level or a tone near the crossover (1.4 GHz on band A, 1.6 GHz on band B) and marks every word of its reference as limited, or as over the limit while invalid. Each stimulus checks itself against the reference, so a level that stops clipping fails the run instead of passing it.
+- ``+test=out_clip`` runs after ``+test=resets`` in the same simulation (``+test=resets,out_clip``), which keeps the sign-off command's limit of twelve runs. It reads the flag through the ring: 0 at -2045 and at exactly +2047 and -2048 with both bands near the crossover, 0 after a filter tail over the limit with ``out_valid`` low, 1 at -2049, still 1 through clean traffic, 0 after a load, 1 after a load in the cycle of the last limited word, 0 at the first read that a core reset guarantees and 1 at a read inside the synchronizer's delay, 1 through a ring reset in mid-traffic and through a band reset.
+- ``brc_merge_tb`` checks the flag cycle by cycle: the limits at each sample position and one LSB beyond, invalid words with the largest sums, clears on every edge around a clip and held through one, and resets.
+- All twelve runs of release 1.0's bench and every unit bench pass on the patched RTL (``make eco-unit``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the patched RTL
+     - result
+   * - sign-off bench (twelve runs)
+     - 18 of 18 items, 1.2 s of simulation
+   * - coverage
+     - 99.3% of lines, 97.1% of branches
+   * - mutants
+     - 29 of 30 and 18 of 20 caught, the same three survivors as release 1.0 (17, 95, 107). The draw put no mutant into the change.
+   * - hand-made faults in the change, top-level bench
+     - caught: no valid qualifier, no clear, each limit off by one, the flag on bit 12, the synchronizer bypassed. Not caught: the clear winning over a clip.
+   * - hand-made faults in the change, ``brc_merge_tb``
+     - caught on three seeds in both simulators: the clear winning over a clip, no valid qualifier, each limit off by one, a missing sample position (0 or 3), no reset of the flag
+
+Misses and weaknesses:
+
+- The top-level bench cannot tell which side wins when a clip and a load's clear meet, because a load's clear reaches the merge after the words already in the pipeline. Only ``brc_merge_tb`` checks that the clip wins.
+- The two levels that reach exactly +2047 and -2048 (423.25 and -108.65 input LSBs) are tuned to the reference. A change of stimulus timing makes their self-checks fail loudly rather than pass.
+- The delay, crossover and probably the mix unit benches reseed their random stimulus only when ``+seed`` is given, which the simulator hook never passes, so their three seeds run the same stimulus. The merge bench's patch fixes this for the merge bench only; the others are release 1.0's and are left as they are.
