@@ -53,9 +53,9 @@ source $::env(ECO_CONE)
 # The synchronizer's flops stay plain flops off the chains. The flag register joins a core_clk chain.
 set scan_keep_out {u_cfg_cross.u_clip_sync.*}
 
-# Synchronizer flops stand beside the synchronizer of the other status flags, which receives the same kind of
-# crossing under the same constraint.
-set place_beside {u_cfg_cross.u_clip_sync.* u_cfg_cross.u_flag_sync.meta*}
+# Synchronizer flops stand beside the synchronizer of out_valid (bit 0 of the status flags), the merge's
+# other single-bit status, which takes the same crossing under the same bound.
+set place_beside {u_cfg_cross.u_clip_sync.* {u_cfg_cross.u_flag_sync.meta?\[0?\]*} {u_cfg_cross.u_flag_sync.q?\[0?\]*}}
 
 set scan_en_pins {}
 set added {}
@@ -154,13 +154,17 @@ foreach entry $patch_changed {
 }
 
 set anchors {}
-foreach inst [$block getInsts] {
-  if {[string match [lindex $place_beside 1] [$inst getName]]} {
-    lappend anchors [inst_xy $inst]
+foreach pattern [lrange $place_beside 1 end] {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend anchors [inst_xy $inst]
+      incr found
+    }
   }
-}
-if {[llength $anchors] == 0} {
-  error "eco: no instance matches [lindex $place_beside 1]"
+  if {$found != 1} {
+    error "eco: $found instances match $pattern"
+  }
 }
 set anchor_x 0.0
 set anchor_y 0.0
@@ -289,18 +293,24 @@ proc nearest_net {names xy} {
   return $best
 }
 
-# A new flop takes the clock net of the nearest flop on an ungated leaf of its clock's tree.
+# A new flop takes the leaf of the nearest flop on an ungated leaf of its clock's tree, the leaf that the tree
+# builder gave to that spot, so that its arrival lies among its neighbours' arrivals.
 proc nearest_leaf {clock xy} {
   set best {}
   set best_distance 1e9
-  foreach net [$::block getNets] {
-    if {![string match "clknet_leaf_*_$clock" [$net getName]]} {
+  foreach inst [$::block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} {
       continue
     }
-    set driver [driver_xy $net]
-    if {$driver ne {} && [distance $driver $xy] < $best_distance} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || ![string match "clknet_leaf_*_$clock" [$net getName]]} {
+      continue
+    }
+    set inst_distance [distance [inst_xy $inst] $xy]
+    if {$inst_distance < $best_distance} {
       set best $net
-      set best_distance [distance $driver $xy]
+      set best_distance $inst_distance
     }
   }
   if {$best eq {}} {
