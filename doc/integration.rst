@@ -136,7 +136,7 @@ Scan
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3 to 23
      - ``core_clk``
-     - 495 (496 on chains 13 and 23)
+     - 495 (496 on chains 13 and 23, and in release 1.1 on chain 15)
      - ``scan_in[3..23]``, ``scan_out[3..23]``
 
 Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset from its pin. Every scan flop has only an inverting output, so a bit leaves a chain complemented once per flop of the chain. ``scan_out`` is held at 0 while ``scan_en`` is 0. Shift setup keeps over 7 ns of slack and shift hold 8.0 ps at FF. The eight reset-synchronizer flops are not on the chains.
@@ -169,6 +169,16 @@ The block draws 119.2 mW from its 0.7 V supply on the sustained workload at the 
 Each row is a run of the sign-off command's power and drop checks with another set of feed points on a layout with release 1.0's grid (commit 807400b, ``runs/supply_feed.rst``) (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), at the 119 mW of the workload. The worst points are always at the register files on the west edge and at the north-east snapshot file, which draw 68 mW of the 119 between them. With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9%, so the M9 straps were made as dense as their spacing rule allows.
 
 The chip must feed the block at least as densely as the coarsest feed that keeps 3%: either 16 um bumps on the M9 straps at no more than 43.2 um across and 42 um up per rail (at least 12 on VDD and 8 on VSS over the block), or a ring that feeds every M9 strap at both its north and south end, which leaves 0.04% of the budget. Bumps at twice that pitch in either direction, a feed from one edge, or single points at 80 um exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky flag ``OUT_CLIP`` (``STATUS`` bit 13), which shows that the output saturation has limited a valid word. It was made as an ECO on release 1.0's routed database, so for integration:
+
+- Ports, pins, pin order, outline and placement are release 1.0's, and the LEF abstract is byte for byte release 1.0's (``views/loughrea_brc.lef`` serves both releases). The sign-off run's frozen check compares the layout with release 1.0's.
+- The timing views and plain constraints of release 1.1 are in ``views/out_clip/``, built by ``make eco-views`` into ``build/eco/out_clip/views/``. At the input ports they are within 1 ps of release 1.0's. At the outputs the plain constraints move by up to 10.2 ps at SS and 6.1 ps at FF in functional mode, and by up to 16.9 ps on the scan outputs in shift mode, and the block's own output slack with the project's constraints falls by 5.5 ps in setup and 5.2 ps in hold at SS (3.3 ps in setup and hold at FF). No path at the ports changed. The project's constraints count the output budgets from the register whose clock arrival lies nearest the mean, and the flag's new clock sink moved that choice from ``u_xover_b.in_word[0][14]`` to ``u_mix.step_triple_reg[16]``, whose arrival differs by 0.2 ps but which shares less of the clock tree with the output registers, so it gets less reconvergence credit.
+- Scan chain 15 is one flop longer (496), because the flag register joins it. The two flops of the flag's synchronizer into ``ring_clk`` are not on a chain.
+- Software that lowers the gain because of ``OUT_CLIP`` clears the flag with the same configuration load, and must wait 1 us after ``APPLY_ACK`` rises before a read of ``OUT_CLIP`` reflects the new settings, because words already in the pipeline were computed with the old ones (see the interface note).
 
 Estimates and what was not checked
 ----------------------------------
