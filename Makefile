@@ -200,7 +200,7 @@ early: place
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 10
 
-signoff: finish views
+signoff: finish views $(if $(ECO),,eco-sources)
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-final || status=1; \
