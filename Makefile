@@ -232,12 +232,13 @@ FORCE:
 # The floorplan picture in doc/ is generated from the final DEF; commit it with the run that made it.
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
-	  --clock $(PNR_DIR)/clock_tree.png
+	  --clock $(PNR_DIR)/clock_tree.png $(if $(ECO),--mark '$(PICTURE_MARK_$(ECO))')
 	cp $(PNR_DIR)/floorplan.png doc/layout.png
 
 # WORST PATHS
 # An ECO's build also reports the paths through its new cells.
 ECO_NEW_REGISTERS_out_clip = u_merge.out_clip* u_cfg_cross.u_clip_sync.*
+PICTURE_MARK_out_clip = ^eco_out_clip_|^u_merge\.out_clip|^u_cfg_cross\.u_clip_sync=cells added by release 1.1
 PATHS_THROUGH = $(if $(ECO),eco_$(ECO)_* $(ECO_NEW_REGISTERS_$(ECO)))
 # The worst paths by kind at SS (setup) and FF (hold) in both modes, from the sign-off run's parasitics.
 worst-paths: $(CHECK_DB) $(SPEF_FINAL)

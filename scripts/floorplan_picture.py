@@ -40,6 +40,7 @@ CLOCK_COLOUR = "#000000"
 CAPTURE_COLOUR = "#ff0000"
 MACRO_COLOUR = "#404040"
 STRAP_COLOUR = "#c8c8c8"
+MARK_COLOUR = "#ff00ff"
 PIN_GROUPS = [
     (r"^adc_a_|^fclk_a$", "#4f81bd", "band A bus"),
     (r"^adc_b_|^fclk_b$", "#9bbb59", "band B bus"),
@@ -154,6 +155,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--clock")
+    parser.add_argument("--mark", help="regular expression of instance names to ring, with a legend label after '='")
     args = parser.parse_args()
 
     lefs = list(PLATFORM.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [PLATFORM / f"{m}.lef" for m in MACRO_MASTERS]
@@ -181,6 +183,9 @@ def main():
     text_layer = new_layer()
     pin_layers = [new_layer() for _ in PIN_GROUPS]
     wire_layer = new_layer()
+    mark_layer = new_layer()
+    mark_pattern, mark_label = (args.mark.split("=", 1) + [""])[:2] if args.mark else (None, None)
+    marked = 0
 
     x0, y0, x1, y1 = design["die"]
     top.shapes(die_layer).insert(db.Box(x0, y0, x1, y1))
@@ -209,6 +214,11 @@ def main():
             continue
         kind = colour_of(name, master)
         counts[kind] = counts.get(kind, 0) + 1
+        # Marked cells get a ring 1.5 um outside their outline, since a single gate is below a pixel.
+        if mark_pattern and re.search(mark_pattern, name.replace("\\", "")):
+            ring = db.Region(box.enlarged(int(1.5 * dbu))) - db.Region(box.enlarged(int(1.0 * dbu)))
+            top.shapes(mark_layer).insert(ring)
+            marked += 1
         if kind == "capture":
             top.shapes(capture_layer).insert(box)
         elif kind == "clock":
@@ -242,6 +252,10 @@ def main():
                (clock_layer, CLOCK_COLOUR, "clock buffers"), (macro_layer, MACRO_COLOUR, "register files"),
                (strap_layer, STRAP_COLOUR, "M8/M9 supply straps")]
     legend += [(pin_layers[i], colour, f"pins: {label}") for i, (_, colour, label) in enumerate(PIN_GROUPS)]
+    if mark_pattern:
+        if marked == 0:
+            sys.exit(f"floorplan picture: no instance matches {mark_pattern}")
+        legend.append((mark_layer, MARK_COLOUR, mark_label or mark_pattern))
     step = int(5.5 * dbu)
     lx = x1 + int(6 * dbu)
     ly = y1 - step
@@ -259,6 +273,7 @@ def main():
                (macro_layer, {"colour": "#ffffff", "frame": MACRO_COLOUR, "dither": 0, "width": 3}),
                (text_layer, {"colour": "#000000"})]
     styles += [(pin_layers[i], {"colour": colour, "dither": 0}) for i, (_, colour, _) in enumerate(PIN_GROUPS)]
+    styles += [(mark_layer, {"colour": MARK_COLOUR, "dither": 0})]
 
     margin = int(3 * dbu)
     box = db.DBox(-3.0, -3.0, (x1 + 70 * dbu) / dbu, (y1 + margin) / dbu)
