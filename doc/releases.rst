@@ -1,6 +1,24 @@
 Releases
 ========
 
+1.1
+---
+
+Release 1.1 adds the sticky flag ``OUT_CLIP``, bit 13 of ``STATUS``, which tells software that the output saturation has limited a valid word, so that the ADC levels can be given more headroom. Nothing else changes at the ports or in the registers, and the latency is the same. It was built from an empty build folder at commit de3e770 by ``make release``, which rebuilt release 1.0's layout and then release 1.1's, and ran the sign-off command with its release bars, the final equivalence, the scan shift simulation and the own checks on each. That run is run 14 in ``runs/runs.rst``, and it gave SIGNOFF PASS with the release bars for release 1.1 (``SIGNOFF PASS loughrea_brc_out_clip: 32 passed; not applicable: antenna, levels`` (frozen 7 of 7, goals 6 of 6, faults 2 of 2, rebuilt 7 of 7, record 18 of 18)) and for release 1.0 again.
+
+What it holds:
+
+- Release 1.0's RTL, bench, constraints and layout scripts, unchanged, and the change as patches in ``eco/out_clip/``: the RTL (the flag in the merge, a level synchronizer into the ring clock, the ``STATUS`` bit), the bench (``+test=out_clip``, run with ``+test=resets``), the merge unit bench and the reference model.
+- Release 1.0's layout with the change added by ``eco/out_clip/out_clip.tcl``: 57 gates and 3 flops added, 1 gate removed, no base cell moved or resized, the flag register on scan chain 15 (``runs/run13_out_clip_eco.rst``). Ports, pins, outline and the LEF abstract are release 1.0's.
+- Its own sign-off configuration, ``signoff/loughrea_brc_out_clip.toml``, with the same locked limits, a frozen table against release 1.0's final layout and goals on the cells the ECO may change.
+- Timing views and plain constraints in ``views/out_clip/``, and the same LEF abstract as release 1.0.
+
+Known and left open: as release 1.0, and
+
+- The output budgets of the plain constraints sit up to 10.2 ps from release 1.0's, because the project's constraints count them from a register nearest the mean clock arrival and the flag's clock sink moved that choice. No path at the ports changed.
+- The top-level bench cannot see which side wins when a clip and a load's clear meet; the merge unit bench checks it.
+- The flag's synchronizer flops are off the scan chains, while release 1.0's data synchronizers are on them.
+
 1.0
 ---
 

@@ -149,3 +149,25 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 55,576
      - 9,751 (sign-off)
+   * - 13
+     - d6c7e7f build with 2e04345 to 55ceaef, 8 threads
+     - release 1.1's ECO on run 12's database: 57 gates and 3 flops added, 1 gate removed; three placements tried
+     - ECO GDS, ECO sign-off PASS with ``--record`` (31 checks), own checks; record ``run13_out_clip_eco.rst``
+     - 18.1 (sign-off)
+     - 0
+     - 8.0 (sign-off, FF)
+     - 0
+     - 0
+     - 55,598
+     - 9,756 (sign-off)
+   * - 14
+     - de3e770, empty build folder, 8 threads, ``make release``
+     - release 1.1: release 1.0's layout rebuilt, then the ECO on it
+     - both GDS, both sign-offs PASS with the release bars, own checks on both; record ``run14_release.rst``
+     - 18.1 (sign-off)
+     - 0
+     - 8.0 (sign-off, FF)
+     - 0
+     - 0
+     - 55,598
+     - 9,756 (sign-off)
