@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: same-lef unit patch eco-sources record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -47,13 +47,11 @@ FLOW_COMMON = flow/settings.tcl $(SDC_FUNC)
 SCAN_FILES  = $(if $(filter 1,$(SCAN_STITCH)),flow/scan_swap.tcl flow/scan_stitch.tcl)
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) tools/flow.mk,$(TOP)))
-ifeq ($(ECO),)
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
 $(eval $(call stamp,pdn,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
 $(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),))
 $(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
-endif
 $(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON),))
 $(eval $(call stamp,extract,$(PNR_DIR)/6_final.def flow/extract.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,eco,$(PNR_DIR)/6_final.odb flow/eco.tcl flow/modes.tcl flow/extract.tcl flow/def_nets.py $(SDC_SHIFT) $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
@@ -64,9 +62,6 @@ $(SYNTH_NETLIST): $(BUILD)/synth.inputs.sha256
 	$(call run_synth,$(SYNTH_DIR))
 
 # LAYOUT
-# A functional ECO's build (ECO set) starts from another build's final database, so its routed database comes
-# from the ECO's own stages further below.
-ifeq ($(ECO),)
 floorplan: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/1_floorplan.odb: $(BUILD)/floorplan.inputs.sha256
 	$(call run_stage,floorplan,1_floorplan)
@@ -85,7 +80,6 @@ $(PNR_DIR)/4_cts.odb: $(BUILD)/cts.inputs.sha256
 route: $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
 	$(call run_stage,route,5_route)
-endif
 
 finish: $(PNR_DIR)/6_final.gds
 $(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
@@ -114,43 +108,6 @@ eco-trial: $(PNR_DIR)/6_final.odb
 	  SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST)))
 	@grep -E '^(damage|damaged):' $(BUILD)/logs/eco_damage.log
 	$(MAKE) eco BUILD=$(ECO_TRIAL) SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST))
-
-# FUNCTIONAL ECO STAGES
-# In an ECO's build the patch script edits the base build's final database, the timing ECO stage then repairs
-# only the ends that fail with the patched layout's own parasitics, and the finish stage writes the views.
-ifneq ($(ECO),)
-ECO_BASE   ?= build
-ECO_DIR     = eco/$(ECO)
-ECO_START   = $(ECO_BASE)/pnr/6_final
-ECO_REPAIR  = $(BUILD)/repair
-
-$(eval $(call stamp,patch,$(ECO_START).odb $(ECO_START).def $(ECO_START).v $(ECO_BASE)/pnr/scan_chains.txt $(SYNTH_NETLIST) eco/cone.py $(ECO_DIR)/$(ECO).tcl flow/def_nets.py $(FLOW_COMMON),))
-$(eval $(call stamp,repair,$(PNR_DIR)/5_patch.odb $(PNR_DIR)/5_patch.spef flow/eco.tcl flow/modes.tcl flow/extract.tcl flow/def_nets.py $(SDC_SHIFT) $(FLOW_COMMON),))
-
-patch: $(PNR_DIR)/5_patch.odb
-$(PNR_DIR)/5_patch.odb: $(BUILD)/patch.inputs.sha256 | $(CHECK_LIBS)
-	@mkdir -p $(PNR_DIR) $(BUILD)/logs
-	python3 eco/cone.py $(SYNTH_NETLIST) $(ECO_START).v --liberty '$(BUILD)/lib/*.lib' --inserted 'scan_out*' \
-	  --prefix eco_$(ECO) --tcl $(PNR_DIR)/cone.tcl --report $(PNR_DIR)/cone.txt
-	$(call run_layout_script,$(ECO_DIR)/$(ECO).tcl,5_patch,ECO_START_DB=$(abspath $(ECO_START).odb) \
-	  ECO_START_DEF=$(abspath $(ECO_START).def) ECO_START_CHAINS=$(abspath $(ECO_BASE)/pnr/scan_chains.txt) \
-	  ECO_CONE=$(abspath $(PNR_DIR)/cone.tcl))
-	@grep -E '^eco' $(BUILD)/logs/5_patch.log
-
-$(PNR_DIR)/5_patch.spef: $(PNR_DIR)/5_patch.odb flow/extract.tcl
-	@env FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) \
-	  EXTRACT_DEF=$(abspath $(PNR_DIR)/5_patch.def) EXTRACT_SPEF=$(abspath $@) \
-	  openroad -exit -no_init flow/extract.tcl > $(BUILD)/logs/5_patch_extract.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/5_patch_extract.log; exit 1; }
-
-route: $(PNR_DIR)/5_route.odb
-$(PNR_DIR)/5_route.odb: $(BUILD)/repair.inputs.sha256
-	@rm -rf $(ECO_REPAIR) && mkdir -p $(ECO_REPAIR)
-	cp $(PNR_DIR)/5_patch.odb $(ECO_REPAIR)/6_final.odb
-	$(call run_stage,eco,7_eco_repair,PNR_DIR=$(abspath $(ECO_REPAIR)) SPEF_SLOW=$(abspath $(PNR_DIR)/5_patch.spef) SPEF_FAST=$(abspath $(PNR_DIR)/5_patch.spef))
-	@grep -E '^eco' $(BUILD)/logs/7_eco_repair.log
-	cp $(ECO_REPAIR)/7_eco.odb $@
-endif
 
 # EQUIVALENCE
 # The synthesized netlist is proved against the RTL, and each layout netlist against the synthesized one,
@@ -200,13 +157,12 @@ early: place
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 10
 
-signoff: finish views $(if $(ECO),,eco-sources)
+signoff: finish views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) checks || status=1; \
-	$(if $(ECO),,$(ECO_MAKE) signoff || status=1;) \
 	exit $$status
 
 # The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
@@ -215,7 +171,6 @@ signoff: finish views $(if $(ECO),,eco-sources)
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) worst-paths
-	$(if $(ECO),,$(ECO_MAKE) worst-paths)
 
 record: finish views
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
@@ -232,21 +187,17 @@ FORCE:
 # The floorplan picture in doc/ is generated from the final DEF; commit it with the run that made it.
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
-	  --clock $(PNR_DIR)/clock_tree.png $(if $(ECO),--mark '$(PICTURE_MARK_$(ECO))')
+	  --clock $(PNR_DIR)/clock_tree.png
 	cp $(PNR_DIR)/floorplan.png doc/layout.png
 
 # WORST PATHS
-# An ECO's build also reports the paths through its new cells.
-ECO_NEW_REGISTERS_out_clip = u_merge.out_clip* u_cfg_cross.u_clip_sync.*
-PICTURE_MARK_out_clip = ^eco_out_clip_|^u_merge\.out_clip|^u_cfg_cross\.u_clip_sync=cells added by release 1.1
-PATHS_THROUGH = $(if $(ECO),eco_$(ECO)_* $(ECO_NEW_REGISTERS_$(ECO)))
 # The worst paths by kind at SS (setup) and FF (hold) in both modes, from the sign-off run's parasitics.
 worst-paths: $(CHECK_DB) $(SPEF_FINAL)
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
-	python3 scripts/worst_paths.py $(BUILD)/worst_paths $(if $(PATHS_THROUGH),--new-logic) > $(BUILD)/worst_paths/summary.txt
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	python3 scripts/worst_paths.py $(BUILD)/worst_paths > $(BUILD)/worst_paths/summary.txt
 	@cat $(BUILD)/worst_paths/summary.txt
 
 # OWN CHECKS
@@ -283,15 +234,8 @@ xcheck: $(PNR_DIR)/6_final.gds
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/rtl) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/xcheck.sh
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/final) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/xcheck.sh $(abspath $(PNR_DIR)/6_final.v)
 
-# An ECO's build has no placement stage of its own: its final layout is checked, with utilization held to
-# the ceiling of the settings, since the tree and repair cells count there.
-ifeq ($(ECO),)
 floorplan-check: $(CHECK_DB)
 	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --chains $(SCAN_CHAINS)
-else
-floorplan-check: $(CHECK_DB)
-	python3 scripts/check_floorplan.py $(PNR_DIR)/6_final.def --final --chains $(SCAN_CHAINS)
-endif
 
 # HAND-OFF VIEWS
 # From the final database and the sign-off run's parasitics: database, DEF, GDS, LEF abstract, netlist, SPEF,
@@ -359,14 +303,10 @@ $(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
 
 # Copies of the layout, and the parasitics of the sign-off run itself. No text view may name the router.
 # The committed text views in views/ are refreshed from a new build with make views-commit.
-# An ECO's LEF abstract must equal the base's (make views compares them), so only its timing views are kept,
-# in a folder of their own.
-VIEW_TEXTS = $(if $(ECO),,$(TOP).lef) $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS))
-VIEW_COMMIT_DIR = $(if $(ECO),views/$(ECO),views)
+VIEW_TEXTS = $(TOP).lef $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS))
 
 views-commit: views
-	@mkdir -p $(VIEW_COMMIT_DIR)
-	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/$(VIEW_COMMIT_DIR)/
+	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/views/
 
 views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timing.txt lane-skew reset-latency
 	cp $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(TOP).odb
@@ -374,13 +314,11 @@ views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timi
 	cp $(SPEF_SLOW) $(VIEW_DIR)/$(TOP).SS.spef
 	cp $(SPEF_FAST) $(VIEW_DIR)/$(TOP).FF.spef
 	cp $(BUILD)/lane_skew/lane_skew.txt $(BUILD)/reset_latency/reset_latency.txt $(VIEW_DIR)/
-	$(if $(ECO),@$(MAKE) --no-print-directory same-lef)
 	@if grep -il '$(PNR_TOOL)' $(VIEW_DIR)/*.lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/*.v $(VIEW_DIR)/*.def; then \
 	  echo "views: the files above name the router"; exit 1; fi
 	@ls -l $(VIEW_DIR)
 
 # UNIT BENCHES
-# Each runner takes the RTL folder, so an ECO's build runs its patched copy of the benches on its patched RTL.
 UNIT_DIR ?= tests/unit
 
 unit:
@@ -389,44 +327,9 @@ unit:
 	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)) $(UNIT_DIR)/run_resampler.sh
 	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/backend) SIMULATE=$(abspath $(SIM_HOOK)) $(UNIT_DIR)/run_backend.sh
 
-# An ECO keeps ports, pins and outline, so its LEF abstract must equal the base build's to the byte.
-same-lef:
-	@cmp $(VIEW_DIR)/$(TOP).lef $(ECO_BASE)/views/$(TOP).lef
-	@echo "views: the LEF abstract equals the base build's"
-
 reset-latency:
 	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(BUILD)/reset_latency) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/reset_latency.sh
 
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
-
-# RELEASE 1.1: OUTPUT CLIP FLAG AS A FUNCTIONAL ECO
-# Release 1.0's RTL, bench, constraints and layout scripts stay as they are. The change is a set of patches,
-# applied here to copies of rtl/, tb/ and model/, and a layout script that edits release 1.0's final database.
-ECO_NAME  = out_clip
-ECO_DIR   = eco/$(ECO_NAME)
-ECO_BUILD = $(BUILD)/eco/$(ECO_NAME)
-ECO_SRC   = $(ECO_BUILD)/src
-ECO_CFG   = signoff/$(TOP)_$(ECO_NAME).toml
-
-$(eval $(call stamp,eco-sources,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.v tests/unit/*)) $(sort $(wildcard $(ECO_DIR)/*.patch)),))
-
-# make eco-TARGET runs TARGET in the ECO's build, after this build's final layout and views.
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO=$(ECO_NAME) ECO_BASE=$(BUILD) DESIGN_JSON=$(ECO_DIR)/design.json \
-  RTL_DIR=$(ECO_SRC)/rtl UNIT_DIR=$(ECO_SRC)/tests/unit SIGNOFF_CFG=$(ECO_CFG)
-
-ifeq ($(ECO),)
-eco-%: finish views eco-sources
-	$(ECO_MAKE) $*
-endif
-
-eco-sources: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: $(BUILD)/eco-sources.inputs.sha256
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	@mkdir -p $(ECO_SRC).new/tests && cp -r rtl tb model $(ECO_SRC).new/ && cp -r tests/unit $(ECO_SRC).new/tests/
-	@for patch_file in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch_file || exit 1; done
-	@rsync -rc --delete --exclude patched $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
-	@touch $@
-	@echo "eco sources: $(sort $(notdir $(wildcard $(ECO_DIR)/*.patch))) applied in $(ECO_SRC)"

@@ -89,7 +89,7 @@
       "+test=apply",
       "+test=delay",
       "+test=snapshot",
-      "+test=resets",
+      "+test=resets,out_clip",
       "+test=domain_resets",
       "+test=buffer_faults",
       "+test=rates",

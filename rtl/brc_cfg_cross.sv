@@ -83,6 +83,10 @@ module brc_cfg_cross
 
   brc_sync #(.WIDTH(FLAG_BITS)) u_flag_sync (.clk(rclk), .d(flags_core), .q(flags_ring));
 
+  logic clip_ring;
+
+  brc_sync #(.WIDTH(1)) u_clip_sync (.clk(rclk), .d(status_core.out_clip), .q(clip_ring));
+
   // STATUS COUNTS, CORE HOLDING REGISTER
   // The acknowledge and the holding register have no reset and keep running through a core reset. A reset
   // that dropped or raised the acknowledge would let the ring take a value that is just being reloaded.
@@ -141,6 +145,7 @@ module brc_cfg_cross
      status_ring.overrange_a, status_ring.overrange_b,
      status_ring.arm_near_a,  status_ring.arm_near_b,
      status_ring.out_valid} = flags_ring;
+    status_ring.out_clip = clip_ring;
     {status_ring.arm_count_a, status_ring.arm_count_b,
      status_ring.fill_a, status_ring.fill_b, status_ring.marker_skew_b} = counts_ring;
   end

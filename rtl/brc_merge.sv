@@ -7,12 +7,14 @@ module brc_merge (
   input  logic [135:0] low_sum,
   input  logic         high_valid,
   input  logic [135:0] high_sum,
+  input  logic         clear,
   output logic [47:0]  out_data,
   output logic         out_valid,
   output logic         out_marker,
   output logic         snap_valid,
   output logic         snap_marker,
-  output logic [63:0]  snap_data
+  output logic [63:0]  snap_data,
+  output logic         out_clip
 );
 
   // CONTROL
@@ -69,6 +71,26 @@ module brc_merge (
       else if (scaled[j] < -20'sd32768) snap_sample[j] <= 16'h8000;
       else                              snap_sample[j] <= scaled[j][15:0];
     end
+  end
+
+  // CLIP FLAG
+  // A clip in the cycle of a configuration load sets the flag, so that no limited word goes unreported.
+  logic clip;
+
+  always_comb begin
+    clip = 1'b0;
+    for (int j = 0; j < 4; j++)
+      if (rounded[j] > 19'sd2047 || rounded[j] < -19'sd2048)
+        clip = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_clip <= 1'b0;
+    else if (valid_pipe[0] && clip)
+      out_clip <= 1'b1;
+    else if (clear)
+      out_clip <= 1'b0;
   end
 
   // OUTPUT REGISTERS

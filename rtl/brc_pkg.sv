@@ -48,6 +48,7 @@ package brc_pkg;
     logic        arm_near_a;
     logic        arm_near_b;
     logic        out_valid;
+    logic        out_clip;     // sticky: the merge limited a valid word
     logic [9:0]  arm_count_a;
     logic [9:0]  arm_count_b;
     logic [5:0]  fill_a;

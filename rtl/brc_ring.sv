@@ -209,7 +209,7 @@ module brc_ring
     low_page[25:2] = cfg_value;
 
     status_page    = '0;
-    status_page[0] = {3'b0, status.out_valid, status.arm_near_b, status.arm_near_a,
+    status_page[0] = {2'b0, status.out_clip, status.out_valid, status.arm_near_b, status.arm_near_a,
                       status.overrange_b, status.overrange_a, status.underflow_b, status.underflow_a,
                       status.overflow_b, status.overflow_a, status.running_b, status.running_a,
                       snap_done, apply_ack};

@@ -222,6 +222,7 @@ module loughrea_brc
   logic         high_marker;
   logic [135:0] low_sum;
   logic [135:0] high_sum;
+  logic         out_clip;
   logic         snap_m_valid;
   logic         snap_m_marker;
   logic [63:0]  snap_m_data;
@@ -241,9 +242,9 @@ module loughrea_brc
   brc_merge u_merge (
     .clk(core_clk), .rst_n(core_rst_n),
     .low_valid(low_valid), .low_marker(low_marker), .low_sum(low_sum),
-    .high_valid(high_valid), .high_sum(high_sum),
+    .high_valid(high_valid), .high_sum(high_sum), .clear(cfg_load),
     .out_data(out_data), .out_valid(out_valid), .out_marker(out_marker),
-    .snap_valid(snap_m_valid), .snap_marker(snap_m_marker), .snap_data(snap_m_data)
+    .snap_valid(snap_m_valid), .snap_marker(snap_m_marker), .snap_data(snap_m_data), .out_clip(out_clip)
   );
 
   // SNAPSHOT
@@ -274,6 +275,7 @@ module loughrea_brc
     status_core.arm_near_a    = arm_near_a;
     status_core.arm_near_b    = arm_near_b;
     status_core.out_valid     = out_valid;
+    status_core.out_clip      = out_clip;
     status_core.arm_count_a   = arm_count_a;
     status_core.arm_count_b   = arm_count_b;
     status_core.fill_a        = fill_a;

@@ -24,10 +24,6 @@ step() {
 # FUNCTION
 step signoff-function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
-# RELEASE 1.1 FUNCTION, ON THE PATCHED RTL AND BENCH
-step eco-sources make eco-sources
-step eco-function signoff run signoff/loughrea_brc_out_clip.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco-function
-
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
 step equivalence make equiv
