@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -199,6 +199,12 @@ worst-paths: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
 	python3 scripts/worst_paths.py $(BUILD)/worst_paths > $(BUILD)/worst_paths/summary.txt
 	@cat $(BUILD)/worst_paths/summary.txt
+
+# POWER BREAKDOWN
+# The sign-off run's power split by unit, kind of cell and memory clock pin.
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT) > $(BUILD)/power_breakdown.txt
+	@cat $(BUILD)/power_breakdown.txt
 
 # OWN CHECKS
 # The targets that the sign-off command does not measure, on the final layout with the sign-off run's
