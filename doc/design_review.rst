@@ -142,3 +142,34 @@ The change adds ``STATUS`` bit 13, a sticky flag set by the merge's saturation, 
      - medium
      - The ECO places the flag at the mean of its cone's base inputs and each new gate at the median of its neighbours, and maps new gates to LVT.
      - the ECO's sign-off ``slack``; ``make eco-worst-paths`` (kind "through new logic")
+
+Release 2.0: memory clock gates
+-------------------------------
+
+The power plan of release 2.0 (clock gates in front of the idle register-file ports, in the plan's clock-tree and power sections) was reviewed before the RTL changed, by one reviewer who had no part in it and had only the requirements, the plan and the interface note. Two findings came back. The reviewer also worked through the registered enables, each domain's reset, power-up, scan shift and capture, a snapshot request during ring reads, the enable timing, the lane window and the power arithmetic, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - D1
+     - A load that raises ``DELAY_x`` from 0 to 10 changes the working copy on edge E, so the delay-line read gate, whose enable comes from that copy, blocks edge E. If the stage used the macro's output in the cycle after E, it would pass a stale read register (X after power-up), with a stale valid and marker bit.
+     - high as stated, none in the design
+     - No change. The gate's enable is the macro's own ``ren_in``, so the macro reads on exactly the edges it read in release 1.1. The stage selects the macro's data through a register of the same enable (``from_ram``), so the first cycle after the load still takes the bypass register, and the first read of the new delay is the first one used. The plan's table now says so.
+     - ``brc_delay_tb`` (random delay changes on any cycle, 0 to 127, checked cycle-exactly, with the count of read clock edges against the enable); ``+test=delay`` (0, 1, 62, 63, 64 and a change while running); ``make xcheck``
+   * - D2
+     - The power table gave 3.4 mW of saving for each band whose delay is 2 or more, where a band at 2 or more reads on every cycle and saves nothing.
+     - low
+     - The row now gives 3.4 mW for each band at delay 0 or 1. The totals below it were already right.
+     - the sign-off power of release 2.0 at the workload (delays 0)
+   * - D3
+     - Each gate adds its delay to its macro's clock arrival, so hold at the macros' input pins at FF gets harder by the same amount. The plan named only the read paths.
+     - low
+     - The plan names both. Hold at the macro pins is repaired by the flow, in the channels at the pins.
+     - sign-off ``slack`` (hold at FF, both modes)
+

@@ -147,11 +147,82 @@ Clock trees
 - ``fclk_a``, ``fclk_b``: one local tree each. A bit's path from pin to capture flop is about 30 ps at SS, so the capture flops' insertion must stay at most about 130 ps for data delay minus clock insertion to lie within +/-100 ps. The rest of each band's flops and both macro write clocks stay within 80 ps of them. The 11 bits of a lane must lie within 40 ps of each other at SS and FF.
 - ``ring_clk``: one small tree.
 - Clock gates (ICG cells behind ``brc_clock_gate``) sit on the ring registers, the core's configuration copy and the snapshot capture path. Their test enable is ``scan_en``.
+- Memory clock gates (release 2.0). A register file draws its clock pin's energy on every edge, enabled or not, so each memory port that idles in normal operation gets a clock gate of its own inside its wrapper. The gate's enable is the port's own enable, the same signal that drives the macro's ``ren_in`` or ``wen_in``, and ``scan_en`` forces the gate open. The gate's latch takes the enable while the clock is low and passes the next rising edge only if it was 1, which is exactly the edge on which the macro would have acted. A port therefore sees the same reads and writes as in release 1.1, and its read data hold between reads as before. The table lists the gated ports, and the power section below gives the reason for each and for the ports left free.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - port
+       - clock
+       - enable
+       - enable formed
+     * - read of ``u_ebuf_a.u_ram0``, ``u_ram1`` (band B alike)
+       - ``core_clk``
+       - ``u_resampler_x.u_window.rd_en``
+       - a register, loaded at the edge before the read from the window's fetch request
+     * - read of ``u_delay_a.u_ram``, ``u_delay_b.u_ram``
+       - ``core_clk``
+       - working ``DELAY_x`` above 1
+       - from the core's configuration copy, which changes only at a configuration load. The stage takes the macro's data through a register of the same enable, so it uses a read only from the edge that the new delay first enables, as in release 1.1
+     * - write of ``u_snapshot.u_ram0``, ``u_ram1``; of ``u_ram2``
+       - ``core_clk``
+       - ``u_snapshot.write_en[0]``; ``write_en[1]``
+       - registers, loaded at the edge before each captured word
+     * - read of ``u_snapshot.u_ram0`` to ``u_ram2``
+       - ``ring_clk``
+       - the ring's snapshot read strobe, decoded for the macro
+       - from the ring's registers in the cycle of the read
+
+  The enables are formed one cycle ahead of the edge they gate and are timed at the gate, against its clock pin, with no exception. After a core reset every core enable above is 0 (the registers reset synchronously and the configuration copy resets to delay 0), so the gated ports stay idle until the logic first asks for them, and the first access after the reset is passed like any other. A ring reset clears the read strobe in the same way. The forwarded-clock domains get no gate, so their resets change nothing here. In scan shift every gate is open and the macros are clocked on every shift cycle, as in release 1.1. The write and read ports of a snapshot macro are gated independently, on their own clocks, so a snapshot request that arrives while the ring reads the snapshot memories does what it did before: the capture writes on ``core_clk`` and the read uses ``ring_clk``, and the interface's rule that software reads only while ``SNAP_DONE`` is 1 still decides what a read returns.
+- The memory gates stand at their macros' clock pins, on the macro side of the tree. The tree builder balances the registers only, and each gate's clock pin then hangs on the nearest register leaf through a buffer of its own, as the macro clock pins did before. A gate adds its own delay (about 20 ps at SS) to its macro's clock arrival, which moves the read paths out of the macros by that much against the 106 ps of slack they had. It makes hold at the macros' input pins harder by the same amount, and the channels at their pins hold the buffers for it. The gated macro clock pins are counted in ``core_clk``'s skew and insertion, and the ``ring_clk`` ones in that tree's figures.
 
 Power and test
 --------------
 
 - Power: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at 10.8 um, and an M8/M9 mesh of 2 um straps, a strap of each rail every 6.0 um on both layers, that carries the supply pins on M9. Each macro has M5, M6 and M7 straps of its own over its M4 supply bars, up to the M8 mesh. The static IR drop on each rail must stay within 3% (21 mV at 0.7 V). For the analysis each 32x46 macro draws 2 mW and each other macro 3 mW on top of its Liberty view's own power. The first, sparser grid dropped 19% at about 120 mW (run 3). With the M9 straps at 10.8 um the drop was 1.96% on supply bumps at a 43.2 x 42 um pitch per rail (run 9) but 4.05% when the chip feeds the straps only at the block's north and south edges, so M9 was made as dense as its spacing allows. The feeds that keep 3% are listed in the integration notes.
+- Power at the workload (the bench's sustained run at the core's full rate, both bands running, delays 0 and no snapshot) was 119.19 mW in release 1.1's sign-off run. Of it, 67.7 mW is in the nine register files: the fixed 23 mW that the specification gives them for the drop analysis, and 44.7 mW from their Liberty views, of which 43.5 mW is the clock pins. Each view charges 1.345 pJ on each rising and each falling edge of a clock pin (its internal power tables in V x pF), 3.36 mW for a pin on the 1.25 GHz core clock, whether or not the port is enabled. The flip-flops draw 25.1 mW, the clock tree's buffers 6.9 mW and the rest of the logic 19.5 mW, nearly all of it in the data path, which carries four samples on every core cycle and so has no idle cycles to gate. Release 2.0 aims at 107.0 mW or less at the same workload, corner and mode, with no target of the specification relaxed.
+
+  .. list-table:: Memory clock pins at the workload and the gates of release 2.0
+     :header-rows: 1
+
+     * - pins
+       - release 1.1
+       - enable high at the workload
+       - gated
+       - saving
+     * - elastic-buffer reads (4, ``core_clk``)
+       - 13.45 mW
+       - 0.417 (A), 0.388 (B)
+       - yes
+       - 8.0 mW at every delay; about 4r / 8 of the edges remain
+     * - delay-line reads (2, ``core_clk``)
+       - 6.72 mW
+       - 0 at delays 0 and 1
+       - yes
+       - 3.4 mW for each band whose delay is 0 or 1, none for a band at 2 or more
+     * - snapshot writes (3, ``core_clk``)
+       - 10.09 mW
+       - 0 without a request
+       - yes
+       - 10.1 mW between snapshots; a snapshot costs 128 edges of each pin, about 1 nJ
+     * - snapshot reads (3, ``ring_clk``)
+       - 0.81 mW
+       - 0 without ring reads
+       - yes
+       - 0.8 mW
+     * - delay-line writes (2, ``core_clk``)
+       - 6.72 mW
+       - 1
+       - no
+       - none: the line is written on every cycle, so that a change of the delay reads the stream of the new delay at once, as the interface requires
+     * - elastic-buffer writes (4, forwarded clocks at the bench's 547.6 and 509.8 MHz)
+       - 5.69 mW
+       - 0.95
+       - no
+       - 0.3 mW at most, for four gates on the forwarded-clock trees, whose 80 ps skew bound and lane window they would share
+
+  The gates take 25.6 mW off at the workload, about 93.5 mW in all, and 18.9 mW (about 100.3 mW) with both delays at 2 or more. The goal holds in both configurations, so the plan relies on no particular delay setting and on no snapshot being idle for more than the workload's own time. The gates themselves are a dozen ICG cells and add well under 0.1 mW. Every one of these figures rests on the register files' typical-only views and is an estimate.
+- What else the breakdown ranks, and why it stays: the data-path flip-flops (25.1 mW) load on every cycle, so a gate would never close in normal operation. The inverters behind the scan flops' inverting outputs (5.0 mW) and the clock tree's buffers (6.9 mW) follow from the kit's SDFH cell and the tree that the 80 ps skew bound needs, and changing either reopens the timing of the whole core for less than half of the goal. Leakage is 1.2 mW at the typical corner, so a Vt swap cannot reach the goal either. These are the next steps if the memory gates fall short.
 - Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, 24 chains (chain 0 on ``fclk_a``, 1 on ``fclk_b``, 2 on ``ring_clk``, 3 to 23 on ``core_clk``), none longer than about 1,000 flops and none mixing clocks. The reset-synchronizer flops stay off the chains, and ``scan_en`` gets its own buffer tree. The SDFH scan flop has only an inverting output, so chains invert.
 
 Size
