@@ -331,7 +331,7 @@ unit:
 	FLOW_HOME=$(FLOW_HOME) RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/ring) $(UNIT_DIR)/run_ring.sh
 	FLOW_HOME=$(FLOW_HOME) RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/capture) $(UNIT_DIR)/run_capture.sh
 	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)) $(UNIT_DIR)/run_resampler.sh
-	RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/backend) SIMULATE=$(abspath $(SIM_HOOK)) $(UNIT_DIR)/run_backend.sh
+	FLOW_HOME=$(FLOW_HOME) RTL_DIR=$(abspath $(RTL_DIR)) BUILD_DIR=$(abspath $(BUILD)/unit/backend) SIMULATE=$(abspath $(SIM_HOOK)) $(UNIT_DIR)/run_backend.sh
 
 reset-latency:
 	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(abspath $(BUILD)/reset_latency) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/reset_latency.sh

@@ -2,6 +2,7 @@
 module brc_delay (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [6:0]  cfg_delay,
   input  logic        in_valid,
   input  logic        in_marker,
@@ -56,7 +57,8 @@ module brc_delay (
     .rclk  (clk),
     .ren   (use_ram),
     .raddr (read_addr),
-    .rdata (ram_rdata)
+    .rdata   (ram_rdata),
+    .scan_en (scan_en)
   );
 
   // AGE SINCE RESET

@@ -17,7 +17,10 @@ module brc_ebuf (
   output logic [45:0] rd_word0,
   output logic [45:0] rd_word1,
   output logic [5:0]  wr_ptr_core,
-  output logic        running_core
+  output logic        running_core,
+
+  // test
+  input  logic        scan_en
 );
 
   // MEMORIES
@@ -29,7 +32,8 @@ module brc_ebuf (
     .rclk  (rclk),
     .ren   (rd_en),
     .raddr (rd_addr),
-    .rdata (rd_word0)
+    .rdata   (rd_word0),
+    .scan_en (scan_en)
   );
 
   brc_ram_32x46 u_ram1 (
@@ -40,7 +44,8 @@ module brc_ebuf (
     .rclk  (rclk),
     .ren   (rd_en),
     .raddr (rd_addr),
-    .rdata (rd_word1)
+    .rdata   (rd_word1),
+    .scan_en (scan_en)
   );
 
   // POINTER AND RUNNING CROSSING

@@ -7,9 +7,18 @@ module brc_ram_32x46 (
   input  logic         rclk,
   input  logic         ren,
   input  logic [4:0]   raddr,
-  output logic [45:0]  rdata
+  output logic [45:0]  rdata,
+  input  logic         scan_en
 );
 
+  // READ CLOCK GATE
+  // The read port sees exactly the edges on which its enable is 1. The write port runs
+  // on every cycle of its clock and has no gate.
+  logic rclk_gated;
+
+  brc_clock_gate u_read_gate (.clk(rclk), .enable(ren), .scan_en(scan_en), .gclk(rclk_gated));
+
+  // MACRO
   fakeregfile_32x46 u_macro (
     .rdata_out (rdata),
     .raddr_in  (raddr),
@@ -18,7 +27,7 @@ module brc_ram_32x46 (
     .waddr_in  (waddr),
     .wen_in    (wen),
     .wmask_in  ({46{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (rclk_gated),
     .wclk      (wclk)
   );
 

@@ -7,9 +7,18 @@ module brc_ram_64x64 (
   input  logic         rclk,
   input  logic         ren,
   input  logic [5:0]   raddr,
-  output logic [63:0]  rdata
+  output logic [63:0]  rdata,
+  input  logic         scan_en
 );
 
+  // READ CLOCK GATE
+  // The read port sees exactly the edges on which its enable is 1. The write port runs
+  // on every cycle of its clock and has no gate.
+  logic rclk_gated;
+
+  brc_clock_gate u_read_gate (.clk(rclk), .enable(ren), .scan_en(scan_en), .gclk(rclk_gated));
+
+  // MACRO
   fakeregfile_64x64 u_macro (
     .rdata_out (rdata),
     .raddr_in  (raddr),
@@ -18,7 +27,7 @@ module brc_ram_64x64 (
     .waddr_in  (waddr),
     .wen_in    (wen),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (rclk_gated),
     .wclk      (wclk)
   );
 

@@ -128,7 +128,8 @@ module brc_snapshot (
     .rclk  (rclk),
     .ren   (rd_en && rd_sel == 2'd0),
     .raddr (rd_addr),
-    .rdata (ram_data[0])
+    .rdata   (ram_data[0]),
+    .scan_en (scan_en)
   );
 
   brc_ram_128x64 u_ram1 (
@@ -139,7 +140,8 @@ module brc_snapshot (
     .rclk  (rclk),
     .ren   (rd_en && rd_sel == 2'd1),
     .raddr (rd_addr),
-    .rdata (ram_data[1])
+    .rdata   (ram_data[1]),
+    .scan_en (scan_en)
   );
 
   brc_ram_128x64 u_ram2 (
@@ -150,7 +152,8 @@ module brc_snapshot (
     .rclk  (rclk),
     .ren   (rd_en && rd_sel == 2'd2),
     .raddr (rd_addr),
-    .rdata (ram_data[2])
+    .rdata   (ram_data[2]),
+    .scan_en (scan_en)
   );
 
   // READ SELECT

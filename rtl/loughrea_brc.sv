@@ -117,14 +117,16 @@ module loughrea_brc
     .wclk(fclk_a), .wr_en(wr_en_a), .wr_addr(wr_addr_a), .wr_word0(wr_word0_a), .wr_word1(wr_word1_a),
     .wr_gray(wr_gray_a), .running(running_a),
     .rclk(core_clk), .rrst_n(core_rst_n), .rd_en(rd_en_a), .rd_addr(rd_addr_a),
-    .rd_word0(rd_word0_a), .rd_word1(rd_word1_a), .wr_ptr_core(wr_ptr_a), .running_core(running_a_core)
+    .rd_word0(rd_word0_a), .rd_word1(rd_word1_a), .wr_ptr_core(wr_ptr_a), .running_core(running_a_core),
+    .scan_en(scan_en)
   );
 
   brc_ebuf u_ebuf_b (
     .wclk(fclk_b), .wr_en(wr_en_b), .wr_addr(wr_addr_b), .wr_word0(wr_word0_b), .wr_word1(wr_word1_b),
     .wr_gray(wr_gray_b), .running(running_b),
     .rclk(core_clk), .rrst_n(core_rst_n), .rd_en(rd_en_b), .rd_addr(rd_addr_b),
-    .rd_word0(rd_word0_b), .rd_word1(rd_word1_b), .wr_ptr_core(wr_ptr_b), .running_core(running_b_core)
+    .rd_word0(rd_word0_b), .rd_word1(rd_word1_b), .wr_ptr_core(wr_ptr_b), .running_core(running_b_core),
+    .scan_en(scan_en)
   );
 
   // TIMEBASE AND RELEASE
@@ -184,13 +186,13 @@ module loughrea_brc
   logic [59:0] dl_data_b;
 
   brc_delay u_delay_a (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg_delay(cfg.a.delay),
+    .clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en), .cfg_delay(cfg.a.delay),
     .in_valid(rs_valid_a), .in_marker(rs_marker_a), .in_data(rs_data_a),
     .out_valid(dl_valid_a), .out_marker(dl_marker_a), .out_data(dl_data_a)
   );
 
   brc_delay u_delay_b (
-    .clk(core_clk), .rst_n(core_rst_n), .cfg_delay(cfg.b.delay),
+    .clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en), .cfg_delay(cfg.b.delay),
     .in_valid(rs_valid_b), .in_marker(rs_marker_b), .in_data(rs_data_b),
     .out_valid(dl_valid_b), .out_marker(dl_marker_b), .out_data(dl_data_b)
   );

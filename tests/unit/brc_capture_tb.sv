@@ -199,8 +199,19 @@ module brc_capture_tb;
       .rd_word0     (rd_word0),
       .rd_word1     (rd_word1),
       .wr_ptr_core  (wr_ptr_core[b]),
-      .running_core (running_core[b])
+      .running_core (running_core[b]),
+      .scan_en      (1'b0)
     );
+
+    // Each read macro's clock rises exactly on the core edges that read it.
+    int read_edges = 0;
+    int read_expected = 0;
+
+    always @(posedge core_clk)
+      if (rd_en) read_expected++;
+
+    always @(posedge u_ebuf.u_ram0.u_macro.rclk)
+      read_edges++;
 
     // ADC source and write-side model
     // The model steps at the falling edge with what the rising edge sampled, which was
@@ -620,6 +631,9 @@ module brc_capture_tb;
              writes[0], writes[1], first_writes[0], first_writes[1], reads[0], reads[1],
              starts[0], starts[1], arm_count[0], arm_count[1]);
     if (reads[0] < 1000 || reads[1] < 1000) fail("too few words read back");
+    if (g_band[0].read_edges != g_band[0].read_expected || g_band[1].read_edges != g_band[1].read_expected)
+      fail($sformatf("read clock edges %0d/%0d, expected %0d/%0d", g_band[0].read_edges, g_band[1].read_edges,
+                     g_band[0].read_expected, g_band[1].read_expected));
     if (errors == 0) $display("PASS brc_capture_tb seed %0d", seed);
     else $fatal(1, "FAIL brc_capture_tb: %0d errors", errors);
     $finish;

@@ -10,6 +10,7 @@ module brc_delay_tb;
   logic [59:0] in_data;
   logic        out_valid, out_marker;
   logic [59:0] out_data;
+  logic        scan_en;
 
   brc_delay dut (.*);
 
@@ -39,6 +40,17 @@ module brc_delay_tb;
     end
   end
 
+  // READ CLOCK GATE
+  // The macro's read clock must rise exactly on the edges that read it, and on every edge in scan shift.
+  int read_edges = 0;
+  int read_expected = 0;
+
+  always @(posedge clk)
+    if (dut.u_ram.ren || scan_en) read_expected++;
+
+  always @(posedge dut.u_ram.u_macro.rclk)
+    read_edges++;
+
   initial begin
     int delay_now;
     int live;
@@ -47,6 +59,7 @@ module brc_delay_tb;
     delay_now = 0;
     live = 0;
     rst_n = 1'b0;
+    scan_en = 1'b0;
     cfg_delay = '0;
     in_valid = 1'b0;
     in_marker = 1'b0;
@@ -93,6 +106,7 @@ module brc_delay_tb;
       if ($urandom_range(0, 99) < 3) cfg_delay = 7'($urandom_range(0, 127));
       else cfg_delay = 7'(delay_now);
 
+      scan_en   = $urandom_range(0, 49) == 0;
       in_valid  = $urandom_range(0, 9) != 0;
       in_marker = $urandom_range(0, 7) == 0;
       in_data   = in_valid ? random_data() : '0;
@@ -106,6 +120,11 @@ module brc_delay_tb;
       first_live[t] = live;
     end
 
+    if (read_edges != read_expected) begin
+      $error("read clock rose %0d times, expected %0d", read_edges, read_expected);
+      errors++;
+    end
+    $display("brc_delay_tb: %0d read clock edges of %0d cycles", read_edges, CYCLES);
     $display("brc_delay_tb: %0d valid words checked, %0d errors", checked_valid, errors);
     if (errors != 0) $error("brc_delay_tb FAILED");
     else $display("brc_delay_tb PASSED");

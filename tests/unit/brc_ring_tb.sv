@@ -65,6 +65,25 @@ module brc_ring_tb;
     .rclk(ring_clk), .rd_en(snap_rd_en), .rd_sel(snap_rd_sel), .rd_addr(snap_rd_addr), .rd_data(snap_rd_data)
   );
 
+  // SNAPSHOT CLOCK GATES
+  // Each snapshot macro's clocks rise exactly on the edges that write or read it.
+  int write_edges = 0;
+  int write_expected = 0;
+  int read_edges = 0;
+  int read_expected = 0;
+
+  always @(posedge core_clk)
+    if (u_snap.u_ram2.wen) write_expected++;
+
+  always @(posedge u_snap.u_ram2.u_macro.wclk)
+    write_edges++;
+
+  always @(posedge ring_clk)
+    if (u_snap.u_ram0.ren) read_expected++;
+
+  always @(posedge u_snap.u_ram0.u_macro.rclk)
+    read_edges++;
+
   // ERRORS
   int errors = 0;
 
@@ -691,6 +710,10 @@ module brc_ring_tb;
              bytes_silent_in_reset);
     if (bytes_checked < 1000 || bytes_replaced < 100 || bytes_silent_in_reset < 5)
       fail("too little checked");
+    $display("snapshot: %0d write and %0d read clock edges", write_edges, read_edges);
+    if (write_edges != write_expected || read_edges != read_expected || write_edges == 0 || read_edges == 0)
+      fail($sformatf("snapshot clock edges: write %0d, expected %0d; read %0d, expected %0d", write_edges,
+                     write_expected, read_edges, read_expected));
     if (errors != 0)
       $fatal(1, "FAIL %0d errors", errors);
     $display("PASS");

@@ -9,6 +9,7 @@ seeds=${*:-1 2 3}
 mkdir -p "$build"
 
 rtl=${RTL_DIR:-$root/rtl}
+icg_model=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 failed=0
 
 run() {
@@ -28,7 +29,7 @@ run() {
   done
 }
 
-run brc_delay_tb "$root/model/fakeregfile_64x64.v" "$rtl/brc_ram_64x64.sv" "$rtl/brc_delay.sv"
+run brc_delay_tb "$icg_model" "$root/model/fakeregfile_64x64.v" "$rtl/brc_clock_gate.sv" "$rtl/brc_ram_64x64.sv" "$rtl/brc_delay.sv"
 run brc_mix_tb "$rtl/brc_cos_table_pkg.sv" "$rtl/brc_mix.sv"
 run brc_xover_tb "$rtl/brc_xover_coef_pkg.sv" "$rtl/brc_xover.sv"
 run brc_merge_tb "$rtl/brc_merge.sv"
