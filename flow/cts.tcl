@@ -6,7 +6,17 @@ set block [ord::get_db_block]
 # RAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked them well
 # ahead of the registers. Their clock pins come off before the tree is built and
-# go onto the nearest register leaf afterwards.
+# go onto the nearest register leaf afterwards. A pin behind a clock gate stays
+# on its gate, and the gate's clock pin comes off instead.
+proc clock_gate_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set ram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
@@ -15,10 +25,20 @@ foreach inst [$block getInsts] {
   foreach pin {wclk rclk} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend ram_clock_pins [list $inst $pin [$net getName]]
-      $iterm disconnect
+    if {$net eq "NULL"} {
+      continue
     }
+    set sink $inst
+    set sink_pin $pin
+    set gate [clock_gate_of $net]
+    if {$gate ne ""} {
+      set sink $gate
+      set sink_pin CLK
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+    }
+    lappend ram_clock_pins [list $sink $sink_pin [$net getName]]
+    $iterm disconnect
   }
 }
 
@@ -91,8 +111,8 @@ foreach entry $ram_clock_pins {
     set best [$block findNet $net_name]
   }
 
-  # Each macro clock pin gets a buffer of its own, placed by the leaf's driver, so that the wire to a far
-  # macro does not slow the edges of the leaf's registers.
+  # Each macro clock pin, or the gate in front of it, gets a buffer of its own, placed by the leaf's driver,
+  # so that the wire to a far macro does not slow the edges of the leaf's registers.
   set driver_x $pin_x
   set driver_y $pin_y
   foreach leaf_pin [$best getITerms] {

@@ -16,6 +16,40 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# MEMORY CLOCK GATES
+# A gate in front of a register file's clock pin stands beside that pin, just
+# outside the halo, so that the gated clock reaches the macro on a short wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      set master [$gate getMaster]
+      if {![$iterm isOutputSignal] || ![string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+      set gap [expr {int(($macro_halo + 0.5) * $dbu)}]
+      if {[$inst getOrient] eq "MY"} {
+        set x [expr {$pin_x + $gap}]
+      } else {
+        set x [expr {$pin_x - $gap - [$master getWidth]}]
+      }
+      $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+      $gate setPlacementStatus PLACED
+      puts [format "clock gate %s by %s/%s" [$gate getName] [$inst getName] $pin]
+    }
+  }
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

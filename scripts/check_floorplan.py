@@ -14,6 +14,8 @@ CLOCKS = ("core_clk", "fclk_a", "fclk_b", "ring_clk")
 TOP_SIGNAL_LAYER = 7
 CAPTURE_DISTANCE = 5.0
 PHYSICAL_ONLY = ("FILLER", "DECAP")
+MEMORY_GATES = 12                   # gated register-file clock pins
+GATE_DISTANCE = 6.0                 # um from the macro's pin edge
 
 # Edge and half of the die for each interface
 PIN_SIDES = [
@@ -212,6 +214,34 @@ def main():
                 failures.append(f"capture flop {name} lies {x - core[0]:.1f} um from the west edge")
                 break
         print(f"capture flops {band}: {len(column)}")
+
+    # MEMORY CLOCK GATES
+    # Each gated register-file clock pin is driven by its own gate, which stands by the macro's pin edge.
+    macro_boxes = {name: (x, y, width, height, orientation) for name, master, x, y, width, height, orientation in macros}
+    gated = 0
+    for words in sections.get("NETS", []):
+        connections = []
+        for index, word in enumerate(words):
+            if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
+        clock_pins = [(inst, pin) for inst, pin in connections if inst in macro_boxes and pin in ("wclk", "rclk")]
+        gates = [inst for inst, pin in connections if pin == "GCLK" and cells.get(inst, ("",))[0].startswith("ICG")]
+        if not clock_pins or not gates:
+            continue
+        if len(clock_pins) != 1 or len(gates) != 1:
+            failures.append(f"net {words[1]}: {len(gates)} gates drive {len(clock_pins)} register-file clock pins")
+            continue
+        macro, pin = clock_pins[0]
+        x, y, width, height, orientation = macro_boxes[macro]
+        gate_x, gate_y = cells[gates[0]][1], cells[gates[0]][2]
+        edge = x + width if orientation == "FN" else x
+        distance = abs(gate_x - edge)
+        if distance > GATE_DISTANCE + sizes[cells[gates[0]][0]][0] or not y - GATE_DISTANCE <= gate_y <= y + height + GATE_DISTANCE:
+            failures.append(f"clock gate of {macro}/{pin} lies {distance:.1f} um from the macro's pin edge")
+        gated += 1
+    print(f"memory clock gates: {gated}")
+    if gated != MEMORY_GATES:
+        failures.append(f"{gated} register-file clock pins behind a gate, {MEMORY_GATES} expected")
 
     # ROUTING LAYERS
     for key in ("max_signal_layer", "max_clock_layer"):
