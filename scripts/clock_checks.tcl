@@ -22,11 +22,36 @@ proc fail {message} {
   incr ::failures
 }
 
+# MACRO CLOCK PINS
+# all_registers leaves out the register files, so their clock pins, gated or not, are added by the clock
+# that reaches them.
+set macro_clock_pins [dict create core_clk {} fclk_a {} fclk_b {} ring_clk {}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[lsearch -exact $::macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach name {wclk rclk} {
+    set pin [get_pins "[$inst getName]/$name"]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+      fail "[$inst getName]/$name: reached by [llength $clocks] clocks"
+      continue
+    }
+    dict lappend macro_clock_pins [lindex $clocks 0] $pin
+  }
+}
+
 # CLOCK TREES
 # Skew and insertion over every register and macro clock pin of each clock, late arrivals.
 set limits {core_clk {80 350} fclk_a {80 350} fclk_b {80 350} ring_clk {{} {}}}
 foreach clock {core_clk fclk_a fclk_b ring_clk} {
-  set pins [all_registers -clock $clock -clock_pins]
+  set macro_pins [dict get $macro_clock_pins $clock]
+  set macro_arrivals [lmap pin $macro_pins {get_property $pin arrival_max_rise}]
+  if {[llength $macro_pins] > 0} {
+    puts [format "%s: %d register-file clock pins, arrival %.1f to %.1f ps" $clock [llength $macro_pins] \
+      [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+  }
+  set pins [concat [all_registers -clock $clock -clock_pins] $macro_pins]
   if {[llength $pins] == 0} {
     fail "$clock: no clock pins found"
     continue
