@@ -309,7 +309,9 @@ $(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
 
 # Copies of the layout, and the parasitics of the sign-off run itself. No text view may name the router.
 # The committed text views in views/ are refreshed from a new build with make views-commit.
-VIEW_TEXTS = $(TOP).lef $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS))
+# The LEF abstract is not refreshed: it stays release 1.1's, and the sign-off's rebuilt check compares the
+# built one with it.
+VIEW_TEXTS = $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS))
 
 views-commit: views
 	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/views/

@@ -151,8 +151,16 @@ from = ["u_cfg_cross.counts_held"]
 to = ["u_cfg_cross.counts_ring"]
 reason = "multi-bit status held in the core and taken by the ring only after the synchronized acknowledge of its own request"
 
+# RELEASE 2.0 GOALS
+# Power at the bench's workload at most 107.0 mW, about 10% below release 1.1's 119.19 mW (run 14), at the
+# same corner and mode. The LEF abstract must stay release 1.1's, which the first rebuilt entry shows.
+[[goal]]
+figure = "power_mw"
+max = 107.0
+
 # HAND-OFF VIEWS
-# The committed views equal the ones that make views writes from the final layout.
+# The committed views equal the ones that make views writes from the final layout. The LEF abstract is
+# release 1.1's, kept as it was, so that a moved pin or a changed outline fails here.
 [[rebuilt]]
 committed = "views/loughrea_brc.lef"
 built = "build/views/loughrea_brc.lef"
