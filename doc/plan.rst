@@ -222,7 +222,7 @@ Power and test
        - 0.3 mW at most, for four gates on the forwarded-clock trees, whose 80 ps skew bound and lane window they would share
 
   The gates take 25.6 mW off at the workload, about 93.5 mW in all, and 18.9 mW (about 100.3 mW) with both delays at 2 or more. The goal holds in both configurations, so the plan relies on no particular delay setting and on no snapshot being idle for more than the workload's own time. The gates themselves are a dozen ICG cells and add well under 0.1 mW. Every one of these figures rests on the register files' typical-only views and is an estimate.
-- What else the breakdown ranks, and why it stays: the data-path flip-flops (25.1 mW) load on every cycle, so a gate would never close in normal operation. The inverters behind the scan flops' inverting outputs (5.0 mW) and the clock tree's buffers (6.9 mW) follow from the kit's SDFH cell and the tree that the 80 ps skew bound needs, and changing either reopens the timing of the whole core for less than half of the goal. Leakage is 1.2 mW at the typical corner, so a Vt swap cannot reach the goal either. These are the next steps if the memory gates fall short.
+- What else the breakdown ranks, and why it stays: the data-path flip-flops (25.1 mW) load on every cycle, so a gate would never close in normal operation. The inverters behind the scan flops' inverting outputs (5.0 mW) and the clock tree's buffers (6.9 mW) follow from the kit's SDFH cell and the tree that the 80 ps skew bound needs, and changing either reopens the timing of the whole core, while a reworked tree still needs most of its buffers. Leakage is 1.2 mW at the typical corner, so a Vt swap cannot reach the goal either. These are the next steps if the memory gates fall short.
 - Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, 24 chains (chain 0 on ``fclk_a``, 1 on ``fclk_b``, 2 on ``ring_clk``, 3 to 23 on ``core_clk``), none longer than about 1,000 flops and none mixing clocks. The reset-synchronizer flops stay off the chains, and ``scan_en`` gets its own buffer tree. The SDFH scan flop has only an inverting output, so chains invert.
 
 Size
@@ -262,10 +262,12 @@ The frozen netlist fills 51.1% of the fixed core. The floorplan stage prints the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9471c73, after the first whole sign-off runs. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 9471c73, after the first whole sign-off runs, for releases 1.0 and 1.1. Release 2.0 freezes it again with the memory clock gates (commit e5b91c1), whose reason is the power breakdown of release 1.1. Later RTL changes need a reason from a report, a review or a failing test.
 
 Changes after sign-off
 ----------------------
+
+Release 2.0 is not such a change: it is a new freeze of the RTL (the memory clock gates, for the power reason given above) and a whole new layout from synthesis, with the same scripts, floorplan, pins, macro placement and power grid, judged by a whole sign-off run of its own. Its power, slack and clock figures are those of its own run, and the figures of release 1.1 above are only the reason for the change.
 
 A signed-off layout is changed only by the ECO stage (``make eco``), which times the routed database in both modes at both corners with the sign-off run's parasitics. It touches only ends whose setup or hold slack is below zero: a failing setup end is mended by sizing cells on its worst path, a failing hold pin by a delay cell in front of it, and an edit is kept only if no other end starts to fail. Each mended end is taken to 5 ps, because its edited nets have no extracted wires until they are routed again. Unchanged cells stay locked while new and resized cells are legalized, and only the nets of changed or moved cells are routed again. The result is written as ``7_eco`` beside ``6_final``, extracted again and timed, and the stage fails if any end is still below zero. With nothing failing, the layout is written unchanged.
 

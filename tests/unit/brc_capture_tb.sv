@@ -208,9 +208,12 @@ module brc_capture_tb;
     int read_expected = 0;
 
     always @(posedge core_clk)
-      if (rd_en) read_expected++;
+      if (rd_en) read_expected += 2;
 
     always @(posedge u_ebuf.u_ram0.u_macro.rclk)
+      read_edges++;
+
+    always @(posedge u_ebuf.u_ram1.u_macro.rclk)
       read_edges++;
 
     // ADC source and write-side model

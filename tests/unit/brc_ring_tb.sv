@@ -67,22 +67,29 @@ module brc_ring_tb;
 
   // SNAPSHOT CLOCK GATES
   // Each snapshot macro's clocks rise exactly on the edges that write or read it.
-  int write_edges = 0;
-  int write_expected = 0;
-  int read_edges = 0;
-  int read_expected = 0;
+  int write_edges [3] = '{0, 0, 0};
+  int write_expected [3] = '{0, 0, 0};
+  int read_edges [3] = '{0, 0, 0};
+  int read_expected [3] = '{0, 0, 0};
 
-  always @(posedge core_clk)
-    if (u_snap.u_ram2.wen) write_expected++;
+  always @(posedge core_clk) begin
+    if (u_snap.u_ram0.wen) write_expected[0]++;
+    if (u_snap.u_ram1.wen) write_expected[1]++;
+    if (u_snap.u_ram2.wen) write_expected[2]++;
+  end
 
-  always @(posedge u_snap.u_ram2.u_macro.wclk)
-    write_edges++;
+  always @(posedge ring_clk) begin
+    if (u_snap.u_ram0.ren) read_expected[0]++;
+    if (u_snap.u_ram1.ren) read_expected[1]++;
+    if (u_snap.u_ram2.ren) read_expected[2]++;
+  end
 
-  always @(posedge ring_clk)
-    if (u_snap.u_ram0.ren) read_expected++;
-
-  always @(posedge u_snap.u_ram0.u_macro.rclk)
-    read_edges++;
+  always @(posedge u_snap.u_ram0.u_macro.wclk) write_edges[0]++;
+  always @(posedge u_snap.u_ram1.u_macro.wclk) write_edges[1]++;
+  always @(posedge u_snap.u_ram2.u_macro.wclk) write_edges[2]++;
+  always @(posedge u_snap.u_ram0.u_macro.rclk) read_edges[0]++;
+  always @(posedge u_snap.u_ram1.u_macro.rclk) read_edges[1]++;
+  always @(posedge u_snap.u_ram2.u_macro.rclk) read_edges[2]++;
 
   // ERRORS
   int errors = 0;
@@ -710,10 +717,13 @@ module brc_ring_tb;
              bytes_silent_in_reset);
     if (bytes_checked < 1000 || bytes_replaced < 100 || bytes_silent_in_reset < 5)
       fail("too little checked");
-    $display("snapshot: %0d write and %0d read clock edges", write_edges, read_edges);
-    if (write_edges != write_expected || read_edges != read_expected || write_edges == 0 || read_edges == 0)
-      fail($sformatf("snapshot clock edges: write %0d, expected %0d; read %0d, expected %0d", write_edges,
-                     write_expected, read_edges, read_expected));
+    for (int index = 0; index < 3; index++) begin
+      $display("snapshot %0d: %0d write and %0d read clock edges", index, write_edges[index], read_edges[index]);
+      if (write_edges[index] != write_expected[index] || read_edges[index] != read_expected[index]
+          || write_edges[index] == 0 || read_edges[index] == 0)
+        fail($sformatf("snapshot %0d clock edges: write %0d, expected %0d; read %0d, expected %0d", index,
+                       write_edges[index], write_expected[index], read_edges[index], read_expected[index]));
+    end
     if (errors != 0)
       $fatal(1, "FAIL %0d errors", errors);
     $display("PASS");
