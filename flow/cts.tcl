@@ -115,9 +115,21 @@ foreach entry $ram_clock_pins {
   # so that the wire to a far macro does not slow the edges of the leaf's registers.
   set driver_x $pin_x
   set driver_y $pin_y
+  set leaf_driver ""
   foreach leaf_pin [$best getITerms] {
     if {[$leaf_pin isOutputSignal]} {
       lassign [$leaf_pin getAvgXY] found driver_x driver_y
+      set leaf_driver [$leaf_pin getInst]
+    }
+  }
+
+  # A gate adds its own delay ahead of the macro, so its buffer takes the net one level up, which the leaf's
+  # driver feeds, and the gated pin arrives with the registers rather than a buffer's delay behind them.
+  if {$pin eq "CLK" && $leaf_driver ne ""} {
+    foreach input [$leaf_driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+        set best [$input getNet]
+      }
     }
   }
   set name "clkbuf_macro_[incr macro_buffers]"

@@ -18,7 +18,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # MEMORY CLOCK GATES
 # A gate in front of a register file's clock pin stands beside that pin, just
-# outside the halo, so that the gated clock reaches the macro on a short wire.
+# outside the halo, so that the gated clock reaches the macro on a short wire,
+# and is sized up to drive the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -36,6 +37,8 @@ foreach inst [$block getInsts] {
       if {![$iterm isOutputSignal] || ![string match ICG* [$master getName]]} {
         continue
       }
+      $gate swapMaster [[ord::get_db] findMaster $memory_gate_master]
+      set master [$gate getMaster]
       lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
       set gap [expr {int(($macro_halo + 0.5) * $dbu)}]
       if {[$inst getOrient] eq "MY"} {

@@ -88,6 +88,10 @@ set ground_net VSS
 # PLACEMENT
 set place_density 0.62
 
+# A memory clock gate drives its register file's 25 fF clock pin directly. The ICGx1 of the RTL's wrapper
+# gave 388 ps of slew there at SS, over the 320 ps limit, so the layout takes a stronger gate.
+set memory_gate_master ICGx4_ASAP7_75t_L
+
 # CLOCK TREE
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L

@@ -51,7 +51,13 @@ foreach clock {core_clk fclk_a fclk_b ring_clk} {
     puts [format "%s: %d register-file clock pins, arrival %.1f to %.1f ps" $clock [llength $macro_pins] \
       [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
   }
-  set pins [concat [all_registers -clock $clock -clock_pins] $macro_pins]
+  set register_pins [all_registers -clock $clock -clock_pins]
+  if {[llength $register_pins] > 0} {
+    set register_arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+    puts [format "%s: %d register clock pins, arrival %.1f to %.1f ps" $clock [llength $register_pins] \
+      [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+  }
+  set pins [concat $register_pins $macro_pins]
   if {[llength $pins] == 0} {
     fail "$clock: no clock pins found"
     continue
