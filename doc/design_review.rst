@@ -146,7 +146,7 @@ The change adds ``STATUS`` bit 13, a sticky flag set by the merge's saturation, 
 Release 2.0: memory clock gates
 -------------------------------
 
-The power plan of release 2.0 (clock gates in front of the idle register-file ports, in the plan's clock-tree and power sections) was reviewed before the RTL changed, by one reviewer who had no part in it and had only the requirements, the plan and the interface note. Two findings came back. The reviewer also worked through the registered enables, each domain's reset, power-up, scan shift and capture, a snapshot request during ring reads, the enable timing, the lane window and the power arithmetic, and found them sound.
+The power plan of release 2.0 (clock gates in front of the idle register-file ports, in the plan's clock-tree and power sections) was reviewed before the RTL changed, by one reviewer who had no part in it and had only the requirements, the plan and the interface note. Two findings came back. The reviewer also worked through the registered enables, each domain's reset, power-up, scan shift and capture, a snapshot request during ring reads, the enable timing, the lane window and the power arithmetic, and found them sound. A second reading of the same plan, also by a reader with no part in it, found D1 and D2 again and added D4 to D6.
 
 .. list-table::
    :header-rows: 1
@@ -172,4 +172,19 @@ The power plan of release 2.0 (clock gates in front of the idle register-file po
      - low
      - The plan names both. Hold at the macro pins is repaired by the flow, in the channels at the pins.
      - sign-off ``slack`` (hold at FF, both modes)
+   * - D4
+     - Release 2.0 had no route through the plan's rule for changing a signed-off layout: the ECO stage only sizes cells and adds delay cells, and the plan's clock and power figures were release 1.1's, not predictions for a new layout.
+     - medium
+     - The plan now states that release 2.0 is a new freeze of the RTL and a whole new layout with the same scripts, judged by its own sign-off run, and gives its figures from that run.
+     - the whole sign-off run of release 2.0 (run 17) and the release run
+   * - D5
+     - The tree builder balances the registers only, and each gated macro pin hangs on its nearest leaf through a buffer and then the gate, so it arrives a buffer and a gate behind that leaf, while the plan counts it in the 80 ps skew of ``core_clk``.
+     - low as stated, high as built
+     - Found again at the first layouts: with the macro pins counted, ``core_clk`` read 226 ps of skew behind the wrapper's ICGx1 (run 15) and 93 ps with an ICGx4 (run 16). Each gate's buffer now takes the net one level above its nearest leaf, so the gated pins arrive with the registers: 66.8 ps of skew and 265.9 ps of insertion at SS (run 17). The clock checks had left every macro pin out since release 1.0; they now count them (release 1.1 reads 74.3 ps with them).
+     - ``scripts/clock_checks.tcl`` at SS and FF (runs 15 to 17)
+   * - D6
+     - The power section said that changing the tree would reach less than half of the goal, but the tree's 6.9 mW is more than half of the 12.2 mW needed.
+     - low
+     - The sentence now says only that a reworked tree still needs most of its buffers.
+     - none needed
 

@@ -153,10 +153,12 @@ def main():
             print(f"  {unit:24s} {kind:18s} {value:8.3f}")
 
     print("\nMEMORY CLOCK PINS (edges from the workload's activity, energy from the views)")
-    print("  'enable high' is the share of time that the port's enable pin is 1, and 'if gated' the pin's power")
-    print("  with its clock passed only while the enable is 1.")
-    print(f"  {'pin':36s} {'MHz':>8s} {'pJ/edge':>8s} {'mW':>7s} {'enable high':>12s} {'if gated':>9s}")
+    print("  'ungated' is the pin's power with the clock ahead of its gate, if it has one, 'enable high' the share")
+    print("  of time that the port's enable pin is 1, and 'if gated' the ungated power times that share.")
+    print(f"  {'pin':36s} {'gate':>5s} {'MHz':>8s} {'pJ/edge':>8s} {'mW':>7s} {'ungated':>8s} {'enable high':>12s}"
+          f" {'if gated':>9s}")
     pin_total = 0.0
+    ungated_total = 0.0
     gated_total = 0.0
     for macro in macros:
         cell = cells[macro]
@@ -170,12 +172,19 @@ def main():
             if enable not in activity:
                 fail(f"{enable} has no activity")
             enable_high = activity[enable][1]
+            wrapper = macro.rsplit(".", 1)[0]
+            gate_clock = f"{wrapper}.u_{'write' if pin == 'wclk' else 'read'}_gate.u_icg.CLK"
+            gated = gate_clock in activity
+            ungated_edges = activity[gate_clock][0] if gated else edges
             power_mw = edges / 2 * (rise + fall) * 1e-12 * 1e3
+            ungated_mw = ungated_edges / 2 * (rise + fall) * 1e-12 * 1e3
             pin_total += power_mw
-            gated_total += power_mw * enable_high
-            print(f"  {macro + '/' + pin:36s} {edges / 2e6:8.1f} {rise:8.3f} {power_mw:7.3f} {enable_high:12.3f}"
-                  f" {power_mw * enable_high:9.3f}")
-    print(f"  {'all memory clock pins':36s} {'':8s} {'':8s} {pin_total:7.3f} {'':12s} {gated_total:9.3f}")
+            ungated_total += ungated_mw
+            gated_total += ungated_mw * enable_high
+            print(f"  {macro + '/' + pin:36s} {'yes' if gated else 'no':>5s} {edges / 2e6:8.1f} {rise:8.3f} {power_mw:7.3f}"
+                  f" {ungated_mw:8.3f} {enable_high:12.3f} {ungated_mw * enable_high:9.3f}")
+    print(f"  {'all memory clock pins':36s} {'':5s} {'':8s} {'':8s} {pin_total:7.3f} {ungated_total:8.3f} {'':12s}"
+          f" {gated_total:9.3f}")
     print("POWER BREAKDOWN DONE")
 
 
