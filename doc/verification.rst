@@ -220,7 +220,7 @@ The lane skew and clock faults load the parasitics of the final layout, which th
 Release 1.1: the output clip flag
 ---------------------------------
 
-Release 1.1's RTL, bench, model and merge unit bench are patches in ``eco/out_clip/`` that ``make eco-sources`` applies to copies in ``build/eco/out_clip/src/``. The bench patch was written from the interface note, not from the RTL patch.
+At tag v1.1, release 1.1's RTL, bench, model and merge unit bench are patches in ``eco/out_clip/`` that ``make eco-sources`` applies to copies in ``build/eco/out_clip/src/``. Since then they are folded into the sources, and the folded bench is the locked bench of release 2.0. The bench patch was written from the interface note, not from the RTL patch.
 
 - The bench drives each band with a DC level or a tone near the crossover (1.4 GHz on band A, 1.6 GHz on band B) and marks every word of its reference as limited, or as over the limit while invalid. Each stimulus checks itself against the reference, so a level that stops clipping fails the run instead of passing it.
 - ``+test=out_clip`` runs after ``+test=resets`` in the same simulation (``+test=resets,out_clip``), which keeps the sign-off command's limit of twelve runs. It reads the flag through the ring: 0 at -2045 and at exactly +2047 and -2048 with both bands near the crossover, 0 after a filter tail over the limit with ``out_valid`` low, 1 at -2049, still 1 through clean traffic, 0 after a load, 1 after a load in the cycle of the last limited word, 0 at the first read that a core reset guarantees and 1 at a read inside the synchronizer's delay, 1 through a ring reset in mid-traffic and through a band reset.
@@ -248,3 +248,37 @@ Misses and weaknesses:
 - The top-level bench cannot tell which side wins when a clip and a load's clear meet, because a load's clear reaches the merge after the words already in the pipeline. Only ``brc_merge_tb`` checks that the clip wins.
 - The two levels that reach exactly +2047 and -2048 (423.25 and -108.65 input LSBs) are tuned to the reference. A change of stimulus timing makes their self-checks fail loudly rather than pass.
 - The delay, crossover and probably the mix unit benches reseed their random stimulus only when ``+seed`` is given, which the simulator hook never passes, so their three seeds run the same stimulus. The merge bench's patch fixes this for the merge bench only; the others are release 1.0's and are left as they are.
+
+Release 2.0: memory clock gates
+-------------------------------
+
+Release 2.0 changes no port, register or cycle, so the locked bench of release 1.1 runs unchanged on its RTL and netlists. A clock gate changes only which macro clock edges occur, which no port can show, so each gate is checked by a unit bench that counts its macro's clock edges against the port's enable:
+
+- ``brc_delay_tb`` counts the delay line's read-clock edges against the cycles with the read enable or ``scan_en`` high, with ``scan_en`` asserted at random in 2% of the cycles and random delay changes on any cycle.
+- ``brc_capture_tb`` counts both elastic-buffer macros' read-clock edges per band against ``rd_en``.
+- ``brc_ring_tb`` counts each snapshot macro's write-clock edges against its write enable and its read-clock edges against its read enable, and requires some of each.
+
+Each count was seen to fail on a copy of the RTL with a gate held open: 20000 read edges against 16613 in the delay bench, 145662 write edges against 768 in the ring bench, and 8590 against 2796 in the capture bench, also with ``scan_en`` held at 1 on the elastic-buffer gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the RTL of release 2.0 (run 17's sign-off run)
+     - result
+   * - sign-off bench (twelve runs, locked)
+     - 18 of 18 items
+   * - netlists (synthesized and final, four starts each)
+     - 24 of 24 items
+   * - coverage
+     - 99.3% of lines, 97.1% of branches
+   * - mutants
+     - 28 of 30 and 18 of 20 caught. Survivors 17, 95 and 107 as before, and 14 (new, below)
+   * - unit benches (``make unit``)
+     - all pass, three or four seeds each
+
+Misses and weaknesses:
+
+- Mutant 14 holds ``scan_en`` at 1 on one elastic-buffer read gate, so that macro's read clock runs on every cycle. The read enable still decides every read, so nothing at the ports changes, and the sign-off command's proof left it undecided. ``brc_capture_tb`` catches it. The top-level bench is locked and cannot.
+- The top-level bench cannot see any gate. The sign-off power figure is the only check of the gates on the final netlist.
+- The delay bench's three seeds still run the same stimulus, as in release 1.0.
+

@@ -171,3 +171,36 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 55,598
      - 9,756 (sign-off)
+   * - 15
+     - e5b91c1 with 93f49ed, empty build folder, 8 threads
+     - release 2.0: twelve memory clock gates (the wrapper's ICGx1) beside their macros, each on its nearest leaf through a buffer
+     - GDS, sign-off FAIL (slew at the 12 gated pins, 388 ps against 320); clock checks 226 ps of skew with the macro pins; record ``run17_memory_clock_gates.rst``
+     - 7.7
+     - 0
+     - 0 (route)
+     - 0
+     - 0
+     - 55,604
+     - 11,622 with macros (flow)
+   * - 16
+     - 93f49ed with the gates sized up, 8 threads, from placement
+     - gates as ICGx4 (LVT)
+     - GDS; clock checks 93.3 ps of ``core_clk`` skew (gated pins 38 ps behind the latest register)
+     - 9.9
+     - 0
+     - 0 (route)
+     - 0
+     - 0
+     - 55,604
+     - 11,637 with macros (flow)
+   * - 17
+     - 2e22498, 8 threads, from placement; views 259a3f5
+     - each gate's buffer on the net one level above its nearest leaf
+     - GDS, sign-off 30 passed and the record failed (power 93.5 mW against release 1.0's 119.2), own checks pass; record renewed
+     - 18.4 (sign-off)
+     - 0
+     - 8.5 (sign-off, FF)
+     - 0
+     - 0
+     - 55,604
+     - 9,784 (sign-off)
