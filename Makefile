@@ -187,7 +187,7 @@ FORCE:
 # The floorplan picture in doc/ is generated from the final DEF; commit it with the run that made it.
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
-	  --clock $(PNR_DIR)/clock_tree.png
+	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates'
 	cp $(PNR_DIR)/floorplan.png doc/layout.png
 
 # WORST PATHS
