@@ -144,31 +144,39 @@ Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_
 Supply
 ------
 
-The block draws 119.2 mW from its 0.7 V supply on the sustained workload at the typical corner (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 5.4 W/mm2. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
+The block draws 93.5 mW from its 0.7 V supply on the sustained workload at the typical corner in release 2.0 (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 4.2 W/mm2. Release 1.1 drew 119.2 mW. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
 
 .. list-table::
    :header-rows: 1
 
    * - feed on the M9 straps (points per rail)
-     - drop VDD / VSS
+     - drop VDD / VSS, release 2.0
+     - release 1.0 and 1.1
    * - 16 um bumps at 43.2 x 42 um per rail, 12 on VDD and 8 on VSS (signed off)
+     - 1.13% / 1.44%
      - 1.34% / 1.77%
    * - every strap fed at both ends, on the north and south edges (56 and 58)
+     - 2.45% / 2.16%
      - 2.96% / 2.71%
    * - 16 um bumps at 43.2 x 84 um per rail (8 on VDD, 4 on VSS)
+     - 1.58% / 2.54%
      - 1.83% / 3.24%
    * - 16 um bumps at 86.4 x 42 um per rail (6 on VDD, 4 on VSS)
+     - 2.43% / 3.62%
      - 3.54% / 4.55%
    * - 16 um bumps at 86.4 x 84 um per rail (4 on VDD, 2 on VSS)
+     - 2.95% / 5.34%
      - 4.20% / 6.80%
    * - every strap fed at its north end only (28 and 29)
+     - 6.52% / 5.89%
      - 8.04% / 7.20%
    * - one point per rail per 80 x 80 um (4 on VDD, 2 on VSS)
+     - 3.21% / 8.60%
      - 4.10% / 10.78%
 
-Each row is a run of the sign-off command's power and drop checks with another set of feed points on a layout with release 1.0's grid (commit 807400b, ``runs/supply_feed.rst``) (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), at the 119 mW of the workload. The worst points are always at the register files on the west edge and at the north-east snapshot file, which draw 68 mW of the 119 between them. With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9%, so the M9 straps were made as dense as their spacing rule allows.
+Each row is a run of the sign-off command's power and drop checks with another set of feed points (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), on release 2.0's layout (run 17) at its 93.5 mW, and for the last column on a layout with release 1.0's grid at 119 mW (``runs/supply_feed.rst``). The worst points are at the register files on the west edge. With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9% in release 1.0's first pass, so the M9 straps were made as dense as their spacing rule allows.
 
-The chip must feed the block at least as densely as the coarsest feed that keeps 3%: either 16 um bumps on the M9 straps at no more than 43.2 um across and 42 um up per rail (at least 12 on VDD and 8 on VSS over the block), or a ring that feeds every M9 strap at both its north and south end, which leaves 0.04% of the budget. Bumps at twice that pitch in either direction, a feed from one edge, or single points at 80 um exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
+The chip must feed release 2.0 at least as densely as the coarsest feed that keeps 3%: 16 um bumps on the M9 straps at no more than 43.2 um across and 84 um up per rail (at least 8 on VDD and 4 on VSS over the block), which leaves 0.46% of the budget, or a ring that feeds every M9 strap at both its north and south end, which leaves 0.55%. Release 1.1 needed bumps at 43.2 x 42 um. Bumps at 86.4 um across, a feed from one edge, or single points at 80 um still exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
 
 Release 1.1
 -----------
@@ -179,6 +187,16 @@ Release 1.1 adds the sticky flag ``OUT_CLIP`` (``STATUS`` bit 13), which shows t
 - The timing views and plain constraints of release 1.1 are in ``views/out_clip/``, built by ``make eco-views`` into ``build/eco/out_clip/views/``. At the input ports they are within 1 ps of release 1.0's. At the outputs the plain constraints move by up to 10.2 ps at SS and 6.1 ps at FF in functional mode, and by up to 16.9 ps on the scan outputs in shift mode, and the block's own output slack with the project's constraints falls by 5.5 ps in setup and 5.2 ps in hold at SS (3.3 ps in setup and hold at FF). No path at the ports changed. The project's constraints count the output budgets from the register whose clock arrival lies nearest the mean, and the flag's new clock sink moved that choice from ``u_xover_b.in_word[0][14]`` to ``u_mix.step_triple_reg[16]``, whose arrival differs by 0.2 ps but which shares less of the clock tree with the output registers, so it gets less reconvergence credit.
 - Scan chain 15 is one flop longer (496), because the flag register joins it. The two flops of the flag's synchronizer into ``ring_clk`` are not on a chain.
 - Software that lowers the gain because of ``OUT_CLIP`` clears the flag with the same configuration load, and must wait 1 us after ``APPLY_ACK`` rises before a read of ``OUT_CLIP`` reflects the new settings, because words already in the pipeline were computed with the old ones (see the interface note).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.1's function with clock gates in front of the register files' idle ports. For integration:
+
+- Ports, pins, pin order and outline are release 1.1's, and the LEF abstract is byte for byte the same (``views/loughrea_brc.lef``, checked against the built one by the sign-off run). Register map, latencies and the software rules are unchanged.
+- Power at the workload is 93.5 mW against 119.2 mW, about 4.2 W/mm2. The supply section below gives the drop of each feed at that power, and the coarsest feeds that keep 3% are wider than before.
+- The Liberty models and plain constraints are those of the new layout, in ``views/``. The ADC inputs are timed against their pins and do not move. The other ports move by up to 11.2 ps at the inputs and 20.2 ps at the outputs at SS in functional mode (12.9 ps on ``out_*``), because the core tree of the new layout reaches its registers 18 ps sooner. The top must be timed again with the new views.
+- The scan chains are stitched again by location: chain 2 on ``ring_clk`` holds 387 flops, the two flops of the clip flag's synchronizer now among them, and chains 3 to 23 hold 495 flops (496 on chains 9, 16 and 23). Test patterns must be generated again for the new netlist.
 
 Estimates and what was not checked
 ----------------------------------

@@ -174,7 +174,7 @@ Clock trees
        - from the ring's registers in the cycle of the read
 
   The enables are formed one cycle ahead of the edge they gate and are timed at the gate, against its clock pin, with no exception. After a core reset every core enable above is 0 (the registers reset synchronously and the configuration copy resets to delay 0), so the gated ports stay idle until the logic first asks for them, and the first access after the reset is passed like any other. A ring reset clears the read strobe in the same way. The forwarded-clock domains get no gate, so their resets change nothing here. In scan shift every gate is open and the macros are clocked on every shift cycle, as in release 1.1. The write and read ports of a snapshot macro are gated independently, on their own clocks, so a snapshot request that arrives while the ring reads the snapshot memories does what it did before: the capture writes on ``core_clk`` and the read uses ``ring_clk``, and the interface's rule that software reads only while ``SNAP_DONE`` is 1 still decides what a read returns.
-- The memory gates stand at their macros' clock pins, on the macro side of the tree. The tree builder balances the registers only, and each gate's clock pin then hangs on the nearest register leaf through a buffer of its own, as the macro clock pins did before. A gate adds its own delay (about 20 ps at SS) to its macro's clock arrival, which moves the read paths out of the macros by that much against the 106 ps of slack they had. It makes hold at the macros' input pins harder by the same amount, and the channels at their pins hold the buffers for it. The gated macro clock pins are counted in ``core_clk``'s skew and insertion, and the ``ring_clk`` ones in that tree's figures.
+- The memory gates stand at their macros' clock pins, on the macro side of the tree, sized up in the layout (ICGx4) to drive the macro's 25 fF clock pin within the slew limit. The tree builder balances the registers only, and each gate's clock pin then hangs through a buffer of its own on the net one level above the nearest register leaf, so that the buffer and the gate take the place of the leaf's own buffer. A gate adds its own delay (about 20 ps at SS) to its macro's clock arrival, which moves the read paths out of the macros by that much against the 106 ps of slack they had. It makes hold at the macros' input pins harder by the same amount, and the channels at their pins hold the buffers for it. The gated macro clock pins are counted in ``core_clk``'s skew and insertion, and the ``ring_clk`` ones in that tree's figures.
 
 Power and test
 --------------

@@ -1,6 +1,25 @@
 Releases
 ========
 
+2.0
+---
+
+Release 2.0 is release 1.1's function in a new layout that draws less power. Each register-file port that idles at the workload has a clock gate in front of its clock pin: the elastic-buffer reads, the delay-line reads, and the snapshot writes and reads. Each gate is enabled by the port's own enable, so the macros see exactly the reads and writes they saw before. Ports, pins, outline, register map and latencies are release 1.1's, and the LEF abstract is byte for byte the same, so release 2.0 replaces release 1.1 at chip level with no change outside the block. Power at the workload is 93.5 mW against 119.2 mW (an estimate, since the saving rests on the register files' typical-only views). It was built from an empty build folder at commit e0c045a (tag v2.0) by ``make release``, run 18 in ``runs/runs.rst``, which gave SIGNOFF PASS with the release bars (``SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels``: rebuilt 7 of 7 with release 1.1's LEF abstract, goals 4 of 4, faults 7 of 7, record 18 of 18), with the final equivalence, the scan shift simulation and the project's own checks passing.
+
+What it holds:
+
+- Release 1.1's RTL, bench, model and unit benches folded into the sources (at tag v1.1 they are patches), with the memory clock gates added in the memory wrappers. The bench of release 1.1 is the locked bench.
+- A new layout from the same scripts, floorplan, pins, macro placement and power grid. Each gate stands by its macro's clock pin as an ICGx4, and its clock pin hangs one tree level above the nearest register leaf (``runs/run17_memory_clock_gates.rst``).
+- Views of the new layout in ``views/``: Liberty at SS and FF and the plain constraints of both modes. The LEF abstract is release 1.1's and the sign-off run checks the built one against it.
+- A sign-off goal of at most 107.0 mW at the workload.
+
+Known and left open: as release 1.1, and
+
+- The plain constraints and Liberty models move by up to 11 ps at the inputs and 20 ps at the outputs against release 1.1's (the ADC inputs not at all), because the core tree of the new layout is 18 ps shorter. Every port budget of the specification is met as before.
+- The top-level bench cannot see a clock gate. Unit benches count each gated macro's clock edges, and mutant 14 (a gate held open in scan) survives the top-level bench.
+- The scan chains are stitched again for the new layout. The two flops of the clip flag's synchronizer are now on chain 2, as release 1.0's other data synchronizers are, where release 1.1's ECO had left them off.
+- The clock checks of releases 1.0 and 1.1 left the register files' clock pins out. Counted, release 1.1 reads 74.3 ps of ``core_clk`` skew and about 63 ps on each forwarded clock, all within their bounds.
+
 1.1
 ---
 

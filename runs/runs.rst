@@ -204,3 +204,15 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 55,604
      - 9,784 (sign-off)
+   * - 18
+     - e0c045a, empty build folder, 8 threads, ``make release``
+     - release 2.0 rebuilt from the committed files
+     - GDS, sign-off PASS with the release bars (31 checks), own checks, worst paths; record ``run18_release.rst``
+     - 18.4 (sign-off)
+     - 0
+     - 8.5 (sign-off, FF)
+     - 0
+     - 0
+     - 55,604
+     - 9,784 (sign-off)
+
