@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -201,6 +201,23 @@ worst-paths: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
 	python3 scripts/worst_paths.py $(BUILD)/worst_paths $(if $(PATHS_THROUGH),--new-logic) > $(BUILD)/worst_paths/summary.txt
 	@cat $(BUILD)/worst_paths/summary.txt
+
+# TIMING BUDGET AT ANOTHER CORE PERIOD
+# The final layout timed with the functional constraints at GRADE_PERIOD ps: the core clock and the seven
+# bounds of one core period on the crossings and resets move, every other budget stays. The copy of the
+# constraints lives in the build folder only. Every endpoint that misses is classed by unit and kind.
+GRADE_PERIOD ?= 727.3
+GRADE_DIR     = $(BUILD)/grade
+grade-budget: $(CHECK_DB) $(SPEF_FINAL)
+	@mkdir -p $(GRADE_DIR)
+	sed -E 's/(-period|set_max_delay) 800 /\1 $(GRADE_PERIOD) /' $(SDC_FUNC) > $(GRADE_DIR)/func.sdc
+	@test "$$(grep -c -E '(-period|set_max_delay) $(GRADE_PERIOD) ' $(GRADE_DIR)/func.sdc)" = 8 \
+	  || { echo "grade budget: expected the core period in 8 lines of $(SDC_FUNC)"; exit 1; }
+	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_slow,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=0 PATHS_CORNER=slow PATHS_OUT=$(abspath $(GRADE_DIR)/slow) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
+	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_typical,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=0 PATHS_CORNER=typical PATHS_OUT=$(abspath $(GRADE_DIR)/typical) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
+	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_fast,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=0 PATHS_CORNER=fast PATHS_OUT=$(abspath $(GRADE_DIR)/fast) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
+	python3 scripts/timing_budget.py $(GRADE_DIR)/slow $(GRADE_DIR)/typical $(GRADE_DIR)/fast > $(GRADE_DIR)/budget.txt
+	@cat $(GRADE_DIR)/budget.txt
 
 # POWER BREAKDOWN
 # The sign-off run's power split by unit, kind of cell and memory clock pin.

@@ -2,6 +2,7 @@
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
 set corner $::env(PATHS_CORNER)
+set process [dict get [dict merge $::corners {typical TT}] $corner]
 set out_dir $::env(PATHS_OUT)
 file mkdir $out_dir
 
@@ -10,7 +11,7 @@ read_lef $::tech_lef
 foreach lef [concat $::cell_lefs $::macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat [corner_libs [dict get $::corners $corner]] $::macro_libs] {
+foreach lib [concat [corner_libs $process] $::macro_libs] {
   read_liberty $lib
 }
 read_db $::env(PATHS_DB)
@@ -77,4 +78,25 @@ foreach side {max min} {
       -fields {input_pin fanout} -digits 1 {*}$filter > $out_dir/${name}_$side.rpt
   }
 }
+# ENDPOINT CENSUS
+# With PATHS_ENDPOINTS set to a slack in ps, every endpoint below it in setup or hold, its worst path each, for a
+# timing budget.
+if {[info exists ::env(PATHS_ENDPOINTS)] && $::env(PATHS_ENDPOINTS) ne ""} {
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      set from_name [get_name $from]
+      set to_name [get_name $to]
+      if {$from_name ne $to_name} {
+        report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format json -from $from -to $to \
+          > $out_dir/crossing_${from_name}_${to_name}_max.json
+      }
+    }
+  }
+  foreach side {max min} {
+    report_checks -path_delay $side -group_path_count 200000 -endpoint_path_count 1 -slack_max $::env(PATHS_ENDPOINTS) \
+      -format json \
+      > $out_dir/endpoints_$side.json
+  }
+}
+
 puts "worst paths: $corner, reports in $out_dir"
