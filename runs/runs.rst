@@ -216,3 +216,36 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 55,604
      - 9,784 (sign-off)
 
+   * - 19
+     - 34b1343, empty build folder, 8 threads
+     - release 2.0 rebuilt (DEF equal to run 17's) and timed with the functional constraints at 727.3 ps (``make grade-budget``); record ``run19_grade_budget.rst``
+     - GDS; timing at 727.3 ps only
+     - -54.4 (727.3 ps, sign-off extraction)
+     - -21,970 (955 endpoints)
+     - met at FF
+     - 0
+     - 0
+     - 55,604
+     - 11,606 with macros (flow)
+   * - 20
+     - uncommitted copy of 34b1343, functional constraints at 727.3 ps, 8 threads
+     - trial 1 of the 1.375 GHz grade: release 2.0's RTL synthesized at 727.3 ps; record ``run20_grade_trials.rst``
+     - GDS, own timing and clock checks only
+     - +12.8 (727.3 ps, sign-off extraction)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 58,486
+     - 11,925 with macros (flow)
+   * - 21
+     - as run 20, with two taps a crossover group and synthesis at 691 ps
+     - trial 2 of the 1.375 GHz grade, the plan's RTL; record ``run20_grade_trials.rst``
+     - GDS, own timing and clock checks only
+     - +15.0 (727.3 ps, sign-off extraction)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 60,271
+     - 11,946 with macros (flow)

@@ -133,8 +133,10 @@ foreach band {a b} {
   set slack_ps [expr {$slack * 1e12}]
   set required_ps [expr {$required * 1e12}]
   puts [format "FIGURE %s_loop_%s_slack_ps %.1f" $corner $band $slack_ps]
-  # One cycle: the required time lies within the second edge's period, whatever the tree's latency.
-  if {$required_ps < 800 || $required_ps > 1600} {
+  # One cycle: the required time lies within the second edge's period, whatever the tree's latency. The
+  # required time can fall a little short of the period where the capture clock arrives early (CRPR, OCV).
+  set period_ps [get_property [get_clocks core_clk] period]
+  if {$required_ps < 0.9 * $period_ps || $required_ps > 1.9 * $period_ps} {
     fail [format "band %s: loop required time %.1f ps is not one core cycle" $band $required_ps]
   }
   if {$slack_ps < 0} {
