@@ -160,6 +160,7 @@ SIGNOFF_JOBS  ?= 10
 signoff: finish views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) equiv-synth || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) checks || status=1; \
