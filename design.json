@@ -95,7 +95,7 @@
       "+test=rates",
       "+test=offset",
       "+test=arm_near",
-      "+test=cases"
+      "+test=cases,grade"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,7 @@ module loughrea_brc_tb;
 
   import brc_ref_pkg::*;
 
-  localparam int MAX_EDGES = 20480;
+  localparam int MAX_EDGES = 32768;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_PACKETS = 1024;
   localparam logic [1:0] OWN_ID = 2'd1;
@@ -12,6 +12,16 @@ module loughrea_brc_tb;
   localparam int LONG_PERIOD = 400;     // timebase period that puts arming counts above 255
   localparam int ARM_CYCLES = 4;        // marker capture to arming, with margin
   localparam int RING_PERIOD = 10000;
+  localparam longint WATCHDOG_PS = 16_000_000;
+
+  // 5.5 GS/S SPEED GRADE
+  localparam longint GRADE_NUM = 80000;       // core period 80000/110 ps, 1.375 GHz
+  localparam longint GRADE_DEN = 110;
+  localparam int GRADE_PERIOD = 110;          // core cycles in one 80 ns timebase period
+  localparam int GRADE_RELEASE = 55;          // 40 ns after the sync, as 50 of 100 on the 5.0 grid
+  localparam int GRADE_WINDOW = 22000;        // steady window, 200 timebase periods
+  localparam int GRADE_CASE_WORDS = 1024;     // case words per band, enough for CASE_CYCLES output cycles
+  localparam longint GRADE_WATCHDOG_PS = 24_000_000;
 
   // REGISTER ADDRESSES
   localparam logic [11:0] REG_ID = 12'h000;
@@ -105,8 +115,6 @@ module loughrea_brc_tb;
   // RUN STATE
   string test_name;
   real period_ns;
-  longint core_period;
-  longint core_t0;
   int cycle;
   int error_count;
   int note_count;
@@ -119,6 +127,8 @@ module loughrea_brc_tb;
   int window_start;
   int window_end;
   int sync_period;
+  int sync_origin;                    // an edge on which the timebase counter would be 0
+  longint watchdog_end;
 
   // ERROR REPORTING
   task automatic fail(input string message);
@@ -133,20 +143,76 @@ module loughrea_brc_tb;
       $display("NOTE cycle %0d: %s", cycle, message);
   endtask
 
+  // CORE CLOCK EDGES
+  // Each segment starts at an origin edge and time and runs at num/den ps, so that 110 cycles of
+  // 80000/110 ps are exactly 80 ns. A new segment starts where the old one would have put its edge.
+  longint core_edge [$];
+  longint core_time [$];
+  longint core_num [$];
+  longint core_den [$];
+
+  function automatic int segment_of_edge(input longint edge_number);
+    for (int index = core_edge.size() - 1; index > 0; index--)
+      if (edge_number >= core_edge[index])
+        return index;
+    return 0;
+  endfunction
+
+  function automatic int segment_at(input longint time_ps);
+    for (int index = core_time.size() - 1; index > 0; index--)
+      if (time_ps >= core_time[index])
+        return index;
+    return 0;
+  endfunction
+
   function automatic longint edge_time(input longint edge_number);
-    return core_t0 + edge_number * core_period;
+    int segment;
+    segment = segment_of_edge(edge_number);
+    return core_time[segment] + ((edge_number - core_edge[segment]) * core_num[segment]) / core_den[segment];
+  endfunction
+
+  function automatic longint edge_fall_time(input longint edge_number);
+    int segment;
+    segment = segment_of_edge(edge_number);
+    return core_time[segment] + ((2 * (edge_number - core_edge[segment]) + 1) * core_num[segment]) / (2 * core_den[segment]);
   endfunction
 
   // index of the first core edge at or after a time
   function automatic int edge_at_or_after(input longint time_ps);
-    if (time_ps <= core_t0)
+    int segment;
+    if (time_ps <= core_time[0])
       return 0;
-    return int'((time_ps - core_t0 + core_period - 1) / core_period);
+    segment = segment_at(time_ps);
+    return int'(core_edge[segment] + ((time_ps - core_time[segment]) * core_den[segment] + core_num[segment] - 1) / core_num[segment]);
   endfunction
 
   // index of the last core edge at or before a time
   function automatic int edge_at_or_before(input longint time_ps);
-    return int'((time_ps - core_t0) / core_period);
+    int segment;
+    segment = segment_at(time_ps);
+    return int'(core_edge[segment] + ((time_ps - core_time[segment] + 1) * core_den[segment] - 1) / core_num[segment]);
+  endfunction
+
+  // a number of core cycles in ps, at the period in force at a time
+  function automatic longint core_cycles_ps(input longint time_ps, input int cycles);
+    int segment;
+    segment = segment_at(time_ps);
+    return (longint'(cycles) * core_num[segment]) / core_den[segment];
+  endfunction
+
+  // The clock has already placed the next edge, so the new period starts on the edge after it.
+  task automatic set_core_period(input longint num, input longint den, output int origin_edge);
+    longint origin_time;
+    origin_edge = cycle + 2;
+    origin_time = edge_time(origin_edge);
+    core_edge.push_back(origin_edge);
+    core_time.push_back(origin_time);
+    core_num.push_back(num);
+    core_den.push_back(den);
+  endtask
+
+  function automatic int timebase_count(input int edge_index);
+    return ((edge_index - sync_origin) % sync_period + sync_period) % sync_period;
   endfunction
 
   // CORE AND RING CLOCKS
@@ -158,7 +224,7 @@ module loughrea_brc_tb;
     forever begin
       #(edge_time(count) - $time);
       core_clk = 1'b1;
-      #(edge_time(count) + core_period / 2 - $time);
+      #(edge_fall_time(count) - $time);
       core_clk = 1'b0;
       count++;
     end
@@ -221,6 +287,21 @@ module loughrea_brc_tb;
     fclk_origin_time[band] += shift_ps;
   endtask
 
+  // Restart a clock on a new period with its marked words a fixed time after the sync edges. The
+  // next word may already be placed, so the new origin is two words on and at least 8 ns away.
+  task automatic rephase_fclk(input int band, input longint num, input longint den, input int words_per_marker, input longint offset_ps);
+    int sync_edge;
+    sync_edge = sync_origin;
+    while (edge_time(sync_edge) + offset_ps < $time + 8000)
+      sync_edge += sync_period;
+    fclk_origin_word[band] = words_sent[band] + 2;
+    fclk_origin_time[band] = edge_time(sync_edge) + offset_ps;
+    fclk_num[band] = num;
+    fclk_den[band] = den;
+    marker_origin[band] = fclk_origin_word[band];
+    marker_period[band] = words_per_marker;
+  endtask
+
   // REFERENCE CASES
   // The case files start at their own word 0, which is placed on the marked
   // word that bring-up starts from (word 88 of band A, word 82 of band B).
@@ -228,6 +309,8 @@ module loughrea_brc_tb;
   localparam int CASE_CYCLES = 2048;
   localparam longint CASE_FIRST [2] = '{88, 82};
   bit use_cases;
+  bit grade_case;                     // the grade's case words, from each band's start word
+  longint case_from [2];
   logic [80:0] case_adc_a [CASE_WORDS];
   logic [80:0] case_adc_b [CASE_WORDS];
   logic [49:0] case_out [CASE_CYCLES];
@@ -309,6 +392,12 @@ module loughrea_brc_tb;
     longint index;
     if (level_from[band] >= 0 && word >= level_from[band])
       return level_sample(band, word, lane);
+    if (grade_case && word >= case_from[band] && word < case_from[band] + GRADE_CASE_WORDS) begin
+      index = word - case_from[band];
+      if (band == 0)
+        return int'($signed(case_adc_a[index][10 * lane +: 10]));
+      return int'($signed(case_adc_b[index][10 * lane +: 10]));
+    end
     if (!use_cases)
       return adc_sample(band, word, lane);
     index = (word >= CASE_FIRST[band]) ? word - CASE_FIRST[band] : word;
@@ -665,6 +754,9 @@ module loughrea_brc_tb;
   longint repeat_fraction [2];
   int repeat_count [2];
   bit repeat_failed [2];
+  bit rate_check;                     // the configuration must match the clocks
+  int rate_misses [2];
+  longint period_position [2];
   int res_y [2][MAX_EDGES][4];
   bit res_valid [2][MAX_EDGES];
   bit res_marker [2][MAX_EDGES];
@@ -683,7 +775,7 @@ module loughrea_brc_tb;
     int edge_index;
     release_point = int'(core_cfg[REG_TB_RELEASE][9:0]);
     edge_index = edge_at_or_after(time_ps);
-    while ((edge_index % sync_period) != release_point)
+    while (timebase_count(edge_index) != release_point)
       edge_index++;
     return edge_index;
   endfunction
@@ -693,8 +785,8 @@ module loughrea_brc_tb;
     capture = cap_time[band][word % MAX_WORDS];
     start_word[band] = word;
     start_capture[band] = capture;
-    start_edge[band] = release_after(capture + ARM_CYCLES * core_period);
-    if (edge_time(start_edge[band]) - capture < (ARM_CYCLES + 4) * core_period)
+    start_edge[band] = release_after(capture + core_cycles_ps(capture, ARM_CYCLES));
+    if (edge_time(start_edge[band]) - capture < core_cycles_ps(capture, ARM_CYCLES + 4))
       note($sformatf("band %0d armed close to its release point", band));
     band_state[band] = BAND_SCHEDULED;
     note($sformatf("band %0d starts on edge %0d from word %0d", band, start_edge[band], word));
@@ -728,6 +820,7 @@ module loughrea_brc_tb;
     residue[band] = 0;
     repeat_fraction[band] = fraction[band];
     repeat_count[band] = 0;
+    period_position[band] = position[band];
     band_state[band] = BAND_RUNNING;
     stop_edge[band] = MAX_EDGES;
     if (band == 0 && core_cfg[REG_A_START_INT][2:0] == 0)
@@ -774,8 +867,23 @@ module loughrea_brc_tb;
         fail($sformatf("model: band %0d position does not repeat after %0d cycles", band, mod_m[band]));
         repeat_failed[band] = 1'b1;
       end
+      if (rate_check && fraction[band] != repeat_fraction[band]) begin
+        if (rate_misses[band] == 0)
+          fail($sformatf("band %0d fraction %h does not repeat after %0d cycles (%h)", band, fraction[band], mod_m[band], repeat_fraction[band]));
+        rate_misses[band]++;
+      end
       repeat_count[band] = 0;
       repeat_fraction[band] = fraction[band];
+    end
+
+    // every timebase period takes exactly the samples of one marker period
+    if (rate_check && (edge_index - start_edge[band]) % sync_period == sync_period - 1) begin
+      if (position[band] - period_position[band] != 8 * marker_period[band]) begin
+        if (rate_misses[band] == 0)
+          fail($sformatf("band %0d took %0d samples in a timebase period, %0d expected", band, position[band] - period_position[band], 8 * marker_period[band]));
+        rate_misses[band]++;
+      end
+      period_position[band] = position[band];
     end
   endtask
 
@@ -790,6 +898,9 @@ module loughrea_brc_tb;
   int cross_done;
   logic [23:0] nco_phase;
   int nco_residue;
+  int nco_words;                      // valid band B words since the NCO started
+  logic [23:0] nco_start;
+  int nco_misses;
   bit expect_valid;
   bit expect_marker;
   logic [47:0] expect_data;
@@ -832,11 +943,21 @@ module loughrea_brc_tb;
       carry = (nco_residue + nco_k_at[t] >= nco_m_at[t]) ? 1 : 0;
       nco_residue = nco_residue + nco_k_at[t] - carry * nco_m_at[t];
       nco_phase = nco_phase + nco_step_at[t][23:0] + 24'(carry);
+
+      // the grade's re-mix frequencies make whole turns in every NCO_MOD_M cycles
+      nco_words++;
+      if (rate_check && nco_words % nco_m_at[t] == 0 && nco_phase != nco_start) begin
+        if (nco_misses == 0)
+          fail($sformatf("NCO phase %h after %0d words, started at %h", nco_phase, nco_words, nco_start));
+        nco_misses++;
+      end
     end else begin
       for (int sample = 0; sample < 4; sample++)
         cross_b[t][sample] = 0;
       nco_phase = {nco_phase_at[t][15:0], 8'h00};
       nco_residue = 0;
+      nco_words = 0;
+      nco_start = nco_phase;
     end
 
     // complementary filters and merge
@@ -918,7 +1039,7 @@ module loughrea_brc_tb;
 
   always @(negedge core_clk) begin
     int first;
-    timebase_sync = ((cycle + 1) % sync_period) == 0;
+    timebase_sync = timebase_count(cycle + 1) == 0;
     if (cycle >= 0 && cycle < MAX_EDGES && outputs_defined) begin
 
       // reset and idle levels
@@ -953,9 +1074,9 @@ module loughrea_brc_tb;
       // word check
       if (latency >= 0 && cycle - latency >= 0) begin
         crossover(cycle - latency);
-        if (use_cases && expect_valid && case_first_valid < 0)
+        if ((use_cases || grade_case) && expect_valid && case_first_valid < 0)
           case_first_valid = cycle;
-        if (use_cases && case_first_valid >= 0 && cycle - case_first_valid < CASE_CYCLES)
+        if ((use_cases || grade_case) && case_first_valid >= 0 && cycle - case_first_valid < CASE_CYCLES)
           if ({expect_valid, expect_marker, expect_data} !== case_out[cycle - case_first_valid]) begin
             case_mismatches++;
             if (case_mismatches <= 5)
@@ -981,6 +1102,45 @@ module loughrea_brc_tb;
       end
     end
   end
+
+  // CORE PERIOD AT THE PORT
+  bit period_on;
+  longint period_from;                // edges from this time to the next are counted
+  longint period_to;
+  int period_edges;
+  longint period_first;
+  longint period_last;
+  longint period_low;
+  longint period_high;
+
+  always @(posedge core_clk) begin
+    if (period_on && $time >= period_from && $time <= period_to) begin
+      if (period_edges == 0) begin
+        period_first = $time;
+        period_low = 1 << 30;
+        period_high = 0;
+      end else begin
+        if ($time - period_last < period_low)
+          period_low = $time - period_last;
+        if ($time - period_last > period_high)
+          period_high = $time - period_last;
+      end
+      period_last = $time;
+      period_edges++;
+    end
+  end
+
+  // RATE PLANS
+  // The grade test runs the core on the 5.5 GS/s grid, every other test on the 5.0 GS/s grid.
+  task automatic rate_plan(input string name, output longint num, output longint den);
+    if (name == "grade") begin
+      num = GRADE_NUM;
+      den = GRADE_DEN;
+    end else begin
+      num = 800;
+      den = 1;
+    end
+  endtask
 
   // RESET CONTROL
   task automatic core_reset_assert();
@@ -1013,7 +1173,7 @@ module loughrea_brc_tb;
     model_floor = first;
     reload_edge = first + 2;
     sync_edge = first + 2;
-    while (sync_edge % sync_period != 0)
+    while (timebase_count(sync_edge) != 0)
       sync_edge++;
     ready_edge = sync_edge;
     if (ready_edge < reset_low_from + 12)
@@ -1023,9 +1183,9 @@ module loughrea_brc_tb;
     skip_range(first - 1, first + 3);
     for (int band = 0; band < 2; band++) begin
       core_ready_pending[band] = 1'b0;
-      ready_time[band] = edge_time(ready_edge) + 6 * core_period;
-      window_low[band] = edge_time(ready_edge) - 2 * core_period;
-      window_high[band] = edge_time(ready_edge) + 12 * core_period;
+      ready_time[band] = edge_time(ready_edge + 6);
+      window_low[band] = edge_time(ready_edge - 2);
+      window_high[band] = edge_time(ready_edge + 12);
       if (!band_reset_held[band])
         band_state[band] = BAND_WAIT;
     end
@@ -1083,7 +1243,7 @@ module loughrea_brc_tb;
 
   task automatic wait_counter(input int value);
     @(posedge core_clk);
-    while (cycle % sync_period != value)
+    while (timebase_count(cycle) != value)
       @(posedge core_clk);
   endtask
 
@@ -1173,7 +1333,7 @@ module loughrea_brc_tb;
     low_b = 99;
     high_b = -1;
     for (int index = 0; index < 4; index++) begin
-      wait_counter((60 + 20 * index) % SYNC_PERIOD);
+      wait_counter(((60 + 20 * index) * sync_period / SYNC_PERIOD) % sync_period);
       addresses = {REG_FILL_A, REG_FILL_B};
       ring_read_burst(addresses, values);
       if (int'(values[0]) < low_a) low_a = int'(values[0]);
@@ -1381,7 +1541,7 @@ module loughrea_brc_tb;
     apply_config(1'b1);
     wait_cycles(150);
     core_reset_assert();
-    #(core_period * 2 + 130);
+    #(core_cycles_ps($time, 2) + 130);
     core_reset_release();
     wait_start_marker(700);
     wait_cycles(200);
@@ -1477,7 +1637,7 @@ module loughrea_brc_tb;
       core_reset_assert();
       shift_fclk(0, (index % 2 == 0) ? 70 : -90);
       shift_fclk(1, (index % 3 == 0) ? -60 : 50);
-      #(core_period * (index % 5) + 250);
+      #(core_cycles_ps($time, index % 5) + 250);
       core_reset_release();
       released = cycle;
       wait_start_marker(400);
@@ -1567,7 +1727,7 @@ module loughrea_brc_tb;
     core_reset_assert();
     wait_cycles(5);
     wait_counter(97);
-    #(core_period / 2);
+    #(core_cycles_ps($time, 1) / 2);
     core_reset_release();
     wait_running(400);
     wait_cycles(300);
@@ -2084,50 +2244,222 @@ module loughrea_brc_tb;
     wait_cycles(50);
   endtask
 
-  // WATCHDOG
-  initial begin
-    wait (setup_done);
-    #(16_000_000);
-    $display("ERROR watchdog expired at cycle %0d", cycle);
-    $display("BENCH FAIL");
-    $finish;
-  end
+  // 5.5 GS/S SPEED GRADE
+  // Both ADCs keep their rates, so each 80 ns timebase period holds 110 core cycles, 44 words of
+  // band A and 41 of band B. The register values are derived in doc/verification.rst.
+  task automatic test_grade();
+    logic [11:0] addresses [$];
+    logic [15:0] values [$];
+    int origin_edge;
+    int earlier_latency;
+    int low_a [2];
+    int high_a [2];
+    int low_b [2];
+    int high_b [2];
+    int distance;
+    int released;
+    int lowest;
+    int highest;
+    longint num;
+    longint den;
+    longint words [2];
+    real mean_period;
+    earlier_latency = latency;
 
-  // MAIN
-  string test_list [$];
-  int list_start;
+    // EVERY DOMAIN IN RESET
+    if (rst_core_n === 1'b1)
+      core_reset_assert();
+    band_reset_assert(0);
+    band_reset_assert(1);
+    @(negedge ring_clk);
+    #(1000);
+    rst_ring_n = 1'b0;
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.8;
-    core_period = longint'(period_ns * 1000.0);
-    core_t0 = core_period / 2;
-    cycle = -1;
-    ring_cycle = 0;
-    ring_high_edges = 0;
-    ring_byte = 0;
-    error_count = 0;
-    note_count = 0;
+    // CLOCKS AND MODEL AT THE GRADE'S RATES
+    @(negedge core_clk);
+    rate_plan("grade", num, den);
+    set_core_period(num, den, origin_edge);
+    init_model_state();
+    watchdog_end = $time + GRADE_WATCHDOG_PS;
+    sync_period = GRADE_PERIOD;
+    sync_origin = origin_edge;
+    reset_low_from = cycle + 1;
+    rate_check = 1'b1;
+    rephase_fclk(0, 80000, 44, 44, 16300);
+    rephase_fclk(1, 80000, 41, 41, 20150);
+    $display("NOTE cycle %0d: core_clk at %0d/%0d ps from edge %0d at %0d ps", cycle, num, den, origin_edge, edge_time(origin_edge));
+
+    // CONFIGURATION
+    // The NCO keeps its reset setting, 0 Hz, as in the workload.
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(1000);
+    rst_ring_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    ring_write(REG_A_STEP_INT, 16'd3);
+    ring_write(REG_A_STEP_INT + 12'd1, 16'h3333);
+    ring_write(REG_A_STEP_INT + 12'd2, 16'h3333);
+    ring_write(REG_A_STEP_INT + 12'd3, 16'd5);
+    ring_write(REG_A_STEP_INT + 12'd4, 16'd1);
+    ring_write(REG_B_STEP_INT, 16'd2);
+    ring_write(REG_B_STEP_INT + 12'd1, 16'hFB58);
+    ring_write(REG_B_STEP_INT + 12'd2, 16'h6FB5);
+    ring_write(REG_B_STEP_INT + 12'd3, 16'd55);
+    ring_write(REG_B_STEP_INT + 12'd4, 16'd29);
+    ring_write(REG_TB_PERIOD, 16'(GRADE_PERIOD));
+    ring_write(REG_TB_RELEASE, 16'(GRADE_RELEASE));
+
+    // BRING-UP
+    rst_a_n = 1'b1;
+    rst_b_n = 1'b1;
+    band_reset_held[0] = 1'b0;
+    band_reset_held[1] = 1'b0;
+    $readmemh("tests/cases/adc_a.hex", case_adc_a);
+    $readmemh("tests/cases/adc_b.hex", case_adc_b);
+    $readmemh("tests/cases/out_grade.hex", case_out);
+    bring_up(33);
+
+    // The case words start at the marked word that each band will start from.
+    for (int band = 0; band < 2; band++) begin
+      case_from[band] = marker_origin[band];
+      while (rise_time(band, case_from[band]) < ready_time[band])
+        case_from[band] += marker_period[band];
+      if (case_from[band] <= words_sent[band] + 1)
+        fail($sformatf("band %0d case word %0d already driven", band, case_from[band]));
+    end
+    grade_case = 1'b1;
+    wait_running(660);
+    wait_cycles(55);
+    if (earlier_latency >= 0 && latency != earlier_latency)
+      fail($sformatf("start to east pins %0d core cycles, %0d at 800 ps", latency, earlier_latency));
+
+    // RELEASE RULE
+    addresses = {REG_ARM_COUNT_A, REG_ARM_COUNT_A + 12'd1, REG_MARKER_SKEW_B};
+    ring_read_burst(addresses, values);
+    for (int band = 0; band < 2; band++) begin
+      distance = (int'(values[band]) - GRADE_RELEASE + GRADE_PERIOD) % GRADE_PERIOD;
+      if (GRADE_PERIOD - distance < distance)
+        distance = GRADE_PERIOD - distance;
+      words[band] = ((edge_time(start_edge[band]) - start_capture[band]) * fclk_den[band]) / fclk_num[band];
+      if (distance <= 3 || words[band] >= 32)
+        fail($sformatf("band %0d armed at count %0d and started %0d words after its marked word", band, values[band], words[band]));
+    end
+    $display("NOTE grade: ARM_COUNT_A %0d, ARM_COUNT_B %0d, MARKER_SKEW_B %0d, starts %0d (A) and %0d (B) words after the marked words",
+             values[0], values[1], values[2], words[0], words[1]);
+    if (values[2] !== 16'd0)
+      fail("MARKER_SKEW_B should be 0 with both bands started together from their marked words");
+
+    // STEADY WINDOW
+    window_start = cycle + 2;
+    window_end = window_start + GRADE_WINDOW;
+    period_from = edge_time(window_start);
+    period_to = edge_time(window_end);
+    period_on = 1'b1;
+    check_status("grade running", 16'h1FFE, 16'h100C);
+    fill_levels("grade start", low_a[0], high_a[0], low_b[0], high_b[0]);
+    wait (cycle >= window_end - 8 * GRADE_PERIOD);
+    fill_levels("grade end", low_a[1], high_a[1], low_b[1], high_b[1]);
+    if (low_a[1] != low_a[0] || high_a[1] != high_a[0] || low_b[1] != low_b[0] || high_b[1] != high_b[0])
+      fail("fill levels moved over the grade's window");
+    for (int index = 0; index < 2; index++)
+      if (high_a[index] >= 31 || high_b[index] >= 31 || low_a[index] < 1 || low_b[index] < 1 ||
+          high_a[index] - low_a[index] > 2 || high_b[index] - low_b[index] > 2)
+        fail($sformatf("fill level A %0d..%0d, B %0d..%0d", low_a[index], high_a[index], low_b[index], high_b[index]));
+    wait (cycle >= window_end);
+    period_on = 1'b0;
+    check_status("grade end", 16'h1FFE, 16'h100C);
+    mean_period = real'(period_last - period_first) / real'(period_edges - 1);
+    $display("FIGURE grade_window_from_ns %0.3f", period_from / 1000.0);
+    $display("FIGURE grade_window_to_ns %0.3f", period_to / 1000.0);
+    $display("FIGURE grade_core_period_ps %0.3f", mean_period);
+    $display("NOTE grade: %0d core_clk edges in the window, %0d to %0d ps apart", period_edges, period_low, period_high);
+    if (mean_period < 0.99 * 727.3 || mean_period > 1.01 * 727.3)
+      fail($sformatf("core_clk at %0.3f ps in the window, 727.3 ps expected", mean_period));
+    if (period_low < 727 || period_high > 728)
+      fail("core_clk left 80000/110 ps in the window");
+    $display("FIGURE grade_output_samples_per_cycle %0.3f", 4.0 * valid_count / (window_end - window_start));
+    if (starts_a.size() == 0 || rate_misses[0] != 0 || rate_misses[1] != 0)
+      fail("band position did not repeat every M cycles at the grade's rates");
+
+    // CASE FROM THE PYTHON MODEL
+    $display("NOTE grade: %0d of %0d case lines differ from the bench model", case_mismatches, CASE_CYCLES);
+    if (case_first_valid < 0 || cycle - case_first_valid < CASE_CYCLES || start_word[0] != case_from[0] || start_word[1] != case_from[1])
+      fail($sformatf("bands started from words %0d and %0d, the case from %0d and %0d", start_word[0], start_word[1], case_from[0], case_from[1]));
+    if (case_mismatches != 0)
+      fail("bench model and grade case file disagree");
+
+    // REPEATED CORE RESETS
+    if (marker_latencies.size() == 0)
+      fail("no out_marker after the grade's first start");
+    else
+      $display("NOTE grade start 0: first release, marker latency %0d core cycles", marker_latencies[$]);
+    for (int index = 0; index < 8; index++) begin
+      if (timebase_count(cycle) > 83)
+        wait_counter(0);
+      wait_counter(84 + index % 4);
+
+      // The reset changes at least 37 ps away from a core edge: on an edge, the order of the reset and the clock is the simulator's choice.
+      #(40 + 80 * index);
+      core_reset_assert();
+      shift_fclk(0, (index % 2 == 0) ? 70 : -90);
+      shift_fclk(1, (index % 3 == 0) ? -60 : 50);
+      #(core_cycles_ps($time, index % 5) + 250);
+      core_reset_release();
+      released = cycle;
+      wait_start_marker(440);
+      $display("NOTE grade start %0d: release at cycle %0d, marker latency %0d core cycles", index + 1, released, marker_latencies[$]);
+    end
+    wait_cycles(55);
+    lowest = 1 << 30;
+    highest = -(1 << 30);
+    foreach (marker_latencies[index]) begin
+      if (marker_latencies[index] < lowest) lowest = marker_latencies[index];
+      if (marker_latencies[index] > highest) highest = marker_latencies[index];
+    end
+    $display("NOTE grade: marker latency over %0d starts: %0d..%0d core cycles", marker_latencies.size(), lowest, highest);
+    if (marker_latencies.size() < 9)
+      fail("fewer than nine grade starts measured");
+    $display("FIGURE grade_marker_latency_spread_cycles %0d", highest - lowest);
+    if (highest != lowest)
+      fail("marker latency depends on the reset at the grade's rates");
+
+    // NCO AT 400 MHZ
+    // 16/55 of a turn per cycle: the step is truncated and 36 carries in 55 cycles make it exact.
+    ring_write(REG_NCO_STEP_HI, 16'h004A);
+    ring_write(REG_NCO_STEP_LO, 16'h7904);
+    ring_write(REG_NCO_MOD_M, 16'd55);
+    ring_write(REG_NCO_MOD_K, 16'd36);
+    band_reset_assert(1);
+    apply_config(1'b1);
+    band_reset_release_at_edge(1, 5);
+    wait_cycles(660);
+    if (nco_misses != 0 || rate_misses[0] != 0 || rate_misses[1] != 0)
+      fail("NCO or band position drifts at the grade's rates");
+    if (cycle >= MAX_EDGES - 1)
+      fail("the grade ran past the model's arrays");
+  endtask
+
+  // MODEL STATE
+  // Set at the start of a run, and again by a test that brings the block up afresh at other rates.
+  task automatic init_model_state();
     check_data = 1'b1;
-    outputs_defined = 1'b0;
     latency = -1;
     model_floor = 0;
     reload_edge = -1;
-    next_packet = 0;
-    tx_packet = -1;
     valid_count = 0;
-    compared_count = 0;
     window_start = MAX_EDGES;
     window_end = MAX_EDGES;
     sync_period = SYNC_PERIOD;
+    sync_origin = 0;
     reset_low_from = MAX_EDGES;
     reset_low_to = MAX_EDGES;
     marker_pending = 1'b0;
     cross_done = -1;
     nco_phase = '0;
     nco_residue = 0;
+    nco_words = 0;
+    nco_start = '0;
+    nco_misses = 0;
     for (int edge_index = 0; edge_index < MAX_EDGES; edge_index++)
       skip_out[edge_index] = 1'b0;
     for (int band = 0; band < 2; band++) begin
@@ -2138,8 +2470,6 @@ module loughrea_brc_tb;
       min_word[band] = 0;
       window_low[band] = 0;
       window_high[band] = 0;
-      words_sent[band] = -1;
-      fclk_origin_word[band] = 0;
       marker_origin[band] = 0;
       over_from[band] = 0;
       over_to[band] = 0;
@@ -2147,29 +2477,104 @@ module loughrea_brc_tb;
       start_edge[band] = MAX_EDGES;
       repeat_failed[band] = 1'b0;
       level_from[band] = -1;
+      key_word[band].delete();
+      key_dc[band].delete();
+      key_tone[band].delete();
+      rate_misses[band] = 0;
+      case_from[band] = 0;
     end
-    ring_regs_reset();
+    starts_a.delete();
+    start_captures_a.delete();
+    marker_latencies.delete();
+    rate_check = 1'b0;
+    use_cases = 1'b0;
+    grade_case = 1'b0;
+    case_first_valid = -1;
+    case_mismatches = 0;
+    period_on = 1'b0;
+    period_from = 0;
+    period_to = 0;
+    period_edges = 0;
     for (int address = 0; address <= LAST_CONFIG; address++)
       core_cfg[address] = reset_value(12'(address));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    wait (setup_done);
+    while ($time < watchdog_end)
+      #(watchdog_end - $time);
+    $display("ERROR watchdog expired at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  string test_list [$];
+  int list_start;
+
+  initial begin
+    longint num;
+    longint den;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // a comma list runs its tests in order in one simulation
+    test_list = {};
+    list_start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_list.push_back(test_name.substr(list_start, index - 1));
+        list_start = index + 1;
+      end
+
+    cycle = -1;
+    ring_cycle = 0;
+    ring_high_edges = 0;
+    ring_byte = 0;
+    error_count = 0;
+    note_count = 0;
+    outputs_defined = 1'b0;
+    next_packet = 0;
+    tx_packet = -1;
+    compared_count = 0;
+    watchdog_end = WATCHDOG_PS;
+
+    // Each test runs at its own rate plan, so +period_ns is only checked against the two grades.
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8;
+    $display("NOTE +period_ns=%0.4f: tests of the 5.0 GS/s grid run at 800 ps, the grade test at 80000/110 ps", period_ns);
+    if ((period_ns < 0.792 || period_ns > 0.808) && (period_ns < 0.72003 || period_ns > 0.73457))
+      fail($sformatf("+period_ns=%0.4f is neither 0.8 nor 0.7273 within 1%%", period_ns));
+    rate_plan(test_list[0], num, den);
+    core_edge = {0};
+    core_time = {num / (2 * den)};
+    core_num = {num};
+    core_den = {den};
+
+    init_model_state();
+    for (int band = 0; band < 2; band++) begin
+      words_sent[band] = -1;
+      fclk_origin_word[band] = 0;
+    end
+    ring_regs_reset();
 
     // markers 20.4 (A) and 25.2 (B) core cycles after each sync edge
-    fclk_origin_time[0] = core_t0 + 16300;
-    fclk_origin_time[1] = core_t0 + 20150;
+    fclk_origin_time[0] = core_time[0] + 16300;
+    fclk_origin_time[1] = core_time[0] + 20150;
     fclk_num[0] = 80000;
     fclk_den[0] = 44;
     marker_period[0] = 44;
     fclk_num[1] = 80000;
     fclk_den[1] = 41;
     marker_period[1] = 41;
-    use_cases = test_name == "cases";
-    case_first_valid = -1;
-    case_mismatches = 0;
+    use_cases = test_list[0] == "cases";
     if (use_cases) begin
       $readmemh("tests/cases/adc_a.hex", case_adc_a);
       $readmemh("tests/cases/adc_b.hex", case_adc_b);
       $readmemh("tests/cases/out_default.hex", case_out);
     end
-    if (test_name == "rates") begin
+    if (test_list[0] == "rates") begin
       fclk_num[0] = 1600;
       fclk_den[0] = 1;
       marker_period[0] = 50;
@@ -2206,14 +2611,6 @@ module loughrea_brc_tb;
     band_reset_held[1] = 1'b0;
     repeat (3) @(posedge ring_clk);
 
-    // a comma list runs its tests in order in one simulation
-    test_list = {};
-    list_start = 0;
-    for (int index = 0; index <= test_name.len(); index++)
-      if (index == test_name.len() || test_name[index] == ",") begin
-        test_list.push_back(test_name.substr(list_start, index - 1));
-        list_start = index + 1;
-      end
     foreach (test_list[index])
       case (test_list[index])
         "workload": test_workload();
@@ -2229,6 +2626,7 @@ module loughrea_brc_tb;
         "arm_near": test_arm_near();
         "cases": test_cases();
         "out_clip": test_out_clip();
+        "grade": test_grade();
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
 
