@@ -86,6 +86,8 @@ Data flow
 
 The phase accumulator is the only loop in the datapath. Its position register, one 35-bit add of the truncated increment and the residue carry, and the register again must close in one core cycle with no timing exception. The three other output positions of a cycle are formed outside the loop from precomputed offsets. Because the forwarded clocks are locked in frequency to the core reference, the ratio 4r is exact (88/25 and 82/25 at the specified rates), and the residue counter makes the position exact every M cycles, so the elastic buffers never drift.
 
+For the 1.375 GHz grade the units and their pipelines stay as they are (see the speed grade section, units and pipelines).
+
 Word lengths
 ------------
 
@@ -130,6 +132,8 @@ Latency
 
 The latency from the elastic-buffer read of a word to the east pins, at delay 0, must be at most 40 core cycles. Because the release point of each band is a fixed count of the timebase and the pipeline has no variable stage, the marker-to-marker latency is the same in core cycles after every reset.
 
+At the 1.375 GHz grade the pipeline keeps its depth in core cycles, and the marker latency follows the release point (see the speed grade section, latencies).
+
 Floorplan
 ---------
 
@@ -139,6 +143,8 @@ The outline was fixed at RTL freeze, 1.4 times wider (west to east) than tall, a
 - Band A's read side, resampler and delay macro run west to east across the north half, band B's across the south half, with the mixer east of band B's delay. The crossover filters meet on the horizontal centre line near the east edge, and the merge and output registers line the east edge under the ``out_*`` pins.
 - North edge: ``core_clk`` at the centre, with the ring, timebase and scan pins beside it. The ring logic sits under its pins, and the three snapshot macros stand along the north edge east of the centre.
 - Macro pins are on M4 on one vertical edge, so macros are placed R0 or MY only, with a halo and channels for hold buffers at their pins. Signals route on M1 to M7, and M8 and M9 carry power.
+
+The 1.375 GHz grade keeps the outline, pins, macro placement and placement guidance (see the speed grade section, floorplan, size and hold).
 
 Clock trees
 -----------
@@ -175,6 +181,8 @@ Clock trees
 
   The enables are formed one cycle ahead of the edge they gate and are timed at the gate, against its clock pin, with no exception. After a core reset every core enable above is 0 (the registers reset synchronously and the configuration copy resets to delay 0), so the gated ports stay idle until the logic first asks for them, and the first access after the reset is passed like any other. A ring reset clears the read strobe in the same way. The forwarded-clock domains get no gate, so their resets change nothing here. In scan shift every gate is open and the macros are clocked on every shift cycle, as in release 1.1. The write and read ports of a snapshot macro are gated independently, on their own clocks, so a snapshot request that arrives while the ring reads the snapshot memories does what it did before: the capture writes on ``core_clk`` and the read uses ``ring_clk``, and the interface's rule that software reads only while ``SNAP_DONE`` is 1 still decides what a read returns.
 - The memory gates stand at their macros' clock pins, on the macro side of the tree, sized up in the layout (ICGx4) to drive the macro's 25 fF clock pin within the slew limit. The tree builder balances the registers only, and each gate's clock pin then hangs through a buffer of its own on the net one level above the nearest register leaf, so that the buffer and the gate take the place of the leaf's own buffer. A gate adds its own delay (about 20 ps at SS) to its macro's clock arrival, which moves the read paths out of the macros by that much against the 106 ps of slack they had. It makes hold at the macros' input pins harder by the same amount, and the channels at their pins hold the buffers for it. The gated macro clock pins are counted in ``core_clk``'s skew and insertion, and the ``ring_clk`` ones in that tree's figures.
+
+The 1.375 GHz grade keeps the trees and what the tree builder is given (see the speed grade section, clock trees).
 
 Power and test
 --------------
@@ -225,6 +233,8 @@ Power and test
 - What else the breakdown ranks, and why it stays: the data-path flip-flops (25.1 mW) load on every cycle, so a gate would never close in normal operation. The inverters behind the scan flops' inverting outputs (5.0 mW) and the clock tree's buffers (6.9 mW) follow from the kit's SDFH cell and the tree that the 80 ps skew bound needs, and changing either reopens the timing of the whole core, while a reworked tree still needs most of its buffers. Leakage is 1.2 mW at the typical corner, so a Vt swap cannot reach the goal either. These are the next steps if the memory gates fall short.
 - Scan: flops are swapped for scan flops after the floorplan and stitched by location after global placement, 24 chains (chain 0 on ``fclk_a``, 1 on ``fclk_b``, 2 on ``ring_clk``, 3 to 23 on ``core_clk``), none longer than about 1,000 flops and none mixing clocks. The reset-synchronizer flops stay off the chains, and ``scan_en`` gets its own buffer tree. The SDFH scan flop has only an inverting output, so chains invert.
 
+At the 1.375 GHz grade the power goal is 112.0 mW at the grade's workload (see the speed grade section, power).
+
 Size
 ----
 
@@ -259,6 +269,8 @@ The outline was derived once from the frozen netlist and is now fixed in the flo
 
 The frozen netlist fills 51.1% of the fixed core. The floorplan stage prints the starting utilization of every later netlist against the fixed core and stops above 56%. Placement, the clock tree and repair add about 4 points (55% after routing on runs 10 to 12), and the legalizer starts to move cells far once the final density passes 60% in this kit, so a netlist above 56% needs a new outline rather than a quieter flow.
 
+At the 1.375 GHz grade synthesis at the new period adds about 5,000 cells (see the speed grade section, floorplan, size and hold).
+
 RTL freeze
 ----------
 
@@ -275,3 +287,283 @@ Budgets
 -------
 
 After the scan swap every flop is an SDFH, whose clock-to-output and setup at SS cost about 120 ps with OCV. With 25 ps of uncertainty and 30 ps of local skew, about 625 ps remain for logic and wires in a core stage. The RTL stages are cut to about 500 ps at synthesis, so that placed timing at SS with scan, clock gates, OCV and uncertainty lands within 5% of the period. Synthesis maps to LVT first, then RVT, so flops and clock buffers are LVT. Only timing repair may use SLVT, which must stay at most 25% of the instances.
+
+At 727.3 ps a stage has 552 ps for logic and wires, and synthesis maps the core clock at 691 ps (see the speed grade section, timing budget).
+
+Speed grade 1.375 GHz
+---------------------
+
+Release 3.0 is a faster grade of the same block for the digitizer's 5.5 GS/s part. The output grid is 10% faster, and both ADCs keep their rates, so the core runs at 1.375 GHz (727.3 ps), still a quarter of the output rate. Function, register map, pins, outline, macro placement and LEF abstract stay release 2.0's. The grade is built in two steps. The first gives the bench the grade's rates and writes this plan while the RTL stays release 2.0's. The second changes RTL and layout against that bench and releases 3.0.
+
+Targets
+~~~~~~~
+
+Every target of the specification holds as it stands, with ``core_clk`` at 727.3 ps in the functional mode:
+
+- setup and hold met in both modes at SS, TT and FF, with 25 ps of setup and 10 ps of hold uncertainty and 5% OCV. Scan shift stays at 100 MHz. No multicycle or false path is added inside ``core_clk``, and the accumulator loop stays in one cycle with no exception.
+- clock skew and insertion, the per-lane window and spread, the elastic-buffer read to the east pins (at most 40 core cycles at delay 0) and a constant marker latency over resets, as specified.
+- the LEF abstract equal to release 1.1's, the same outline and macro placement, and the static drop within 3%.
+- power at most 112.0 mW at the grade's workload, a goal of the sign-off configuration.
+
+Rates and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 5.0 GS/s (releases 1.0 to 2.0)
+     - 5.5 GS/s (release 3.0)
+   * - ``core_clk``
+     - 800 ps
+     - 8000/11 = 727.27 ps
+   * - interpolation factor, band A / B
+     - 1.136 / 1.220
+     - 1.25 / 1.341
+   * - 4r, band A / B
+     - 88/25 / 82/25
+     - 16/5 / 164/55
+   * - timebase period (core cycles, band-A words, band-B words in 80 ns)
+     - 100, 44, 41
+     - 110, 44, 41
+   * - crossover cutoff (0.3 of the output rate)
+     - 1.5 GHz
+     - 1.65 GHz
+
+Both ratios still have a finite modulus (5 for band A, 55 for band B), which the residue counters hold, so the buffers never drift. The interface note's register fields cover both grades (``MOD_M`` up to 255, ``TB_PERIOD`` up to 1023). The bench's configuration for the grade, with every value derived, is in :doc:`verification`.
+
+Timing budget at 727.3 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core stage now has 727.3 - 120 (SDFH clock-to-output and setup with OCV) - 25 (uncertainty) - 30 (local skew) = 552 ps for logic and wires, against 625 ps at 800 ps. Release 2.0's layout timed at the new period (run 19, ``runs/run19_grade_budget.rst``) misses setup at SS on 955 endpoints by up to 54.4 ps and meets everything at TT and FF and every hold check. The misses are all long arithmetic stages with under 5 ps of wire: the crossover's pair-to-group-sum stage (400 endpoints, -54.4 ps), the Farrow branch filters (325, -52.7 ps), the phase units' output positions (37, -48.9 ps), the mixer's product stage (185, -45.3 ps), the timebase's arming flag (4, -47.0 ps), the accumulator loop (2 endpoints, -19.3 ps from the increment register and -13.6 ps from the position register itself) and two merge sums (-11.5 ps).
+
+Their depths, 14 to 24 cells for additions of 13 to 32 bits, show that synthesis mapped them for 800 ps with small ripple adders. Four trials (runs 20 to 23, ``runs/run20_grade_trials.rst``) were built from uncommitted copies in build folders of their own with the functional constraints at 727.3 ps. Trial 1 is release 2.0's RTL synthesized at 727.3 ps. Trial 4 adds a mapping margin, with synthesis mapping ``core_clk`` at 691 ps. Trials 2 and 3 tried a crossover that sums two tap products into each group sum instead of three, with and without that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - run 19 (release 2.0 at 727.3 ps)
+     - trial 1 (run 20)
+     - trial 4 (run 23), the plan
+     - trial 3 (run 22), regrouped crossover
+     - trial 2 (run 21), both
+   * - worst setup slack
+     - -54.4 ps
+     - +12.8 ps
+     - +13.8 ps
+     - +12.5 ps
+     - +15.0 ps
+   * - endpoints below 0 / below 40 ps
+     - 955 / not counted
+     - 0 / 809
+     - 0 / 305
+     - 0 / 719
+     - 0 / 413
+   * - worst hold slack at FF
+     - met
+     - +1.7 ps
+     - +4.6 ps
+     - +7.0 ps
+     - +7.9 ps
+   * - synthesized cells
+     - 55,604
+     - 58,486
+     - 60,392
+     - 58,296
+     - 60,271
+   * - starting utilization (ceiling 56%)
+     - 51.1%
+     - 52.5%
+     - 53.4%
+     - 52.8%
+     - 53.6%
+   * - density after routing
+     - 55%
+     - 57%
+     - 57%
+     - 57%
+     - 57%
+   * - ``core_clk`` insertion / skew
+     - 265.9 / 66.8 ps
+     - 279.7 / 63.8 ps
+     - 271.3 / 68.8 ps
+     - 285.6 / 69.5 ps
+     - 270.2 / 68.0 ps
+   * - accumulator loop, band A / B
+     - -13.6 / +21.8 ps
+     - +49.7 / +75.3 ps
+     - +59.4 / +60.0 ps
+     - +61.4 / +47.5 ps
+     - +50.4 / +43.2 ps
+   * - SLVT share
+     - 0.06%
+     - 0.43%
+     - 0.00%
+     - 0.43%
+     - 0.01%
+
+These are trial figures from the project's worst-path script with the sign-off run's extraction, not sign-off runs. Synthesis at the grade's period closes every core stage without a new register, at 5% more cells, and the mapping margin takes the endpoints below 40 ps from 809 to 305 for another 3%. The regrouped crossover changed its own group sums by no more than the spread between layouts (+15.0 / +13.5 ps in trial 1, +15.2 / +16.1 ps in trial 3), because synthesis builds one carry-save tree for the products and sums of a stage whichever way the RTL groups them. It costs 256 registers and is not taken. In trial 4, what is left at 40 ps and below lies in the crossover sums (204 endpoints, worst +13.8 ps), the Farrow units (78, +30.2 ps), the mixer's products (18, +28.9 ps), the timebase's arming flag (3, +21.7 ps) and the phase units (2, +32.4 ps).
+
+Units and pipelines
+~~~~~~~~~~~~~~~~~~~
+
+The grade keeps every latency of release 2.0 in core cycles, because no unit needs a new stage. The stages were cut to about 500 ps of logic at synthesis for 800 ps (budgets below), which is inside the 552 ps that a stage has at 727.3 ps, so the present pipeline fits once synthesis maps it for the new period: an added stage on the data path would move the marker latency, the snapshot's alignment and the mixer's prepared weights, and the trials show that synthesis at the new period closes every stage. The only change for release 3.0 is in synthesis, which maps ``core_clk`` at 691 ps, 5% inside its period, so that adders near the limit are mapped fast enough to leave margin to the layout. The sign-off constraints keep 727.3 ps. The RTL is release 2.0's.
+
+The trials of one netlist moved single paths by up to 32 ps between layouts (band B's loop, +75.3 and +43.2 ps), so every unit has its fallback set now, taken in this order when a layout of the second step leaves a unit below 10 ps at SS (below 20 ps for the loop): first the ECO stage's sizing with SLVT, which costs no area and no cycle, and then the stage below. SLVT is at 0.00% to 0.43% in the trials against the limit of 25%, and its leakage is counted in the power section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - stage
+     - expected gain
+     - cost
+     - what stays aligned
+   * - ``brc_xover`` (2), the least margin (+13.8 ps in trial 4)
+     - first, SLVT on the pair and group-sum cones (about 3,000 cells a filter). Then each tap product registered, with the second plain input word register removed so that the filter keeps six stages
+     - SLVT: about 80 ps on a 450 ps cone. Product registers: about 200 ps on the group stage
+     - SLVT: about 0.5 mW of leakage (6,000 cells at about five times LVT leakage, against 1.21 mW for the whole block). Product registers: no cycle, about 700 registers a filter, 2.8 points of utilization, which fit under the ceiling only without the mapping margin (trial 1's 52.5% + 2.8 = 55.3%)
+     - none to move: latency, valid and marker stay
+   * - ``brc_farrow`` (8)
+     - a tenth stage that splits the stage the layout leaves worst. The stages alternate partial products and three-operand sums of like depth. For a product stage (stage 4 in trial 2, H2 x u) the partial-product rows are reduced to a carry-save pair and registered, and the carry-propagate add moves to the new stage
+     - about 150 ps on that stage
+     - 1 cycle on both bands (28 read to east pins), 30 to 60 registers a unit
+     - valid and marker pipes grow with the data (9 to 10 stages) in both bands alike, so the bands and the snapshot's A and B taps stay aligned
+   * - ``brc_mix``
+     - the low product (15 x 7 bits) split into two (15 x 4 and 15 x 3), so that three partial products are registered and summed in the existing output stage
+     - about 40 ps on the product stage
+     - no cycle, about 80 registers
+     - the weight select and the prepared restart weights come before the product and do not move, so the first three words after a gap keep their weights and the 24-cycle lead stays
+   * - ``brc_phase`` (2), output positions
+     - the three later output positions formed from the loop's next value. With ``step + O_j`` prepared in the configuration stage, each is ``frac + (step + O_j) + c`` (``start_frac + O_j`` before the start), one add beside the loop's. Its offset bits are then corrected by the loop's own carry out of bit 31, a 2-bit subtraction, because the position wraps modulo 2^32. They are registered a cycle early and pass one plain register, which restores their present cycle
+     - about 150 ps on the offsets and fractions
+     - no cycle, about 250 registers a band and their hold cells
+     - offsets and fractions leave the unit in the cycle they leave it now
+   * - ``brc_phase`` (2), the loop
+     - no stage is possible. Its registers and adder are placed in a region of their own (see the loop below), and the repair may use SLVT on the adder
+     - 20 to 40 ps
+     - no cycle, no register
+     - nothing moves
+   * - ``brc_timebase``, the arming flag (+21.7 ps in trial 4)
+     - first SLVT. Then the window of counts within 3 of ``TB_RELEASE`` is formed in a configuration stage, so the flag compares the counter with registered bounds
+     - about 150 ps
+     - no cycle on the data path, about 40 registers. The timebase takes a loaded ``TB_RELEASE`` and ``TB_PERIOD`` one cycle after the rest of the copy, for the start compare as well, so both stay consistent. The interface note would say so
+     - the release point's cycle after a load moves by one cycle, which only a load in the cycle before an arming could see
+
+A stage that costs a cycle goes into both bands, because the bands must keep equal latency.
+
+Latencies that a user sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline keeps its depth, so every latency inside the block stays release 2.0's in core cycles and is shorter in time by the ratio of the periods. The marker latency is different, because it also holds the capture and write on the forwarded clock and the wait for the release point, which are set in ns and in timebase counts, not in core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - 5.0 GS/s (800 ps)
+     - 5.5 GS/s (727.3 ps)
+   * - elastic-buffer read to east pins, delay 0 (at most 40 cycles)
+     - 27 cycles, 21.6 ns
+     - 27 cycles, 19.6 ns
+   * - configuration load ahead of band B's first word after a gap
+     - 24 cycles, 19.2 ns
+     - 24 cycles, 17.5 ns
+   * - ADC marker to output marker, constant over resets
+     - 49 cycles, 39.2 ns (``TB_RELEASE`` = 50 of 100)
+     - 62 cycles, 45.1 ns (``TB_RELEASE`` = 55 of 110), measured by the bench's grade test at 9 starts
+
+The marker latency is whatever the release point makes it. What the specification asks is that it be the same after every reset, and the grade test shows that at the grade's rates (spread 0 over 9 starts). At 55 of 110 the bands arm at counts 25 and 31 and start 13 and 10 words after their marked words. The release rule is stated in words and does not change: a band must start fewer than 32 words after its marked word was written. Integration chooses ``TB_RELEASE`` for the chip's marker phase as before, and the arming count and ``ARM_NEAR_x`` tell it where each band armed. The interface note will gain the grade's core clock, timebase period and the grade test's configuration as an example, and the integration notes the grade's latencies, the crossover's consequences and the power.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The loop is the 35-bit add of the data-flow section: the 32-bit position fraction, the 35-bit increment and the registered residue carry. Its low 32 bits return to the position register, and its top 3 bits (the samples consumed) are registered beside it, as are the residue and the next carry. In run 19 the worst path into the position register missed by 19.3 ps (from the increment register, -13.6 ps from the position register itself), with a ripple-mapped adder of 18 cells and 19 ps of skew between the two registers' leaves. Synthesized at the grade's period the adder maps to 15 or 16 cells, and the loop kept +49.7 / +75.3 ps (trial 1), +50.4 / +43.2 ps (trial 2), +61.4 / +47.5 ps (trial 3) and +59.4 / +60.0 ps (trial 4) for bands A / B, still with 22 to 35 ps of skew against it. Band B's figure moved by 32 ps between two layouts of the same loop, so the loop gets its fallback now, because it cannot take a stage. If a layout leaves it below 20 ps, its position, increment, residue and carry registers and the adder between them are placed in a region of their own of about 10 x 10 um per band, so that their clock comes from neighbouring leaves of one branch, and the repair may size the adder's cells to SLVT. Both cost no cycle and no register. The clock checks time the loop against the very next edge at both corners on every layout. The check took its one-cycle window from a fixed 800 ps until trial 2 showed a false failure at 727.3 ps, and now takes it from the clock's period.
+
+Register files, outputs and clock-gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Register-file reads, timed with the 10% derate: +32.8 ps in run 19, +124.5 ps in trial 4. The worst is delay B's valid bit into the mixer's look-ahead, which waits for the gated macro clock (about 60 ps of skew against it).
+- Register-file writes: +16.1 ps in run 19, +120.0 ps in trial 4. The worst is delay A's address, whose hold the channel buffers at the macro pins also serve.
+- Output ports: the 360 ps output delay leaves 367 ps from the clock edge at the pins, and the output registers under the east pins kept +65.6 ps in run 19 and +123.6 ps in trial 4 at SS. The output budget is the specification's and needs nothing new.
+- Memory clock-gate enables: +245.7 ps in run 19 and +291.1 ps in trial 4. They are registers one cycle ahead of their gates, so the shorter period leaves them hundreds of ps.
+- The configuration crossing into ``core_clk`` is bounded to one core period, so its bound falls to 727.3 ps with the period, and it kept +499.1 ps in run 19 and +480.8 ps in trial 4.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees and what the tree builder is given stay release 2.0's: one ``core_clk`` tree from the north centre with the memory gates hung one level above their nearest leaf, one local tree for each forwarded clock, one for ``ring_clk``. The targets do not depend on the period. Trial 4 kept ``core_clk`` at 271.3 ps of insertion and 68.8 ps of skew with the macro pins (the four trials: 270.2 to 285.6 ps and 63.8 to 69.5 ps), ``fclk_a`` at 136.3 / 62.4 ps, ``fclk_b`` at 133.4 / 61.6 ps and the capture flops at 75.4 and 74.0 ps, where release 2.0 had them. The clock OCV that the tree costs is a larger share of the shorter period: after CRPR, launch and capture flops on different leaves lose 10 to 30 ps on the worst paths, which the slack figures above already include.
+
+Floorplan, size and hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, macro placement, power grid and placement guidance stay release 2.0's, and no path of the trials asks for a change: every failing path of run 19 and every near path of the trials lies inside one unit with under 7 ps of wire. Synthesis at the grade's period adds cells: 58,486 in trial 1 and 60,392 in trial 4 with the mapping margin, a starting utilization of 53.4% against the floorplan's ceiling of 56%, and 57% after routing against about 60%, where the legalizer starts to move cells far. The fallback stages above would add at most about 480 (Farrow), 80 (mixer), 500 (phase) and 40 (timebase) registers and their hold cells, together about 2.2 points, and stay under the ceiling with trial 4's netlist (55.6%), though with little left. After routing the density would then be about 59%. The crossover's product registers (2.8 points) fit only in place of the mapping margin. The size estimate becomes about 60,400 synthesized cells and 69,300 placed instances (trial 4), inside the ceiling of 100,000.
+
+Hold at FF kept +1.7 to +7.9 ps in the four trials (+4.6 ps in trial 4) after the flow's hold repair, on scan-input and register paths whose hold does not depend on the period, so that repair serves unchanged. The plan adds no register. The fallbacks do add short paths: the phase unit's plain register (about 100 bits a band) and the Farrow stage's pass-through of ``u``, the later branch words, valid and marker (about 30 bits a unit) go register to register with no logic, and with up to 35 ps of leaf skew and 10 ps of hold uncertainty at FF most of them will take a delay cell. We count one BUFx2 (about 0.06 um2) for each, about 450 cells or 0.13 points, in the figures above.
+
+Power
+~~~~~
+
+Release 2.0 draws 93.52 mW at its workload (run 18, TT). Of it, the specification's fixed 23 mW for the register files and the 1.21 mW of leakage do not depend on the clock, and the elastic-buffer writes (on the forwarded clocks, 5.69 mW) and the gated elastic-buffer reads (5.45 mW) follow the input rate, which does not change. Scaling the rest, 58.17 mW, by 1.1 gives 93.52 + 5.82 = 99.3 mW. Trial 4 has 8.6% more cells, mostly faster adders that switch with the data, which adds their share again: about 3 mW. So we expect about 102 mW against the goal of 112.0 mW at the grade's workload, which is the bench's sustained grade run with both delays at 0 and no snapshot, as in release 2.0.
+
+Trial 4 (run 23) was estimated by the sign-off's power check alone, on its own layout with the functional constraints at 727.3 ps and the bench's grade run (``+test=cases,grade``) as the workload, over the grade's steady window (2,868 to 18,868 ns). The check took the run's ``core_clk`` at 0.7332 ns against the constraints' 0.7273 ns, within its 1%. The run's data differ from release 2.0's workload (the reference case's words, then the bench's pattern), and its NCO is at 0 Hz, as in release 2.0's. It gave 103.59 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (TT, mW)
+     - release 2.0 at 800 ps (run 18)
+     - trial 4 at 727.3 ps (run 23)
+   * - ``power_mw``
+     - 93.52
+     - 103.59
+   * - ``macro_power_mw`` (23.00 of it the specification's fixed figures)
+     - 42.06
+     - 43.06
+   * - ``sequential_power_mw``
+     - 24.97
+     - 28.37
+   * - ``combinational_power_mw``
+     - 19.87
+     - 25.00
+   * - ``clock_power_mw``
+     - 6.62
+     - 7.16
+   * - ``leakage_power_mw``
+     - 1.21
+     - 1.21
+
+The logic rose by more than the clock ratio (combinational +26%), as the faster adders predicted, and the estimate of 102 mW was 1.6 mW low. With both delays at 2 or more, the delay-line reads are enabled on every cycle and add 6.72 x 1.1 = 7.4 mW, about 111.0 mW. The fallback stages, if all were needed, add about 1,060 registers with their inverters, clock-tree share and hold cells, about 3.7 mW, and SLVT on the crossover about 0.5 mW. A layout with every fallback would still meet the goal at delays 0 (about 107.8 mW) but not with both delays at 2 or more (about 115.2 mW). The goal is therefore stated, and checked, at the grade's workload with delays 0, integration gets the estimate at delays of 2 or more as a figure of its own, and each fallback's power is counted before it is taken. Every figure rests on the register files' typical-only views and is an estimate.
+
+Crossover and the chip's band split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossover's cutoff is a fixed 0.3 of the output rate, so at 5.5 GS/s it lies at 1.65 GHz, and its whole response scales by 1.1 (``model/xover_coefficients.py --response 5.5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - low-pass gain
+     - at 5.0 GS/s
+     - at 5.5 GS/s
+   * - within 0.1 dB up to
+     - 0.76 GHz
+     - 0.84 GHz
+   * - 6 dB down (the crossover)
+     - 1.50 GHz
+     - 1.65 GHz
+   * - at 2.2 GHz, band A's Nyquist frequency
+     - -35.8 dB
+     - -22.2 dB
+   * - 40 dB down from
+     - 2.24 GHz
+     - 2.46 GHz
+
+The merged output is the low-pass of band A plus the complement of band B, which sums to the input only where both bands carry the signal. The chip's analog band split must therefore move its crossover from 1.5 to 1.65 GHz and keep both bands carrying the signal across the whole transition, about 0.84 to 2.46 GHz at 5.5 GS/s. Band A cannot do so above its Nyquist frequency of 2.2 GHz, and at 5.0 GS/s that cost nothing, because the low-pass was already 36 dB down there. At 5.5 GS/s it is only 22 dB down, so:
+
+- from 2.2 to 2.46 GHz, where only band B carries the signal, the output is the complement alone, 0.7 dB low at 2.2 GHz and 0.1 dB at 2.46 GHz.
+- band A's content from 1.94 to 2.2 GHz has images at 4.4 GHz minus its frequency, 2.2 to 2.46 GHz, where the low-pass passes them only 22 to 40 dB down, against 40 dB and more at 5.0 GS/s.
+- an anti-alias filter on band A that cuts below 2.2 GHz removes content that the low-pass still weights at -12.6 to -22 dB. Where band A is cut entirely the output is the complement alone, 2.3 dB low at 1.94 GHz.
+
+Release 3.0 keeps the function, so the crossover keeps its taps and its cutoff of 0.3 of the output rate. The integration notes of release 3.0 will state the band from 1.94 to 2.46 GHz as degraded by these amounts and what the chip's band split must do. A flat response at 5.5 GS/s would need the cutoff held at 1.5 GHz (0.273 of the output rate) with 13 taps, a change of function that this release does not make. The re-mix frequency stays a multiple of 12.5 MHz, which makes whole turns in the 80 ns timebase period of both grades.

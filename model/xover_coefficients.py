@@ -88,12 +88,33 @@ def package():
     return "\n".join(lines)
 
 
+def response(taps, rate_ghz):
+    """Low-pass and complement gain in dB of the integer taps at a few frequencies, for an output rate."""
+    scaled = [c / 32768 for c in lowpass(taps)]
+    rows = []
+    for frequency in (0.76, 0.84, 1.5, 1.65, 1.94, 2.0, 2.1, 2.2, 2.24, 2.3, 2.46, 2.6):
+        if frequency >= rate_ghz / 2:
+            continue
+        turn = 2 * math.pi * frequency / rate_ghz
+        real = sum(c * math.cos(turn * k) for k, c in enumerate(scaled))
+        imaginary = sum(c * math.sin(turn * k) for k, c in enumerate(scaled))
+        gain = math.hypot(real, imaginary)
+        rows.append(f"{frequency:5.2f} GHz  low-pass {20 * math.log10(max(gain, 1e-9)):6.1f} dB  "
+                    f"complement {20 * math.log10(max(abs(1 - gain), 1e-9)):6.1f} dB")
+    return "\n".join(rows)
+
+
 def main():
     root = pathlib.Path(__file__).resolve().parent.parent
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("-o", "--output", default=str(root / "rtl" / "brc_xover_coef_pkg.sv"))
     parser.add_argument("--print", type=int, metavar="TAPS", help="print the low-pass for TAPS and exit")
+    parser.add_argument("--response", type=float, metavar="GSPS",
+                        help="print the 11-tap filter's gain at a few frequencies for an output rate and exit")
     args = parser.parse_args()
+    if args.response:
+        print(response(11, args.response))
+        return
     if args.print:
         print(", ".join(str(c) for c in lowpass(args.print)))
         return

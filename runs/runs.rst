@@ -240,7 +240,7 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 11,925 with macros (flow)
    * - 21
      - as run 20, with two taps a crossover group and synthesis at 691 ps
-     - trial 2 of the 1.375 GHz grade, the plan's RTL; record ``run20_grade_trials.rst``
+     - trial 2 of the 1.375 GHz grade: the regrouped crossover and the mapping margin; record ``run20_grade_trials.rst``
      - GDS, own timing and clock checks only
      - +15.0 (727.3 ps, sign-off extraction)
      - 0
@@ -249,3 +249,25 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,271
      - 11,946 with macros (flow)
+   * - 22
+     - as run 20, with two taps a crossover group
+     - trial 3 of the 1.375 GHz grade: the regrouped crossover alone; record ``run20_grade_trials.rst``
+     - GDS, own timing and clock checks only
+     - +12.5 (727.3 ps, sign-off extraction)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 58,296
+     - 11,944 with macros (flow)
+   * - 23
+     - as run 20, with synthesis at 691 ps
+     - trial 4 of the 1.375 GHz grade: the mapping margin alone, the plan; record ``run20_grade_trials.rst``
+     - GDS, own timing and clock checks, power at the grade's workload
+     - +13.8 (727.3 ps, sign-off extraction)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 60,392
+     - 11,980 with macros (flow)
