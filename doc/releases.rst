@@ -4,11 +4,11 @@ Releases
 2.0
 ---
 
-Release 2.0 is release 1.1's function in a new layout that draws less power. Each register-file port that idles at the workload has a clock gate in front of its clock pin: the elastic-buffer reads, the delay-line reads, and the snapshot writes and reads. Each gate is enabled by the port's own enable, so the macros see exactly the reads and writes they saw before. Ports, pins, outline, register map and latencies are release 1.1's, and the LEF abstract is byte for byte the same, so release 2.0 replaces release 1.1 at chip level with no change outside the block. Power at the workload is 93.5 mW against 119.2 mW (an estimate, since the saving rests on the register files' typical-only views). It was built from an empty build folder at commit e0c045a (tag v2.0) by ``make release``, run 18 in ``runs/runs.rst``, which gave SIGNOFF PASS with the release bars (``SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels``: rebuilt 7 of 7 with release 1.1's LEF abstract, goals 4 of 4, faults 7 of 7, record 18 of 18), with the final equivalence, the scan shift simulation and the project's own checks passing.
+Release 2.0 is release 1.1's function in a new layout that draws less power. Each register-file port that idles at the workload has a clock gate in front of its clock pin: the elastic-buffer reads, the delay-line reads, and the snapshot writes and reads. Each gate is enabled by the port's own enable, so the macros see exactly the reads and writes they saw before. Ports, pins, outline, register map and latencies are release 1.1's, and the LEF abstract is byte for byte the same, so release 2.0 replaces release 1.1 at chip level with no change outside the block. Power at the workload is 93.5 mW against 119.2 mW (an estimate, since the saving rests on the register files' typical-only views). It was built from an empty build folder at commit e0c045a (``git checkout e0c045a``, then ``make release``), run 18 in ``runs/runs.rst``, which gave SIGNOFF PASS with the release bars (``SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels``: rebuilt 7 of 7 with release 1.1's LEF abstract, goals 4 of 4, faults 7 of 7, record 18 of 18), with the final equivalence, the scan shift simulation and the project's own checks passing.
 
 What it holds:
 
-- Release 1.1's RTL, bench, model and unit benches folded into the sources (at tag v1.1 they are patches), with the memory clock gates added in the memory wrappers. The bench of release 1.1 is the locked bench.
+- Release 1.1's RTL, bench, model and unit benches folded into the sources (at release 1.1's commit de3e770 they are patches), with the memory clock gates added in the memory wrappers. The bench of release 1.1 is the locked bench.
 - A new layout from the same scripts, floorplan, pins, macro placement and power grid. Each gate stands by its macro's clock pin as an ICGx4, and its clock pin hangs one tree level above the nearest register leaf (``runs/run17_memory_clock_gates.rst``).
 - Views of the new layout in ``views/``: Liberty at SS and FF and the plain constraints of both modes. The LEF abstract is release 1.1's and the sign-off run checks the built one against it.
 - A sign-off goal of at most 107.0 mW at the workload.
