@@ -203,20 +203,22 @@ worst-paths: $(CHECK_DB) $(SPEF_FINAL)
 	python3 scripts/worst_paths.py $(BUILD)/worst_paths $(if $(PATHS_THROUGH),--new-logic) > $(BUILD)/worst_paths/summary.txt
 	@cat $(BUILD)/worst_paths/summary.txt
 
-# TIMING BUDGET AT ANOTHER CORE PERIOD
+# TIMING BUDGET AT EITHER CORE PERIOD
 # The final layout timed with the functional constraints at GRADE_PERIOD ps: the core clock and the seven
-# bounds of one core period on the crossings and resets move, every other budget stays. The copy of the
-# constraints lives in the build folder only. Every endpoint that misses is classed by unit and kind.
+# bounds of one core period on the crossings and resets move, every other budget stays. GRADE_PERIOD=800
+# gives the 5.0 GS/s configuration. The copy of the constraints lives in the build folder only. Every
+# endpoint below GRADE_SLACK ps is classed by unit and kind.
 GRADE_PERIOD ?= 727.3
-GRADE_DIR     = $(BUILD)/grade
+GRADE_SLACK  ?= 0
+GRADE_DIR     = $(BUILD)/grade_$(GRADE_PERIOD)
 grade-budget: $(CHECK_DB) $(SPEF_FINAL)
 	@mkdir -p $(GRADE_DIR)
-	sed -E 's/(-period|set_max_delay) 800 /\1 $(GRADE_PERIOD) /' $(SDC_FUNC) > $(GRADE_DIR)/func.sdc
-	@test "$$(grep -c -E '(-period|set_max_delay) $(GRADE_PERIOD) ' $(GRADE_DIR)/func.sdc)" = 8 \
-	  || { echo "grade budget: expected the core period in 8 lines of $(SDC_FUNC)"; exit 1; }
-	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_slow,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=0 PATHS_CORNER=slow PATHS_OUT=$(abspath $(GRADE_DIR)/slow) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
-	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_typical,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=0 PATHS_CORNER=typical PATHS_OUT=$(abspath $(GRADE_DIR)/typical) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
-	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_fast,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=0 PATHS_CORNER=fast PATHS_OUT=$(abspath $(GRADE_DIR)/fast) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
+	sed -E 's/^set core_period [0-9.]+$$/set core_period $(GRADE_PERIOD)/' $(SDC_FUNC) > $(GRADE_DIR)/func.sdc
+	@test "$$(grep -c -x 'set core_period $(GRADE_PERIOD)' $(GRADE_DIR)/func.sdc)" = 1 \
+	  || { echo "grade budget: no line 'set core_period' in $(SDC_FUNC)"; exit 1; }
+	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_slow,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=$(GRADE_SLACK) PATHS_CORNER=slow PATHS_OUT=$(abspath $(GRADE_DIR)/slow) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
+	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_typical,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=$(GRADE_SLACK) PATHS_CORNER=typical PATHS_OUT=$(abspath $(GRADE_DIR)/typical) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
+	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_fast,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=$(GRADE_SLACK) PATHS_CORNER=fast PATHS_OUT=$(abspath $(GRADE_DIR)/fast) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
 	python3 scripts/timing_budget.py $(GRADE_DIR)/slow $(GRADE_DIR)/typical $(GRADE_DIR)/fast > $(GRADE_DIR)/budget.txt
 	@cat $(GRADE_DIR)/budget.txt
 

@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.8,
-      "target_ns": 0.8
+      "period_ns": 0.7273,
+      "target_ns": 0.7273
     },
     {
       "port": "fclk_a",

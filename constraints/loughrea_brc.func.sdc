@@ -9,7 +9,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # CORE CLOCK
-create_clock -name core_clk -period 800 [get_ports core_clk]
+# 8000/11 ps, the 5.5 GS/s grid. The 5.0 GS/s configuration runs the same layout at 800 ps.
+set core_period 727.3
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -109,7 +111,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[2]}]
 # Each reset is asserted asynchronously and released through its own two-flop synchronizer, so the pin is
 # bounded rather than timed to a clock.
 set reset_ports [get_ports {rst_core_n rst_a_n rst_b_n rst_ring_n}]
-set_max_delay 800 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 # Reset pins: asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from $reset_ports
 
@@ -119,31 +121,31 @@ set_false_path -hold -from $reset_ports
 # synchronizers their full settling time. Hold is not checked between asynchronous clocks.
 
 # The low band's Gray write pointer and running level into the core: asynchronous, bounded to one core period
-set_max_delay 800 -ignore_clock_latency -from [get_clocks fclk_a] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fclk_a] -to [get_clocks core_clk]
 # The low band's Gray write pointer and running level into the core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks fclk_a] -to [get_clocks core_clk]
 
 # The core's ready level into the low-band receiver: asynchronous, bounded to one core period
-set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk_a]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk_a]
 # The core's ready level into the low-band receiver: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk_a]
 
 # The upper band's Gray write pointer and running level into the core: asynchronous, bounded to one core period
-set_max_delay 800 -ignore_clock_latency -from [get_clocks fclk_b] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fclk_b] -to [get_clocks core_clk]
 # The upper band's Gray write pointer and running level into the core: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks fclk_b] -to [get_clocks core_clk]
 
 # The core's ready level into the upper-band receiver: asynchronous, bounded to one core period
-set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk_b]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fclk_b]
 # The core's ready level into the upper-band receiver: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fclk_b]
 
 # Configuration fields, apply and snapshot requests, and the status request level: asynchronous, bounded to one core period
-set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Configuration fields, apply and snapshot requests, and the status request level: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Status levels, held status words, acknowledges and the snapshot done level: asynchronous, bounded to one core period
-set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Status levels, held status words, acknowledges and the snapshot done level: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

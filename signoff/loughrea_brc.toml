@@ -151,12 +151,34 @@ from = ["u_cfg_cross.counts_held"]
 to = ["u_cfg_cross.counts_ring"]
 reason = "multi-bit status held in the core and taken by the ring only after the synchronized acknowledge of its own request"
 
-# RELEASE 2.0 GOALS
-# Power at the bench's workload at most 107.0 mW, about 10% below release 1.1's 119.19 mW (run 14), at the
-# same corner and mode. The LEF abstract must stay release 1.1's, which the first rebuilt entry shows.
+# RELEASE 3.0 GOALS
+# The 1.375 GHz grade: core_clk at 8000/11 ps in the functional constraints. The specification's limit of
+# 0.800 ns stays the longest period allowed, and this goal holds the constraints to the grade's.
+[[goal]]
+figure = "period_ns"
+max = 0.7273
+
+# Throughput and constant marker latency at the grade's rates, from the run that ends with the grade test.
+[[goal]]
+figure = "bench_grade_output_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_grade_marker_latency_spread_cycles"
+max = 0.0
+
+# Power at the grade's workload at most 112.0 mW, typical corner, functional mode. The grade test alone runs
+# the core at 727.3 ps from its first edge, and power is averaged over its 16 us window of sustained traffic
+# at 5.5 GS/s with both delays at 0, the NCO at 0 Hz and every register file's gate as the traffic sets it.
+# Release 2.0's goal of 107.0 mW was for the 5.0 GS/s workload.
 [[goal]]
 figure = "power_mw"
-max = 107.0
+max = 112.0
+
+[power]
+workload = "test=grade"
+from_ns = "grade_window_from_ns"
+to_ns = "grade_window_to_ns"
 
 # HAND-OFF VIEWS
 # The committed views equal the ones that make views writes from the final layout. The LEF abstract is
