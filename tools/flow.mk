@@ -40,13 +40,20 @@ $(BUILD)/lib:
 	@mkdir -p $@
 
 # SYNTHESIS
+# The core clock is mapped at SYNTH_CORE_PERIOD ps, 36 ps inside the functional constraints' 727.3 ps. At
+# 727.3 ps the mapper stopped once its own estimate met, and placement, scan and the tree then took the rest
+# (run 20: +12.8 ps at SS with 809 endpoints under 40 ps; run 23 at 691 ps: +13.8 ps and 305).
 # $(1): output folder
+SYNTH_CORE_PERIOD ?= 691
 define run_synth
 	@rm -rf $(1) && mkdir -p $(1)
+	@sed -E 's/^set core_period [0-9.]+$$/set core_period $(SYNTH_CORE_PERIOD)/' $(SDC_FUNC) > $(1)/synth.sdc
+	@grep -q -x 'set core_period $(SYNTH_CORE_PERIOD)' $(1)/synth.sdc \
+	  || { echo "synthesis: no line 'set core_period' in $(SDC_FUNC)"; exit 1; }
 	@echo "synthesis: $(SYNTH_TOOL) $(SYNTH_SCRIPT), log in $(1)/synth.log"
 	@env SYNTH_TOP=$(TOP) SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(SIDE_THREADS) \
 	  SYNTH_RTL="$(abspath $(RTL_FILES))" SYNTH_INCLUDE=$(abspath rtl) \
-	  SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+	  SYNTH_SDC=$(abspath $(1)/synth.sdc) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
 	  SYNTH_LIBS="$(abspath $(SYNTH_LIBS))" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  /usr/bin/time -f 'run time %e s, peak memory %M kB' \
 	  $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
