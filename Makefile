@@ -219,7 +219,7 @@ grade-budget: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_slow,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=$(GRADE_SLACK) PATHS_CORNER=slow PATHS_OUT=$(abspath $(GRADE_DIR)/slow) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
 	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_typical,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=$(GRADE_SLACK) PATHS_CORNER=typical PATHS_OUT=$(abspath $(GRADE_DIR)/typical) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
 	$(call run_check_script,scripts/worst_paths.tcl,grade_paths_fast,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_ENDPOINTS=$(GRADE_SLACK) PATHS_CORNER=fast PATHS_OUT=$(abspath $(GRADE_DIR)/fast) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(GRADE_DIR)/func.sdc) PATHS_SPEF=$(abspath $(SPEF_FINAL)))
-	python3 scripts/timing_budget.py $(GRADE_DIR)/slow $(GRADE_DIR)/typical $(GRADE_DIR)/fast > $(GRADE_DIR)/budget.txt
+	python3 scripts/timing_budget.py --below $(GRADE_SLACK) $(GRADE_DIR)/slow $(GRADE_DIR)/typical $(GRADE_DIR)/fast > $(GRADE_DIR)/budget.txt
 	@cat $(GRADE_DIR)/budget.txt
 
 # POWER BREAKDOWN
