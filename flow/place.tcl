@@ -17,11 +17,26 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density
 
 # MEMORY CLOCK GATES
+# Rows that can hold a cell of this width at x, nearest to y first
+proc rows_near {block x y width} {
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+      continue
+    }
+    lassign [$row getOrigin] row_x row_y
+    lappend candidates [list [expr {abs($row_y - $y)}] $row]
+  }
+  return [lmap candidate [lsort -integer -index 0 $candidates] {lindex $candidate 1}]
+}
+
 # A gate in front of a register file's clock pin stands beside that pin, just
 # outside the halo, so that the gated clock reaches the macro on a short wire,
 # and is sized up to drive the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set gate_sites {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
     continue
@@ -46,8 +61,31 @@ foreach inst [$block getInsts] {
       } else {
         set x [expr {$pin_x - $gap - [$master getWidth]}]
       }
-      $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
-      $gate setPlacementStatus PLACED
+      set y [expr {$pin_y - [$master getHeight] / 2}]
+
+      # The gate goes on the site of the row nearest the pin and is held there, because at the grade's density
+      # legalization had pushed snapshot RAM 1's gates 8 um away from their pins. Its neighbours move instead.
+      # The two gates of a snapshot RAM have pins a row apart, so the second takes the next free row.
+      set width [$master getWidth]
+      foreach row [rows_near $block $x $y $width] {
+        lassign [$row getOrigin] row_x row_y
+        set taken 0
+        foreach placed $gate_sites {
+          lassign $placed placed_x placed_y
+          if {$placed_y == $row_y && abs($placed_x - $x) < $width} {
+            set taken 1
+          }
+        }
+        if {!$taken} {
+          break
+        }
+      }
+      set site [[$row getSite] getWidth]
+      set x [expr {$row_x + int(round(double($x - $row_x) / $site)) * $site}]
+      lappend gate_sites [list $x $row_y]
+      $gate setOrient [$row getOrient]
+      $gate setLocation $x $row_y
+      $gate setPlacementStatus FIRM
       puts [format "clock gate %s by %s/%s" [$gate getName] [$inst getName] $pin]
     }
   }

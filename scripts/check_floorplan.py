@@ -144,8 +144,12 @@ def main():
         ceiling = 100.0 * float(settings.get("utilization_ceiling", "0"))
         if not 0.0 < utilization <= ceiling:
             failures.append(f"utilization {utilization:.1f}% above the {ceiling:.1f}% ceiling of the settings")
-    elif abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"utilization {utilization:.1f}% outside {UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+    else:
+        # The outline was sized at 52% and fixed at RTL freeze. A later netlist in it may run up to the
+        # ceiling of the settings: the 1.375 GHz grade's faster mapping starts at 53.4% and places at 54.1%.
+        ceiling = 100.0 * float(settings.get("utilization_ceiling", "0"))
+        if not UTILIZATION - UTILIZATION_TOLERANCE <= utilization <= ceiling:
+            failures.append(f"utilization {utilization:.1f}% outside {UTILIZATION - UTILIZATION_TOLERANCE:.1f} to {ceiling:.1f}%")
 
     # MACROS AND HALOS
     halo = float(settings.get("macro_halo", "0"))

@@ -176,7 +176,7 @@ figure = "power_mw"
 max = 112.0
 
 [power]
-workload = "test=grade"
+workload = "+test=grade"
 from_ns = "grade_window_from_ns"
 to_ns = "grade_window_to_ns"
 
