@@ -207,29 +207,29 @@ The plan for the 1.375 GHz grade (the plan's last section) was reviewed before a
      - The crossover has the least margin (+15.0 ps in trial 2) and the 10 ps trigger for a fallback is small against the spread between layouts (band B's loop moved 32 ps with no change). Its only fallback, registering every tap product, adds 2.8 points, and 53.6% + 2.8 is above the 56% ceiling. The regrouping's gain was not shown apart from the mapping margin's.
      - high
      - Run 22 (regrouping alone) left the group sums where they were (+15.2 / +16.1 ps against +15.0 / +13.5 ps), so the regrouping is dropped and the plan has no RTL change. Run 23 (mapping margin alone) is the plan: +13.8 ps, 305 endpoints below 40 ps. The crossover's first fallback is now SLVT on its cones in the ECO stage, which costs no area and no cycle (about 0.5 mW of leakage). The product registers stay as a second fallback that fits only in place of the mapping margin (52.5% + 2.8).
-     - runs 20 to 23; on each layout of the second step, ``make grade-budget``'s census by unit and the floorplan stage's ceiling check
+     - runs 20 to 23; on each layout of the second step, ``make grade-budget``'s census by unit and the floorplan stage's ceiling check. Release 3.0 (run 25): crossover +13.8 ps, above the trigger, no fallback taken
    * - G2
      - At 5.5 GS/s the low-pass is 22 dB down at band A's Nyquist frequency (2.2 GHz) and 40 dB only from 2.46 GHz. From 2.2 to 2.46 GHz only band B carries the signal, so the output is 0.7 dB low at 2.2 GHz, and band A's content at 1.94 to 2.2 GHz images into 2.2 to 2.46 GHz only 22 to 40 dB down. An anti-alias filter on band A below 2.2 GHz leaves the output 2.3 dB low at 1.94 GHz.
      - medium
-     - Release 3.0 keeps the function, so the taps and the cutoff of 0.3 of the output rate stay. The plan now gives the response at both rates and what it asks of the chip's band split, and the integration notes of release 3.0 will state the band from 1.94 to 2.46 GHz as degraded by these amounts. The reviewer's fix, the cutoff held at 1.5 GHz with 13 taps, is named as the change of function that would remove it.
+     - Release 3.0 keeps the function, so the taps and the cutoff of 0.3 of the output rate stay. The plan now gives the response at both rates and what it asks of the chip's band split, and the integration notes of release 3.0 state the band from 1.94 to 2.46 GHz as degraded by these amounts (section Crossover at 5.5 GS/s). The reviewer's fix, the cutoff held at 1.5 GHz with 13 taps, is named as the change of function that would remove it.
      - ``model/xover_coefficients.py --response 5.5`` (the filter's gain at the grade's rate)
    * - G3
      - The plan gave the grade's marker latency as 49 cycles (35.6 ns), but the part before the elastic-buffer read is set in ns and in timebase counts, not in core cycles, so it cannot stay 49.
      - low
      - The plan gives the grade test's measured latency: 62 cycles (45.1 ns) with ``TB_RELEASE`` at 55 of 110, constant over 9 starts, and says that the release point sets it.
-     - ``+test=cases,grade`` (``grade_marker_latency_spread_cycles`` 0, 62 cycles at each start)
+     - ``+test=cases,grade`` (``grade_marker_latency_spread_cycles`` 0, 62 cycles at each start), a goal of the sign-off configuration from release 3.0
    * - G4
      - With both delays at 2 or more the delay-line reads add 7.4 mW (about 109.7 mW), and with every fallback (3.7 mW) the block would pass the 112.0 mW goal, while release 2.0's plan had held its goal at any delay.
      - low
      - The goal is stated and checked at the grade's workload (delays 0, no snapshot), the estimate at delays of 2 or more is a figure for integration, and each fallback's power is counted before it is taken. Trial 4's own estimate is 103.59 mW at the grade's workload, so about 111.0 mW with both delays at 2 or more, and about 115.2 mW with every fallback as well, which the plan states.
-     - the sign-off ``power`` on trial 4 with the grade's workload (run 23); the same on the layout of release 3.0
+     - the sign-off ``power`` on trial 4 with the grade's workload (run 23); on release 3.0 (run 25), 103.43 mW at the grade's workload, about 110.8 mW estimated with both delays at 2 or more
    * - G5
      - The plan said that no added stage has a short path, but the fallbacks' plain and pass-through registers (about 100 bits a phase unit, 30 a Farrow unit) go register to register and will need hold cells at FF.
      - low
      - The claim is gone. The plan adds no register, and the fallbacks' hold cells (about 450, 0.13 points) are counted in the utilization.
-     - the sign-off ``slack`` (hold at FF, both modes) and the floorplan stage's ceiling check on any netlist with a fallback
+     - the sign-off ``slack`` (hold at FF, both modes) and the floorplan stage's ceiling check on any netlist with a fallback. Release 3.0 took no fallback: hold +6.7 ps at FF (run 25)
    * - G6
      - The loop's figures conflicted (-19.3 and -13.6 ps) and its width was given as 32 bits in one place and 35 in another, which would make the phase fallback's early sums wrong when the position wraps. The loop and the timebase's arming flag had no fallback.
      - low
      - The plan now names both paths (from the increment register and from the position register), calls the loop the 35-bit add whose low 32 bits return, and corrects the fallback's offset by the loop's carry out of bit 31. The loop's fallback is a placement region of its own and SLVT on its adder, and the arming flag's is SLVT and then registered window bounds.
-     - ``scripts/clock_checks.tcl`` (the loop at SS and FF, timed to the next edge, on every layout); ``make grade-budget``
+     - ``scripts/clock_checks.tcl`` (the loop at SS and FF, timed to the next edge, on every layout); ``make grade-budget``. Release 3.0 (run 25): loop +45.4 / +46.0 ps, arming flag +34.1 ps

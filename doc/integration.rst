@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 1.0's figures come from its release run, named in the README. What the block does at its ports is specified in the interface note (:doc:`interface`).
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 3.0 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte. What the block does at its ports is specified in the interface note (:doc:`interface`).
 
 Views
 -----
@@ -57,35 +57,35 @@ Clocks
      - skew at SS
    * - ``core_clk``
      - chip PLL, north edge centre
-     - 800 ps (1.25 GHz)
-     - 280.8 / 160.1 ps
-     - 71.3 ps
+     - 727.3 ps (1.375 GHz, 5.5 GS/s), or 800 ps (1.25 GHz, 5.0 GS/s)
+     - 270.5 / 150.9 ps
+     - 64.2 ps
    * - ``fclk_a``
      - ADC A, forwarded, west edge (north half)
      - 1,818 ps (4.4 GS/s / 8)
-     - 77.4 / 45.4 ps
-     - 2.9 ps
+     - 133.1 / 72.8 ps (capture flops 72.0 / 42.5 ps)
+     - 63.4 ps
    * - ``fclk_b``
      - ADC B, forwarded, west edge (south half)
      - 1,951 ps (4.1 GS/s / 8)
-     - 76.1 / 45.7 ps
-     - 2.8 ps
+     - 133.8 / 72.3 ps (capture flops 72.6 / 42.9 ps)
+     - 62.8 ps
    * - ``ring_clk``
      - ring controller, north edge
      - 10 ns (100 MHz)
-     - 224.8 / 126.3 ps
-     - 73.6 ps
+     - 244.8 / 137.7 ps
+     - 69.3 ps
 
-Insertion is the latest arrival at a register or macro clock pin after the block's clock pin. The four clocks are asynchronous to each other. The forwarded clocks must be locked in frequency to the core reference, because the phase accumulators advance by an exact ratio (4r = 88/25 and 82/25 at the specified rates) and the elastic buffers hold 32 words: an error of 1 ppm would slip one word of band A every 23 us. All four run at 100 MHz in scan shift. The block's timing assumes the specification's uncertainties (setup 25 ps on ``core_clk``, 50 ps on the forwarded clocks, 200 ps on ``ring_clk``, hold 10 ps).
+Insertion is the latest arrival at a register or macro clock pin after the block's clock pin, and skew counts the register files' clock pins too. The four clocks are asynchronous to each other. The forwarded clocks must be locked in frequency to the core reference, because the phase accumulators advance by an exact ratio (4r = 88/25 and 82/25 at 5.0 GS/s, 16/5 and 164/55 at 5.5 GS/s) and the elastic buffers hold 32 words: an error of 1 ppm would slip one word of band A every 23 us. All four run at 100 MHz in scan shift. The block's timing assumes the specification's uncertainties (setup 25 ps on ``core_clk``, 50 ps on the forwarded clocks, 200 ps on ``ring_clk``, hold 10 ps).
 
 ADC buses
 ---------
 
 Each bus must be stable from 350 ps before to 350 ps after each rising edge of its forwarded clock, at the block's pins. Inside the block every one of the 89 bits of a band runs from its pin to a capture flop in a column by the pins, on the forwarded clock's own small tree:
 
-- data delay minus clock insertion, per bit, lies between -49.2 and -22.5 ps at SS and FF, against the allowed +/-100 ps;
-- the bits of one lane lie within 13.8 ps of each other, against 40 ps;
-- the capture flops keep at least 311 ps of setup slack and 281.9 ps of hold slack against the pins' window, at SS and FF.
+- data delay minus clock insertion, per bit, lies between -45.8 and -20.3 ps at SS and FF, against the allowed +/-100 ps;
+- the bits of one lane lie within 13.6 ps of each other, against 40 ps;
+- the capture flops keep at least 308.7 ps of setup slack at SS and 303.6 ps of hold slack at FF against the pins' window.
 
 ``build/views/lane_skew.txt`` lists every lane at both corners.
 
@@ -97,15 +97,15 @@ Every domain has its own active-low reset (``rst_core_n``, ``rst_a_n``, ``rst_b_
 Timebase, markers and the release point
 ---------------------------------------
 
-The shortest period common to all clocks is 80 ns: 100 core cycles, 44 words of band A and 41 words of band B. The system sends ``timebase_sync`` once in every such period (or in every multiple of it, with ``TB_PERIOD`` set to match), and each ADC marks one word in the same period with a fixed phase to the sync.
+The shortest period common to all clocks is 80 ns: 110 core cycles at 5.5 GS/s (100 at 5.0 GS/s), 44 words of band A and 41 words of band B. The system sends ``timebase_sync`` once in every such period (or in every multiple of it, with ``TB_PERIOD`` set to match), and each ADC marks one word in the same period with a fixed phase to the sync.
 
 Each band starts reading its elastic buffer at the release point ``TB_RELEASE``, a count of the timebase. The count at which a band arms is shown in ``ARM_COUNT_x``. Integration chooses the release point once, at bring-up:
 
 - It must lie at least 4 counts after both bands' arming counts (circular distance), or ``ARM_NEAR_x`` is set and the start may move by a period between resets.
-- A band must start fewer than 32 words after its marked word was written, or the writer overtakes the reader. At 0.44 and 0.41 words per core cycle that allows about 70 counts between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands inside, with 6 to 17 words in each buffer at the start.
+- A band must start fewer than 32 words after its marked word was written, or the writer overtakes the reader. At 0.44 and 0.41 words per core cycle (0.40 and 0.37 at 5.5 GS/s) that allows about 70 counts (about 77 at 5.5 GS/s) between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands inside, with 6 to 17 words in each buffer at the start.
 - ``FILL_A`` and ``FILL_B`` read after a start must be the same after every reset. They are the simplest check that the release point is stable.
 
-Once chosen, the release point fixes the marker-to-output latency in core cycles. The latency from a band's elastic-buffer read of its start word to the east pins is 27 core cycles at delay 0, and the programmed delay adds to it. In the testbench's repeated-reset run the ADC marker to output marker latency was 49 core cycles at each of its 9 starts (``build/views/reset_latency.txt``).
+Once chosen, the release point fixes the marker-to-output latency in core cycles. The latency from a band's elastic-buffer read of its start word to the east pins is 27 core cycles at delay 0, and the programmed delay adds to it. In the testbench's repeated-reset run at 5.0 GS/s (``TB_RELEASE`` 50 of 100) the ADC marker to output marker latency was 49 core cycles at each of its 9 starts (``build/views/reset_latency.txt``). In its grade run at 5.5 GS/s (``TB_RELEASE`` 55 of 110) it was 62 core cycles (45.1 ns) at each of 9 starts. The part before the elastic-buffer read is set in ns and timebase counts, so the count in core cycles differs between the two rates.
 
 Register ring
 -------------
@@ -132,51 +132,59 @@ Scan
      - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - ``ring_clk``
-     - 385
+     - 387 (385 in releases 1.0 and 1.1)
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3 to 23
      - ``core_clk``
-     - 495 (496 on chains 13 and 23, and in release 1.1 on chain 15)
+     - 495 (496 on chains 9, 16 and 23)
      - ``scan_in[3..23]``, ``scan_out[3..23]``
 
-Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset from its pin. Every scan flop has only an inverting output, so a bit leaves a chain complemented once per flop of the chain. ``scan_out`` is held at 0 while ``scan_en`` is 0. Shift setup keeps over 7 ns of slack and shift hold 8.0 ps at FF. The eight reset-synchronizer flops are not on the chains.
+Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset from its pin. Every scan flop has only an inverting output, so a bit leaves a chain complemented once per flop of the chain. ``scan_out`` is held at 0 while ``scan_en`` is 0. Shift setup keeps over 7 ns of slack and shift hold 8.6 ps at FF. The eight reset-synchronizer flops are not on the chains.
 
 Supply
 ------
 
-The block draws 93.5 mW from its 0.7 V supply on the sustained workload at the typical corner in release 2.0 (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 4.2 W/mm2. Release 1.1 drew 119.2 mW. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
+The block draws 103.4 mW from its 0.7 V supply on the grade's workload at the typical corner in release 3.0 (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 4.7 W/mm2, and about 110.8 mW with both delays at 2 or more (an estimate). Release 2.0 drew 93.5 mW on the 5.0 GS/s workload. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
 
 .. list-table::
    :header-rows: 1
 
    * - feed on the M9 straps (points per rail)
-     - drop VDD / VSS, release 2.0
+     - drop VDD / VSS, release 3.0
+     - release 2.0
      - release 1.0 and 1.1
    * - 16 um bumps at 43.2 x 42 um per rail, 12 on VDD and 8 on VSS (signed off)
+     - 1.60% / 1.58%
      - 1.13% / 1.44%
      - 1.34% / 1.77%
    * - every strap fed at both ends, on the north and south edges (56 and 58)
+     - 2.94% / 2.52%
      - 2.45% / 2.16%
      - 2.96% / 2.71%
    * - 16 um bumps at 43.2 x 84 um per rail (8 on VDD, 4 on VSS)
+     - 2.01% / 2.73%
      - 1.58% / 2.54%
      - 1.83% / 3.24%
    * - 16 um bumps at 86.4 x 42 um per rail (6 on VDD, 4 on VSS)
+     - 2.83% / 3.95%
      - 2.43% / 3.62%
      - 3.54% / 4.55%
    * - 16 um bumps at 86.4 x 84 um per rail (4 on VDD, 2 on VSS)
+     - 3.39% / 5.81%
      - 2.95% / 5.34%
      - 4.20% / 6.80%
    * - every strap fed at its north end only (28 and 29)
+     - 7.11% / 6.37%
      - 6.52% / 5.89%
      - 8.04% / 7.20%
    * - one point per rail per 80 x 80 um (4 on VDD, 2 on VSS)
+     - 3.95% / 9.47%
      - 3.21% / 8.60%
      - 4.10% / 10.78%
 
-Each row is a run of the sign-off command's power and drop checks with another set of feed points (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), on release 2.0's layout (run 17) at its 93.5 mW, and for the last column on a layout with release 1.0's grid at 119 mW (``runs/supply_feed.rst``). The worst points are at the register files on the west edge. With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9% in release 1.0's first pass, so the M9 straps were made as dense as their spacing rule allows.
+Each row is a run of the sign-off command's power and drop checks with another set of feed points (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), on release 3.0's layout (run 25) at its 103.4 mW, on release 2.0's (run 17) at 93.5 mW, and for the last column on a layout with release 1.0's grid at 119 mW (``runs/supply_feed.rst``). With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9% in release 1.0's first pass, so the M9 straps were made as dense as their spacing rule allows. The drop was not analysed at the estimated 110.8 mW with both delays at 2 or more.
 
-The chip must feed release 2.0 at least as densely as the coarsest feed that keeps 3%: 16 um bumps on the M9 straps at no more than 43.2 um across and 84 um up per rail (at least 8 on VDD and 4 on VSS over the block), which leaves 0.46% of the budget, or a ring that feeds every M9 strap at both its north and south end, which leaves 0.55%. Release 1.1 needed bumps at 43.2 x 42 um. Bumps at 86.4 um across, a feed from one edge, or single points at 80 um still exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
+The chip must feed release 3.0 at least as densely as the coarsest feed that keeps 3%: 16 um bumps on the M9 straps at no more than 43.2 um across and 84 um up per rail (at least 8 on VDD and 4 on VSS over the block), which leaves 0.27% of the budget, or a ring that feeds every M9 strap at both its north and south end, which leaves only 0.06%. We recommend the bumps, because the edge feed leaves no room for the 7.4 mW of the delays at 2 or more. Bumps at 86.4 um across, a feed from one edge, or single points at 80 um still exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
 
 Release 1.1
 -----------
@@ -197,6 +205,53 @@ Release 2.0 is a new layout of release 1.1's function with clock gates in front 
 - Power at the workload is 93.5 mW against 119.2 mW, about 4.2 W/mm2. The supply section below gives the drop of each feed at that power, and the coarsest feeds that keep 3% are wider than before.
 - The Liberty models and plain constraints are those of the new layout, in ``views/``. The ADC inputs are timed against their pins and do not move. The other ports move by up to 11.2 ps at the inputs and 20.2 ps at the outputs at SS in functional mode (12.9 ps on ``out_*``), because the core tree of the new layout reaches its registers 18 ps sooner. The top must be timed again with the new views.
 - The scan chains are stitched again by location: chain 2 on ``ring_clk`` holds 387 flops, the two flops of the clip flag's synchronizer now among them, and chains 3 to 23 hold 495 flops (496 on chains 9, 16 and 23). Test patterns must be generated again for the new netlist.
+
+Release 3.0
+-----------
+
+Release 3.0 is the block's 1.375 GHz grade for the digitizer's 5.5 GS/s part: release 2.0's RTL, synthesized and laid out again for ``core_clk`` at 727.3 ps. For integration:
+
+- Ports, pins, pin order, outline and macro placement are release 2.0's, and the LEF abstract is byte for byte release 1.1's (``views/loughrea_brc.lef``, checked against the built one by the sign-off run). Register map, software rules and the pipeline's latency in core cycles are unchanged.
+- The chip's PLL runs ``core_clk`` at 8000/11 ps on the 5.5 GS/s part, with the settings of the interface note's operating points. The same block runs the 5.0 GS/s grid at 800 ps with the register defaults, and keeps +89.2 ps of setup at SS there (the layout timed at 800 ps, run 25).
+- The Liberty models and plain constraints in ``views/`` are written at 727.3 ps: the core clock and the seven one-period bounds on the crossings and resets are at 727.3 ps. The ADC inputs do not move against release 2.0's views. The core ports move by up to 6.6 ps at the inputs and 6.9 ps at ``out_*`` at SS in functional mode, the ring ports by up to 26.5 ps at the inputs and 40.7 ps at the outputs (against budgets of 5 ns), and the scan outputs by up to 32.5 ps in shift mode, because the trees of the new layout differ. A top timed at 800 ps must edit the period and those bounds, or use the project's constraints with ``core_period`` set to 800.
+- The scan chains are stitched again by location for the new netlist, with release 2.0's chain lengths. Test patterns must be generated again.
+- Power is 103.4 mW at the grade's workload (both delays at 0), against 93.5 mW for release 2.0 at 5.0 GS/s. With both delays at 2 or more, the delay-line reads run on every cycle and add about 7.4 mW (release 2.0's 6.72 mW for them, scaled by the clock ratio), about 110.8 mW. That figure is an estimate, because no run of the locked bench sets the delays at the grade's rates. The supply section gives the drop of each feed at 103.4 mW.
+- The latencies are in the interface note's operating points: 27 core cycles (19.6 ns) from the elastic-buffer read to the east pins, and an ADC marker to output marker latency set by the release point, 62 cycles (45.1 ns) at ``TB_RELEASE`` 55 of 110.
+
+Crossover at 5.5 GS/s
+~~~~~~~~~~~~~~~~~~~~~
+
+The crossover's cutoff is 0.3 of the output rate, so at 5.5 GS/s it moves from 1.5 to 1.65 GHz, and band A's Nyquist frequency (2.2 GHz) lies inside its transition. The low-pass on band A and its complement on band B have these gains (``model/xover_coefficients.py --response 5.5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - frequency
+     - low-pass (band A)
+     - complement (band B)
+   * - 0.84 GHz
+     - -0.1 dB
+     - -38.8 dB
+   * - 1.65 GHz
+     - -6.0 dB
+     - -6.0 dB
+   * - 1.94 GHz
+     - -12.6 dB
+     - -2.3 dB
+   * - 2.20 GHz
+     - -22.2 dB
+     - -0.7 dB
+   * - 2.46 GHz
+     - -39.7 dB
+     - -0.1 dB
+
+The merged output equals the input only where both bands carry the signal, so the chip's analog band split must place its crossover at 1.65 GHz and keep both bands carrying the signal from about 0.84 to 2.46 GHz. Band A cannot do so above 2.2 GHz, so the band from 1.94 to 2.46 GHz is degraded at 5.5 GS/s:
+
+- from 2.2 to 2.46 GHz only band B carries the signal, and the output is its complement alone, 0.7 dB low at 2.2 GHz and 0.1 dB low at 2.46 GHz.
+- band A's content from 1.94 to 2.2 GHz folds to 2.2 to 2.46 GHz (4.4 GHz minus its frequency), where the low-pass lets it through only 22 to 40 dB down, against 40 dB and more at 5.0 GS/s.
+- an anti-alias filter that cuts band A below 2.2 GHz takes out content that the low-pass still weights at -12.6 to -22 dB. Where band A is cut entirely, the output is the complement alone, 2.3 dB low at 1.94 GHz.
+
+At 5.0 GS/s the low-pass is 35.8 dB down at 2.2 GHz and none of this applies. A flat response at 5.5 GS/s would need the cutoff held at 1.5 GHz (13 taps), which is a change of function that release 3.0 does not make.
 
 Estimates and what was not checked
 ----------------------------------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-loughrea-brc takes two ADC bands, each on its own forwarded clock, resamples both onto the 5.0 GS/s output grid, aligns them, re-mixes the upper band and merges the two with complementary crossover filters. This note gives everything that can be seen at the ports and in the registers, in enough detail to build a bit-exact model of the block. Sizes that are internal to the RTL (pipeline depths, word widths that cannot overflow) are not given, except where they fix a latency that the user sees.
+loughrea-brc takes two ADC bands, each on its own forwarded clock, resamples both onto a common output grid of 5.5 or 5.0 GS/s, aligns them, re-mixes the upper band and merges the two with complementary crossover filters. This note gives everything that can be seen at the ports and in the registers, in enough detail to build a bit-exact model of the block. Sizes that are internal to the RTL (pipeline depths, word widths that cannot overflow) are not given, except where they fix a latency that the user sees.
 
 Ports
 -----
@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.25 GHz
+     - core clock, a quarter of the output rate: 1.375 GHz (727.3 ps) at 5.5 GS/s, 1.25 GHz (800 ps) at 5.0 GS/s
    * - ``rst_core_n``
      - in
      - 1
@@ -109,6 +109,44 @@ Every ``scan_out`` is 0 while ``scan_en`` is 0. In scan shift, chain 0 runs on `
 
 All resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. A domain's logic is out of reset from the third rising edge of its clock at which its reset pin is high: a transfer on that edge is accepted, and one on an earlier edge is ignored. While ``test_mode`` is 1 the synchronizers are bypassed.
 
+Operating points
+----------------
+
+One layout serves two output rates. Release 3.0 is signed off with ``core_clk`` at 8000/11 ps (727.3 ps), the 5.5 GS/s grid. The same layout also runs the 5.0 GS/s grid at 800 ps, where it keeps more margin on every path. The ADC rates are the same at both points, so only the increments, the moduli and the timebase change. The register defaults are the 5.0 GS/s settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting or figure
+     - 5.0 GS/s
+     - 5.5 GS/s
+   * - ``core_clk`` period
+     - 800 ps
+     - 8000/11 ps (727.3 ps)
+   * - band A: 4r, ``STEP_INT``, ``STEP_FRAC``, ``MOD_M``, ``MOD_K``
+     - 88/25, 3, 0x851EB851, 25, 23
+     - 16/5, 3, 0x33333333, 5, 1
+   * - band B: 4r, ``STEP_INT``, ``STEP_FRAC``, ``MOD_M``, ``MOD_K``
+     - 82/25, 3, 0x47AE147A, 25, 22
+     - 164/55, 2, 0xFB586FB5, 55, 29
+   * - timebase period of 80 ns, ``TB_PERIOD``
+     - 100
+     - 110
+   * - release point used by the testbench, ``TB_RELEASE``
+     - 50
+     - 55
+   * - ADC marker to ``out_marker``, at that release point
+     - 49 core cycles (39.2 ns)
+     - 62 core cycles (45.1 ns)
+   * - elastic-buffer read to the east pins, delay 0
+     - 27 core cycles (21.6 ns)
+     - 27 core cycles (19.6 ns)
+   * - crossover cutoff, 0.3 of the output rate
+     - 1.5 GHz
+     - 1.65 GHz
+
+The marker latency is set by the release point and by the phase of the markers to ``timebase_sync``, so it differs between the two points and is constant over resets at each. A re-mix frequency that is a multiple of 12.5 MHz makes whole turns in the 80 ns timebase period at both points. At 5.5 GS/s a re-mix step with ``NCO_MOD_M`` = 55 serves (400 MHz is ``NCO_STEP`` = 0x4A7904 with ``NCO_MOD_K`` = 36). The response of the crossover at 5.5 GS/s, and the band that it degrades there, are given in the integration notes.
+
 Normal operation
 ----------------
 
@@ -139,7 +177,7 @@ Sample 0 of the start word (the marked word at address 0) is input sample 0, and
 
 Output sample j of cycle t (j = 0 to 3) uses B and F of the beginning of the cycle and sits at position B + (F + O_j) / 2^32, where O_j = floor(j x S / 4). With p_j = F + O_j, the integer offset is n_j = floor(p_j / 2^32) (0 to 3) and the interpolation fraction is mu_j = bits 31 to 22 of p_j, a 10-bit value u_j from 0 to 1023. The carry c is not added to O_j.
 
-For the specified rates the defaults are S = 3 x 2^32 + 0x851EB851, M = 25, K = 23 for band A (4r = 88/25) and S = 3 x 2^32 + 0x47AE147A, M = 25, K = 22 for band B (4r = 82/25). The position is then exact every 25 cycles, and the band consumes exactly 352 and 328 samples every 100 cycles.
+For the 5.0 GS/s grid the defaults are S = 3 x 2^32 + 0x851EB851, M = 25, K = 23 for band A (4r = 88/25) and S = 3 x 2^32 + 0x47AE147A, M = 25, K = 22 for band B (4r = 82/25). The position is then exact every 25 cycles, and the band consumes exactly 352 and 328 samples every 100 cycles.
 
 Resampler
 ~~~~~~~~~
@@ -189,7 +227,7 @@ h = 0, 416, -813, -2090, 9045, 19652, 9045, -2090, -813, 416, 0 (sum 32768)
 - S(n) = L(n) + H(n)
 - out(n) = sat12(floor((S(n) + 65536) / 131072))
 
-The taps are a Hamming-windowed sinc with its cutoff at 0.3 of the output rate (1.5 GHz), scaled by 32768, rounded, and with the centre tap adjusted so that they sum to 32768 exactly. Other lengths from 11 to 23 taps follow the same rule, with the centre delay (TAPS - 1) / 2; 15 taps give 70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70. Before a band's first valid word the filter history holds zeros, because a band never starts within the first few cycles after a core reset.
+The taps are a Hamming-windowed sinc with its cutoff at 0.3 of the output rate (1.5 GHz at 5.0 GS/s, 1.65 GHz at 5.5 GS/s), scaled by 32768, rounded, and with the centre tap adjusted so that they sum to 32768 exactly. Other lengths from 11 to 23 taps follow the same rule, with the centre delay (TAPS - 1) / 2; 15 taps give 70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70. Before a band's first valid word the filter history holds zeros, because a band never starts within the first few cycles after a core reset.
 
 sat12 limits to -2048 to 2047. One output LSB is a quarter of an input LSB, so a full-scale input of one band is close to full scale at the output, and the interpolator's overshoot or the sum of both bands near the crossover saturates. The ADC levels must leave that headroom. From release 1.1 the sticky flag ``OUT_CLIP`` in ``STATUS`` shows that sat12 has limited a valid word. The word of cycle t is valid if band A's or band B's word of cycle t was valid, and carries band A's marker. ``out_data`` is 0 in every cycle in which ``out_valid`` is 0. A band that is stopped adds zero, so the output keeps running on the other band.
 

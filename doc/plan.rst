@@ -293,7 +293,7 @@ At 727.3 ps a stage has 552 ps for logic and wires, and synthesis maps the core 
 Speed grade 1.375 GHz
 ---------------------
 
-Release 3.0 is a faster grade of the same block for the digitizer's 5.5 GS/s part. The output grid is 10% faster, and both ADCs keep their rates, so the core runs at 1.375 GHz (727.3 ps), still a quarter of the output rate. Function, register map, pins, outline, macro placement and LEF abstract stay release 2.0's. The grade is built in two steps. The first gives the bench the grade's rates and writes this plan while the RTL stays release 2.0's. The second changes RTL and layout against that bench and releases 3.0.
+Release 3.0 is a faster grade of the same block for the digitizer's 5.5 GS/s part. The output grid is 10% faster, and both ADCs keep their rates, so the core runs at 1.375 GHz (727.3 ps), still a quarter of the output rate. Function, register map, pins, outline, macro placement and LEF abstract stay release 2.0's. The grade was built in two steps. The first gave the bench the grade's rates and wrote this plan while the RTL stayed release 2.0's. The second brought the grade's period into the constraints and synthesis, built the layout against that bench and released 3.0. The plan held as written: no unit fell below its trigger, so no fallback was taken (see Outcome at the end of this section).
 
 Targets
 ~~~~~~~
@@ -474,7 +474,7 @@ The pipeline keeps its depth, so every latency inside the block stays release 2.
      - 49 cycles, 39.2 ns (``TB_RELEASE`` = 50 of 100)
      - 62 cycles, 45.1 ns (``TB_RELEASE`` = 55 of 110), measured by the bench's grade test at 9 starts
 
-The marker latency is whatever the release point makes it. What the specification asks is that it be the same after every reset, and the grade test shows that at the grade's rates (spread 0 over 9 starts). At 55 of 110 the bands arm at counts 25 and 31 and start 13 and 10 words after their marked words. The release rule is stated in words and does not change: a band must start fewer than 32 words after its marked word was written. Integration chooses ``TB_RELEASE`` for the chip's marker phase as before, and the arming count and ``ARM_NEAR_x`` tell it where each band armed. The interface note will gain the grade's core clock, timebase period and the grade test's configuration as an example, and the integration notes the grade's latencies, the crossover's consequences and the power.
+The marker latency is whatever the release point makes it. What the specification asks is that it be the same after every reset, and the grade test shows that at the grade's rates (spread 0 over 9 starts). At 55 of 110 the bands arm at counts 25 and 31 and start 13 and 10 words after their marked words. The release rule is stated in words and does not change: a band must start fewer than 32 words after its marked word was written. Integration chooses ``TB_RELEASE`` for the chip's marker phase as before, and the arming count and ``ARM_NEAR_x`` tell it where each band armed. The interface note gives both operating points with their settings and latencies, and the integration notes give the grade's latencies, the crossover's consequences and the power.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
@@ -498,7 +498,7 @@ The trees and what the tree builder is given stay release 2.0's: one ``core_clk`
 Floorplan, size and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline, pins, macro placement, power grid and placement guidance stay release 2.0's, and no path of the trials asks for a change: every failing path of run 19 and every near path of the trials lies inside one unit with under 7 ps of wire. Synthesis at the grade's period adds cells: 58,486 in trial 1 and 60,392 in trial 4 with the mapping margin, a starting utilization of 53.4% against the floorplan's ceiling of 56%, and 57% after routing against about 60%, where the legalizer starts to move cells far. The fallback stages above would add at most about 480 (Farrow), 80 (mixer), 500 (phase) and 40 (timebase) registers and their hold cells, together about 2.2 points, and stay under the ceiling with trial 4's netlist (55.6%), though with little left. After routing the density would then be about 59%. The crossover's product registers (2.8 points) fit only in place of the mapping margin. The size estimate becomes about 60,400 synthesized cells and 69,300 placed instances (trial 4), inside the ceiling of 100,000.
+The outline, pins, macro placement, power grid and placement guidance stay release 2.0's, and no path of the trials asks for a change: every failing path of run 19 and every near path of the trials lies inside one unit with under 7 ps of wire. Synthesis at the grade's period adds cells: 58,486 in trial 1 and 60,392 in trial 4 with the mapping margin, a starting utilization of 53.4% against the floorplan's ceiling of 56%, and 57% after routing against about 60%, where the legalizer starts to move cells far. The fallback stages above would add at most about 480 (Farrow), 80 (mixer), 500 (phase) and 40 (timebase) registers and their hold cells, together about 2.2 points, and stay under the ceiling with trial 4's netlist (55.6%), though with little left. After routing the density would then be about 59%. The crossover's product registers (2.8 points) fit only in place of the mapping margin. The size estimate becomes about 60,400 synthesized cells and 69,300 placed instances (trial 4), inside the ceiling of 100,000. The floorplan check had held the placed design to 52 +/- 2% since release 1.0. For the grade it holds the placed utilization between 50% and the ceiling of 56%, because the outline is fixed and the faster mapping is expected to start above 52%.
 
 Hold at FF kept +1.7 to +7.9 ps in the four trials (+4.6 ps in trial 4) after the flow's hold repair, on scan-input and register paths whose hold does not depend on the period, so that repair serves unchanged. The plan adds no register. The fallbacks do add short paths: the phase unit's plain register (about 100 bits a band) and the Farrow stage's pass-through of ``u``, the later branch words, valid and marker (about 30 bits a unit) go register to register with no logic, and with up to 35 ps of leaf skew and 10 ps of hold uncertainty at FF most of them will take a delay cell. We count one BUFx2 (about 0.06 um2) for each, about 450 cells or 0.13 points, in the figures above.
 
@@ -566,4 +566,11 @@ The merged output is the low-pass of band A plus the complement of band B, which
 - band A's content from 1.94 to 2.2 GHz has images at 4.4 GHz minus its frequency, 2.2 to 2.46 GHz, where the low-pass passes them only 22 to 40 dB down, against 40 dB and more at 5.0 GS/s.
 - an anti-alias filter on band A that cuts below 2.2 GHz removes content that the low-pass still weights at -12.6 to -22 dB. Where band A is cut entirely the output is the complement alone, 2.3 dB low at 1.94 GHz.
 
-Release 3.0 keeps the function, so the crossover keeps its taps and its cutoff of 0.3 of the output rate. The integration notes of release 3.0 will state the band from 1.94 to 2.46 GHz as degraded by these amounts and what the chip's band split must do. A flat response at 5.5 GS/s would need the cutoff held at 1.5 GHz (0.273 of the output rate) with 13 taps, a change of function that this release does not make. The re-mix frequency stays a multiple of 12.5 MHz, which makes whole turns in the 80 ns timebase period of both grades.
+Release 3.0 keeps the function, so the crossover keeps its taps and its cutoff of 0.3 of the output rate. The integration notes of release 3.0 state the band from 1.94 to 2.46 GHz as degraded by these amounts and what the chip's band split must do. A flat response at 5.5 GS/s would need the cutoff held at 1.5 GHz (0.273 of the output rate) with 13 taps, a change of function that this release does not make. The re-mix frequency stays a multiple of 12.5 MHz, which makes whole turns in the 80 ns timebase period of both grades.
+
+Outcome
+~~~~~~~
+
+Release 3.0 was built as planned (runs 24 and 25, ``runs/run24_grade_layout.rst``). Synthesis mapped ``core_clk`` at 691 ps into 60,392 cells, and the layout kept +13.9 ps of setup at SS and +6.7 ps of hold at FF by the sign-off, with no failing endpoint at SS, TT or FF. Every unit stayed above its trigger: the crossover at +13.8 ps (the least, as expected), the mixer at +23.0 ps, the Farrow units at +23.5 ps, the phase units' output positions at +29.6 ps, the timebase's arming flag at +34.1 ps and the loop at +45.4 / +46.0 ps. No fallback was taken, so the RTL, the pipeline and every latency are release 2.0's, and SLVT stays at 0.01%. Power at the grade's workload is 103.43 mW against the estimate of about 102 mW and trial 4's 103.59 mW.
+
+Two things of the layout changed on the way, neither in the plan. The denser placement let legalization push snapshot RAM 1's two clock gates 8 um from their pins, so the gates are now held on a legal site by their pins, and the placed utilization (54.1%) left the floorplan check's old band of 52 +/- 2%, which now ends at the ceiling. The same layout timed at 800 ps keeps +89.2 ps of setup at SS, so the block also serves the 5.0 GS/s grid.

@@ -1,6 +1,29 @@
 Releases
 ========
 
+3.0
+---
+
+Release 3.0 is the 1.375 GHz grade of the block, for the digitizer's 5.5 GS/s part: ``core_clk`` at 727.3 ps (8000/11 ps), both ADCs at their present rates. It is release 2.0's RTL, synthesized and laid out again for the shorter period, and the same block still runs the 5.0 GS/s grid at 800 ps. Ports, pins, outline, macro placement, register map and the latencies in core cycles are release 2.0's, and the LEF abstract is byte for byte release 1.1's. It was built from an empty build folder at commit 3ba8383 (``git checkout 3ba8383``, then ``make release``), run 26 in ``runs/runs.rst``, which gave SIGNOFF PASS with the release bars (``SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels``: goals 7 of 7 with power at 103.43 mW against 112.0, rebuilt 7 of 7 with release 1.1's LEF abstract, faults 7 of 7, record 23 of 23), with both equivalence proofs, the scan shift simulation and the project's own checks passing. Setup is +13.9 ps at SS and hold +6.7 ps at FF.
+
+What it holds:
+
+- The functional constraints at 727.3 ps, with the seven one-period bounds on the crossings and resets following the period through one variable (``core_period``). No exception was added; the sign-off counts 18 exceptions on 660 endpoints, as in release 2.0.
+- Synthesis mapping ``core_clk`` at 691 ps from a copy of those constraints, which gives adders near the limit a faster mapping (60,392 cells against 55,604).
+- A new layout from the same scripts, floorplan, pins and power grid. The memory clock gates are now held on a legal site by their pins during legalization.
+- Sign-off goals on the period (0.7273 ns), the grade's throughput and marker-latency spread, and power at most 112.0 mW at the grade's workload, which is the grade test run alone at 727.3 ps (``+test=grade``) over its steady window.
+- Views at 727.3 ps in ``views/``: Liberty at SS and FF and the plain constraints of both modes.
+
+No unit fell below the plan's trigger, so none of the plan's fallbacks was taken: no SLVT cone, no added stage and no RTL change.
+
+Known and left open: as release 2.0, and
+
+- At 5.5 GS/s the crossover is 22 dB down at band A's Nyquist frequency, so the band from 1.94 to 2.46 GHz is degraded (integration notes, Crossover at 5.5 GS/s).
+- Power with both delays at 2 or more (about 110.8 mW) is an estimate: no run of the locked bench sets the delays at the grade's rates. Band A resets, the delays, snapshots and the clip flag are not run at the grade's rates.
+- The placed utilization is 54.1%, above the 52 +/- 2% of releases 1.0 to 2.0 and under the 56% ceiling, in the outline fixed at RTL freeze.
+- The bench's clock check finds ``core_clk``'s 0.7273 ns only in the run ``cases,grade``, whose mean is 0.7332 ns, 1.4 ps inside its 1% (verification note).
+- The plain constraints and Liberty models move against release 2.0's (integration notes, Release 3.0), and the scan chains are stitched again, so patterns must be generated again.
+
 2.0
 ---
 

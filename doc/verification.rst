@@ -329,13 +329,11 @@ The bench marks an ADC word 16.3 ns (band A) and 20.15 ns (band B) after a sync 
 Where the test runs
 ~~~~~~~~~~~~~~~~~~~
 
-All twelve runs that the sign-off command allows are taken, so ``grade`` runs after ``cases`` in one simulation (``+test=cases,grade``). We chose ``cases`` because of the sign-off's power check, which will take this run as its workload once the functional constraints are at 727.3 ps:
+All twelve runs that the sign-off command allows are taken, so ``grade`` runs after ``cases`` in one simulation (``+test=cases,grade``). The tests of the bench are written to start from a fresh simulation, and only ``resets,out_clip`` and ``cases,grade`` are built to follow one another: ``cases`` followed by ``arm_near``, ``offset``, ``ring``, ``apply`` or ``rates``, and eight other pairs that we tried (among them ``ring,apply``, ``delay,snapshot`` and ``rates,offset``), all failed on a core reset that the second test does not expect (``out_valid 1 during core reset``). So no other test can share a run, and ``grade`` cannot have a run of its own among the twelve.
 
-- The power check does not take the core period from the window. The sign-off's clock probe keeps one running mean over every cycle of the run that lies within 20% of the mean so far, so 800 ps and 727 ps cycles are averaged together, and the mean must lie within 1% of 727.3 ps (at most 734.6 ps). The 800 ps cycles must therefore be fewer than about a ninth of the 727 ps cycles, and the first test must be short.
-- ``cases`` is the shortest run whose clocks all stay at their specified periods (2,347 core cycles). ``rates`` is shorter, but its ``fclk_a`` at 1.600 ns would pull the mean of ``fclk_a`` below 0.99 x 1.818 ns, and a clock faster than the constraints fails the power check. ``buffer_faults`` raises ``fclk_b`` the same way, and ``workload`` stays the power run of the 5.0 GS/s grid.
-- ``cases`` only checks data and does not touch the ring, so nothing that it leaves behind can reach the grade.
+The sign-off's power check therefore runs the grade alone. Its workload is the plusargs ``test=grade``, which is not one of the twelve runs: the bench then takes the grade's rate plan from its first edge, so ``core_clk`` runs at 80000/110 ps for the whole run, and the check reads 0.72727 ns against the constraints' 0.7273 ns. The window is the one that the run prints (``grade_window_from_ns`` 1,058.5 ns to ``grade_window_to_ns`` 17,058.5 ns), 22,000 core cycles of sustained traffic at 5.5 GS/s with both delays at 0.
 
-The grade is long for the same reason: 26,634 core cycles at 727.27 ps against 2,362 at 800 ps, which gives 0.733197 ns for ``core_clk`` over the run in the probe's own line (``SIGNOFF clock core_clk``). That is 1.4 ps inside the limit, so the grade must not be shortened, and the 800 ps part of the run must not grow by more than about 600 cycles.
+The run ``cases,grade`` stays in the list for the bench, gate-level and mutant checks, and for the grade's figures of the sign-off configuration (``bench_grade_output_samples_per_cycle``, ``bench_grade_marker_latency_spread_cycles``). The bench check asks that some run applies ``core_clk``'s period from ``design.json`` (0.7273 ns) within 1%. Only this run does, at a mean of 0.733197 ns (0.81%), because its first 2,362 cycles of ``cases`` run at 800 ps. The mean is taken over every cycle of the run that lies within 20% of the mean so far, so 800 ps and 727 ps cycles are averaged together. The margin to the 1% limit (734.6 ps) is 1.4 ps, which about 600 more cycles at 800 ps before the grade part, or a grade part some 5,500 cycles shorter, would use up. The bench is locked, so neither can change in this release.
 
 ``cases`` and ``rates`` used to set up their case files and clock periods only when the whole ``+test`` value matched their name. The set-up now follows the first test of the list, so ``cases`` still runs exactly as before.
 
@@ -457,8 +455,9 @@ Not checked
 ~~~~~~~~~~~
 
 - ``signoff run signoff/loughrea_brc.toml --only lock,design,bench,coverage,mutants,gatesim`` then passed on release 2.0's RTL, its synthesized netlist and its final netlist (run 19, whose DEF equals release 2.0's): gatesim 24 of 24 items, mutants 28 of 30 and 18 of 20 with the same four survivors, coverage 99.3% / 97.1% (``runs/excerpts/function_run19.txt``).
-- The power check was run once with this run as its workload, on the layout of a trial of the grade with the functional constraints at 727.3 ps (run 23, the plan's power section), and accepted the run's ``core_clk``. ``design.json`` and the constraints of the repository still give 0.8 ns, so the bench check still compares ``core_clk`` with 0.8 ns, and the sign-off configuration still takes ``workload`` for power.
-- The probe's mean for the run leaves 1.4 ps of the 1% limit. It was read from the RTL run only, and the netlist runs the same cycles.
+- With ``design.json`` at 0.7273 ns, the sign-off run of release 3.0's layout (run 25) passed bench (18 of 18 items, ``core_clk`` applied at 0.7332 and 0.8 ns), gatesim (24 of 24 on the netlists synthesized and laid out for 727.3 ps), mutants (28 of 30 and 18 of 20, survivors 14, 17, 95 and 107 as before) and coverage (99.3% / 97.1%), and its goals on ``bench_grade_output_samples_per_cycle`` (4) and ``bench_grade_marker_latency_spread_cycles`` (0).
+- In step one the power check was run once with ``cases,grade`` as its workload, on the layout of trial 4 (run 23), and accepted the run's mean of 0.7332 ns. For release 3.0 the workload is ``test=grade`` alone, which gave the same 103.59 mW on that layout, with ``core_clk`` read at 0.72727 ns.
+- The mean of ``cases,grade``, 1.4 ps inside the bench check's 1%, was read from the RTL run only, and the netlist runs the same cycles.
 - The grade runs at one set of ADC phases and one release point. A release within 3 counts of arming is covered only at 100 and 400 counts (``arm_near``).
 - Band A resets, the alignment delays, snapshots and the clip flag were not run at the grade's rates. Band B's only reset there is the one that restarts the NCO.
 - The bench's model and its start prediction were written for the 5.0 GS/s grid and only generalised where the grade needs them. The ``resets`` test still asserts its first reset on a core edge, which both builds order the same way today.

@@ -271,3 +271,36 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,392
      - 11,980 with macros (flow)
+   * - 24
+     - 391dd92 without its placement change (commits 25684b5 and 8f0a5ec), 8 threads
+     - release 3.0's first layout: functional constraints at 727.3 ps, synthesis at 691 ps; the sign-off failed on the power workload's name, the floorplan check's utilization band and two displaced memory clock gates; record ``run24_grade_layout.rst``
+     - GDS, sign-off
+     - +16.5 (727.3 ps, sign-off extraction)
+     - 0
+     - +0.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,392
+     - 11,975 with macros (flow)
+   * - 25
+     - 391dd92, 8 threads
+     - run 24 from placement with the memory clock gates held by their pins; ``make record``; record ``run24_grade_layout.rst``
+     - GDS, sign-off (SIGNOFF PASS, 30 checks)
+     - +13.9 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0
+     - 60,392
+     - 10,119 (sign-off)
+   * - 26
+     - 3ba8383, fresh clone, empty build folder, 8 threads
+     - release 3.0's release run (``make release``); DEF equal to run 25's; record ``run26_release.rst``
+     - GDS, sign-off with the release bars (SIGNOFF PASS, 31 checks)
+     - +13.9 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0
+     - 60,392
+     - 10,119 (sign-off)
