@@ -215,7 +215,7 @@ Release 3.0 is the block's 1.375 GHz grade for the digitizer's 5.5 GS/s part: re
 - The chip's PLL runs ``core_clk`` at 8000/11 ps on the 5.5 GS/s part, with the settings of the interface note's operating points. The same block runs the 5.0 GS/s grid at 800 ps with the register defaults, and keeps +89.2 ps of setup at SS there (the layout timed at 800 ps, run 25).
 - The Liberty models and plain constraints in ``views/`` are written at 727.3 ps: the core clock and the seven one-period bounds on the crossings and resets are at 727.3 ps. The ADC inputs do not move against release 2.0's views. The core ports move by up to 6.6 ps at the inputs and 6.9 ps at ``out_*`` at SS in functional mode, the ring ports by up to 26.5 ps at the inputs and 40.7 ps at the outputs (against budgets of 5 ns), and the scan outputs by up to 32.5 ps in shift mode, because the trees of the new layout differ. A top timed at 800 ps must edit the period and those bounds, or use the project's constraints with ``core_period`` set to 800.
 - The scan chains are stitched again by location for the new netlist, with release 2.0's chain lengths. Test patterns must be generated again.
-- Power is 103.4 mW at the grade's workload (both delays at 0), against 93.5 mW for release 2.0 at 5.0 GS/s. With both delays at 2 or more, the delay-line reads run on every cycle and add about 7.4 mW (release 2.0's 6.72 mW for them, scaled by the clock ratio), about 110.8 mW. That figure is an estimate, because no run of the locked bench sets the delays at the grade's rates. The supply section gives the drop of each feed at 103.4 mW.
+- Power is 103.4 mW at the grade's workload (both delays at 0), against 93.5 mW for release 2.0 at 5.0 GS/s. At 5.0 GS/s release 3.0 draws 95.2 mW on the 5.0 GS/s workload (the sign-off's power check alone, with the functional constraints at 800 ps in a copy outside the repository), 1.7 mW more than release 2.0 for its faster-mapped logic. With both delays at 2 or more, the delay-line reads run on every cycle and add about 7.4 mW (release 2.0's 6.72 mW for them, scaled by the clock ratio), about 110.8 mW. That figure is an estimate, because no run of the locked bench sets the delays at the grade's rates. The supply section gives the drop of each feed at 103.4 mW.
 - The latencies are in the interface note's operating points: 27 core cycles (19.6 ns) from the elastic-buffer read to the east pins, and an ADC marker to output marker latency set by the release point, 62 cycles (45.1 ns) at ``TB_RELEASE`` 55 of 110.
 
 Crossover at 5.5 GS/s

@@ -144,6 +144,12 @@ One layout serves two output rates. Release 3.0 is signed off with ``core_clk`` 
    * - crossover cutoff, 0.3 of the output rate
      - 1.5 GHz
      - 1.65 GHz
+   * - setup slack at SS of release 3.0's layout (run 25)
+     - +89.2 ps (``make grade-budget GRADE_PERIOD=800``)
+     - +13.9 ps (sign-off)
+   * - power of release 3.0 at the bench's sustained run (TT, delays 0)
+     - 95.2 mW (``+test=workload``)
+     - 103.4 mW (``+test=grade``)
 
 The marker latency is set by the release point and by the phase of the markers to ``timebase_sync``, so it differs between the two points and is constant over resets at each. A re-mix frequency that is a multiple of 12.5 MHz makes whole turns in the 80 ns timebase period at both points. At 5.5 GS/s a re-mix step with ``NCO_MOD_M`` = 55 serves (400 MHz is ``NCO_STEP`` = 0x4A7904 with ``NCO_MOD_K`` = 36). The response of the crossover at 5.5 GS/s, and the band that it degrades there, are given in the integration notes.
 
