@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -49,7 +49,7 @@ SCAN_FILES  = $(if $(filter 1,$(SCAN_STITCH)),flow/scan_swap.tcl flow/scan_stitc
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) tools/flow.mk,$(TOP)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
 $(eval $(call stamp,pdn,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
-$(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
+$(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
 $(eval $(call stamp,cts,$(PNR_DIR)/3_place.odb flow/cts.tcl flow/shift_hold.tcl $(SDC_SHIFT) $(FLOW_COMMON),))
 $(eval $(call stamp,route,$(PNR_DIR)/4_cts.odb flow/route.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,finish,$(PNR_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py $(FLOW_COMMON),))
@@ -236,7 +236,7 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: parasitics lane-skew clock-checks latency xcheck floorplan-check unit
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit
 
 # The flow's extraction must equal the sign-off run's, date line aside.
 parasitics: $(SPEF_FINAL)
@@ -264,6 +264,16 @@ xcheck: $(PNR_DIR)/6_final.gds
 
 floorplan-check: $(CHECK_DB)
 	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --chains $(SCAN_CHAINS)
+
+# Spare cells of the final layout against the placement stage's record of them
+SPARE_DEF ?= $(PNR_DIR)/6_final.def
+spare-check: $(CHECK_DB)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spares.py $(SPARE_DEF) --record $(PNR_DIR)/spares.txt
+
+# The worst functional hold into a scan input, the Liberty check that the timer takes for it, and the same
+# check with the timer's condition-default checks off
+scan-in-hold: $(CHECK_DB) $(SPEF_FINAL)
+	$(call run_check_script,scripts/scan_in_hold.tcl,scan_in_hold,SCAN_HOLD_DB=$(abspath $(CHECK_DB)) SCAN_HOLD_SPEF=$(abspath $(SPEF_FAST)))
 
 # HAND-OFF VIEWS
 # From the final database and the sign-off run's parasitics: database, DEF, GDS, LEF abstract, netlist, SPEF,

@@ -91,6 +91,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# Islands of spare cells for later metal-only changes, on legal sites and held there, before repair and
+# legalization so that both work round them.
+source $flow_dir/spares.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

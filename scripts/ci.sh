@@ -29,6 +29,7 @@ step flow make ci-flow
 step equivalence make equiv
 step early signoff run signoff/loughrea_brc.toml --early build/pnr/3_place.def --out build/signoff/ci-early
 step floorplan python3 scripts/check_floorplan.py build/pnr/3_place.def --chains build/pnr/scan_chains.txt
+step spares python3 scripts/check_spares.py build/pnr/3_place.def --record build/pnr/spares.txt
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -103,6 +103,14 @@ command = "make -o build/pnr/6_final.gds scan-sim"
 says = "SCAN SHIFT FAIL"
 needs = ["build/pnr/6_final.v"]
 
+# A spare gate pushed one site aside after its placement, as a legalizer or a resizer could do
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/move_macro.py spare_3_2_nand2_0 0.216 0 --def_file build/pnr/6_final.def"
+command = "make -o build/pnr/6_final.odb spare-check"
+says = "spare_3_2_nand2_0: moved"
+needs = ["build/pnr/6_final.def", "build/pnr/6_final.odb", "build/pnr/spares.txt"]
+
 # Without the fault, make finds the floorplan current and runs nothing. The guard's pass on the signed-off
 # netlist is in the floorplan stage's own log.
 [[fault]]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Move one macro of the placed DEF by a distance that is off the macro grid."""
+"""Move one instance of a DEF by a given distance."""
 import argparse
 import re
 import sys
