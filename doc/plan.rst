@@ -574,3 +574,121 @@ Outcome
 Release 3.0 was built as planned (runs 24 and 25, ``runs/run24_grade_layout.rst``). Synthesis mapped ``core_clk`` at 691 ps into 60,392 cells, and the layout kept +13.9 ps of setup at SS and +6.7 ps of hold at FF by the sign-off, with no failing endpoint at SS, TT or FF. Every unit stayed above its trigger: the crossover at +13.8 ps (the least, as expected), the mixer at +23.0 ps, the Farrow units at +23.5 ps, the phase units' output positions at +29.6 ps, the timebase's arming flag at +34.1 ps and the loop at +45.4 / +46.0 ps. No fallback was taken, so the RTL, the pipeline and every latency are release 2.0's, and SLVT stays at 0.01%. Power at the grade's workload is 103.43 mW against the estimate of about 102 mW and trial 4's 103.59 mW.
 
 Two things of the layout changed on the way, neither in the plan. The denser placement let legalization push snapshot RAM 1's two clock gates 8 um from their pins, so the gates are now held on a legal site by their pins, and the placed utilization (54.1%) left the floorplan check's old band of 52 +/- 2%, which now ends at the ceiling. The same layout timed at 800 ps keeps +89.2 ps of setup at SS, so the block also serves the 5.0 GS/s grid.
+
+Spare cells and the metal-only boundary
+---------------------------------------
+
+Release 3.1 is release 3.0's RTL, function, outline, pins, macro placement and constraints in a new layout that carries spare cells. Its base masks can then go to the fab before the function is final, and a later fix changes only the metal and via masks. Release 3.1 is the base that such a change is judged against.
+
+Base and metal layers
+~~~~~~~~~~~~~~~~~~~~~
+
+An ASAP7 standard cell draws its own wells, fins, gates and gate cuts, active, selects and threshold implants (LVT, RVT, SLVT), the local interconnect to source, drain and gate (LISD, LIG), V0 and its first metal (M1), which holds its pins and internal wiring. The row's rails lie on M1 and M2. The router uses M2 to M7 for signals (M4 to M7 for clocks), and M8 and M9 carry the supply mesh. V1 is the first cut that the router draws.
+
+- The base is everything up to and including M1: the cells, their places and orientations, fill and decap, and every shape on M1. A cell's function and drive are set there, so a spare can only be used as it was placed.
+- A metal-only change may change V1 and every layer above it. Every connection between cells is made there, so a spare's inputs can be cut from their tie and joined to new nets by V1 and M2 alone. M1 carries no routing in this flow, so freezing it costs no routing freedom.
+
+The sign-off's frozen check judges a metal-only change of this base with:
+
+::
+
+    [frozen]
+    start = "release 3.1's routed DEF"
+    keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+    layers = ["M1"]
+    reason = "metal-only change: cells, places and M1 are release 3.1's base masks"
+
+``base_layers`` holds the same cells in the same places, fill included, and ``layers`` holds every wire, via and fill shape on M1. The netlist, the clock tree and the wiring above M1 are left free, because using a spare changes all three.
+
+Mix of an island
+~~~~~~~~~~~~~~~~
+
+Every island holds the same 19 cells, all of masters that the design itself uses, on three rows of 3.19 um (2.49 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - count
+     - reason
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - every register of the design. A status bit takes one, a two-stage synchronizer two.
+   * - reset flop
+     - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 1
+     - the reset synchronizers' flop, for a new stage that must reset asynchronously
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - decodes, gated terms, synchronous clears
+   * - inverter
+     - ``INVx1_ASAP7_75t_R`` (2), ``INVx2_ASAP7_75t_L`` (1)
+     - 3
+     - polarity, the scan flop's inverting output, and a pair as a delay
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R`` (2), ``BUFx4_ASAP7_75t_R`` (1)
+     - 3
+     - BUFx2 is the flow's hold cell. BUFx4 drives a longer net for setup.
+   * - XOR2, XNOR2
+     - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - a compare or a controlled inversion
+   * - AND-OR
+     - ``AO21x1_ASAP7_75t_L``, ``AO22x1_ASAP7_75t_L``
+     - 1 each
+     - a set-or-hold term, a 2:1 mux with an inverter on the select
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - the island's inputs
+
+The mix is sized against the fixes that such a block usually needs after its base is taped out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - cells
+   * - a new sticky status bit, set and cleared in the core domain, read by the ring
+     - in the core: one scan flop, NOR2 (q and not clear, from the flop's inverting output) and AO22 (set or hold, each term gated by the domain's synchronized reset). By the ring: two scan flops as the synchronizer and an AO21 onto a free bit of the status read data. Two islands.
+   * - a changed decode or field in the ring domain
+     - a decode: one to three of NAND2, NOR2, INV, XOR2. A new field bit: one scan flop, AO22 as the write mux, two inverters, an AO21 into the read data. One island by the ring.
+   * - an inversion or a gated term in a datapath control
+     - an inverter, or a NAND2, NOR2 or AO21 in series with the control net. The nearest island.
+   * - setup or hold buffers
+     - up to two BUFx2 for hold, a BUFx4 to split a long net, and two inverters as a further delay. The nearest island, or its neighbours.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The islands stand on a regular grid of 8 columns by 5 rows over the core, 40 islands of 21.28 x 24.62 um, each centred in its cell of the grid. An island whose place falls on a macro's halo (2.0 um plus 0.5 um), within 3.0 um of a memory clock gate or within 1.0 um of a capture column is moved to the nearest place where it fits, on legal sites of three whole rows and clear of taps. The first column lies in the receivers' channel by the west edge, between the capture columns and the elastic-buffer macros, and the top row runs along the north edge by the ring. Every unit's region holds at least one island, and the islands between the snapshot macros serve the crossovers and the ring.
+
+The reach figure holds every register of the design within 25 um (centre to centre, Manhattan) of a spare flop and within 25 um of the 14 spare gates of at least one island. A 25 um wire on M2 and M3 costs a few ps at SS, well inside the margin that a fix needs anyway. The grid gives at most about 23 um for a register at a cell's corner, and the moved islands add some.
+
+The 40 islands hold 760 cells: 120 flops, 560 gates and 80 ties, 99.7 um2. That is 1.04% of release 3.0's standard-cell area (9,628 um2 placed), and raises the starting utilization from 53.4% to 53.9% against the ceiling of 56%.
+
+Connections
+~~~~~~~~~~~
+
+- Every input of an island is tied through the island's own ``TIELOx1`` (36 pins on a net of a few um), except the reset flop's SETN, which goes to the ``TIEHIx1``. The reset flop therefore rests in reset, and no spare has a floating input. Outputs are left open.
+- The spare flops' clock pins are tied low, so a spare flop belongs to no clock domain until a change gives it one, adds no load to a tree and draws no clock power. A fix that uses one joins its clock pin to the nearest leaf net of its domain. That adds one sink to a leaf buffer that drives 20 to 30, about 1 fF and a short wire, so the leaf's arrival moves by 1 to 3 ps, and the change's own sign-off times the new flop and the leaf's other flops with it. A spare on the tree would have fixed every island's domain in advance, which the receivers' and the ring's islands cannot know.
+- The spare flops are on no scan chain. A fix's flop either stays off the chains, so that its faults are untested and the change's coverage figure says so, or, for a scan flop, is spliced into the nearest chain of its domain by metal (scan input from the chain's previous flop, output to the next, SE to the ``scan_en`` tree), which lengthens that chain by one and needs new patterns. The reset flop has no scan input and stays off the chains, as the reset synchronizers do.
+- Every spare is named ``spare_<column>_<row>_<cell>`` (for example ``spare_3_4_nand2_0``, column 0 at the west edge and row 0 at the south edge), and its tie nets ``spare_<column>_<row>_lo`` and ``_hi``. A change lists the spares that it used by these names.
+
+Cost and how the flow keeps them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Area 99.7 um2, utilization +0.5 points, and leakage of 760 small cells, a few uW at TT. The inputs are static and the clocks tied, so there is no dynamic power. Routing adds 80 tie nets of a few um.
+- The risk to release 3.0's +13.9 ps of setup at SS is the room that the islands take from the placement around them. The islands hold their sites while the legalizer moves their neighbours, as the memory clock gates do, by at most the island's size. The worst paths of release 3.0 lie inside units with under 5 ps of wire, so we expect no more than a few ps of change, and the placement stage is judged as release 3.0's was.
+- The islands are inserted by ``flow/spares.tcl`` right after global placement, ahead of repair and legalization. Their cells are placed FIRM, so the legalizer, the detailed placer, mirroring and the tree builder's legalization leave them. The gates, ties and tie nets are set do-not-touch, so that repair neither sizes nor buffers them. The flops are left free of do-not-touch, because the tree builder stops on a do-not-touch flop, and with their clocks, data and scan pins tied no repair has a path through them. The stage writes a record of every spare's master, place and orientation.
+- ``scripts/check_spares.py`` reads the final DEF against that record and fails on a spare that is missing, moved, resized or swapped, an input that is not on its island's tie, a driven output, a name outside the scheme, an island inside a keep-out, or a register beyond the reach figure. ``make checks`` runs it on the routed layout, and CI on the placed one.
+
+Functional hold at scan inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's worst functional hold at FF, +6.7 ps, is the path from ``scan_in[16]`` through its port buffer (``input201``) into the SI pin of ``u_xover_a.words[2][21]$_DFF_P_``, an ``SDFHx1_ASAP7_75t_L`` at the head of chain 16. The functional constraints hold ``scan_en`` at 0, and all 11,191 SE pins of the design are at the constant 0 in that mode. The kit's Liberty gives the SI pin three hold checks: two with ``when : "(D * SE)"`` and ``when : "(!D * SE)"``, which the constant disables, and one with no condition, whose tables are the larger of the two at every entry. OpenSTA keeps such a condition-default check when its conditional siblings are disabled, and that is the one timed (library hold time 6.44 ps, slack +6.64 ps with release 3.0's parasitics). With ``sta_cond_default_arcs_enabled`` set to 0 the check disappears, and the worst functional hold becomes +11.0 ps (``u_xover_b.in_word[0][8]`` into ``in_word[1][8]``). The cell's next state with SE at 0 is D alone, so SI cannot change a flop in the functional mode.
+
+The path is therefore the analysis's pessimism, not the design's. The shift mode times the same pin with SE at 1, through the conditional checks and its own port budget, and kept +1,006.7 ps there. 7,571 of the 11,191 SI pins have a functional hold check below 20 ps at FF for the same reason. We change nothing and add no exception, so the functional checks at the scan inputs stay in the sign-off figures, where they can only understate the functional hold. ``scripts/scan_in_hold.tcl`` (``make scan-in-hold``) shows the path, the arc, the constant and the check with condition-default arcs off on any routed layout.
