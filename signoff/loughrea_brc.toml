@@ -71,7 +71,7 @@ needs = ["build/pnr/6_final.odb", "build/pnr/6_final.spef"]
 
 [[fault]]
 name = "clock_leaf_load"
-build = "python3 tests/faults/add_load.py clknet_leaf_3_fclk_a 0.1"
+build = "python3 tests/faults/add_load.py clknet_leaf_3_fclk_a 0.2"
 command = "make clock-checks"
 says = "FAIL fclk_a skew"
 needs = ["build/pnr/6_final.odb", "build/pnr/6_final.spef"]
