@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: metal-trial metal-trial-signoff metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -188,7 +188,7 @@ FORCE:
 # The floorplan picture in doc/ is generated from the final DEF; commit it with the run that made it.
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
-	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates'
+	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates' --mark '^spare_=spare cell islands'
 	cp $(PNR_DIR)/floorplan.png doc/layout.png
 
 # WORST PATHS
@@ -373,3 +373,45 @@ reset-latency:
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
+
+# METAL-ONLY TRIAL
+# A trial change on a copy of the final layout, in a build folder of its own and never released: two spare
+# inverters in series routed into one net of each clock domain, only the touched nets routed again. The
+# base masks are compared with the start's, and a copy with one spare swapped to another threshold voltage
+# must fail both that comparison and the sign-off's frozen check.
+METAL_TRIAL = $(BUILD)/metal_trial
+METAL_FAULT = $(METAL_TRIAL)/base_fault
+GDS_OF_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_OF_CELLS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+$(eval $(call stamp,metal-trial,$(PNR_DIR)/6_final.odb $(PNR_DIR)/spares.txt flow/metal_trial.tcl flow/def_nets.py flow/merge_gds.py $(SPEF_SLOW) $(SPEF_FAST) $(FLOW_COMMON),))
+
+metal-trial: $(METAL_TRIAL)/pnr/6_final.gds
+$(METAL_TRIAL)/pnr/6_final.gds: $(SPEF_FINAL) $(BUILD)/metal-trial.inputs.sha256
+	@rm -rf $(METAL_TRIAL) && mkdir -p $(METAL_TRIAL)/start $(METAL_TRIAL)/pnr
+	cp $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(PNR_DIR)/spares.txt $(METAL_TRIAL)/start/
+	$(call run_stage,metal_trial,metal_trial,TRIAL_START=$(abspath $(METAL_TRIAL)/start/6_final.odb) SPEF_SLOW=$(abspath $(SPEF_SLOW)) SPEF_FAST=$(abspath $(SPEF_FAST)) PNR_DIR=$(abspath $(METAL_TRIAL)/pnr))
+	@grep -E '^metal trial' $(BUILD)/logs/metal_trial.log
+	@FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spares.py $(METAL_TRIAL)/pnr/6_final.def --record $(METAL_TRIAL)/start/spares.txt > $(METAL_TRIAL)/spares.txt || true
+	@grep -E '^FAIL|^SPARES' $(METAL_TRIAL)/spares.txt
+	$(PYTHON_EXE) scripts/base_masks.py $(METAL_TRIAL)/start/6_final.gds $@ > $(METAL_TRIAL)/base_masks.txt
+	@tail -1 $(METAL_TRIAL)/base_masks.txt
+
+metal-trial-signoff: metal-trial
+	signoff run signoff/metal_trial.toml --only frozen,equiv,lvs,drc,slack -j $(SIDE_THREADS) -D layout=$(METAL_TRIAL)/pnr/6_final \
+	  -D trial_start=$(METAL_TRIAL)/start/6_final.def --out $(METAL_TRIAL)/signoff
+
+# Both checks must fail on the copy with a base-layer change.
+metal-trial-base-fault: metal-trial
+	@rm -rf $(METAL_FAULT) && mkdir -p $(METAL_FAULT)
+	python3 tests/faults/swap_master.py spare_4_4_inv_2 INVx2_ASAP7_75t_R $(METAL_TRIAL)/pnr/6_final.def $(METAL_FAULT)/6_final.def
+	klayout -zz -rd def=$(METAL_FAULT)/6_final.def -rd out=$(METAL_FAULT)/6_final.gds -rd top=$(TOP) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEF_OF_CELLS)" -rd gds="$(GDS_OF_CELLS)" \
+	  -rd allow_empty='fake.*' -r flow/merge_gds.py > $(METAL_FAULT)/merge.log 2>&1
+	@if $(PYTHON_EXE) scripts/base_masks.py $(METAL_TRIAL)/start/6_final.gds $(METAL_FAULT)/6_final.gds > $(METAL_FAULT)/base_masks.txt; \
+	  then echo "base masks: the swapped spare was not seen"; exit 1; fi
+	@grep -E '^FAIL|^BASE' $(METAL_FAULT)/base_masks.txt
+	@if signoff run signoff/metal_trial.toml --only frozen -D layout=$(METAL_FAULT)/6_final \
+	  -D trial_start=$(METAL_TRIAL)/start/6_final.def --out $(METAL_FAULT)/signoff > $(METAL_FAULT)/frozen.txt 2>&1; \
+	  then echo "frozen: the swapped spare was not seen"; exit 1; fi
+	@grep -E '^(FAIL|SIGNOFF)|fail ' $(METAL_FAULT)/frozen.txt

@@ -40,7 +40,7 @@ CLOCK_COLOUR = "#000000"
 CAPTURE_COLOUR = "#ff0000"
 MACRO_COLOUR = "#404040"
 STRAP_COLOUR = "#c8c8c8"
-MARK_COLOUR = "#ff00ff"
+MARK_COLOURS = ["#ff00ff", "#00d000"]
 PIN_GROUPS = [
     (r"^adc_a_|^fclk_a$", "#4f81bd", "band A bus"),
     (r"^adc_b_|^fclk_b$", "#9bbb59", "band B bus"),
@@ -155,7 +155,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--clock")
-    parser.add_argument("--mark", help="regular expression of instance names to ring, with a legend label after '='")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="regular expression of instance names to ring, with a legend label after '='; may repeat")
     args = parser.parse_args()
 
     lefs = list(PLATFORM.glob("asap7sc7p5t_28_*_1x_220121a.lef")) + [PLATFORM / f"{m}.lef" for m in MACRO_MASTERS]
@@ -183,9 +184,11 @@ def main():
     text_layer = new_layer()
     pin_layers = [new_layer() for _ in PIN_GROUPS]
     wire_layer = new_layer()
-    mark_layer = new_layer()
-    mark_pattern, mark_label = (args.mark.split("=", 1) + [""])[:2] if args.mark else (None, None)
-    marked = 0
+    marks = []
+    for number, mark_text in enumerate(args.mark):
+        pattern, label = (mark_text.split("=", 1) + [""])[:2]
+        marks.append({"pattern": pattern, "label": label, "layer": new_layer(),
+                      "colour": MARK_COLOURS[number % len(MARK_COLOURS)], "boxes": []})
 
     x0, y0, x1, y1 = design["die"]
     top.shapes(die_layer).insert(db.Box(x0, y0, x1, y1))
@@ -214,11 +217,9 @@ def main():
             continue
         kind = colour_of(name, master)
         counts[kind] = counts.get(kind, 0) + 1
-        # Marked cells get a ring 1.5 um outside their outline, since a single gate is below a pixel.
-        if mark_pattern and re.search(mark_pattern, name.replace("\\", "")):
-            ring = db.Region(box.enlarged(int(1.5 * dbu))) - db.Region(box.enlarged(int(1.0 * dbu)))
-            top.shapes(mark_layer).insert(ring)
-            marked += 1
+        for mark in marks:
+            if re.search(mark["pattern"], name.replace("\\", "")):
+                mark["boxes"].append(box)
         if kind == "capture":
             top.shapes(capture_layer).insert(box)
         elif kind == "clock":
@@ -227,6 +228,16 @@ def main():
             top.shapes(other_layer).insert(box)
         else:
             top.shapes(cell_layers[kind]).insert(box)
+
+    # MARKS
+    # Marked cells get a ring 1.5 um outside their outline, since a single gate is below a pixel. Cells that
+    # stand together, such as a spare island, share one ring.
+    for mark in marks:
+        if not mark["boxes"]:
+            sys.exit(f"floorplan picture: no instance matches {mark['pattern']}")
+        outer = db.Region([box.enlarged(int(1.5 * dbu)) for box in mark["boxes"]]).merged()
+        inner = db.Region([box.enlarged(int(1.0 * dbu)) for box in mark["boxes"]]).merged()
+        top.shapes(mark["layer"]).insert(outer - inner)
 
     # PINS
     # Pins are a few tens of nm wide: each is drawn as a mark 1.5 um deep in the die margin.
@@ -252,10 +263,7 @@ def main():
                (clock_layer, CLOCK_COLOUR, "clock buffers"), (macro_layer, MACRO_COLOUR, "register files"),
                (strap_layer, STRAP_COLOUR, "M8/M9 supply straps")]
     legend += [(pin_layers[i], colour, f"pins: {label}") for i, (_, colour, label) in enumerate(PIN_GROUPS)]
-    if mark_pattern:
-        if marked == 0:
-            sys.exit(f"floorplan picture: no instance matches {mark_pattern}")
-        legend.append((mark_layer, MARK_COLOUR, mark_label or mark_pattern))
+    legend += [(mark["layer"], mark["colour"], mark["label"] or mark["pattern"]) for mark in marks]
     step = int(5.5 * dbu)
     lx = x1 + int(6 * dbu)
     ly = y1 - step
@@ -273,7 +281,7 @@ def main():
                (macro_layer, {"colour": "#ffffff", "frame": MACRO_COLOUR, "dither": 0, "width": 3}),
                (text_layer, {"colour": "#000000"})]
     styles += [(pin_layers[i], {"colour": colour, "dither": 0}) for i, (_, colour, _) in enumerate(PIN_GROUPS)]
-    styles += [(mark_layer, {"colour": MARK_COLOUR, "dither": 0})]
+    styles += [(mark["layer"], {"colour": mark["colour"], "dither": 0}) for mark in marks]
 
     margin = int(3 * dbu)
     box = db.DBox(-3.0, -3.0, (x1 + 70 * dbu) / dbu, (y1 + margin) / dbu)

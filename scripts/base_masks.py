@@ -1,0 +1,70 @@
+import argparse
+import sys
+
+import klayout.db as db
+
+# LAYERS
+# GDS layer numbers of the metal masks that a metal-only change may redraw: V1 and M2 to M9 with their vias.
+# Every other layer (wells, fins, gates, active, selects, threshold implants, LIG, LISD, V0 and M1) is the
+# base, and its merged shapes must be the same in both layouts.
+METAL_LAYERS = {21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90, 95}
+TEXT_DATATYPES = {2, 3}
+
+
+def load(path):
+    layout = db.Layout()
+    layout.read(path)
+    if layout.top_cell() is None:
+        sys.exit(f"FAIL {path}: no top cell")
+    return layout
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start_gds")
+    parser.add_argument("changed_gds")
+    args = parser.parse_args()
+
+    start = load(args.start_gds)
+    changed = load(args.changed_gds)
+    if abs(start.dbu - changed.dbu) > 1e-12:
+        sys.exit(f"FAIL database units differ: {start.dbu} and {changed.dbu}")
+
+    found = set()
+    for layout in (start, changed):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer not in METAL_LAYERS and info.datatype not in TEXT_DATATYPES:
+                found.add((info.layer, info.datatype))
+    if not found:
+        sys.exit("FAIL no base layer in either layout")
+
+    store = db.DeepShapeStore()
+    differences = 0
+    for layer, datatype in sorted(found):
+        regions = []
+        for layout in (start, changed):
+            index = layout.find_layer(layer, datatype)
+            if index is None:
+                regions.append(db.Region())
+            else:
+                regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
+        xor = (regions[0] ^ regions[1]).merged()
+        count = xor.count()
+        area = xor.area() * start.dbu * start.dbu
+        print(f"layer {layer}/{datatype}: {regions[0].count()} / {regions[1].count()} shapes, "
+              f"{count} differ ({area:.6f} um2)")
+        if count:
+            differences += 1
+            for polygon in list(xor.each())[:5]:
+                box = polygon.bbox()
+                print(f"FAIL layer {layer}/{datatype} differs at {box.left * start.dbu:.3f} {box.bottom * start.dbu:.3f} "
+                      f"to {box.right * start.dbu:.3f} {box.top * start.dbu:.3f}")
+    if differences:
+        print(f"BASE MASKS FAIL: {differences} of {len(found)} base layers differ")
+        sys.exit(1)
+    print(f"BASE MASKS PASS: {len(found)} base layers equal")
+
+
+if __name__ == "__main__":
+    main()
