@@ -30,7 +30,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: metal-trial metal-trial-signoff metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -400,6 +400,11 @@ $(METAL_TRIAL)/pnr/6_final.gds: $(SPEF_FINAL) $(BUILD)/metal-trial.inputs.sha256
 metal-trial-signoff: metal-trial
 	signoff run signoff/metal_trial.toml --only frozen,equiv,lvs,drc,slack -j $(SIDE_THREADS) -D layout=$(METAL_TRIAL)/pnr/6_final \
 	  -D trial_start=$(METAL_TRIAL)/start/6_final.def --out $(METAL_TRIAL)/signoff
+
+# Delay and slack of each inserted pair at SS and FF, with the trial's own sign-off parasitics
+metal-trial-timing: $(METAL_TRIAL)/signoff/parasitics/SS.spef
+	$(call run_check_script,scripts/trial_pair_timing.tcl,trial_pair_timing_SS,TRIAL_CORNER=SS TRIAL_DB=$(abspath $(METAL_TRIAL)/pnr/6_final.odb) TRIAL_SPEF=$(abspath $<))
+	$(call run_check_script,scripts/trial_pair_timing.tcl,trial_pair_timing_FF,TRIAL_CORNER=FF TRIAL_DB=$(abspath $(METAL_TRIAL)/pnr/6_final.odb) TRIAL_SPEF=$(abspath $(METAL_TRIAL)/signoff/parasitics/FF.spef))
 
 # Both checks must fail on the copy with a base-layer change.
 metal-trial-base-fault: metal-trial

@@ -233,3 +233,78 @@ The plan for the 1.375 GHz grade (the plan's last section) was reviewed before a
      - low
      - The plan now names both paths (from the increment register and from the position register), calls the loop the 35-bit add whose low 32 bits return, and corrects the fallback's offset by the loop's carry out of bit 31. The loop's fallback is a placement region of its own and SLVT on its adder, and the arming flag's is SLVT and then registered window bounds.
      - ``scripts/clock_checks.tcl`` (the loop at SS and FF, timed to the next edge, on every layout); ``make grade-budget``. Release 3.0 (run 25): loop +45.4 / +46.0 ps, arming flag +34.1 ps
+
+Release 3.1: spare cells
+------------------------
+
+The plan for the spare cells and the metal-only boundary (the plan's last section) was reviewed by one reviewer who had no part in it and had only the requirements and the plan, after the first layout with spares had been placed. The reviewer recomputed the grid, the island's size and area, the tie fan-in, the cell count, the share of the standard-cell area and the utilization, and found them right. Twelve cases came back, and the plan was changed as each row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - The spare flops' data and scan pins have no clocked arrival and their clock pins no clock, so 280 endpoints would be unconstrained, and CI fails on an unconstrained endpoint.
+     - high
+     - None needed. Every spare input is driven by a tie cell, and the early sign-off on the placed layout with spares found no unconstrained endpoint, so no exception or name filter is added.
+     - the early sign-off on the placed layout with spares (run 28): ``constrained`` 19 of 19 and ``sdc`` 23 of 23 passed, exceptions still 18; the whole sign-off's ``slack`` and ``electrical``
+   * - S2
+     - The plan priced a 25 um reach by the wire's own delay, a few ps. The wire's load costs more: 4.6 fF slows an INVx1 by about 22 ps at SS, so a gate in series with a control at that distance costs 50 to 60 ps, more than hundreds of ``core_clk`` endpoints have.
+     - high
+     - The plan now calls the reach a placement figure, gives the cost of a series gate at 10 and 25 um, and says what a fix on a path with less slack must do. The trial change measures an inserted pair.
+     - the trial change (run 29): each inserted inverter pair took 33 to 56 ps at SS with its island 0.5 to 6 um away, and the worst setup through it fell by 21 to 38 ps
+   * - S3
+     - The grid gives at most about 23 um, 2 um inside the figure, and a moved island opens a gap: a snapshot macro moves its island sideways, which can leave north-edge registers 25 to 27 um from every island. The distance is also taken through macros.
+     - medium
+     - The figure is measured on every layout rather than assumed, and the plan says that it is a straight line that may cross a macro.
+     - ``scripts/check_spares.py`` on the placed and final DEF: 22.5 um at most (run 28)
+   * - S4
+     - The ring field bit as listed (a write mux from AO22 and two inverters) has no synchronous reset, so after a ring reset it keeps its old value.
+     - medium
+     - The plan's fix table gives the field bit with its reset gate (NOR2, NAND2 and an inverter, AO22 with the synchronized reset on both terms) and adds the core's working copy for a field that the core uses.
+     - none; a paper fix of the plan's table
+   * - S5
+     - The status bit reaches the ring inverted: the core flop and the two synchronizer flops each have only an inverting output.
+     - low
+     - An inverter is added to the status bit's cells.
+     - none; a paper fix of the plan's table
+   * - S6
+     - The plan did not order scan stitching and spare insertion, so the stitcher could put the spare scan flops on chains.
+     - medium
+     - The plan states the order: the chains are stitched after the first, quick global placement and the islands inserted after the second.
+     - the chain list of run 28 holds no spare (``scripts/check_floorplan.py``), and the scan shift simulation passes on 24 chains
+   * - S7
+     - Every spare has a constant output and the spare flops have no counterpart in the synthesized netlist, which the structure and equivalence checks might refuse.
+     - medium
+     - None needed in the configuration: the checks pass without an entry, because the outputs are open.
+     - run 28: sign-off ``structure`` and ``equiv``; ``make equiv-place`` and ``make equiv-final`` prove the layout netlists equal with the spares in them
+   * - S8
+     - The setup risk was understated: layouts of one netlist moved single paths by up to 32 ps, and the grade's RTL fallbacks are closed in this release.
+     - medium
+     - The plan names the remedies that remain (repair with SLVT, the ECO stage) and the pending list for a miss after three attempts.
+     - run 28: setup at SS by the sign-off
+   * - S9
+     - The frozen table's ``start`` was a description, and whether a V1 landing counts as M1 was left open, as was a proof that the check fails on a base-layer change.
+     - low
+     - ``start`` is a path, and the trial adds a base-layer change that must fail. The trial showed the case: an M1 entry failed on the change's 16 VIA12s while the M1 mask was unchanged. The table now holds the cells and the M8/M9 mesh, and ``scripts/base_masks.py`` compares the masks of M1 and every layer below it.
+     - the trial change (run 29): ``frozen`` 7 of 7 and the mask comparison equal on the change; both fail on a copy with one spare swapped from LVT to RVT
+   * - S10
+     - The reset flop of the mix is RVT, while the plan says that flops are LVT.
+     - low
+     - None: the mix takes the cell that the design's reset synchronizers use (seven of eight are ``DFFASRHQNx1_ASAP7_75t_R``), and the plan now says so.
+     - the final netlist's cell list
+   * - S11
+     - A fix's flop left off the chains is an unknown value through capture, which masks faults downstream, not only its own.
+     - low
+     - The plan asks that a fix's scan flop that feeds logic be spliced into a chain.
+     - none; a rule for a later change
+   * - S12
+     - The scan-input hold evidence implied that OpenSTA times the unconditioned check only when its siblings are disabled, and the +11.0 ps was taken with every condition-default check off.
+     - low
+     - The wording is corrected, and +11.0 ps is the worst functional hold at any endpoint other than a scan input, with the default settings.
+     - ``make scan-in-hold`` on release 3.0 (``FIGURE hold_slack_not_scan_in_ps 11.0279``)

@@ -593,12 +593,13 @@ The sign-off's frozen check judges a metal-only change of this base with:
 ::
 
     [frozen]
-    start = "release 3.1's routed DEF"
+    start = "build/pnr/6_final.def"     # release 3.1's routed DEF, rebuilt from its commit
     keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-    layers = ["M1"]
-    reason = "metal-only change: cells, places and M1 are release 3.1's base masks"
+    layers = ["M8", "M9"]
 
-``base_layers`` holds the same cells in the same places, fill included, and ``layers`` holds every wire, via and fill shape on M1. The netlist, the clock tree and the wiring above M1 are left free, because using a spare changes all three.
+``base_layers`` holds the same cells in the same places and orientations, fill included, and so every shape that the cells draw, M1 among them. ``layers`` holds the supply mesh, which no spare connection needs. The netlist, the clock tree and the signal wiring are left free, because using a spare changes all three.
+
+M1 is not in ``layers``, although it belongs to the base. The check counts a via on every layer that it spans, and landing a spare's input needs a VIA12, whose bottom enclosure lies on M1. The trial change (run 29) failed an M1 entry on exactly its 16 new and removed VIA12s, while the merged M1 mask was the same as the start's, because each landing lies inside the cell's own M1 pin. The base's masks (wells, fins, gates, gate cuts, active, selects, threshold implants, LIG, LISD, V0 and M1) are therefore compared as masks by ``scripts/base_masks.py``, which merges each layer of both GDS files and fails on any difference. A changed cell, such as a spare swapped to another threshold voltage, must fail both ``base_layers`` and the mask comparison, and the trial plants one to show it (``make metal-trial-base-fault``).
 
 Mix of an island
 ~~~~~~~~~~~~~~~~
@@ -619,7 +620,7 @@ Every island holds the same 19 cells, all of masters that the design itself uses
    * - reset flop
      - ``DFFASRHQNx1_ASAP7_75t_R``
      - 1
-     - the reset synchronizers' flop, for a new stage that must reset asynchronously
+     - the reset synchronizers' flop (seven of their eight are this RVT cell), for a new stage that must reset asynchronously
    * - NAND2, NOR2
      - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_R``
      - 2 each
@@ -653,9 +654,9 @@ The mix is sized against the fixes that such a block usually needs after its bas
    * - fix
      - cells
    * - a new sticky status bit, set and cleared in the core domain, read by the ring
-     - in the core: one scan flop, NOR2 (q and not clear, from the flop's inverting output) and AO22 (set or hold, each term gated by the domain's synchronized reset). By the ring: two scan flops as the synchronizer and an AO21 onto a free bit of the status read data. Two islands.
+     - in the core: one scan flop, NOR2 (hold = not QN and not clear) and AO22 (D = reset_n and set, or reset_n and hold), where reset_n is the domain's synchronized reset. By the ring: two scan flops as the synchronizer, whose two inverting outputs give the bit inverted, an inverter, and an AO21 onto a free bit of the status read data. Two islands.
    * - a changed decode or field in the ring domain
-     - a decode: one to three of NAND2, NOR2, INV, XOR2. A new field bit: one scan flop, AO22 as the write mux, two inverters, an AO21 into the read data. One island by the ring.
+     - a decode: one to three of NAND2, NOR2, INV, XOR2. A new field bit with its synchronous reset: one scan flop, NOR2 (hold = not QN and not write), NAND2 and an inverter (load = write and data), AO22 (D = reset_n and load, or reset_n and hold), an inverter and an AO21 into the read data. One island by the ring. A field that the core uses also needs the core's working copy, one more scan flop with the same load mux in a core island.
    * - an inversion or a gated term in a datapath control
      - an inverter, or a NAND2, NOR2 or AO21 in series with the control net. The nearest island.
    * - setup or hold buffers
@@ -666,7 +667,9 @@ Count and spread
 
 The islands stand on a regular grid of 8 columns by 5 rows over the core, 40 islands of 21.28 x 24.62 um, each centred in its cell of the grid. An island whose place falls on a macro's halo (2.0 um plus 0.5 um), within 3.0 um of a memory clock gate or within 1.0 um of a capture column is moved to the nearest place where it fits, on legal sites of three whole rows and clear of taps. The first column lies in the receivers' channel by the west edge, between the capture columns and the elastic-buffer macros, and the top row runs along the north edge by the ring. Every unit's region holds at least one island, and the islands between the snapshot macros serve the crossovers and the ring.
 
-The reach figure holds every register of the design within 25 um (centre to centre, Manhattan) of a spare flop and within 25 um of the 14 spare gates of at least one island. A 25 um wire on M2 and M3 costs a few ps at SS, well inside the margin that a fix needs anyway. The grid gives at most about 23 um for a register at a cell's corner, and the moved islands add some.
+The reach figure holds every register of the design within 25 um (centre to centre, Manhattan) of a spare flop and within 25 um of the 14 spare gates of at least one island. The grid gives at most about 23 um for a register at a cell's corner, and the moved islands add some, so the check measures the figure on every layout. The distance is a straight line that may cross a macro, which a wire cannot, so a register beside a macro may need a longer wire than the figure says.
+
+The reach is a placement figure, not a timing promise. The wire's own delay is small, but its load is not: 25 um of M2 and M3 is about 4.6 fF, which slows an INVx1 at SS by about 22 ps. A gate put in series with a control at that distance adds a leg to the island, the gate and a leg back, about 50 to 60 ps at SS, and about 25 ps from an island 10 um away. A ``core_clk`` control needs that much slack to take a spare, and release 3.0 had 305 endpoints within 40 ps. A fix on such a path takes the nearest island, drives the return leg with the BUFx4, or is not possible in metal alone. The trial change (run 29) measured an inserted inverter pair at 33 to 56 ps at SS (15 to 25 ps at FF) with its island 0.5 to 6 um from the driver, and the worst setup through the pair fell by 21 to 38 ps.
 
 The 40 islands hold 760 cells: 120 flops, 560 gates and 80 ties, 99.7 um2. That is 1.04% of release 3.0's standard-cell area (9,628 um2 placed), and raises the starting utilization from 53.4% to 53.9% against the ceiling of 56%.
 
@@ -675,20 +678,20 @@ Connections
 
 - Every input of an island is tied through the island's own ``TIELOx1`` (36 pins on a net of a few um), except the reset flop's SETN, which goes to the ``TIEHIx1``. The reset flop therefore rests in reset, and no spare has a floating input. Outputs are left open.
 - The spare flops' clock pins are tied low, so a spare flop belongs to no clock domain until a change gives it one, adds no load to a tree and draws no clock power. A fix that uses one joins its clock pin to the nearest leaf net of its domain. That adds one sink to a leaf buffer that drives 20 to 30, about 1 fF and a short wire, so the leaf's arrival moves by 1 to 3 ps, and the change's own sign-off times the new flop and the leaf's other flops with it. A spare on the tree would have fixed every island's domain in advance, which the receivers' and the ring's islands cannot know.
-- The spare flops are on no scan chain. A fix's flop either stays off the chains, so that its faults are untested and the change's coverage figure says so, or, for a scan flop, is spliced into the nearest chain of its domain by metal (scan input from the chain's previous flop, output to the next, SE to the ``scan_en`` tree), which lengthens that chain by one and needs new patterns. The reset flop has no scan input and stays off the chains, as the reset synchronizers do.
+- The spare flops are on no scan chain. The chains are stitched after the first, quick global placement and the islands are inserted after the second, so the stitcher never sees them. A fix's scan flop that feeds logic is spliced into the nearest chain of its domain by metal (scan input from the chain's previous flop, output to the next, SE to the ``scan_en`` tree), which lengthens that chain by one and needs new patterns. Left off the chains, such a flop would hold an unknown value through capture and mask faults downstream as well as its own. The reset flop has no scan input and stays off the chains, as the reset synchronizers do. In the shift mode the tester drives its reset from the pin, as for every domain.
 - Every spare is named ``spare_<column>_<row>_<cell>`` (for example ``spare_3_4_nand2_0``, column 0 at the west edge and row 0 at the south edge), and its tie nets ``spare_<column>_<row>_lo`` and ``_hi``. A change lists the spares that it used by these names.
 
 Cost and how the flow keeps them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Area 99.7 um2, utilization +0.5 points, and leakage of 760 small cells, a few uW at TT. The inputs are static and the clocks tied, so there is no dynamic power. Routing adds 80 tie nets of a few um.
-- The risk to release 3.0's +13.9 ps of setup at SS is the room that the islands take from the placement around them. The islands hold their sites while the legalizer moves their neighbours, as the memory clock gates do, by at most the island's size. The worst paths of release 3.0 lie inside units with under 5 ps of wire, so we expect no more than a few ps of change, and the placement stage is judged as release 3.0's was.
+- The risk to release 3.0's +13.9 ps of setup at SS is the room that the islands take from the placement around them, and the spread between layouts of one netlist, which moved single paths by up to 32 ps in the grade's trials. The islands hold their sites while the legalizer moves their neighbours, as the memory clock gates do, by at most the island's size. The worst paths of release 3.0 lie inside units with under 5 ps of wire, so we expect no more than a few ps of change, and the placement stage is judged as release 3.0's was. The RTL cannot change in this release, so the grade's RTL fallbacks are closed. A miss is mended by the flow's repair with SLVT, then by the ECO stage on the routed database, and one that three attempts leave goes to the pending list.
 - The islands are inserted by ``flow/spares.tcl`` right after global placement, ahead of repair and legalization. Their cells are placed FIRM, so the legalizer, the detailed placer, mirroring and the tree builder's legalization leave them. The gates, ties and tie nets are set do-not-touch, so that repair neither sizes nor buffers them. The flops are left free of do-not-touch, because the tree builder stops on a do-not-touch flop, and with their clocks, data and scan pins tied no repair has a path through them. The stage writes a record of every spare's master, place and orientation.
 - ``scripts/check_spares.py`` reads the final DEF against that record and fails on a spare that is missing, moved, resized or swapped, an input that is not on its island's tie, a driven output, a name outside the scheme, an island inside a keep-out, or a register beyond the reach figure. ``make checks`` runs it on the routed layout, and CI on the placed one.
 
 Functional hold at scan inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0's worst functional hold at FF, +6.7 ps, is the path from ``scan_in[16]`` through its port buffer (``input201``) into the SI pin of ``u_xover_a.words[2][21]$_DFF_P_``, an ``SDFHx1_ASAP7_75t_L`` at the head of chain 16. The functional constraints hold ``scan_en`` at 0, and all 11,191 SE pins of the design are at the constant 0 in that mode. The kit's Liberty gives the SI pin three hold checks: two with ``when : "(D * SE)"`` and ``when : "(!D * SE)"``, which the constant disables, and one with no condition, whose tables are the larger of the two at every entry. OpenSTA keeps such a condition-default check when its conditional siblings are disabled, and that is the one timed (library hold time 6.44 ps, slack +6.64 ps with release 3.0's parasitics). With ``sta_cond_default_arcs_enabled`` set to 0 the check disappears, and the worst functional hold becomes +11.0 ps (``u_xover_b.in_word[0][8]`` into ``in_word[1][8]``). The cell's next state with SE at 0 is D alone, so SI cannot change a flop in the functional mode.
+Release 3.0's worst functional hold at FF, +6.7 ps, is the path from ``scan_in[16]`` through its port buffer (``input201``) into the SI pin of ``u_xover_a.words[2][21]$_DFF_P_``, an ``SDFHx1_ASAP7_75t_L`` at the head of chain 16. The functional constraints hold ``scan_en`` at 0, and all 11,191 SE pins of the design are at the constant 0 in that mode. The kit's Liberty gives the SI pin three hold checks: two with ``when : "(D * SE)"`` and ``when : "(!D * SE)"``, which the constant disables, and one with no condition, whose tables are the larger of the two at every entry. OpenSTA times such a condition-default check unless ``sta_cond_default_arcs_enabled`` is 0, and here it is the only one timed (library hold time 6.44 ps, slack +6.64 ps with release 3.0's parasitics). With the variable at 0 the check disappears. The worst functional hold at any other endpoint, with the default settings, is +11.0 ps (``u_xover_b.in_word[0][8]`` into ``in_word[1][8]``). The cell's next state with SE at 0 is D alone, so SI cannot change a flop in the functional mode.
 
-The path is therefore the analysis's pessimism, not the design's. The shift mode times the same pin with SE at 1, through the conditional checks and its own port budget, and kept +1,006.7 ps there. 7,571 of the 11,191 SI pins have a functional hold check below 20 ps at FF for the same reason. We change nothing and add no exception, so the functional checks at the scan inputs stay in the sign-off figures, where they can only understate the functional hold. ``scripts/scan_in_hold.tcl`` (``make scan-in-hold``) shows the path, the arc, the constant and the check with condition-default arcs off on any routed layout.
+The path is therefore the analysis's pessimism, not the design's. The shift mode times the same pin with its own port budget and kept +1,006.7 ps there. 7,571 of the 11,191 SI pins have a functional hold check below 20 ps at FF for the same reason. We change nothing and add no exception, so the functional checks at the scan inputs stay in the sign-off figures, where they can only understate the functional hold. ``scripts/scan_in_hold.tcl`` (``make scan-in-hold``) shows the path, the arc, the constant and the check with condition-default arcs off on any routed layout.

@@ -197,7 +197,7 @@ Each of the project's own checks is seen to fail on one planted fault. The sign-
      - 100 fF more on the pin net of ``adc_a_data[37]``
      - bit spread of band A, lane 3 above 40 ps
    * - clock checks
-     - 100 fF more on a leaf net of ``fclk_a``
+     - 200 fF more on a leaf net of ``fclk_a`` (100 fF until release 3.0)
      - ``fclk_a`` skew above 80 ps
    * - latency
      - ``DELAY_A`` resets to 64 instead of 0
@@ -214,6 +214,13 @@ Each of the project's own checks is seen to fail on one planted fault. The sign-
    * - floorplan guard
      - every cell of the synthesized netlist two drive strengths larger
      - starting utilization above the 56% ceiling
+   * - spare check
+     - one spare gate moved one site in the final DEF
+     - the spare named as moved from its recorded place
+
+The clock fault's leaf (``clknet_leaf_3_fclk_a``) clocks band A's capture flops, the earliest registers of that tree. In release 3.1's tree, 100 fF moved them from 76.4 to 126.8 ps, still inside the spread of the other registers, so the skew stayed at 62.0 ps and the check passed as it should. The fault now plants 200 fF, which takes the leaf to 175.4 ps and the skew to 100.5 ps.
+
+The spare check (``scripts/check_spares.py``) was also seen to fail on a real fault: on the first layout with spares (run 27) it found all 120 spare flops with their clock pins on no net, which the flow had left without a message. The trial change's DEF fails it too, on the 16 pins of the eight inverters that the change used, as it must for any used spare.
 
 The lane skew and clock faults load the parasitics of the final layout, which the flow extracts before sign-off (``make extract``) because the sign-off command does not copy its own folders into the fault copies. ``scripts/same_parasitics.py`` (``make parasitics``) checks that this extraction equals the sign-off run's; it was seen to fail on a copy with changed net totals and on a missing file.
 
