@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 3.0 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte. What the block does at its ports is specified in the interface note (:doc:`interface`).
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 3.1 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is release 3.0's function with spare cells for metal-only changes (section Release 3.1). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
 
 Views
 -----
@@ -217,6 +217,18 @@ Release 3.0 is the block's 1.375 GHz grade for the digitizer's 5.5 GS/s part: re
 - The scan chains are stitched again by location for the new netlist, with release 2.0's chain lengths. Test patterns must be generated again.
 - Power is 103.4 mW at the grade's workload (both delays at 0), against 93.5 mW for release 2.0 at 5.0 GS/s. At 5.0 GS/s release 3.0 draws 95.2 mW on the 5.0 GS/s workload (the sign-off's power check alone, with the functional constraints at 800 ps in a copy outside the repository), 1.7 mW more than release 2.0 for its faster-mapped logic. With both delays at 2 or more, the delay-line reads run on every cycle and add about 7.4 mW (release 2.0's 6.72 mW for them, scaled by the clock ratio), about 110.8 mW. That figure is an estimate, because no run of the locked bench sets the delays at the grade's rates. The supply section gives the drop of each feed at 103.4 mW.
 - The latencies are in the interface note's operating points: 27 core cycles (19.6 ns) from the elastic-buffer read to the east pins, and an ADC marker to output marker latency set by the release point, 62 cycles (45.1 ns) at ``TB_RELEASE`` 55 of 110.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's function, constraints and operating points in a new layout that carries 760 spare cells in 40 islands, so that a later fix can be made in the metal and via masks alone. For integration:
+
+- Ports, pins, pin order, outline and macro placement are release 3.0's, and the LEF abstract is byte for byte release 1.1's. Register map, software rules, latencies and operating points are unchanged.
+- The Liberty models and plain constraints in ``views/`` are those of the new layout. The ADC inputs are timed against their pins and keep their window (+314.2 / +315.0 ps setup at SS and +300.6 / +299.5 ps hold at FF for bands A and B). Against release 3.0's plain constraints the other ports move by up to 9.2 ps on ``out_*``, 3.9 ps on ``timebase_sync``, 10.5 ps at the ring inputs and 11.7 ps at the ring outputs at SS in functional mode, and by up to 11.7 ps at the scan ports in shift mode, because the trees of the new layout differ. The top must be timed again with the new views.
+- The scan chains are stitched again by location with release 3.0's chain lengths. The spare flops are on no chain. Test patterns must be generated again.
+- Power is 103.3 mW at the grade's workload, and the drop 1.42% on VDD and 1.85% on VSS on the signed-off bumps. The spares add only leakage.
+- Base and metal layers. The base masks of release 3.1 are every layer up to and including M1: wells, fins, gates, gate cuts, active, selects, threshold implants, LIG, LISD, V0 and M1. A metal-only change of this base may change V1 and every layer above it, and leaves the cells, their places, fill and decap, and the M8/M9 supply mesh as they are. It is judged by the sign-off's frozen check against release 3.1's routed DEF (``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``, ``layers = ["M8", "M9"]``) and by a mask comparison of the base layers with release 3.1's GDS (``scripts/base_masks.py``), as the trial change of run 29 was.
+- A fix names the spares that it uses (``spare_<column>_<row>_<cell>``). The plan's section on spare cells gives the mix, where the islands stand, what each usual fix takes and what it costs in timing, and how a spare flop joins a clock tree and a scan chain. Every register lies within 25 um of a spare flop and of an island's 14 gates (22.5 um at most in release 3.1).
 
 Crossover at 5.5 GS/s
 ~~~~~~~~~~~~~~~~~~~~~

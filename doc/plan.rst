@@ -694,4 +694,9 @@ Functional hold at scan inputs
 
 Release 3.0's worst functional hold at FF, +6.7 ps, is the path from ``scan_in[16]`` through its port buffer (``input201``) into the SI pin of ``u_xover_a.words[2][21]$_DFF_P_``, an ``SDFHx1_ASAP7_75t_L`` at the head of chain 16. The functional constraints hold ``scan_en`` at 0, and all 11,191 SE pins of the design are at the constant 0 in that mode. The kit's Liberty gives the SI pin three hold checks: two with ``when : "(D * SE)"`` and ``when : "(!D * SE)"``, which the constant disables, and one with no condition, whose tables are the larger of the two at every entry. OpenSTA times such a condition-default check unless ``sta_cond_default_arcs_enabled`` is 0, and here it is the only one timed (library hold time 6.44 ps, slack +6.64 ps with release 3.0's parasitics). With the variable at 0 the check disappears. The worst functional hold at any other endpoint, with the default settings, is +11.0 ps (``u_xover_b.in_word[0][8]`` into ``in_word[1][8]``). The cell's next state with SE at 0 is D alone, so SI cannot change a flop in the functional mode.
 
-The path is therefore the analysis's pessimism, not the design's. The shift mode times the same pin with its own port budget and kept +1,006.7 ps there. 7,571 of the 11,191 SI pins have a functional hold check below 20 ps at FF for the same reason. We change nothing and add no exception, so the functional checks at the scan inputs stay in the sign-off figures, where they can only understate the functional hold. ``scripts/scan_in_hold.tcl`` (``make scan-in-hold``) shows the path, the arc, the constant and the check with condition-default arcs off on any routed layout.
+The path is therefore the analysis's pessimism, not the design's. The shift mode times the same pin with its own port budget and kept +1,006.7 ps there. 7,571 of the 11,191 SI pins have a functional hold check below 20 ps at FF for the same reason. We change nothing and add no exception, so the functional checks at the scan inputs stay in the sign-off figures, where they can only understate the functional hold. They still bind the layout: on run 27, a layout of release 3.1 that was not signed off, the same kind of check at ``scan_in[18]`` read -2.0 ps, and the sign-off failed it. The flow's hold repair treats these checks like any other, and release 3.1's layout keeps +6.9 ps there. ``scripts/scan_in_hold.tcl`` (``make scan-in-hold``) shows the path, the arc, the constant and the check with condition-default arcs off on any routed layout.
+
+Outcome
+~~~~~~~
+
+Release 3.1 was built as planned (runs 27 to 30, ``runs/run27_spare_cells.rst``). Synthesis gave release 3.0's netlist byte for byte, and the 40 islands stood where the grid put them, the farthest 7.6 um from its grid point. The layout kept +15.2 ps of setup at SS and +6.9 ps of hold at FF by the sign-off, against release 3.0's +13.9 and +6.7 ps, and every register lies within 22.5 um of a spare flop and of an island's 14 gates. The first insertion left the spare flops' clock pins on no net, because the stage skipped pins of the clock type, and the spare check found all 120 on the placed layout. The trial change (run 29) passed the five checks, but showed that the frozen check cannot hold M1 for a metal-only change, so the table and the mask comparison above replaced the plan's first table.

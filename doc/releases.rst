@@ -1,6 +1,26 @@
 Releases
 ========
 
+3.1
+---
+
+Release 3.1 is release 3.0's function, constraints and operating points in a new layout that carries spare cells, so that its base masks can go to the fab before the function is final and a later fix changes only the metal and via masks. It is the base that such a change is judged against. Ports, pins, outline, macro placement, register map and latencies are release 3.0's, and the LEF abstract is byte for byte release 1.1's. It was built from an empty build folder at commit 409342e (``git checkout 409342e``, then ``make release``), run 30 in ``runs/runs.rst``, which gave SIGNOFF PASS with the release bars (SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels), with both equivalence proofs, the scan shift simulation, the spare check and the project's own checks passing. Setup is +15.2 ps at SS and hold +6.9 ps at FF.
+
+What it holds:
+
+- Release 3.0's RTL and synthesis. The synthesized netlist is release 3.0's byte for byte.
+- 40 islands of 19 spare cells on an 8 x 5 grid over the core (760 cells, 99.7 um2, 1.04% of the standard-cell area): two scan flops, the reset flop, NAND2, NOR2, inverters, buffers, XOR2, XNOR2, AO21, AO22 and their tie cells. Every input is tied through the island's own tie cells, every output is open, and the flops' clocks are tied low. The islands are inserted after global placement, held on their sites, and named ``spare_<column>_<row>_<cell>``.
+- The project's spare check on the final DEF (count, mix, ties, open outputs, names, keep-outs, reach, and places and masters against the placement stage's record), run by ``make signoff`` and by CI on the placed layout, with a planted fault in the sign-off configuration.
+- The base and metal layers of a metal-only change, the frozen table and the mask comparison that judge it, and a trial change (run 29, ``make metal-trial``, not released) that routed two spare inverters into a net of each clock domain and passed frozen, equiv, lvs, drc and slack.
+- Views of the new layout in ``views/``. The scan chains are stitched again, with the spare flops on none of them.
+
+Known and left open: as release 3.0, and
+
+- Using a spare costs timing: an inserted inverter pair took 33 to 56 ps at SS in the trial, so a ``core_clk`` path needs that much slack to take a spare in series. The reach figure (25 um) is a placement figure, not a timing promise.
+- The trial did not use a spare flop, so joining one to a clock tree and a scan chain has not been tried. A fix that uses one needs new test patterns.
+- The frozen check's M1 entry counts the via landings that any use of a spare needs, so M1 is held by the mask comparison and not by the frozen table.
+- The functional hold at the scan inputs is timed through the Liberty's condition-default check, which SE held at 0 cannot disable. It is pessimistic, no exception is added, and it binds the layout (+6.9 ps at FF).
+
 3.0
 ---
 

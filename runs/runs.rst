@@ -304,3 +304,47 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,392
      - 10,119 (sign-off)
+   * - 27
+     - c7ea311's stage before its clock-pin fix (uncommitted), 8 threads
+     - release 3.0's netlist with 40 spare islands inserted after global placement; the spare flops' clock pins left on no net (the spare check failed on 120 pins); development base of the metal-only trial; record ``run27_spare_cells.rst``
+     - GDS
+     - +8.0 (global route)
+     - 0
+     - not timed
+     - 0
+     - 0
+     - 60,392
+     - 12,009 (design area with macros)
+   * - 28
+     - 8a966dc, 8 threads
+     - spare flops' clock pins tied; ``make signoff SIGNOFF_FLAGS=--record``: 29 checks passed, the clock-leaf fault no longer failed its check and now plants 0.2 pF (faults then 8 of 8); record ``run27_spare_cells.rst``
+     - GDS, sign-off (faults failed, then passed alone)
+     - +15.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,392
+     - 10,220 (sign-off)
+   * - 29
+     - 409342e, 4 threads, ``build/metal_trial``
+     - trial metal-only change on a copy of run 28: four spare inverter pairs, 16 nets routed again; frozen, equiv, lvs, drc, slack passed; base masks equal; record ``run29_metal_trial.rst``
+     - GDS, sign-off of five checks (SIGNOFF PARTIAL, 5 passed)
+     - +15.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,392
+     - 10,220 (sign-off)
+   * - 30
+     - 409342e, fresh clone, empty build folder, 8 threads
+     - release 3.1's release run (``make release``); synthesized netlist equal to run 26's, DEF equal to run 28's; record ``run30_release.rst``
+     - GDS, sign-off with the release bars (SIGNOFF PASS, 31 checks)
+     - +15.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,392
+     - 10,220 (sign-off)
