@@ -699,4 +699,4 @@ The path is therefore the analysis's pessimism, not the design's. The shift mode
 Outcome
 ~~~~~~~
 
-Release 3.1 was built as planned (runs 27 to 30, ``runs/run27_spare_cells.rst``). Synthesis gave release 3.0's netlist byte for byte, and the 40 islands stood where the grid put them, the farthest 7.6 um from its grid point. The layout kept +15.2 ps of setup at SS and +6.9 ps of hold at FF by the sign-off, against release 3.0's +13.9 and +6.7 ps, and every register lies within 22.5 um of a spare flop and of an island's 14 gates. The first insertion left the spare flops' clock pins on no net, because the stage skipped pins of the clock type, and the spare check found all 120 on the placed layout. The trial change (run 29) passed the five checks, but showed that the frozen check cannot hold M1 for a metal-only change, so the table and the mask comparison above replaced the plan's first table.
+Release 3.1 was built as planned (runs 27 to 30, ``runs/run27_spare_cells.rst``). Synthesis gave release 3.0's netlist byte for byte, and the 40 islands stood where the grid put them, the farthest 7.6 um from its grid point. The layout kept +15.2 ps of setup at SS and +6.9 ps of hold at FF by the sign-off, against release 3.0's +13.9 and +6.7 ps, and every register lies within 22.5 um of a spare flop and of an island's 14 gates. The placed utilization is 54.6% against release 3.0's 54.1%. The first insertion left the spare flops' clock pins on no net, because the stage skipped pins of the clock type, and the spare check found all 120 on the placed layout. The trial change (run 29) passed the five checks, but showed that the frozen check cannot hold M1 for a metal-only change, so the table and the mask comparison above replaced the plan's first table.

@@ -69,6 +69,38 @@ Run 28: the layout of release 3.1
 
 The islands took the placement where the plan put them: 40 islands of 19 cells, 99.7 um2, the farthest 7.56 um from its grid point (the ones by the snapshot and delay macros). Placement, the tree and global route read within 0.8 ps of release 3.0's at SS, and the sign-off's worst setup path is again a crossover group sum (``u_xover_a.pair[0][3][1]`` into ``group_sum[0][1][26]``), now 1.3 ps better. The worst functional hold is once more a scan input timed through the Liberty's condition-default check (the plan, section Functional hold at scan inputs). Global route left the same two gcells at delay A's east edge as release 3.0, and the congestion report names no net of an island. The layout picture in ``doc/layout.png`` rings the islands in green.
 
+The census of the sign-off extraction at 727.3 ps (``make grade-budget GRADE_SLACK=40``) reads the worst setup path of each unit at SS against release 3.0's (run 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit at SS
+     - release 3.0
+     - run 28 (endpoints below 40 ps)
+   * - crossover A / B
+     - +13.8 / +21.4 ps
+     - +15.2 / +22.1 ps (144 / 85)
+   * - mixer
+     - +23.0 ps
+     - +18.2 ps (66)
+   * - Farrow units, band A / B
+     - +23.5 / +25.9 ps
+     - +29.4 / +29.4 ps (46 / 41)
+   * - phase units, A / B
+     - +29.6 / +33.8 ps
+     - +31.4 / +25.0 ps (1 / 4)
+   * - timebase
+     - +34.1 ps
+     - +22.4 ps (2)
+   * - merge
+     - +35.3 ps
+     - +33.2 ps (2)
+   * - accumulator loop, A / B (clock checks, next edge)
+     - +45.4 / +46.0 ps
+     - +56.8 / +34.3 ps
+
+392 endpoints lie below 40 ps at SS, none at TT or FF. Single units moved by up to 12 ps each way (the timebase and band B's loop down, the Farrow units and band A's loop up), the spread between layouts of one netlist that the plan expects, and every unit stays above the grade plan's triggers (10 ps, 20 ps for the loop). Every worst path lies inside its unit with under 6 ps of wire. The hold census at SS, TT and FF is led by scan inputs, as in release 3.0.
+
 The spare check on the final DEF:
 
 ::
