@@ -144,47 +144,55 @@ Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_
 Supply
 ------
 
-The block draws 103.4 mW from its 0.7 V supply on the grade's workload at the typical corner in release 3.0 (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 4.7 W/mm2, and about 110.8 mW with both delays at 2 or more (an estimate). Release 2.0 drew 93.5 mW on the 5.0 GS/s workload. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
+The block draws 103.3 mW from its 0.7 V supply on the grade's workload at the typical corner in release 3.1 (103.4 mW in release 3.0) (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 4.7 W/mm2, and about 110.8 mW with both delays at 2 or more (an estimate). Release 2.0 drew 93.5 mW on the 5.0 GS/s workload. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
 
 .. list-table::
    :header-rows: 1
 
    * - feed on the M9 straps (points per rail)
-     - drop VDD / VSS, release 3.0
+     - drop VDD / VSS, release 3.1
+     - release 3.0
      - release 2.0
      - release 1.0 and 1.1
    * - 16 um bumps at 43.2 x 42 um per rail, 12 on VDD and 8 on VSS (signed off)
+     - 1.42% / 1.85%
      - 1.60% / 1.58%
      - 1.13% / 1.44%
      - 1.34% / 1.77%
    * - every strap fed at both ends, on the north and south edges (56 and 58)
+     - 2.74% / 2.51%
      - 2.94% / 2.52%
      - 2.45% / 2.16%
      - 2.96% / 2.71%
    * - 16 um bumps at 43.2 x 84 um per rail (8 on VDD, 4 on VSS)
+     - 1.80% / 3.02%
      - 2.01% / 2.73%
      - 1.58% / 2.54%
      - 1.83% / 3.24%
    * - 16 um bumps at 86.4 x 42 um per rail (6 on VDD, 4 on VSS)
+     - 2.63% / 3.98%
      - 2.83% / 3.95%
      - 2.43% / 3.62%
      - 3.54% / 4.55%
    * - 16 um bumps at 86.4 x 84 um per rail (4 on VDD, 2 on VSS)
+     - 3.21% / 5.81%
      - 3.39% / 5.81%
      - 2.95% / 5.34%
      - 4.20% / 6.80%
    * - every strap fed at its north end only (28 and 29)
+     - 7.52% / 6.66%
      - 7.11% / 6.37%
      - 6.52% / 5.89%
      - 8.04% / 7.20%
    * - one point per rail per 80 x 80 um (4 on VDD, 2 on VSS)
+     - 3.76% / 9.55%
      - 3.95% / 9.47%
      - 3.21% / 8.60%
      - 4.10% / 10.78%
 
-Each row is a run of the sign-off command's power and drop checks with another set of feed points (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), on release 3.0's layout (run 25) at its 103.4 mW, on release 2.0's (run 17) at 93.5 mW, and for the last column on a layout with release 1.0's grid at 119 mW (``runs/supply_feed.rst``). With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9% in release 1.0's first pass, so the M9 straps were made as dense as their spacing rule allows. The drop was not analysed at the estimated 110.8 mW with both delays at 2 or more.
+Each row is a run of the sign-off command's power and drop checks with another set of feed points (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), on release 3.1's layout (run 28, the layout of release run 30) at its 103.3 mW, on release 3.0's (run 25) at 103.4 mW, on release 2.0's (run 17) at 93.5 mW, and for the last column on a layout with release 1.0's grid at 119 mW (``runs/supply_feed.rst``). With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9% in release 1.0's first pass, so the M9 straps were made as dense as their spacing rule allows. The drop was not analysed at the estimated 110.8 mW with both delays at 2 or more.
 
-The chip must feed release 3.0 at least as densely as the coarsest feed that keeps 3%: 16 um bumps on the M9 straps at no more than 43.2 um across and 84 um up per rail (at least 8 on VDD and 4 on VSS over the block), which leaves 0.27% of the budget, or a ring that feeds every M9 strap at both its north and south end, which leaves only 0.06%. We recommend the bumps, because the edge feed leaves no room for the 7.4 mW of the delays at 2 or more. Bumps at 86.4 um across, a feed from one edge, or single points at 80 um still exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
+The chip must feed release 3.1 at least as densely as a feed that keeps 3%: the signed-off bumps at 43.2 x 42 um per rail, which leave 1.15%, or a ring that feeds every M9 strap at both its north and south end, which leaves 0.26%. The bumps at 43.2 x 84 um, which kept 3% for releases 2.0 and 3.0, read 3.02% on VSS in release 3.1, at the ``core_clk`` tree buffer ``clkbuf_5_9__f_core_clk`` east of band B's elastic-buffer macros, so they no longer serve. We recommend the signed-off bumps, because the edge feed leaves little room for the 7.4 mW of the delays at 2 or more. Bumps at 86.4 um across, a feed from one edge, or single points at 80 um still exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
 
 Release 1.1
 -----------
@@ -226,7 +234,7 @@ Release 3.1 is release 3.0's function, constraints and operating points in a new
 - Ports, pins, pin order, outline and macro placement are release 3.0's, and the LEF abstract is byte for byte release 1.1's. Register map, software rules, latencies and operating points are unchanged.
 - The Liberty models and plain constraints in ``views/`` are those of the new layout. The ADC inputs are timed against their pins and keep their window (+314.2 / +315.0 ps setup at SS and +300.6 / +299.5 ps hold at FF for bands A and B). Against release 3.0's plain constraints the other ports move by up to 9.2 ps on ``out_*``, 3.9 ps on ``timebase_sync``, 10.5 ps at the ring inputs and 11.7 ps at the ring outputs at SS in functional mode, and by up to 11.7 ps at the scan ports in shift mode, because the trees of the new layout differ. The top must be timed again with the new views.
 - The scan chains are stitched again by location with release 3.0's chain lengths. The spare flops are on no chain. Test patterns must be generated again.
-- Power is 103.3 mW at the grade's workload, and the drop 1.42% on VDD and 1.85% on VSS on the signed-off bumps. The spares add only leakage.
+- Power is 103.3 mW at the grade's workload, and the drop 1.42% on VDD and 1.85% on VSS on the signed-off bumps. The spares add only leakage. The 43.2 x 84 um bumps that the notes of releases 2.0 and 3.0 allowed now read 3.02% on VSS, so the chip must feed release 3.1 by the signed-off bumps or at both ends of every strap (section Supply).
 - Base and metal layers. The base masks of release 3.1 are every layer up to and including M1: wells, fins, gates, gate cuts, active, selects, threshold implants, LIG, LISD, V0 and M1. A metal-only change of this base may change V1 and every layer above it, and leaves the cells, their places, fill and decap, and the M8/M9 supply mesh as they are. It is judged by the sign-off's frozen check against release 3.1's routed DEF (``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``, ``layers = ["M8", "M9"]``) and by a mask comparison of the base layers with release 3.1's GDS (``scripts/base_masks.py``), as the trial change of run 29 was.
 - A fix names the spares that it uses (``spare_<column>_<row>_<cell>``). The plan's section on spare cells gives the mix, where the islands stand, what each usual fix takes and what it costs in timing, and how a spare flop joins a clock tree and a scan chain. Every register lies within 25 um of a spare flop and of an island's 14 gates (22.5 um at most in release 3.1).
 
