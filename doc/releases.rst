@@ -20,6 +20,7 @@ Known and left open: as release 3.0, and
 - The trial did not use a spare flop, so joining one to a clock tree and a scan chain has not been tried. A fix that uses one needs new test patterns.
 - The frozen check's M1 entry counts the via landings that any use of a spare needs, so M1 is held by the mask comparison and not by the frozen table.
 - The functional hold at the scan inputs is timed through the Liberty's condition-default check, which SE held at 0 cannot disable. It is pessimistic, no exception is added, and it binds the layout (+6.9 ps at FF).
+- The 43.2 x 84 um supply bumps that release 3.0 allowed read 3.02% on VSS in release 3.1. The chip must feed it by the signed-off bumps or at both ends of every M9 strap (integration notes, Supply).
 
 3.0
 ---
