@@ -671,7 +671,7 @@ The reach figure holds every register of the design within 25 um (centre to cent
 
 The reach is a placement figure, not a timing promise. The wire's own delay is small, but its load is not: 25 um of M2 and M3 is about 4.6 fF, which slows an INVx1 at SS by about 22 ps. A gate put in series with a control at that distance adds a leg to the island, the gate and a leg back, about 50 to 60 ps at SS, and about 25 ps from an island 10 um away. A ``core_clk`` control needs that much slack to take a spare, and release 3.0 had 305 endpoints within 40 ps. A fix on such a path takes the nearest island, drives the return leg with the BUFx4, or is not possible in metal alone. The trial change (run 29) measured an inserted inverter pair at 33 to 56 ps at SS (15 to 25 ps at FF) with its island 0.5 to 6 um from the driver, and the worst setup through the pair fell by 21 to 38 ps.
 
-The 40 islands hold 760 cells: 120 flops, 560 gates and 80 ties, 99.7 um2. That is 1.04% of release 3.0's standard-cell area (9,628 um2 placed), and raises the starting utilization from 53.4% to 53.9% against the ceiling of 56%.
+The 40 islands hold 760 cells: 120 flops, 560 gates and 80 ties, 99.7 um2. That is 1.04% of release 3.0's standard-cell area (9,628 um2 placed) and 0.5 points of utilization. The islands come after the floorplan stage, whose starting figure stays 53.4% against the ceiling of 56%, so the placed utilization is expected at about 54.6% against release 3.0's 54.1%.
 
 Connections
 ~~~~~~~~~~~
@@ -684,7 +684,7 @@ Connections
 Cost and how the flow keeps them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Area 99.7 um2, utilization +0.5 points, and leakage of 760 small cells, a few uW at TT. The inputs are static and the clocks tied, so there is no dynamic power. Routing adds 80 tie nets of a few um.
+- Area 99.7 um2, utilization +0.5 points, and the leakage of 760 small cells, about 13 uW at TT at the design's mean of 17 nW a cell. The inputs are static and the clocks tied, so there is no dynamic power. Routing adds 80 tie nets of a few um.
 - The risk to release 3.0's +13.9 ps of setup at SS is the room that the islands take from the placement around them, and the spread between layouts of one netlist, which moved single paths by up to 32 ps in the grade's trials. The islands hold their sites while the legalizer moves their neighbours, as the memory clock gates do, by at most the island's size. The worst paths of release 3.0 lie inside units with under 5 ps of wire, so we expect no more than a few ps of change, and the placement stage is judged as release 3.0's was. The RTL cannot change in this release, so the grade's RTL fallbacks are closed. A miss is mended by the flow's repair with SLVT, then by the ECO stage on the routed database, and one that three attempts leave goes to the pending list.
 - The islands are inserted by ``flow/spares.tcl`` right after global placement, ahead of repair and legalization. Their cells are placed FIRM, so the legalizer, the detailed placer, mirroring and the tree builder's legalization leave them. The gates, ties and tie nets are set do-not-touch, so that repair neither sizes nor buffers them. The flops are left free of do-not-touch, because the tree builder stops on a do-not-touch flop, and with their clocks, data and scan pins tied no repair has a path through them. The stage writes a record of every spare's master, place and orientation.
 - ``scripts/check_spares.py`` reads the final DEF against that record and fails on a spare that is missing, moved, resized or swapped, an input that is not on its island's tie, a driven output, a name outside the scheme, an island inside a keep-out, or a register beyond the reach figure. ``make checks`` runs it on the routed layout, and CI on the placed one.
@@ -699,4 +699,4 @@ The path is therefore the analysis's pessimism, not the design's. The shift mode
 Outcome
 ~~~~~~~
 
-Release 3.1 was built as planned (runs 27 to 30, ``runs/run27_spare_cells.rst``). Synthesis gave release 3.0's netlist byte for byte, and the 40 islands stood where the grid put them, the farthest 7.6 um from its grid point. The layout kept +15.2 ps of setup at SS and +6.9 ps of hold at FF by the sign-off, against release 3.0's +13.9 and +6.7 ps, and every register lies within 22.5 um of a spare flop and of an island's 14 gates. The placed utilization is 54.6% against release 3.0's 54.1%. The first insertion left the spare flops' clock pins on no net, because the stage skipped pins of the clock type, and the spare check found all 120 on the placed layout. The trial change (run 29) passed the five checks, but showed that the frozen check cannot hold M1 for a metal-only change, so the table and the mask comparison above replaced the plan's first table.
+Release 3.1 was built as planned (runs 27 to 30, ``runs/run27_spare_cells.rst``). Synthesis gave release 3.0's netlist byte for byte, and the 40 islands stood where the grid put them, the farthest 7.6 um from its grid point. The layout kept +15.2 ps of setup at SS and +6.9 ps of hold at FF by the sign-off, against release 3.0's +13.9 and +6.7 ps, and every register lies within 22.5 um of a spare flop and of an island's 14 gates. The placed utilization is 54.6% against release 3.0's 54.1%, and power 103.29 mW against 103.43 mW, with leakage at 1.214 mW in both, so the spares' share is lost among the other differences of the layout. The first insertion left the spare flops' clock pins on no net, because the stage skipped pins of the clock type, and the spare check found all 120 on the placed layout. The trial change (run 29) passed the five checks, but showed that the frozen check cannot hold M1 for a metal-only change, so the table and the mask comparison above replaced the plan's first table.
