@@ -299,7 +299,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``APPLY_REQ``, bit 1 ``SNAP_REQ``
+     - bit 0 ``APPLY_REQ``, bit 1 ``SNAP_REQ``; from release 3.2, writing 1 to bit 2 (``CLEAR_DROPPED``) clears ``WRITE_DROPPED``. Bit 2 stores nothing and reads 0.
    * - 0x002
      - ``A_STEP_INT``
      - RW
@@ -431,7 +431,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      -
      - snapshot of the merged sum
 
-``STATUS`` bits. The sticky flags are cleared by a core reset and by every configuration load. Where the event that sets a flag and a load's clear come in the same core cycle, ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, so that the event is not lost, and ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared. ``OUT_CLIP`` is set only by a word with ``out_valid`` = 1. In a cycle with no valid word the filter history can still hold a large sum, which sets nothing. The merge limits a word in its rounding stage, so the flag is set on the ``core_clk`` edge before the one that puts the limited word on ``out_data``, and a load's clear on that earlier edge is the one that meets the clip. Words that were already in the pipeline when a load took effect were computed with the old settings and can set ``OUT_CLIP`` again after the load has cleared it. Software that lowers the gain and clears the flag with the same load must wait 1 us after ``APPLY_ACK`` rises before a read of ``OUT_CLIP`` tells about the new settings.
+``STATUS`` bits. The sticky flags of the core (bits 4 to 11 and 13) are cleared by a core reset and by every configuration load. Where the event that sets a flag and a load's clear come in the same core cycle, ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, so that the event is not lost, and ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared. ``OUT_CLIP`` is set only by a word with ``out_valid`` = 1. In a cycle with no valid word the filter history can still hold a large sum, which sets nothing. The merge limits a word in its rounding stage, so the flag is set on the ``core_clk`` edge before the one that puts the limited word on ``out_data``, and a load's clear on that earlier edge is the one that meets the clip. Words that were already in the pipeline when a load took effect were computed with the old settings and can set ``OUT_CLIP`` again after the load has cleared it. Software that lowers the gain and clears the flag with the same load must wait 1 us after ``APPLY_ACK`` rises before a read of ``OUT_CLIP`` tells about the new settings.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +466,11 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
    * - 13
      - ``OUT_CLIP``
      - sticky, from release 1.1 (reads 0 in release 1.0): sat12 limited at least one of the four samples of a valid output word, that is floor((S(n) + 65536) / 131072) was outside -2048 to 2047
+   * - 14
+     - ``WRITE_DROPPED``
+     - sticky, ring domain, from release 3.2 (reads 0 before): a write to a configuration field was dropped because it came inside the load window (see Configuration and apply)
 
-Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. A read samples the register when byte 1 of its packet arrives, and sees a core flag as it stood two to three ``ring_clk`` edges earlier. The synchronizers have no reset and keep sampling through a ring reset, so the first read after a ring reset already returns the core's flags, and a ring reset alone leaves every core flag as it was. A core reset clears the sticky flags on its first ``core_clk`` edge, so a read whose byte 1 arrives three or more ``ring_clk`` cycles after ``rst_core_n`` falls returns them as 0. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
+Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. A read samples the register when byte 1 of its packet arrives, and sees a core flag as it stood two to three ``ring_clk`` edges earlier. The synchronizers have no reset and keep sampling through a ring reset, so the first read after a ring reset already returns the core's flags, and a ring reset alone leaves every core flag as it was. A core reset clears the core's sticky flags on its first ``core_clk`` edge, so a read whose byte 1 arrives three or more ``ring_clk`` cycles after ``rst_core_n`` falls returns them as 0. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,7 +480,24 @@ The core works from its own copy of the configuration. It loads the copy from th
 - on a rising ``APPLY_REQ``, seen through its synchronizer. ``APPLY_ACK`` then follows ``APPLY_REQ`` through synchronizers both ways, as a four-phase handshake: software writes the fields, sets ``APPLY_REQ``, waits for ``APPLY_ACK`` = 1, clears ``APPLY_REQ`` and waits for ``APPLY_ACK`` = 0. Fields must not change between setting ``APPLY_REQ`` and seeing ``APPLY_ACK``.
 - once, unconditionally, on the third cycle after a core reset ends.
 
-A ring reset returns the ring registers to their reset values without a load, so the core keeps running on its copy. A load clears the sticky status flags.
+A ring reset returns the ring registers to their reset values without a load, so the core keeps running on its copy. A load clears the core's sticky status flags.
+
+From release 3.2 the block holds the fields still itself. A write to a configuration field (0x002 to 0x019) stores nothing when it comes inside the load window, that is when ``APPLY_REQ`` is 1 and the synchronized ``APPLY_ACK`` is still 0. Edges are counted as elsewhere in this note: a byte arrives on the ``ring_clk`` edge that samples it from ``ring_in_data``, and a write whose byte 3 arrives on edge n changes the register on edge n + 1. The window is judged between those two edges, on the register state that a read samples when its byte 1 arrives: a write is dropped exactly when a read of ``STATUS`` whose byte 1 arrived on the same edge as the write's byte 3 would return ``APPLY_ACK`` = 0 while ``CONTROL`` holds ``APPLY_REQ`` = 1. A dropped write sets ``WRITE_DROPPED`` (``STATUS`` bit 14) on edge n + 1, where the write would have stored, so a read in the next packet returns it. The packet is forwarded as any other write. Writes to ``CONTROL`` are never dropped, and a write to any other address is not a dropped write, even inside the window.
+
+``WRITE_DROPPED`` lives in the ring domain. It is cleared by a ring reset and by a write to ``CONTROL`` with bit 2 set, on the edge on which that write stores. A core reset and a configuration load leave it as it is. A clear and a dropped write can never meet on one edge, because each is the store of its own packet.
+
+The window covers every core cycle in which a request can be copying the fields. If the ``CONTROL`` write that sets ``APPLY_REQ`` has its byte 3 on edge m, ``APPLY_REQ`` reads 1 from edge m + 1. The core loads its copy about three ``core_clk`` cycles later and raises its acknowledge, which the ring's synchronizer samples on edge m + 2, so ``APPLY_ACK`` reads 1 from edge m + 3 while ``core_clk`` runs at either operating point. A packet that follows back to back has its byte 3 on edge m + 4, so in normal operation no write is dropped. The window matters when the core does not answer at once:
+
+- During a core reset with ``APPLY_REQ`` = 1, ``APPLY_ACK`` reads 0 one to two ``ring_clk`` cycles after ``rst_core_n`` falls and reads 1 again one to two ``ring_clk`` cycles after the reset ends, when the core's reset load (which takes the pending request with it) is done. Field writes in between are dropped and flagged. The window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), so that the ring sees the acknowledge fall before the load. A shorter core reset can load a field that a write is changing.
+- While ``core_clk`` is stopped, or so slow that the core answers later than the next packet, with ``APPLY_REQ`` = 1 and ``APPLY_ACK`` = 0.
+- A ring reset clears ``APPLY_REQ`` and closes the window. The first write after the ring reset ends is stored. A ring reset returns the fields to their reset values, so a load that a slow core has still to make after a ring reset takes the reset values, or a mix of old and reset values bit by bit.
+
+What the window does not cover, and what software must still do:
+
+- The core's unconditional load on the third cycle after a core reset ends takes the fields as they stand, bit by bit through the synchronizers. With ``APPLY_REQ`` = 0 no window is open around it, and a field that a write is changing can be loaded torn (some bits old, some new). Software must not write fields while a core reset can be ending, or must apply them again after it.
+- The window opens only if ``APPLY_ACK`` reads 0 when ``APPLY_REQ`` is set. Software sets ``APPLY_REQ`` only after it has read ``APPLY_ACK`` = 0, also after a ring reset, because the acknowledge's synchronizer has no reset and can still show an earlier request's acknowledge.
+- Clearing ``APPLY_REQ`` before ``APPLY_ACK`` = 1 closes the window at once. Software waits for ``APPLY_ACK`` = 1 before it clears the request, as before.
+- Software that sees ``WRITE_DROPPED`` = 1 does not know which writes were dropped. It waits for ``APPLY_ACK`` = 1, clears ``APPLY_REQ`` and the flag with one ``CONTROL`` write (bit 0 = 0, bit 2 = 1), waits for ``APPLY_ACK`` = 0, writes the fields again and applies them with a new request.
 
 Snapshot
 ~~~~~~~~
@@ -497,12 +517,12 @@ Resets of one domain
    * - ``rst_core_n``
      - ``out_valid`` falls and both receivers stop; they restart on the next marked word after the reset ends, so the reader never meets a writer in the middle of a lap. The configuration copy is reloaded on the third cycle after the reset ends.
    * - ``rst_ring_n``
-     - the ring is silent and the registers return to their reset values; the core keeps its copy and keeps running.
+     - the ring is silent and the registers return to their reset values, ``WRITE_DROPPED`` included; the core keeps its copy and keeps running.
 
 Requests that can meet
 ----------------------
 
-- A ring write and the core's load of the same field: the load takes the value that the synchronizer holds, which is the old or the new value. Software must not write fields between ``APPLY_REQ`` and ``APPLY_ACK``.
+- A ring write and the core's load of the same field: from release 3.2 a write inside the load window is dropped and flagged, so a request's load that follows the handshake never meets a write. The load on the third cycle after a core reset, a request set while ``APPLY_ACK`` still reads 1 and a core reset shorter than three ``ring_clk`` cycles are not covered: the load then takes each bit's old or new value (see Configuration and apply).
 - A ring read of ``SNAP_x`` while a capture writes it: the value is undefined. Reads are allowed only while ``SNAP_DONE`` is 1, when no capture runs.
 - A ring read of a status register on the cycle its synchronized value changes returns the old or the new value; the order is free.
 - A sticky flag's event and a configuration load's clear in the same core cycle: ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared.
