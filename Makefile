@@ -21,6 +21,11 @@ SPEF_FINAL = $(PNR_DIR)/6_final.spef
 SPEF_SLOW ?= $(SPEF_FINAL)
 SPEF_FAST ?= $(SPEF_FINAL)
 
+# Release 3.2's metal-only change, built by make eco-TARGET (see the end of this file)
+ECO_NAME = write_hold
+ECO_DIR  = eco/$(ECO_NAME)
+ECO_CFG  = signoff/$(TOP)_$(ECO_NAME).toml
+
 # Packages first, in the order the design description gives, else by name
 DESIGN_JSON ?= design.json
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null), \
@@ -30,7 +35,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: base-masks eco-sources metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -62,6 +67,9 @@ $(SYNTH_NETLIST): $(BUILD)/synth.inputs.sha256
 	$(call run_synth,$(SYNTH_DIR))
 
 # LAYOUT
+# A metal-only change's build (ECO set) has no layout stages of its own: its final layout is the change's
+# script run on the base build's final database (see the release 3.2 section below).
+ifeq ($(ECO),)
 floorplan: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/1_floorplan.odb: $(BUILD)/floorplan.inputs.sha256
 	$(call run_stage,floorplan,1_floorplan)
@@ -84,6 +92,16 @@ $(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
 finish: $(PNR_DIR)/6_final.gds
 $(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
 	$(call run_stage,finish,6_final)
+else
+ECO_START = $(ECO_BASE)/pnr/6_final
+$(eval $(call stamp,metal-eco,$(ECO_START).odb $(ECO_BASE)/pnr/scan_chains.txt $(ECO_BASE)/pnr/spares.txt $(ECO_DIR)/$(ECO).tcl flow/def_nets.py flow/merge_gds.py $(FLOW_COMMON),))
+
+finish: $(PNR_DIR)/6_final.gds
+$(PNR_DIR)/6_final.gds: $(BUILD)/metal-eco.inputs.sha256
+	$(call run_layout_script,$(ECO_DIR)/$(ECO).tcl,6_final,ECO_START_DB=$(abspath $(ECO_START).odb) \
+	  ECO_START_CHAINS=$(abspath $(ECO_BASE)/pnr/scan_chains.txt) ECO_SPARES=$(abspath $(ECO_BASE)/pnr/spares.txt))
+	@grep -E '^write hold' $(BUILD)/logs/6_final.log
+endif
 
 extract: $(SPEF_FINAL)
 $(SPEF_FINAL): $(BUILD)/extract.inputs.sha256
@@ -169,9 +187,17 @@ signoff: finish views
 # The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
 # faults too, figures within the record's tolerance), the own checks and the worst paths. The sign-off
 # command writes a new record only in a run of its own (make record), which is committed after the release.
+# Release 3.2 is the metal-only change: the base layout is rebuilt, and the release bars apply to the changed
+# layout in the change's build.
+ifeq ($(ECO),)
+release:
+	$(MAKE) finish
+	$(MAKE) eco-release
+else
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) worst-paths
+endif
 
 record: finish views
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
@@ -194,7 +220,7 @@ picture: $(PNR_DIR)/6_final.gds
 # WORST PATHS
 # The worst paths by kind at SS (setup) and FF (hold) in both modes, from the sign-off run's parasitics.
 # Release 2.0's memory clock gates form a kind of their own ("through new logic"): their enable paths.
-PATHS_THROUGH ?= *u_read_gate.u_icg *u_write_gate.u_icg
+PATHS_THROUGH ?= $(if $(ECO),$(shell cat $(ECO_DIR)/spares_used.txt),*u_read_gate.u_icg *u_write_gate.u_icg)
 worst-paths: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
@@ -236,7 +262,12 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit $(if $(ECO),base-masks)
+
+# A metal-only change's masks up to M1 against the base build's
+base-masks: $(PNR_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/base_masks.py $(ECO_START).gds $(PNR_DIR)/6_final.gds > $(BUILD)/base_masks.txt; \
+	  status=$$?; tail -1 $(BUILD)/base_masks.txt; exit $$status
 
 # The flow's extraction must equal the sign-off run's, date line aside.
 parasitics: $(SPEF_FINAL)
@@ -262,13 +293,19 @@ xcheck: $(PNR_DIR)/6_final.gds
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/rtl) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/xcheck.sh
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/final) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/xcheck.sh $(abspath $(PNR_DIR)/6_final.v)
 
+# A metal-only change keeps the base's placement (its frozen check holds every cell in place), so its build
+# checks the base's placed DEF with its own chain list.
+FLOORPLAN_DEF = $(if $(ECO),$(ECO_BASE)/pnr/3_place.def,$(PNR_DIR)/3_place.def)
 floorplan-check: $(CHECK_DB)
-	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --chains $(SCAN_CHAINS)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS)
 
-# Spare cells of the final layout against the placement stage's record of them
+# Spare cells of the final layout against the placement stage's record of them. A metal-only change's
+# build holds them to the base build's record and to the change's list of the spares it takes.
 SPARE_DEF ?= $(PNR_DIR)/6_final.def
+SPARE_RECORD = $(if $(ECO),$(ECO_BASE)/pnr/spares.txt,$(PNR_DIR)/spares.txt)
+SPARE_USED  ?= $(if $(ECO),$(ECO_DIR)/spares_used.txt)
 spare-check: $(CHECK_DB)
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spares.py $(SPARE_DEF) --record $(PNR_DIR)/spares.txt
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spares.py $(SPARE_DEF) --record $(SPARE_RECORD) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The worst functional hold into a scan input, the Liberty check that the timer takes for it, and the same
 # check with the timer's condition-default checks off
@@ -345,8 +382,10 @@ $(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
 # built one with it.
 VIEW_TEXTS = $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS))
 
+VIEW_COMMIT_DIR = $(if $(ECO),views/$(ECO),views)
 views-commit: views
-	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/views/
+	@mkdir -p $(VIEW_COMMIT_DIR)
+	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/$(VIEW_COMMIT_DIR)/
 
 views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timing.txt lane-skew reset-latency
 	cp $(PNR_DIR)/6_final.odb $(VIEW_DIR)/$(TOP).odb
@@ -420,3 +459,33 @@ metal-trial-base-fault: metal-trial
 	  -D trial_start=$(METAL_TRIAL)/start/6_final.def --out $(METAL_FAULT)/signoff > $(METAL_FAULT)/frozen.txt 2>&1; \
 	  then echo "frozen: the swapped spare was not seen"; exit 1; fi
 	@grep -E '^(FAIL|SIGNOFF)|fail ' $(METAL_FAULT)/frozen.txt
+
+# RELEASE 3.2: CONFIGURATION WRITES HELD OFF DURING A LOAD, AS A METAL-ONLY CHANGE
+# Release 3.1's RTL, bench and layout scripts stay as they are, so make rebuilds its database. The change is
+# a set of patches, applied here to copies of rtl/, tb/, model/ and the unit benches, and a script that joins
+# spare cells of release 3.1's final layout with new wiring on V1 and above. make eco-TARGET runs TARGET in
+# the change's own build, after this build's final layout.
+ifeq ($(ECO),)
+ECO_BUILD = $(BUILD)/eco/$(ECO_NAME)
+ECO_SRC   = $(ECO_BUILD)/src
+
+$(eval $(call stamp,eco-sources,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.v tests/unit/*)) $(sort $(wildcard $(ECO_DIR)/*.patch)),))
+
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO=$(ECO_NAME) ECO_BASE=$(BUILD) DESIGN_JSON=$(ECO_DIR)/design.json \
+  RTL_DIR=$(ECO_SRC)/rtl UNIT_DIR=$(ECO_SRC)/tests/unit SIGNOFF_CFG=$(ECO_CFG)
+
+# The base build's final layout must be current first (make finish): the change's stage reads it, and a
+# planted fault in rtl/ must not rebuild it.
+eco-%: eco-sources
+	$(ECO_MAKE) $*
+
+eco-sources: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(BUILD)/eco-sources.inputs.sha256
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
+	@cp -r rtl tb model $(ECO_SRC).new/ && cp -r tests/unit $(ECO_SRC).new/tests/
+	@for patch_file in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch_file || exit 1; done
+	@rsync -rc --delete --exclude patched $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+	@touch $@
+	@echo "eco sources: $(sort $(notdir $(wildcard $(ECO_DIR)/*.patch))) applied in $(ECO_SRC)"
+endif

@@ -700,3 +700,120 @@ Outcome
 ~~~~~~~
 
 Release 3.1 was built as planned (runs 27 to 30, ``runs/run27_spare_cells.rst``). Synthesis gave release 3.0's netlist byte for byte, and the 40 islands stood where the grid put them, the farthest 7.6 um from its grid point. The layout kept +15.2 ps of setup at SS and +6.9 ps of hold at FF by the sign-off, against release 3.0's +13.9 and +6.7 ps, and every register lies within 22.5 um of a spare flop and of an island's 14 gates. The placed utilization is 54.6% against release 3.0's 54.1%, and power 103.29 mW against 103.43 mW, with leakage at 1.214 mW in both, so the spares' share is lost among the other differences of the layout. The first insertion left the spare flops' clock pins on no net, because the stage skipped pins of the clock type, and the spare check found all 120 on the placed layout. The trial change (run 29) passed the five checks, but showed that the frozen check cannot hold M1 for a metal-only change, so the table and the mask comparison above replaced the plan's first table.
+
+Release 3.2: field writes held off during a load
+------------------------------------------------
+
+Release 3.2 makes the block enforce the interface rule that the fields stay still while the core copies them. A ring write to a configuration field (0x002 to 0x019) that comes while ``APPLY_REQ`` is 1 and the synchronized ``APPLY_ACK`` is 0 stores nothing and sets the sticky ring-domain flag ``WRITE_DROPPED`` (``STATUS`` bit 14). A ``CONTROL`` write with bit 2 set clears it, as does a ring reset. The interface note gives the window to the ring cycle and every outcome at its edges and resets. This is the island mix's row "a changed decode or field in the ring domain", and it is made as a metal-only change of release 3.1: no cell is added, and the base masks (M1 and below, every cell's master, place and orientation) stay release 3.1's.
+
+RTL and build
+~~~~~~~~~~~~~
+
+- The function is ``eco/write_hold/rtl.patch`` on ``brc_ring``: a ``load_window`` term (``control[0]`` and not ``apply_ack``) in each field's clock-gate enable, the flag register ``write_dropped`` with its synchronous reset, clear and set, and the flag in bit 14 of the status word. Release 3.1's RTL, bench and scripts stay as they are, so make rebuilds release 3.1's database, and ``make eco-TARGET`` runs a target in the change's build on patched copies of the RTL, bench, model and unit benches.
+- ``eco/write_hold/write_hold.tcl`` is the change. It reads release 3.1's final database, joins the spares below to the base netlist, removes the wires of every net whose pins changed, routes those nets again (incremental global route, then detailed route on M2 to M7) and writes the final views. It fails if a cell's master, place or orientation changed, a net that it did not touch was rewired, a net gained or lost wiring on M1, the special nets changed or the router left a violation.
+- The patched RTL is synthesized alone as the sign-off's reference (``files.synth``), and the project proves that netlist against the patched RTL. The sign-off's equiv check proves the changed layout's netlist against it, register by register, which covers the spare flop under its own name.
+- The change has its own sign-off configuration, ``signoff/loughrea_brc_write_hold.toml``, with release 3.1's locked limits and goals, the frozen table of a metal-only change (start: release 3.1's routed DEF as make rebuilds it) and goals of no cell added, removed, resized or moved and at most 40 nets rerouted.
+
+Logic in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The base netlist already holds every signal that the function needs, each on one net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - base net, by its driver
+   * - ``APPLY_REQ``, inverted
+     - ``u_ring.control[0]`` QN
+   * - synchronized ``APPLY_ACK``
+     - ``u_cfg_cross.u_ack_sync._04_`` (the inverter after the synchronizer's QN)
+   * - ``write_now`` and its inverse
+     - ``u_ring._1075_`` and the OR5 ``u_ring._1071_`` ahead of it
+   * - write address 11:8, 7:5 and 7:4 zero
+     - ``u_ring._1077_``, ``u_ring._1072_``, ``u_ring._1074_``
+   * - write address bits 1 and 2, bits 3 and 4 inverted
+     - ``u_ring._1084_``, ``u_ring._1078_``, the QN of ``write_address[3]`` and ``[4]``
+   * - ``CONTROL`` gate enable (a ``CONTROL`` write or reset)
+     - ``u_ring._1083_``
+   * - write data bit 2 or reset
+     - ``u_ring._1470_``, the OR that loads the reset-to-1 field bits
+   * - a read of the status page, and its entry 0
+     - ``u_ring._1209_``, ``u_ring._1168_``
+   * - next value of ``read_data[14]``
+     - ``u_ring._1435_``
+
+The nets that the change cuts and joins:
+
+- Field write enables. ``write_now`` reaches the 24 field clock gates only through four AND gates (``u_ring._1076_``, ``_1103_``, ``_1107_``, ``_1112_``), whose ``write_now`` inputs move to a new net, ``write_now`` and not the window. The first of them also feeds the ``CONTROL`` gate, whose enable input moves to a new copy of ``write_now`` and address 7:4 zero, so that a ``CONTROL`` write is never held off.
+- The clear's decode. The ``CONTROL`` gate enable already is a ``CONTROL`` write or reset, and ``u_ring._1470_`` is write data bit 2 or reset, so their AND is the clear or a reset.
+- The flag. Its next value is reset or clear to 0, else the flag or a dropped write, where a dropped write is ``write_now``, the window and a field address (address 11:5 zero and address 4:0 from 2 to 25).
+- ``STATUS`` read path of bit 14. The status word's bit 14 is a constant 0 in the base, so it has no gate of its own. The D pin of ``u_ring.read_data[14]`` moves to a new net, its old next value or (status read, entry 0 and the flag). The status read term already carries the read strobe and the reset.
+
+Seventeen spares of two islands do it, and ``eco/write_hold/spares_used.txt`` lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+     - farthest connection (um)
+   * - window = ``APPLY_REQ`` and not ``APPLY_ACK``
+     - ``spare_4_3_nor2_0``
+     - 24.6
+   * - field enable = ``write_now`` and not window
+     - ``spare_4_2_nor2_0``
+     - 34.6
+   * - ``CONTROL`` decode = ``write_now`` and address 7:4 zero
+     - ``spare_4_2_ao21_0`` (B tied low)
+     - 31.2
+   * - address 2 or 1
+     - ``spare_4_2_ao22_0`` (A2 and B2 tied high)
+     - 16.8
+   * - address 3 equals address 4
+     - ``spare_4_2_xnor2_0``
+     - 17.0
+   * - address 3 equals (address 2 or 1)
+     - ``spare_4_2_xor2_0``
+     - 17.0
+   * - address 4:0 from 2 to 25 (NAND of the two compares)
+     - ``spare_4_2_nand2_0``
+     - 1.1
+   * - and address 7:5 zero
+     - ``spare_4_2_nand2_1``
+     - 14.3
+   * - address 11:8 zero and ``write_now``
+     - ``spare_4_3_nand2_0``
+     - 26.3
+   * - field write
+     - ``spare_4_2_nor2_1``
+     - 24.9
+   * - dropped write, inverted
+     - ``spare_4_3_nand2_1``
+     - 24.9
+   * - flag hold or clear (AO22), inverted for D
+     - ``spare_4_3_ao22_0``, ``spare_4_3_inv_1``
+     - 37.6, 1.3
+   * - status entry 0 inverted, flag term
+     - ``spare_4_3_inv_0``, ``spare_4_3_nor2_1``
+     - 10.9, 7.3
+   * - ``read_data[14]`` next value
+     - ``spare_4_3_ao21_0``
+     - 9.6
+   * - ``WRITE_DROPPED``
+     - ``spare_4_3_sdff_0``
+     - 10.6
+
+Island ``spare_4_3`` (grid point 97.9, 88.3 um) stands inside the ring's logic, and ``spare_4_2`` (97.9, 63.7 um) by its write decode. The decode takes both NAND2s of ``spare_4_2``, so the address range uses the XOR2, the XNOR2 and the AO22 as an OR (the range 2 to 25 on five bits is: bits 4:1 not all zero, and not bits 4 and 3 with bit 2 or 1). Every new path is a ``ring_clk`` path of 10 ns, so the farthest connection, 37.6 um, costs no more than about 40 ps. The change touches 40 nets: the 17 outputs above, 20 nets of the base that gain or lose a pin, and the tie nets ``spare_4_2_lo``, ``spare_4_2_hi`` and ``spare_4_3_lo``. The 17 other spares of the two islands (flops, inverters, buffers, an XOR2 and an XNOR2) stay tied and open, and 38 islands are untouched.
+
+The flag flip-flop
+~~~~~~~~~~~~~~~~~~
+
+- Clock: the nearest ``ring_clk`` leaf, ``clknet_leaf_18_ring_clk`` (its buffer 5.5 um from the flop), which drives 10 flops of the ring. One more sink of about 1 fF moves that leaf by a few ps, and the flop is timed in the ring's figure of the clock check.
+- Scan: the flop is spliced into the ring chain (chain 2) between two consecutive flops on the same leaf, ``u_ring.stage2_index[0]`` and ``u_ring.stage2_data[4]``, 13.2 um of detour: the first's QN now drives the flag's SI, and the flag's QN drives the second's SI. SE joins ``net494`` of the ``scan_en`` tree, the first flop's. Chain 2 grows from 387 to 388 flops and from 387 to 388 inversions, so the scan shift simulation runs at the new length, and the tester's patterns for chain 2 must be generated again. Both neighbours hang on the flag's leaf, so the shift path adds no clock skew, and its hold at FF is a QN-to-SI path of a few um, like the chain's others.
+- The flop's D comes from an inverter and its QN drives the flag term, the AO22 and the next SI, three loads.
+
+Expected outcome
+~~~~~~~~~~~~~~~~
+
+No cell changes, so leakage, area and utilization stay release 3.1's, and the dynamic power of the new logic moves only with ring writes. Core timing is not touched: the 20 base nets are ring-domain nets, whose paths have about 9.7 ns of slack at SS. Each base net that gains a load becomes a few fF heavier. The risk is hold at FF on the moved enable and D pins, whose new paths are longer than the old, so hold can only improve, and the new SI path, which is a short QN-to-SI wire on one leaf.

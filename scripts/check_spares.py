@@ -143,6 +143,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--record", required=True, help="spare cells as the placement stage placed them")
     parser.add_argument("--lef", nargs="*", help="cell and macro LEFs (default: the kit's)")
+    parser.add_argument("--used", help="spare cells that a metal-only change has taken, one name a line")
     args = parser.parse_args()
 
     lefs = args.lef
@@ -155,6 +156,12 @@ def main():
     masters = read_lef(lefs)
     components, nets = read_def(args.def_file)
     record = read_record(args.record)
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        if not used:
+            sys.exit(f"FAIL {args.used}: no spare cells listed")
     failures = []
 
     def fail(text):
@@ -202,6 +209,8 @@ def main():
     for name in spares:
         if name not in record:
             fail(f"{name}: in the layout, not recorded")
+    for name in sorted(used - set(record)):
+        fail(f"{name}: listed as used, not a recorded spare")
 
     # TIES AND OPEN OUTPUTS
     on_net = {}
@@ -214,6 +223,16 @@ def main():
             fail(f"{name}: master {component[0]} not in the LEFs")
             continue
         island = f"spare_{column}_{row}"
+        if name in used:
+            outputs = [pin for pin, data in master["pins"].items() if data["direction"] == "OUTPUT"]
+            inputs = [pin for pin, data in master["pins"].items() if data["direction"] == "INPUT" and data["use"] not in ("POWER", "GROUND")]
+            for pin in outputs:
+                net = on_net.get((name, pin))
+                if net is None or len(nets[net]) < 2:
+                    fail(f"{name}/{pin}: listed as used, output open")
+            if all(on_net.get((name, pin)) in (f"{island}_lo", f"{island}_hi") for pin in inputs):
+                fail(f"{name}: listed as used, every input still tied")
+            continue
         for pin, data in master["pins"].items():
             if data["use"] in ("POWER", "GROUND"):
                 continue
@@ -271,8 +290,11 @@ def main():
         x0, y0, x1, y1 = box_of(name)
         return ((x0 + x1) / 2, (y0 + y1) / 2)
 
-    spare_flops = [centre(name) for name, value in spares.items() if value[2] in FLOPS]
-    spare_gates = [centre(name) for name, value in spares.items() if value[2] not in FLOPS and value[2] not in TIES]
+    # Reach counts the spares that are still free. Its rule binds the base layout. A change that has taken
+    # spares reports what is left, and the rule is not applied to it.
+    spare_flops = [centre(name) for name, value in spares.items() if value[2] in FLOPS and name not in used]
+    spare_gates = [centre(name) for name, value in spares.items()
+                   if value[2] not in FLOPS and value[2] not in TIES and name not in used]
     registers = [name for name, component in components.items()
                  if REGISTER.match(component[0]) and not SPARE.match(name) and component[2] is not None]
     if not registers or not spare_flops:
@@ -294,6 +316,8 @@ def main():
         counts[name.split(".")[0]] = counts.get(name.split(".")[0], 0) + 1
     for unit in sorted(worst_flop):
         print(f"{unit:<18} {counts[unit]:>9} {worst_flop[unit][0]:>25.1f} {fewest_gates[unit][0]:>32}")
+        if used:
+            continue
         if worst_flop[unit][0] > REACH_FLOP_UM:
             fail(f"{worst_flop[unit][1]}: nearest spare flop {worst_flop[unit][0]:.1f} um away, above {REACH_FLOP_UM} um")
         if fewest_gates[unit][0] < REACH_GATES:
@@ -310,6 +334,9 @@ def main():
     print(f"FIGURE spare_reach_flop_um {max(value[0] for value in worst_flop.values()):.1f}")
     print(f"FIGURE spare_reach_gates_min {min(value[0] for value in fewest_gates.values())}")
     print(f"FIGURE registers {len(registers)}")
+    if used:
+        print(f"FIGURE spare_cells_used {len(used)}")
+        print(f"NOTE reach of the {len(spares) - len(used)} spares left, reported and not held to its rule")
     if failures:
         print(f"SPARES FAIL: {len(failures)} failures")
         sys.exit(1)

@@ -49,8 +49,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("net")
     parser.add_argument("load_pf", type=float)
+    parser.add_argument("--spef", default=PARASITICS)
     args = parser.parse_args()
-    add_load(PARASITICS, args.net, args.load_pf)
+    add_load(args.spef, args.net, args.load_pf)
 
 
 if __name__ == "__main__":
