@@ -35,7 +35,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: base-masks eco-sources metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: bench-mutants drc-windows base-masks eco-sources metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -182,6 +182,7 @@ signoff: finish views
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) checks || status=1; \
+	$(if $(ECO),$(MAKE) drc-windows || status=1;) \
 	exit $$status
 
 # The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
@@ -262,12 +263,31 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit $(if $(ECO),base-masks)
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit $(if $(ECO),base-masks bench-mutants)
 
-# A metal-only change's masks up to M1 against the base build's
+# Mutants of a change's logic (tests/faults/CHANGE_*.patch), each against the testbench run of the change
+bench-mutants:
+	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=ring,$(ECO) $(sort $(wildcard tests/faults/$(ECO)_*.patch))
+
+# A metal-only change's masks up to M1 against the base build's, and the rebuilt base against the digest
+# that its release recorded
 base-masks: $(PNR_DIR)/6_final.gds
-	$(PYTHON_EXE) scripts/base_masks.py $(ECO_START).gds $(PNR_DIR)/6_final.gds > $(BUILD)/base_masks.txt; \
-	  status=$$?; tail -1 $(BUILD)/base_masks.txt; exit $$status
+	$(PYTHON_EXE) scripts/base_masks.py --record $(ECO_DIR)/base_record.txt $(ECO_START).gds $(PNR_DIR)/6_final.gds \
+	  > $(BUILD)/base_masks.txt; status=$$?; grep -E '^(FAIL|base digest)' $(BUILD)/base_masks.txt; \
+	  tail -1 $(BUILD)/base_masks.txt; exit $$status
+
+# The sign-off's drc check samples 47 of the die's 234 windows. The windows that hold the change's wiring
+# and were not sampled get the flow's deck here, on clips of the changed and the start layout, and the
+# router's own report is read. The step runs after the sign-off, whose drc folder tells the sample.
+DRC_WINDOWS_OUT = $(BUILD)/drc_windows
+drc-windows: $(PNR_DIR)/6_final.gds
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	$(PYTHON_EXE) scripts/drc_windows.py --start-def $(ECO_START).def --start-gds $(ECO_START).gds \
+	  --def $(PNR_DIR)/6_final.def --gds $(PNR_DIR)/6_final.gds --signoff-drc $(SIGNOFF_OUT)/drc \
+	  --router-report $(PNR_DIR)/reports/6_final_drc.rpt --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
+	  --margin 1.0 --jobs $(SIDE_THREADS) --out $(DRC_WINDOWS_OUT) > $(DRC_WINDOWS_OUT)/drc_windows.log 2>&1; \
+	  status=$$?; grep -E '^drc windows' $(DRC_WINDOWS_OUT)/drc_windows.log | tail -30; exit $$status
 
 # The flow's extraction must equal the sign-off run's, date line aside.
 parasitics: $(SPEF_FINAL)

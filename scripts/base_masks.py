@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import sys
 
 import klayout.db as db
@@ -19,13 +20,56 @@ def load(path):
     return layout
 
 
+# Digest of the base layers as drawn: every cell's own shapes on those layers and every placement of a
+# cell, in a fixed order. Equal digests mean equal masks. It is taken from the hierarchy, which the flow
+# writes the same way each time, so that a rebuilt base can be held to a release's record in seconds.
+def base_digest(layout):
+    digest = hashlib.sha256()
+    shapes = 0
+    base = [index for index in layout.layer_indexes()
+            if layout.get_info(index).layer not in METAL_LAYERS and layout.get_info(index).datatype not in TEXT_DATATYPES]
+    base.sort(key=lambda index: (layout.get_info(index).layer, layout.get_info(index).datatype))
+    top = layout.top_cell()
+    cells = sorted((layout.cell(index) for index in top.called_cells()), key=lambda cell: cell.name) + [top]
+    for cell in cells:
+        digest.update(f"cell {cell.name}\n".encode())
+        for index in base:
+            own = sorted(str(shape.polygon) for shape in cell.shapes(index).each() if shape.polygon is not None)
+            shapes += len(own)
+            info = layout.get_info(index)
+            digest.update(f"layer {info.layer}/{info.datatype} {len(own)}\n".encode())
+            digest.update("\n".join(own).encode())
+        placed = sorted(f"{layout.cell(instance.cell_index).name} {instance.cplx_trans} {instance.na} {instance.nb}"
+                        for instance in cell.each_inst())
+        digest.update("\n".join(placed).encode())
+    return digest.hexdigest(), len(cells), shapes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start_gds")
-    parser.add_argument("changed_gds")
+    parser.add_argument("changed_gds", nargs="?")
+    parser.add_argument("--record", help="the base's digest as a release recorded it: the start must match it")
+    parser.add_argument("--write-record", help="write the start's digest to this file and stop")
     args = parser.parse_args()
 
     start = load(args.start_gds)
+    if args.write_record or args.record:
+        value, cells, shapes = base_digest(start)
+        print(f"base digest of {args.start_gds}: {value} ({cells} cells, {shapes} base shapes)")
+        if args.write_record:
+            with open(args.write_record, "w") as handle:
+                handle.write(f"{value} {cells} {shapes}\n")
+            return
+        with open(args.record) as handle:
+            recorded = " ".join(line for line in handle if not line.startswith("#")).split()
+        if recorded[:1] != [value]:
+            sys.exit(f"FAIL the start's base layers differ from the record {args.record} ({' '.join(recorded)})")
+        print(f"base digest equals the record {args.record}")
+    if not args.changed_gds:
+        sys.exit("FAIL no changed GDS to compare")
+
+    changed = load(args.changed_gds)
     changed = load(args.changed_gds)
     if abs(start.dbu - changed.dbu) > 1e-12:
         sys.exit(f"FAIL database units differ: {start.dbu} and {changed.dbu}")

@@ -1,4 +1,4 @@
-include = ["signoff/loughrea_brc.limits.toml", "signoff/feed_$feed.toml"]
+include = ["signoff/loughrea_brc.limits.toml", "signoff/feed_$feed.toml", "signoff/power_$workload.toml"]
 design = "eco/write_hold/design.json"
 patience = 3
 
@@ -7,6 +7,7 @@ patience = 3
 # RTL's, synthesized alone, and the layout is judged against release 3.1's as make rebuilds it.
 [vars]
 feed = "bumps"
+workload = "grade_delay"
 base = "build/pnr/6_final"
 layout = "build/eco/write_hold/pnr/6_final"
 
@@ -211,18 +212,12 @@ min = 4.0
 figure = "bench_grade_marker_latency_spread_cycles"
 max = 0.0
 
-# Power at the grade's workload at most 112.0 mW, typical corner, functional mode. The grade test alone runs
-# the core at 727.3 ps from its first edge, and power is averaged over its 16 us window of sustained traffic
-# at 5.5 GS/s with both delays at 0, the NCO at 0 Hz and every register file's gate as the traffic sets it.
-# Release 2.0's goal of 107.0 mW was for the 5.0 GS/s workload.
+# Power at most 112.0 mW, typical corner, functional mode, at the heavier of the grade's two workloads:
+# both delays at 0 (signoff/power_grade.toml) or both at 2, with the delay memories read and written on
+# every cycle (signoff/power_grade_delay.toml). -D workload=NAME measures the other.
 [[goal]]
 figure = "power_mw"
 max = 112.0
-
-[power]
-workload = "+test=grade"
-from_ns = "grade_window_from_ns"
-to_ns = "grade_window_to_ns"
 
 # HAND-OFF VIEWS
 # The committed views of release 3.2 are in views/write_hold/. The LEF abstract is release 1.1's, kept as
