@@ -308,3 +308,68 @@ The plan for the spare cells and the metal-only boundary (the plan's last sectio
      - low
      - The wording is corrected, and +11.0 ps is the worst functional hold at any endpoint other than a scan input, with the default settings.
      - ``make scan-in-hold`` on release 3.0 (``FIGURE hold_slack_not_scan_in_ps 11.0279``)
+
+Release 3.2: field writes held off during a load
+------------------------------------------------
+
+The change (the interface note's section on configuration and apply, and the plan's last section) was reviewed after its first layout, by one reviewer who had no part in it and had only the requirements, the interface note and the plan. The reviewer worked the window's edges, each reset alone, the handshake out of order, the crossing at both operating points and the physical plan cycle by cycle, and recomputed the spare count, the 40 nets, the address decode, the flag's logic and polarity and the chain length, which hold. Ten cases came back. The interface note and the plan were changed as each row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - W1
+     - A core reset shorter than about three ``ring_clk`` cycles, with ``APPLY_REQ`` = 1 and the acknowledge already seen, ends before the ring's synchronizer shows the acknowledge falling. The core's reset load then falls in a closed window, and a field write stored on that edge is neither dropped nor flagged, while the note said that such a load was covered.
+     - medium
+     - No logic in the ring can see a core reset except through the acknowledge's synchronizer. The note now says that the window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), and that a shorter reset can load a field torn.
+     - ``+test=write_hold`` (core reset alone in mid-handshake); the short-reset sweep is not run (see the run record)
+   * - W2
+     - ``APPLY_REQ`` set while the ring still shows an earlier acknowledge: the window never opens. With ``core_clk`` stopped, a ring reset in mid-handshake clears the request but not the acknowledge's synchronizer, so a new request is answered at once by the old acknowledge and loads nothing.
+     - medium
+     - The note adds the rule that software sets ``APPLY_REQ`` only after it has read ``APPLY_ACK`` = 0, also after a ring reset, and lists the case among those the window does not cover. The flop that would remember a low acknowledge is not worth a spare.
+     - ``+test=write_hold`` (ring reset alone in mid-handshake)
+   * - W3
+     - The ring's clock leaf that the flag flop joins, ``clknet_leaf_18_ring_clk``, is routed again whole, as any touched net, which could move the arrival at its other flops by more than the plan's few ps and change the spliced path's hold.
+     - medium
+     - The leaf is routed under the same rules as the base's leaves, which also use M2 and M3 at their sinks. The change's sign-off measures the ring tree and the hold at FF on the leaf's flops.
+     - the change's sign-off (``clocks``, ``slack`` at FF in both modes) and the clock checks, against release 3.1's
+   * - W4
+     - The frozen start is release 3.1 as make rebuilds it. Nothing showed that the rebuild equals the masks of the release.
+     - medium
+     - The digest of release 3.1's base layers (every cell's shapes below V1 and every placement) is recorded from its release run in ``eco/write_hold/base_record.txt``, and ``make base-masks`` holds the rebuilt base to it before it compares the changed layout's masks.
+     - ``make eco-base-masks``: the rebuilt base equals the record; a wrong record fails
+   * - W5
+     - The note put the next packet's byte 3 on edge s + 3, which cannot happen under the note's own edge count.
+     - low
+     - The note now counts edges from the ``CONTROL`` write's byte 3 (edge m): ``APPLY_REQ`` from m + 1, ``APPLY_ACK`` from m + 3, the next byte 3 at m + 4.
+     - ``+test=write_hold`` (the window's edges, a field write back to back after the request)
+   * - W6
+     - The reload after a core reset was said to take the old or the new value, while the synchronizers take each bit old or new, so a field can be loaded torn.
+     - low
+     - The note says bit by bit.
+     - none; a statement of the synchronizers' nature
+   * - W7
+     - A ring reset while a slow core has still to load a request returns the fields to their defaults first, so the core can load the defaults or a mix, while the note said that the core keeps its copy.
+     - low
+     - The note gives the outcome.
+     - none; software rewrites every field after a ring reset
+   * - W8
+     - The recovery procedure let software set ``APPLY_REQ`` again with the clear, so the fields written after it are never applied while the acknowledge says they were.
+     - low
+     - The note's procedure clears the request and the flag together, waits for ``APPLY_ACK`` = 0, then writes the fields and applies them.
+     - ``+test=write_hold`` (the clear with bit 0 set)
+   * - W9
+     - The change's script was said to fail on M1 wiring, which would fail on every spare input's new VIA12 if a via counted on M1.
+     - low
+     - None needed: the script counts a via on its cut layer (VIA12 on V1), so only wires and patches drawn on M1 count, and the mask comparison covers M1.
+     - run 31: the change's stage reports no M1 change and the base masks equal
+   * - W10
+     - Software cannot tell release 3.2 from 3.1, since ``ID`` is unchanged and bit 14 reads 0 in both when nothing is dropped.
+     - low
+     - None in this release: changing ``ID`` needs spares on the read path of every changed bit. The integration notes say that the release is told by the chip's own identification.
+     - none

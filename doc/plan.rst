@@ -711,7 +711,7 @@ RTL and build
 
 - The function is ``eco/write_hold/rtl.patch`` on ``brc_ring``: a ``load_window`` term (``control[0]`` and not ``apply_ack``) in each field's clock-gate enable, the flag register ``write_dropped`` with its synchronous reset, clear and set, and the flag in bit 14 of the status word. Release 3.1's RTL, bench and scripts stay as they are, so make rebuilds release 3.1's database, and ``make eco-TARGET`` runs a target in the change's build on patched copies of the RTL, bench, model and unit benches.
 - ``eco/write_hold/write_hold.tcl`` is the change. It reads release 3.1's final database, joins the spares below to the base netlist, removes the wires of every net whose pins changed, routes those nets again (incremental global route, then detailed route on M2 to M7) and writes the final views. It fails if a cell's master, place or orientation changed, a net that it did not touch was rewired, a net gained or lost wiring on M1, the special nets changed or the router left a violation.
-- The patched RTL is synthesized alone as the sign-off's reference (``files.synth``), and the project proves that netlist against the patched RTL. The sign-off's equiv check proves the changed layout's netlist against it, register by register, which covers the spare flop under its own name.
+- The patched RTL is synthesized alone as the sign-off's reference (``files.synth``), and the project proves that netlist against the patched RTL. The sign-off's equiv check proves the changed layout's netlist against it, register by register. It pairs the RTL's ``u_ring.write_dropped`` with ``spare_4_3_sdff_0`` by function, since renamed registers are within what it handles, and the project's own proof of the changed netlist against that synthesized netlist (``make eco-equiv-final``) does the same.
 - The change has its own sign-off configuration, ``signoff/loughrea_brc_write_hold.toml``, with release 3.1's locked limits and goals, the frozen table of a metal-only change (start: release 3.1's routed DEF as make rebuilds it) and goals of no cell added, removed, resized or moved and at most 40 nets rerouted.
 
 Logic in spare cells
@@ -810,10 +810,12 @@ The flag flip-flop
 ~~~~~~~~~~~~~~~~~~
 
 - Clock: the nearest ``ring_clk`` leaf, ``clknet_leaf_18_ring_clk`` (its buffer 5.5 um from the flop), which drives 10 flops of the ring. One more sink of about 1 fF moves that leaf by a few ps, and the flop is timed in the ring's figure of the clock check.
-- Scan: the flop is spliced into the ring chain (chain 2) between two consecutive flops on the same leaf, ``u_ring.stage2_index[0]`` and ``u_ring.stage2_data[4]``, 13.2 um of detour: the first's QN now drives the flag's SI, and the flag's QN drives the second's SI. SE joins ``net494`` of the ``scan_en`` tree, the first flop's. Chain 2 grows from 387 to 388 flops and from 387 to 388 inversions, so the scan shift simulation runs at the new length, and the tester's patterns for chain 2 must be generated again. Both neighbours hang on the flag's leaf, so the shift path adds no clock skew, and its hold at FF is a QN-to-SI path of a few um, like the chain's others.
+- Scan: the flop is spliced into the ring chain (chain 2) between two consecutive flops on the same leaf, ``u_ring.stage2_index[0]`` and ``u_ring.stage2_data[4]``, 13.2 um of detour: the first's QN now drives the flag's SI, and the flag's QN drives the second's SI. SE joins ``net494`` of the ``scan_en`` tree, the first flop's. Chain 2 grows from 387 to 388 flops and from 387 to 388 inversions, so the scan shift simulation runs at the new length. Every pattern loads all 24 chains, so the whole pattern set must be generated again, and chain 2's flush pattern now leaves the chain uninverted. Both neighbours hang on the flag's leaf, so the shift path adds no clock skew, and its hold at FF is a QN-to-SI path of a few um, like the chain's others.
 - The flop's D comes from an inverter and its QN drives the flag term, the AO22 and the next SI, three loads.
 
 Expected outcome
 ~~~~~~~~~~~~~~~~
 
-No cell changes, so leakage, area and utilization stay release 3.1's, and the dynamic power of the new logic moves only with ring writes. Core timing is not touched: the 20 base nets are ring-domain nets, whose paths have about 9.7 ns of slack at SS. Each base net that gains a load becomes a few fF heavier. The risk is hold at FF on the moved enable and D pins, whose new paths are longer than the old, so hold can only improve, and the new SI path, which is a short QN-to-SI wire on one leaf.
+No cell changes, so leakage, area and utilization stay release 3.1's, and the dynamic power of the new logic moves only with ring writes. Core timing is not touched: the 20 base nets are ring-domain nets, whose paths have several ns of slack at SS (those from the ring ports have a 5 ns budget). Each base net that gains a load becomes a few fF heavier. At FF, the moved clock-gate enables and ``read_data[14]``'s D pin now see longer paths than before, so their hold can only gain. The paths into the new gates and the flag flop are new and have their own hold figures, and the new SI path is a short QN-to-SI wire on one leaf.
+
+The spare check reads the changed layout against release 3.1's record and ``eco/write_hold/spares_used.txt``: the listed spares must be connected, every other spare must stand tied and open as release 3.1 left it. Its reach figure then counts only the spares left. With both NAND2s and NOR2s of ``spare_4_2`` and ``spare_4_3`` taken, a register between the two islands has 12 free gates within 25 um rather than 14. The reach rule binds the base, and for a change the figure is reported, not held to it.
