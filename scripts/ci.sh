@@ -31,5 +31,10 @@ step early signoff run signoff/loughrea_brc.toml --early build/pnr/3_place.def -
 step floorplan python3 scripts/check_floorplan.py build/pnr/3_place.def --chains build/pnr/scan_chains.txt
 step spares python3 scripts/check_spares.py build/pnr/3_place.def --record build/pnr/spares.txt
 
+# RELEASE 3.2: THE METAL-ONLY CHANGE'S FUNCTION
+step change-sources make eco-sources
+step change-function signoff run signoff/loughrea_brc_write_hold.toml --only lock,design,bench --out build/signoff/ci-change-function
+step change-mutants make eco-bench-mutants
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
