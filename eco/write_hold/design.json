@@ -85,7 +85,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring,write_hold",
+      "+test=ring,write_hold,write_hold_edges",
       "+test=apply",
       "+test=delay,delay_at_grade",
       "+test=snapshot,snapshot_at_grade",
