@@ -213,9 +213,12 @@ FORCE:
 
 # PICTURES
 # The floorplan picture in doc/ is generated from the final DEF; commit it with the run that made it.
+# A metal-only change's build also rings the spares that the change took.
+USED_SPARES = $(if $(ECO),$(shell paste -sd'|' $(ECO_DIR)/spares_used.txt))
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
-	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates' --mark '^spare_=spare cell islands'
+	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates' --mark '^spare_=spare cell islands' \
+	  $(if $(ECO),--mark '^($(USED_SPARES))$$=spares used by release 3.2')
 	cp $(PNR_DIR)/floorplan.png doc/layout.png
 
 # WORST PATHS

@@ -40,7 +40,7 @@ CLOCK_COLOUR = "#000000"
 CAPTURE_COLOUR = "#ff0000"
 MACRO_COLOUR = "#404040"
 STRAP_COLOUR = "#c8c8c8"
-MARK_COLOURS = ["#ff00ff", "#00d000"]
+MARK_COLOURS = ["#ff00ff", "#00d000", "#ffd700"]
 PIN_GROUPS = [
     (r"^adc_a_|^fclk_a$", "#4f81bd", "band A bus"),
     (r"^adc_b_|^fclk_b$", "#9bbb59", "band B bus"),
@@ -264,7 +264,7 @@ def main():
                (strap_layer, STRAP_COLOUR, "M8/M9 supply straps")]
     legend += [(pin_layers[i], colour, f"pins: {label}") for i, (_, colour, label) in enumerate(PIN_GROUPS)]
     legend += [(mark["layer"], mark["colour"], mark["label"] or mark["pattern"]) for mark in marks]
-    step = int(5.5 * dbu)
+    step = min(int(5.5 * dbu), (y1 - y0) // len(legend))
     lx = x1 + int(6 * dbu)
     ly = y1 - step
     for layer, _, label in legend:
