@@ -327,12 +327,12 @@ The change (the interface note's section on configuration and apply, and the pla
      - A core reset shorter than about three ``ring_clk`` cycles, with ``APPLY_REQ`` = 1 and the acknowledge already seen, ends before the ring's synchronizer shows the acknowledge falling. The core's reset load then falls in a closed window, and a field write stored on that edge is neither dropped nor flagged, while the note said that such a load was covered.
      - medium
      - No logic in the ring can see a core reset except through the acknowledge's synchronizer. The note now says that the window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), and that a shorter reset can load a field torn.
-     - ``+test=write_hold`` (core reset alone in mid-handshake); the short-reset sweep is not run (see the run record)
+     - ``+test=ring,write_hold,write_hold_edges``: core resets of 0.8, 10, 20, 30 and 40 ns at three phases to ``ring_clk``, with a ``GAIN`` write on the last or second-last ring edge before each ends. From 30 ns every such write was dropped and flagged. At 20 ns the window was open on the last edge only, and below it never. In four of six short cases the write was stored in the ring and left out of the core's copy, with ``APPLY_ACK`` at 1 and no flag, which the note now states.
    * - W2
      - ``APPLY_REQ`` set while the ring still shows an earlier acknowledge: the window never opens. With ``core_clk`` stopped, a ring reset in mid-handshake clears the request but not the acknowledge's synchronizer, so a new request is answered at once by the old acknowledge and loads nothing.
      - medium
      - The note adds the rule that software sets ``APPLY_REQ`` only after it has read ``APPLY_ACK`` = 0, also after a ring reset, and lists the case among those the window does not cover. The flop that would remember a low acknowledge is not worth a spare.
-     - ``+test=write_hold`` (ring reset alone in mid-handshake)
+     - ``+test=ring,write_hold,write_hold_edges``: ``core_clk`` slowed to 400 ns with a request acknowledged, a ring reset alone, then a new request: ``STATUS`` shows the old acknowledge, a field write is stored and not flagged, and the request is never loaded. With the documented order (request cleared, ``APPLY_ACK`` = 0 awaited, request set again) a write inside the window is dropped and flagged.
    * - W3
      - The ring's clock leaf that the flag flop joins, ``clknet_leaf_18_ring_clk``, is routed again whole, as any touched net, which could move the arrival at its other flops by more than the plan's few ps and change the spliced path's hold.
      - medium

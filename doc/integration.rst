@@ -132,7 +132,7 @@ Scan
      - ``scan_in[1]``, ``scan_out[1]``
    * - 2
      - ``ring_clk``
-     - 387 (385 in releases 1.0 and 1.1)
+     - 388 in release 3.2 (387 in releases 2.0 to 3.1, 385 in 1.0 and 1.1)
      - ``scan_in[2]``, ``scan_out[2]``
    * - 3 to 23
      - ``core_clk``
@@ -272,6 +272,18 @@ The merged output equals the input only where both bands carry the signal, so th
 - an anti-alias filter that cuts band A below 2.2 GHz takes out content that the low-pass still weights at -12.6 to -22 dB. Where band A is cut entirely, the output is the complement alone, 2.3 dB low at 1.94 GHz.
 
 At 5.0 GS/s the low-pass is 35.8 dB down at 2.2 GHz and none of this applies. A flat response at 5.5 GS/s would need the cutoff held at 1.5 GHz (13 taps), which is a change of function that release 3.0 does not make.
+
+Release 3.2
+-----------
+
+Release 3.2 is a metal-only change of release 3.1: the block now holds the configuration fields still while the core copies them. Its base masks (every layer up to and including M1, every cell's master, place and orientation, fill and decap) are release 3.1's, so wafers built to release 3.1's base take release 3.2's metal and via masks. For integration:
+
+- Software. A ring write to a configuration field (0x002 to 0x019) inside the load window (``APPLY_REQ`` = 1 while ``APPLY_ACK`` still reads 0) stores nothing and sets ``WRITE_DROPPED`` (``STATUS`` bit 14). Writing ``CONTROL`` with bit 2 set clears it, as does a ring reset. A core reset and a load leave it. In normal operation the acknowledge returns before the next packet can arrive, so the flag shows a write that came while the core was held in reset with a request pending, or while its clock was stopped or slow. The rules that stay with software are in the interface note (section Configuration and apply): read ``APPLY_ACK`` = 0 before setting ``APPLY_REQ``, also after a ring reset; keep a core reset with a request pending at least three ``ring_clk`` cycles long, or apply again after it; do not write fields while a core reset can end with ``APPLY_REQ`` = 0. ``ID`` is unchanged, so the release is told by the chip's own identification, not by the block.
+- Ports, pins, pin order, outline and macro placement are release 3.1's, and the LEF abstract is byte for byte release 1.1's. Every target of release 3.1 holds on the changed layout (see the README's table).
+- Views. The Liberty models and plain constraints of release 3.2 are in ``views/write_hold/``. Against release 3.1's they move by at most 1.5 ps at the ring and scan ports at SS, and by 4.0 ps on ``out_*`` and 8.0 ps on ``scan_out`` in shift at FF, through the extraction of the changed layout. The top can be timed again with them, and nothing else at its ports changes.
+- Scan. The flag's flop is spliced into the ring's chain (chain 2), which grows from 387 to 388 flops, so a bit now leaves it uninverted. Every pattern loads all 24 chains, so the whole pattern set must be generated again with the new chain list. The new shift paths keep +17.1 ps of hold at FF into the new flop and +19.3 ps out of it, against +8.0 ps for the worst shift path of the block.
+- Power. With both delays at 2 or more the block draws 110.8 mW at the grade's rates, measured on the changed layout. Release 3.1's 103.3 mW is the figure with both delays at 0. The sign-off holds the goal of 112.0 mW on the heavier workload.
+- Spares left. Release 3.2 takes 17 spares of the islands ``spare_4_2`` and ``spare_4_3`` (``eco/write_hold/spares_used.txt``). 743 remain: the 38 other islands untouched, and in those two islands five flops, four inverters, six buffers, an XOR2 and an XNOR2. A later change near the ring's write decode has no NAND2, NOR2, AO21 or AO22 left in those two islands, and a register between them has 12 free gates within 25 um rather than 14.
 
 Estimates and what was not checked
 ----------------------------------

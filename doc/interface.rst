@@ -488,14 +488,14 @@ From release 3.2 the block holds the fields still itself. A write to a configura
 
 The window covers every core cycle in which a request can be copying the fields. If the ``CONTROL`` write that sets ``APPLY_REQ`` has its byte 3 on edge m, ``APPLY_REQ`` reads 1 from edge m + 1. The core loads its copy about three ``core_clk`` cycles later and raises its acknowledge, which the ring's synchronizer samples on edge m + 2, so ``APPLY_ACK`` reads 1 from edge m + 3 while ``core_clk`` runs at either operating point. A packet that follows back to back has its byte 3 on edge m + 4, so in normal operation no write is dropped. The window matters when the core does not answer at once:
 
-- During a core reset with ``APPLY_REQ`` = 1, ``APPLY_ACK`` reads 0 one to two ``ring_clk`` cycles after ``rst_core_n`` falls and reads 1 again one to two ``ring_clk`` cycles after the reset ends, when the core's reset load (which takes the pending request with it) is done. Field writes in between are dropped and flagged. The window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), so that the ring sees the acknowledge fall before the load. A shorter core reset can load a field that a write is changing.
+- During a core reset with ``APPLY_REQ`` = 1, ``APPLY_ACK`` reads 0 one to two ``ring_clk`` cycles after ``rst_core_n`` falls and reads 1 again one to two ``ring_clk`` cycles after the reset ends, when the core's reset load (which takes the pending request with it) is done. Field writes in between are dropped and flagged. The window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), so that the ring sees the acknowledge fall before the load. A shorter core reset can load a field that a write is changing, or load before the write and leave it out of the copy, while ``APPLY_ACK`` reads 1 and no flag is set.
 - While ``core_clk`` is stopped, or so slow that the core answers later than the next packet, with ``APPLY_REQ`` = 1 and ``APPLY_ACK`` = 0.
 - A ring reset clears ``APPLY_REQ`` and closes the window. The first write after the ring reset ends is stored. A ring reset returns the fields to their reset values, so a load that a slow core has still to make after a ring reset takes the reset values, or a mix of old and reset values bit by bit.
 
 What the window does not cover, and what software must still do:
 
 - The core's unconditional load on the third cycle after a core reset ends takes the fields as they stand, bit by bit through the synchronizers. With ``APPLY_REQ`` = 0 no window is open around it, and a field that a write is changing can be loaded torn (some bits old, some new). Software must not write fields while a core reset can be ending, or must apply them again after it.
-- The window opens only if ``APPLY_ACK`` reads 0 when ``APPLY_REQ`` is set. Software sets ``APPLY_REQ`` only after it has read ``APPLY_ACK`` = 0, also after a ring reset, because the acknowledge's synchronizer has no reset and can still show an earlier request's acknowledge.
+- The window opens only if ``APPLY_ACK`` reads 0 when ``APPLY_REQ`` is set. Software sets ``APPLY_REQ`` only after it has read ``APPLY_ACK`` = 0, also after a ring reset, because the acknowledge's synchronizer has no reset and can still show an earlier request's acknowledge. A request set under such an old acknowledge can be lost altogether: a core that never saw the earlier request fall sees no rising edge and loads nothing.
 - Clearing ``APPLY_REQ`` before ``APPLY_ACK`` = 1 closes the window at once. Software waits for ``APPLY_ACK`` = 1 before it clears the request, as before.
 - Software that sees ``WRITE_DROPPED`` = 1 does not know which writes were dropped. It waits for ``APPLY_ACK`` = 1, clears ``APPLY_REQ`` and the flag with one ``CONTROL`` write (bit 0 = 0, bit 2 = 1), waits for ``APPLY_ACK`` = 0, writes the fields again and applies them with a new request.
 

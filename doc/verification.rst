@@ -468,3 +468,52 @@ Not checked
 - The grade runs at one set of ADC phases and one release point. A release within 3 counts of arming is covered only at 100 and 400 counts (``arm_near``).
 - Band A resets, the alignment delays, snapshots and the clip flag were not run at the grade's rates. Band B's only reset there is the one that restarts the NCO.
 - The bench's model and its start prediction were written for the 5.0 GS/s grid and only generalised where the grade needs them. The ``resets`` test still asserts its first reset on a core edge, which both builds order the same way today.
+
+Release 3.2: field writes held off during a load
+------------------------------------------------
+
+Release 3.2's RTL and bench changes are patches in ``eco/write_hold/`` (``rtl.patch``, ``tb.patch``, ``model.patch``) that ``make eco-sources`` applies to copies in ``build/eco/write_hold/src/``. Release 3.1's bench stays in ``tb/`` as it was. The bench patch was written from the interface note, not from the RTL patch. The twelve runs of the change's ``design.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from release 3.1's list
+   * - ``ring,write_hold,write_hold_edges``
+     - the change's two tests join ``ring``. The sign-off takes at most twelve runs, and ``write_hold`` assumes the 5.0 GS/s settings and clean status flags that ``ring`` leaves.
+   * - ``delay,delay_at_grade``, ``snapshot,snapshot_at_grade``, ``resets,out_clip,out_clip_at_grade``, ``cases,domain_resets,domain_resets_at_grade``
+     - each test also runs at the grade's rates (727.3 ps core, the grade's increments, moduli, timebase and release point), through a rate flag of the same task
+   * - ``grade_delay,grade``
+     - replaces ``cases,grade``: ``grade_delay`` runs the grade's rates from the first edge with both delays at 2, so this run applies 727.3 ps from its first edge to its last
+
+``write_hold`` checks, with the bench's ring model holding ``WRITE_DROPPED`` and comparing ``STATUS`` bits 15 and 14 in every test:
+
+- a ``GAIN`` write inside the window, in mid-traffic, dropped and flagged, with every output word checked and a later load confirming the old gain. The window is held open by one core cycle stretched to 24 ns right after the request, followed by cycles at the grade's period that put every later core edge back in place. A stopped clock would overflow band A's buffer after about 35 ns.
+- the same write outside the window stored, with the flag staying 0, and writes to ``ID``, 0x01A and a status address inside the window neither stored nor flagged
+- ``CONTROL`` written inside the window (``SNAP_REQ`` set and ``APPLY_REQ`` cleared while the flag is 0), stored and not flagged
+- the clear, alone and together with ``APPLY_REQ`` set
+- a ring reset alone and a core reset alone in mid-handshake, with the first field write and the first ``STATUS`` read in the first ring cycle after each reset ends
+- the window's edges around a core reset with ``APPLY_REQ`` = 1: resets asserted and released 2.3 ns after a ring edge, at the same phase to ``core_clk``, so that ``APPLY_ACK`` changes on the same ring edges each time. Some resets find those edges by ``STATUS`` reads, and others put a write's byte 3 on them: a write on the last open edge is dropped and one on the first closed edge is stored, at the window's opening as at its closing. ``APPLY_ACK`` read 0 from the second ring edge after the reset's assertion and 1 from the second after its release.
+
+``write_hold_edges`` takes the two review rows that no logic can fix (W1 and W2 in the design review):
+
+- core resets of 0.8, 10, 20, 30 and 40 ns, at 2.3, 6.3 and 8.3 ns after a ring edge, with a ``GAIN`` write on the last or the second-last ring edge before each reset ends. Each case runs twice at the same timing, first reading ``APPLY_ACK`` through ``STATUS`` on the write's edge, then writing there, and the write must be dropped exactly when that read showed the window open. It was in all 30 cases. From 30 ns every such write was dropped and flagged, at 20 ns the window was open on the last edge only, and below that never. No torn load can show in RTL simulation, since every bit crosses on the same core edge, but in four of the six short cases with the write on the last edge the ring stored the new ``GAIN`` while the core kept the old one, with ``APPLY_ACK`` at 1 and no flag. The output check's trial mode counts the words that differ to tell which value the core holds.
+- ``core_clk`` slowed to 400 ns (a stopped clock cannot resume in the bench's clock process) with a request acknowledged, then a ring reset alone and a new request: ``STATUS`` shows the old acknowledge, a field write is stored and not flagged, and the core never loads the request. Following the documented order (request cleared, ``APPLY_ACK`` = 0 awaited, request set again, the window held open by a 200 ns core reset), a write inside the window is dropped and flagged. The outputs are not compared while the core runs slowly, and at least 100 words are compared after the core reset.
+
+``test_ring`` leaves the output check off, so both tests turn it on at their start. In the first version of the bench ``write_hold`` did not, and its stretched-cycle part compared no output word in the ``ring,write_hold`` run; with the check on it passes in that run and alone.
+
+``model/brc_model.py`` gains ``ring_registers()``, the register file's window and flag over a list of ring events, with ten self-test cases.
+
+Fourteen mutants of the new logic (``tests/faults/write_hold_*.patch``: the window without the acknowledge or without the request, one ring cycle late, the flag not sticky or cleared by any write, the clear ignored or on bit 0, bit 14 read as 0, ``CONTROL`` dropped in the window, a dropped write stored anyway, the field range one wider or narrower at either end) each make ``+test=ring,write_hold`` fail, and the unchanged RTL passes it (``make eco-bench-mutants``, ``scripts/bench_mutants.sh``, in the four-state simulator, also in CI). In a first version of the test the mutant that counts ``CONTROL`` as a field survived, because every ``CONTROL`` write inside the window came with the clear bit or with the flag already set, and the test then gained the ``CONTROL`` write with the flag at 0.
+
+The carried bench items:
+
+- ``grade_delay`` (both delays at 2, which reads and writes both delay memories on every cycle where 0 and 1 bypass them) checks every output word, 4.000 samples a cycle and a constant marker latency (64 cycles at nine starts, 62 with the delays at 0), and prints its own 16 us power window. The expected words come from the bench's model and match ``tests/cases/out_grade.hex`` held back by the delay, which ``model/make_cases.py --grade --delay 2 --check`` confirms.
+- The bench check's period match now reads ``grade_delay,grade``: ``core_clk`` 0.727273 ns over 37,002 steps, against 0.733197 ns for release 3.1's ``cases,grade``.
+- ``delay``, ``snapshot``, ``domain_resets`` and ``out_clip`` run at the grade's rates as well. At those rates ``domain_resets`` writes the grade's settings again after each ring reset, which returns them to the 5.0 GS/s defaults, and ``out_clip`` adds an offset to band A, because two equal tones at full scale cannot reach the output limits at 5.5 GS/s.
+
+Misses and weaknesses:
+
+- ``write_hold`` fails after ``rates``, ``buffer_faults`` and ``domain_resets_at_grade`` in one simulation, because it assumes the 5.0 GS/s settings and clear status flags. It passes after ``ring``, ``apply``, ``offset`` and ``arm_near``, and runs after ``ring``.
+- Where the window closes after a stretched core cycle was not measured; the bench model is told only that it cannot close before the next packet. Writes on exact window edges are tried around core resets only, not around a slowed clock.
+- The core's reset load and the acknowledge cannot be ordered from the ring at either operating point, so the note's statement that the acknowledge rises after the load is not tested with ``core_clk`` stopped just after a reset.
