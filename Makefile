@@ -171,13 +171,17 @@ ci-flow: place
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
-# Every part runs, and the target fails at the end if any part failed.
+# Every part runs, and the target fails at the end if any part failed. The sign-off command runs without
+# this make's flags and variables, because its fault checks call make in copies of the project, where a
+# change's build variables would turn make eco-TARGET into TARGET.
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u ECO -u ECO_BASE -u BUILD -u DESIGN_JSON \
+  -u RTL_DIR -u UNIT_DIR -u SIGNOFF_CFG signoff run
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 10
 
 signoff: finish views
 	@status=0; \
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-synth || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
@@ -201,7 +205,7 @@ release:
 endif
 
 record: finish views
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
+	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
 
 model:
 	python3 model/brc_model.py

@@ -348,3 +348,25 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,392
      - 10,220 (sign-off)
+   * - 31
+     - 1297b93, release 3.1's final database (run 28), 8 threads
+     - release 3.2's metal-only change (17 spares, 40 nets) and its first whole sign-off; record ``run31_write_hold.rst``
+     - GDS, sign-off (30 passed; faults and record failed)
+     - +15.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,425 (patched RTL)
+     - 10,220 (sign-off)
+   * - 32
+     - 1d8586b, run 31's layout
+     - the change's record run (``make eco-record``), power on both workloads; record ``run32_record.rst``
+     - sign-off with ``--record`` (30 passed; faults failed under make's variables)
+     - +15.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,425 (patched RTL)
+     - 10,220 (sign-off)

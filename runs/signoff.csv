@@ -20,3 +20,29 @@ loughrea_brc,setup_slack_ns,0.015248
 loughrea_brc,synth_cells,60392
 loughrea_brc,timed_endpoints,46042
 loughrea_brc,wire_length_um,267431
+loughrea_brc_write_hold,bench_cycles,4758
+loughrea_brc_write_hold,bench_grade_core_period_ps,727.273
+loughrea_brc_write_hold,bench_grade_delay_core_period_ps,727.273
+loughrea_brc_write_hold,bench_grade_delay_marker_latency_spread_cycles,0
+loughrea_brc_write_hold,bench_grade_delay_output_samples_per_cycle,4
+loughrea_brc_write_hold,bench_grade_delay_window_from_ns,1138.54
+loughrea_brc_write_hold,bench_grade_delay_window_to_ns,17138.5
+loughrea_brc_write_hold,bench_grade_marker_latency_spread_cycles,0
+loughrea_brc_write_hold,bench_grade_output_samples_per_cycle,4
+loughrea_brc_write_hold,bench_grade_window_from_ns,20518.2
+loughrea_brc_write_hold,bench_grade_window_to_ns,36518.2
+loughrea_brc_write_hold,bench_marker_latency_spread_cycles,0
+loughrea_brc_write_hold,bench_output_samples_per_cycle,4
+loughrea_brc_write_hold,cell_area_um2,10219.7
+loughrea_brc_write_hold,core_area_um2,20956
+loughrea_brc_write_hold,die_area_um2,22241.8
+loughrea_brc_write_hold,excepted_endpoints,660
+loughrea_brc_write_hold,exceptions,18
+loughrea_brc_write_hold,hold_slack_ns,0.006884
+loughrea_brc_write_hold,max_delays_ns,0.7273
+loughrea_brc_write_hold,period_ns,0.7273
+loughrea_brc_write_hold,power_mw,110.784
+loughrea_brc_write_hold,setup_slack_ns,0.015248
+loughrea_brc_write_hold,synth_cells,60425
+loughrea_brc_write_hold,timed_endpoints,46046
+loughrea_brc_write_hold,wire_length_um,267756
