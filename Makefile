@@ -179,7 +179,9 @@ SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u ECO -u
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 10
 
-signoff: finish views
+# A change's build needs the patched RTL's synthesized netlist as the sign-off's reference (files.synth),
+# which its final layout does not depend on.
+signoff: finish views $(if $(ECO),synth)
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-synth || status=1; \
@@ -204,7 +206,7 @@ release:
 	$(MAKE) worst-paths
 endif
 
-record: finish views
+record: finish views $(if $(ECO),synth)
 	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
 
 model:
