@@ -104,6 +104,15 @@ def main():
                 box = polygon.bbox()
                 print(f"FAIL layer {layer}/{datatype} differs at {box.left * start.dbu:.3f} {box.bottom * start.dbu:.3f} "
                       f"to {box.right * start.dbu:.3f} {box.top * start.dbu:.3f}")
+    # The metal and via masks that the change redrew, for its release notes
+    for layer in sorted(METAL_LAYERS):
+        regions = []
+        for layout in (start, changed):
+            index = layout.find_layer(layer, 0)
+            regions.append(db.Region() if index is None else db.Region(layout.top_cell().begin_shapes_rec(index), store))
+        xor = (regions[0] ^ regions[1]).merged()
+        print(f"metal layer {layer}/0: {xor.count()} regions differ ({xor.area() * start.dbu * start.dbu:.4f} um2)")
+
     if differences:
         print(f"BASE MASKS FAIL: {differences} of {len(found)} base layers differ")
         sys.exit(1)
