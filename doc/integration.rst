@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 3.1 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is release 3.0's function with spare cells for metal-only changes (section Release 3.1). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 3.2 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
 
 Views
 -----
@@ -144,7 +144,7 @@ Shift runs at 100 MHz on each chain's own clock with ``scan_en`` = 1 and ``test_
 Supply
 ------
 
-The block draws 103.3 mW from its 0.7 V supply on the grade's workload at the typical corner in release 3.1 (103.4 mW in release 3.0) (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 4.7 W/mm2, and about 110.8 mW with both delays at 2 or more (an estimate). Release 2.0 drew 93.5 mW on the 5.0 GS/s workload. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
+The block draws 103.3 mW from its 0.7 V supply on the grade's workload at the typical corner in release 3.1 (103.4 mW in release 3.0) (sign-off's power figure, which adds the specification's 2 to 3 mW per macro to the macro views' own power), about 4.7 W/mm2, and 110.8 mW with both delays at 2 or more, measured on release 3.2's layout (run 32), where the drop on the signed-off bumps is 1.43% on VDD and 1.88% on VSS. Release 2.0 drew 93.5 mW on the 5.0 GS/s workload. The supply pins are the block's M9 straps, 2 um wide, one VDD and one VSS strap every 6.0 um, running north to south over the whole block, on an M8 mesh of the same width at 6.0 um. The static drop on each rail depends on how the chip feeds these straps:
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The block draws 103.3 mW from its 0.7 V supply on the grade's workload at the ty
      - 3.21% / 8.60%
      - 4.10% / 10.78%
 
-Each row is a run of the sign-off command's power and drop checks with another set of feed points (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), on release 3.1's layout (run 28, the layout of release run 30) at its 103.3 mW, on release 3.0's (run 25) at 103.4 mW, on release 2.0's (run 17) at 93.5 mW, and for the last column on a layout with release 1.0's grid at 119 mW (``runs/supply_feed.rst``). With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9% in release 1.0's first pass, so the M9 straps were made as dense as their spacing rule allows. The drop was not analysed at the estimated 110.8 mW with both delays at 2 or more.
+Each row is a run of the sign-off command's power and drop checks with another set of feed points (``signoff run signoff/loughrea_brc.toml -D feed=NAME --only power,ir``, points written by ``scripts/feed_points.py`` into ``signoff/feed_NAME.toml``), on release 3.1's layout (run 28, the layout of release run 30) at its 103.3 mW, on release 3.0's (run 25) at 103.4 mW, on release 2.0's (run 17) at 93.5 mW, and for the last column on a layout with release 1.0's grid at 119 mW (``runs/supply_feed.rst``). With an M9 strap every 10.8 um, the edge feed dropped 4.05% and the 86.4 x 84 um bumps 7.9% in release 1.0's first pass, so the M9 straps were made as dense as their spacing rule allows. The coarser feeds were not analysed again at 110.8 mW. On the signed-off bumps that power raised the drop from 1.85% to 1.88%, and the both-ends feed's 2.74% would become about 2.8% if it rose in the same proportion, which was not run.
 
 The chip must feed release 3.1 at least as densely as a feed that keeps 3%: the signed-off bumps at 43.2 x 42 um per rail, which leave 1.15%, or a ring that feeds every M9 strap at both its north and south end, which leaves 0.26%. The bumps at 43.2 x 84 um, which kept 3% for releases 2.0 and 3.0, read 3.02% on VSS in release 3.1, at the ``core_clk`` tree buffer ``clkbuf_5_9__f_core_clk`` east of band B's elastic-buffer macros, so they no longer serve. We recommend the signed-off bumps, because the edge feed leaves little room for the 7.4 mW of the delays at 2 or more. Bumps at 86.4 um across, a feed from one edge, or single points at 80 um still exceed 3%, and the block's grid has no denser M8 or M9 left to make up for them, so such a chip grid needs its own analysis with the block's views, or more feed points over the block.
 

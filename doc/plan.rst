@@ -819,3 +819,8 @@ Expected outcome
 No cell changes, so leakage, area and utilization stay release 3.1's, and the dynamic power of the new logic moves only with ring writes. Core timing is not touched: the 20 base nets are ring-domain nets, whose paths have several ns of slack at SS (those from the ring ports have a 5 ns budget). Each base net that gains a load becomes a few fF heavier. At FF, the moved clock-gate enables and ``read_data[14]``'s D pin now see longer paths than before, so their hold can only gain. The paths into the new gates and the flag flop are new and have their own hold figures, and the new SI path is a short QN-to-SI wire on one leaf.
 
 The spare check reads the changed layout against release 3.1's record and ``eco/write_hold/spares_used.txt``: the listed spares must be connected, every other spare must stand tied and open as release 3.1 left it. Its reach figure then counts only the spares left. With both NAND2s and NOR2s of ``spare_4_2`` and ``spare_4_3`` taken, a register between the two islands has 12 free gates within 25 um rather than 14. The reach rule binds the base, and for a change the figure is reported, not held to it.
+
+Outcome
+~~~~~~~
+
+Release 3.2 was built as planned (runs 31 to 34, ``runs/run31_write_hold.rst``). The change's script used the 17 spares of the table above, touched the 40 planned nets and no other, and left every cell where it was. The sign-off's frozen check counted 40 nets rerouted and no cell added, removed, resized or moved, and the base masks and the rebuilt base's digest equal release 3.1's. Setup stays +15.2 ps at SS and hold +6.9 ps at FF, as in release 3.1. The ring's tree moved by 0.1 ps (229.8 / 66.2 ps at SS), and the spliced shift paths keep +17.1 and +19.3 ps of hold at FF. Power with both delays at 2 is 110.78 mW, which replaces the estimate, and the drop at that power 1.88%. Three things came out differently from the plan: the change's floorplan check now reads the base's placed DEF, because the final DEF's utilization (57.5%) is not the placed figure that the ceiling holds; the DRC of the changed windows had to allow the new markers on rules that the start or a stock block also breaks (37 of them, mostly via widths), since the flow's deck marks those wherever the router draws a via; and the review added the cases of a short core reset and of a request under an old acknowledge, which no metal change can cover and which the interface note now gives to software.

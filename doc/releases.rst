@@ -1,6 +1,60 @@
 Releases
 ========
 
+3.2
+---
+
+Release 3.2 is a metal-only change of release 3.1: a ring write to a configuration field that comes while the core can be copying the fields (``APPLY_REQ`` = 1 and the synchronized ``APPLY_ACK`` still 0) stores nothing and sets the sticky flag ``WRITE_DROPPED`` in ``STATUS`` bit 14, which a ``CONTROL`` write with bit 2 set and a ring reset clear. It was built from 17 of release 3.1's spare cells and new wiring on V1 and above, on release 3.1's routed database, and its base masks equal release 3.1's. It was built from an empty build folder at commit e7b3664 (``git checkout e7b3664``, then ``make release``), run 34 in ``runs/runs.rst``, which rebuilt release 3.1's layout, applied the change and gave SIGNOFF PASS with the release bars on the changed layout (SIGNOFF PASS loughrea_brc_write_hold: 32 passed; not applicable: antenna, levels), with both equivalence proofs, the scan shift simulation at the ring chain's new length, the spare check against the change's list, the base-mask comparison, the DRC of the changed windows and the project's own checks passing. Setup is +15.2 ps at SS and hold +6.9 ps at FF, as in release 3.1.
+
+Changed masks, on 40 nets (the 17 outputs of the spares used, 20 nets of the base that gain or lose a pin, and three tie nets), counted as merged regions that differ from release 3.1's (``scripts/base_masks.py`` on run 34's GDS against the rebuilt base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - V1
+     - M2
+     - V2
+     - M3
+     - V3
+     - M4
+     - V4
+     - M5
+     - V5
+     - M6
+     - V6
+     - M7
+   * - regions
+     - 135
+     - 160
+     - 232
+     - 154
+     - 116
+     - 84
+     - 62
+     - 47
+     - 34
+     - 21
+     - 10
+     - 5
+
+V7, M8, V8 and M9 are unchanged. Equal to release 3.1's: every layer up to and including M1 (20 GDS layers, and the base digest recorded from release 3.1's release run), every cell's master, place and orientation, fill and decap, and the M8/M9 supply mesh.
+
+What it holds:
+
+- The function as ``eco/write_hold/rtl.patch`` on release 3.1's RTL, with the interface note's window, flag, clear and the cases it does not cover (section Configuration and apply).
+- The change itself, ``eco/write_hold/write_hold.tcl``: spares ``spare_4_2_*`` (eight gates) and ``spare_4_3_*`` (eight gates and the scan flop ``spare_4_3_sdff_0``), listed in ``eco/write_hold/spares_used.txt``. The flop is clocked from ``clknet_leaf_18_ring_clk`` and spliced into the ring chain, which grows from 387 to 388 flops. 40 nets routed again, no other net rewired, no cell added, removed, resized or moved.
+- Its own sign-off configuration (``signoff/loughrea_brc_write_hold.toml``) with release 3.1's limits and goals, the metal-only frozen table, goals of no cell changed and at most 40 nets rerouted, and power held at the heavier of the grade's two workloads.
+- The testbench's ``write_hold`` test, the grade's rates for band A resets, the delays, snapshots and the clip flag, a power workload with both delays at 2 (110.8 mW, measured), the bench check's period matched exactly, and 14 mutants of the new logic, all caught.
+- Views of the changed layout in ``views/write_hold/``; the LEF abstract is release 1.1's.
+
+Known and left open: as release 3.1, and
+
+- The window cannot see a core reset shorter than three ``ring_clk`` cycles, nor a request set while the ring still shows an earlier acknowledge. Both are rules for software in the interface note, since no ring logic can see them.
+- ``ID`` is unchanged, so software cannot tell release 3.2 from 3.1 by the block.
+- The whole scan pattern set must be generated again for the longer ring chain.
+- The sign-off's drc check samples 47 of 234 windows and held one of the nine windows with changed wiring. The other eight were checked by the flow's deck on clips (``make eco-drc-windows``), where 37 new markers lie on rules that the start breaks in the same window or that the sign-off counts as a stock block's.
+
 3.1
 ---
 

@@ -370,3 +370,25 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,425 (patched RTL)
      - 10,220 (sign-off)
+   * - 33
+     - 616ced5, fresh clone, empty build folder, 8 threads
+     - release 3.2's first release run; stopped after size, equiv and gatesim found no reference netlist; record ``run33_release_failed.rst``
+     - GDS, sign-off (22 passed when stopped)
+     - +15.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,392 (base)
+     - 10,220 (sign-off)
+   * - 34
+     - e7b3664, fresh clone, empty build folder, 8 threads
+     - release 3.2's release run (``make release``); base equal to runs 26 and 28, change equal to run 31; record ``run34_release.rst``
+     - GDS, sign-off with the release bars (SIGNOFF PASS, 32 checks)
+     - +15.2 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - 60,425 (patched RTL)
+     - 10,220 (sign-off)
