@@ -85,17 +85,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring,write_hold,write_hold_edges",
       "+test=apply",
-      "+test=delay",
-      "+test=snapshot",
-      "+test=resets,out_clip",
-      "+test=domain_resets",
+      "+test=delay,delay_at_grade",
+      "+test=snapshot,snapshot_at_grade",
+      "+test=resets,out_clip,out_clip_at_grade",
+      "+test=cases,domain_resets,domain_resets_at_grade",
       "+test=buffer_faults",
       "+test=rates",
       "+test=offset",
       "+test=arm_near",
-      "+test=cases,grade"
+      "+test=grade_delay,grade"
     ]
   },
   "spec": "doc/interface.rst",
