@@ -1,5 +1,8 @@
-TOP   = loughrea_brc
-BUILD = build
+# The product: the block (loughrea_brc, band delays up to 64 cycles) or its derivative (loughrea_brc_d128,
+# up to 128 cycles). Both are built from the same RTL and constraints, each in a build folder of its own.
+TOP   ?= loughrea_brc
+D128   = $(filter loughrea_brc_d128,$(TOP))
+BUILD ?= $(if $(D128),build/d128,build)
 
 # build/ may be a link made by hand to a cache disk, or a plain folder (CI)
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
@@ -8,8 +11,8 @@ SYNTH_DIR     = $(BUILD)/synth
 PNR_DIR       = $(BUILD)/pnr
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-SDC_FUNC      = constraints/$(TOP).func.sdc
-SDC_SHIFT     = constraints/$(TOP).shift.sdc
+SDC_FUNC      = constraints/loughrea_brc.func.sdc
+SDC_SHIFT     = constraints/loughrea_brc.shift.sdc
 SIGNOFF_CFG   = signoff/$(TOP).toml
 SCAN_STITCH  ?= 1
 SCAN_CHAINS   = $(PNR_DIR)/scan_chains.txt
@@ -27,7 +30,7 @@ ECO_DIR  = eco/$(ECO_NAME)
 ECO_CFG  = signoff/$(TOP)_$(ECO_NAME).toml
 
 # Packages first, in the order the design description gives, else by name
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= $(if $(D128),design_d128.json,design.json)
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null), \
                   $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
@@ -51,7 +54,7 @@ endef
 FLOW_COMMON = flow/settings.tcl $(SDC_FUNC)
 SCAN_FILES  = $(if $(filter 1,$(SCAN_STITCH)),flow/scan_swap.tcl flow/scan_stitch.tcl)
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) tools/flow.mk,$(TOP)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(wildcard rtl/*.svh) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) tools/flow.mk,$(TOP)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
 $(eval $(call stamp,pdn,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
 $(eval $(call stamp,place,$(PNR_DIR)/2_pdn.odb flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SCAN_FILES),scan=$(SCAN_STITCH)))
@@ -136,7 +139,7 @@ equiv-place: $(BUILD)/equiv/place.pass
 equiv-final: $(BUILD)/equiv/final.pass
 
 EQ_LAYOUT = $(SYNTH_NETLIST) $(CHECK_LIBS) $(EQ_JOB_NETLIST) $(EQ_STRIP_PORTS)
-$(eval $(call stamp,equiv-synth,$(SYNTH_NETLIST) $(RTL_FILES) $(CHECK_LIBS) $(EQ_JOB_RTL),))
+$(eval $(call stamp,equiv-synth,$(SYNTH_NETLIST) $(RTL_FILES) $(wildcard rtl/*.svh) $(CHECK_LIBS) $(EQ_JOB_RTL),))
 $(eval $(call stamp,equiv-place,$(PNR_DIR)/3_place.v $(EQ_LAYOUT),))
 $(eval $(call stamp,equiv-final,$(PNR_DIR)/6_final.v $(EQ_LAYOUT),))
 
@@ -174,7 +177,7 @@ early: place
 # Every part runs, and the target fails at the end if any part failed. The sign-off command runs without
 # this make's flags and variables, because its fault checks call make in copies of the project, where a
 # change's build variables would turn make eco-TARGET into TARGET.
-SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u ECO -u ECO_BASE -u BUILD -u DESIGN_JSON \
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u TOP -u ECO -u ECO_BASE -u BUILD -u DESIGN_JSON \
   -u RTL_DIR -u UNIT_DIR -u SIGNOFF_CFG signoff run
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 10

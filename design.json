@@ -7,6 +7,7 @@
     "rtl/brc_cfg_cross.sv",
     "rtl/brc_clock_gate.sv",
     "rtl/brc_delay.sv",
+    "rtl/brc_delay_ram_128x64.sv",
     "rtl/brc_ebuf.sv",
     "rtl/brc_farrow.sv",
     "rtl/brc_merge.sv",
@@ -26,7 +27,9 @@
     "rtl/brc_xover.sv",
     "rtl/loughrea_brc.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "core_clk",

@@ -1,11 +1,15 @@
 // Configuration, request and status crossings between the ring and core clocks.
 module brc_cfg_cross
   import brc_pkg::*;
-(
+#(
+  parameter int DELAY_BITS = 7   // width of each delay field
+) (
   // RING SIDE
   input  logic    rclk,
   input  logic    rrst_n,
   input  cfg_t    cfg_ring,
+  input  logic [DELAY_BITS-1:0] delay_a_ring,
+  input  logic [DELAY_BITS-1:0] delay_b_ring,
   input  logic    apply_req_ring,
   input  logic    snap_req_ring,
   output logic    apply_ack_ring,
@@ -16,7 +20,9 @@ module brc_cfg_cross
   input  logic    cclk,
   input  logic    crst_n,
   input  logic    scan_en,
-  output cfg_t    cfg_core,
+  output cfg_t    cfg_out,
+  output logic [DELAY_BITS-1:0] delay_a_out,
+  output logic [DELAY_BITS-1:0] delay_b_out,
   output logic    cfg_load,
   output logic    snap_req_core,
   input  logic    snap_done_core,
@@ -26,13 +32,27 @@ module brc_cfg_cross
   localparam int FLAG_BITS  = 11;
   localparam int COUNT_BITS = 40;
 
-  // CONFIGURATION INTO THE CORE
-  cfg_t cfg_synced;
-  logic apply_synced;
+  // CONFIGURATION WORD
+  // Each delay field crosses just below its band's other fields.
+  localparam int BAND_BITS = $bits(band_cfg_t);
+  localparam int REST_BITS = CFG_BITS - 2 * BAND_BITS;
+  localparam int WORD_BITS = CFG_BITS + 2 * DELAY_BITS;
 
-  brc_sync #(.WIDTH(CFG_BITS)) u_cfg_sync   (.clk(cclk), .d(cfg_ring),       .q(cfg_synced));
-  brc_sync #(.WIDTH(1))        u_apply_sync (.clk(cclk), .d(apply_req_ring), .q(apply_synced));
-  brc_sync #(.WIDTH(1))        u_snap_sync  (.clk(cclk), .d(snap_req_ring),  .q(snap_req_core));
+  typedef logic [WORD_BITS-1:0] cfg_word_t;
+
+  localparam cfg_word_t WORD_RESET = {CFG_RESET.a, DELAY_BITS'(0), CFG_RESET.b, DELAY_BITS'(0), CFG_RESET[REST_BITS-1:0]};
+
+  cfg_word_t cfg_word_ring;
+
+  assign cfg_word_ring = {cfg_ring.a, delay_a_ring, cfg_ring.b, delay_b_ring, cfg_ring[REST_BITS-1:0]};
+
+  // CONFIGURATION INTO THE CORE
+  cfg_word_t cfg_synced;
+  logic      apply_synced;
+
+  brc_sync #(.WIDTH(WORD_BITS)) u_cfg_sync   (.clk(cclk), .d(cfg_word_ring),  .q(cfg_synced));
+  brc_sync #(.WIDTH(1))         u_apply_sync (.clk(cclk), .d(apply_req_ring), .q(apply_synced));
+  brc_sync #(.WIDTH(1))         u_snap_sync  (.clk(cclk), .d(snap_req_ring),  .q(snap_req_core));
 
   // Cycles since reset, saturating at 3. The first cycle with crst_n high counts as 0.
   logic [1:0] settle;
@@ -60,11 +80,18 @@ module brc_cfg_cross
 
   brc_clock_gate u_cfg_gate (.clk(cclk), .enable(load || !crst_n), .scan_en(scan_en), .gclk(cfg_gclk));
 
+  cfg_word_t cfg_core;
+
   always_ff @(posedge cfg_gclk) begin
     if (!crst_n)
-      cfg_core <= CFG_RESET;
+      cfg_core <= WORD_RESET;
     else
       cfg_core <= cfg_synced;
+  end
+
+  always_comb begin
+    {cfg_out.a, delay_a_out, cfg_out.b, delay_b_out} = cfg_core[WORD_BITS-1:REST_BITS];
+    cfg_out[REST_BITS-1:0] = cfg_core[REST_BITS-1:0];
   end
 
   // ACKNOWLEDGE AND SNAPSHOT DONE INTO THE RING

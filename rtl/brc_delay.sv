@@ -1,25 +1,30 @@
-// Alignment delay of one band's word stream, 0 to 64 core cycles.
-module brc_delay (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [6:0]  cfg_delay,
-  input  logic        in_valid,
-  input  logic        in_marker,
-  input  logic [59:0] in_data,
-  output logic        out_valid,
-  output logic        out_marker,
-  output logic [59:0] out_data
+// Alignment delay of one band's word stream, 0 to DEPTH core cycles.
+module brc_delay #(
+  parameter int DEPTH = 64   // words of the delay RAM, 64 or 128
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic [$clog2(DEPTH):0]   cfg_delay,
+  input  logic                     in_valid,
+  input  logic                     in_marker,
+  input  logic [59:0]              in_data,
+  output logic                     out_valid,
+  output logic                     out_marker,
+  output logic [59:0]              out_data
 );
 
-  // DELAY SETTING
-  logic [6:0] delay;
-  logic [5:0] delay_low;
-  logic       use_ram;
+  localparam int ADDR_BITS  = $clog2(DEPTH);
+  localparam int FIELD_BITS = ADDR_BITS + 1;
 
-  assign delay     = cfg_delay[6] ? 7'd64 : cfg_delay;
-  assign delay_low = delay[5:0];
-  assign use_ram   = delay > 7'd1;
+  // DELAY SETTING
+  logic [FIELD_BITS-1:0] delay;
+  logic [ADDR_BITS-1:0]  delay_low;
+  logic                  use_ram;
+
+  assign delay     = cfg_delay[ADDR_BITS] ? FIELD_BITS'(DEPTH) : cfg_delay;
+  assign delay_low = delay[ADDR_BITS-1:0];
+  assign use_ram   = delay > FIELD_BITS'(1);
 
   // INPUT AND BYPASS REGISTERS
   // The RAM is written with the input one cycle late, so that a read for delay D
@@ -32,40 +37,55 @@ module brc_delay (
 
   always_ff @(posedge clk) begin
     in_reg     <= in_word;
-    bypass_reg <= (delay == 7'd0) ? in_word : in_reg;
+    bypass_reg <= (delay == '0) ? in_word : in_reg;
   end
 
   // ADDRESSES
-  logic [5:0] write_addr;
-  logic [5:0] read_addr;
+  logic [ADDR_BITS-1:0] write_addr;
+  logic [ADDR_BITS-1:0] read_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) write_addr <= '0;
-    else        write_addr <= write_addr + 6'd1;
+    else        write_addr <= write_addr + ADDR_BITS'(1);
   end
 
-  assign read_addr = write_addr + 6'd1 - delay_low;
+  assign read_addr = write_addr + ADDR_BITS'(1) - delay_low;
 
   // RAM
+  // Both depths keep the block name g_ram, so the macro's path is the same in either product.
   logic [63:0] ram_rdata;
 
-  brc_ram_64x64 u_ram (
-    .wclk  (clk),
-    .wen   (1'b1),
-    .waddr (write_addr),
-    .wdata ({2'b00, in_reg}),
-    .rclk  (clk),
-    .ren   (use_ram),
-    .raddr (read_addr),
-    .rdata   (ram_rdata),
-    .scan_en (scan_en)
-  );
+  if (DEPTH == 128) begin : g_ram
+    brc_delay_ram_128x64 u_ram (
+      .wclk    (clk),
+      .wen     (1'b1),
+      .waddr   (write_addr),
+      .wdata   ({2'b00, in_reg}),
+      .rclk    (clk),
+      .ren     (use_ram),
+      .raddr   (read_addr),
+      .rdata   (ram_rdata),
+      .scan_en (scan_en)
+    );
+  end else begin : g_ram
+    brc_ram_64x64 u_ram (
+      .wclk    (clk),
+      .wen     (1'b1),
+      .waddr   (write_addr),
+      .wdata   ({2'b00, in_reg}),
+      .rclk    (clk),
+      .ren     (use_ram),
+      .raddr   (read_addr),
+      .rdata   (ram_rdata),
+      .scan_en (scan_en)
+    );
+  end
 
   // AGE SINCE RESET
   // Words written before the end of a reset are old; the age count masks them.
-  logic [6:0] age;
-  logic       age_ok;
-  logic       from_ram;
+  logic [FIELD_BITS-1:0] age;
+  logic                  age_ok;
+  logic                  from_ram;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,7 +93,7 @@ module brc_delay (
       age_ok   <= 1'b0;
       from_ram <= 1'b0;
     end else begin
-      if (age != 7'd64) age <= age + 7'd1;
+      if (age != FIELD_BITS'(DEPTH)) age <= age + FIELD_BITS'(1);
       age_ok   <= age >= delay;
       from_ram <= use_ram;
     end

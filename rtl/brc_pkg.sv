@@ -2,6 +2,8 @@
 package brc_pkg;
 
   // CONFIGURATION
+  // The alignment delays are not part of these types. Their field width follows the delay depth of the
+  // product, so they travel beside the configuration as vectors sized by the top.
   typedef struct packed {
     logic [2:0]  step_int;     // integer part of 4r
     logic [31:0] step_frac;    // fraction of 4r, truncated
@@ -9,7 +11,6 @@ package brc_pkg;
     logic [7:0]  mod_k;        // carries per modulus period
     logic [2:0]  start_int;
     logic [15:0] start_frac;
-    logic [6:0]  delay;        // core cycles, 0 to 64
   } band_cfg_t;
 
   typedef struct packed {
@@ -28,9 +29,9 @@ package brc_pkg;
 
   // RING REGISTER RESET VALUES
   localparam band_cfg_t BAND_A_RESET = '{step_int: 3'd3, step_frac: 32'h851E_B851, mod_m: 8'd25, mod_k: 8'd23,
-                                         start_int: 3'd0, start_frac: 16'd0, delay: 7'd0};
+                                         start_int: 3'd0, start_frac: 16'd0};
   localparam band_cfg_t BAND_B_RESET = '{step_int: 3'd3, step_frac: 32'h47AE_147A, mod_m: 8'd25, mod_k: 8'd22,
-                                         start_int: 3'd0, start_frac: 16'd0, delay: 7'd0};
+                                         start_int: 3'd0, start_frac: 16'd0};
   localparam cfg_t CFG_RESET = '{a: BAND_A_RESET, b: BAND_B_RESET, nco_step: 26'd0, nco_mod_m: 8'd25, nco_mod_k: 8'd0,
                                  nco_phase: 16'd0, gain: 12'd2048,
                                  tb_period: 10'd100, tb_release: 10'd50};

@@ -1,7 +1,10 @@
 // Register ring node with the block's register file and snapshot read-out.
 module brc_ring
   import brc_pkg::*;
-(
+#(
+  parameter int          DELAY_BITS = 7,         // width of each delay field
+  parameter logic [15:0] ID_VALUE   = 16'h5B2C   // value of the ID register
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -15,6 +18,8 @@ module brc_ring
 
   // REGISTERS
   output cfg_t        cfg,
+  output logic [DELAY_BITS-1:0] delay_a,
+  output logic [DELAY_BITS-1:0] delay_b,
   output logic        apply_req,
   output logic        snap_req,
   input  logic        apply_ack,
@@ -28,13 +33,12 @@ module brc_ring
   input  logic [63:0] snap_rd_data
 );
 
-  localparam logic [15:0] ID_VALUE = 16'h5B2C;
-  localparam int          CFG_REGS = 24;          // 0x002 to 0x019
+  localparam int CFG_REGS = 24;          // 0x002 to 0x019
 
   typedef logic [CFG_REGS-1:0][15:0] cfg_words_t;
 
   // REGISTER MAP
-  function automatic logic [7:0][15:0] band_words(band_cfg_t band);
+  function automatic logic [7:0][15:0] band_words(band_cfg_t band, logic [DELAY_BITS-1:0] delay);
     band_words    = '0;
     band_words[0] = 16'(band.step_int);
     band_words[1] = band.step_frac[31:16];
@@ -43,7 +47,7 @@ module brc_ring
     band_words[4] = 16'(band.mod_k);
     band_words[5] = 16'(band.start_int);
     band_words[6] = band.start_frac;
-    band_words[7] = 16'(band.delay);
+    band_words[7] = 16'(delay);
   endfunction
 
   function automatic band_cfg_t band_fields(logic [7:0][15:0] words);
@@ -54,14 +58,13 @@ module brc_ring
     band.mod_k      = words[4][7:0];
     band.start_int  = words[5][2:0];
     band.start_frac = words[6];
-    band.delay      = words[7][6:0];
     return band;
   endfunction
 
-  function automatic cfg_words_t cfg_words(cfg_t c);
+  function automatic cfg_words_t cfg_words(cfg_t c, logic [DELAY_BITS-1:0] a_delay, logic [DELAY_BITS-1:0] b_delay);
     cfg_words        = '0;
-    cfg_words[7:0]   = band_words(c.a);
-    cfg_words[15:8]  = band_words(c.b);
+    cfg_words[7:0]   = band_words(c.a, a_delay);
+    cfg_words[15:8]  = band_words(c.b, b_delay);
     cfg_words[16]    = 16'(c.nco_step[25:16]);
     cfg_words[17]    = c.nco_step[15:0];
     cfg_words[18]    = 16'(c.gain);
@@ -86,8 +89,8 @@ module brc_ring
     return c;
   endfunction
 
-  localparam cfg_words_t USED_BITS   = cfg_words(cfg_t'('1));
-  localparam cfg_words_t RESET_WORDS = cfg_words(CFG_RESET);
+  localparam cfg_words_t USED_BITS   = cfg_words(cfg_t'('1), '1, '1);
+  localparam cfg_words_t RESET_WORDS = cfg_words(CFG_RESET, '0, '0);
 
   // BYTE PIPELINE, ONE STAGE A RING CYCLE
   logic [7:0] stage1_data, stage2_data, stage3_data;
@@ -174,7 +177,9 @@ module brc_ring
     assign cfg_value[i] = 16'(value);
   end
 
-  assign cfg = cfg_fields(cfg_value);
+  assign cfg     = cfg_fields(cfg_value);
+  assign delay_a = cfg_value[7][DELAY_BITS-1:0];
+  assign delay_b = cfg_value[15][DELAY_BITS-1:0];
 
   // CONTROL
   logic       control_gclk;
