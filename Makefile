@@ -38,7 +38,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: bench-mutants drc-windows base-masks eco-sources metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: merge-proof bench-mutants drc-windows base-masks eco-sources metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -162,6 +162,24 @@ $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb
 	$(call export_netlist,$<,$@)
 
 $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.gds
+
+# MERGE PROOF
+# Release 3.2 was a metal-only change: release 3.1's RTL with the patch of eco/write_hold/rtl.patch, both held
+# at the release's commit. The trunk has taken the change in, and at the block's parameters its synthesized
+# netlist must equal, register by register, the netlist of that patched RTL. The trunk's delay RAMs stand one
+# level deeper (the generate block g_ram), so the golden's paths to them are renamed first.
+MERGE_RELEASE = e7b3664
+MERGE_DIR     = $(BUILD)/merge
+merge-proof: $(SYNTH_NETLIST)
+	@test -z "$(D128)" || { echo "merge proof: the block's build only"; exit 1; }
+	@rm -rf $(MERGE_DIR) && mkdir -p $(MERGE_DIR)/src
+	git archive $(MERGE_RELEASE) rtl design.json eco/write_hold/rtl.patch | tar -x -C $(MERGE_DIR)/src
+	patch -p1 -s -d $(MERGE_DIR)/src < $(MERGE_DIR)/src/eco/write_hold/rtl.patch
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(MERGE_DIR)/src/design.json $(abspath $(MERGE_DIR)/src) $(MERGE_DIR)/design.json
+	$(MAKE) synth BUILD=$(MERGE_DIR)/golden DESIGN_JSON=$(MERGE_DIR)/design.json
+	sed -E 's/u_delay_([ab])\.u_ram\./u_delay_\1.g_ram.u_ram./g' $(MERGE_DIR)/golden/synth/$(TOP).v > $(MERGE_DIR)/golden.v
+	$(call run_equiv_netlist,$(MERGE_DIR)/equiv,$(SYNTH_NETLIST),$(MERGE_DIR)/golden.v)
 
 # SCAN SHIFT
 scan-sim: $(PNR_DIR)/6_final.gds
