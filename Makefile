@@ -3,6 +3,7 @@
 TOP   ?= loughrea_brc
 D128   = $(filter loughrea_brc_d128,$(TOP))
 BUILD ?= $(if $(D128),build/d128,build)
+export TOP
 
 # build/ may be a link made by hand to a cache disk, or a plain folder (CI)
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
@@ -24,11 +25,6 @@ SPEF_FINAL = $(PNR_DIR)/6_final.spef
 SPEF_SLOW ?= $(SPEF_FINAL)
 SPEF_FAST ?= $(SPEF_FINAL)
 
-# Release 3.2's metal-only change, built by make eco-TARGET (see the end of this file)
-ECO_NAME = write_hold
-ECO_DIR  = eco/$(ECO_NAME)
-ECO_CFG  = signoff/$(TOP)_$(ECO_NAME).toml
-
 # Packages first, in the order the design description gives, else by name
 DESIGN_JSON ?= $(if $(D128),design_d128.json,design.json)
 RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null), \
@@ -38,7 +34,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: merge-proof bench-mutants drc-windows base-masks eco-sources metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: merge-proof abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -70,9 +66,6 @@ $(SYNTH_NETLIST): $(BUILD)/synth.inputs.sha256
 	$(call run_synth,$(SYNTH_DIR))
 
 # LAYOUT
-# A metal-only change's build (ECO set) has no layout stages of its own: its final layout is the change's
-# script run on the base build's final database (see the release 3.2 section below).
-ifeq ($(ECO),)
 floorplan: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/1_floorplan.odb: $(BUILD)/floorplan.inputs.sha256
 	$(call run_stage,floorplan,1_floorplan)
@@ -95,16 +88,6 @@ $(PNR_DIR)/5_route.odb: $(BUILD)/route.inputs.sha256
 finish: $(PNR_DIR)/6_final.gds
 $(PNR_DIR)/6_final.gds: $(BUILD)/finish.inputs.sha256
 	$(call run_stage,finish,6_final)
-else
-ECO_START = $(ECO_BASE)/pnr/6_final
-$(eval $(call stamp,metal-eco,$(ECO_START).odb $(ECO_BASE)/pnr/scan_chains.txt $(ECO_BASE)/pnr/spares.txt $(ECO_DIR)/$(ECO).tcl flow/def_nets.py flow/merge_gds.py $(FLOW_COMMON),))
-
-finish: $(PNR_DIR)/6_final.gds
-$(PNR_DIR)/6_final.gds: $(BUILD)/metal-eco.inputs.sha256
-	$(call run_layout_script,$(ECO_DIR)/$(ECO).tcl,6_final,ECO_START_DB=$(abspath $(ECO_START).odb) \
-	  ECO_START_CHAINS=$(abspath $(ECO_BASE)/pnr/scan_chains.txt) ECO_SPARES=$(abspath $(ECO_BASE)/pnr/spares.txt))
-	@grep -E '^write hold' $(BUILD)/logs/6_final.log
-endif
 
 extract: $(SPEF_FINAL)
 $(SPEF_FINAL): $(BUILD)/extract.inputs.sha256
@@ -193,41 +176,30 @@ early: place
 	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 # Every part runs, and the target fails at the end if any part failed. The sign-off command runs without
-# this make's flags and variables, because its fault checks call make in copies of the project, where a
-# change's build variables would turn make eco-TARGET into TARGET.
-SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u TOP -u ECO -u ECO_BASE -u BUILD -u DESIGN_JSON \
+# this make's flags and variables, because its fault checks call make in copies of the project with their
+# own command lines.
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u TOP -u BUILD -u DESIGN_JSON \
   -u RTL_DIR -u UNIT_DIR -u SIGNOFF_CFG signoff run
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 10
 
-# A change's build needs the patched RTL's synthesized netlist as the sign-off's reference (files.synth),
-# which its final layout does not depend on.
-signoff: finish views $(if $(ECO),synth)
+signoff: finish views
 	@status=0; \
 	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) equiv-synth || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) checks || status=1; \
-	$(if $(ECO),$(MAKE) drc-windows || status=1;) \
 	exit $$status
 
 # The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
 # faults too, figures within the record's tolerance), the own checks and the worst paths. The sign-off
 # command writes a new record only in a run of its own (make record), which is committed after the release.
-# Release 3.2 is the metal-only change: the base layout is rebuilt, and the release bars apply to the changed
-# layout in the change's build.
-ifeq ($(ECO),)
-release:
-	$(MAKE) finish
-	$(MAKE) eco-release
-else
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) worst-paths
-endif
 
-record: finish views $(if $(ECO),synth)
+record: finish views
 	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
 
 model:
@@ -240,18 +212,16 @@ FORCE:
 
 # PICTURES
 # The floorplan picture in doc/ is generated from the final DEF; commit it with the run that made it.
-# A metal-only change's build also rings the spares that the change took.
-USED_SPARES = $(if $(ECO),$(shell paste -sd'|' $(ECO_DIR)/spares_used.txt))
+PICTURE = doc/$(if $(D128),layout_d128.png,layout.png)
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
-	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates' --mark '^spare_=spare cell islands' \
-	  $(if $(ECO),--mark '^($(USED_SPARES))$$=spares used by release 3.2')
-	cp $(PNR_DIR)/floorplan.png doc/layout.png
+	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates' --mark '^spare_=spare cell islands'
+	cp $(PNR_DIR)/floorplan.png $(PICTURE)
 
 # WORST PATHS
 # The worst paths by kind at SS (setup) and FF (hold) in both modes, from the sign-off run's parasitics.
 # Release 2.0's memory clock gates form a kind of their own ("through new logic"): their enable paths.
-PATHS_THROUGH ?= $(if $(ECO),$(shell cat $(ECO_DIR)/spares_used.txt),*u_read_gate.u_icg *u_write_gate.u_icg)
+PATHS_THROUGH ?= *u_read_gate.u_icg *u_write_gate.u_icg
 worst-paths: $(CHECK_DB) $(SPEF_FINAL)
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
 	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
@@ -293,31 +263,21 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit $(if $(ECO),base-masks bench-mutants)
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit bench-mutants $(if $(D128),abstract-check)
 
-# Mutants of a change's logic (tests/faults/CHANGE_*.patch), each against the testbench run of the change
+# Mutants of the logic added since release 3.1, each a patch that a named bench run must catch: release 3.2's
+# write hold (tests/faults/write_hold_*.patch) in both products, and the derivative's depth, clamp, field
+# width and ID (tests/faults/d128_*.patch) in the derivative
+MUTANT_RUN     = $(if $(D128),$(D128_MUTANT_RUN),+test=ring,write_hold)
+MUTANT_PATCHES = $(sort $(wildcard tests/faults/write_hold_*.patch) $(if $(D128),$(wildcard tests/faults/d128_*.patch)))
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
-	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=ring,$(ECO) $(sort $(wildcard tests/faults/$(ECO)_*.patch))
+	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
 
-# A metal-only change's masks up to M1 against the base build's, and the rebuilt base against the digest
-# that its release recorded
-base-masks: $(PNR_DIR)/6_final.gds
-	$(PYTHON_EXE) scripts/base_masks.py --record $(ECO_DIR)/base_record.txt $(ECO_START).gds $(PNR_DIR)/6_final.gds \
-	  > $(BUILD)/base_masks.txt; status=$$?; grep -E '^(FAIL|base digest)' $(BUILD)/base_masks.txt; \
-	  tail -1 $(BUILD)/base_masks.txt; exit $$status
-
-# The sign-off's drc check samples 47 of the die's 234 windows. The windows that hold the change's wiring
-# and were not sampled get the flow's deck here, on clips of the changed and the start layout, and the
-# router's own report is read. The step runs after the sign-off, whose drc folder tells the sample.
-DRC_WINDOWS_OUT = $(BUILD)/drc_windows
-drc-windows: $(PNR_DIR)/6_final.gds
-	@mkdir -p $(DRC_WINDOWS_OUT)
-	$(PYTHON_EXE) scripts/drc_windows.py --start-def $(ECO_START).def --start-gds $(ECO_START).gds \
-	  --def $(PNR_DIR)/6_final.def --gds $(PNR_DIR)/6_final.gds --signoff-drc $(SIGNOFF_OUT)/drc \
-	  --router-report $(PNR_DIR)/reports/6_final_drc.rpt --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
-	  --margin 1.0 --jobs $(SIDE_THREADS) --out $(DRC_WINDOWS_OUT) > $(DRC_WINDOWS_OUT)/drc_windows.log 2>&1; \
-	  status=$$?; grep -E '^drc windows' $(DRC_WINDOWS_OUT)/drc_windows.log | tail -30; exit $$status
+# The derivative drops into the block's place on the chip: its abstract must equal release 1.1's abstract of
+# the block, cell name aside.
+abstract-check: $(VIEW_DIR)/$(TOP).lef
+	python3 scripts/compare_abstract.py views/loughrea_brc.lef $(VIEW_DIR)/$(TOP).lef
 
 # The flow's extraction must equal the sign-off run's, date line aside.
 parasitics: $(SPEF_FINAL)
@@ -343,19 +303,13 @@ xcheck: $(PNR_DIR)/6_final.gds
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/rtl) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/xcheck.sh
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/final) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/xcheck.sh $(abspath $(PNR_DIR)/6_final.v)
 
-# A metal-only change keeps the base's placement (its frozen check holds every cell in place), so its build
-# checks the base's placed DEF with its own chain list.
-FLOORPLAN_DEF = $(if $(ECO),$(ECO_BASE)/pnr/3_place.def,$(PNR_DIR)/3_place.def)
 floorplan-check: $(CHECK_DB)
-	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS)
+	python3 scripts/check_floorplan.py $(PNR_DIR)/3_place.def --chains $(SCAN_CHAINS)
 
-# Spare cells of the final layout against the placement stage's record of them. A metal-only change's
-# build holds them to the base build's record and to the change's list of the spares it takes.
+# Spare cells of the final layout against the placement stage's record of them
 SPARE_DEF ?= $(PNR_DIR)/6_final.def
-SPARE_RECORD = $(if $(ECO),$(ECO_BASE)/pnr/spares.txt,$(PNR_DIR)/spares.txt)
-SPARE_USED  ?= $(if $(ECO),$(ECO_DIR)/spares_used.txt)
 spare-check: $(CHECK_DB)
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spares.py $(SPARE_DEF) --record $(SPARE_RECORD) $(if $(SPARE_USED),--used $(SPARE_USED))
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spares.py $(SPARE_DEF) --record $(PNR_DIR)/spares.txt
 
 # The worst functional hold into a scan input, the Liberty check that the timer takes for it, and the same
 # check with the timer's condition-default checks off
@@ -408,7 +362,7 @@ $(eval $(call view_rule,shift,fast,$(VIEW_DIR)/$(TOP).shift.FF.lib))
 # The wrapper times the LEF abstract and each Liberty model with the plain constraints of its mode and corner.
 $(VIEW_CHECK)/wrapper.v: $(VIEW_DIR)/$(TOP).SS.lib scripts/wrapper_netlist.py
 	@mkdir -p $(VIEW_CHECK)
-	python3 scripts/wrapper_netlist.py $(VIEW_DIR)/$(TOP).v $@
+	python3 scripts/wrapper_netlist.py --top $(TOP) $(VIEW_DIR)/$(TOP).v $@
 
 # $(1): mode, $(2): corner, $(3): Liberty model
 define view_check_rule
@@ -428,11 +382,12 @@ $(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
 
 # Copies of the layout, and the parasitics of the sign-off run itself. No text view may name the router.
 # The committed text views in views/ are refreshed from a new build with make views-commit.
-# The LEF abstract is not refreshed: it stays release 1.1's, and the sign-off's rebuilt check compares the
-# built one with it.
-VIEW_TEXTS = $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS))
+# The block's LEF abstract is not refreshed: it stays release 1.1's, and the sign-off's rebuilt check compares
+# the built one with it. The derivative's abstract is committed from its own build, and make abstract-check
+# holds that to release 1.1's.
+VIEW_TEXTS = $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS)) $(if $(D128),$(TOP).lef)
 
-VIEW_COMMIT_DIR = $(if $(ECO),views/$(ECO),views)
+VIEW_COMMIT_DIR = $(if $(D128),views/$(TOP),views)
 views-commit: views
 	@mkdir -p $(VIEW_COMMIT_DIR)
 	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/$(VIEW_COMMIT_DIR)/
@@ -509,33 +464,3 @@ metal-trial-base-fault: metal-trial
 	  -D trial_start=$(METAL_TRIAL)/start/6_final.def --out $(METAL_FAULT)/signoff > $(METAL_FAULT)/frozen.txt 2>&1; \
 	  then echo "frozen: the swapped spare was not seen"; exit 1; fi
 	@grep -E '^(FAIL|SIGNOFF)|fail ' $(METAL_FAULT)/frozen.txt
-
-# RELEASE 3.2: CONFIGURATION WRITES HELD OFF DURING A LOAD, AS A METAL-ONLY CHANGE
-# Release 3.1's RTL, bench and layout scripts stay as they are, so make rebuilds its database. The change is
-# a set of patches, applied here to copies of rtl/, tb/, model/ and the unit benches, and a script that joins
-# spare cells of release 3.1's final layout with new wiring on V1 and above. make eco-TARGET runs TARGET in
-# the change's own build, after this build's final layout.
-ifeq ($(ECO),)
-ECO_BUILD = $(BUILD)/eco/$(ECO_NAME)
-ECO_SRC   = $(ECO_BUILD)/src
-
-$(eval $(call stamp,eco-sources,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.v tests/unit/*)) $(sort $(wildcard $(ECO_DIR)/*.patch)),))
-
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO=$(ECO_NAME) ECO_BASE=$(BUILD) DESIGN_JSON=$(ECO_DIR)/design.json \
-  RTL_DIR=$(ECO_SRC)/rtl UNIT_DIR=$(ECO_SRC)/tests/unit SIGNOFF_CFG=$(ECO_CFG)
-
-# The base build's final layout must be current first (make finish): the change's stage reads it, and a
-# planted fault in rtl/ must not rebuild it.
-eco-%: eco-sources
-	$(ECO_MAKE) $*
-
-eco-sources: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: $(BUILD)/eco-sources.inputs.sha256
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
-	@cp -r rtl tb model $(ECO_SRC).new/ && cp -r tests/unit $(ECO_SRC).new/tests/
-	@for patch_file in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch_file || exit 1; done
-	@rsync -rc --delete --exclude patched $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
-	@touch $@
-	@echo "eco sources: $(sort $(notdir $(wildcard $(ECO_DIR)/*.patch))) applied in $(ECO_SRC)"
-endif

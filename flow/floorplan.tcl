@@ -144,15 +144,15 @@ if {[llength $unplaced] > 0} {
 }
 
 # MACROS
-proc find_macro {master pattern} {
+proc find_macro {masters pattern} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0 && [string match $pattern [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    error "expected one $master matching $pattern, found [llength $found]"
+    error "expected one of $masters matching $pattern, found [llength $found]"
   }
   return [lindex $found 0]
 }
@@ -188,9 +188,10 @@ foreach band {a b} {
   put_macro $upper $x [expr {$core_y0 + $y + $pitch}] R0
 }
 
-# Delay RAMs stand midway along each band's path, on the band's centre line.
+# Delay RAMs stand midway along each band's path, on the band's centre line. The
+# derivative's 128x64 RAM is 5.6 um taller and keeps the same centre.
 foreach band {a b} {
-  set inst [find_macro fakeregfile_64x64 "*u_delay_${band}*u_ram*"]
+  set inst [find_macro {fakeregfile_64x64 fakeregfile_128x64} "*u_delay_${band}*u_ram*"]
   lassign [macro_size $inst] ram_width ram_height
   set y [snap [expr {$band_centre($band) - $ram_height / 2 - $core_y0}] $macro_grid_y]
   put_macro $inst [expr {$core_x0 + 0.38 * $core_width}] [expr {$core_y0 + $y}] R0

@@ -1,5 +1,6 @@
 # DESIGN
-set top loughrea_brc
+# The product's top module (loughrea_brc or loughrea_brc_d128), from make
+set top $::env(TOP)
 set flow_dir [file dirname [file normalize [info script]]]
 set pnr_dir [file normalize $::env(PNR_DIR)]
 set report_dir $pnr_dir/reports

@@ -21,20 +21,20 @@ step() {
   fi
 }
 
-# FUNCTION
-step signoff-function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+D128="TOP=loughrea_brc_d128"
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step flow make ci-flow
-step equivalence make equiv
-step early signoff run signoff/loughrea_brc.toml --early build/pnr/3_place.def --out build/signoff/ci-early
-step floorplan python3 scripts/check_floorplan.py build/pnr/3_place.def --chains build/pnr/scan_chains.txt
-step spares python3 scripts/check_spares.py build/pnr/3_place.def --record build/pnr/spares.txt
+# FUNCTION OF BOTH PRODUCTS
+step function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step function-d128 signoff run signoff/loughrea_brc_d128.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-d128
+step mutants make bench-mutants
+step mutants-d128 make $D128 bench-mutants
 
-# RELEASE 3.2: THE METAL-ONLY CHANGE'S FUNCTION
-step change-sources make eco-sources
-step change-function signoff run signoff/loughrea_brc_write_hold.toml --only lock,design,bench --out build/signoff/ci-change-function
-step change-mutants make eco-bench-mutants
+# THE DERIVATIVE'S FLOW THROUGH GLOBAL PLACEMENT
+step flow-d128 make $D128 ci-flow
+step equivalence-d128 make $D128 equiv
+step early-d128 signoff run signoff/loughrea_brc_d128.toml --early build/d128/pnr/3_place.def --out build/signoff/ci-early-d128
+step floorplan-d128 python3 scripts/check_floorplan.py build/d128/pnr/3_place.def --chains build/d128/pnr/scan_chains.txt
+step spares-d128 python3 scripts/check_spares.py build/d128/pnr/3_place.def --record build/d128/pnr/spares.txt
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
