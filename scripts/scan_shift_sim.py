@@ -52,7 +52,7 @@ def cell_models(folder):
     return models
 
 
-def testbench(chains, path):
+def testbench(chains, top, path):
     width = max(chain["port"] for chain in chains) + 1
     longest = max(chain["length"] for chain in chains)
     lines = [
@@ -77,7 +77,7 @@ def testbench(chains, path):
         "  int errors [WIDTH];",
         "  int unknowns [WIDTH];",
         "",
-        "  loughrea_brc dut (",
+        f"  {top} dut (",
         "    .core_clk(core_clk), .rst_core_n(1'b1), .timebase_sync(1'b0),",
         "    .fclk_a(fclk_a), .rst_a_n(1'b1), .adc_a_data('0), .adc_a_over('0), .adc_a_marker(1'b0),",
         "    .fclk_b(fclk_b), .rst_b_n(1'b1), .adc_b_data('0), .adc_b_over('0), .adc_b_marker(1'b0),",
@@ -143,9 +143,13 @@ def main():
     out_dir = os.path.abspath(args.out_dir)
     os.makedirs(out_dir, exist_ok=True)
     chains = read_chains(args.chains)
+    with open(args.netlist) as handle:
+        modules = re.findall(r"^module\s+(\w+)", handle.read(), re.M)
+    if len(modules) != 1:
+        sys.exit(f"SCAN SHIFT FAIL: {args.netlist} holds {len(modules)} modules, expected the top alone")
     models = cell_models(os.path.join(out_dir, "cells"))
     bench = os.path.join(out_dir, "scan_shift_tb.sv")
-    testbench(chains, bench)
+    testbench(chains, modules[0], bench)
 
     macros = [os.path.join(ROOT, "model", f"{macro}.v") for macro in MACROS]
     file_list = os.path.join(out_dir, "files.f")
