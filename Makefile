@@ -34,7 +34,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: merge-proof abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -273,6 +273,17 @@ MUTANT_PATCHES = $(sort $(wildcard tests/faults/write_hold_*.patch) $(if $(D128)
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
+
+# The Liberty models of this build against release 3.2's (at its commit), port by port and arc by arc. The
+# integration notes list the differences.
+LIBERTY_RELEASE = e7b3664
+LIBERTY_OUT     = $(BUILD)/liberty_compare
+liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
+	@mkdir -p $(LIBERTY_OUT)
+	@for corner in SS FF; do \
+	  git show $(LIBERTY_RELEASE):views/write_hold/loughrea_brc.$$corner.lib > $(LIBERTY_OUT)/release_3_2.$$corner.lib || exit 1; \
+	  python3 scripts/compare_liberty.py $(LIBERTY_OUT)/release_3_2.$$corner.lib $(VIEW_DIR)/$(TOP).$$corner.lib \
+	    > $(LIBERTY_OUT)/$$corner.txt || exit 1; tail -1 $(LIBERTY_OUT)/$$corner.txt; done
 
 # The derivative drops into the block's place on the chip: its abstract must equal release 1.1's abstract of
 # the block, cell name aside.
