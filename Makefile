@@ -308,7 +308,7 @@ clock-checks: $(CHECK_DB) $(SPEF_FINAL)
 RTL_DIR ?= rtl
 
 latency:
-	BUILD_DIR=$(abspath $(BUILD)/latency) RTL_DIR=$(abspath $(RTL_DIR)) scripts/latency.sh
+	BUILD_DIR=$(abspath $(BUILD)/latency) RTL_DIR=$(abspath $(RTL_DIR)) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/latency.sh
 
 xcheck: $(PNR_DIR)/6_final.gds
 	BUILD_DIR=$(abspath $(BUILD)/xcheck/rtl) DESIGN_JSON=$(abspath $(DESIGN_JSON)) scripts/xcheck.sh

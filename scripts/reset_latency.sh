@@ -8,8 +8,21 @@ list=$build/files.f
 design=${DESIGN_JSON:-$root/design.json}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
 
+# PRODUCT
+# Include folders of the design and the bench, and the bench's defines, which pick the top.
+python3 - "$design" "$root" > "$list" <<'PY'
+import json, os, sys
+design, root = sys.argv[1:]
+d = json.load(open(design))
+bench = d["bench"]
+for folder in d.get("inc", []) + bench.get("inc", []):
+    print("+incdir+" + os.path.join(root, folder))
+for name in bench.get("defines", []):
+    print("+define+" + name)
+PY
+
 python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["files"] + d["bench"]["files"]))' \
-  | sed "s#^#$root/#" > "$list"
+  | sed "s#^#$root/#" >> "$list"
 echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
 ls "$root"/model/fakeregfile_*.v >> "$list"
 

@@ -8,7 +8,18 @@ design=${DESIGN_JSON:-$root/design.json}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 list=$build/files.f
-: > "$list"
+
+# PRODUCT
+# The bench's defines pick the top, for the RTL and for a netlist alike.
+python3 - "$design" "$root" > "$list" <<'PY'
+import json, os, sys
+design, root = sys.argv[1:]
+d = json.load(open(design))
+for folder in d.get("inc", []):
+    print("+incdir+" + os.path.join(root, folder))
+for name in d.get("bench", {}).get("defines", []):
+    print("+define+" + name)
+PY
 
 if [ -z "$netlist" ]; then
   python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["files"]))' | sed "s#^#$root/#" >> "$list"

@@ -91,9 +91,9 @@ needs = ["build/pnr/6_final.v"]
 
 [[fault]]
 name = "macro_off_grid"
-build = "python3 tests/faults/move_macro.py u_delay_a.u_ram.u_macro -1.0 0"
+build = "python3 tests/faults/move_macro.py u_delay_a.g_ram.u_ram.u_macro -1.0 0"
 command = "make -o build/pnr/6_final.odb floorplan-check"
-says = "u_delay_a.u_ram.u_macro: a row at y"
+says = "u_delay_a.g_ram.u_ram.u_macro: a row at y"
 needs = ["build/pnr/3_place.def"]
 
 [[fault]]

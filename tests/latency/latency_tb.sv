@@ -62,7 +62,11 @@ module latency_tb;
   logic        ring_out_valid;
   logic [23:0] scan_out;
 
+`ifdef BRC_D128
+  loughrea_brc_d128 dut (
+`else
   loughrea_brc dut (
+`endif
     .core_clk(core_clk), .rst_core_n(rst_core_n), .timebase_sync(timebase_sync),
     .fclk_a(fclk_a), .rst_a_n(rst_a_n), .adc_a_data(adc_a_data), .adc_a_over(adc_a_over), .adc_a_marker(adc_a_marker),
     .fclk_b(fclk_b), .rst_b_n(rst_b_n), .adc_b_data(adc_b_data), .adc_b_over(adc_b_over), .adc_b_marker(adc_b_marker),
@@ -149,6 +153,7 @@ module latency_tb;
     tail = marker_out - marker_a_mix;
     latency_a = marker_out - read_a;
     latency_b = marker_b_mix - read_b + tail;
+    $display("DUT ID %04h, band delays up to %0d core cycles", dut.ID, dut.DELAY_DEPTH);
     $display("FIGURE latency_read_to_pins_a_cycles %0d", latency_a);
     $display("FIGURE latency_read_to_pins_b_cycles %0d", latency_b);
     if (latency_a > limit || latency_b > limit) begin

@@ -237,7 +237,6 @@ module brc_resampler_tb;
     value.mod_k      = 8'(k);
     value.start_int  = 3'(start_int);
     value.start_frac = 16'(start_frac);
-    value.delay      = 7'd0;
     return value;
   endfunction
 

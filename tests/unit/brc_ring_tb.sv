@@ -1,6 +1,11 @@
 `timescale 1ns/1ps
-module brc_ring_tb;
+module brc_ring_tb #(
+  parameter int          DELAY_BITS = 7,
+  parameter logic [15:0] ID_VALUE   = 16'h5B2C
+);
   import brc_pkg::*;
+
+  typedef logic [DELAY_BITS-1:0] delay_t;
 
   // CLOCKS AND RESETS
   // The ring runs slightly slow of 100 MHz so that its phase against the core clock drifts.
@@ -30,6 +35,7 @@ module brc_ring_tb;
   logic [7:0]  ring_out_data;
   logic        ring_out_valid;
   cfg_t        cfg_ring, cfg_core;
+  delay_t      delay_a_ring, delay_b_ring, delay_a_core, delay_b_core;
   status_t     status_ring, status_core;
   logic        apply_req_ring, apply_ack_ring, snap_req_ring, snap_done_ring;
   logic        snap_req_core, snap_done_core, cfg_load;
@@ -40,20 +46,23 @@ module brc_ring_tb;
   logic        a_valid = 1'b0, a_marker = 1'b0, m_valid = 1'b0, m_marker = 1'b0;
   logic [63:0] a_data = '0, b_data = '0, m_data = '0;
 
-  brc_ring u_ring (
+  brc_ring #(.DELAY_BITS(DELAY_BITS), .ID_VALUE(ID_VALUE)) u_ring (
     .clk(ring_clk), .rst_n(ring_rst_n), .scan_en(1'b0), .ring_id(ring_id),
     .ring_in_data(ring_in_data), .ring_in_valid(ring_in_valid),
     .ring_out_data(ring_out_data), .ring_out_valid(ring_out_valid),
-    .cfg(cfg_ring), .apply_req(apply_req_ring), .snap_req(snap_req_ring),
+    .cfg(cfg_ring), .delay_a(delay_a_ring), .delay_b(delay_b_ring),
+    .apply_req(apply_req_ring), .snap_req(snap_req_ring),
     .apply_ack(apply_ack_ring), .snap_done(snap_done_ring), .status(status_ring),
     .snap_rd_en(snap_rd_en), .snap_rd_sel(snap_rd_sel), .snap_rd_addr(snap_rd_addr), .snap_rd_data(snap_rd_data)
   );
 
-  brc_cfg_cross u_cross (
-    .rclk(ring_clk), .rrst_n(ring_rst_n), .cfg_ring(cfg_ring), .apply_req_ring(apply_req_ring),
+  brc_cfg_cross #(.DELAY_BITS(DELAY_BITS)) u_cross (
+    .rclk(ring_clk), .rrst_n(ring_rst_n), .cfg_ring(cfg_ring), .delay_a_ring(delay_a_ring),
+    .delay_b_ring(delay_b_ring), .apply_req_ring(apply_req_ring),
     .snap_req_ring(snap_req_ring), .apply_ack_ring(apply_ack_ring), .snap_done_ring(snap_done_ring),
     .status_ring(status_ring),
-    .cclk(core_clk), .crst_n(core_rst_n), .scan_en(1'b0), .cfg_core(cfg_core), .cfg_load(cfg_load),
+    .cclk(core_clk), .crst_n(core_rst_n), .scan_en(1'b0), .cfg_out(cfg_core), .delay_a_out(delay_a_core),
+    .delay_b_out(delay_b_core), .cfg_load(cfg_load),
     .snap_req_core(snap_req_core), .snap_done_core(snap_done_core), .status_core(status_core)
   );
 
@@ -84,12 +93,14 @@ module brc_ring_tb;
     if (u_snap.u_ram2.ren) read_expected[2]++;
   end
 
-  always @(posedge u_snap.u_ram0.u_macro.wclk) write_edges[0]++;
-  always @(posedge u_snap.u_ram1.u_macro.wclk) write_edges[1]++;
-  always @(posedge u_snap.u_ram2.u_macro.wclk) write_edges[2]++;
-  always @(posedge u_snap.u_ram0.u_macro.rclk) read_edges[0]++;
-  always @(posedge u_snap.u_ram1.u_macro.rclk) read_edges[1]++;
-  always @(posedge u_snap.u_ram2.u_macro.rclk) read_edges[2]++;
+  // In four states the gated clocks go to X before the reset reaches the gates' enables. Only rises to 1
+  // are counted, so that those are not taken for writes or reads.
+  always @(posedge u_snap.u_ram0.u_macro.wclk) if (u_snap.u_ram0.u_macro.wclk === 1'b1) write_edges[0]++;
+  always @(posedge u_snap.u_ram1.u_macro.wclk) if (u_snap.u_ram1.u_macro.wclk === 1'b1) write_edges[1]++;
+  always @(posedge u_snap.u_ram2.u_macro.wclk) if (u_snap.u_ram2.u_macro.wclk === 1'b1) write_edges[2]++;
+  always @(posedge u_snap.u_ram0.u_macro.rclk) if (u_snap.u_ram0.u_macro.rclk === 1'b1) read_edges[0]++;
+  always @(posedge u_snap.u_ram1.u_macro.rclk) if (u_snap.u_ram1.u_macro.rclk === 1'b1) read_edges[1]++;
+  always @(posedge u_snap.u_ram2.u_macro.rclk) if (u_snap.u_ram2.u_macro.rclk === 1'b1) read_edges[2]++;
 
   // ERRORS
   int errors = 0;
@@ -100,11 +111,12 @@ module brc_ring_tb;
   endtask
 
   // REGISTER MAP MODEL
-  localparam int CFG_REGS = 24;
+  localparam int          CFG_REGS   = 24;
+  localparam logic [15:0] DELAY_MASK = 16'((1 << DELAY_BITS) - 1);
 
   localparam logic [15:0] REG_MASK [CFG_REGS] = '{
-    16'h0007, 16'hFFFF, 16'hFFFF, 16'h00FF, 16'h00FF, 16'h0007, 16'hFFFF, 16'h007F,
-    16'h0007, 16'hFFFF, 16'hFFFF, 16'h00FF, 16'h00FF, 16'h0007, 16'hFFFF, 16'h007F,
+    16'h0007, 16'hFFFF, 16'hFFFF, 16'h00FF, 16'h00FF, 16'h0007, 16'hFFFF, DELAY_MASK,
+    16'h0007, 16'hFFFF, 16'hFFFF, 16'h00FF, 16'h00FF, 16'h0007, 16'hFFFF, DELAY_MASK,
     16'h03FF, 16'hFFFF, 16'h0FFF, 16'h03FF, 16'h03FF, 16'h00FF, 16'h00FF, 16'hFFFF};
 
   localparam logic [15:0] REG_RESET [CFG_REGS] = '{
@@ -123,14 +135,12 @@ module brc_ring_tb;
     c.a.mod_k       = model_reg[4][7:0];
     c.a.start_int   = model_reg[5][2:0];
     c.a.start_frac  = model_reg[6];
-    c.a.delay       = model_reg[7][6:0];
     c.b.step_int    = model_reg[8][2:0];
     c.b.step_frac   = {model_reg[9], model_reg[10]};
     c.b.mod_m       = model_reg[11][7:0];
     c.b.mod_k       = model_reg[12][7:0];
     c.b.start_int   = model_reg[13][2:0];
     c.b.start_frac  = model_reg[14];
-    c.b.delay       = model_reg[15][6:0];
     c.nco_step      = {model_reg[16][9:0], model_reg[17]};
     c.gain          = model_reg[18][11:0];
     c.tb_period     = model_reg[19][9:0];
@@ -139,6 +149,10 @@ module brc_ring_tb;
     c.nco_mod_k     = model_reg[22][7:0];
     c.nco_phase     = model_reg[23];
     return c;
+  endfunction
+
+  function automatic logic [2*DELAY_BITS-1:0] model_delays();
+    return {model_reg[7][DELAY_BITS-1:0], model_reg[15][DELAY_BITS-1:0]};
   endfunction
 
   task automatic model_reset();
@@ -160,7 +174,7 @@ module brc_ring_tb;
     logic [63:0] ram_word;
     word = '0;
     if (address == 12'h000)
-      word = 16'h5B2C;
+      word = ID_VALUE;
     else if (address == 12'h001)
       word = 16'(model_control);
     else if (address >= 12'h002 && address <= 12'h019)
@@ -516,12 +530,18 @@ module brc_ring_tb;
   task automatic check_core_copy(string step);
     if (cfg_core !== model_cfg())
       fail($sformatf("%s: core copy %p, ring registers %p", step, cfg_core, model_cfg()));
+    if ({delay_a_core, delay_b_core} !== model_delays())
+      fail($sformatf("%s: core delays %0d and %0d, ring registers %0d and %0d", step, delay_a_core, delay_b_core,
+                     model_reg[7], model_reg[15]));
   endtask
 
   task automatic check_ring_registers(string step);
     logic [15:0] value;
     if (cfg_ring !== model_cfg())
       fail($sformatf("%s: cfg port differs from the register model", step));
+    if ({delay_a_ring, delay_b_ring} !== model_delays())
+      fail($sformatf("%s: delay ports %0d and %0d differ from the register model", step, delay_a_ring,
+                     delay_b_ring));
     for (int address = 0; address <= 12'h019; address++)
       ring_read(12'(address), value);
   endtask
@@ -583,13 +603,18 @@ module brc_ring_tb;
   endtask
 
   // MAIN
+  localparam logic [15:0] DELAY_VALUES [12] = '{16'd0, 16'd1, 16'd63, 16'd64, 16'd65, 16'd127, 16'd128, 16'd129,
+                                                16'd255, 16'd256, 16'h5A5A, 16'hFFFF};
+
   initial begin
     int          polls, latency_ps, min_latency, max_latency, start_loads;
+    int          delay_checks = 0;
     logic [15:0] value;
     cfg_t        kept;
+    delay_t      kept_a, kept_b;
 
     ring_id = 2'($urandom);
-    $display("ring_id %0d", ring_id);
+    $display("ring_id %0d, delay fields of %0d bits, ID %04h", ring_id, DELAY_BITS, ID_VALUE);
 
     // Reset and the first load
     reset_both();
@@ -615,6 +640,33 @@ module brc_ring_tb;
     end
     $display("apply: request to cfg_load from %0d to %0d ps", min_latency, max_latency);
 
+    // ID and delay fields
+    ring_read(12'h000, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads %04h, expected %04h", value, ID_VALUE));
+
+    // Each value is written to A_DELAY and its complement to B_DELAY, so that the two fields cannot swap
+    // unseen. Bits above the field read as zero, and values beyond the depth are kept as written.
+    foreach (DELAY_VALUES[i]) begin
+      logic [15:0] written, expected;
+      written = DELAY_VALUES[i];
+      ring_write(12'h009, written);
+      ring_write(12'h011, ~written);
+      ring_read(12'h009, value);
+      expected = written & DELAY_MASK;
+      if (value !== expected)
+        fail($sformatf("A_DELAY written %04h reads %04h, expected %04h", written, value, expected));
+      ring_read(12'h011, value);
+      expected = ~written & DELAY_MASK;
+      if (value !== expected)
+        fail($sformatf("B_DELAY written %04h reads %04h, expected %04h", ~written, value, expected));
+      if (delay_a_ring !== written[DELAY_BITS-1:0] || delay_b_ring !== ~written[DELAY_BITS-1:0])
+        fail($sformatf("delay ports %0d and %0d after writes of %04h", delay_a_ring, delay_b_ring, written));
+      apply(polls, latency_ps);
+      delay_checks++;
+    end
+    $display("delay fields: %0d values through the crossing, %0d bits", delay_checks, DELAY_BITS);
+
     // Status crossing
     counts_fresh = 1;
     for (int trial = 0; trial < 6; trial++) begin
@@ -637,7 +689,9 @@ module brc_ring_tb;
     // Ring reset keeps the core copy
     random_config();
     apply(polls, latency_ps);
-    kept = cfg_core;
+    kept   = cfg_core;
+    kept_a = delay_a_core;
+    kept_b = delay_b_core;
     start_loads = loads;
     ring_write(12'h001, 16'h0001);
     wait_status(0, 1'b1, 20, polls);
@@ -650,7 +704,8 @@ module brc_ring_tb;
         #1 rst_ring_pin = 1'b0;
         repeat (6) @(posedge ring_clk);
         #1;
-        if (cfg_ring !== CFG_RESET || apply_req_ring !== 1'b0 || snap_req_ring !== 1'b0)
+        if (cfg_ring !== CFG_RESET || delay_a_ring !== '0 || delay_b_ring !== '0 || apply_req_ring !== 1'b0
+            || snap_req_ring !== 1'b0)
           fail("ring registers not at their reset values");
         rst_ring_pin = 1'b1;
       end
@@ -658,7 +713,7 @@ module brc_ring_tb;
     idle(40);
     if (loads != start_loads)
       fail("ring reset caused a core load");
-    if (cfg_core !== kept)
+    if (cfg_core !== kept || delay_a_core !== kept_a || delay_b_core !== kept_b)
       fail("ring reset changed the core copy");
     check_ring_registers("ring reset");
 
@@ -672,7 +727,7 @@ module brc_ring_tb;
       @(negedge core_clk);
       rst_core_pin = 1'b0;
       repeat (3 + $urandom % 5) @(posedge core_clk);
-      if (cfg_core !== CFG_RESET)
+      if (cfg_core !== CFG_RESET || delay_a_core !== '0 || delay_b_core !== '0)
         fail("core copy not at reset values during the core reset");
       @(negedge core_clk);
       rst_core_pin = 1'b1;

@@ -8,8 +8,16 @@ TOP=brc_ring_tb
 RTL=${RTL_DIR:-$ROOT/rtl}
 if [ $# -eq 0 ]; then set -- 1 2 3; fi
 
-mkdir -p "$BUILD_DIR"
-cat > "$BUILD_DIR/ring.f" <<LIST
+# PRODUCTS
+# Delay field width and ID of the block and of its 128-deep derivative.
+status=0
+for product in "7 16'h5B2C" "8 16'h5B80"; do
+  read -r bits id <<< "$product"
+  build=$BUILD_DIR/delay$bits
+  mkdir -p "$build"
+  cat > "$build/ring.f" <<LIST
+-GDELAY_BITS=$bits
+-GID_VALUE=$id
 $RTL/brc_pkg.sv
 $RTL/brc_sync.sv
 $RTL/brc_reset_sync.sv
@@ -23,36 +31,36 @@ $ROOT/tests/unit/brc_ring_tb.sv
 -v $CELLS
 LIST
 
-# VERILATOR
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique --top-module $TOP -Mdir "$BUILD_DIR/verilator" \
-  -f "$BUILD_DIR/ring.f" > "$BUILD_DIR/verilator_build.log" 2>&1 \
-  || { tail -30 "$BUILD_DIR/verilator_build.log"; exit 1; }
+  # VERILATOR
+  verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique --top-module $TOP -Mdir "$build/verilator" \
+    -f "$build/ring.f" > "$build/verilator_build.log" 2>&1 \
+    || { tail -30 "$build/verilator_build.log"; exit 1; }
 
-status=0
-for seed in "$@"; do
-  log=$BUILD_DIR/verilator_seed$seed.log
-  if "$BUILD_DIR/verilator/V$TOP" +verilator+seed+$seed +verilator+rand+reset+2 > "$log" 2>&1 \
-     && grep -q '^PASS' "$log"; then
-    echo "verilator seed $seed: PASS"
-  else
-    echo "verilator seed $seed: FAIL (see $log)"
-    status=1
-  fi
-done
-
-# SECOND SIMULATOR
-# UNIT_SIM_HOOK names a script that is run as HOOK FILELIST TOP SEED and prints PASS.
-if [ -n "${UNIT_SIM_HOOK:-}" ]; then
   for seed in "$@"; do
-    log=$BUILD_DIR/hook_seed$seed.log
-    if "$UNIT_SIM_HOOK" "$BUILD_DIR/ring.f" $TOP "$seed" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
-      echo "hook seed $seed: PASS"
+    log=$build/verilator_seed$seed.log
+    if "$build/verilator/V$TOP" +verilator+seed+$seed +verilator+rand+reset+2 > "$log" 2>&1 \
+       && grep -q '^PASS' "$log"; then
+      echo "verilator delay $bits bits seed $seed: PASS"
     else
-      echo "hook seed $seed: FAIL (see $log)"
+      echo "verilator delay $bits bits seed $seed: FAIL (see $log)"
       status=1
     fi
   done
-fi
+
+  # SECOND SIMULATOR
+  # UNIT_SIM_HOOK names a script that is run as HOOK FILELIST TOP SEED and prints PASS.
+  if [ -n "${UNIT_SIM_HOOK:-}" ]; then
+    for seed in "$@"; do
+      log=$build/hook_seed$seed.log
+      if "$UNIT_SIM_HOOK" "$build/ring.f" $TOP "$seed" > "$log" 2>&1 && grep -q '^PASS' "$log"; then
+        echo "hook delay $bits bits seed $seed: PASS"
+      else
+        echo "hook delay $bits bits seed $seed: FAIL (see $log)"
+        status=1
+      fi
+    done
+  fi
+done
 
 exit $status

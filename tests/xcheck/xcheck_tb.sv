@@ -31,7 +31,11 @@ module xcheck_tb;
   logic        ring_out_valid;
   logic [23:0] scan_out;
 
+`ifdef BRC_D128
+  loughrea_brc_d128 dut (
+`else
   loughrea_brc dut (
+`endif
     .core_clk(core_clk), .rst_core_n(rst_core_n), .timebase_sync(timebase_sync),
     .fclk_a(fclk_a), .rst_a_n(rst_a_n), .adc_a_data(adc_a_data), .adc_a_over(8'd0), .adc_a_marker(adc_a_marker),
     .fclk_b(fclk_b), .rst_b_n(rst_b_n), .adc_b_data(adc_b_data), .adc_b_over(8'd0), .adc_b_marker(adc_b_marker),
