@@ -274,22 +274,6 @@ bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
 
-# The Liberty models of this build against release 3.2's (at its commit), port by port and arc by arc. The
-# integration notes list the differences.
-LIBERTY_RELEASE = e7b3664
-LIBERTY_OUT     = $(BUILD)/liberty_compare
-liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
-	@mkdir -p $(LIBERTY_OUT)
-	@for corner in SS FF; do \
-	  git show $(LIBERTY_RELEASE):views/write_hold/loughrea_brc.$$corner.lib > $(LIBERTY_OUT)/release_3_2.$$corner.lib || exit 1; \
-	  python3 scripts/compare_liberty.py $(LIBERTY_OUT)/release_3_2.$$corner.lib $(VIEW_DIR)/$(TOP).$$corner.lib \
-	    > $(LIBERTY_OUT)/$$corner.txt || exit 1; tail -1 $(LIBERTY_OUT)/$$corner.txt; done
-
-# The derivative drops into the block's place on the chip: its abstract must equal release 1.1's abstract of
-# the block, cell name aside.
-abstract-check: $(VIEW_DIR)/$(TOP).lef
-	python3 scripts/compare_abstract.py views/loughrea_brc.lef $(VIEW_DIR)/$(TOP).lef
-
 # The flow's extraction must equal the sign-off run's, date line aside.
 parasitics: $(SPEF_FINAL)
 	python3 scripts/same_parasitics.py $(SPEF_FINAL) $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/FF.spef
@@ -412,6 +396,22 @@ views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timi
 	@if grep -il '$(PNR_TOOL)' $(VIEW_DIR)/*.lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/*.v $(VIEW_DIR)/*.def; then \
 	  echo "views: the files above name the router"; exit 1; fi
 	@ls -l $(VIEW_DIR)
+
+# The Liberty models of this build against release 3.2's (at its commit), port by port and arc by arc. The
+# integration notes list the differences.
+LIBERTY_RELEASE = e7b3664
+LIBERTY_OUT     = $(BUILD)/liberty_compare
+liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
+	@mkdir -p $(LIBERTY_OUT)
+	@for corner in SS FF; do \
+	  git show $(LIBERTY_RELEASE):views/write_hold/loughrea_brc.$$corner.lib > $(LIBERTY_OUT)/release_3_2.$$corner.lib || exit 1; \
+	  python3 scripts/compare_liberty.py $(LIBERTY_OUT)/release_3_2.$$corner.lib $(VIEW_DIR)/$(TOP).$$corner.lib \
+	    > $(LIBERTY_OUT)/$$corner.txt || exit 1; tail -1 $(LIBERTY_OUT)/$$corner.txt; done
+
+# The derivative drops into the block's place on the chip: its abstract must equal release 1.1's abstract of
+# the block, cell name aside.
+abstract-check: $(VIEW_DIR)/$(TOP).lef
+	python3 scripts/compare_abstract.py views/loughrea_brc.lef $(VIEW_DIR)/$(TOP).lef
 
 # UNIT BENCHES
 UNIT_DIR ?= tests/unit
