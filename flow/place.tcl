@@ -91,6 +91,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN INPUT BUFFERS
+# Each scan input's buffer stands by its pin. Placed by its load, it had left up to 120 um of wire behind the
+# pin, and the block's Liberty model then missed the block's own port timing by up to 10 ps. Behind a buffer
+# at the pin that wire is inside the block, where the model follows it. The buffers are held once legalized,
+# because the wire-length moves after legalization pull them back towards their loads.
+set scan_input_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "[$bterm getName] drives [llength $loads] pins, expected its port buffer alone"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$buffer getMaster] getWidth]
+  set row [lindex [rows_near $block [expr {$pin_x - $width / 2}] $pin_y $width] 0]
+  lassign [$row getOrigin] row_x row_y
+  set site [[$row getSite] getWidth]
+  set x [expr {$row_x + int(round(double($pin_x - $width / 2 - $row_x) / $site)) * $site}]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x $row_y
+  lappend scan_input_buffers $buffer
+  puts [format "scan input buffer %s by %s" [$buffer getName] [$bterm getName]]
+}
+
 # SPARE CELLS
 # Islands of spare cells for later metal-only changes, on legal sites and held there, before repair and
 # legalization so that both work round them.
@@ -102,6 +131,9 @@ repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
+foreach buffer $scan_input_buffers {
+  $buffer setPlacementStatus FIRM
+}
 improve_placement
 optimize_mirroring
 check_placement -verbose
