@@ -3,6 +3,8 @@ Interface
 
 loughrea-brc takes two ADC bands, each on its own forwarded clock, resamples both onto a common output grid of 5.5 or 5.0 GS/s, aligns them, re-mixes the upper band and merges the two with complementary crossover filters. This note gives everything that can be seen at the ports and in the registers, in enough detail to build a bit-exact model of the block. Sizes that are internal to the RTL (pipeline depths, word widths that cannot overflow) are not given, except where they fix a latency that the user sees.
 
+The same RTL is built as two products with the same ports and timing: ``loughrea_brc``, with band delays of up to 64 core cycles, and ``loughrea_brc_d128``, with up to 128. They differ only in the range of the delays, the width of the ``A_DELAY`` and ``B_DELAY`` fields and the value of ``ID``. Everything else in this note holds for both.
+
 Ports
 -----
 
@@ -208,7 +210,7 @@ A resampled word is valid from cycle 0 of a start until the band stops. A word t
 Alignment delay
 ~~~~~~~~~~~~~~~
 
-Each band's word stream is delayed by ``DELAY_x`` core cycles (0 to 64; a larger value is taken as 64): the output in cycle t is the input of cycle t - D, with valid and marker. At the input of the delay, the stream before the end of the last core reset reads as invalid, so no word from before a core reset can come out after it. A change of D takes effect in the cycle the core loads its configuration: from then on the output is the input of D_new cycles earlier, so words can be repeated or skipped at the change, but no word is corrupted.
+Each band's word stream is delayed by ``DELAY_x`` core cycles, from 0 to the product's delay depth: 64 in ``loughrea_brc`` and 128 in ``loughrea_brc_d128``, a larger value being taken as the depth. The output in cycle t is the input of cycle t - D, with valid and marker. At the input of the delay, the stream before the end of the last core reset reads as invalid, so no word from before a core reset can come out after it. A change of D takes effect in the cycle the core loads its configuration: from then on the output is the input of D_new cycles earlier, so words can be repeated or skipped at the change, but no word is corrupted. Because the NCO's phase advances with every valid word of band B after the delay, a change of ``DELAY_B`` while band B runs leaves the re-mix phase (D_new - D_old) x ``NCO_STEP`` away from the phase that a start at the new delay would give, until band B starts again after a reset of its own band or of the core. Software that needs the phase tied to the timebase changes ``DELAY_B`` only with a reset to follow.
 
 Upper-band mixer
 ~~~~~~~~~~~~~~~~
@@ -293,8 +295,8 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
    * - 0x000
      - ``ID``
      - RO
-     - 0x5B2C
-     - block identifier
+     - 0x5B2C or 0x5B80
+     - product identifier: 0x5B2C for ``loughrea_brc`` (band delays up to 64 cycles), 0x5B80 for ``loughrea_brc_d128`` (up to 128)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -339,7 +341,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``A_DELAY``
      - RW
      - 0
-     - bits 6:0, delay in core cycles, 0 to 64
+     - delay in core cycles. ``loughrea_brc``: bits 6:0, 0 to 64, 65 to 127 taken as 64, bits 15:7 read 0 (a write of 0x0080 stores 0, one of 0x00FF stores 0x7F). ``loughrea_brc_d128``: bits 7:0, 0 to 128, 129 to 255 taken as 128, bits 15:8 read 0
    * - 0x00A to 0x011
      - ``B_STEP_INT`` to ``B_DELAY``
      - RW
@@ -414,7 +416,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``MARKER_SKEW_B``
      - RO
      - 0
-     - bits 7:0, at the crossover input, the number of cycles from the latest band A marker to band B's marker, modulo 256 (0 when both come in one cycle); latched at each band B marker
+     - bits 7:0, at the crossover input, the number of cycles from the latest band A marker to band B's marker, modulo 256 (0 when both come in one cycle); latched at each band B marker. Band A marks one word in each timebase period, so the value gives the skew modulo ``TB_PERIOD`` (100 or 110 cycles): a skew of a whole period or more, which only ``loughrea_brc_d128``'s delays can correct, reads as its remainder and must be known from the system
    * - 0x400 to 0x5FF
      - ``SNAP_A``
      - RO

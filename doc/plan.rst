@@ -824,3 +824,54 @@ Outcome
 ~~~~~~~
 
 Release 3.2 was built as planned (runs 31 to 34, ``runs/run31_write_hold.rst``). The change's script used the 17 spares of the table above, touched the 40 planned nets and no other, and left every cell where it was. The sign-off's frozen check counted 40 nets rerouted and no cell added, removed, resized or moved, and the base masks and the rebuilt base's digest equal release 3.1's. Setup stays +15.2 ps at SS and hold +6.9 ps at FF, as in release 3.1. The ring's tree moved by 0.1 ps (229.8 / 66.2 ps at SS), and the spliced shift paths keep +17.1 and +19.3 ps of hold at FF. Power with both delays at 2 is 110.78 mW, which replaces the estimate, and the drop at that power 1.88%. Three things came out differently from the plan: the change's floorplan check now reads the base's placed DEF, because the final DEF's utilization (57.5%) is not the placed figure that the ceiling holds; the DRC of the changed windows had to allow the new markers on rules that the start or a stock block also breaks (37 of them, mostly via widths), since the flow's deck marks those wherever the router draws a via; and the review added the cases of a short core reset and of a request under an old acknowledge, which no metal change can cover and which the interface note now gives to software.
+
+Derivative loughrea_brc_d128
+----------------------------
+
+``loughrea_brc_d128`` is the same channel for a digitizer whose two bands' ADC paths differ by more than 64 core cycles. Each band delay runs from 0 to 128 core cycles on one ``fakeregfile_128x64`` with both ports on ``core_clk``, so the derivative carries four 32x46 elastic buffers and five 128x64 register files (two delays and three snapshots). Every other unit, rate, clock, mode, port, constraint and target is release 3.2's, at the 1.375 GHz grade with 800 ps still served. The derivative is a drop-in for the block: the same outline (174.528 x 127.440 um) and the same pins, layers, positions and order as release 1.1's abstract, so that only the cell name differs.
+
+One RTL
+~~~~~~~
+
+- The trunk first took in release 3.2's change (the write hold and ``WRITE_DROPPED``), so any new layout of either product carries release 3.2's function.
+- The delay depth, the width of the delay field and ``ID`` are parameters of the top (``DELAY_DEPTH``, ``ID``), passed into ``brc_ring`` (``DELAY_BITS``, ``ID_VALUE``), ``brc_cfg_cross`` (``DELAY_BITS``) and ``brc_delay`` (``DEPTH``). The field width is ``$clog2(DELAY_DEPTH) + 1``.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - parameter
+       - ``loughrea_brc``
+       - ``loughrea_brc_d128``
+     * - ``DELAY_DEPTH``
+       - 64 (``fakeregfile_64x64``)
+       - 128 (``fakeregfile_128x64``)
+     * - delay field
+       - bits 6:0, 0 to 64
+       - bits 7:0, 0 to 128
+     * - ``ID``
+       - 0x5B2C
+       - 0x5B80
+
+- The delay fields left the shared configuration type (``brc_pkg::band_cfg_t``), whose width is common to both products, and travel beside it as vectors of the product's width. The crossing assembles the fields and the two delays into one word in the bit order of release 3.2's type, each delay below its band's fields, so the block's synchronizer and working-copy registers keep their names and bit numbers.
+- The top's name comes from two top files, ``rtl/loughrea_brc.sv`` and ``rtl/loughrea_brc_d128.sv``, which differ only in the module name and the parameters' values and include the same port list (``rtl/brc_top_ports.svh``) and body (``rtl/brc_top_body.svh``). There is no wrapper level, so the capture-flop fences, crossing and fault instance names and the loop registers of the clock checks are the same in both products.
+- One set of instance paths changes in both products: ``brc_delay`` picks its memory wrapper in a generate block named ``g_ram``, so the delay RAM is ``u_delay_x.g_ram.u_ram.u_macro`` with its read clock gate ``u_delay_x.g_ram.u_ram.u_read_gate.u_icg``. The flow finds macros by master and pattern, and the one fault that names the macro (``macro_off_grid``) names the new path. The derivative's delay RAM sits behind ``brc_delay_ram_128x64``, a wrapper with a read gate only, because its write port runs on every cycle. The snapshots' ``brc_ram_128x64`` gates both ports.
+- The merge is proven by ``make merge-proof``: the trunk's block netlist against the synthesized netlist of release 3.1's RTL with release 3.2's patch (built from commit e7b3664), register by register, with the golden's delay-RAM paths renamed to ``g_ram``. The trunk's netlist is proven against the trunk's RTL by ``make equiv-synth``. The proof is run again at the derivative's RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+- Macro places: the block's, found by master and pattern. Each delay RAM keeps its band's row and its x (66.528 to 74.888 um, 0.38 of the core width), centred on the band's centre line as before and snapped to the 2.16 um row grid, and is 5.6 um taller: band A's from y 75.600 to 109.200 um (block 79.920 to 107.920, so 4.32 um further south and 1.28 um further north), band B's from 15.120 to 48.720 um (block 17.280 to 45.280, 2.16 um further south and 3.44 um further north). Pins stay on the west edge (R0), facing the resampler that writes them, and the data flow stays west to east. The taller RAMs meet nothing: band A's keeps 16.1 um to the core's north edge and 39.2 um to the first snapshot RAM east of it, and band B's keeps 13.0 um to the south edge.
+- Halos and channels: the 2.0 um halo of every macro and the M5 obstruction along each pin edge stay, and the logic on either side of each delay RAM keeps its channel.
+- Supply: the macro grid puts M5, M6 and M7 straps over each macro's M4 supply bars (pitches 1.08, 1.35 and 2.7 um) up to the M8/M9 mesh. It finds the macros by master, so the taller RAMs are covered over their whole height. The drop analysis draws 3 mW for each 128x64 as for the 64x64.
+- Clock gates: each gate stands beside its RAM's clock pin, just outside the halo, held on the row nearest the pin: the read gates of the two delays and four elastic buffers, and the read and write gates of the three snapshots, 12 in all as before. The delay RAMs' write clock pins hang on the register tree.
+- Spares: the same 40 islands on the 8 x 5 grid, placed by the block's rule. Island ``spare_3_0`` (grid point 76.626, 14.472 um) now falls within the clearance of band B's taller RAM (its halo and half a micron reach x 77.39 and y 12.62), so the rule moves it 1.3 um east and one row north, and the other 39 islands keep the block's places. The reach on the first placement is 22.7 um (block 22.5).
+- Utilization: the taller RAMs add 93.6 um2 and the wider delay logic 12 registers, so the floorplan starts at 53.9% against the project's 56% ceiling (block 53.4%), and placement, the tree and repair are expected at about 55%.
+- Scan chains: 24 as before, one per forwarded clock (203 flops each), one ring chain of 390 (the block's 387, plus the write hold's flag and one more bit in each delay field) and 21 core chains of 495 or 496 flops, the longest 496.
+
+Closure
+~~~~~~~
+
+The block closes with +15.2 ps of setup at SS and 1.2 mW under the 112.0 mW goal at the heavier workload, and starts at 53.4% against the 56% ceiling. The plan's pipeline stages would cost about 2.2 points of utilization and up to 3.7 mW for the full set, which fits neither margin. Timing is therefore closed by repair, SLVT within 25% and placement regions first. A stage is costed before it is taken, stays under the depth parameter, and all stages together stay within 2.1 points and 1.2 mW. The points are counted against the placed utilization, which the floorplan check also holds to 56% and which runs about 1.2 points above the start (54.6% placed from 53.4% in release 3.1), so a derivative at about 55% placed has room for about 0.9 points, roughly 450 registers. A stage also adds a core cycle to the derivative's latency and marker latency, which the interface note gives once for both products, so any stage taken must come with per-product latencies in the note and the bench. Long paths are fixed in the RTL until the derivative's first full pass, after which the RTL is frozen and a later change needs a reason from a report, a review or a failing test. The first full pass (run 36) met every timing target without a stage, an SLVT swap beyond repair's or a placement region, so the derivative's RTL is frozen at commit 1f799d4, the commit that made the parameters. The merge proof and the derivative's own equivalence proofs are run again on that RTL in the release run.
+
+- The widened delay logic adds one bit to the write and read addresses, the age count and the clamp. It must close in one cycle at SS without an exception.
+- Power: the 128x64 view charges the same 1.345 pJ on each clock edge as the 64x64 and has the same leakage (the two views differ only in the address width and the area), so at the heavier workload (both delays at 2 or more, both delay RAMs read and written on every cycle) the derivative is expected at the block's 110.8 mW plus its 12 registers and the wider address and age logic, well under 0.1 mW. The derivative's power is judged at that workload, with the lighter one reported beside it.
