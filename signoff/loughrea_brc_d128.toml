@@ -181,6 +181,20 @@ min = 4.0
 figure = "bench_grade_marker_latency_spread_cycles"
 max = 0.0
 
+# The derivative's deepest setting: throughput at the grade with both delays at 128, and the marker latency
+# constant over repeated resets at a delay of 128, at the grade's rates and at 5.0 GS/s
+[[goal]]
+figure = "bench_grade_deep_output_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_grade_deep_marker_latency_spread_cycles"
+max = 0.0
+
+[[goal]]
+figure = "bench_resets_deep_marker_latency_spread_cycles"
+max = 0.0
+
 # Power at the grade's heavier workload at most 112.0 mW, typical corner, functional mode: both delays at 2,
 # so that both delay RAMs are read and written on every cycle (signoff/power_grade_delay.toml). -D
 # workload=grade judges the lighter one, both delays at 0.
