@@ -268,8 +268,9 @@ checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-c
 # Mutants of the logic added since release 3.1, each a patch that a named bench run must catch: release 3.2's
 # write hold (tests/faults/write_hold_*.patch) in both products, and the derivative's depth, clamp, field
 # width and ID (tests/faults/d128_*.patch) in the derivative
-MUTANT_RUN     = $(if $(D128),$(D128_MUTANT_RUN),+test=ring,write_hold)
-MUTANT_PATCHES = $(sort $(wildcard tests/faults/write_hold_*.patch) $(if $(D128),$(wildcard tests/faults/d128_*.patch)))
+D128_MUTANT_RUN = +test=ring,write_hold,deep_delay
+MUTANT_RUN      = $(if $(D128),$(D128_MUTANT_RUN),+test=ring,write_hold)
+MUTANT_PATCHES  = $(sort $(wildcard tests/faults/write_hold_*.patch) $(if $(D128),$(wildcard tests/faults/d128_*.patch)))
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)

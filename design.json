@@ -89,7 +89,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ring,write_hold,write_hold_edges",
-      "+test=apply",
+      "+test=apply,delay_field,delay_field_at_grade",
       "+test=delay,delay_at_grade",
       "+test=snapshot,snapshot_at_grade",
       "+test=resets,out_clip,out_clip_at_grade",

@@ -19,6 +19,10 @@ BAND_B_RESET = {"step_int": 3, "step_frac": 0x47AE147A, "mod_m": 25, "mod_k": 22
 CFG_RESET = {"a": BAND_A_RESET, "b": BAND_B_RESET, "nco_step": 0, "nco_mod_m": 25, "nco_mod_k": 0,
              "nco_phase": 0, "gain": 2048, "tb_period": 100, "tb_release": 50}
 
+# The block's band delays hold 64 words, the derivative's (loughrea_brc_d128) 128. The delay field is one bit
+# wider than the depth needs, and a value above the depth is taken as the depth.
+DEPTH = 64
+
 H15 = (70, -207, 0, 1084, -1312, -2532, 9459, 19644, 9459, -2532, -1312, 1084, 0, -207, 70)
 H11 = (0, 416, -813, -2090, 9045, 19652, 9045, -2090, -813, 416, 0)
 TAPS = 11
@@ -128,12 +132,21 @@ def band_stream(runs, band, cycles):
 
 # ALIGNMENT DELAY
 
-def delay_stage(words, delay, reset_end=None):
+def delay_mask(depth=DEPTH):
+    return 2 * depth - 1
+
+
+def delay_cycles(value, depth=DEPTH):
+    """Delay in core cycles for a value written to A_DELAY or B_DELAY."""
+    return min(value & delay_mask(depth), depth)
+
+
+def delay_stage(words, delay, reset_end=None, depth=DEPTH):
     """delay is one setting for every cycle or a list with the setting in force in each cycle."""
     delayed = []
     for t in range(len(words)):
         setting = delay[t] if isinstance(delay, (list, tuple)) else delay
-        source = t - min(setting, 64)
+        source = t - min(setting, depth)
         if source < 0 or (reset_end is not None and source < reset_end):
             delayed.append(INVALID)
         else:
@@ -303,14 +316,17 @@ def register_words(cfg):
     return words
 
 
-BAND_BITS = {"step_int": 0x7, "step_frac": 0xFFFFFFFF, "mod_m": 0xFF, "mod_k": 0xFF,
-             "start_int": 0x7, "start_frac": 0xFFFF, "delay": 0x7F}
-FIELD_MASKS = register_words({"a": BAND_BITS, "b": BAND_BITS, "nco_step": 0x3FFFFFF, "nco_mod_m": 0xFF,
-                              "nco_mod_k": 0xFF, "nco_phase": 0xFFFF, "gain": 0xFFF, "tb_period": 0x3FF,
-                              "tb_release": 0x3FF})
+def field_masks(depth=DEPTH):
+    band = {"step_int": 0x7, "step_frac": 0xFFFFFFFF, "mod_m": 0xFF, "mod_k": 0xFF,
+            "start_int": 0x7, "start_frac": 0xFFFF, "delay": delay_mask(depth)}
+    return register_words({"a": band, "b": band, "nco_step": 0x3FFFFFF, "nco_mod_m": 0xFF, "nco_mod_k": 0xFF,
+                           "nco_phase": 0xFFFF, "gain": 0xFFF, "tb_period": 0x3FF, "tb_release": 0x3FF})
 
 
-def ring_registers(events):
+FIELD_MASKS = field_masks()
+
+
+def ring_registers(events, depth=DEPTH):
     """WRITE_DROPPED after each ring event, and CONTROL and the fields after the last.
 
     An event is one ring edge: ("write", address, data) for a write whose byte 3 arrives on it,
@@ -318,6 +334,7 @@ def ring_registers(events):
     ("core_reset",). A core reset changes nothing in the ring domain; the acknowledge that it drops
     is given by its own event.
     """
+    masks = field_masks(depth)
     reset = register_words(CFG_RESET)
     reset[CONTROL] = 0
     registers = dict(reset)
@@ -333,11 +350,11 @@ def ring_registers(events):
                 registers[CONTROL] = data & 3
                 if data & 4:
                     dropped = 0
-            elif address in FIELD_MASKS:
+            elif address in masks:
                 if window:
                     dropped = 1
                 else:
-                    registers[address] = data & FIELD_MASKS[address]
+                    registers[address] = data & masks[address]
         elif kind == "ack":
             ack = event[1]
         elif kind == "ring_reset":
@@ -351,20 +368,22 @@ def ring_registers(events):
 
 # TOP LEVEL
 
-def run(cfg, cycles, runs_a, runs_b, reset_end=None, delay_a=None, delay_b=None, taps=TAPS, detail=False):
+def run(cfg, cycles, runs_a, runs_b, reset_end=None, delay_a=None, delay_b=None, taps=TAPS, detail=False,
+        depth=DEPTH):
     """Output words per core cycle, cycle 0 being the release.
 
-    runs_a and runs_b are band_stream() run lists. delay_a and delay_b override the configured
-    delay, for instance with a per-cycle list that models a change of setting.
+    runs_a and runs_b are band_stream() run lists. The configured delays are register values. delay_a
+    and delay_b override them in core cycles, for instance with a per-cycle list that models a change of
+    setting. depth is the product's delay depth.
     """
-    delay_a = cfg["a"]["delay"] if delay_a is None else delay_a
-    delay_b = cfg["b"]["delay"] if delay_b is None else delay_b
+    delay_a = delay_cycles(cfg["a"]["delay"], depth) if delay_a is None else delay_a
+    delay_b = delay_cycles(cfg["b"]["delay"], depth) if delay_b is None else delay_b
 
     resampled_a = band_stream(runs_a, cfg["a"], cycles)
     resampled_b = band_stream(runs_b, cfg["b"], cycles)
 
-    aligned_a = delay_stage(resampled_a, delay_a, reset_end)
-    aligned_b = delay_stage(resampled_b, delay_b, reset_end)
+    aligned_a = delay_stage(resampled_a, delay_a, reset_end, depth)
+    aligned_b = delay_stage(resampled_b, delay_b, reset_end, depth)
 
     mixed_b = mixer(aligned_b, cfg)
 
@@ -378,10 +397,10 @@ def run(cfg, cycles, runs_a, runs_b, reset_end=None, delay_a=None, delay_b=None,
             "limited": limited_words(sums, aligned_a, mixed_b)}
 
 
-def run_from_release(cfg, cycles, samples_a, marks_a, samples_b, marks_b, start_a=0, start_b=0):
+def run_from_release(cfg, cycles, samples_a, marks_a, samples_b, marks_b, start_a=0, start_b=0, depth=DEPTH):
     runs_a = [(start_a, None, samples_a, marks_a)] if samples_a is not None else []
     runs_b = [(start_b, None, samples_b, marks_b)] if samples_b is not None else []
-    return run(cfg, cycles, runs_a, runs_b)
+    return run(cfg, cycles, runs_a, runs_b, depth=depth)
 
 
 def pack_output(word):
@@ -461,6 +480,22 @@ def self_test():
     check("delay 5 after a reset ending at cycle 10",
           all(not w.valid for w in delayed[:15]) and delayed[15].data[0] == 10 and delayed[19].marker == 1)
     check("delay above 64 taken as 64", delay_stage(words * 3, 100)[100].data[0] == 36 % 40)
+    check("delay above 128 taken as 128 at depth 128", delay_stage(words * 5, 200, depth=128)[150].data[0] == 22)
+    deep = delay_stage(words * 5, 128, reset_end=10, depth=128)
+    check("delay 128 after a reset ending at cycle 10",
+          not any(w.valid for w in deep[:138]) and deep[138].data[0] == 10)
+
+    # delay fields of both depths
+    written = [("write", 0x009, 0x0080), ("write", 0x011, 0x00FF)]
+    expected = {64: (0x0000, 0x007F, 0, 64), 128: (0x0080, 0x00FF, 128, 128)}
+    for depth, (read_a, read_b, cycles_a, cycles_b) in expected.items():
+        flags, registers = ring_registers(written, depth)
+        found = (registers[0x009], registers[0x011], delay_cycles(registers[0x009], depth),
+                 delay_cycles(registers[0x011], depth))
+        check("0x0080 and 0x00FF at depth %d" % depth, found == (read_a, read_b, cycles_a, cycles_b), str(found))
+    middle = [delay_cycles(value, depth) for depth in (64, 128) for value in (64, 65, 127, 128, 129, 255)]
+    check("65 to 127 taken as 64 at depth 64 only", middle == [64, 64, 64, 0, 1, 64, 64, 65, 127, 128, 128, 128],
+          str(middle))
 
     # mixer
     check("cosine table ends", COSINE_TABLE[0] == 2047 and COSINE_TABLE[1023] == 2)

@@ -22,9 +22,24 @@ run_one() {
     echo "$name: ERROR the patch does not apply"
     return
   fi
+  # The design's paths are relative to the project. Those under rtl/ and tb/ are taken from the copy.
   local list=$work/files.f
-  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design" \
-    | sed -E "s#^.*/(rtl|tb)/#$work/\1/#" > "$list"
+  python3 - "$design" "$work" "$root" > "$list" <<'EOF'
+import json, os, sys
+design, work, root = sys.argv[1:]
+d = json.load(open(design))
+bench = d["bench"]
+
+def place(path):
+    return os.path.join(work if path.split("/")[0] in ("rtl", "tb") else root, path)
+
+for folder in d.get("inc", []) + bench.get("inc", []):
+    print("+incdir+" + place(folder))
+for name in d.get("defines", []) + bench.get("defines", []):
+    print("+define+" + name)
+for path in d["files"] + bench["files"]:
+    print(place(path))
+EOF
   echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> "$list"
   ls "$root"/model/fakeregfile_*.v >> "$list"
   (cd "$root" && "$root/tools/simulate" "$list" loughrea_brc_tb 1 $plusargs +period_ns=0.7273) > "$work/run.log" 2>&1 || true

@@ -24,6 +24,7 @@ module loughrea_brc_tb;
   localparam longint GRADE_WATCHDOG_PS = 24_000_000;
   localparam int GRADE_DELAY = 2;             // smallest delay that reads the delay RAMs
   localparam int GRADE_DELAY_WINDOW = 22000;  // as the grade's, for power
+  localparam int GRADE_DEEP_WINDOW = 2200;    // 20 timebase periods
 
   // REGISTER ADDRESSES
   localparam logic [11:0] REG_ID = 12'h000;
@@ -55,6 +56,17 @@ module loughrea_brc_tb;
 
   localparam int LAST_CONFIG = 'h19;
 
+  // PRODUCT
+  // The derivative has band delays of up to 128 cycles and a delay field one bit wider.
+`ifdef BRC_D128
+  localparam int DELAY_DEPTH = 128;
+  localparam logic [15:0] ID_VALUE = 16'h5B80;
+`else
+  localparam int DELAY_DEPTH = 64;
+  localparam logic [15:0] ID_VALUE = 16'h5B2C;
+`endif
+  localparam logic [15:0] DELAY_MASK = 16'(2 * DELAY_DEPTH - 1);
+
   // DUT PORTS
   logic core_clk;
   logic rst_core_n;
@@ -84,35 +96,11 @@ module loughrea_brc_tb;
   logic [23:0] scan_in;
   logic [23:0] scan_out;
 
-  loughrea_brc dut (
-    .core_clk(core_clk),
-    .rst_core_n(rst_core_n),
-    .timebase_sync(timebase_sync),
-    .fclk_a(fclk_a),
-    .rst_a_n(rst_a_n),
-    .adc_a_data(adc_a_data),
-    .adc_a_over(adc_a_over),
-    .adc_a_marker(adc_a_marker),
-    .fclk_b(fclk_b),
-    .rst_b_n(rst_b_n),
-    .adc_b_data(adc_b_data),
-    .adc_b_over(adc_b_over),
-    .adc_b_marker(adc_b_marker),
-    .out_data(out_data),
-    .out_valid(out_valid),
-    .out_marker(out_marker),
-    .ring_clk(ring_clk),
-    .rst_ring_n(rst_ring_n),
-    .ring_in_data(ring_in_data),
-    .ring_in_valid(ring_in_valid),
-    .ring_out_data(ring_out_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_id(ring_id),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+`ifdef BRC_D128
+  loughrea_brc_d128 dut (.*);
+`else
+  loughrea_brc dut (.*);
+`endif
 
   // RUN STATE
   string test_name;
@@ -468,7 +456,7 @@ module loughrea_brc_tb;
   // REGISTER TABLE
   function automatic logic [15:0] reset_value(input logic [11:0] address);
     case (address)
-      12'h000: return 16'h5B2C;
+      12'h000: return ID_VALUE;
       12'h002: return 16'd3;
       12'h003: return 16'h851E;
       12'h004: return 16'hB851;
@@ -493,7 +481,7 @@ module loughrea_brc_tb;
       12'h002, 12'h007, 12'h00A, 12'h00F: return 16'h0007;
       12'h005, 12'h006, 12'h00D, 12'h00E, 12'h017, 12'h018: return 16'h00FF;
       12'h012: return 16'h03FF;
-      12'h009, 12'h011: return 16'h007F;
+      12'h009, 12'h011: return DELAY_MASK;
       12'h014: return 16'h0FFF;
       12'h015, 12'h016: return 16'h03FF;
       12'h003, 12'h004, 12'h008, 12'h00B, 12'h00C, 12'h010, 12'h013, 12'h019: return 16'hFFFF;
@@ -544,7 +532,7 @@ module loughrea_brc_tb;
 
   function automatic logic [15:0] ring_register_value(input logic [11:0] address);
     if (address == REG_ID)
-      return 16'h5B2C;
+      return ID_VALUE;
     if (address <= LAST_CONFIG && field_mask(address) != 0)
       return ring_regs[address];
     if (address == REG_STATUS)
@@ -747,8 +735,8 @@ module loughrea_brc_tb;
 
   function automatic int cfg_delay(input int band);
     int value;
-    value = int'(core_cfg[band == 0 ? REG_A_DELAY : REG_B_DELAY][6:0]);
-    return (value > 64) ? 64 : value;
+    value = int'(core_cfg[band == 0 ? REG_A_DELAY : REG_B_DELAY] & DELAY_MASK);
+    return (value > DELAY_DEPTH) ? DELAY_DEPTH : value;
   endfunction
 
   task automatic skip_range(input int first, input int last);
@@ -795,14 +783,16 @@ module loughrea_brc_tb;
     return band_data(band, start_word[band] + (index >>> 3), int'(index & 7));
   endfunction
 
-  function automatic int release_after(input longint time_ps);
-    int release_point;
+  function automatic int release_at(input longint time_ps, input int release_point);
     int edge_index;
-    release_point = int'(core_cfg[REG_TB_RELEASE][9:0]);
     edge_index = edge_at_or_after(time_ps);
     while (timebase_count(edge_index) != release_point)
       edge_index++;
     return edge_index;
+  endfunction
+
+  function automatic int release_after(input longint time_ps);
+    return release_at(time_ps, int'(core_cfg[REG_TB_RELEASE][9:0]));
   endfunction
 
   task automatic schedule_start(input int band, input longint word);
@@ -1057,6 +1047,7 @@ module loughrea_brc_tb;
 
   // OUTPUT CHECK
   logic port_valid [MAX_EDGES];
+  logic port_marker [MAX_EDGES];
   logic [47:0] port_data [MAX_EDGES];
   int reset_low_from;
   int reset_low_to;
@@ -1123,6 +1114,7 @@ module loughrea_brc_tb;
       end
 
       port_valid[cycle] = out_valid;
+      port_marker[cycle] = out_marker;
       port_data[cycle] = out_data;
 
       // throughput and marker latency
@@ -1165,7 +1157,7 @@ module loughrea_brc_tb;
   // RATE PLANS
   // The grade tests run the core on the 5.5 GS/s grid, every other test on the 5.0 GS/s grid.
   function automatic bit at_grade(input string name);
-    if (name == "grade" || name == "grade_delay")
+    if (name == "grade" || name == "grade_delay" || name == "grade_deep")
       return 1'b1;
     return name.len() > 9 && name.substr(name.len() - 9, name.len() - 1) == "_at_grade";
   endfunction
@@ -1244,7 +1236,7 @@ module loughrea_brc_tb;
     else
       band_state[band] = BAND_HELD;
     if (latency >= 0)
-      skip_range(first, first + latency + 14 + 64 + 5);
+      skip_range(first, first + latency + 14 + DELAY_DEPTH + 5);
   endtask
 
   // Release so that the next marked word falls on the chosen rising edge after
@@ -1579,7 +1571,7 @@ module loughrea_brc_tb;
     ring_send(OWN_ID, 1'b0, 1'b0, REG_ID, 16'h0000, 4, packet);
     ring_idle(2);
     ring_read(REG_ID, value);
-    if (value !== 16'h5B2C)
+    if (value !== ID_VALUE)
       fail($sformatf("ID %h", value));
     wait_cycles(50);
   endtask
@@ -2003,7 +1995,7 @@ module loughrea_brc_tb;
         write_next(REG_UNUSED, 16'hFFFF);
         write_next(REG_STATUS, 16'hFFFF);
         expect_next(REG_STATUS, STATUS_DROPPED, 16'h0000, "writes to ID, 0x01A and STATUS inside the window");
-        expect_next(REG_ID, 16'hFFFF, 16'h5B2C, "ID after a write inside the window");
+        expect_next(REG_ID, 16'hFFFF, ID_VALUE, "ID after a write inside the window");
         expect_next(REG_UNUSED, 16'hFFFF, 16'h0000, "0x01A after a write inside the window");
         write_next(REG_A_STEP_INT, other_value(REG_A_STEP_INT, 16'h0006));
         expect_next(REG_STATUS, STATUS_DROPPED, STATUS_DROPPED, "A_STEP_INT written inside the window");
@@ -2423,13 +2415,13 @@ module loughrea_brc_tb;
       apply_config(1'b1);
       wait_cycles(220);
     end
-    ring_write(REG_B_DELAY, 16'd64);
-    ring_write(REG_A_DELAY, 16'd64);
+    ring_write(REG_B_DELAY, 16'(DELAY_DEPTH));
+    ring_write(REG_A_DELAY, 16'(DELAY_DEPTH));
     apply_config(1'b1);
     wait_cycles(250);
 
-    // core reset with band A 64 cycles behind band B: words and markers from before the reset must not
-    // come out of band A's delay once the bands restart
+    // core reset with band A the full depth behind band B: words and markers from before the reset must
+    // not come out of band A's delay once the bands restart
     ring_write(REG_B_DELAY, 16'd0);
     apply_config(1'b1);
     wait_cycles(150);
@@ -2514,17 +2506,22 @@ module loughrea_brc_tb;
   endtask
 
   // REPEATED CORE RESETS
-  task automatic test_resets();
+  task automatic test_resets(input int delay = 0, input string label = "");
     int spread;
     int lowest;
     int highest;
     int released;
+    start_rates(1'b0);
     ring_write(REG_TB_RELEASE, 16'd40);
+    if (delay != 0) begin
+      ring_write(REG_A_DELAY, 16'(delay));
+      ring_write(REG_B_DELAY, 16'(delay));
+    end
     bring_up(30);
-    wait_start_marker(700);
+    wait_start_marker(700 + delay);
     $display("START 0: first release, marker latency %0d core cycles", marker_latencies[$]);
     for (int index = 0; index < 8; index++) begin
-      if (cycle % SYNC_PERIOD > 75)
+      if (timebase_count(cycle) > 75)
         wait_counter(0);
       wait_counter(76 + index % 4);
       #(100 * index);
@@ -2534,7 +2531,7 @@ module loughrea_brc_tb;
       #(core_cycles_ps($time, index % 5) + 250);
       core_reset_release();
       released = cycle;
-      wait_start_marker(400);
+      wait_start_marker(400 + delay);
       $display("START %0d: release at cycle %0d, fclk_a moved %0d ps, fclk_b %0d ps, marker latency %0d core cycles",
                index + 1, released, (index % 2 == 0) ? 70 : -90, (index % 3 == 0) ? -60 : 50, marker_latencies[$]);
     end
@@ -2549,7 +2546,7 @@ module loughrea_brc_tb;
     $display("NOTE marker latency over %0d starts: %0d..%0d core cycles", marker_latencies.size(), lowest, highest);
     if (marker_latencies.size() < 7)
       fail("fewer than seven restarts measured");
-    $display("FIGURE marker_latency_spread_cycles %0d", spread);
+    $display("FIGURE %smarker_latency_spread_cycles %0d", label, spread);
     if (spread != 0)
       fail("marker latency depends on the reset");
   endtask
@@ -2566,7 +2563,7 @@ module loughrea_brc_tb;
     @(posedge ring_clk);
     @(posedge ring_clk);
     ring_read(REG_ID, value);
-    if (value !== 16'h5B2C)
+    if (value !== ID_VALUE)
       fail($sformatf("ID %h after ring reset", value));
   endtask
 
@@ -2693,6 +2690,7 @@ module loughrea_brc_tb;
   // A-TO-B OFFSET SWEEP
   task automatic test_offset();
     longint offset;
+    start_rates(1'b0);
     bring_up(30);
     wait_running(600);
     wait_cycles(100);
@@ -2871,60 +2869,72 @@ module loughrea_brc_tb;
     return low;
   endfunction
 
-  // Band A alone, its delay switched between two settings from cycle switch_edge on.
-  function automatic longint band_a_sum(input int t, input int sample, input int switch_edge, input int delay_old, input int delay_new);
+  // One band alone, its delay switched between two settings from cycle switch_edge on. Band B goes through
+  // the mixer with the NCO at rest (step and phase 0), so that each of its samples is scaled by the gain only.
+  function automatic longint band_sum(input int band, input int t, input int sample, input int switch_edge,
+                                      input int delay_old, input int delay_new);
     longint sum;
+    longint value;
     int n;
     int source;
     sum = 0;
     for (int tap = 0; tap < 11; tap++) begin
       n = 4 * t + sample - tap;
       source = (n >>> 2) - ((n >>> 2) < switch_edge ? delay_old : delay_new);
-      if (n >= 0 && source >= model_floor && source >= 0 && res_valid[0][source])
-        sum += longint'(XOVER_TAPS[tap]) * res_y[0][source][n & 3];
+      if (n >= 0 && source >= model_floor && source >= 0 && res_valid[band][source]) begin
+        value = res_y[band][source][n & 3];
+        if (band == 0) begin
+          sum += longint'(XOVER_TAPS[tap]) * value;
+        end else begin
+          value = mix_sample(int'(value), gain_at[n >>> 2], 24'h000000);
+          sum -= longint'(XOVER_TAPS[tap]) * value;
+          if (tap == 5)
+            sum += 32768 * value;
+        end
+      end
     end
     return sum;
   endfunction
 
-  function automatic bit band_a_valid(input int t, input int switch_edge, input int delay_old, input int delay_new);
+  function automatic bit band_valid(input int band, input int t, input int switch_edge, input int delay_old, input int delay_new);
     int source;
     source = t - (t < switch_edge ? delay_old : delay_new);
-    return source >= model_floor && source >= 0 && res_valid[0][source];
+    return source >= model_floor && source >= 0 && res_valid[band][source];
   endfunction
 
   function automatic bit band_a_clips(input int t, input int switch_edge, input int delay_old, input int delay_new);
     longint rounded;
-    if (!band_a_valid(t, switch_edge, delay_old, delay_new))
+    if (!band_valid(0, t, switch_edge, delay_old, delay_new))
       return 1'b0;
     for (int sample = 0; sample < 4; sample++) begin
-      rounded = (band_a_sum(t, sample, switch_edge, delay_old, delay_new) + 65536) >>> 17;
+      rounded = (band_sum(0, t, sample, switch_edge, delay_old, delay_new) + 65536) >>> 17;
       if (rounded > 2047 || rounded < -2048)
         return 1'b1;
     end
     return 1'b0;
   endfunction
 
-  function automatic bit band_a_matches(input int t, input int switch_edge, input int delay_old, input int delay_new);
+  function automatic bit band_matches(input int band, input int t, input int switch_edge, input int delay_old, input int delay_new);
     logic [47:0] data;
     bit valid;
-    valid = band_a_valid(t, switch_edge, delay_old, delay_new);
+    valid = band_valid(band, t, switch_edge, delay_old, delay_new);
     data = '0;
     if (valid)
       for (int sample = 0; sample < 4; sample++)
-        data[12 * sample +: 12] = 12'(saturate((band_a_sum(t, sample, switch_edge, delay_old, delay_new) + 65536) >>> 17, 12));
+        data[12 * sample +: 12] = 12'(saturate((band_sum(band, t, sample, switch_edge, delay_old, delay_new) + 65536) >>> 17, 12));
     return port_valid[t + latency] === valid && port_data[t + latency] === data;
   endfunction
 
   // The load cycle is seen at the pins as the first word taken through the new delay. Every switch
   // cycle in the window is tried, and exactly one must explain all the words around it.
-  function automatic int find_switch(input int first, input int last, input int delay_old, input int delay_new);
+  function automatic int find_switch(input int band, input int first, input int last, input int delay_old, input int delay_new);
     int found;
     bit all_match;
     found = -1;
     for (int switch_edge = first; switch_edge <= last; switch_edge++) begin
       all_match = 1'b1;
       for (int t = first - 4; t <= last + 4; t++)
-        if (!band_a_matches(t, switch_edge, delay_old, delay_new))
+        if (!band_matches(band, t, switch_edge, delay_old, delay_new))
           all_match = 1'b0;
       if (all_match && found >= 0)
         return -2;
@@ -3079,7 +3089,7 @@ module loughrea_brc_tb;
     wait_cycles(60);
     ring_write(REG_A_DELAY, 16'd64);
     apply_config(1'b1);
-    switch_edge = find_switch(control_cycle - 4, control_cycle + 40, 0, 64);
+    switch_edge = find_switch(0, control_cycle - 4, control_cycle + 40, 0, 64);
     if (switch_edge < 0)
       fail($sformatf("delay change to 64 not found at the pins (%0d)", switch_edge));
     load_offset = switch_edge - control_cycle;
@@ -3098,7 +3108,7 @@ module loughrea_brc_tb;
     set_level_at(0, step_word, 0.0, 0.0, 1);
     ring_idle(idle);
     apply_config(1'b1);
-    switch_edge = find_switch(predicted - 20, predicted + 20, 64, 0);
+    switch_edge = find_switch(0, predicted - 20, predicted + 20, 64, 0);
     $display("NOTE clip and load: load predicted on cycle %0d, seen on %0d", predicted, switch_edge);
     if (switch_edge != predicted)
       fail($sformatf("delay change to 0 seen on cycle %0d, predicted %0d", switch_edge, predicted));
@@ -3185,7 +3195,8 @@ module loughrea_brc_tb;
   // 5.5 GS/S SPEED GRADE
   // Both ADCs keep their rates, so each 80 ns timebase period holds 110 core cycles, 44 words of
   // band A and 41 of band B. The register values are derived in doc/verification.rst.
-  task automatic test_grade(input int delay = 0, input int window = GRADE_WINDOW, input string label = "grade");
+  task automatic test_grade(input int delay = 0, input int window = GRADE_WINDOW, input string label = "grade",
+                           input int delay_b = -1, input string case_file = "tests/cases/out_grade.hex");
     logic [11:0] addresses [$];
     logic [15:0] values [$];
     int origin_edge;
@@ -3202,6 +3213,7 @@ module loughrea_brc_tb;
     longint den;
     longint words [2];
     real mean_period;
+    int skew;
     earlier_latency = latency;
 
     // EVERY DOMAIN IN RESET
@@ -3248,10 +3260,11 @@ module loughrea_brc_tb;
     ring_write(REG_TB_RELEASE, 16'(GRADE_RELEASE));
 
     // Equal delays move the whole output stream by the delay and leave every word as it was, so
-    // the first valid cycle still takes line 0 of out_grade.hex.
-    if (delay != 0) begin
+    // the first valid cycle still takes line 0 of out_grade.hex. Unequal delays have a case file of
+    // their own, which starts at the first valid cycle too.
+    if (delay != 0 || delay_b >= 0) begin
       ring_write(REG_A_DELAY, 16'(delay));
-      ring_write(REG_B_DELAY, 16'(delay));
+      ring_write(REG_B_DELAY, 16'(delay_b < 0 ? delay : delay_b));
     end
 
     // BRING-UP
@@ -3261,7 +3274,7 @@ module loughrea_brc_tb;
     band_reset_held[1] = 1'b0;
     $readmemh("tests/cases/adc_a.hex", case_adc_a);
     $readmemh("tests/cases/adc_b.hex", case_adc_b);
-    $readmemh("tests/cases/out_grade.hex", case_out);
+    $readmemh(case_file, case_out);
     bring_up(33);
 
     // The case words start at the marked word that each band will start from.
@@ -3279,6 +3292,11 @@ module loughrea_brc_tb;
       fail($sformatf("start to east pins %0d core cycles, %0d at 800 ps", latency, earlier_latency));
 
     // RELEASE RULE
+    // Band B's marker comes the difference of the delays after band A's. With unequal delays the first band B
+    // marker has no band A marker before it, so the skew is read once a later one has latched it.
+    skew = ((cfg_delay(1) - cfg_delay(0)) % GRADE_PERIOD + GRADE_PERIOD) % GRADE_PERIOD;
+    if (skew != 0)
+      wait_cycles(2 * GRADE_PERIOD);
     addresses = {REG_ARM_COUNT_A, REG_ARM_COUNT_A + 12'd1, REG_MARKER_SKEW_B};
     ring_read_burst(addresses, values);
     for (int band = 0; band < 2; band++) begin
@@ -3291,8 +3309,8 @@ module loughrea_brc_tb;
     end
     $display("NOTE grade: ARM_COUNT_A %0d, ARM_COUNT_B %0d, MARKER_SKEW_B %0d, starts %0d (A) and %0d (B) words after the marked words",
              values[0], values[1], values[2], words[0], words[1]);
-    if (values[2] !== 16'd0)
-      fail("MARKER_SKEW_B should be 0 with both bands started together from their marked words");
+    if (values[2] !== 16'(skew))
+      fail($sformatf("MARKER_SKEW_B should be %0d with both bands started together from their marked words", skew));
 
     // STEADY WINDOW
     window_start = cycle + 2;
@@ -3351,7 +3369,7 @@ module loughrea_brc_tb;
       #(core_cycles_ps($time, index % 5) + 250);
       core_reset_release();
       released = cycle;
-      wait_start_marker(440);
+      wait_start_marker(440 + cfg_delay(0));
       $display("NOTE grade start %0d: release at cycle %0d, marker latency %0d core cycles", index + 1, released, marker_latencies[$]);
     end
     wait_cycles(55);
@@ -3382,6 +3400,439 @@ module loughrea_brc_tb;
       fail("NCO or band position drifts at the grade's rates");
     if (cycle >= MAX_EDGES - 1)
       fail("the grade ran past the model's arrays");
+  endtask
+
+  // DELAYS AT AND ABOVE 64
+  // Each band takes 64, 65, 127, 128 and two values above 128, each against another setting on the other
+  // band, and several changes cross 64 in each direction. The block takes 65 and above as 64 and keeps only
+  // bits 6:0 of 128, 200 and 255.
+  task automatic test_deep_delay(input bit grade = 1'b0);
+    int settings [8] = '{64, 65, 127, 128, 200, 30, 255, 100};
+    int other;
+    int checked;
+    start_rates(grade);
+    bring_up(30);
+    wait_running(600);
+    wait_cycles(150);
+    foreach (settings[index]) begin
+      other = settings[(index + 4) % 8];
+      ring_write(REG_A_DELAY, 16'(settings[index]));
+      ring_write(REG_B_DELAY, 16'(other));
+      check_register(REG_A_DELAY, 16'(settings[index]) & DELAY_MASK, "A_DELAY read back");
+      check_register(REG_B_DELAY, 16'(other) & DELAY_MASK, "B_DELAY read back");
+      apply_config(1'b1);
+      checked = compared_count;
+      wait_cycles(DELAY_DEPTH + 150);
+      $display("NOTE A_DELAY %0d and B_DELAY %0d: %0d and %0d cycles, %0d words checked", settings[index], other,
+               cfg_delay(0), cfg_delay(1), compared_count - checked);
+      if (compared_count - checked < 100)
+        fail($sformatf("%0d words checked at A_DELAY %0d and B_DELAY %0d", compared_count - checked, settings[index], other));
+    end
+
+    // core reset with band B the full depth behind band A: no word from before the reset may come out of
+    // band B's delay once the bands restart
+    ring_write(REG_A_DELAY, 16'd0);
+    ring_write(REG_B_DELAY, 16'h00FF);
+    apply_config(1'b1);
+    wait_cycles(DELAY_DEPTH + 100);
+    core_reset_assert();
+    #(core_cycles_ps($time, 3) + 170);
+    core_reset_release();
+    wait_start_marker(700);
+    wait_cycles(DELAY_DEPTH + 100);
+  endtask
+
+  // DELAY FIELD WIDTH
+  // Writes of 0x0080 and 0x00FF to both fields. The block keeps bits 6:0 (0 and 64 cycles), the derivative
+  // bits 7:0 (128 cycles for both).
+  localparam logic [15:0] READ_0080 = (DELAY_DEPTH == 128) ? 16'h0080 : 16'h0000;
+  localparam logic [15:0] READ_00FF = (DELAY_DEPTH == 128) ? 16'h00FF : 16'h007F;
+  localparam int CYCLES_0080 = (DELAY_DEPTH == 128) ? 128 : 0;
+
+  function automatic logic [15:0] delay_read(input logic [15:0] written);
+    if (written == 16'h0080)
+      return READ_0080;
+    if (written == 16'h00FF)
+      return READ_00FF;
+    return written;
+  endfunction
+
+  function automatic int delay_applied(input logic [15:0] written);
+    if (written == 16'h0080)
+      return CYCLES_0080;
+    if (written == 16'h00FF)
+      return DELAY_DEPTH;
+    return int'(written);
+  endfunction
+
+  task automatic test_delay_field(input bit grade = 1'b0);
+    logic [15:0] written [4][2] = '{'{16'h0080, 16'h0011}, '{16'h00FF, 16'h0080}, '{16'h0011, 16'h00FF},
+                                    '{16'h0080, 16'h00FF}};
+    logic [11:0] address [2] = '{REG_A_DELAY, REG_B_DELAY};
+    int checked;
+    start_rates(grade);
+    bring_up(30);
+    wait_running(600);
+    wait_cycles(150);
+    foreach (written[index]) begin
+      for (int band = 0; band < 2; band++)
+        ring_write(address[band], written[index][band]);
+      for (int band = 0; band < 2; band++)
+        check_register(address[band], delay_read(written[index][band]), "delay field read back");
+      apply_config(1'b1);
+      for (int band = 0; band < 2; band++)
+        if (cfg_delay(band) != delay_applied(written[index][band]))
+          fail($sformatf("model: band %0d takes %h as %0d cycles", band, written[index][band], cfg_delay(band)));
+      checked = compared_count;
+      wait_cycles(DELAY_DEPTH + 150);
+      $display("NOTE A_DELAY written %h reads %h, B_DELAY written %h reads %h: %0d and %0d cycles, %0d words checked",
+               written[index][0], delay_read(written[index][0]), written[index][1], delay_read(written[index][1]),
+               cfg_delay(0), cfg_delay(1), compared_count - checked);
+      if (compared_count - checked < 100)
+        fail($sformatf("%0d words checked after the delay fields were written", compared_count - checked));
+    end
+
+    // the core's reset load takes the fields as they read
+    core_reset_assert();
+    #(core_cycles_ps($time, 4) + 210);
+    core_reset_release();
+    wait_start_marker(700 + DELAY_DEPTH);
+    for (int band = 0; band < 2; band++)
+      check_register(address[band], delay_read(written[3][band]), "delay field after a core reset");
+    wait_cycles(DELAY_DEPTH + 100);
+  endtask
+
+  // DELAY CHANGES ACROSS 64
+  // One band runs alone, the other held in reset, and its delay goes from 40 to 100 cycles and back. The
+  // load cycle is found at the pins, and exactly one load cycle must explain every word around the change,
+  // so that words are only repeated or skipped. Band B needs the NCO at rest for this (step and phase 0).
+  task automatic test_delay_switch(input bit grade = 1'b0);
+    int settings [3] = '{40, 100, 40};
+    int delay_old;
+    int delay_new;
+    int switch_edge;
+    logic [11:0] address;
+    start_rates(grade);
+    band_reset_assert(1);
+    bring_up(30);
+    wait_running(600);
+    for (int band = 0; band < 2; band++) begin
+      address = (band == 0) ? REG_A_DELAY : REG_B_DELAY;
+      if (band == 1) begin
+        band_reset_assert(0);
+        wait_cycles(20);
+        band_reset_release_at_edge(1, 3);
+        wait_cycles(300);
+      end
+      if ({core_cfg[REG_NCO_STEP_HI], core_cfg[REG_NCO_STEP_LO], core_cfg[REG_NCO_PHASE]} != '0)
+        fail("delay switch needs the NCO at rest");
+      ring_write(address, 16'(settings[0]));
+      apply_config(1'b1);
+      wait_cycles(DELAY_DEPTH + 100);
+      for (int step = 1; step < 3; step++) begin
+        delay_old = cfg_delay(band);
+        ring_write(address, 16'(settings[step]));
+        apply_config(1'b1);
+        delay_new = cfg_delay(band);
+        switch_edge = find_switch(band, control_cycle - 4, control_cycle + 40, delay_old, delay_new);
+        $display("NOTE band %0d delay from %0d to %0d cycles: load %0d core cycles after the ring edge of the CONTROL write",
+                 band, delay_old, delay_new, switch_edge - control_cycle);
+        if (switch_edge < 0)
+          fail($sformatf("band %0d delay change from %0d to %0d not explained by one load cycle (%0d)", band, delay_old,
+                         delay_new, switch_edge));
+        wait_cycles(DELAY_DEPTH + 100);
+      end
+    end
+  endtask
+
+  // DELAY RAMS AT FULL DEPTH
+  // At the full delay a word waits DELAY_DEPTH cycles, so each band's register file holds a whole depth of
+  // words at once and every address is in use. Three depths of consecutive words checked at the pins, all
+  // different, leave no address unwritten or unread, and two addresses that alias would corrupt one word in
+  // every DELAY_DEPTH. Equal delays keep the bands aligned (MARKER_SKEW_B 0), and unequal ones move band B's
+  // marker by their difference.
+  function automatic bit words_differ(input int band, input int first, input int last);
+    for (int t = first; t <= last; t++)
+      for (int other = first; other < t; other++)
+        if (res_y[band][t] == res_y[band][other])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic test_delay_ram(input bit grade = 1'b0);
+    int pairs [3][2] = '{'{DELAY_DEPTH, DELAY_DEPTH - 50}, '{DELAY_DEPTH - 30, DELAY_DEPTH}, '{DELAY_DEPTH, DELAY_DEPTH}};
+    int checked;
+    int first;
+    int skew;
+    logic [15:0] value;
+    start_rates(grade);
+    ring_write(REG_A_DELAY, 16'(DELAY_DEPTH));
+    ring_write(REG_B_DELAY, 16'(DELAY_DEPTH));
+    bring_up(30);
+    wait_running(600 + DELAY_DEPTH);
+    first = cycle;
+    checked = compared_count;
+    wait_cycles(3 * DELAY_DEPTH);
+    $display("NOTE both delays at %0d cycles: %0d consecutive words checked from cycle %0d", cfg_delay(0),
+             compared_count - checked, first);
+    if (cfg_delay(0) != DELAY_DEPTH || cfg_delay(1) != DELAY_DEPTH || compared_count - checked < 3 * DELAY_DEPTH - 1)
+      fail($sformatf("%0d words checked at delays of %0d and %0d cycles", compared_count - checked, cfg_delay(0), cfg_delay(1)));
+    for (int band = 0; band < 2; band++)
+      if (!words_differ(band, first - latency - DELAY_DEPTH, cycle - latency - DELAY_DEPTH))
+        fail($sformatf("stimulus: band %0d repeats a word in the full-depth window", band));
+    ring_read(REG_MARKER_SKEW_B, value);
+    if (value !== 16'd0)
+      fail($sformatf("MARKER_SKEW_B %0d with equal delays", value));
+
+    foreach (pairs[index]) begin
+      ring_write(REG_A_DELAY, 16'(pairs[index][0]));
+      ring_write(REG_B_DELAY, 16'(pairs[index][1]));
+      apply_config(1'b1);
+      wait_cycles(3 * sync_period);
+      skew = ((pairs[index][1] - pairs[index][0]) % sync_period + sync_period) % sync_period;
+      ring_read(REG_MARKER_SKEW_B, value);
+      $display("NOTE A_DELAY %0d, B_DELAY %0d: MARKER_SKEW_B %0d", pairs[index][0], pairs[index][1], value);
+      if (value !== 16'(skew))
+        fail($sformatf("MARKER_SKEW_B %0d at A_DELAY %0d and B_DELAY %0d, expected %0d", value, pairs[index][0],
+                       pairs[index][1], skew));
+    end
+  endtask
+
+  // LOAD JUST BEFORE BAND B RESTARTS
+  // Band B restarts behind the full delay, and a load that changes the NCO, the gain and A_DELAY comes 1 to
+  // 24 cycles before band B's first valid word reaches the mixer. The weights of band B's first three words
+  // can then come from the previous settings, so each of their twelve samples is taken with the previous or
+  // the new settings, and some choice must explain the words at the pins. Every other word follows the new
+  // settings, and band A's delay change shows that the load came on the predicted cycle. The loads come
+  // about 20, 12 and 3 cycles before that word.
+  localparam int HAZARD_WINDOW = 24;
+  localparam int HAZARD_TARGET [3] = '{20, 12, 3};
+
+  task automatic write_nco_set(input int set);
+    ring_write(REG_NCO_STEP_HI, (set == 0) ? 16'h0051 : 16'h002E);
+    ring_write(REG_NCO_STEP_LO, (set == 0) ? 16'hEB85 : 16'h1F3A);
+    ring_write(REG_NCO_MOD_K, (set == 0) ? 16'd5 : 16'd7);
+    ring_write(REG_NCO_PHASE, (set == 0) ? 16'h4000 : 16'h1234);
+    ring_write(REG_GAIN, (set == 0) ? 16'd1500 : 16'd2400);
+    ring_write(REG_A_DELAY, (set == 0) ? 16'd21 : 16'd9);
+  endtask
+
+  // Band B's first three words as the mixer weights them with the settings before the load.
+  task automatic previous_weights(input int first_word, input logic [15:0] settings [0:LAST_CONFIG],
+                                  output int previous [12], output int fresh [12]);
+    logic [25:0] nco_step;
+    logic [23:0] theta;
+    logic [23:0] phase;
+    int residue;
+    int carry;
+    int source;
+    nco_step = {settings[REG_NCO_STEP_HI][9:0], settings[REG_NCO_STEP_LO]};
+    phase = {settings[REG_NCO_PHASE], 8'h00};
+    residue = 0;
+    for (int word = 0; word < 3; word++) begin
+      source = first_word + word - delay_at[1][first_word + word];
+      for (int sample = 0; sample < 4; sample++) begin
+        theta = phase + 24'((longint'(sample) * longint'(nco_step)) >>> 2);
+        previous[4 * word + sample] = mix_sample(res_y[1][source][sample], int'(settings[REG_GAIN][11:0]), theta);
+        fresh[4 * word + sample] = cross_b[first_word + word][sample];
+      end
+      carry = (residue + int'(settings[REG_NCO_MOD_K][7:0]) >= int'(settings[REG_NCO_MOD_M][7:0])) ? 1 : 0;
+      residue = residue + int'(settings[REG_NCO_MOD_K][7:0]) - carry * int'(settings[REG_NCO_MOD_M][7:0]);
+      phase = phase + nco_step[23:0] + 24'(carry);
+    end
+  endtask
+
+  // Output word of cycle t with the previous weights on the samples that a mask selects.
+  function automatic logic [47:0] weights_output(input int first_word, input int previous [12], input int fresh [12],
+                                                 input int mask, input int t);
+    logic [47:0] data;
+    longint sum;
+    int distance;
+    for (int sample = 0; sample < 4; sample++) begin
+      sum = merged_sum[t][sample];
+      for (int index = 0; index < 12; index++) begin
+        distance = 4 * (t - first_word) + sample - index;
+        if (mask[index] && distance >= 0 && distance <= 10)
+          sum += (longint'(distance == 5 ? 32768 : 0) - longint'(XOVER_TAPS[distance])) * longint'(previous[index] - fresh[index]);
+      end
+      data[12 * sample +: 12] = 12'(saturate((sum + 65536) >>> 17, 12));
+    end
+    return data;
+  endfunction
+
+  // Each of the 4096 choices of previous and new weights over the twelve samples is tried on the six output
+  // cycles that they reach. Returns the number of choices that fit, and the first in `choice`.
+  function automatic int fit_weights(input int first_word, input int previous [12], input int fresh [12], output int choice);
+    int count;
+    bit fits;
+    count = 0;
+    choice = -1;
+    for (int mask = 0; mask < 4096; mask++) begin
+      fits = 1'b1;
+      for (int t = first_word; t < first_word + 6 && fits; t++)
+        fits = port_data[t + latency] === weights_output(first_word, previous, fresh, mask, t);
+      if (fits && count == 0)
+        choice = mask;
+      count += fits;
+    end
+    return count;
+  endfunction
+
+  // The ring edge of the CONTROL write whose load comes closest to `target` cycles before a word, or -1.
+  function automatic int load_edge(input int first_word, input int target, input int load_offset [4], input int ring_phases,
+                                   input int earliest, output int load);
+    int best;
+    int candidate;
+    best = -1;
+    load = 0;
+    for (int edge_number = earliest; ring_time(edge_number) < edge_time(first_word); edge_number++) begin
+      candidate = edge_at_or_before(ring_time(edge_number)) + load_offset[edge_number % ring_phases];
+      if (first_word - candidate >= 1 && first_word - candidate <= HAZARD_WINDOW &&
+          (best < 0 || (first_word - candidate - target) ** 2 < (first_word - load - target) ** 2)) begin
+        best = edge_number;
+        load = candidate;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic test_nco_hazard(input bit grade = 1'b0);
+    int ring_phases;
+    int load_offset [4];
+    int delay_old;
+    int delay_new;
+    int switch_edge;
+    int store;
+    int word;
+    longint capture;
+    int start;
+    int first_word;
+    int best;
+    int load;
+    int release_point;
+    int best_shift;
+    int best_distance;
+    int previous [12];
+    int fresh [12];
+    int fits;
+    int choice;
+    logic [15:0] settings [0:LAST_CONFIG];
+    ring_phases = grade ? 4 : 2;
+    release_point = grade ? GRADE_RELEASE : 50;
+    start_rates(grade);
+    band_reset_assert(1);
+    bring_up(30);
+    wait_running(600);
+    ring_write(REG_B_DELAY, 16'(DELAY_DEPTH));
+    write_nco_set(0);
+    apply_config(1'b1);
+    wait_cycles(200);
+
+    // LOAD CYCLE OF EACH RING PHASE
+    // Band A alone, its delay changed by a load from each phase of the ring edges to the core clock.
+    for (int phase = 0; phase < ring_phases; phase++) begin
+      delay_old = cfg_delay(0);
+      ring_write(REG_A_DELAY, (phase % 2 == 0) ? 16'd9 : 16'd21);
+      store = next_arrival() + 4;
+      while ((store - 1) % ring_phases != phase)
+        store++;
+      request_at(store, 1'b1);
+      ring_idle(1);
+      wait_ack(1'b1, "calibration load");
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, "calibration load");
+      delay_new = cfg_delay(0);
+      switch_edge = find_switch(0, control_cycle - 4, control_cycle + 40, delay_old, delay_new);
+      load_offset[phase] = switch_edge - control_cycle;
+      $display("NOTE ring phase %0d: load %0d core cycles after the ring edge of the CONTROL write", phase, load_offset[phase]);
+      if (switch_edge < 0)
+        fail($sformatf("calibration load of ring phase %0d not found at the pins (%0d)", phase, switch_edge));
+      wait_cycles(100);
+    end
+
+    foreach (HAZARD_TARGET[trial]) begin
+      if (trial > 0) begin
+        band_reset_assert(1);
+        wait_cycles(20);
+      end
+
+      // The ring edges keep their phase to the timebase, so the distances that a load can have from band B's
+      // first word depend on the release point alone. A later release point moves them.
+      best_shift = 0;
+      best_distance = -100;
+      for (int shift = 0; shift <= 12; shift++) begin
+        start = release_at(edge_time(cycle + 1000), release_point + shift);
+        first_word = start + cfg_delay(1);
+        if (load_edge(first_word, HAZARD_TARGET[trial], load_offset, ring_phases, next_arrival(), load) >= 0 &&
+            (first_word - load - HAZARD_TARGET[trial]) ** 2 < (best_distance - HAZARD_TARGET[trial]) ** 2) begin
+          best_shift = shift;
+          best_distance = first_word - load;
+        end
+      end
+      ring_write(REG_TB_RELEASE, 16'(release_point + best_shift));
+      apply_config(1'b0);
+
+      // the new settings wait in the ring while band B is held
+      write_nco_set((trial + 1) % 2);
+      settings = core_cfg;
+
+      // Band B takes the first marked word six or more words on, as band_reset_release_at_edge chooses it,
+      // and starts on the release point after it.
+      word = int'(words_sent[1]) + 6;
+      while (!word_marked(1, word))
+        word++;
+      capture = rise_time(1, word);
+      start = release_after(capture + core_cycles_ps(capture, ARM_CYCLES));
+      first_word = start + cfg_delay(1);
+      best = load_edge(first_word, HAZARD_TARGET[trial], load_offset, ring_phases, next_arrival() + 4, load);
+      if (best < 0) begin
+        fail($sformatf("no ring edge puts a load within %0d cycles before band B's first word on cycle %0d", HAZARD_WINDOW,
+                       first_word));
+        continue;
+      end
+
+      // The model takes the new settings on the predicted load cycle. The six output cycles that band B's
+      // first three words reach are checked against the choices of weights instead.
+      reload_edge = load;
+      for (int t = first_word; t < first_word + 6; t++)
+        skip_out[t + latency] = 1'b1;
+      fork
+        band_reset_release_at_edge(1, 3);
+        begin
+          write_at(best, REG_CONTROL, 16'h0001);
+          ring_idle(1);
+        end
+      join
+      wait_ack(1'b1, "load before band B's first word");
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, "load before band B's first word");
+      while (cycle < first_word + latency + 8)
+        wait_cycles(1);
+      if (control_ring != best || start_edge[1] != start)
+        fail($sformatf("CONTROL write on ring edge %0d and band B's start on cycle %0d, planned %0d and %0d", control_ring,
+                       start_edge[1], best, start));
+      if (cross_valid_b[first_word - 1] || !cross_valid_b[first_word])
+        fail($sformatf("model: band B's first word after the gap is not on cycle %0d", first_word));
+
+      // the choices of previous and new weights
+      previous_weights(first_word, settings, previous, fresh);
+      fits = fit_weights(first_word, previous, fresh, choice);
+      if (fits > 0)
+        $display("NOTE TB_RELEASE %0d, load %0d cycles before band B's first word: %0d of 4096 choices fit, the first with the previous weights on samples %b",
+                 release_point + best_shift, first_word - load, fits, 12'(choice));
+      if (fits == 0) begin
+        fail($sformatf("TB_RELEASE %0d, load %0d cycles before band B's first word: its first three words fit no choice of previous and new weights",
+                       release_point + best_shift, first_word - load));
+        for (int t = first_word; t < first_word + 6; t++)
+          $display("NOTE cycle %0d: %h at the pins, %h with the new weights, %h with the previous ones", t, port_data[t + latency],
+                   weights_output(first_word, previous, fresh, 0, t), weights_output(first_word, previous, fresh, 4095, t));
+      end
+      for (int t = first_word; t < first_word + 6; t++)
+        if (port_valid[t + latency] !== 1'b1 || port_marker[t + latency] !== cross_marker[t])
+          fail($sformatf("output of cycle %0d: valid %b marker %b, expected 1 %b", t, port_valid[t + latency],
+                         port_marker[t + latency], cross_marker[t]));
+      wait_cycles(200);
+    end
   endtask
 
   // MODEL STATE
@@ -3579,6 +4030,19 @@ module loughrea_brc_tb;
         "cases": test_cases();
         "out_clip": test_out_clip();
         "grade": test_grade();
+        "deep_delay": test_deep_delay();
+        "deep_delay_at_grade": test_deep_delay(1'b1);
+        "delay_field": test_delay_field();
+        "delay_field_at_grade": test_delay_field(1'b1);
+        "delay_switch": test_delay_switch();
+        "delay_switch_at_grade": test_delay_switch(1'b1);
+        "delay_ram": test_delay_ram();
+        "delay_ram_at_grade": test_delay_ram(1'b1);
+        "nco_hazard": test_nco_hazard();
+        "nco_hazard_at_grade": test_nco_hazard(1'b1);
+        "resets_deep": test_resets(DELAY_DEPTH, "resets_deep_");
+        "grade_deep": test_grade(16'h00FF, GRADE_DEEP_WINDOW, "grade_deep", DELAY_DEPTH - 28,
+                                 $sformatf("tests/cases/out_grade_d%0d.hex", DELAY_DEPTH));
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
 
