@@ -34,7 +34,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: nco-hazard-strict merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -408,6 +408,13 @@ liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
 	  git show $(LIBERTY_RELEASE):views/write_hold/loughrea_brc.$$corner.lib > $(LIBERTY_OUT)/release_3_2.$$corner.lib || exit 1; \
 	  python3 scripts/compare_liberty.py $(LIBERTY_OUT)/release_3_2.$$corner.lib $(VIEW_DIR)/$(TOP).$$corner.lib \
 	    > $(LIBERTY_OUT)/$$corner.txt || exit 1; tail -1 $(LIBERTY_OUT)/$$corner.txt; done
+
+# The strict form of the mixer's load-window test, a listed miss (signoff/pending): a load 3 or 12 cycles
+# before band B's first word after a gap gives that word and the next two weights that mix the previous and
+# the new settings, where the interface note had said that each takes one or the other.
+nco-hazard-strict:
+	BUILD_DIR=$(abspath $(BUILD)/nco_hazard_strict) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/bench_run.sh +test=nco_hazard,nco_hazard_at_grade
 
 # The derivative drops into the block's place on the chip: its abstract must equal release 1.1's abstract of
 # the block, cell name aside.

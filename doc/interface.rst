@@ -215,7 +215,7 @@ Each band's word stream is delayed by ``DELAY_x`` core cycles, from 0 to the pro
 Upper-band mixer
 ~~~~~~~~~~~~~~~~
 
-The upper band (band B) is multiplied by a cosine from a 24-bit NCO and trimmed in gain. ``NCO_STEP`` (26 bits, 0 to 2 turns) is the phase advance of one core cycle (four output samples) in units of 2^-24 turn, truncated, and a residue counter with ``NCO_MOD_M`` and ``NCO_MOD_K`` adds one LSB in K of every M cycles, exactly as in the phase accumulator, so that the NCO does not drift. While band B's delayed word is not valid, the phase P is ``NCO_PHASE`` x 2^8 and the residue counter is 0. After each valid word, c = 1 if Q + K >= M (else 0), Q becomes Q + K - c x M and P becomes (P + ``NCO_STEP`` + c) mod 2^24. Sample j of a word uses the phase theta_j = (P + floor(j x ``NCO_STEP`` / 4)) mod 2^24. A configuration load while band B runs changes the step and the gain at once, and leaves P and Q running. The weights of the first three words after a gap in band B are prepared ahead from the settings, so a load that comes less than 24 core cycles before band B's first valid word after a gap can leave those three words weighted with the previous NCO and gain settings. A release never follows a load that closely unless software applies a new NCO or gain setting within 24 cycles of a release point. The phase is thus set by band B's start, which comes at the release point of the timebase, so it has the same relation to the timebase after every reset; a re-mix frequency that is a multiple of 12.5 MHz makes a whole number of turns in each 80 ns timebase period. With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
+The upper band (band B) is multiplied by a cosine from a 24-bit NCO and trimmed in gain. ``NCO_STEP`` (26 bits, 0 to 2 turns) is the phase advance of one core cycle (four output samples) in units of 2^-24 turn, truncated, and a residue counter with ``NCO_MOD_M`` and ``NCO_MOD_K`` adds one LSB in K of every M cycles, exactly as in the phase accumulator, so that the NCO does not drift. While band B's delayed word is not valid, the phase P is ``NCO_PHASE`` x 2^8 and the residue counter is 0. After each valid word, c = 1 if Q + K >= M (else 0), Q becomes Q + K - c x M and P becomes (P + ``NCO_STEP`` + c) mod 2^24. Sample j of a word uses the phase theta_j = (P + floor(j x ``NCO_STEP`` / 4)) mod 2^24. A configuration load while band B runs changes the step and the gain at once, and leaves P and Q running. The weights of the first three words after a gap in band B are prepared ahead from the settings, so a load that comes less than 24 core cycles before band B's first valid word after a gap leaves the weights of those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. From the fourth word on the weights follow the new settings, and valid and marker are never affected. Band B's first valid word after a start leaves the delay ``DELAY_B`` core cycles later than it would with a delay of 0, so software that applies a new NCO or gain setting while band B can start keeps the load out of the 24 cycles before that word, not only away from the release point. With a ``DELAY_B`` near ``loughrea_brc_d128``'s 128 cycles the window lies beyond the next release point, where a load far from every release point can still meet it. The phase is thus set by band B's start, which comes at the release point of the timebase, so it has the same relation to the timebase after every reset; a re-mix frequency that is a multiple of 12.5 MHz makes a whole number of turns in each 80 ns timebase period. With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
 
 - q = 0: cos = T[i]; q = 1: cos = -T[1023 - i]; q = 2: cos = -T[i]; q = 3: cos = T[1023 - i]
 - w_j = floor(``GAIN`` x cos / 2048) (``GAIN`` is unsigned 12-bit, 2048 is unity)
