@@ -373,3 +373,93 @@ The change (the interface note's section on configuration and apply, and the pla
      - low
      - None in this release: changing ``ID`` needs spares on the read path of every changed bit. The integration notes say that the release is told by the chip's own identification.
      - none
+
+Derivative loughrea_brc_d128
+----------------------------
+
+The derivative's plan (delays up to 128 cycles on 128x64 register files, one RTL with the block, a drop-in for release 3.2) was reviewed twice. The first review, of the plan's derivative section and its locked limits, came before any design work and gave rows D1 to D6, whose fixes the plan carries. The second, by one reviewer who had no part in the work and had only the specification, the plan's derivative section, the interface note and this project's plan, worked the derivative's cases after its first layout and gave rows E1 to E9. Rows D1 to D6 here are the derivative's, not release 2.0's rows of the same names above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - D1
+     - The delay field's width was a shared package type. Widened to 8 bits for both products, a write of 0x0080 to ``A_DELAY`` on the block would store 0x80 and clamp to 64 where release 3.2 stores 0, and ``ID`` was a constant of the ring.
+     - high
+     - Depth, field width and ``ID`` are parameters from the top into the ring, the crossing and the delay unit. The block keeps 7 bits, 0 to 64 and 0x5B2C.
+     - ``make merge-proof`` (run 35, again in the release run); ``+test=delay_field`` on both products (writes of 0x0080 and 0x00FF read back and applied); ``brc_ring_tb`` at 7 and 8 bits
+   * - D2
+     - No timing fallback fits the margins: 53.9% of a 56% ceiling and 1.2 mW under 112.0 mW, where the plan's stages cost about 2.2 points and up to 3.7 mW.
+     - high
+     - Close by repair, SLVT within 25% and placement regions first, stages costed and within 2.1 points and 1.2 mW together.
+     - Runs 36 and 37: the first pass met every timing target with no stage, 25 SLVT cells and no region; power at the heavier workload in the release run's record
+   * - D3
+     - Once the derivative's limits are locked, a rebuild of release 3.0, 3.1 or 3.2 at its own commit fails the sign-off's lock check.
+     - medium
+     - ``scripts/release_checkout.sh COMMIT FOLDER`` copies in the trunk's locked limits files that the release lacks; the README gives the command for each release.
+     - Release 3.2 checked out by the script in a fresh folder: lock passes, and fails with the copied file removed
+   * - D4
+     - The work order asked for the netlist and GDS among the committed views that the sign-off compares.
+     - medium
+     - Committed and compared views are the LEF abstract, Liberty and SDC. The netlist and GDS are built and read back, not committed.
+     - The derivative's ``rebuilt`` entries (7) in its configuration
+   * - D5
+     - A top named ``loughrea_brc_d128`` made as a wrapper adds a level to every instance path.
+     - low
+     - The two top files share the port list and body by inclusion, so no level is added. Only the delay RAM moves, under ``g_ram``, in both products.
+     - The derivative's floorplan, clock and crossing checks (run 36)
+   * - D6
+     - The rule against a load within 24 cycles before band B's first word after a gap was stated against the release point, while at ``DELAY_B`` = 128 the hazard falls after the next release point.
+     - low
+     - The interface note states the rule against band B's first delayed word, with ``DELAY_B`` in it.
+     - ``+test=nco_hazard`` at both rates, against the model
+   * - E1
+     - The 2.1 points allowed for stages were counted against the starting utilization, while the placed figure is also held to 56% and runs about 1.2 points above the start. A Farrow stage of 480 registers would start the derivative at 54.9% and place it at about 56.1%.
+     - high
+     - Stages are costed against the placed figure, which leaves about 0.9 points. None was needed.
+     - Runs 36 and 37: placed utilization 55.1% (``make floorplan-check``), no stage taken
+   * - E2
+     - The power margin of 1.2 mW was given to stages while the plan said a 128x64 clock edge costs more than a 64x64's, with no figure, and at the heavier workload four delay-RAM clock pins toggle on every cycle.
+     - high
+     - The two views charge the same 1.345 pJ an edge and the same leakage (they differ only in address width and area). Power is measured on the derivative at both workloads.
+     - The release run's power check at the heavier workload and ``-D workload=grade`` at the lighter
+   * - E3
+     - The rule against a load in the 24 cycles before band B's first word after a gap is stated against the release point, while that word comes ``DELAY_B`` cycles later. At 5.0 GS/s with ``DELAY_B`` = 128 a load 40 counts from every release point can still fall 3 to 8 cycles before the word.
+     - medium
+     - The note states the window against band B's first delayed word. The bench's test of it found that the first three words under such a load fit neither the previous nor the new weights, so the note now leaves them undefined, and the strict test stays as a listed miss.
+     - ``+test=nco_load_window,nco_load_window_at_grade`` on both products; ``make nco-hazard-strict`` fails (``signoff/pending``)
+   * - E4
+     - ``MARKER_SKEW_B`` counts from the latest band A marker, so it reads the skew modulo the timebase period (100 or 110 cycles), below the derivative's range of 128. A skew of 120 cycles reads 20.
+     - medium
+     - The note says so, and that a skew of a whole period or more must be known from the system. The RTL is not changed.
+     - None beyond the note. ``+test=delay_ram`` reads the register at equal and unequal delays within a period
+   * - E5
+     - A stage taken in the derivative alone would add a cycle to its latency and marker latency, while the note gives one latency table for both products.
+     - medium
+     - No stage was taken, so both products keep the same latencies.
+     - ``make latency`` on both products (27 cycles at delay 0); ``+test=resets_deep`` (49 + 128 cycles, spread 0) and ``+test=grade_deep``
+   * - E6
+     - Spare island ``spare_3_0`` falls within the clearance of band B's taller RAM, against the plan's claim that every island keeps the block's place, and the plan's RAM ends were not centred as it said.
+     - medium
+     - The plan now gives the RAMs' real ends and the island's move of 1.3 um east and one row north by the block's own rule.
+     - ``make spare-check`` on the derivative (reach 22.9 um, 14 gates)
+   * - E7
+     - The plan counted four memory clock gates in the delays and elastic buffers, where there are six (twelve in all).
+     - low
+     - Corrected.
+     - ``make floorplan-check`` (12 memory clock gates)
+   * - E8
+     - A change of ``DELAY_B`` while band B runs moves the words against the NCO, whose phase advances with every valid word, so the re-mix phase is off by the change times ``NCO_STEP`` until band B starts again. True of both products, and the derivative allows steps up to 128.
+     - medium
+     - The note states it and tells software to follow such a change with a reset if the phase must stay tied to the timebase.
+     - ``+test=delay_switch`` (band A alone, the NCO at rest for band B) compares every word with the model; no test of the phase offset itself
+   * - E9
+     - The drop-in holds for the LEF abstract only: the Liberty arcs of the derivative differ from release 3.2's.
+     - low
+     - ``make liberty-compare`` lists every arc that differs, and the integration notes tell the chip to time with the derivative's own models.
+     - ``make liberty-compare`` on the derivative (run 37's views)
