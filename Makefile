@@ -409,7 +409,7 @@ liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
 	  python3 scripts/compare_liberty.py $(LIBERTY_OUT)/release_3_2.$$corner.lib $(VIEW_DIR)/$(TOP).$$corner.lib \
 	    > $(LIBERTY_OUT)/$$corner.txt || exit 1; tail -1 $(LIBERTY_OUT)/$$corner.txt; done
 
-# The strict form of the mixer's load-window test, a listed miss (signoff/pending): a load 3 or 12 cycles
+# The strict form of the mixer's load-window test, a listed miss (tb/pending): a load 3 or 12 cycles
 # before band B's first word after a gap gives that word and the next two weights that mix the previous and
 # the new settings, where the interface note had said that each takes one or the other.
 nco-hazard-strict:

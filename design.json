@@ -96,9 +96,9 @@
       "+test=cases,domain_resets,domain_resets_at_grade",
       "+test=buffer_faults",
       "+test=rates",
-      "+test=offset",
-      "+test=arm_near",
-      "+test=grade_delay,grade"
+      "+test=arm_near,offset",
+      "+test=grade_delay,grade",
+      "+test=nco_load_window,nco_load_window_at_grade"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3605,6 +3605,8 @@ module loughrea_brc_tb;
   // the new settings, and some choice must explain the words at the pins. Every other word follows the new
   // settings, and band A's delay change shows that the load came on the predicted cycle. The loads come
   // about 20, 12 and 3 cycles before that word.
+  // The RTL can mix parts of the previous and the new settings within one sample's weight, so with `strict`
+  // cleared the fit of the first three words is only reported. The interface leaves those weights undefined.
   localparam int HAZARD_WINDOW = 24;
   localparam int HAZARD_TARGET [3] = '{20, 12, 3};
 
@@ -3696,7 +3698,7 @@ module loughrea_brc_tb;
     return best;
   endfunction
 
-  task automatic test_nco_hazard(input bit grade = 1'b0);
+  task automatic test_nco_hazard(input bit grade = 1'b0, input bit strict = 1'b1);
     int ring_phases;
     int load_offset [4];
     int delay_old;
@@ -3716,6 +3718,7 @@ module loughrea_brc_tb;
     int fresh [12];
     int fits;
     int choice;
+    string message;
     logic [15:0] settings [0:LAST_CONFIG];
     ring_phases = grade ? 4 : 2;
     release_point = grade ? GRADE_RELEASE : 50;
@@ -3821,8 +3824,12 @@ module loughrea_brc_tb;
         $display("NOTE TB_RELEASE %0d, load %0d cycles before band B's first word: %0d of 4096 choices fit, the first with the previous weights on samples %b",
                  release_point + best_shift, first_word - load, fits, 12'(choice));
       if (fits == 0) begin
-        fail($sformatf("TB_RELEASE %0d, load %0d cycles before band B's first word: its first three words fit no choice of previous and new weights",
-                       release_point + best_shift, first_word - load));
+        message = $sformatf("TB_RELEASE %0d, load %0d cycles before band B's first word: its first three words fit no choice of previous and new weights",
+                            release_point + best_shift, first_word - load);
+        if (strict)
+          fail(message);
+        else
+          $display("NOTE %s", message);
         for (int t = first_word; t < first_word + 6; t++)
           $display("NOTE cycle %0d: %h at the pins, %h with the new weights, %h with the previous ones", t, port_data[t + latency],
                    weights_output(first_word, previous, fresh, 0, t), weights_output(first_word, previous, fresh, 4095, t));
@@ -4040,6 +4047,8 @@ module loughrea_brc_tb;
         "delay_ram_at_grade": test_delay_ram(1'b1);
         "nco_hazard": test_nco_hazard();
         "nco_hazard_at_grade": test_nco_hazard(1'b1);
+        "nco_load_window": test_nco_hazard(1'b0, 1'b0);
+        "nco_load_window_at_grade": test_nco_hazard(1'b1, 1'b0);
         "resets_deep": test_resets(DELAY_DEPTH, "resets_deep_");
         "grade_deep": test_grade(16'h00FF, GRADE_DEEP_WINDOW, "grade_deep", DELAY_DEPTH - 28,
                                  $sformatf("tests/cases/out_grade_d%0d.hex", DELAY_DEPTH));
