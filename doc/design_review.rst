@@ -432,7 +432,7 @@ The derivative's plan (delays up to 128 cycles on 128x64 register files, one RTL
      - The rule against a load in the 24 cycles before band B's first word after a gap is stated against the release point, while that word comes ``DELAY_B`` cycles later. At 5.0 GS/s with ``DELAY_B`` = 128 a load 40 counts from every release point can still fall 3 to 8 cycles before the word.
      - medium
      - The note states the window against band B's first delayed word. The bench's test of it found that the first three words under such a load fit neither the previous nor the new weights, so the note now leaves them undefined, and the strict test stays as a listed miss.
-     - ``+test=nco_load_window,nco_load_window_at_grade`` on both products; ``make nco-hazard-strict`` fails (``signoff/pending``)
+     - ``+test=nco_load_window,nco_load_window_at_grade`` on both products; ``make nco-hazard-strict`` fails (``tb/pending``)
    * - E4
      - ``MARKER_SKEW_B`` counts from the latest band A marker, so it reads the skew modulo the timebase period (100 or 110 cycles), below the derivative's range of 128. A skew of 120 cycles reads 20.
      - medium
