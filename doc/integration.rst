@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. Release 3.2 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. The derivative ``loughrea_brc_d128`` (release 4.0) drops into the same place with band delays of up to 128 cycles (section Release 4.0). Release 3.2 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
 
 Views
 -----
@@ -284,6 +284,46 @@ Release 3.2 is a metal-only change of release 3.1: the block now holds the confi
 - Scan. The flag's flop is spliced into the ring's chain (chain 2), which grows from 387 to 388 flops, so a bit now leaves it uninverted. Every pattern loads all 24 chains, so the whole pattern set must be generated again with the new chain list. The new shift paths keep +17.1 ps of hold at FF into the new flop and +19.3 ps out of it, against +8.0 ps for the worst shift path of the block.
 - Power. With both delays at 2 or more the block draws 110.8 mW at the grade's rates, measured on the changed layout. Release 3.1's 103.3 mW is the figure with both delays at 0. The sign-off holds the goal of 112.0 mW on the heavier workload.
 - Spares left. Release 3.2 takes 17 spares of the islands ``spare_4_2`` and ``spare_4_3`` (``eco/write_hold/spares_used.txt``). 743 remain: the 38 other islands untouched, and in those two islands five flops, four inverters, six buffers, an XOR2 and an XNOR2. A later change near the ring's write decode has no NAND2, NOR2, AO21 or AO22 left in those two islands, and a register between them has 12 free gates within 25 um rather than 14.
+
+Release 4.0: the derivative loughrea_brc_d128
+---------------------------------------------
+
+``loughrea_brc_d128`` is the block with band delays of up to 128 core cycles, for a digitizer whose two bands' ADC paths differ by more than 64 cycles. It is built from the block's RTL with other parameters and laid out by the block's scripts. Everything that this note says of the block holds for it, except what this section names.
+
+- Drop-in. The cell is ``loughrea_brc_d128``, of the same outline, with the same pins on the same layers, at the same places and in the same order as the block's abstract. ``make TOP=loughrea_brc_d128 abstract-check`` holds its abstract to release 1.1's with the cell name mapped, and fails on one pin moved by a track. It takes the block's place in the chip's floorplan, supply bumps and routing unchanged, with the cell name changed in the netlist.
+- Timing views. The derivative has its own Liberty models and plain constraints (``views/loughrea_brc_d128/``), and the chip must be timed with them, not with release 3.2's. ``make TOP=loughrea_brc_d128 liberty-compare`` lists every arc that differs from release 3.2's. All of them move, since the layout is new, by the amounts below (largest change of any table value, ps, SS / FF). The constraints' budgets are the block's.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - arcs
+       - change
+     * - ``adc_a_*``, ``adc_b_*``
+       - setup and hold to the forwarded clock
+       - up to 9.2 / 6.0
+     * - ``out_*``
+       - clock to output
+       - up to 17.3 / 13.3 (transition up to 24.0)
+     * - ``timebase_sync``
+       - setup and hold
+       - up to 26.0 / 5.4
+     * - ``ring_*``
+       - setup, hold, clock to output (5 ns budgets)
+       - up to 85.2 / 37.1
+     * - ``scan_in``, ``scan_out`` (shift)
+       - setup, hold, clock to output (10 ns period)
+       - up to 89.6 / 83.8
+     * - clock pins
+       - insertion (max and min clock tree path), pulse width
+       - up to 11.0 / 6.2
+     * - clock pins
+       - minimum period (the slowest register-to-register path inside, not a limit on the clock)
+       - up to 350 / 158
+
+- Software. ``ID`` reads 0x5B80 (block 0x5B2C). ``A_DELAY`` and ``B_DELAY`` hold bits 7:0, 0 to 128 cycles, and a larger value acts as 128. The block keeps bits 6:0 (0 to 64), so a write of 0x0080 gives 128 on the derivative and 0 on the block. ``MARKER_SKEW_B`` still reads the skew modulo the timebase period, so a band skew of a period or more must be known from the system. At a delay near 128, the 24 cycles in which a load must not precede band B's first word after a gap lie beyond the next release point (interface note, upper-band mixer). Every other register and rule is the block's, with release 3.2's write hold.
+- Latency. At delay 0 both products take 27 core cycles from the elastic-buffer read to the east pins. Each delay adds its setting, so the marker latency at a delay of 128 is 49 + 128 = 177 cycles at 5.0 GS/s and 62 + 128 = 190 at 5.5 GS/s, the same after every reset.
+- Scan. 24 chains as in the block. The ring chain holds 390 flops (388 in release 3.2: the wider delay fields add one bit each) and the 21 core chains 495 or 496, the longest 496. Each chain's scan input now has its buffer by its pin. The chain list is ``build/d128/pnr/scan_chains.txt``, from which patterns for the derivative must be generated afresh.
 
 Estimates and what was not checked
 ----------------------------------

@@ -517,3 +517,42 @@ Misses and weaknesses:
 - ``write_hold`` fails after ``rates``, ``buffer_faults`` and ``domain_resets_at_grade`` in one simulation, because it assumes the 5.0 GS/s settings and clear status flags. It passes after ``ring``, ``apply``, ``offset`` and ``arm_near``, and runs after ``ring``.
 - Where the window closes after a stretched core cycle was not measured; the bench model is told only that it cannot close before the next packet. Writes on exact window edges are tried around core resets only, not around a slowed clock.
 - The core's reset load and the acknowledge cannot be ordered from the ring at either operating point, so the note's statement that the acknowledge rises after the load is not tested with ``core_clk`` stopped just after a reset.
+
+Both products
+-------------
+
+From release 4.0 the trunk carries release 3.2's RTL and bench changes in ``rtl/`` and ``tb/`` (the patches are held at commit e7b3664), and one bench and one model serve both products. The bench instantiates ``loughrea_brc_d128`` when the design description defines ``BRC_D128`` (``design_d128.json``) and ``loughrea_brc`` otherwise, and takes the delay depth (64 or 128), the field mask and the expected ``ID`` from the same define. The model takes the depth as an argument. The tests were written from the interface note, not from the RTL change.
+
+.. list-table:: Tests added for the derivative (both products unless noted)
+   :header-rows: 1
+
+   * - test
+     - rates
+     - checks
+   * - ``deep_delay``, ``deep_delay_at_grade``
+     - 5.0, 5.5
+     - each band at 64, 65, 127, 128, 200, 255, 30 and 100 against another setting on the other band, every word against the model, changes across 64 both ways, read-back, and a core reset with ``B_DELAY`` = 0xFF (old words masked up to the full depth)
+   * - ``delay_field``, ``delay_field_at_grade``
+     - 5.0, 5.5
+     - 0x0080 and 0x00FF on both fields: read back (block 0x0000 and 0x007F, derivative 0x0080 and 0x00FF), applied (block 0 and 64, derivative 128 and 128) and seen at the pins, also through the core's reset load
+   * - ``delay_switch``, ``delay_switch_at_grade``
+     - 5.0, 5.5
+     - one band goes from 40 to 100 and back to 40 cycles in mid-traffic, and exactly one load cycle must explain every word around each change (repeats or skips only)
+   * - ``delay_ram``, ``delay_ram_at_grade``
+     - 5.0, 5.5
+     - both delays at the full depth for 384 consecutive words, each checked and none repeated, so every address of both RAMs is written and read and an aliased address would corrupt one word in each depth; ``MARKER_SKEW_B`` at equal and unequal delays
+   * - ``resets_deep``
+     - 5.0
+     - marker latency over nine starts at the full depth (177 cycles on the derivative, 49 + 128), ``FIGURE resets_deep_marker_latency_spread_cycles``
+   * - ``grade_deep``
+     - 5.5
+     - ``A_DELAY`` = 0xFF and ``B_DELAY`` = 100 against ``tests/cases/out_grade_d128.hex`` (``out_grade_d64.hex`` on the block), throughput and marker latency (190 cycles on the derivative), ``FIGURE grade_deep_*``
+   * - ``nco_load_window``, ``nco_load_window_at_grade``
+     - 5.0, 5.5
+     - a configuration load 3, 12 and 20 cycles before band B's first word after a gap at the full depth: every word outside band B's first three is compared exactly with the new settings, valid and marker on all of them; the fit of the first three words to the previous or new weights is reported
+
+``nco_hazard`` and ``nco_hazard_at_grade`` run the same procedure and also require that each sample of the first three words fits the previous or the new weights, as the interface note said before release 4.0. They fail on both products for the loads 3 and 12 cycles before the word, where the mixer's prepared slots mix parts of both settings (``make nco-hazard-strict``, listed in ``tb/pending``). The note now leaves those words undefined, the RTL is frozen, and ``nco_load_window`` checks the note as it stands.
+
+Ten mutants of the derivative's changed logic (``tests/faults/d128_*.patch``: 128 and above taken as 127, no clamp above 128, 65 to 127 clamped to 64, the write address or the age one bit short, the age saturating at 64, a 64-word RAM, bit 7 lost in the ring register or in the crossing, the block's ``ID``) and the fourteen write-hold mutants are each caught by ``+test=ring,write_hold,deep_delay`` on the derivative, and the write-hold mutants by ``+test=ring,write_hold`` on the block (``make bench-mutants``, also in CI). The mutant script first simulated the unpatched RTL for the trunk's relative file paths, so a mutant could not fail; with that fixed, the mutant ``write_hold_bit14_zero``, which had passed, is caught.
+
+Weaknesses: the deep-delay checks rest on the bench's own model, cross-checked against the Python model only through ``grade_deep``'s unequal case; ``delay_switch`` on band B needs the NCO at rest; ``nco_load_window`` reaches its load distances by moving ``TB_RELEASE`` between 51 and 67, because the ring's edges keep a fixed phase to the timebase; and the ``ring`` and ``grade`` runs use about 55,000 and 53,500 of the bench's 65,536 cycles.
