@@ -392,3 +392,36 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,425 (patched RTL)
      - 10,220 (sign-off)
+   * - 35
+     - 2121e38 and 1f799d4, 4 threads
+     - release 3.2's change merged into the trunk (netlist equal to release 3.2's), then the depth, field width and ``ID`` made parameters (strict proof against release 3.2's netlist); record ``run35_merge.rst``
+     - synthesis and equivalence
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 60,444 (block), 60,448 (derivative)
+     - 
+   * - 36
+     - 0e43229, 8 threads
+     - ``loughrea_brc_d128``'s first layout and development sign-off (layout and timing checks); views check 10.05 ps off on ``scan_in[22]``; record ``run36_derivative_first_pass.rst``
+     - GDS, sign-off without bench, power and faults (19 passed)
+     - +15.8 (sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0
+     - 0
+     - 60,448
+     - 10,248 (sign-off)
+   * - 37
+     - f0cf613, 8 threads
+     - scan input buffers by their pins; views check passes (1.6 ps); two builds byte-equal; record ``run36_derivative_first_pass.rst``
+     - GDS, views
+     - +7.7 (flow, routed)
+     - 0
+     - 
+     - 0
+     - 0
+     - 60,448
+     - 
