@@ -274,7 +274,7 @@ At the 1.375 GHz grade synthesis at the new period adds about 5,000 cells (see t
 RTL freeze
 ----------
 
-The RTL was frozen at commit 9471c73, after the first whole sign-off runs, for releases 1.0 and 1.1. Release 2.0 freezes it again with the memory clock gates (commit e5b91c1), whose reason is the power breakdown of release 1.1. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 9471c73, after the first whole sign-off runs, for releases 1.0 and 1.1. Release 2.0 freezes it again with the memory clock gates (commit e5b91c1), whose reason is the power breakdown of release 1.1. Later RTL changes need a reason from a report, a review or a failing test. Release 3.2's change was merged into the trunk's RTL at commit 2121e38, and the derivative's parameters froze the RTL of both products at commit 1f799d4 (section Derivative).
 
 Changes after sign-off
 ----------------------
@@ -703,6 +703,8 @@ Release 3.1 was built as planned (runs 27 to 30, ``runs/run27_spare_cells.rst``)
 
 Release 3.2: field writes held off during a load
 ------------------------------------------------
+
+The change's files (``eco/write_hold/``, ``signoff/loughrea_brc_write_hold.toml``, ``views/write_hold/``, the DRC-window step) are held at commit e7b3664, where release 3.2 is rebuilt. From commit 2121e38 the trunk carries the change in its sources instead, so any new layout of either product has it (section Derivative).
 
 Release 3.2 makes the block enforce the interface rule that the fields stay still while the core copies them. A ring write to a configuration field (0x002 to 0x019) that comes while ``APPLY_REQ`` is 1 and the synchronized ``APPLY_ACK`` is 0 stores nothing and sets the sticky ring-domain flag ``WRITE_DROPPED`` (``STATUS`` bit 14). A ``CONTROL`` write with bit 2 set clears it, as does a ring reset. The interface note gives the window to the ring cycle and every outcome at its edges and resets. This is the island mix's row "a changed decode or field in the ring domain", and it is made as a metal-only change of release 3.1: no cell is added, and the base masks (M1 and below, every cell's master, place and orientation) stay release 3.1's.
 

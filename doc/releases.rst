@@ -4,6 +4,8 @@ Releases
 3.2
 ---
 
+Release 3.2's files named below (``eco/write_hold/``, its configuration and views) are held at commit e7b3664. The trunk has carried the change in its sources since commit 2121e38.
+
 Release 3.2 is a metal-only change of release 3.1: a ring write to a configuration field that comes while the core can be copying the fields (``APPLY_REQ`` = 1 and the synchronized ``APPLY_ACK`` still 0) stores nothing and sets the sticky flag ``WRITE_DROPPED`` in ``STATUS`` bit 14, which a ``CONTROL`` write with bit 2 set and a ring reset clear. It was built from 17 of release 3.1's spare cells and new wiring on V1 and above, on release 3.1's routed database, and its base masks equal release 3.1's. It was built from an empty build folder at commit e7b3664 (``git checkout e7b3664``, then ``make release``), run 34 in ``runs/runs.rst``, which rebuilt release 3.1's layout, applied the change and gave SIGNOFF PASS with the release bars on the changed layout (SIGNOFF PASS loughrea_brc_write_hold: 32 passed; not applicable: antenna, levels), with both equivalence proofs, the scan shift simulation at the ring chain's new length, the spare check against the change's list, the base-mask comparison, the DRC of the changed windows and the project's own checks passing. Setup is +15.2 ps at SS and hold +6.9 ps at FF, as in release 3.1.
 
 Changed masks, on 40 nets (the 17 outputs of the spares used, 20 nets of the base that gain or lose a pin, and three tie nets), counted as merged regions that differ from release 3.1's (``scripts/base_masks.py`` on run 34's GDS against the rebuilt base):
