@@ -195,9 +195,11 @@ signoff: finish views
 # The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
 # faults too, figures within the record's tolerance), the own checks and the worst paths. The sign-off
 # command writes a new record only in a run of its own (make record), which is committed after the release.
+# The derivative's release also proves the trunk at the block's parameters against release 3.2 again.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) worst-paths
+	$(if $(D128),$(MAKE) TOP=loughrea_brc BUILD=build merge-proof)
 
 record: finish views
 	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
