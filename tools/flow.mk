@@ -79,17 +79,6 @@ define run_stage
 	@grep -E 'worst setup slack|^Design area|^scan:' $(BUILD)/logs/$(2).log || true
 endef
 
-# A layout script outside flow/, such as a metal-only change's
-# $(1): script, $(2): log name, $(3): more environment
-define run_layout_script
-	@mkdir -p $(PNR_DIR) $(BUILD)/logs
-	@echo "layout: $(1), log in $(BUILD)/logs/$(2).log"
-	@env FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(abspath $(PNR_DIR)) THREADS=$(THREADS) SDC_FUNC=$(abspath $(SDC_FUNC)) \
-	  $(3) \
-	  $(PNR_TOOL) -exit -no_init $(1) > $(BUILD)/logs/$(2).log 2>&1 \
-	  || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }
-endef
-
 # SIMULATION
 # The simulator (poppy) is reached through this hook, which the unit and scan scripts call too.
 SIM_HOOK = tools/simulate
