@@ -225,10 +225,10 @@ picture: $(PNR_DIR)/6_final.gds
 # Release 2.0's memory clock gates form a kind of their own ("through new logic"): their enable paths.
 PATHS_THROUGH ?= *u_read_gate.u_icg *u_write_gate.u_icg
 worst-paths: $(CHECK_DB) $(SPEF_FINAL)
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).func.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
-	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath constraints/$(TOP).shift.sdc) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(SDC_FUNC)) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_slow_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=slow PATHS_OUT=$(abspath $(BUILD)/worst_paths/slow_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(SDC_SHIFT)) PATHS_SPEF=$(abspath $(SPEF_OF_slow)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_func,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_func) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(SDC_FUNC)) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
+	$(call run_check_script,scripts/worst_paths.tcl,worst_paths_fast_shift,PATHS_THROUGH="$(PATHS_THROUGH)" PATHS_CORNER=fast PATHS_OUT=$(abspath $(BUILD)/worst_paths/fast_shift) PATHS_DB=$(abspath $(CHECK_DB)) PATHS_SDC=$(abspath $(SDC_SHIFT)) PATHS_SPEF=$(abspath $(SPEF_OF_fast)))
 	python3 scripts/worst_paths.py $(BUILD)/worst_paths $(if $(PATHS_THROUGH),--new-logic) > $(BUILD)/worst_paths/summary.txt
 	@cat $(BUILD)/worst_paths/summary.txt
 
