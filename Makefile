@@ -153,7 +153,7 @@ $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.gds
 # level deeper (the generate block g_ram), so the golden's paths to them are renamed first.
 MERGE_RELEASE = e7b3664
 MERGE_DIR     = $(BUILD)/merge
-merge-proof: $(SYNTH_NETLIST)
+merge-proof: $(SYNTH_NETLIST) $(CHECK_LIBS)
 	@test -z "$(D128)" || { echo "merge proof: the block's build only"; exit 1; }
 	@rm -rf $(MERGE_DIR) && mkdir -p $(MERGE_DIR)/src
 	git archive $(MERGE_RELEASE) rtl design.json eco/write_hold/rtl.patch | tar -x -C $(MERGE_DIR)/src
