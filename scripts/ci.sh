@@ -1,40 +1,72 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order, keeps going after a failure, and prints one line per step and a total.
+# Runs the CI steps in three lanes side by side, keeps going after a failure, and prints one line per step and
+# a total. Each product's function checks spend most of their time compiling its bench, on one core, so the
+# two products and the derivative's flow run at once; the steps within a lane run in order.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.result
 
+# step LANE NAME COMMAND...: runs COMMAND, logs it, and appends its result line to the lane's result file
 step() {
-  local name="$1"
-  shift
+  local lane="$1" name="$2"
+  shift 2
   local log="build/ci/$name.log"
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" >>"build/ci/$lane.result"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -n 25 "$log" | sed 's/^/    /'
+    } >>"build/ci/$lane.result"
   fi
 }
 
 D128="TOP=loughrea_brc_d128"
 
 # FUNCTION OF BOTH PRODUCTS
-step function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-step function-d128 signoff run signoff/loughrea_brc_d128.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-d128
-step mutants make bench-mutants
-step mutants-d128 make $D128 bench-mutants
+lane_block() {
+  step block function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+}
+lane_d128() {
+  step d128 function-d128 signoff run signoff/loughrea_brc_d128.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-d128
+}
 
-# THE DERIVATIVE'S FLOW THROUGH GLOBAL PLACEMENT
-step flow-d128 make $D128 ci-flow
-step equivalence-d128 make $D128 equiv
-step early-d128 signoff run signoff/loughrea_brc_d128.toml --early build/d128/pnr/3_place.def --out build/signoff/ci-early-d128
-step floorplan-d128 python3 scripts/check_floorplan.py build/d128/pnr/3_place.def --chains build/d128/pnr/scan_chains.txt
-step spares-d128 python3 scripts/check_spares.py build/d128/pnr/3_place.def --record build/d128/pnr/spares.txt
+# MUTANTS, AND THE DERIVATIVE'S FLOW THROUGH GLOBAL PLACEMENT
+lane_flow() {
+  step flow mutants make bench-mutants
+  step flow mutants-d128 make $D128 bench-mutants
+  step flow flow-d128 make $D128 ci-flow
+  step flow equivalence-d128 make $D128 equiv
+  step flow early-d128 signoff run signoff/loughrea_brc_d128.toml --early build/d128/pnr/3_place.def --out build/signoff/ci-early-d128
+  step flow floorplan-d128 python3 scripts/check_floorplan.py build/d128/pnr/3_place.def --chains build/d128/pnr/scan_chains.txt
+  step flow spares-d128 python3 scripts/check_spares.py build/d128/pnr/3_place.def --record build/d128/pnr/spares.txt
+}
+
+lane_block &
+lane_d128 &
+lane_flow &
+wait
+
+# A lane that ended without writing its result lines counts as failed.
+passed=0
+failed=0
+for lane in block d128 flow; do
+  if [ ! -s "build/ci/$lane.result" ]; then
+    echo "FAIL lane $lane: no result"
+    failed=$((failed + 1))
+    continue
+  fi
+  cat "build/ci/$lane.result"
+  passed=$((passed + $(grep -c '^PASS ' "build/ci/$lane.result")))
+  failed=$((failed + $(grep -c '^FAIL ' "build/ci/$lane.result")))
+done
+expected=9
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "FAIL $((passed + failed)) step results, $expected expected"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
