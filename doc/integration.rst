@@ -323,6 +323,7 @@ Release 4.0: the derivative loughrea_brc_d128
 
 - Software. ``ID`` reads 0x5B80 (block 0x5B2C). ``A_DELAY`` and ``B_DELAY`` hold bits 7:0, 0 to 128 cycles, and a larger value acts as 128. The block keeps bits 6:0 (0 to 64), so a write of 0x0080 gives 128 on the derivative and 0 on the block. ``MARKER_SKEW_B`` still reads the skew modulo the timebase period, so a band skew of a period or more must be known from the system. At a delay near 128, the 24 cycles in which a load must not precede band B's first word after a gap lie beyond the next release point (interface note, upper-band mixer). Every other register and rule is the block's, with release 3.2's write hold.
 - Latency. At delay 0 both products take 27 core cycles from the elastic-buffer read to the east pins. Each delay adds its setting, so the marker latency at a delay of 128 is 49 + 128 = 177 cycles at 5.0 GS/s and 62 + 128 = 190 at 5.5 GS/s, the same after every reset.
+- Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) the derivative draws 111.28 mW, 0.50 mW more than release 3.2's 110.78 mW, and 103.79 mW with both delays at 0 (release 3.2: 103.29 mW), each against the project's goal of 112.0 mW (run 40). The macros draw 50.51 mW of it, flip-flops 28.21, logic 25.23, clock 7.33 and leakage 1.22 mW. On the block's supply bumps and straps, which are unchanged, the static drop at 111.28 mW is 1.31% on VDD and 1.62% on VSS (9.1 and 11.4 mV), within the 3%. The coarser feeds of the table above were not run again on the derivative; each was run at the block's power.
 - Scan. 24 chains as in the block. The ring chain holds 390 flops (388 in release 3.2: the wider delay fields add one bit each) and the 21 core chains 495 or 496, the longest 496. Each chain's scan input now has its buffer by its pin. The chain list is ``build/d128/pnr/scan_chains.txt``, from which patterns for the derivative must be generated afresh.
 
 Estimates and what was not checked

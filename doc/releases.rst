@@ -1,6 +1,87 @@
 Releases
 ========
 
+4.0
+---
+
+Release 4.0 is the derivative ``loughrea_brc_d128``: the block with band delays of up to 128 core cycles on 128x64 register files, for a digitizer whose two bands' ADC paths differ by more than 64 cycles. It is built from the trunk's RTL, which holds release 3.2's write hold, with the top's parameters set for the derivative, and laid out by the block's scripts in the block's outline with the block's pins. It was built in a fresh clone from an empty build folder at commit e1bc913 (``make TOP=loughrea_brc_d128 release``), run 40 in ``runs/runs.rst``, and gave SIGNOFF PASS with the release bars (SIGNOFF PASS loughrea_brc_d128: 31 passed; not applicable: frozen, antenna, levels), with both equivalence proofs, the merge proof, the scan shift simulation, the worst-path report and the project's own checks of ``make signoff`` passing. The strict load-window test is a listed miss and a target of its own. The first release run at 6fa2907 (run 39) gave the same sign-off and then stopped in the worst-path report and the merge proof, both mended before run 40.
+
+What differs from release 3.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - release 3.2 (``loughrea_brc``)
+     - release 4.0 (``loughrea_brc_d128``)
+   * - band delay memories
+     - two ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - two ``fakeregfile_128x64`` (8.36 x 33.6 um), behind ``brc_delay_ram_128x64`` with a read gate only
+   * - delay range, ``A_DELAY`` and ``B_DELAY``
+     - 0 to 64, bits 6:0 (0x0080 stores 0)
+     - 0 to 128, bits 7:0 (0x0080 is 128, larger values act as 128)
+   * - ``ID``
+     - 0x5B2C
+     - 0x5B80
+   * - registers, synthesized cells
+     - 11,200, 60,425 (the sign-off's count)
+     - 11,212, 60,439
+   * - placed cells without fill, decap and taps
+     - 69,765
+     - 70,351
+   * - utilization at the floorplan, placed
+     - 53.4%, 54.6%
+     - 53.9%, 55.1%
+   * - setup at SS, TT, FF (func); shift at SS
+     - +15.2, +160.8, +198.4 ps; +7.12 ns
+     - +15.6, +155.8, +198.5 ps; +6.59 ns
+   * - hold at FF, SS, TT
+     - +6.9, +23.6, +14.0 ps
+     - +8.2, +23.2, +15.4 ps
+   * - power, both delays at 2 / both at 0 (TT)
+     - 110.78 / 103.29 mW
+     - 111.28 / 103.79 mW
+   * - static drop VDD / VSS at the heavier workload
+     - 1.43 / 1.88%
+     - 1.31 / 1.62%
+   * - ``core_clk``, ``fclk_a``, ``fclk_b``, ``ring_clk`` insertion / skew at SS
+     - 271.0 / 68.5, 137.0 / 62.0, 136.7 / 60.6, 229.8 / 66.2 ps
+     - 265.1 / 64.3, 134.3 / 64.1, 133.2 / 62.3, 239.4 / 78.0 ps
+   * - accumulator loop at SS, bands A / B
+     - +56.8 / +34.3 ps
+     - +45.6 / +86.6 ps
+   * - lanes, data minus clock; bit spread
+     - -50.0 to -23.7 ps; 13.4 ps
+     - -46.3 to -20.6 ps; 13.8 ps
+   * - marker latency at 5.0 / 5.5 GS/s, delays 0 (and at 128)
+     - 49 / 62
+     - 49 / 62 (177 / 190)
+   * - scan chains, longest, ring chain
+     - 24, 496, 388
+     - 24, 496, 390
+   * - SLVT share
+     - 0.02%
+     - 0.04%
+   * - exceptions
+     - 18 on 660 endpoints
+     - 18 on 664 endpoints
+
+What it holds:
+
+- The trunk's RTL with release 3.2's change merged (commit 2121e38) and the delay depth, the delay field's width and ``ID`` as top parameters (commit 1f799d4, the RTL freeze of both products). ``make merge-proof`` proves the trunk at the block's parameters equal to release 3.1's RTL with release 3.2's patch, register by register.
+- The two top files ``rtl/loughrea_brc.sv`` and ``rtl/loughrea_brc_d128.sv`` on one port list and body, so that no level is added to any instance path. The delay RAM's path moves under ``g_ram`` in both products.
+- Its own configuration (``signoff/loughrea_brc_d128.toml``) on its locked limits, with the goals of release 3.2 and three at a delay of 128 (throughput at the grade and the marker spread at both rates), its own nine planted faults, among them a pin of the abstract moved by a track, and its own views in ``views/loughrea_brc_d128/``.
+- The bench's derivative tests, the load-window test and the mutants of the derivative's logic (``doc/verification.rst``, section Both products), and the review rows D1 to D6 and E1 to E9 (``doc/design_review.rst``).
+- The scan input buffers stand by their pins (run 37), which keeps the Liberty model within 1.6 ps of the block's timing at the scan inputs.
+
+Known and left open: as release 3.2, and
+
+- ``make nco-hazard-strict`` fails on both products (``tb/pending``): the first three words of band B after a gap, under a load 3 or 12 cycles before them, take weights that mix both settings. The interface note now gives them as undefined in that window, which software must keep out of.
+- ``MARKER_SKEW_B`` reads the skew modulo the timebase period, below the derivative's delay range, and a live ``DELAY_B`` change offsets the re-mix phase until band B restarts. Both are in the interface note.
+- The Liberty arcs of every port differ from release 3.2's, so the chip is timed with the derivative's own models (``doc/integration.rst``, section Release 4.0).
+- The coarser supply feeds were not run on the derivative, and its patterns must be generated for its own chains.
+- ``ring_clk``'s skew at SS, 78.0 ps, is the thinnest clock margin, against the plan's 80 ps for every clock.
+
 3.2
 ---
 

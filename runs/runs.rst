@@ -425,3 +425,36 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,448
      - 
+   * - 38
+     - 6fa2907's sources, 8 threads
+     - the derivative's whole sign-off with ``--record`` (``make TOP=loughrea_brc_d128 record``): SIGNOFF PASS, 30 passed (record not applicable), figures written to ``signoff.csv``; power 111.28 mW (both delays at 2), drop 1.31 / 1.62%
+     - GDS, whole sign-off
+     - +15.6 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - 0
+     - 0
+     - 60,448 (60,439 in the sign-off's count)
+     - 10,286 (sign-off)
+   * - 39
+     - 6fa2907, fresh clone, empty build folder, 8 threads
+     - release 4.0's first release run; SIGNOFF PASS with the release bars (31 passed, record 34 of 34 against run 38), then the worst-path report and the merge proof stopped; record ``run39_release_failed.rst``
+     - GDS, sign-off with the release bars, own checks
+     - +15.6 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - 0
+     - 0
+     - 60,448
+     - 10,286 (sign-off)
+   * - 40
+     - e1bc913, fresh clone, empty build folder, 8 threads
+     - release 4.0's release run (``make TOP=loughrea_brc_d128 release``); netlist and DEF equal to run 39's, record 34 of 34 against run 38; worst paths and merge proof pass; record ``run40_release.rst``
+     - GDS, sign-off with the release bars (SIGNOFF PASS, 31 checks), own checks, merge proof
+     - +15.6 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - 0
+     - 0
+     - 60,448
+     - 10,286 (sign-off)
