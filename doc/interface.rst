@@ -215,7 +215,21 @@ Each band's word stream is delayed by ``DELAY_x`` core cycles, from 0 to the pro
 Upper-band mixer
 ~~~~~~~~~~~~~~~~
 
-The upper band (band B) is multiplied by a cosine from a 24-bit NCO and trimmed in gain. ``NCO_STEP`` (26 bits, 0 to 2 turns) is the phase advance of one core cycle (four output samples) in units of 2^-24 turn, truncated, and a residue counter with ``NCO_MOD_M`` and ``NCO_MOD_K`` adds one LSB in K of every M cycles, exactly as in the phase accumulator, so that the NCO does not drift. While band B's delayed word is not valid, the phase P is ``NCO_PHASE`` x 2^8 and the residue counter is 0. After each valid word, c = 1 if Q + K >= M (else 0), Q becomes Q + K - c x M and P becomes (P + ``NCO_STEP`` + c) mod 2^24. Sample j of a word uses the phase theta_j = (P + floor(j x ``NCO_STEP`` / 4)) mod 2^24. A configuration load while band B runs changes the step and the gain at once, and leaves P and Q running. The weights of the first three words after a gap in band B are prepared ahead from the settings, so a load that comes less than 24 core cycles before band B's first valid word after a gap leaves the weights of those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. From the fourth word on the weights follow the new settings, and valid and marker are never affected. Band B's first valid word after a start leaves the delay ``DELAY_B`` core cycles later than it would with a delay of 0, so software that applies a new NCO or gain setting while band B can start keeps the load out of the 24 cycles before that word, not only away from the release point. With a ``DELAY_B`` near ``loughrea_brc_d128``'s 128 cycles the window lies beyond the next release point, where a load far from every release point can still meet it. The phase is thus set by band B's start, which comes at the release point of the timebase, so it has the same relation to the timebase after every reset; a re-mix frequency that is a multiple of 12.5 MHz makes a whole number of turns in each 80 ns timebase period. With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
+The upper band (band B) is multiplied by a cosine from a 24-bit NCO and trimmed in gain. ``NCO_STEP`` (26 bits, 0 to 2 turns) is the phase advance of one core cycle (four output samples) in units of 2^-24 turn, truncated, and a residue counter with ``NCO_MOD_M`` and ``NCO_MOD_K`` adds one LSB in K of every M cycles, exactly as in the phase accumulator, so that the NCO does not drift. Band B's delayed words form runs: a run starts with a valid word that follows an invalid one, at cycle g, and lasts while the words stay valid. At the start of a run the phase P is ``NCO_PHASE`` x 2^8 and the residue counter Q is 0. After each valid word, c = 1 if Q + K >= M (else 0), Q becomes Q + K - c x M and P becomes (P + ``NCO_STEP`` + c) mod 2^24. Sample j of a word uses the phase theta_j = (P + floor(j x ``NCO_STEP`` / 4)) mod 2^24. The phase is thus set by band B's start, which comes at the release point of the timebase, so it has the same relation to the timebase after every reset; a re-mix frequency that is a multiple of 12.5 MHz makes a whole number of turns in each 80 ns timebase period.
+
+The NCO and gain fields (``NCO_STEP``, ``NCO_MOD_M``, ``NCO_MOD_K``, ``NCO_PHASE`` and ``GAIN``) form one setting, and every word is weighted wholly with one setting, the previous or the new one of a load. Let L be the cycle of a load, the cycle from which a changed ``DELAY_B`` takes effect at the delay's output. The first three words of a run prepare their weights ahead, so the new setting reaches them later than the rest:
+
+- The first three words of a run take the new setting if the run starts at g >= L + 15, and the previous one otherwise. They are weighted as a run that started with their setting, from its own ``NCO_PHASE``.
+- A later word of a run, at cycle t, takes the new setting if g >= L + 3 or t >= L + 15, and the previous one otherwise.
+- From its fourth word on, a run that starts at g >= L + 3 carries the P and Q that the new setting gives from g, as if the whole run had had it. A run that starts earlier keeps its P and Q running across the load, and from cycle L + 15 advances them with the new step.
+
+So the word W at which band B changes setting is the first valid word at or after L + 3 that is the first word of a run starting at L + 15 or later, or the fourth or a later word of its run, and it comes no later than L + 17. Every word before W takes the previous setting, W and every word after it the new one, valid and marker are never affected, and no other word of any band changes. A load while band B runs with no gap switches at the word of cycle L + 15, with the phase running on. A load 3 to 14 cycles before a run starts leaves the run's first three words with the previous setting and gives the fourth the phase of a run started with the new one, which is also the phase that every later word of the run has.
+
+Two loads less than 15 cycles apart occur only as the core's load after a reset followed by a request, since request loads are at least eight ``ring_clk`` cycles apart, and band B has no valid word between the two. The second load then takes the place of the first: the words switch once, by the rule above with L of the second load, from the setting before the first load. Loads farther apart each follow the rule.
+
+Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. From the fourth word on their weights follow the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1 reads ``ID`` 0x5B81 and needs no such care.
+
+With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
 
 - q = 0: cos = T[i]; q = 1: cos = -T[1023 - i]; q = 2: cos = -T[i]; q = 3: cos = T[1023 - i]
 - w_j = floor(``GAIN`` x cos / 2048) (``GAIN`` is unsigned 12-bit, 2048 is unity)

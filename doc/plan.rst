@@ -877,3 +877,139 @@ The block closes with +15.2 ps of setup at SS and 1.2 mW under the 112.0 mW goal
 
 - The widened delay logic adds one bit to the write and read addresses, the age count and the clamp. It must close in one cycle at SS without an exception.
 - Power: the 128x64 view charges the same 1.345 pJ on each clock edge as the 64x64 and has the same leakage (the two views differ only in the address width and the area), so at the heavier workload (both delays at 2 or more, both delay RAMs read and written on every cycle) the derivative is expected at the block's 110.8 mW plus its 12 registers and the wider address and age logic, well under 0.1 mW. The derivative's power is judged at that workload, with the lighter one reported beside it.
+
+Release 4.1: one setting per word in the re-mix
+-----------------------------------------------
+
+Release 4.1 is the derivative with the mixer's load hazard removed at its cause. In release 4.0 a configuration load 3 or 12 core cycles before band B's first word after a gap gives that word and the next two weights that mix the previous and the new NCO step, phase offsets and gain (``make nco-hazard-strict``, the one row of ``tb/pending``). The interface note now gives, for a load at any cycle, the word W at which band B changes setting, and the RTL is changed to meet it. The trunk carries the change for both products. The block's layout stays at release 3.2.
+
+Cause
+~~~~~
+
+We read ``brc_mix`` of release 4.0 for every value that it prepares from the configuration. Three of them mix settings:
+
+- The restart weights. The weights of the first three words after a gap depend on the setting alone, so a bank of 12 weights (three words of four samples) is refreshed one slot a cycle, in turn, from the live fields through a three-stage pipeline (fold, cosine, gain). The residue carries behind slots 4 to 11 settle up to three cycles after a load, and the slot offsets are summed slot by slot from the live step. For about 20 cycles after a load the bank therefore holds weights of both settings, and often weights computed from parts of both, and a run that starts then takes them for its first three words. This is the failing test.
+- The restart phase. The phase of a run's fourth word, base + 3 x step + carries, comes from a five-stage pipeline, so a run that starts 3 or 4 cycles after a load can take a phase whose carries are the previous setting's. The bench's settings give no carry in three words, so no test saw it.
+- The words of a running band. One word reads the setting at four different cycles: the phase advance reads the live step and residue fields four cycles ahead of the word, the phase offsets are registered from them one cycle later, the gain's two halves are applied two cycles ahead and the ones'-complement correction one cycle ahead from a single gain register. A load while band B runs therefore gives up to three words whose advance, offsets and gain come from different settings. The bench skips the words around each load that changes the datapath, so no test saw this either.
+
+The other units that prepare state from the configuration were read for the same kind of hazard, with what was found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - prepared state
+     - finding
+   * - ``brc_phase``
+     - step, quarter offsets, residue increments and start values, registered from the copy
+     - every value is registered from the copy on one edge, so each cycle's positions use one setting; the residue carry of a cycle is decided one cycle ahead, with the previous cycle's ``MOD_K`` and ``MOD_M``
+   * - ``brc_timebase``
+     - period and release compare
+     - read from the copy in the cycle of use, no prepared state
+   * - ``brc_delay``
+     - delay clamp and read address
+     - read in the cycle of use; the interface note gives the change at L
+   * - ``brc_xover``, ``brc_farrow``, ``brc_window``
+     - fixed coefficients, no configuration
+     - none
+   * - ``brc_snapshot``
+     - start on band A's marker under ``SNAP_REQ``
+     - no configuration field
+   * - ``brc_cfg_cross``
+     - the working copy
+     - loaded whole on one edge (release 3.2 holds the fields still in the window)
+
+The phase accumulator's early carry is the one other place where a load can meet prepared state. It matters only for a load that changes a running band's ``MOD_K`` or ``MOD_M``, which the interface note does not support while the band runs, since it moves the buffer's fill. It gets a strict test of the same form, and it is listed, not changed.
+
+Design
+~~~~~~
+
+The mixer keeps the setting in use (``active``) beside the live copy and two restart banks, one in use and one being filled, and changes setting on a fixed schedule after each load. A load pulse (``cfg_load`` of the crossing, one cycle after the copy changes) starts a 4-bit age count. Counting L as the cycle at which a changed delay first reaches the delay's output, one cycle after the copy changes:
+
+- Restart bank. Slot k of the new setting is computed at age k + 1 and written into the idle bank four cycles later, the last at L + 14. At L + 15 the banks swap, the setting in use and its restart phase take the live values, and the age count stops. The slot pipeline runs only in those 15 cycles, and each slot register of each bank has its own clock gate, so the banks' write-enable multiplexers go and nothing toggles between loads.
+- First three words. The word that starts a run takes its weights from the bank in use, and the run's next two words from the bank that its first word took, held in one register. A run's first three words therefore never span a swap.
+- Restart phase. Its pipeline is cut from five stages to three (the carries of the three restart steps, then the carry-select of base + 3 x step), so the live restart phase holds the new setting from L + 2. A run that starts at L + 3 or later takes it for its fourth word, and an earlier one the restart phase in use.
+- Later words. A one-bit tag decided four cycles ahead of each word selects the live setting or the one in use for that word at every stage: the offsets' register input, the phase advance (step, K and M in registers of their own, so that the one-cycle loop reads local flops), the gain's halves and, one cycle later, the correction, from a second gain register. The tag is the live setting when the run started at L + 3 or later, or when the word comes at L + 15 or later.
+- Reset. A core reset stops the age count and makes the copy's reset values the setting in use. The load on the third cycle after the reset fills a bank, which swaps at L + 15, long before band B's first word can reach the mixer.
+
+Cost, counted on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - flops
+     - gates (estimate)
+   * - second restart bank, 12 x 13 bits
+     - 156
+     - 156 bank-select multiplexers on the read side
+   * - slot clock gates, 12 for each bank, and one for the slot pipeline
+     - 
+     - 25 clock gates, 24 four-bit decodes; release 4.0's 156 write-enable multiplexers removed
+   * - setting in use (step 26, K 8, M 8, gain 12) and its restart phase and residue (32)
+     - 86
+     - one clock gate
+   * - advance registers (step 24, K 8, M 8)
+     - 40
+     - 40 select multiplexers
+   * - offset, gain and restart-phase selects
+     - 
+     - 26 + 12 + 32 multiplexers
+   * - correction gain register
+     - 12
+     - 
+   * - age count, bank of the run, run start flag, two tag bits
+     - 8
+     - about 20
+   * - restart phase pipeline of three stages (+24), slot counter and slot tags (-16), carries (-2)
+     - +6
+     - the carry-select adder in place of one add
+   * - total
+     - about 308
+     - about 340 gates and 25 clock gates
+
+At about 0.35 um2 for a scan flop and 0.09 um2 for a gate this is about 0.7 points of utilization (160 um2 of the core's 20,956 um2), inside the 0.9 points that the derivative's closure plan leaves, so the layout is expected at about 55.8% placed against the 56% ceiling. The flops that clock on every cycle (advance registers, correction gain, control) are about 60, and the slot pipeline and the 156 flops of the bank in use now clock only after a load, so the dynamic power is expected to fall slightly against release 4.0's.
+
+New paths at SS, estimated from release 4.0's routed database (run 40, ``scripts/mix_paths.tcl`` on its final layout and extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 4.0, worst slack at SS
+     - release 4.1, estimate
+   * - phase advance into ``ahead_phase`` and ``ahead_residue``
+     - +26.3 ps, from the copy's gated tree through the residue step
+     - from local advance registers on the main tree, about 70 ps earlier at launch; above +26 ps
+   * - restart phase (last stage)
+     - +32.4 ps for ``residue3``, from the copy through one residue step
+     - one residue compare and a 24-bit carry select, about as long; about +20 ps
+   * - offsets
+     - +65.3 ps
+     - a 26-bit select ahead of the adder, about 25 ps; about +40 ps
+   * - weight select
+     - +49.5 ps, the continuing weight's correction add
+     - the bank select lies on the restart inputs, which start at flops; the add is unchanged
+   * - gain registers, slot pipeline
+     - above +35 ps
+     - a select ahead of a register, or unchanged
+   * - bank clock-gate enables
+     - 
+     - from the age count through a four-bit decode; above +100 ps
+
+Every estimate is positive, but several are within the 50 to 60 ps that a control taking a spare gate at an island's distance would add.
+
+Route
+~~~~~
+
+A metal-only change on release 4.0's base does not fit. The second restart bank alone needs 156 flops and the fix about 308, against three spare flops in each island. The mixer's cells (11,195 on run 40) lie between x 63 and 140 um in the south half, and the islands within reach of them are ``spare_3_0``, ``spare_3_1``, ``spare_4_0``, ``spare_4_1``, ``spare_5_0``, ``spare_5_1``, ``spare_6_0`` and ``spare_6_1``: 24 flops and 112 gates. All 40 islands hold 120 flops. Release 4.1 is therefore a new layout of the derivative from the fixed RTL, with release 4.0's outline, pins, macro places, floorplan, power grid and scripts, judged by a whole sign-off of its own.
+
+Software tells release 4.1 from 4.0 by ``ID``: the derivative's ``ID`` becomes 0x5B81 (release 4.0: 0x5B80). The trunk's block takes 0x5B2D for any later release with the fix; releases 3.2 and earlier read 0x5B2C. The ring is unchanged, because ``ID`` is a parameter of the top.
+
+Proofs and bench
+~~~~~~~~~~~~~~~~
+
+- Every unit other than ``brc_mix`` is proven equal to release 4.0's (commit e1bc913) by the equivalence checker, unit by unit at the derivative's parameters (``make unit-proof``). The top differs only in the mixer's connections and ``ID``.
+- The merge proof of release 4.0 (the trunk at the block's parameters against release 3.2) no longer holds by design, because the block's trunk carries the fix. Release 4.1 keeps the block's layout at release 3.2, so its rebuild stays at commit e7b3664.
+- The sign-off's equiv check proves the layout's netlist against the fixed RTL's synthesized netlist, and ``make equiv-synth`` proves that netlist against the fixed RTL.
+- The bench's model takes the rule of the interface note, and the strict test, the load-window tests and new load tests compare every word with it, on both products at both rates.

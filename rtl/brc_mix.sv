@@ -2,6 +2,8 @@
 module brc_mix (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        load,              // first cycle of a new configuration copy
   input  logic [25:0] cfg_nco_step,
   input  logic [7:0]  cfg_nco_mod_m,
   input  logic [7:0]  cfg_nco_mod_k,
@@ -47,43 +49,132 @@ module brc_mix (
     gain_weight = 13'(product >>> 11);
   endfunction
 
-  // SETTINGS DERIVED
-  // These follow the configuration a few cycles late, which is harmless because
-  // the NCO fields are only changed while band B is idle.
-  logic [23:0] base_phase;
-  logic [23:0] offset [4];
-  logic [27:0] step_triple;
-  logic [8:0]  residue1, residue2, residue3;
-  logic [23:0] step_triple_reg;
-  logic [1:0]  carries2;
-  logic [1:0]  carries3;
+  // LOAD SCHEDULE
+  // A load starts the age count at 1 on the cycle after the copy changes, the first
+  // cycle of the new delay. The idle restart bank is filled at ages 1 to 15 and the
+  // banks and the setting in use swap at the end of age 15. A second load before the
+  // swap starts the count again, so the first load's setting is never used.
+  logic [3:0] age;
+  logic       pending;
+  logic       swap;
+  logic       past_start;        // a run starting next cycle takes the new setting from its fourth word
+  logic       late_word;         // the word four cycles on comes at age 15 or later
+
+  assign pending    = age != 4'd0;
+  assign swap       = age == 4'd15 && !load;
+  assign past_start = age >= 4'd3;
+  assign late_word  = age >= 4'd12;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      age <= '0;
+    else if (load)
+      age <= 4'd1;
+    else if (swap)
+      age <= '0;
+    else if (pending)
+      age <= age + 4'd1;
+  end
+
+  // SETTING IN USE
+  // Words that the schedule leaves on the previous setting read these copies.
+  logic        active_gclk;
+  logic [25:0] active_step;
+  logic [7:0]  active_mod_m;
+  logic [7:0]  active_mod_k;
+  logic [11:0] active_gain;
+  logic [23:0] active_restart_phase;
+  logic [7:0]  active_restart_residue;
   logic [23:0] restart_phase;
   logic [7:0]  restart_residue;
 
-  assign base_phase  = {cfg_nco_phase, 8'd0};
-  assign step_triple = {2'b00, cfg_nco_step} + {1'b0, cfg_nco_step, 1'b0};
+  brc_clock_gate u_active_gate (.clk(clk), .enable(swap || !rst_n), .scan_en(scan_en), .gclk(active_gclk));
 
-  always_ff @(posedge clk) begin
-    offset[0]       <= '0;
-    offset[1]       <= cfg_nco_step[25:2];
-    offset[2]       <= cfg_nco_step[24:1];
-    offset[3]       <= step_triple[25:2];
-    step_triple_reg <= step_triple[23:0];
-
-    residue1 <= residue_step(8'd0, cfg_nco_mod_k, cfg_nco_mod_m);
-    residue2 <= residue_step(residue1[7:0], cfg_nco_mod_k, cfg_nco_mod_m);
-    residue3 <= residue_step(residue2[7:0], cfg_nco_mod_k, cfg_nco_mod_m);
-    carries2 <= 2'(residue1[8]) + 2'(residue2[8]);
-    carries3 <= carries2 + 2'(residue3[8]);
-
-    restart_phase   <= base_phase + step_triple_reg + 24'(carries3);
-    restart_residue <= residue3[7:0];
+  always_ff @(posedge active_gclk) begin
+    active_step            <= cfg_nco_step;
+    active_mod_m           <= cfg_nco_mod_m;
+    active_mod_k           <= cfg_nco_mod_k;
+    active_gain            <= cfg_gain;
+    active_restart_phase   <= restart_phase;
+    active_restart_residue <= restart_residue;
   end
 
-  // The gain fans out to ten product stages; a local copy keeps that tree here.
-  logic [11:0] gain;
+  // RESTART PHASE
+  // Phase and residue of a run's fourth word, base + 3 x step + carries, three cycles
+  // after the copy. The last stage adds the third carry as soon as it is known.
+  logic [23:0] base_phase;
+  logic [27:0] step_triple;
+  logic [23:0] step_triple_reg;
+  logic [8:0]  residue1;
+  logic [8:0]  residue2;
+  logic [8:0]  residue2_next;
+  logic [8:0]  residue3_next;
+  logic [1:0]  carries2;
+  logic [23:0] base_step3;
 
-  always_ff @(posedge clk) gain <= cfg_gain;
+  assign base_phase    = {cfg_nco_phase, 8'd0};
+  assign step_triple   = {2'b00, cfg_nco_step} + {1'b0, cfg_nco_step, 1'b0};
+  assign residue2_next = residue_step(residue1[7:0], cfg_nco_mod_k, cfg_nco_mod_m);
+  assign residue3_next = residue_step(residue2[7:0], cfg_nco_mod_k, cfg_nco_mod_m);
+
+  always_ff @(posedge clk) begin
+    residue1        <= residue_step(8'd0, cfg_nco_mod_k, cfg_nco_mod_m);
+    step_triple_reg <= step_triple[23:0];
+
+    residue2   <= residue2_next;
+    carries2   <= 2'(residue1[8]) + 2'(residue2_next[8]);
+    base_step3 <= base_phase + step_triple_reg;
+
+    restart_phase   <= base_step3 + 24'(carries2) + 24'(residue3_next[8]);
+    restart_residue <= residue3_next[7:0];
+  end
+
+  // WORD TAGS
+  // A word's tag, set four cycles ahead, picks the live copy or the setting in use
+  // at every stage of its weight. A run holds the choice made at its start.
+  logic       run_new;
+  logic       tag_ahead;
+  logic [2:1] tag;
+
+  assign tag_ahead = pending && ((b_valid ? run_new : past_start) || late_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || load) run_new <= 1'b0;
+    else if (!b_valid)  run_new <= past_start;
+
+    tag <= {tag[1], tag_ahead};
+  end
+
+  // SETTINGS DERIVED
+  logic [23:0] offset [4];
+  logic [25:0] offset_step;
+  logic [27:0] offset_triple;
+  logic [23:0] advance_step;
+  logic [7:0]  advance_mod_m;
+  logic [7:0]  advance_mod_k;
+
+  assign offset_step   = tag_ahead ? cfg_nco_step : active_step;
+  assign offset_triple = {2'b00, offset_step} + {1'b0, offset_step, 1'b0};
+
+  always_ff @(posedge clk) begin
+    offset[0] <= '0;
+    offset[1] <= offset_step[25:2];
+    offset[2] <= offset_step[24:1];
+    offset[3] <= offset_triple[25:2];
+
+    advance_step  <= offset_step[23:0];
+    advance_mod_m <= tag_ahead ? cfg_nco_mod_m : active_mod_m;
+    advance_mod_k <= tag_ahead ? cfg_nco_mod_k : active_mod_k;
+  end
+
+  // The gain fans out to ten product stages; local copies keep that tree here.
+  logic [11:0] gain_high;
+  logic [11:0] gain_low;
+
+  always_ff @(posedge clk) begin
+    gain_high <= tag[2] ? cfg_gain : active_gain;
+    gain_low  <= gain_high;
+  end
 
   // LOOK-AHEAD PHASE
   // ahead_phase is the phase of the word three cycles on, if this word and the next
@@ -94,15 +185,17 @@ module brc_mix (
   logic [8:0]  ahead_next;
   logic [23:0] ahead_sum;
   logic [23:0] ahead_sum_carry;
+  logic        live_restart;
 
-  assign ahead_next      = residue_step(ahead_residue, cfg_nco_mod_k, cfg_nco_mod_m);
-  assign ahead_sum       = ahead_phase + cfg_nco_step[23:0];
-  assign ahead_sum_carry = ahead_phase + cfg_nco_step[23:0] + 24'd1;
+  assign ahead_next      = residue_step(ahead_residue, advance_mod_k, advance_mod_m);
+  assign ahead_sum       = ahead_phase + advance_step;
+  assign ahead_sum_carry = ahead_phase + advance_step + 24'd1;
+  assign live_restart    = pending && past_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !b_valid) begin
-      ahead_phase   <= restart_phase;
-      ahead_residue <= restart_residue;
+      ahead_phase   <= live_restart ? restart_phase : active_restart_phase;
+      ahead_residue <= live_restart ? restart_residue : active_restart_residue;
     end else begin
       ahead_phase   <= ahead_next[8] ? ahead_sum_carry : ahead_sum;
       ahead_residue <= ahead_next[7:0];
@@ -132,55 +225,86 @@ module brc_mix (
 
       run_cosine[j] <= {run_index[j][10], brc_cos_table_pkg::cos_quarter(run_index[j][9:0]) ^ {11{run_index[j][10]}}};
 
-      run_high[j]     <= run_cosine[j] * $signed({1'b0, gain[11:6]});
-      run_low[j]      <= run_cosine[j] * $signed({1'b0, gain[5:0]});
+      run_high[j]     <= run_cosine[j] * $signed({1'b0, gain_high[11:6]});
+      run_low[j]      <= run_cosine[j] * $signed({1'b0, gain_high[5:0]});
       run_negative[j] <= run_cosine[j][11];
     end
   end
 
   // RESTART WEIGHTS
-  // Weights of the first three words after an invalid word depend on the settings
-  // alone. One slot is refreshed per cycle, 12 in turn (three words of four samples).
+  // Weights of the first three words after an invalid word depend on the setting
+  // alone. After a load, slot s (three words of four samples) of the new setting
+  // is computed at age s + 1 and written into the idle bank four cycles later.
+  logic               slot_gclk;
   logic [3:0]         slot;
   logic [25:0]        slot_offset;      // slot x NCO step, modulo 2^26
-  logic [3:0]         slot_tag [3];
   logic [10:0]        slot_index;
   logic signed [11:0] slot_cosine;
   logic signed [18:0] slot_high;
   logic signed [18:0] slot_low;
   logic               slot_negative;
-  logic [12:0]        restart_weight [12];
+  logic [12:0]        slot_weight;
+  logic [3:0]         write_slot;
+  logic               writing;
+
+  assign slot       = age - 4'd1;
+  assign write_slot = age - 4'd4;
+  assign writing    = age >= 4'd4;
+
+  brc_clock_gate u_slot_gate (.clk(clk), .enable(load || pending), .scan_en(scan_en), .gclk(slot_gclk));
+
+  always_ff @(posedge slot_gclk) begin
+    logic [23:0] theta;
+    logic [1:0]  carries;
+    carries = (slot < 4'd4) ? 2'd0 : (slot < 4'd8) ? 2'(residue1[8]) : carries2;
+    theta   = base_phase + slot_offset[25:2] + 24'(carries);
+
+    if (load) slot_offset <= '0;
+    else      slot_offset <= slot_offset + cfg_nco_step;
+
+    slot_index <= fold(theta[23:12]);
+
+    slot_cosine <= {slot_index[10], brc_cos_table_pkg::cos_quarter(slot_index[9:0]) ^ {11{slot_index[10]}}};
+
+    slot_high     <= slot_cosine * $signed({1'b0, cfg_gain[11:6]});
+    slot_low      <= slot_cosine * $signed({1'b0, cfg_gain[5:0]});
+    slot_negative <= slot_cosine[11];
+  end
+
+  assign slot_weight = gain_weight(slot_high, slot_low, slot_negative, cfg_gain);
+
+  // RESTART BANKS
+  // One clock gate per slot of each bank; the bank in use swaps at the end of age 15.
+  logic        bank;             // bank in use
+  logic        run_bank;         // bank of the current run's first word
+  logic [12:0] restart_weight [2][12];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot        <= '0;
-      slot_offset <= '0;
-    end else if (slot == 4'd11) begin
-      slot        <= '0;
-      slot_offset <= '0;
+      bank     <= 1'b0;
+      run_bank <= 1'b0;
     end else begin
-      slot        <= slot + 4'd1;
-      slot_offset <= slot_offset + 26'(cfg_nco_step);
+      if (swap)
+        bank <= !bank;
+      if (!valid_history[0])
+        run_bank <= bank;
     end
   end
 
-  always_ff @(posedge clk) begin
-    logic [23:0] theta;
-    logic [1:0]  carries;
-    carries     = (slot < 4'd4) ? 2'd0 : (slot < 4'd8) ? 2'(residue1[8]) : carries2;
-    theta       = base_phase + slot_offset[25:2] + 24'(carries);
-    slot_index  <= fold(theta[23:12]);
-    slot_tag[0] <= slot;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar s = 0; s < 12; s++) begin : g_slot
+      logic slot_write_gclk;
 
-    slot_cosine <= {slot_index[10], brc_cos_table_pkg::cos_quarter(slot_index[9:0]) ^ {11{slot_index[10]}}};
-    slot_tag[1] <= slot_tag[0];
+      brc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (writing && write_slot == 4'(s) && bank != 1'(b)),
+        .scan_en (scan_en),
+        .gclk    (slot_write_gclk)
+      );
 
-    slot_high     <= slot_cosine * $signed({1'b0, gain[11:6]});
-    slot_low      <= slot_cosine * $signed({1'b0, gain[5:0]});
-    slot_negative <= slot_cosine[11];
-    slot_tag[2]   <= slot_tag[1];
-
-    restart_weight[slot_tag[2]] <= gain_weight(slot_high, slot_low, slot_negative, gain);
+      always_ff @(posedge slot_write_gclk)
+        restart_weight[b][s] <= slot_weight;
+    end
   end
 
   // WEIGHT SELECT
@@ -188,10 +312,10 @@ module brc_mix (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (!valid_history[0])      weight[j] <= restart_weight[j];
-      else if (!valid_history[1]) weight[j] <= restart_weight[4 + j];
-      else if (!valid_history[2]) weight[j] <= restart_weight[8 + j];
-      else                        weight[j] <= gain_weight(run_high[j], run_low[j], run_negative[j], gain);
+      if (!valid_history[0])      weight[j] <= restart_weight[bank][j];
+      else if (!valid_history[1]) weight[j] <= restart_weight[run_bank][4 + j];
+      else if (!valid_history[2]) weight[j] <= restart_weight[run_bank][8 + j];
+      else                        weight[j] <= gain_weight(run_high[j], run_low[j], run_negative[j], gain_low);
     end
   end
 

@@ -169,7 +169,7 @@
   logic [7:0]  marker_skew_b;
 
   brc_mix u_mix (
-    .clk(core_clk), .rst_n(core_rst_n),
+    .clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en), .load(cfg_load),
     .cfg_nco_step(cfg.nco_step), .cfg_nco_mod_m(cfg.nco_mod_m), .cfg_nco_mod_k(cfg.nco_mod_k),
     .cfg_nco_phase(cfg.nco_phase), .cfg_gain(cfg.gain),
     .a_valid(dl_valid_a), .a_marker(dl_marker_a), .a_data(dl_data_a),
