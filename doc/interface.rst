@@ -221,11 +221,17 @@ The NCO and gain fields (``NCO_STEP``, ``NCO_MOD_M``, ``NCO_MOD_K``, ``NCO_PHASE
 
 - The first three words of a run take the new setting if the run starts at g >= L + 15, and the previous one otherwise. They are weighted as a run that started with their setting, from its own ``NCO_PHASE``.
 - A later word of a run, at cycle t, takes the new setting if g >= L + 3 or t >= L + 15, and the previous one otherwise.
-- From its fourth word on, a run that starts at g >= L + 3 carries the P and Q that the new setting gives from g, as if the whole run had had it. A run that starts earlier keeps its P and Q running across the load, and from cycle L + 15 advances them with the new step.
+- From its fourth word on, a run that starts at g >= L + 3 carries the P and Q that the new setting gives from g, as if the whole run had had it. A run that starts earlier keeps its P and Q running across the load. In every run, P and Q advance after each word with the step, K and M of that word's own setting.
 
-So the word W at which band B changes setting is the first valid word at or after L + 3 that is the first word of a run starting at L + 15 or later, or the fourth or a later word of its run, and it comes no later than L + 17. Every word before W takes the previous setting, W and every word after it the new one, valid and marker are never affected, and no other word of any band changes. A load while band B runs with no gap switches at the word of cycle L + 15, with the phase running on. A load 3 to 14 cycles before a run starts leaves the run's first three words with the previous setting and gives the fourth the phase of a run started with the new one, which is also the phase that every later word of the run has.
+Every valid word before cycle L + 3 therefore takes the previous setting, and every valid word from cycle L + 17 on the new one. The word W at which band B changes setting is the first word that the rules give the new setting:
 
-Two loads less than 15 cycles apart occur only as the core's load after a reset followed by a request, since request loads are at least eight ``ring_clk`` cycles apart, and band B has no valid word between the two. The second load then takes the place of the first: the words switch once, by the rule above with L of the second load, from the setting before the first load. Loads farther apart each follow the rule.
+- for a run that starts before L + 3, which band B may already be in at the load, the word of cycle L + 15, with the phase running on;
+- for a run that starts at L + 3 to L + 14, its fourth word, which has the phase of a run started with the new setting, as every later word of the run has;
+- for a run that starts at L + 15 or later, its first word.
+
+A run too short to reach its W leaves W to the next run. Every word before W takes the previous setting, W and every word after it the new one, valid and marker are never affected, and no other word of either band changes.
+
+Two loads less than 15 cycles apart occur only as the core's load after a reset followed by a request, since request loads are at least eight ``ring_clk`` cycles apart, and band B has no valid word between the two. The second load then takes the place of the first: the words switch once, by the rules above with L of the second load, from the setting before the first load, which after a core reset is the reset values of the fields. Loads farther apart each follow the rules.
 
 Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. From the fourth word on their weights follow the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1 reads ``ID`` 0x5B81 and needs no such care.
 

@@ -76,6 +76,46 @@ module brc_mix (
       age <= age + 4'd1;
   end
 
+  // RESET SETTING
+  // A load that comes before the reset load's swap leaves the reset values in use,
+  // so the copies of the setting in use and bank 0 take them during a reset.
+  localparam logic [25:0] RESET_STEP  = brc_pkg::CFG_RESET.nco_step;
+  localparam logic [7:0]  RESET_MOD_M = brc_pkg::CFG_RESET.nco_mod_m;
+  localparam logic [7:0]  RESET_MOD_K = brc_pkg::CFG_RESET.nco_mod_k;
+  localparam logic [11:0] RESET_GAIN  = brc_pkg::CFG_RESET.gain;
+  localparam logic [23:0] RESET_BASE  = {brc_pkg::CFG_RESET.nco_phase, 8'd0};
+
+  // {carries, residue} after a number of steps from Q = 0
+  function automatic logic [9:0] reset_residue(input int steps);
+    logic [8:0] residue;
+    logic [1:0] carries;
+    residue = '0;
+    carries = '0;
+    for (int n = 0; n < steps; n++) begin
+      residue = residue_step(residue[7:0], RESET_MOD_K, RESET_MOD_M);
+      carries = carries + 2'(residue[8]);
+    end
+    reset_residue = {carries, residue[7:0]};
+  endfunction
+
+  function automatic logic [12:0] reset_weight(input int slot);
+    logic [9:0]         residue;
+    logic [25:0]        slot_step;
+    logic [23:0]        theta;
+    logic [10:0]        index;
+    logic signed [11:0] cosine;
+    residue   = reset_residue(slot / 4);
+    slot_step = 26'(slot * RESET_STEP);
+    theta     = RESET_BASE + slot_step[25:2] + 24'(residue[9:8]);
+    index     = fold(theta[23:12]);
+    cosine    = {index[10], brc_cos_table_pkg::cos_quarter(index[9:0]) ^ {11{index[10]}}};
+    reset_weight = gain_weight(cosine * $signed({1'b0, RESET_GAIN[11:6]}), cosine * $signed({1'b0, RESET_GAIN[5:0]}),
+                               cosine[11], RESET_GAIN);
+  endfunction
+
+  localparam logic [9:0]  RESET_RESIDUE3      = reset_residue(3);
+  localparam logic [23:0] RESET_RESTART_PHASE = RESET_BASE + 24'(3 * RESET_STEP) + 24'(RESET_RESIDUE3[9:8]);
+
   // SETTING IN USE
   // Words that the schedule leaves on the previous setting read these copies.
   logic        active_gclk;
@@ -91,12 +131,21 @@ module brc_mix (
   brc_clock_gate u_active_gate (.clk(clk), .enable(swap || !rst_n), .scan_en(scan_en), .gclk(active_gclk));
 
   always_ff @(posedge active_gclk) begin
-    active_step            <= cfg_nco_step;
-    active_mod_m           <= cfg_nco_mod_m;
-    active_mod_k           <= cfg_nco_mod_k;
-    active_gain            <= cfg_gain;
-    active_restart_phase   <= restart_phase;
-    active_restart_residue <= restart_residue;
+    if (!rst_n) begin
+      active_step            <= RESET_STEP;
+      active_mod_m           <= RESET_MOD_M;
+      active_mod_k           <= RESET_MOD_K;
+      active_gain            <= RESET_GAIN;
+      active_restart_phase   <= RESET_RESTART_PHASE;
+      active_restart_residue <= RESET_RESIDUE3[7:0];
+    end else begin
+      active_step            <= cfg_nco_step;
+      active_mod_m           <= cfg_nco_mod_m;
+      active_mod_k           <= cfg_nco_mod_k;
+      active_gain            <= cfg_gain;
+      active_restart_phase   <= restart_phase;
+      active_restart_residue <= restart_residue;
+    end
   end
 
   // RESTART PHASE
@@ -146,23 +195,23 @@ module brc_mix (
   end
 
   // SETTINGS DERIVED
+  // The tag follows b_valid, which arrives late from the delay RAM, so it selects
+  // between finished offsets rather than ahead of the adders.
   logic [23:0] offset [4];
-  logic [25:0] offset_step;
-  logic [27:0] offset_triple;
+  logic [27:0] active_triple;
   logic [23:0] advance_step;
   logic [7:0]  advance_mod_m;
   logic [7:0]  advance_mod_k;
 
-  assign offset_step   = tag_ahead ? cfg_nco_step : active_step;
-  assign offset_triple = {2'b00, offset_step} + {1'b0, offset_step, 1'b0};
+  assign active_triple = {2'b00, active_step} + {1'b0, active_step, 1'b0};
 
   always_ff @(posedge clk) begin
     offset[0] <= '0;
-    offset[1] <= offset_step[25:2];
-    offset[2] <= offset_step[24:1];
-    offset[3] <= offset_triple[25:2];
+    offset[1] <= tag_ahead ? cfg_nco_step[25:2] : active_step[25:2];
+    offset[2] <= tag_ahead ? cfg_nco_step[24:1] : active_step[24:1];
+    offset[3] <= tag_ahead ? step_triple[25:2] : active_triple[25:2];
 
-    advance_step  <= offset_step[23:0];
+    advance_step  <= tag_ahead ? cfg_nco_step[23:0] : active_step[23:0];
     advance_mod_m <= tag_ahead ? cfg_nco_mod_m : active_mod_m;
     advance_mod_k <= tag_ahead ? cfg_nco_mod_k : active_mod_k;
   end
@@ -275,6 +324,7 @@ module brc_mix (
 
   // RESTART BANKS
   // One clock gate per slot of each bank; the bank in use swaps at the end of age 15.
+  // A reset fills bank 0, the bank in use after it, with the reset setting's weights.
   logic        bank;             // bank in use
   logic        run_bank;         // bank of the current run's first word
   logic [12:0] restart_weight [2][12];
@@ -297,13 +347,13 @@ module brc_mix (
 
       brc_clock_gate u_gate (
         .clk     (clk),
-        .enable  (writing && write_slot == 4'(s) && bank != 1'(b)),
+        .enable  ((writing && write_slot == 4'(s) && bank != 1'(b)) || (!rst_n && b == 0)),
         .scan_en (scan_en),
         .gclk    (slot_write_gclk)
       );
 
       always_ff @(posedge slot_write_gclk)
-        restart_weight[b][s] <= slot_weight;
+        restart_weight[b][s] <= rst_n ? slot_weight : reset_weight(s);
     end
   end
 
