@@ -185,6 +185,8 @@ Sample 0 of the start word (the marked word at address 0) is input sample 0, and
 
 Output sample j of cycle t (j = 0 to 3) uses B and F of the beginning of the cycle and sits at position B + (F + O_j) / 2^32, where O_j = floor(j x S / 4). With p_j = F + O_j, the integer offset is n_j = floor(p_j / 2^32) (0 to 3) and the interpolation fraction is mu_j = bits 31 to 22 of p_j, a 10-bit value u_j from 0 to 1023. The carry c is not added to O_j.
 
+The band's fields are taken from the core's copy in the first three cycles of a start and in every cycle while the band runs. Software changes a band's fields (``A_STEP_INT`` to ``A_START_FRAC`` for band A, and the same for band B) only while the band's capture reset holds it stopped. A load that changes them while the band runs, or in the three core cycles after its start, can give positions that follow neither the previous nor the new setting until the band starts again.
+
 For the 5.0 GS/s grid the defaults are S = 3 x 2^32 + 0x851EB851, M = 25, K = 23 for band A (4r = 88/25) and S = 3 x 2^32 + 0x47AE147A, M = 25, K = 22 for band B (4r = 82/25). The position is then exact every 25 cycles, and the band consumes exactly 352 and 328 samples every 100 cycles.
 
 Resampler
@@ -233,7 +235,7 @@ A run too short to reach its W leaves W to the next run. Every word before W tak
 
 Two loads less than 15 cycles apart occur only as the core's load after a reset followed by a request, since request loads are at least eight ``ring_clk`` cycles apart, and band B has no valid word between the two. The second load then takes the place of the first: the words switch once, by the rules above with L of the second load, from the setting before the first load, which after a core reset is the reset values of the fields. Loads farther apart each follow the rules.
 
-Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. From the fourth word on their weights follow the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1 reads ``ID`` 0x5B81 and needs no such care.
+Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. A load while band B runs leaves its words of cycles L, L + 1 and L + 2 undefined in the same way, and so are the second and third words of a run that starts one or two cycles before the load. Every other word follows the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1 reads ``ID`` 0x5B81 and needs no such care.
 
 With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
 

@@ -902,7 +902,7 @@ The other units that prepare state from the configuration were read for the same
      - finding
    * - ``brc_phase``
      - step, quarter offsets, residue increments and start values, registered from the copy
-     - every value is registered from the copy on one edge, so each cycle's positions use one setting; the residue carry of a cycle is decided one cycle ahead, with the previous cycle's ``MOD_K`` and ``MOD_M``
+     - a running band's positions take every value from one edge of the copy, but the residue carry of a cycle is decided one cycle ahead with the previous cycle's ``MOD_K`` and ``MOD_M``, and a start reads ``START_FRAC`` two cycles after ``start`` and ``START_INT`` two and three cycles after it
    * - ``brc_timebase``
      - period and release compare
      - read from the copy in the cycle of use, no prepared state
@@ -919,18 +919,18 @@ The other units that prepare state from the configuration were read for the same
      - the working copy
      - loaded whole on one edge (release 3.2 holds the fields still in the window)
 
-The phase accumulator's early carry is the one other place where a load can meet prepared state. It matters only for a load that changes a running band's ``MOD_K`` or ``MOD_M``, which the interface note does not support while the band runs, since it moves the buffer's fill. It gets a strict test of the same form, and it is listed, not changed.
+The phase accumulator is the one other unit where a load can meet prepared state, in two places. The early carry matters only for a load that changes a running band's ``MOD_K`` or ``MOD_M``. The start sequence matters for a load that changes ``START_INT`` or ``START_FRAC`` in the three cycles after a band's start: with ``START_INT`` changed from 0 to 2 at the third cycle, the band fetches and loads two words, takes the new base and the previous fraction, and runs on neither setting until it starts again. Neither is a change that software makes on a running band, since a new step moves the buffer's fill and a new start position only means something at a start. Each gets a strict test of the same form, and both are listed, not changed, so that ``brc_phase`` stays release 4.0's. The interface note now asks software to change a band's fields only while its capture reset holds it.
 
 Design
 ~~~~~~
 
-The mixer keeps the setting in use (``active``) beside the live copy and two restart banks, one in use and one being filled, and changes setting on a fixed schedule after each load. A load pulse (``cfg_load`` of the crossing, one cycle after the copy changes) starts a 4-bit age count. Counting L as the cycle at which a changed delay first reaches the delay's output, one cycle after the copy changes:
+The mixer keeps the setting in use (``active``) beside the live copy and two restart banks, one in use and one being filled, and changes setting on a fixed schedule after each load. L is the cycle at which a changed delay first reaches the delay's output. The crossing's ``cfg_load`` is high in cycle L - 1, the first cycle of the new copy, and sets a 4-bit age count, which is 0 while idle and runs from 1 at L to 15 at L + 14:
 
-- Restart bank. Slot k of the new setting is computed at age k + 1 and written into the idle bank four cycles later, the last at L + 14. At L + 15 the banks swap, the setting in use and its restart phase take the live values, and the age count stops. The slot pipeline runs only in those 15 cycles, and each slot register of each bank has its own clock gate, so the banks' write-enable multiplexers go and nothing toggles between loads.
+- Restart bank. Slot k of the new setting is computed at age k + 1 and written into the idle bank three cycles later, at age k + 4, the last at L + 14. At the end of age 15 the banks swap, the setting in use and its restart phase take the live values, and the age count stops. The slot pipeline reads the copy's fields and gain directly, runs only in those 15 cycles, and each slot register of each bank has its own clock gate, so the banks' write-enable multiplexers go and nothing toggles between loads.
 - First three words. The word that starts a run takes its weights from the bank in use, and the run's next two words from the bank that its first word took, held in one register. A run's first three words therefore never span a swap.
 - Restart phase. Its pipeline is cut from five stages to three (the carries of the three restart steps, then the carry-select of base + 3 x step), so the live restart phase holds the new setting from L + 2. A run that starts at L + 3 or later takes it for its fourth word, and an earlier one the restart phase in use.
-- Later words. A one-bit tag decided four cycles ahead of each word selects the live setting or the one in use for that word at every stage: the offsets' register input, the phase advance (step, K and M in registers of their own, so that the one-cycle loop reads local flops), the gain's halves and, one cycle later, the correction, from a second gain register. The tag is the live setting when the run started at L + 3 or later, or when the word comes at L + 15 or later.
-- Reset. A core reset stops the age count and makes the copy's reset values the setting in use. The load on the third cycle after the reset fills a bank, which swaps at L + 15, long before band B's first word can reach the mixer.
+- Later words. A one-bit tag decided four cycles ahead of each word selects the live setting or the one in use for that word at every stage: the phase offsets, the phase advance (step, K and M in registers of their own, so that the one-cycle loop reads local flops), the gain's halves and, one cycle later, the correction, from a second gain register. The tag is the live setting when the run started at L + 3 or later, or when the word comes at L + 15 or later. It depends on ``b_valid``, which arrives late from the delay RAM, so it selects between finished offsets of both settings (a second 3 x step adder) and never drives an adder's input. A run-start flag holds the choice of the run in progress: ``cfg_load`` clears it, and a run that starts at age 3 to 14 sets it.
+- Reset. A core reset stops the age count, resets the bank pointers, and gives the setting in use, its restart phase and bank 0 (the bank in use after the reset) the fields' reset values. The load on the third cycle after the reset fills bank 1 and swaps at L + 15. A request that follows within 15 cycles replaces that load, and the reset values then serve a run that starts before the second swap.
 
 Cost, counted on the RTL:
 
@@ -952,14 +952,14 @@ Cost, counted on the RTL:
    * - advance registers (step 24, K 8, M 8)
      - 40
      - 40 select multiplexers
-   * - offset, gain and restart-phase selects
+   * - offset, gain and restart-phase selects, and the in-use 3 x step adder
      - 
-     - 26 + 12 + 32 multiplexers
+     - 50 + 12 + 32 multiplexers, one 26-bit adder
    * - correction gain register
      - 12
      - 
-   * - age count, bank of the run, run start flag, two tag bits
-     - 8
+   * - age count (4), bank in use and bank of the run (2, with a core reset), run-start flag, two tag bits
+     - 9
      - about 20
    * - restart phase pipeline of three stages (+24), slot counter and slot tags (-16), carries (-2)
      - +6
@@ -980,13 +980,13 @@ New paths at SS, estimated from release 4.0's routed database (run 40, ``scripts
      - release 4.1, estimate
    * - phase advance into ``ahead_phase`` and ``ahead_residue``
      - +26.3 ps, from the copy's gated tree through the residue step
-     - from local advance registers on the main tree, about 70 ps earlier at launch; above +26 ps
+     - from local advance registers on the main tree; the existing loop path from ``ahead_residue`` measures +46.6 ps, so above +26 ps
    * - restart phase (last stage)
      - +32.4 ps for ``residue3``, from the copy through one residue step
      - one residue compare and a 24-bit carry select, about as long; about +20 ps
    * - offsets
      - +65.3 ps
-     - a 26-bit select ahead of the adder, about 25 ps; about +40 ps
+     - the select moves behind the adders, about 25 ps, with ``b_valid`` (at 559 ps) on its control; about +40 ps
    * - weight select
      - +49.5 ps, the continuing weight's correction add
      - the bank select lies on the restart inputs, which start at flops; the add is unchanged
@@ -1002,7 +1002,7 @@ Every estimate is positive, but several are within the 50 to 60 ps that a contro
 Route
 ~~~~~
 
-A metal-only change on release 4.0's base does not fit. The second restart bank alone needs 156 flops and the fix about 308, against three spare flops in each island. The mixer's cells (11,195 on run 40) lie between x 63 and 140 um in the south half, and the islands within reach of them are ``spare_3_0``, ``spare_3_1``, ``spare_4_0``, ``spare_4_1``, ``spare_5_0``, ``spare_5_1``, ``spare_6_0`` and ``spare_6_1``: 24 flops and 112 gates. All 40 islands hold 120 flops. Release 4.1 is therefore a new layout of the derivative from the fixed RTL, with release 4.0's outline, pins, macro places, floorplan, power grid and scripts, judged by a whole sign-off of its own.
+A metal-only change on release 4.0's base does not fit. The second restart bank alone needs 156 flops and the fix about 308, against three spare flops in each island. The mixer's cells (11,195 on run 40) lie between x 63 and 140 um, most of them in the south half and 520 of them above y 70 um. Thirteen islands have 100 or more of them within 25 um of their grid point: ``spare_3_0``, ``spare_3_1``, ``spare_3_3``, ``spare_4_0``, ``spare_4_1``, ``spare_4_2``, ``spare_4_3``, ``spare_5_0``, ``spare_5_1``, ``spare_5_2``, ``spare_5_3``, ``spare_6_0`` and ``spare_6_1``, with 39 flops and 182 gates. All 40 islands hold 120 flops. Release 4.1 is therefore a new layout of the derivative from the fixed RTL, with release 4.0's outline, pins, macro places, floorplan, power grid and scripts, judged by a whole sign-off of its own.
 
 Software tells release 4.1 from 4.0 by ``ID``: the derivative's ``ID`` becomes 0x5B81 (release 4.0: 0x5B80). The trunk's block takes 0x5B2D for any later release with the fix; releases 3.2 and earlier read 0x5B2C. The ring is unchanged, because ``ID`` is a parameter of the top.
 
