@@ -201,6 +201,69 @@ def mixer(words, cfg):
     return mixed
 
 
+# A load's setting reaches the first three words of a run from L + MIX_SWAP on. Later words of a run that
+# starts at L + MIX_FRESH or later take it as if the whole run had had it, and earlier runs switch at
+# L + MIX_SWAP with the phase running on. A second load before the swap takes the place of the first.
+MIX_SWAP = 15
+MIX_FRESH = 3
+
+
+def nco_setting(cfg):
+    return (cfg["nco_step"], cfg["nco_mod_m"], cfg["nco_mod_k"], cfg["nco_phase"], cfg["gain"])
+
+
+def nco_advance(setting, phase, residue):
+    step, modulus, count = setting[:3]
+    carry = 1 if residue + count >= modulus else 0
+    return (phase + step + carry) & 0xFFFFFF, residue + count - carry * modulus
+
+
+def nco_word(word, setting, phase):
+    step, gain = setting[0], setting[4]
+    outputs = []
+    for j in range(4):
+        theta = (phase + (j * step) // 4) & 0xFFFFFF
+        outputs.append((word.data[j] * ((gain * nco_cosine(theta)) // 2048)) // 2048)
+    return Word(1, word.marker, tuple(outputs))
+
+
+def mixer_loads(words, cfg, loads=()):
+    """Mixer over a stream with loads: `loads` holds (L, cfg) pairs, L being the word index at which a
+    changed delay would first take effect."""
+    load_cfg = dict(loads)
+    active = nco_setting(cfg)
+    pending, pending_load = None, None
+    run_words = 0
+    fresh = False
+    mixed = []
+    for t, word in enumerate(words):
+        if pending_load is not None and t >= pending_load + MIX_SWAP:
+            active, pending, pending_load = pending, None, None
+        if t in load_cfg:
+            pending, pending_load, fresh = nco_setting(load_cfg[t]), t, False
+        if not word.valid:
+            run_words = 0
+            mixed.append(INVALID)
+            continue
+
+        if run_words == 0:
+            first = active
+            fresh = pending_load is not None and t >= pending_load + MIX_FRESH
+            later = pending if fresh else active
+            first_phase, first_residue = first[3] << 8, 0
+            phase, residue = later[3] << 8, 0
+        if run_words < 3:
+            mixed.append(nco_word(word, first, first_phase))
+            first_phase, first_residue = nco_advance(first, first_phase, first_residue)
+            phase, residue = nco_advance(later, phase, residue)
+        else:
+            setting = pending if pending_load is not None and fresh else active
+            mixed.append(nco_word(word, setting, phase))
+            phase, residue = nco_advance(setting, phase, residue)
+        run_words += 1
+    return mixed
+
+
 # CROSSOVER
 
 def crossover_taps(taps=15):
@@ -506,6 +569,36 @@ def self_test():
     mixed = mixer([Word(1, 0, (2048, 2048, 2048, 2048))] * 2, cfg)
     expected = [(2047, 1446, -2, -1449), (-2047, -1446, 2, 1449)]
     check("NCO at half the core rate", [w.data for w in mixed] == expected, str([w.data for w in mixed]))
+
+    # mixer with a load
+    previous = default_config()
+    previous.update(nco_step=0x51EB85, nco_mod_k=5, nco_phase=0x4000, gain=1500)
+    new = default_config()
+    new.update(nco_step=0x933C41, nco_mod_m=7, nco_mod_k=6, nco_phase=0x9A00, gain=3000)
+    stream = [Word(1, 0, (900 - 37 * i, 311 * i % 997 - 500, -700 + 13 * i, 55 * i % 401)) for i in range(40)]
+    gapped = [INVALID] * 30 + stream
+    old_run, new_run = mixer(gapped, previous), mixer(gapped, new)
+    check("no load is the plain mixer", mixer_loads(gapped, previous) == old_run)
+    for offset in (30, 15, 14, 3, 2, 0, -5):
+        mixed = mixer_loads(gapped, previous, [(30 - offset, new)])
+        if offset >= MIX_SWAP:
+            expected = new_run
+        elif offset >= MIX_FRESH:
+            expected = old_run[:33] + new_run[33:]
+        else:
+            switch = 30 - offset + MIX_SWAP
+            expected = old_run[:switch] + mixer_loads(gapped, previous, [(30 - offset, new)])[switch:]
+        check("load %d cycles before band B's first word" % offset, mixed == expected)
+    check("carries within the first three words", mixer(gapped, new)[33] != mixer([INVALID] + stream[3:], new)[1])
+    running = mixer_loads(stream, previous, [(10, new)])
+    check("load while band B runs switches at L + 15", running[:25] == mixer(stream, previous)[:25] and
+          running[25] != mixer(stream, previous)[25])
+    phase, residue = previous["nco_phase"] << 8, 0
+    for _ in range(25):
+        phase, residue = nco_advance(nco_setting(previous), phase, residue)
+    check("phase runs on across the switch", running[25] == nco_word(stream[25], nco_setting(new), phase))
+    double = mixer_loads(gapped, previous, [(12, default_config()), (15, new)])
+    check("two loads 3 apart switch once, at the second", double == mixer_loads(gapped, previous, [(15, new)]))
 
     # output clip flag
     ramp = [max(-512, -i) for i in range(2000)]

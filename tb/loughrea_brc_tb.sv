@@ -60,10 +60,10 @@ module loughrea_brc_tb;
   // The derivative has band delays of up to 128 cycles and a delay field one bit wider.
 `ifdef BRC_D128
   localparam int DELAY_DEPTH = 128;
-  localparam logic [15:0] ID_VALUE = 16'h5B80;
+  localparam logic [15:0] ID_VALUE = 16'h5B81;
 `else
   localparam int DELAY_DEPTH = 64;
-  localparam logic [15:0] ID_VALUE = 16'h5B2C;
+  localparam logic [15:0] ID_VALUE = 16'h5B2D;
 `endif
   localparam logic [15:0] DELAY_MASK = 16'(2 * DELAY_DEPTH - 1);
 
@@ -104,6 +104,9 @@ module loughrea_brc_tb;
 
   // RUN STATE
   string test_name;
+  string test_list [$];
+  int list_start;
+  int test_index;
   real period_ns;
   int cycle;
   int error_count;
@@ -732,12 +735,22 @@ module loughrea_brc_tb;
   logic [23:0] nco_phase_at [MAX_EDGES];
   bit skip_out [MAX_EDGES];
   int reload_edge;
+  bit reload_at [MAX_EDGES];          // a further load that the bench places to the cycle
+  bit load_at [MAX_EDGES];            // a load reaches the delay's output on this cycle
+  bit core_reset_at [MAX_EDGES];      // the core's copy holds its reset values
 
   function automatic int cfg_delay(input int band);
     int value;
     value = int'(core_cfg[band == 0 ? REG_A_DELAY : REG_B_DELAY] & DELAY_MASK);
     return (value > DELAY_DEPTH) ? DELAY_DEPTH : value;
   endfunction
+
+  // The model takes a request's copy when the write is sent, not on the load's cycle, so the words around it
+  // are skipped. It still counts the request as a load for the mixer.
+  task automatic mark_load(input int edge_index);
+    if (edge_index >= 0 && edge_index < MAX_EDGES)
+      load_at[edge_index] = 1'b1;
+  endtask
 
   task automatic skip_range(input int first, input int last);
     for (int edge_index = (first < 0 ? 0 : first); edge_index <= last && edge_index < MAX_EDGES; edge_index++)
@@ -924,16 +937,157 @@ module loughrea_brc_tb;
   int ref_high [MAX_EDGES];           // rounded extremes of a valid word
   int ref_low [MAX_EDGES];
 
+  // MIXER SETTINGS
+  // A load's setting reaches the first three words of a run only from L + MIX_SWAP on. Later words of a run
+  // that starts at L + MIX_FRESH or later take it, as if the whole run had had it, and earlier runs switch at
+  // L + MIX_SWAP with the phase running on. A second load before the swap takes the place of the first.
+  localparam int MIX_SWAP = 15;
+  localparam int MIX_FRESH = 3;
+
+  typedef struct {
+    logic [25:0] step;
+    int mod_m;
+    int mod_k;
+    logic [15:0] phase;
+    int gain;
+  } nco_setting_t;
+
+  nco_setting_t mix_active;           // setting in use
+  nco_setting_t mix_pending;          // setting of the last load, until the swap
+  int mix_load;                       // cycle of that load, -1 after the swap
+  bit run_fresh;
+  int run_words;
+  nco_setting_t run_first;
+  nco_setting_t run_later;
+  logic [23:0] first_phase;
+  int first_residue;
+  nco_setting_t mix_used [MAX_EDGES];
+  logic [23:0] mix_run_phase [MAX_EDGES];   // running phase and residue before the word of each cycle
+  int mix_run_residue [MAX_EDGES];
+
+  function automatic nco_setting_t live_setting(input int t);
+    nco_setting_t setting;
+    setting.step = nco_step_at[t];
+    setting.mod_m = nco_m_at[t];
+    setting.mod_k = nco_k_at[t];
+    setting.phase = nco_phase_at[t][15:0];
+    setting.gain = gain_at[t];
+    return setting;
+  endfunction
+
+  function automatic nco_setting_t reset_setting();
+    nco_setting_t setting;
+    setting.step = {reset_value(REG_NCO_STEP_HI)[9:0], reset_value(REG_NCO_STEP_LO)};
+    setting.mod_m = int'(reset_value(REG_NCO_MOD_M)[7:0]);
+    setting.mod_k = int'(reset_value(REG_NCO_MOD_K)[7:0]);
+    setting.phase = reset_value(REG_NCO_PHASE);
+    setting.gain = int'(reset_value(REG_GAIN)[11:0]);
+    return setting;
+  endfunction
+
+  function automatic bit same_setting(input nco_setting_t first, input nco_setting_t second);
+    return first.step == second.step && first.mod_m == second.mod_m && first.mod_k == second.mod_k &&
+           first.phase == second.phase && first.gain == second.gain;
+  endfunction
+
+  task automatic nco_advance(input nco_setting_t setting, inout logic [23:0] phase, inout int residue);
+    int carry;
+    carry = (residue + setting.mod_k >= setting.mod_m) ? 1 : 0;
+    residue = residue + setting.mod_k - carry * setting.mod_m;
+    phase = phase + setting.step[23:0] + 24'(carry);
+  endtask
+
+  function automatic int nco_weigh(input int y, input nco_setting_t setting, input logic [23:0] phase, input int sample);
+    return mix_sample(y, setting.gain, phase + 24'((longint'(sample) * longint'(setting.step)) >>> 2));
+  endfunction
+
+  task automatic mix_reset();
+    mix_active = reset_setting();
+    mix_pending = mix_active;
+    mix_load = -1;
+    run_fresh = 1'b0;
+    run_words = 0;
+  endtask
+
+  // Band B's word of cycle t through the mixer.
+  task automatic mix_word(input int t, input int source);
+    nco_setting_t setting;
+    logic [23:0] phase;
+
+    // setting in use and the last load
+    if (core_reset_at[t]) begin
+      mix_reset();
+    end else begin
+      if (mix_load >= 0 && t >= mix_load + MIX_SWAP) begin
+        mix_active = mix_pending;
+        mix_load = -1;
+      end
+      if (load_at[t]) begin
+        mix_pending = live_setting(t);
+        mix_load = t;
+        run_fresh = 1'b0;
+      end else if (mix_load >= 0) begin
+        mix_pending = live_setting(t);
+      end else begin
+        mix_active = live_setting(t);
+      end
+    end
+
+    if (!cross_valid_b[t]) begin
+      for (int sample = 0; sample < 4; sample++)
+        cross_b[t][sample] = 0;
+      run_words = 0;
+      return;
+    end
+
+    // run start
+    if (run_words == 0) begin
+      run_first = mix_active;
+      run_fresh = mix_load >= 0 && t >= mix_load + MIX_FRESH;
+      run_later = run_fresh ? mix_pending : mix_active;
+      first_phase = {run_first.phase, 8'h00};
+      first_residue = 0;
+      nco_phase = {run_later.phase, 8'h00};
+      nco_residue = 0;
+      nco_words = 0;
+      nco_start = nco_phase;
+    end
+
+    // The first three words keep the run's first setting, and the phase of the fourth is counted beside them.
+    mix_run_phase[t] = nco_phase;
+    mix_run_residue[t] = nco_residue;
+    if (run_words < 3) begin
+      setting = run_first;
+      phase = first_phase;
+      nco_advance(run_first, first_phase, first_residue);
+      nco_advance(run_later, nco_phase, nco_residue);
+    end else begin
+      setting = (mix_load >= 0 && run_fresh) ? mix_pending : mix_active;
+      phase = nco_phase;
+      nco_advance(setting, nco_phase, nco_residue);
+    end
+    for (int sample = 0; sample < 4; sample++)
+      cross_b[t][sample] = nco_weigh(res_y[1][source][sample], setting, phase, sample);
+    mix_used[t] = setting;
+    run_words++;
+
+    // the grade's re-mix frequencies make whole turns in every NCO_MOD_M cycles
+    nco_words++;
+    if (rate_check && nco_words % setting.mod_m == 0 && nco_phase != nco_start) begin
+      if (nco_misses == 0)
+        fail($sformatf("NCO phase %h after %0d words, started at %h", nco_phase, nco_words, nco_start));
+      nco_misses++;
+    end
+  endtask
+
   task automatic crossover(input int t);
     int source;
     int weight;
     int n;
-    int carry;
     longint low;
     longint high;
     longint sum;
     longint rounded;
-    logic [23:0] theta;
     expect_valid = 1'b0;
     expect_marker = 1'b0;
     expect_data = '0;
@@ -950,30 +1104,7 @@ module loughrea_brc_tb;
     cross_valid_b[t] = source >= model_floor && source >= 0 && res_valid[1][source];
 
     // upper-band mixer
-    if (cross_valid_b[t]) begin
-      for (int sample = 0; sample < 4; sample++) begin
-        theta = nco_phase + 24'((longint'(sample) * longint'(nco_step_at[t])) >>> 2);
-        cross_b[t][sample] = mix_sample(res_y[1][source][sample], gain_at[t], theta);
-      end
-      carry = (nco_residue + nco_k_at[t] >= nco_m_at[t]) ? 1 : 0;
-      nco_residue = nco_residue + nco_k_at[t] - carry * nco_m_at[t];
-      nco_phase = nco_phase + nco_step_at[t][23:0] + 24'(carry);
-
-      // the grade's re-mix frequencies make whole turns in every NCO_MOD_M cycles
-      nco_words++;
-      if (rate_check && nco_words % nco_m_at[t] == 0 && nco_phase != nco_start) begin
-        if (nco_misses == 0)
-          fail($sformatf("NCO phase %h after %0d words, started at %h", nco_phase, nco_words, nco_start));
-        nco_misses++;
-      end
-    end else begin
-      for (int sample = 0; sample < 4; sample++)
-        cross_b[t][sample] = 0;
-      nco_phase = {nco_phase_at[t][15:0], 8'h00};
-      nco_residue = 0;
-      nco_words = 0;
-      nco_start = nco_phase;
-    end
+    mix_word(t, source);
 
     // complementary filters and merge
     ref_clip[t] = 1'b0;
@@ -1020,9 +1151,11 @@ module loughrea_brc_tb;
   always @(posedge core_clk) begin
     cycle++;
     if (cycle < MAX_EDGES) begin
-      if (cycle == reload_edge)
+      if (cycle == reload_edge || reload_at[cycle]) begin
         for (int address = 2; address <= LAST_CONFIG; address++)
           core_cfg[address] = ring_regs[address];
+        load_at[cycle] = 1'b1;
+      end
       delay_at[0][cycle] = cfg_delay(0);
       delay_at[1][cycle] = cfg_delay(1);
       gain_at[cycle] = int'(core_cfg[REG_GAIN][11:0]);
@@ -1189,6 +1322,8 @@ module loughrea_brc_tb;
     end
     if (latency >= 0)
       skip_range(first - 1, MAX_EDGES - 1);
+    for (int edge_index = (first < 0 ? 0 : first); edge_index < MAX_EDGES; edge_index++)
+      core_reset_at[edge_index] = 1'b1;
     marker_pending = 1'b0;
   endtask
 
@@ -1210,6 +1345,8 @@ module loughrea_brc_tb;
       ready_edge = reset_low_from + 12;
     for (int edge_index = first; edge_index < MAX_EDGES; edge_index++)
       skip_out[edge_index] = 1'b0;
+    for (int edge_index = reload_edge; edge_index < MAX_EDGES; edge_index++)
+      core_reset_at[edge_index] = 1'b0;
     skip_range(first - 1, first + 3);
     for (int band = 0; band < 2; band++) begin
       core_ready_pending[band] = 1'b0;
@@ -1307,6 +1444,7 @@ module loughrea_brc_tb;
     write_edge = cycle - 6;
     for (int address = 2; address <= LAST_CONFIG; address++)
       core_cfg[address] = ring_regs[address];
+    mark_load(cycle + 1);
     if (changes_datapath && latency >= 0)
       skip_range(write_edge - 6, write_edge + latency + 30);
     polls = 0;
@@ -1695,6 +1833,7 @@ module loughrea_brc_tb;
     write_at(store_edge - 1, REG_CONTROL, 16'h0001);
     for (int address = 2; address <= LAST_CONFIG; address++)
       core_cfg[address] = ring_regs[address];
+    mark_load(cycle + 1);
     if (changes_datapath && latency >= 0)
       skip_range(cycle - 6, cycle + latency + 60);
   endtask
@@ -3598,49 +3737,64 @@ module loughrea_brc_tb;
     end
   endtask
 
-  // LOAD JUST BEFORE BAND B RESTARTS
-  // Band B restarts behind the full delay, and a load that changes the NCO, the gain and A_DELAY comes 1 to
-  // 24 cycles before band B's first valid word reaches the mixer. The weights of band B's first three words
-  // can then come from the previous settings, so each of their twelve samples is taken with the previous or
-  // the new settings, and some choice must explain the words at the pins. Every other word follows the new
-  // settings, and band A's delay change shows that the load came on the predicted cycle. The loads come
-  // about 20, 12 and 3 cycles before that word.
-  // The RTL can mix parts of the previous and the new settings within one sample's weight, so with `strict`
-  // cleared the fit of the first three words is only reported. The interface leaves those weights undefined.
+  // LOADS AROUND BAND B'S START
+  // A load changes the NCO, the gain and A_DELAY on a ring edge planned from each ring phase's measured load
+  // cycle, and band A's delay change shows at the pins that it came on that cycle. The model weights every
+  // band B word by the mixer's rule and every output word is compared with it. The first band B word on the
+  // new setting (W) is also found from the pins alone, with every switch word near the load tried in turn.
+  // The release 4.0 tests load about 20, 12 and 3 cycles before band B's first word after a gap. With
+  // `strict` cleared the six output cycles that its first three words reach are not compared, and the fit of
+  // the previous and the new weights over their twelve samples is only reported.
   localparam int HAZARD_WINDOW = 24;
   localparam int HAZARD_TARGET [3] = '{20, 12, 3};
+  localparam int NCO_SETS = 4;
+  localparam logic [15:0] SET_STEP_HI [NCO_SETS] = '{16'h0051, 16'h002E, 16'h0093, 16'h0107};
+  localparam logic [15:0] SET_STEP_LO [NCO_SETS] = '{16'hEB85, 16'h1F3A, 16'h3C41, 16'h0AB7};
+  localparam logic [15:0] SET_MOD_M [NCO_SETS] = '{16'd25, 16'd25, 16'd25, 16'd7};
+  localparam logic [15:0] SET_MOD_K [NCO_SETS] = '{16'd5, 16'd7, 16'd13, 16'd6};    // sets 2 and 3 carry within three words
+  localparam logic [15:0] SET_PHASE [NCO_SETS] = '{16'h4000, 16'h1234, 16'h9A00, 16'h0777};
+  localparam logic [15:0] SET_GAIN [NCO_SETS] = '{16'd1500, 16'd2400, 16'd1800, 16'd3000};
+  localparam int SWITCH_BEFORE = 6;   // band B words tried for W around the load
+  localparam int SWITCH_AFTER = 45;
+  localparam int TRIAL_EDGES = 3000;  // cycles that a trial needs at most
+
+  int ring_phases;
+  int load_offset [4];
+  string trial_label;
 
   task automatic write_nco_set(input int set);
-    ring_write(REG_NCO_STEP_HI, (set == 0) ? 16'h0051 : 16'h002E);
-    ring_write(REG_NCO_STEP_LO, (set == 0) ? 16'hEB85 : 16'h1F3A);
-    ring_write(REG_NCO_MOD_K, (set == 0) ? 16'd5 : 16'd7);
-    ring_write(REG_NCO_PHASE, (set == 0) ? 16'h4000 : 16'h1234);
-    ring_write(REG_GAIN, (set == 0) ? 16'd1500 : 16'd2400);
-    ring_write(REG_A_DELAY, (set == 0) ? 16'd21 : 16'd9);
+    ring_write(REG_NCO_STEP_HI, SET_STEP_HI[set]);
+    ring_write(REG_NCO_STEP_LO, SET_STEP_LO[set]);
+    if (ring_regs[REG_NCO_MOD_M] != SET_MOD_M[set])
+      ring_write(REG_NCO_MOD_M, SET_MOD_M[set]);
+    ring_write(REG_NCO_MOD_K, SET_MOD_K[set]);
+    ring_write(REG_NCO_PHASE, SET_PHASE[set]);
+    ring_write(REG_GAIN, SET_GAIN[set]);
+    ring_write(REG_A_DELAY, (set % 2 == 0) ? 16'd21 : 16'd9);
   endtask
 
-  // Band B's first three words as the mixer weights them with the settings before the load.
-  task automatic previous_weights(input int first_word, input logic [15:0] settings [0:LAST_CONFIG],
-                                  output int previous [12], output int fresh [12]);
-    logic [25:0] nco_step;
-    logic [23:0] theta;
+  function automatic nco_setting_t setting_of(input logic [15:0] settings [0:LAST_CONFIG]);
+    nco_setting_t setting;
+    setting.step = {settings[REG_NCO_STEP_HI][9:0], settings[REG_NCO_STEP_LO]};
+    setting.mod_m = int'(settings[REG_NCO_MOD_M][7:0]);
+    setting.mod_k = int'(settings[REG_NCO_MOD_K][7:0]);
+    setting.phase = settings[REG_NCO_PHASE];
+    setting.gain = int'(settings[REG_GAIN][11:0]);
+    return setting;
+  endfunction
+
+  // Band B's first three words as a run started with one setting weights them.
+  task automatic run_weights(input int first_word, input nco_setting_t setting, output int weights [12]);
     logic [23:0] phase;
     int residue;
-    int carry;
     int source;
-    nco_step = {settings[REG_NCO_STEP_HI][9:0], settings[REG_NCO_STEP_LO]};
-    phase = {settings[REG_NCO_PHASE], 8'h00};
+    phase = {setting.phase, 8'h00};
     residue = 0;
     for (int word = 0; word < 3; word++) begin
       source = first_word + word - delay_at[1][first_word + word];
-      for (int sample = 0; sample < 4; sample++) begin
-        theta = phase + 24'((longint'(sample) * longint'(nco_step)) >>> 2);
-        previous[4 * word + sample] = mix_sample(res_y[1][source][sample], int'(settings[REG_GAIN][11:0]), theta);
-        fresh[4 * word + sample] = cross_b[first_word + word][sample];
-      end
-      carry = (residue + int'(settings[REG_NCO_MOD_K][7:0]) >= int'(settings[REG_NCO_MOD_M][7:0])) ? 1 : 0;
-      residue = residue + int'(settings[REG_NCO_MOD_K][7:0]) - carry * int'(settings[REG_NCO_MOD_M][7:0]);
-      phase = phase + nco_step[23:0] + 24'(carry);
+      for (int sample = 0; sample < 4; sample++)
+        weights[4 * word + sample] = nco_weigh(res_y[1][source][sample], setting, phase, sample);
+      nco_advance(setting, phase, residue);
     end
   endtask
 
@@ -3654,8 +3808,9 @@ module loughrea_brc_tb;
       sum = merged_sum[t][sample];
       for (int index = 0; index < 12; index++) begin
         distance = 4 * (t - first_word) + sample - index;
-        if (mask[index] && distance >= 0 && distance <= 10)
-          sum += (longint'(distance == 5 ? 32768 : 0) - longint'(XOVER_TAPS[distance])) * longint'(previous[index] - fresh[index]);
+        if (distance >= 0 && distance <= 10)
+          sum += (longint'(distance == 5 ? 32768 : 0) - longint'(XOVER_TAPS[distance])) *
+                 longint'((mask[index] ? previous[index] : fresh[index]) - cross_b[first_word + index / 4][index % 4]);
       end
       data[12 * sample +: 12] = 12'(saturate((sum + 65536) >>> 17, 12));
     end
@@ -3680,15 +3835,27 @@ module loughrea_brc_tb;
     return count;
   endfunction
 
+  // LOAD CYCLES
+  function automatic int ring_edge_after(input longint time_ps);
+    int edge_number;
+    edge_number = int'((time_ps - 2300) / RING_PERIOD) + 1;
+    while (ring_time(edge_number) <= time_ps)
+      edge_number++;
+    return edge_number;
+  endfunction
+
+  function automatic int edge_load(input int edge_number);
+    return edge_at_or_before(ring_time(edge_number)) + load_offset[edge_number % ring_phases];
+  endfunction
+
   // The ring edge of the CONTROL write whose load comes closest to `target` cycles before a word, or -1.
-  function automatic int load_edge(input int first_word, input int target, input int load_offset [4], input int ring_phases,
-                                   input int earliest, output int load);
+  function automatic int load_edge(input int first_word, input int target, input int earliest, output int load);
     int best;
     int candidate;
     best = -1;
     load = 0;
     for (int edge_number = earliest; ring_time(edge_number) < edge_time(first_word); edge_number++) begin
-      candidate = edge_at_or_before(ring_time(edge_number)) + load_offset[edge_number % ring_phases];
+      candidate = edge_load(edge_number);
       if (first_word - candidate >= 1 && first_word - candidate <= HAZARD_WINDOW &&
           (best < 0 || (first_word - candidate - target) ** 2 < (first_word - load - target) ** 2)) begin
         best = edge_number;
@@ -3698,41 +3865,37 @@ module loughrea_brc_tb;
     return best;
   endfunction
 
-  task automatic test_nco_hazard(input bit grade = 1'b0, input bit strict = 1'b1);
-    int ring_phases;
-    int load_offset [4];
+  // The ring edge whose load comes exactly `target` cycles before the word of cycle first_word, or -1.
+  function automatic int exact_load_edge(input int first_word, input int target, input int earliest, output int load);
+    for (int edge_number = earliest; ring_time(edge_number) < edge_time(first_word + 40); edge_number++)
+      if (first_word - edge_load(edge_number) == target) begin
+        load = edge_load(edge_number);
+        return edge_number;
+      end
+    load = 0;
+    return -1;
+  endfunction
+
+  // The ring edges keep their phase to the timebase, so the distances that a load can have from band B's first
+  // word depend on the release point alone. Returns the smallest shift of it that gives `target`, or -1.
+  function automatic int release_shift(input int target, input int release_point);
+    int start;
+    int load;
+    for (int shift = 0; shift <= 13; shift++) begin
+      start = release_at(edge_time(cycle + 1000), release_point + shift);
+      if (exact_load_edge(start + cfg_delay(1), target, ring_edge_after(edge_time(start - 200)), load) >= 0)
+        return shift;
+    end
+    return -1;
+  endfunction
+
+  // Band A alone, its delay changed by a load from each phase of the ring edges to the core clock.
+  task automatic calibrate_loads(input bit grade);
     int delay_old;
     int delay_new;
-    int switch_edge;
     int store;
-    int word;
-    longint capture;
-    int start;
-    int first_word;
-    int best;
-    int load;
-    int release_point;
-    int best_shift;
-    int best_distance;
-    int previous [12];
-    int fresh [12];
-    int fits;
-    int choice;
-    string message;
-    logic [15:0] settings [0:LAST_CONFIG];
+    int switch_edge;
     ring_phases = grade ? 4 : 2;
-    release_point = grade ? GRADE_RELEASE : 50;
-    start_rates(grade);
-    band_reset_assert(1);
-    bring_up(30);
-    wait_running(600);
-    ring_write(REG_B_DELAY, 16'(DELAY_DEPTH));
-    write_nco_set(0);
-    apply_config(1'b1);
-    wait_cycles(200);
-
-    // LOAD CYCLE OF EACH RING PHASE
-    // Band A alone, its delay changed by a load from each phase of the ring edges to the core clock.
     for (int phase = 0; phase < ring_phases; phase++) begin
       delay_old = cfg_delay(0);
       ring_write(REG_A_DELAY, (phase % 2 == 0) ? 16'd9 : 16'd21);
@@ -3752,21 +3915,298 @@ module loughrea_brc_tb;
         fail($sformatf("calibration load of ring phase %0d not found at the pins (%0d)", phase, switch_edge));
       wait_cycles(100);
     end
+  endtask
+
+  // Bring-up shared by the load tests: band B held, band A running, both delays and the first setting loaded.
+  task automatic load_test_start(input bit grade, input int delay_b, input int set);
+    start_rates(grade);
+    watchdog_end = $time + longint'(MAX_EDGES) * 800;
+    band_reset_assert(1);
+    bring_up(30);
+    wait_running(600);
+    ring_write(REG_B_DELAY, 16'(delay_b));
+    write_nco_set(set);
+    apply_config(1'b1);
+    wait_cycles(200);
+    calibrate_loads(grade);
+  endtask
+
+  // SWITCH WORD AT THE PINS
+  // Band B's run through `word` starts at the cycle returned.
+  function automatic int run_start_of(input int word);
+    int start;
+    start = word;
+    while (start > 0 && cross_valid_b[start - 1])
+      start--;
+    return start;
+  endfunction
+
+  // W by the rule: a run's first word if the run starts at L + MIX_SWAP or later, or a fourth or later word
+  // of a run that starts at L + MIX_FRESH or later or that comes at L + MIX_SWAP or later.
+  function automatic int rule_switch_word(input int load);
+    int start;
+    for (int t = load; t <= load + 400; t++)
+      if (cross_valid_b[t]) begin
+        start = run_start_of(t);
+        if (t == start && start >= load + MIX_SWAP)
+          return t;
+        if (t - start >= 3 && (start >= load + MIX_FRESH || t >= load + MIX_SWAP))
+          return t;
+      end
+    return load + 401;
+  endfunction
+
+  // Every switch word w in the window is tried: band B words before w weighted with the previous setting,
+  // from w on with the new one, the phase of each as the rule gives it. Returns the first w that explains
+  // every output word of the window, or -1, and in `fitting` how many do.
+  task automatic find_switch_word(input int load, input int expected, input nco_setting_t previous,
+                                  input nco_setting_t fresh, output int found, output int fitting);
+    int first;
+    int last;
+    int start;
+    int distance;
+    bit own_start;
+    logic [23:0] phase_old;
+    logic [23:0] phase_new;
+    logic [23:0] phase;
+    int residue_old;
+    int residue_new;
+    nco_setting_t setting;
+    int hypothesis [SWITCH_BEFORE + SWITCH_AFTER + 4][4];
+    longint sum;
+    logic [47:0] data;
+    bit fits;
+    last = (expected + 8 > load + SWITCH_AFTER) ? expected + 8 : load + SWITCH_AFTER;
+    first = last - SWITCH_AFTER - SWITCH_BEFORE;
+    if (cross_valid_b[first] && first - run_start_of(first) < 3)
+      first = run_start_of(first);
+    found = -1;
+    fitting = 0;
+    for (int w = first; w <= last + 1; w++) begin
+      if (w <= last && !cross_valid_b[w])
+        continue;
+
+      // band B under the hypothesis
+      start = -1;
+      own_start = 1'b0;
+      for (int t = first; t <= last; t++) begin
+        if (!cross_valid_b[t]) begin
+          start = -1;
+          for (int sample = 0; sample < 4; sample++)
+            hypothesis[t - first][sample] = 0;
+          continue;
+        end
+        if (start < 0) begin
+          start = run_start_of(t);
+          own_start = start == t;
+          phase_old = own_start ? {previous.phase, 8'h00} : mix_run_phase[t];
+          residue_old = own_start ? 0 : mix_run_residue[t];
+          phase_new = {fresh.phase, 8'h00};
+          residue_new = 0;
+        end
+        if (t < w) begin
+          setting = previous;
+          phase = phase_old;
+          nco_advance(previous, phase_old, residue_old);
+          nco_advance(fresh, phase_new, residue_new);
+        end else if (own_start && (start >= load + MIX_FRESH || start >= w)) begin
+          setting = fresh;
+          phase = phase_new;
+          nco_advance(fresh, phase_new, residue_new);
+        end else begin
+          setting = fresh;
+          phase = phase_old;
+          nco_advance(fresh, phase_old, residue_old);
+        end
+        for (int sample = 0; sample < 4; sample++)
+          hypothesis[t - first][sample] = nco_weigh(res_y[1][t - delay_at[1][t]][sample], setting, phase, sample);
+      end
+
+      // output words of the window
+      fits = 1'b1;
+      for (int t = first; t <= last + 3 && fits; t++) begin
+        for (int sample = 0; sample < 4; sample++) begin
+          sum = merged_sum[t][sample];
+          for (int tap = 0; tap < 11; tap++) begin
+            distance = 4 * t + sample - tap;
+            if (distance >= 4 * first && distance <= 4 * last + 3)
+              sum += (longint'(tap == 5 ? 32768 : 0) - longint'(XOVER_TAPS[tap])) *
+                     longint'(hypothesis[distance / 4 - first][distance % 4] - cross_b[distance / 4][distance % 4]);
+          end
+          data[12 * sample +: 12] = 12'(saturate((sum + 65536) >>> 17, 12));
+        end
+        if (port_valid[t + latency] === 1'b1 && port_data[t + latency] !== data)
+          fits = 1'b0;
+      end
+      if (fits && found < 0)
+        found = w;
+      fitting += fits;
+    end
+  endtask
+
+  // W at the pins against the rule and its bound, one line per trial.
+  task automatic check_switch(input int load, input logic [15:0] settings_old [0:LAST_CONFIG],
+                              input logic [15:0] settings_new [0:LAST_CONFIG]);
+    nco_setting_t previous;
+    nco_setting_t fresh;
+    int found;
+    int fitting;
+    int expected;
+    int first_word;
+    int late;
+    previous = setting_of(settings_old);
+    fresh = setting_of(settings_new);
+    expected = rule_switch_word(load);
+    first_word = load - 40;
+    if (cross_valid_b[expected])
+      first_word = run_start_of(expected);
+    find_switch_word(load, expected, previous, fresh, found, fitting);
+    $display("NOTE %s: load offset %0d, g - L %0d, W - L %0d (rule %0d), %0d switch words fit", trial_label, load - first_word,
+             first_word - load, found - load, expected - load, fitting);
+    if (found < 0 || found > expected + 8) begin
+      fail($sformatf("%s: no switch word near the load of cycle %0d explains the pins", trial_label, load));
+      return;
+    end
+    if (found != expected)
+      fail($sformatf("%s: band B takes the new setting from cycle %0d, the rule gives %0d (load on cycle %0d)", trial_label,
+                     found, expected, load));
+    late = 0;
+    for (int t = load + MIX_SWAP; t < found; t++)
+      late += cross_valid_b[t];
+    if (found < load + MIX_FRESH || (found > load + MIX_SWAP + 2 && late > 0))
+      fail($sformatf("%s: W - L = %0d is outside the bound", trial_label, found - load));
+  endtask
+
+  // ONE LOAD ON A PLANNED EDGE
+  // A load `target` cycles before band B's first word after a gap (negative: after it). The gap comes from a
+  // band B reset, or with `core_gap` from a core reset with band B held through it.
+  task automatic offset_trial(input int target, input int set, input bit core_gap, input int release_point,
+                              inout int shift);
+    int word;
+    int start;
+    int first_word;
+    int best;
+    int load;
+    int wanted;
+    longint capture;
+    logic [15:0] settings_old [0:LAST_CONFIG];
+    logic [15:0] settings_new [0:LAST_CONFIG];
+    if (cycle > MAX_EDGES - TRIAL_EDGES) begin
+      fail($sformatf("%s: no room left in the model's cycle arrays", trial_label));
+      return;
+    end
+    if (!band_reset_held[1]) begin
+      band_reset_assert(1);
+      wait_cycles(20);
+    end
+
+    // release point, and with a core reset its own load
+    wanted = release_shift(target, release_point);
+    if (wanted < 0) begin
+      fail($sformatf("%s: no release point gives a load %0d cycles before band B's first word", trial_label, target));
+      return;
+    end
+    if (wanted != shift || core_gap)
+      ring_write(REG_TB_RELEASE, 16'(release_point + wanted));
+    if (core_gap) begin
+      core_reset_assert();
+      wait_cycles(20);
+      @(negedge core_clk);
+      core_reset_release();
+      wait_cycles(10);
+    end else if (wanted != shift) begin
+      apply_config(1'b0);
+    end
+    shift = wanted;
+
+    // the new setting waits in the ring while band B is held
+    settings_old = core_cfg;
+    write_nco_set(set);
+    settings_new = ring_regs;
+
+    // Band B takes the first marked word six or more words on, as band_reset_release_at_edge chooses it,
+    // and starts on the release point after it.
+    // A start too soon for the ring waits for the next marker.
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      word = int'(words_sent[1]) + 6;
+      while (!word_marked(1, word))
+        word++;
+      capture = rise_time(1, word);
+      start = release_after(capture + core_cycles_ps(capture, ARM_CYCLES));
+      first_word = start + cfg_delay(1);
+      best = exact_load_edge(first_word, target, next_arrival() + 4, load);
+      if (best >= 0)
+        break;
+      wait_cycles(sync_period / 2);
+    end
+    if (best < 0) begin
+      fail($sformatf("%s: no ring edge puts a load %0d cycles before band B's first word on cycle %0d", trial_label, target,
+                     first_word));
+      return;
+    end
+
+    reload_edge = load;
+    fork
+      band_reset_release_at_edge(1, 3);
+      begin
+        write_at(best, REG_CONTROL, 16'h0001);
+        ring_idle(1);
+      end
+    join
+    wait_ack(1'b1, trial_label);
+    ring_write(REG_CONTROL, 16'h0000);
+    wait_ack(1'b0, trial_label);
+    while (cycle < (first_word > load ? first_word : load) + latency + SWITCH_AFTER + 8)
+      wait_cycles(1);
+    if (control_ring != best || start_edge[1] != start)
+      fail($sformatf("%s: CONTROL write on ring edge %0d and band B's start on cycle %0d, planned %0d and %0d", trial_label,
+                     control_ring, start_edge[1], best, start));
+    if (cross_valid_b[first_word - 1] || !cross_valid_b[first_word])
+      fail($sformatf("%s: model: band B's first word after the gap is not on cycle %0d", trial_label, first_word));
+    check_switch(load, settings_old, settings_new);
+  endtask
+
+  // RELEASE 4.0 HAZARD TESTS
+  task automatic test_nco_hazard(input bit grade = 1'b0, input bit strict = 1'b1);
+    int word;
+    longint capture;
+    int start;
+    int first_word;
+    int best;
+    int load;
+    int release_point;
+    int best_shift;
+    int best_distance;
+    int previous [12];
+    int fresh [12];
+    int rule [12];
+    int fits;
+    int choice;
+    string message;
+    logic [15:0] settings_old [0:LAST_CONFIG];
+    logic [15:0] settings_new [0:LAST_CONFIG];
+    release_point = grade ? GRADE_RELEASE : 50;
+    start_rates(grade);
+    band_reset_assert(1);
+    bring_up(30);
+    wait_running(600);
+    ring_write(REG_B_DELAY, 16'(DELAY_DEPTH));
+    write_nco_set(0);
+    apply_config(1'b1);
+    wait_cycles(200);
+    calibrate_loads(grade);
 
     foreach (HAZARD_TARGET[trial]) begin
       if (trial > 0) begin
         band_reset_assert(1);
         wait_cycles(20);
       end
-
-      // The ring edges keep their phase to the timebase, so the distances that a load can have from band B's
-      // first word depend on the release point alone. A later release point moves them.
       best_shift = 0;
       best_distance = -100;
       for (int shift = 0; shift <= 12; shift++) begin
         start = release_at(edge_time(cycle + 1000), release_point + shift);
         first_word = start + cfg_delay(1);
-        if (load_edge(first_word, HAZARD_TARGET[trial], load_offset, ring_phases, next_arrival(), load) >= 0 &&
+        if (load_edge(first_word, HAZARD_TARGET[trial], next_arrival(), load) >= 0 &&
             (first_word - load - HAZARD_TARGET[trial]) ** 2 < (best_distance - HAZARD_TARGET[trial]) ** 2) begin
           best_shift = shift;
           best_distance = first_word - load;
@@ -3777,28 +4217,26 @@ module loughrea_brc_tb;
 
       // the new settings wait in the ring while band B is held
       write_nco_set((trial + 1) % 2);
-      settings = core_cfg;
+      settings_old = core_cfg;
+      settings_new = ring_regs;
 
-      // Band B takes the first marked word six or more words on, as band_reset_release_at_edge chooses it,
-      // and starts on the release point after it.
       word = int'(words_sent[1]) + 6;
       while (!word_marked(1, word))
         word++;
       capture = rise_time(1, word);
       start = release_after(capture + core_cycles_ps(capture, ARM_CYCLES));
       first_word = start + cfg_delay(1);
-      best = load_edge(first_word, HAZARD_TARGET[trial], load_offset, ring_phases, next_arrival() + 4, load);
+      best = load_edge(first_word, HAZARD_TARGET[trial], next_arrival() + 4, load);
       if (best < 0) begin
         fail($sformatf("no ring edge puts a load within %0d cycles before band B's first word on cycle %0d", HAZARD_WINDOW,
                        first_word));
         continue;
       end
 
-      // The model takes the new settings on the predicted load cycle. The six output cycles that band B's
-      // first three words reach are checked against the choices of weights instead.
       reload_edge = load;
-      for (int t = first_word; t < first_word + 6; t++)
-        skip_out[t + latency] = 1'b1;
+      if (!strict)
+        for (int t = first_word; t < first_word + 6; t++)
+          skip_out[t + latency] = 1'b1;
       fork
         band_reset_release_at_edge(1, 3);
         begin
@@ -3809,7 +4247,7 @@ module loughrea_brc_tb;
       wait_ack(1'b1, "load before band B's first word");
       ring_write(REG_CONTROL, 16'h0000);
       wait_ack(1'b0, "load before band B's first word");
-      while (cycle < first_word + latency + 8)
+      while (cycle < first_word + latency + SWITCH_AFTER + 8)
         wait_cycles(1);
       if (control_ring != best || start_edge[1] != start)
         fail($sformatf("CONTROL write on ring edge %0d and band B's start on cycle %0d, planned %0d and %0d", control_ring,
@@ -3818,7 +4256,8 @@ module loughrea_brc_tb;
         fail($sformatf("model: band B's first word after the gap is not on cycle %0d", first_word));
 
       // the choices of previous and new weights
-      previous_weights(first_word, settings, previous, fresh);
+      run_weights(first_word, setting_of(settings_old), previous);
+      run_weights(first_word, setting_of(settings_new), fresh);
       fits = fit_weights(first_word, previous, fresh, choice);
       if (fits > 0)
         $display("NOTE TB_RELEASE %0d, load %0d cycles before band B's first word: %0d of 4096 choices fit, the first with the previous weights on samples %b",
@@ -3838,7 +4277,214 @@ module loughrea_brc_tb;
         if (port_valid[t + latency] !== 1'b1 || port_marker[t + latency] !== cross_marker[t])
           fail($sformatf("output of cycle %0d: valid %b marker %b, expected 1 %b", t, port_valid[t + latency],
                          port_marker[t + latency], cross_marker[t]));
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      check_switch(load, settings_old, settings_new);
       wait_cycles(200);
+    end
+  endtask
+
+  // EVERY LOAD OFFSET
+  // Loads from 30 cycles before to 5 after band B's first word after a gap, one trial each, ordered by the
+  // release point that each needs. Some of the gaps come from a core reset.
+  task automatic test_nco_offsets(input bit grade, input int delay_b);
+    int release_point;
+    int shift;
+    int targets [$];
+    int shifts [$];
+    int order [$];
+    int trial;
+    if (delay_b > DELAY_DEPTH) begin
+      fail($sformatf("DELAY_B %0d is beyond this product's delay", delay_b));
+      return;
+    end
+    release_point = grade ? GRADE_RELEASE : 50;
+    load_test_start(grade, delay_b, 0);
+    for (int target = 30; target >= -5; target--) begin
+      targets.push_back(target);
+      shifts.push_back(release_shift(target, release_point));
+    end
+    for (int wanted = -1; wanted <= 13; wanted++)
+      foreach (targets[index])
+        if (shifts[index] == wanted)
+          order.push_back(index);
+    shift = -1;
+    trial = 0;
+    foreach (order[index]) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      offset_trial(targets[order[index]], (trial + 1) % NCO_SETS, targets[order[index]] % 9 == 4, release_point, shift);
+      trial++;
+    end
+  endtask
+
+  // LOAD WITH BAND B'S RESET RELEASE
+  // The load comes on the core cycle in which rst_b_n rises, with DELAY_B at 0 and at the full delay.
+  task automatic band_reset_release_at(input int band, input longint when);
+    longint word;
+    word = words_sent[band];
+    while (rise_time(band, word) <= when)
+      word++;
+    if (rise_time(band, word) - when < 300 || when - rise_time(band, word - 1) < 300)
+      when += 400;
+    while (rise_time(band, word) <= when)
+      word++;
+    #(when - $time);
+    if (band == 0)
+      rst_a_n = 1'b1;
+    else
+      rst_b_n = 1'b1;
+    band_reset_held[band] = 1'b0;
+    note($sformatf("band %0d reset released before word %0d", band, word));
+    min_word[band] = word + 2;
+    window_low[band] = 0;
+    window_high[band] = 0;
+    if (!core_ready_pending[band]) begin
+      ready_time[band] = 0;
+      band_state[band] = BAND_WAIT;
+    end
+    if (stop_edge[band] > edge_at_or_after($time))
+      stop_edge[band] = edge_at_or_after($time);
+  endtask
+
+  task automatic test_nco_release_load(input bit grade);
+    int best;
+    int load;
+    logic [15:0] settings_old [0:LAST_CONFIG];
+    logic [15:0] settings_new [0:LAST_CONFIG];
+    load_test_start(grade, 0, 0);
+    for (int trial = 0; trial < 4; trial++) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      band_reset_assert(1);
+      wait_cycles(20);
+      ring_write(REG_B_DELAY, (trial < 2) ? 16'd0 : 16'(DELAY_DEPTH));
+      apply_config(1'b1);
+      wait_cycles(DELAY_DEPTH + 40);
+      settings_old = core_cfg;
+      write_nco_set(trial % 2 == 0 ? 2 : 3);
+      settings_new = ring_regs;
+      best = next_arrival() + 4 + trial % ring_phases;
+      load = edge_load(best);
+      reload_edge = load;
+      fork
+        band_reset_release_at(1, edge_time(load) + core_cycles_ps(edge_time(load), 1) / 2);
+        begin
+          write_at(best, REG_CONTROL, 16'h0001);
+          ring_idle(1);
+        end
+      join
+      wait_ack(1'b1, trial_label);
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, trial_label);
+      wait_running(400);
+      while (band_state[1] != BAND_RUNNING || cycle < start_edge[1] + cfg_delay(1) + latency + 20)
+        wait_cycles(1);
+      if (control_ring != best)
+        fail($sformatf("%s: CONTROL write on ring edge %0d, planned %0d", trial_label, control_ring, best));
+      check_switch(load, settings_old, settings_new);
+    end
+  endtask
+
+  // TWO LOADS CLOSE TOGETHER
+  // The core's load on the third cycle after a core reset and a request 1, 3 and 12 cycles later. The second
+  // takes the place of the first, so band B switches once from the copy's reset values. Band B is held through
+  // the reset and starts a few cycles after the request.
+  task automatic test_nco_double_load(input bit grade);
+    int distance [3] = '{1, 3, 12};
+    int best;
+    int load;
+    int first;
+    int word;
+    int start;
+    int first_word;
+    longint capture;
+    logic [15:0] settings_old [0:LAST_CONFIG];
+    logic [15:0] settings_new [0:LAST_CONFIG];
+    load_test_start(grade, 0, 0);
+    foreach (distance[trial]) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      band_reset_assert(1);
+      wait_cycles(20);
+      write_nco_set(trial + 1);
+      settings_new = ring_regs;
+      for (int address = 0; address <= LAST_CONFIG; address++)
+        settings_old[address] = reset_value(12'(address));
+
+      // core reset released so that its load comes `distance` cycles before the request's
+      core_reset_assert();
+      best = next_arrival() + 8 + trial % ring_phases;
+      load = edge_load(best);
+      first = load - distance[trial] - 2;
+      fork
+        begin
+          #(edge_time(first) - 300 - $time);
+          core_reset_release();
+        end
+        begin
+          write_at(best, REG_CONTROL, 16'h0001);
+          ring_idle(1);
+        end
+      join
+      reload_at[load] = 1'b1;
+      if (reload_edge != load - distance[trial])
+        fail($sformatf("%s: core load on cycle %0d, planned %0d", trial_label, reload_edge, load - distance[trial]));
+      wait_ack(1'b1, trial_label);
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, trial_label);
+
+      // band B's first word a few cycles after the request
+      word = int'(words_sent[1]) + 6;
+      while (!word_marked(1, word))
+        word++;
+      capture = rise_time(1, word);
+      start = release_after(capture + core_cycles_ps(capture, ARM_CYCLES));
+      first_word = start + cfg_delay(1);
+      band_reset_release_at_edge(1, 3);
+      while (cycle < first_word + latency + SWITCH_AFTER + 8)
+        wait_cycles(1);
+      check_switch(load, settings_old, settings_new);
+      for (int t = load - distance[trial] + 1; t < load; t++)
+        if (cross_valid_b[t])
+          fail($sformatf("%s: band B word on cycle %0d between the two loads", trial_label, t));
+    end
+  endtask
+
+  // LOADS WHILE BAND B RUNS
+  // No gap: band B switches at L + 15 with its phase running on. With `with_delay` the same loads also
+  // change DELAY_B, between 0 and the full delay, so the words at the delay's output jump but stay valid.
+  task automatic test_nco_running(input bit grade, input bit with_delay);
+    int best;
+    int load;
+    int delay_b;
+    logic [15:0] settings_old [0:LAST_CONFIG];
+    logic [15:0] settings_new [0:LAST_CONFIG];
+    load_test_start(grade, 0, 0);
+    band_reset_release_at_edge(1, 3);
+    wait_cycles(400 + DELAY_DEPTH);
+    for (int trial = 0; trial < 8; trial++) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      settings_old = core_cfg;
+      write_nco_set((trial + 1) % NCO_SETS);
+      delay_b = cfg_delay(1);
+      if (with_delay) begin
+        delay_b = (trial % 3 == 0) ? DELAY_DEPTH : (trial % 3 == 1) ? DELAY_DEPTH / 2 : 0;
+        ring_write(REG_B_DELAY, 16'(delay_b));
+      end
+      settings_new = ring_regs;
+      best = next_arrival() + 4 + trial % ring_phases;
+      load = edge_load(best);
+      reload_edge = load;
+      write_at(best, REG_CONTROL, 16'h0001);
+      ring_idle(1);
+      wait_ack(1'b1, trial_label);
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, trial_label);
+      while (cycle < load + latency + SWITCH_AFTER + 8)
+        wait_cycles(1);
+      if (control_ring != best)
+        fail($sformatf("%s: CONTROL write on ring edge %0d, planned %0d", trial_label, control_ring, best));
+      if (!cross_valid_b[load + MIX_SWAP])
+        fail($sformatf("%s: band B has no word on cycle %0d", trial_label, load + MIX_SWAP));
+      check_switch(load, settings_old, settings_new);
+      wait_cycles(40 + trial * 7);
     end
   endtask
 
@@ -3863,8 +4509,13 @@ module loughrea_brc_tb;
     nco_words = 0;
     nco_start = '0;
     nco_misses = 0;
-    for (int edge_index = 0; edge_index < MAX_EDGES; edge_index++)
+    for (int edge_index = 0; edge_index < MAX_EDGES; edge_index++) begin
       skip_out[edge_index] = 1'b0;
+      reload_at[edge_index] = 1'b0;
+      load_at[edge_index] = 1'b0;
+      core_reset_at[edge_index] = 1'b0;
+    end
+    mix_reset();
     for (int band = 0; band < 2; band++) begin
       band_state[band] = BAND_HELD;
       band_reset_held[band] = 1'b1;
@@ -3913,8 +4564,6 @@ module loughrea_brc_tb;
   end
 
   // MAIN
-  string test_list [$];
-  int list_start;
 
   initial begin
     longint num;
@@ -4014,7 +4663,8 @@ module loughrea_brc_tb;
     band_reset_held[1] = 1'b0;
     repeat (3) @(posedge ring_clk);
 
-    foreach (test_list[index])
+    foreach (test_list[index]) begin
+      test_index = index;
       case (test_list[index])
         "workload": test_workload();
         "ring": test_ring();
@@ -4052,8 +4702,23 @@ module loughrea_brc_tb;
         "resets_deep": test_resets(DELAY_DEPTH, "resets_deep_");
         "grade_deep": test_grade(16'h00FF, GRADE_DEEP_WINDOW, "grade_deep", DELAY_DEPTH - 28,
                                  $sformatf("tests/cases/out_grade_d%0d.hex", DELAY_DEPTH));
+        "nco_offsets": test_nco_offsets(1'b0, 0);
+        "nco_offsets_at_grade": test_nco_offsets(1'b1, 0);
+        "nco_offsets_d64": test_nco_offsets(1'b0, 64);
+        "nco_offsets_d64_at_grade": test_nco_offsets(1'b1, 64);
+        "nco_offsets_d128": test_nco_offsets(1'b0, 128);
+        "nco_offsets_d128_at_grade": test_nco_offsets(1'b1, 128);
+        "nco_release_load": test_nco_release_load(1'b0);
+        "nco_release_load_at_grade": test_nco_release_load(1'b1);
+        "nco_double_load": test_nco_double_load(1'b0);
+        "nco_double_load_at_grade": test_nco_double_load(1'b1);
+        "nco_running": test_nco_running(1'b0, 1'b0);
+        "nco_running_at_grade": test_nco_running(1'b1, 1'b0);
+        "nco_delay_load": test_nco_running(1'b0, 1'b1);
+        "nco_delay_load_at_grade": test_nco_running(1'b1, 1'b1);
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
+    end
 
     $display("NOTE %s: %0d core cycles, %0d valid words compared, %0d errors", test_name, cycle, compared_count, error_count);
     $display("FIGURE cycles %0d", cycle);
