@@ -14,6 +14,7 @@ SIGNOFF_DIR  ?= /opt/signoff
 SYNTH_SCRIPT   = tools/synth.tcl
 EQ_JOB_RTL     = tools/eqcheck/rtl.yaml.in
 EQ_JOB_NETLIST = tools/eqcheck/netlist.yaml.in
+EQ_JOB_UNIT    = tools/eqcheck/unit.yaml.in
 EQ_STRIP_PORTS = tools/eqcheck/strip_ports.py
 EQ_EXPORT      = tools/eqcheck/export_netlist.tcl
 
@@ -126,6 +127,41 @@ define run_equiv_netlist
 	@python3 $(EQ_STRIP_PORTS) $(2) $(1)/in/netlist.v scan_out
 	@echo free > $(1)/golden_x
 	$(call run_job,$(1),$(EQ_JOB_NETLIST))
+endef
+
+# One unit of this tree, synthesized on its own at the parameters given, against the reference of the same
+# unit written from a release's RTL, with the inner stages of its synthesis as hints. Every input named clk
+# or with a one-letter prefix (rclk, wclk, cclk) is a clock. The control rule stays on where the unit has
+# one clock only. The job folder's result file gets one line, and PASS only when the checker exits with 0.
+# $(1): job folder, $(2): module, $(3): parameters (NAME=VALUE), $(4): sources of this tree, $(5): sources
+# of the release
+define run_equiv_unit
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@echo "equivalence: unit $(strip $(2) $(3)) against the release, in $(1)"
+	@/usr/bin/time -f %e -o $(1)/synth.seconds \
+	  $(SYNTH_TOOL) --top $(2) $(addprefix -G ,$(3)) $(addprefix -I ,$(sort $(dir $(4)))) --ignore-assertions \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --registers keep --same-polarity --hierarchical --across \
+	  --threads $(SIDE_THREADS) --stages $(1)/in/stages -o $(1)/in/netlist.v $(4) > $(1)/synth.log 2>&1 \
+	  || { echo "$(strip $(2) $(3)): FAIL, synthesis of this tree's unit stopped" > $(1)/result; tail -5 $(1)/synth.log; exit 1; }
+	@$(SYNTH_TOOL) ref --top $(2) $(addprefix -G ,$(3)) $(addprefix -I ,$(sort $(dir $(5)))) --ignore-assertions \
+	  $(addprefix --lib ,$(SYNTH_LIBS)) --findings $(1)/reference.findings -o $(1)/in/reference.v $(5) \
+	  > $(1)/reference.log 2>&1 \
+	  || { echo "$(strip $(2) $(3)): FAIL, no reference of the release's unit" > $(1)/result; tail -5 $(1)/reference.log; exit 1; }
+	@sed -nE 's/^ *input ([a-z]?clk);$$/\1/p' $(1)/in/reference.v | paste -sd, - > $(1)/clocks
+	@test -s $(1)/clocks || { echo "$(strip $(2) $(3)): FAIL, no clock input" > $(1)/result; exit 1; }
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/reference.findings; \
+	  then echo dont_care; else echo free; fi > $(1)/golden_x
+	@sed -e "s|@UNIT@|$(2)|g" -e "s|@LIBS@|$(eq_libs)|" -e 's|,]|]|' \
+	  -e "s|@CLOCKS@|$$(cat $(1)/clocks)|" -e "s|@CONTROL_RULE@|$$(grep -q , $(1)/clocks && echo off || echo on)|" \
+	  -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(SIDE_THREADS)|" \
+	  -e "s|@GOLDEN_X@|$$(cat $(1)/golden_x)|" $(EQ_JOB_UNIT) > $(1)/job.yaml
+	@cd $$(readlink -f $(1)) && /usr/bin/time -f %e -o proof.seconds $(EQ_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; verdict=$$(sed -nE 's/.*Verdict: ([A-Z -]*[A-Z]).*/\1/p' run.log | tail -1); \
+	  point=$$(sed -nE 's/.*Found difference for PO: ([^ ]+).*/ at \1/p' run.log | head -1); \
+	  if [ $$status -eq 0 ]; then outcome=PASS; else outcome=FAIL; fi; \
+	  echo "$(strip $(2) $(3)): $$outcome, $${verdict:-no verdict}$$point (exit $$status)," \
+	    "synthesis $$(cat synth.seconds) s, proof $$(tail -1 proof.seconds) s" > result; \
+	  cat result; exit $$status
 endef
 
 # Netlist of a layout database, for the equivalence check
