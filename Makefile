@@ -164,6 +164,71 @@ merge-proof: $(SYNTH_NETLIST) $(CHECK_LIBS)
 	sed -E 's/u_delay_([ab])\.u_ram\./u_delay_\1.g_ram.u_ram./g' $(MERGE_DIR)/golden/synth/$(TOP).v > $(MERGE_DIR)/golden.v
 	$(call run_equiv_netlist,$(MERGE_DIR)/equiv,$(SYNTH_NETLIST),$(MERGE_DIR)/golden.v)
 
+# UNIT PROOF
+# Release 4.1 changes only the upper-band mixer, its instance and the tops' ID values. Every other unit must
+# equal release 4.0's at the parameters of its instances in the derivative, so each is synthesized from this
+# tree on its own and proved against the release's RTL of the same unit, in a job of its own. The mixer and
+# the tops are read on neither side. brc_ram_64x64 has no instance in the derivative and is proved as it
+# stands. brc_ring takes release 4.0's ID value (16'h5B80) on both sides, because only the top's value
+# changes. A release module missing from the list, a job without a result or a checker exit other than 0
+# fails the target.
+UNIT_RELEASE   = e1bc913
+UNIT_PROOF_DIR = $(BUILD)/unit_proof
+UNIT_SKIP      = brc_mix loughrea_brc loughrea_brc_d128
+UNIT_PROOF_UNITS = \
+  brc_cfg_cross:DELAY_BITS=8 brc_clock_gate brc_delay:DEPTH=128 brc_delay_ram_128x64 brc_ebuf brc_farrow \
+  brc_merge brc_phase brc_ram_128x64 brc_ram_32x46 brc_ram_64x64 brc_resampler brc_reset_sync \
+  brc_ring:DELAY_BITS=8,ID_VALUE=23424 brc_rx brc_snapshot \
+  brc_sync:WIDTH=1 brc_sync:WIDTH=6 brc_sync:WIDTH=11 brc_sync:WIDTH=246 \
+  brc_timebase brc_window brc_xover:TAPS=11,COMPLEMENT=0 brc_xover:TAPS=11,COMPLEMENT=1
+
+comma := ,
+unit_job    = $(subst :,.,$(subst =,,$(subst $(comma),.,$(1))))
+unit_module = $(firstword $(subst :, ,$(1)))
+unit_params = $(subst $(comma), ,$(word 2,$(subst :, ,$(1))))
+
+# Only the files that the release has are read from this tree, so that new files of the mixer stay out.
+UNIT_SKIP_FILES    = $(addprefix %/,$(addsuffix .sv,$(UNIT_SKIP)))
+UNIT_RELEASE_SRC   = $(UNIT_PROOF_DIR)/release
+UNIT_RELEASE_FILES = $(filter-out $(UNIT_SKIP_FILES),$(addprefix $(UNIT_RELEASE_SRC)/, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(UNIT_RELEASE_SRC)/design_d128.json"))["files"]))' 2>/dev/null)))
+UNIT_FILES         = $(filter $(addprefix %/,$(notdir $(UNIT_RELEASE_FILES))),$(RTL_FILES))
+UNIT_PROOF_JOBS    = $(foreach unit,$(UNIT_PROOF_UNITS),unit-proof.$(call unit_job,$(unit)))
+
+.PHONY: unit-proof unit-proof-summary $(UNIT_PROOF_JOBS)
+
+unit-proof: $(CHECK_LIBS)
+	@test -n "$(D128)" || { echo "unit proof: the derivative's build only"; exit 1; }
+	@rm -rf $(UNIT_PROOF_DIR) && mkdir -p $(UNIT_RELEASE_SRC)
+	git archive $(UNIT_RELEASE) rtl design_d128.json | tar -x -C $(UNIT_RELEASE_SRC)
+	@$(MAKE) -k --no-print-directory $(UNIT_PROOF_JOBS) || true
+	@$(MAKE) --no-print-directory unit-proof-summary
+
+define unit_proof_rule
+unit-proof.$(call unit_job,$(1)):
+	$$(call run_equiv_unit,$(UNIT_PROOF_DIR)/$(call unit_job,$(1)),$(call unit_module,$(1)),$(call unit_params,$(1)),$$(UNIT_FILES),$$(UNIT_RELEASE_FILES))
+endef
+$(foreach unit,$(UNIT_PROOF_UNITS),$(eval $(call unit_proof_rule,$(unit))))
+
+# Every module that the release's sources declare must be in the list, or be one of those left out.
+unit-proof-summary:
+	@echo "UNIT PROOF against $(UNIT_RELEASE)"; pass=0; fail=0; \
+	for job in $(patsubst unit-proof.%,%,$(UNIT_PROOF_JOBS)); do \
+	  result=$$(cat $(UNIT_PROOF_DIR)/$$job/result 2>/dev/null || echo "$$job: FAIL, no result"); \
+	  echo "  $$result"; \
+	  case "$$result" in *": PASS,"*) pass=$$((pass + 1));; *) fail=$$((fail + 1));; esac; \
+	done; \
+	for module in $$(sed -nE 's/^module +([A-Za-z0-9_]+).*/\1/p' $(UNIT_RELEASE_FILES) /dev/null); do \
+	  case " $(foreach unit,$(UNIT_PROOF_UNITS),$(call unit_module,$(unit))) " in \
+	    *" $$module "*) ;; \
+	    *) echo "  $$module: FAIL, declared in the release but not in the unit list"; fail=$$((fail + 1));; \
+	  esac; \
+	done; \
+	test -n "$(UNIT_RELEASE_FILES)" || { echo "  no sources of the release"; fail=$$((fail + 1)); }; \
+	if [ $$fail -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "UNIT PROOF $$verdict: $$pass of $$((pass + fail)) units proved, $$fail failed"; \
+	test $$fail -eq 0
+
 # SCAN SHIFT
 scan-sim: $(PNR_DIR)/6_final.gds
 	$(call run_scan_sim,$(PNR_DIR)/6_final.v,$(SCAN_CHAINS),$(BUILD)/scan_sim)
@@ -195,11 +260,12 @@ signoff: finish views
 # The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
 # faults too, figures within the record's tolerance), the own checks and the worst paths. The sign-off
 # command writes a new record only in a run of its own (make record), which is committed after the release.
-# The derivative's release also proves the trunk at the block's parameters against release 3.2 again.
+# The derivative's release also proves each of its units, the upper-band mixer and the tops aside, equal to
+# release 4.0's (make unit-proof).
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) worst-paths
-	$(if $(D128),$(MAKE) TOP=loughrea_brc BUILD=build merge-proof)
+	$(if $(D128),$(MAKE) unit-proof)
 
 record: finish views
 	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
