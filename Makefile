@@ -451,7 +451,7 @@ $(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
 # holds that to release 1.1's.
 VIEW_TEXTS = $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS)) $(if $(D128),$(TOP).lef)
 
-VIEW_COMMIT_DIR = $(if $(D128),views/$(TOP),views)
+VIEW_COMMIT_DIR = $(if $(D128),views/release_4_1,views)
 views-commit: views
 	@mkdir -p $(VIEW_COMMIT_DIR)
 	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/$(VIEW_COMMIT_DIR)/
@@ -466,20 +466,22 @@ views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timi
 	  echo "views: the files above name the router"; exit 1; fi
 	@ls -l $(VIEW_DIR)
 
-# The Liberty models of this build against release 3.2's (at its commit), port by port and arc by arc. The
-# integration notes list the differences.
-LIBERTY_RELEASE = e7b3664
+# The Liberty models of this build against the release before it (at its commit), port by port and arc by
+# arc: the derivative's against release 4.0's, the block's against release 3.2's. The integration notes list
+# the differences.
+LIBERTY_RELEASE = $(if $(D128),e1bc913,e7b3664)
+LIBERTY_PATH    = $(if $(D128),views/loughrea_brc_d128/loughrea_brc_d128,views/write_hold/loughrea_brc)
+LIBERTY_NAME    = $(if $(D128),release_4_0,release_3_2)
 LIBERTY_OUT     = $(BUILD)/liberty_compare
 liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
 	@mkdir -p $(LIBERTY_OUT)
 	@for corner in SS FF; do \
-	  git show $(LIBERTY_RELEASE):views/write_hold/loughrea_brc.$$corner.lib > $(LIBERTY_OUT)/release_3_2.$$corner.lib || exit 1; \
-	  python3 scripts/compare_liberty.py $(LIBERTY_OUT)/release_3_2.$$corner.lib $(VIEW_DIR)/$(TOP).$$corner.lib \
+	  git show $(LIBERTY_RELEASE):$(LIBERTY_PATH).$$corner.lib > $(LIBERTY_OUT)/$(LIBERTY_NAME).$$corner.lib || exit 1; \
+	  python3 scripts/compare_liberty.py $(LIBERTY_OUT)/$(LIBERTY_NAME).$$corner.lib $(VIEW_DIR)/$(TOP).$$corner.lib \
 	    > $(LIBERTY_OUT)/$$corner.txt || exit 1; tail -1 $(LIBERTY_OUT)/$$corner.txt; done
 
-# The strict form of the mixer's load-window test, a listed miss (tb/pending): a load 3 or 12 cycles
-# before band B's first word after a gap gives that word and the next two weights that mix the previous and
-# the new settings, where the interface note had said that each takes one or the other.
+# The strict form of the mixer's load-window test: loads 20, 12 and 3 cycles before band B's first word
+# after a gap, every word compared with the model. It failed on every release before 4.1.
 nco-hazard-strict:
 	BUILD_DIR=$(abspath $(BUILD)/nco_hazard_strict) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=nco_hazard,nco_hazard_at_grade

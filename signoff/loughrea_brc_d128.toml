@@ -203,32 +203,33 @@ figure = "power_mw"
 max = 112.0
 
 # HAND-OFF VIEWS
-# The committed views equal the ones that make views writes from the final layout. The derivative's abstract
-# must also equal release 1.1's abstract of the block, cell name aside (make abstract-check).
+# The committed views (release 4.1's, in their own folder beside release 4.0's) equal the ones that make views
+# writes from the final layout. The derivative's abstract must also equal release 1.1's abstract of the
+# block, cell name aside (make abstract-check).
 [[rebuilt]]
-committed = "views/loughrea_brc_d128/loughrea_brc_d128.lef"
+committed = "views/release_4_1/loughrea_brc_d128.lef"
 built = "build/d128/views/loughrea_brc_d128.lef"
 
 [[rebuilt]]
-committed = "views/loughrea_brc_d128/loughrea_brc_d128.SS.lib"
+committed = "views/release_4_1/loughrea_brc_d128.SS.lib"
 built = "build/d128/views/loughrea_brc_d128.SS.lib"
 
 [[rebuilt]]
-committed = "views/loughrea_brc_d128/loughrea_brc_d128.FF.lib"
+committed = "views/release_4_1/loughrea_brc_d128.FF.lib"
 built = "build/d128/views/loughrea_brc_d128.FF.lib"
 
 [[rebuilt]]
-committed = "views/loughrea_brc_d128/loughrea_brc_d128.func.SS.sdc"
+committed = "views/release_4_1/loughrea_brc_d128.func.SS.sdc"
 built = "build/d128/views/loughrea_brc_d128.func.SS.sdc"
 
 [[rebuilt]]
-committed = "views/loughrea_brc_d128/loughrea_brc_d128.func.FF.sdc"
+committed = "views/release_4_1/loughrea_brc_d128.func.FF.sdc"
 built = "build/d128/views/loughrea_brc_d128.func.FF.sdc"
 
 [[rebuilt]]
-committed = "views/loughrea_brc_d128/loughrea_brc_d128.shift.SS.sdc"
+committed = "views/release_4_1/loughrea_brc_d128.shift.SS.sdc"
 built = "build/d128/views/loughrea_brc_d128.shift.SS.sdc"
 
 [[rebuilt]]
-committed = "views/loughrea_brc_d128/loughrea_brc_d128.shift.FF.sdc"
+committed = "views/release_4_1/loughrea_brc_d128.shift.FF.sdc"
 built = "build/d128/views/loughrea_brc_d128.shift.FF.sdc"
