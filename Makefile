@@ -34,7 +34,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: nco-hazard-strict merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: nco-hazard-strict nco-load-tests nco-reset-merge phase-mod-load phase-start-load unit-mutants merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -331,7 +331,7 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit bench-mutants $(if $(D128),abstract-check)
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit bench-mutants nco-load-tests $(if $(D128),abstract-check)
 
 # Mutants of the logic added since release 3.1, each a patch that a named bench run must catch: release 3.2's
 # write hold (tests/faults/write_hold_*.patch) in both products, and the derivative's depth, clamp, field
@@ -339,9 +339,33 @@ checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-c
 D128_MUTANT_RUN = +test=ring,write_hold,deep_delay
 MUTANT_RUN      = $(if $(D128),$(D128_MUTANT_RUN),+test=ring,write_hold)
 MUTANT_PATCHES  = $(sort $(wildcard tests/faults/write_hold_*.patch) $(if $(D128),$(wildcard tests/faults/d128_*.patch)))
+
+# Release 4.1's mixer mutants (tests/faults/mix_*.patch), in both products: the offset sweep catches most,
+# and each of the others is named here with the run that reaches its case. The reset values of the restart
+# bank serve only a case that the top-level bench cannot bring about, so the mixer's unit bench catches that
+# mutant (make unit-mutants).
+MIX_MUTANT_RUNS   = mix_second_load_missed:nco_double_load mix_carry3_dropped:nco_restart_carry
+MIX_UNIT_PATCHES  = tests/faults/mix_reset_bank_kept.patch
+MIX_OWN_PATCHES   = $(foreach pair,$(MIX_MUTANT_RUNS),tests/faults/$(firstword $(subst :, ,$(pair))).patch) $(MIX_UNIT_PATCHES)
+MIX_SWEEP_PATCHES = $(filter-out $(MIX_OWN_PATCHES),$(sort $(wildcard tests/faults/mix_*.patch)))
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
+	BUILD_DIR=$(abspath $(BUILD)/bench_mutants_mix) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=nco_offsets $(MIX_SWEEP_PATCHES)
+	@for pair in $(MIX_MUTANT_RUNS); do patch=$${pair%%:*}; run=$${pair#*:}; \
+	  BUILD_DIR=$(abspath $(BUILD))/bench_mutants_$$patch DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	    JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=$$run tests/faults/$$patch.patch || exit 1; done
+	$(MAKE) unit-mutants
+
+# Each patch must make the mixer's unit bench fail on a patched copy of the RTL.
+unit-mutants:
+	@for patch in $(MIX_UNIT_PATCHES); do name=$$(basename $$patch .patch); work=$(abspath $(BUILD))/unit_mutants/$$name; \
+	  rm -rf $$work && mkdir -p $$work && cp -r $(RTL_DIR) $$work/rtl && patch -p1 -s -d $$work < $$patch || exit 1; \
+	  if FLOW_HOME=$(FLOW_HOME) RTL_DIR=$$work/rtl BUILD_DIR=$$work/run SIMULATE=$(abspath $(SIM_HOOK)) \
+	    $(UNIT_DIR)/run_backend.sh 1 > $$work/run.log 2>&1; then echo "$$name: passes"; exit 1; \
+	  elif grep -q "^FAIL brc_mix_tb" $$work/run.log; then echo "$$name: fails brc_mix_tb"; \
+	  else echo "$$name: ERROR, no brc_mix_tb failure"; cat $$work/run.log; exit 1; fi; done
 
 # The flow's extraction must equal the sign-off run's, date line aside.
 parasitics: $(SPEF_FINAL)
@@ -485,6 +509,33 @@ liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
 nco-hazard-strict:
 	BUILD_DIR=$(abspath $(BUILD)/nco_hazard_strict) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=nco_hazard,nco_hazard_at_grade
+
+# Release 4.1's load tests of the mixer, each word against the model, one run per group. They run here and
+# in CI rather than in the sign-off's bench, which holds at most twelve runs of 40 s together.
+NCO_LOAD_RUNS = nco_offsets nco_offsets_at_grade nco_offsets_d64 nco_offsets_d64_at_grade \
+  nco_release_load,nco_release_load_at_grade,nco_double_load,nco_double_load_at_grade \
+  nco_running,nco_running_at_grade,nco_delay_load,nco_delay_load_at_grade \
+  nco_restart_carry,nco_restart_carry_at_grade \
+  $(if $(D128),nco_offsets_d128 nco_offsets_d128_at_grade)
+nco-load-tests:
+	@status=0; for run in $(NCO_LOAD_RUNS); do \
+	  out=$$(BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
+
+# Listed misses (tb/pending). A request load that replaces the core's load before band B's first word: the
+# model puts that word a timebase period earlier than the RTL does. Loads that change a band's fields while
+# it runs or as it starts, which the interface note leaves to software.
+nco-reset-merge:
+	BUILD_DIR=$(abspath $(BUILD)/nco_reset_merge) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/bench_run.sh +test=nco_reset_merge,nco_reset_merge_at_grade
+
+phase-mod-load:
+	BUILD_DIR=$(abspath $(BUILD)/phase_mod_load) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/bench_run.sh +test=phase_mod_load,phase_mod_load_at_grade
+
+phase-start-load:
+	BUILD_DIR=$(abspath $(BUILD)/phase_start_load) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/bench_run.sh +test=phase_start_load,phase_start_load_at_grade
 
 # The derivative drops into the block's place on the chip: its abstract must equal release 1.1's abstract of
 # the block, cell name aside.

@@ -98,14 +98,7 @@
       "+test=rates",
       "+test=arm_near,offset",
       "+test=grade_delay,grade",
-      "+test=nco_load_window,nco_load_window_at_grade",
-      "+test=nco_hazard,nco_hazard_at_grade",
-      "+test=nco_offsets",
-      "+test=nco_offsets_at_grade",
-      "+test=nco_offsets_d64",
-      "+test=nco_offsets_d64_at_grade",
-      "+test=nco_release_load,nco_release_load_at_grade,nco_double_load,nco_double_load_at_grade",
-      "+test=nco_running,nco_running_at_grade,nco_delay_load,nco_delay_load_at_grade"
+      "+test=nco_load_window,nco_load_window_at_grade,nco_hazard,nco_hazard_at_grade"
     ]
   },
   "spec": "doc/interface.rst",

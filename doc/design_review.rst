@@ -463,3 +463,73 @@ The derivative's plan (delays up to 128 cycles on 128x64 register files, one RTL
      - low
      - ``make liberty-compare`` lists every arc that differs, and the integration notes tell the chip to time with the derivative's own models.
      - ``make liberty-compare`` on the derivative (run 37's views)
+
+Release 4.1: one setting per word in the re-mix
+-----------------------------------------------
+
+The fix's design (the plan's section Release 4.1 and the interface note's load rule) was reviewed before its layout by one reviewer who had no part in it and had only the specification, the plan, the interface note and release 4.0's RTL and routed database. The reviewer worked loads at every offset around a gap, back-to-back loads, core and band B resets, the write hold's window, a ``DELAY_B`` change, the scan and reset of the new flops and the timing and reach figures, and confirmed the switch word at every offset asked about (g - L from 15 to 30 gives W = g, 3 to 14 gives the fourth word, and a run from before L + 3 switches at L + 15). Eleven cases came back, and the RTL, the plan and the note were changed as each row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - F1
+     - The tag that selects a continuing word's setting depends on ``b_valid``, which reaches the mixer at 558.7 ps on run 40 from the delay RAM. Ahead of the 26-bit 3 x step adder of the phase offsets it leaves about -190 to -300 ps at SS, where the plan had +40 ps from the copy's timing alone.
+     - high
+     - The tag selects between finished offsets of both settings, with a second adder for the setting in use, and drives no adder's input.
+     - The layout's sign-off setup check at SS; ``scripts/mix_paths.tcl`` on the final layout (offset group)
+   * - F2
+     - A core reset, then a request 12 to 14 cycles after the core's own load: the swap comes at about c0 + 30, while band B's earliest first word can reach the mixer at about c0 + 28, and its first three words would read the bank in use before the reset (X after power-up) instead of the reset values.
+     - medium
+     - A core reset gives the setting in use, its restart phase and bank 0 (the bank in use after the reset) the fields' reset values, and the note says that such a pair switches from the reset values.
+     - ``tests/unit/brc_mix_tb.sv`` (two loads fill both banks, then a reset and runs without a load on the reset values), which catches mutant ``mix_reset_bank_kept`` (``make unit-mutants``). The top-level case, ``make nco-reset-merge``, is a listed miss: its model puts band B's first word a timebase period earlier than the RTL
+   * - F3
+     - The note's sentence that defined W gave W = L + 3 for a band with no gap (the rules give L + 15) and L + 4 for a run from L + 1, its bound failed for an idle band, and it left open which step advances P into the word at L + 15.
+     - medium
+     - W is defined by the rules, for each kind of run. No valid word from L + 17 on takes the previous setting, and P and Q advance after each word with that word's own step, K and M.
+     - ``+test=nco_offsets`` (g - L from -5 to 30, W - L equal to the rule's in every trial), ``+test=nco_running`` (W - L = 15), both products and rates
+   * - F4
+     - The phase accumulator reads ``START_FRAC`` two cycles after a band's start and ``START_INT`` two and three cycles after it. A load three cycles after the start that changes ``START_INT`` from 0 to 2 gives two fetches and two loads, the new base and the previous fraction, and the band runs on neither setting until it starts again.
+     - medium
+     - Listed, not changed, so that ``brc_phase`` stays release 4.0's: the note asks software to change a band's fields only while its capture reset holds it, and the strict test stays as a listed miss.
+     - ``make phase-start-load`` (loads from two cycles before to four after band B's start, both rates), a listed miss in ``tb/pending``
+   * - F5
+     - The note on releases before 4.1 left out a load while band B runs, which in release 4.0 mixes settings in the words of cycles L to L + 2, and in the second and third words of a run that starts one or two cycles before the load.
+     - medium
+     - The note now gives those words as undefined for releases before 4.1.
+     - None run: no test drives release 4.0's RTL with such a load
+   * - F6
+     - The plan did not say when the run-start flag is cleared. Left set from an earlier run, a load while band B runs would take the live copy at once, which is release 4.0's hazard.
+     - low
+     - ``cfg_load`` clears it, and a run that starts at age 3 to 14 sets it.
+     - ``+test=nco_running`` (a run that started long after the previous load, across a new load)
+   * - F7
+     - The plan put ``cfg_load`` one cycle after the copy changes, where it is high in L - 1, the copy's first cycle, and did not give the age count's encoding.
+     - low
+     - The plan gives the pulse at L - 1 and the count as 0 while idle and 1 to 15 from L to L + 14.
+     - ``+test=nco_offsets`` (every W at the rule's cycle); mutants ``mix_swap_early``, ``mix_late_word_early`` and ``mix_late_word_late``
+   * - F8
+     - In cycle L + 5 the slot pipeline needs the new gain while a running word needs the previous one, which one gain register cannot serve.
+     - low
+     - The slot pipeline reads the copy's gain directly, and the words read the tag-selected gain register and its one-cycle copy.
+     - Mutants ``mix_gain_stuck`` and ``mix_correction_early``, caught by ``+test=nco_offsets``
+   * - F9
+     - The bank-in-use pointer was not in the cost table and had no reset, so it would stay X in a four-state simulation.
+     - low
+     - Added with a core reset, and counted.
+     - ``make xcheck`` on the final netlist; the bench from power-up
+   * - F10
+     - The plan gave the advance registers a launch about 70 ps earlier than the copy's, where the clock arrivals differ by about 4 ps.
+     - low
+     - The plan gives the measured +46.6 ps of the existing loop path instead.
+     - The layout's sign-off setup check at SS
+   * - F11
+     - The plan put the mixer in the south half with eight islands near it, where 520 of its cells lie above y 70 um and more islands are within reach.
+     - low
+     - Corrected to 13 islands with 39 flops and 182 gates. The route does not change, because the fix needs about 300 flops against 120 in all 40 islands.
+     - None needed beyond run 40's DEF and spare list

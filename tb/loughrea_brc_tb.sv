@@ -738,6 +738,7 @@ module loughrea_brc_tb;
   bit reload_at [MAX_EDGES];          // a further load that the bench places to the cycle
   bit load_at [MAX_EDGES];            // a load reaches the delay's output on this cycle
   bit core_reset_at [MAX_EDGES];      // the core's copy holds its reset values
+  bit follow_loads;                   // a running band's step, M and K change at the load's cycle
 
   function automatic int cfg_delay(input int band);
     int value;
@@ -857,6 +858,16 @@ module loughrea_brc_tb;
       starts_a.push_back(edge_index);
       start_captures_a.push_back(start_capture[band]);
     end
+  endtask
+
+  task automatic take_rate_fields(input int band);
+    logic [11:0] base;
+    base = (band == 0) ? REG_A_STEP_INT : REG_B_STEP_INT;
+    step[band] = (longint'(core_cfg[base][2:0]) << 32) | (longint'(core_cfg[base + 1]) << 16) | longint'(core_cfg[base + 2]);
+    mod_m[band] = int'(core_cfg[base + 3][7:0]);
+    mod_k[band] = int'(core_cfg[base + 4][7:0]);
+    repeat_fraction[band] = fraction[band];
+    repeat_count[band] = 0;
   endtask
 
   task automatic resample(input int band, input int edge_index);
@@ -1155,6 +1166,10 @@ module loughrea_brc_tb;
         for (int address = 2; address <= LAST_CONFIG; address++)
           core_cfg[address] = ring_regs[address];
         load_at[cycle] = 1'b1;
+        if (follow_loads)
+          for (int band = 0; band < 2; band++)
+            if (band_state[band] == BAND_RUNNING)
+              take_rate_fields(band);
       end
       delay_at[0][cycle] = cfg_delay(0);
       delay_at[1][cycle] = cfg_delay(1);
@@ -4081,7 +4096,7 @@ module loughrea_brc_tb;
   // A load `target` cycles before band B's first word after a gap (negative: after it). The gap comes from a
   // band B reset, or with `core_gap` from a core reset with band B held through it.
   task automatic offset_trial(input int target, input int set, input bit core_gap, input int release_point,
-                              inout int shift);
+                              inout int shift, input bit start_fields = 1'b0);
     int word;
     int start;
     int first_word;
@@ -4121,7 +4136,12 @@ module loughrea_brc_tb;
 
     // the new setting waits in the ring while band B is held
     settings_old = core_cfg;
-    write_nco_set(set);
+    if (start_fields) begin
+      ring_write(REG_B_START_INT, (set % 2 == 1) ? 16'd2 : 16'd0);
+      ring_write(REG_B_START_FRAC, (set % 2 == 1) ? 16'hA3C5 : 16'h0000);
+    end else begin
+      write_nco_set(set);
+    end
     settings_new = ring_regs;
 
     // Band B takes the first marked word six or more words on, as band_reset_release_at_edge chooses it,
@@ -4163,7 +4183,8 @@ module loughrea_brc_tb;
                      control_ring, start_edge[1], best, start));
     if (cross_valid_b[first_word - 1] || !cross_valid_b[first_word])
       fail($sformatf("%s: model: band B's first word after the gap is not on cycle %0d", trial_label, first_word));
-    check_switch(load, settings_old, settings_new);
+    if (!start_fields)
+      check_switch(load, settings_old, settings_new);
   endtask
 
   // RELEASE 4.0 HAZARD TESTS
@@ -4488,6 +4509,203 @@ module loughrea_brc_tb;
     end
   endtask
 
+  // RESTART PHASE CARRY
+  // Band B runs on a DC level with a step of 0xAAA, K = 14 and M = 21, which carry 0, 1, 1 in a run's first
+  // three words. Three steps and two carries then add exactly 0x2000, so from the fourth word on every third
+  // word's phase sits on a multiple of 2^12, and the one at the cosine's zero crossing moves the weight most.
+  // A phase one LSB short of that puts the cosine index one lower and shows at the pins.
+  task automatic test_nco_restart_carry(input bit grade);
+    start_rates(grade);
+    band_reset_assert(1);
+    bring_up(30);
+    wait_running(600);
+    set_level(1, 480.0, 0.0, 1);
+    ring_write(REG_NCO_STEP_HI, 16'h0000);
+    ring_write(REG_NCO_STEP_LO, 16'h0AAA);
+    ring_write(REG_NCO_MOD_M, 16'd21);
+    ring_write(REG_NCO_MOD_K, 16'd14);
+    ring_write(REG_NCO_PHASE, 16'h4000);
+    ring_write(REG_GAIN, 16'd4095);
+    apply_config(1'b1);
+    wait_cycles(200);
+    for (int trial = 0; trial < 4; trial++) begin
+      band_reset_release_at_edge(1, 3);
+      wait_running(600);
+      wait_cycles(500 + 40 * trial);
+      band_reset_assert(1);
+      wait_cycles(DELAY_DEPTH + 60);
+    end
+    if (compared_count == 0)
+      fail("no output word compared");
+  endtask
+
+  // REQUEST LOAD AFTER THE CORE'S OWN LOAD
+  // The core's load on the third cycle after a core reset (L1) and a request RESET_GAP cycles later (L2)
+  // merge, so the swap of L1 never comes and band B's first three words take the reset values. Band B's first
+  // word must then come 3 to 14 cycles after L2, 28 at most after L1. The bench moves timebase_sync to
+  // SYNC_AFTER cycles after L1 and band B's marker to MARK_AFTER cycles after the sync, and the release point
+  // is RESET_RELEASE counts on. Both banks hold another setting before the reset, so a bank that keeps it
+  // shows. Band A stays held, because its markers lose their phase to the moved sync.
+  localparam int SYNC_AFTER = 2;
+  localparam int MARK_AFTER = 14;
+  localparam int RESET_RELEASE = 23;
+  localparam int RESET_GAP = 13;
+
+  task automatic test_nco_reset_merge(input bit grade);
+    int best;
+    int load;
+    int core_load;
+    int first;
+    int first_word;
+    int pins_word;
+    logic [15:0] settings_old [0:LAST_CONFIG];
+    logic [15:0] settings_new [0:LAST_CONFIG];
+    load_test_start(grade, 0, 0);
+    band_reset_assert(0);
+    for (int trial = 0; trial < 2; trial++) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      band_reset_assert(1);
+      wait_cycles(DELAY_DEPTH + 60);
+
+      // both banks on another setting, the new one waiting in the ring
+      write_nco_set(trial + 1);
+      apply_config(1'b0);
+      apply_config(1'b0);
+      write_nco_set(trial + 2);
+      ring_write(REG_TB_RELEASE, 16'(RESET_RELEASE));
+      settings_new = ring_regs;
+      for (int address = 0; address <= LAST_CONFIG; address++)
+        settings_old[address] = reset_value(12'(address));
+
+      // sync, marker and reset release placed from the request's ring edge
+      core_reset_assert();
+      wait_cycles(20);
+      best = next_arrival() + 8 + trial % ring_phases;
+      load = edge_load(best);
+      core_load = load - RESET_GAP;
+      first = core_load - 2;
+      sync_origin = core_load + SYNC_AFTER;
+      rephase_fclk(1, 80000, 41, 41, core_cycles_ps($time, MARK_AFTER) + core_cycles_ps($time, 1) / 2);
+      rst_b_n = 1'b1;
+      band_reset_held[1] = 1'b0;
+      min_word[1] = words_sent[1] + 2;
+      window_low[1] = 0;
+      window_high[1] = 0;
+      reload_at[load] = 1'b1;
+      fork
+        begin
+          #(edge_time(first) - 300 - $time);
+          core_reset_release();
+        end
+        begin
+          write_at(best, REG_CONTROL, 16'h0001);
+          ring_idle(1);
+        end
+      join
+      if (reload_edge != core_load)
+        fail($sformatf("%s: core load on cycle %0d, planned %0d", trial_label, reload_edge, core_load));
+      wait_ack(1'b1, trial_label);
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, trial_label);
+      while (band_state[1] != BAND_RUNNING || cycle < start_edge[1] + cfg_delay(1) + latency + SWITCH_AFTER + 8)
+        wait_cycles(1);
+
+      // band B's first word against the window that the reset values serve
+      first_word = start_edge[1] + cfg_delay(1);
+      pins_word = core_load;
+      while (pins_word < cycle - latency && port_valid[pins_word + latency] !== 1'b1)
+        pins_word++;
+      $display("NOTE %s: core load %0d, request load %0d (+%0d), sync %0d, band B's first word %0d (L2 + %0d), at the pins %0d",
+               trial_label, core_load, load, load - core_load, core_load + SYNC_AFTER, first_word, first_word - load, pins_word);
+      if (control_ring != best)
+        fail($sformatf("%s: CONTROL write on ring edge %0d, planned %0d", trial_label, control_ring, best));
+      if (first_word - load < MIX_FRESH || first_word - load >= MIX_SWAP)
+        fail($sformatf("%s: band B's first word %0d cycles after the request load, 3 to 14 planned", trial_label,
+                       first_word - load));
+      if (cross_valid_b[first_word - 1] || !cross_valid_b[first_word])
+        fail($sformatf("%s: model: band B's first word is not on cycle %0d", trial_label, first_word));
+      check_switch(load, settings_old, settings_new);
+    end
+  endtask
+
+  // PHASE ACCUMULATOR LOADS
+  // Band A runs on a step 1 LSB short of a multiple of 2^22, with M = 25 and K = 24, so its fraction stays
+  // just below a 2^22 boundary early in a run. A load then changes K to 20 while the residue is small, where
+  // a carry decided with the previous K and M is 1 and with the new ones 0. The model takes the new fields at
+  // the load's cycle. Trial 0 changes the step alone, to show where the new fields take effect.
+  task automatic test_phase_mod_load(input bit grade);
+    int best;
+    int load;
+    int errors;
+    logic [15:0] frac_high;
+    frac_high = grade ? 16'h32FF : 16'h84FF;
+    load_test_start(grade, 0, 0);
+    follow_loads = 1'b1;
+    for (int trial = 0; trial < 8; trial++) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      band_reset_assert(0);
+      wait_cycles(DELAY_DEPTH + 60);
+      ring_write(REG_A_STEP_INT, 16'd3);
+      ring_write(REG_A_STEP_INT + 12'd1, frac_high);
+      ring_write(REG_A_STEP_INT + 12'd2, 16'hFFFF);
+      ring_write(REG_A_STEP_INT + 12'd3, 16'd25);
+      ring_write(REG_A_STEP_INT + 12'd4, 16'd24);
+      apply_config(1'b0);
+      band_reset_release_at_edge(0, 3);
+      while (band_state[0] != BAND_RUNNING)
+        wait_cycles(1);
+      wait_cycles(10 + 7 * trial);
+      if (trial == 0)
+        ring_write(REG_A_STEP_INT + 12'd1, frac_high + 16'd1);
+      else
+        ring_write(REG_A_STEP_INT + 12'd4, 16'd20);
+      errors = error_count;
+      best = next_arrival() + 4 + trial % ring_phases;
+      load = edge_load(best);
+      reload_edge = load;
+      write_at(best, REG_CONTROL, 16'h0001);
+      ring_idle(1);
+      wait_ack(1'b1, trial_label);
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, trial_label);
+      while (cycle < load + latency + 300)
+        wait_cycles(1);
+      $display("NOTE %s: load %0d cycles after band A's start (%0d mod 25), %0d output errors", trial_label,
+               load - start_edge[0], (load - start_edge[0]) % 25, error_count - errors);
+    end
+  endtask
+
+  // Loads that change B_START_INT and B_START_FRAC from 2 cycles before band B's start to 4 after it.
+  task automatic test_phase_start_load(input bit grade);
+    int release_point;
+    int shift;
+    int errors;
+    int targets [$];
+    int shifts [$];
+    int order [$];
+    int trial;
+    release_point = grade ? GRADE_RELEASE : 50;
+    load_test_start(grade, 0, 0);
+    for (int target = 2; target >= -4; target--) begin
+      targets.push_back(target);
+      shifts.push_back(release_shift(target, release_point));
+    end
+    for (int wanted = -1; wanted <= 13; wanted++)
+      foreach (targets[index])
+        if (shifts[index] == wanted)
+          order.push_back(index);
+    shift = -1;
+    trial = 0;
+    foreach (order[index]) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      errors = error_count;
+      offset_trial(targets[order[index]], trial + 1, 1'b0, release_point, shift, 1'b1);
+      $display("NOTE %s: load at band B's start %0d, %0d output errors", trial_label, -targets[order[index]],
+               error_count - errors);
+      trial++;
+    end
+  endtask
+
   // MODEL STATE
   // Set at the start of a run, and again by a test that brings the block up afresh at other rates.
   task automatic init_model_state();
@@ -4515,6 +4733,7 @@ module loughrea_brc_tb;
       load_at[edge_index] = 1'b0;
       core_reset_at[edge_index] = 1'b0;
     end
+    follow_loads = 1'b0;
     mix_reset();
     for (int band = 0; band < 2; band++) begin
       band_state[band] = BAND_HELD;
@@ -4716,6 +4935,14 @@ module loughrea_brc_tb;
         "nco_running_at_grade": test_nco_running(1'b1, 1'b0);
         "nco_delay_load": test_nco_running(1'b0, 1'b1);
         "nco_delay_load_at_grade": test_nco_running(1'b1, 1'b1);
+        "nco_restart_carry": test_nco_restart_carry(1'b0);
+        "nco_restart_carry_at_grade": test_nco_restart_carry(1'b1);
+        "nco_reset_merge": test_nco_reset_merge(1'b0);
+        "nco_reset_merge_at_grade": test_nco_reset_merge(1'b1);
+        "phase_mod_load": test_phase_mod_load(1'b0);
+        "phase_mod_load_at_grade": test_phase_mod_load(1'b1);
+        "phase_start_load": test_phase_start_load(1'b0);
+        "phase_start_load_at_grade": test_phase_start_load(1'b1);
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
     end

@@ -6,6 +6,8 @@ module brc_mix_tb;
 
   logic        clk = 1'b0;
   logic        rst_n;
+  logic        scan_en = 1'b0;
+  logic        load;
   logic [25:0] cfg_nco_step;
   logic [7:0]  cfg_nco_mod_m, cfg_nco_mod_k;
   logic [15:0] cfg_nco_phase;
@@ -74,6 +76,7 @@ module brc_mix_tb;
     cfg_nco_phase = 16'd0;
     cfg_gain = 12'd2048;
     {a_valid, a_marker, b_valid, b_marker} = '0;
+    load = 1'b0;
     a_data = '0;
     b_data = '0;
     idle_left = 40;
@@ -109,14 +112,27 @@ module brc_mix_tb;
       end
 
       // STIMULUS for cycle t
-      rst_n = t >= 4;
+      // Two loads of another setting fill both restart banks before a second reset, after which the first
+      // runs must take the reset values without a load, from the bank that the reset refills.
+      rst_n = !(t < 4 || (t >= 200 && t < 204));
       if (!rst_n) begin
         since_a = 0;
         skew_expected = 0;
       end
+      if (t == 200) begin
+        cfg_nco_step = 26'd0;
+        cfg_nco_mod_m = 8'd25;
+        cfg_nco_mod_k = 8'd0;
+        cfg_nco_phase = 16'd0;
+        cfg_gain = 12'd2048;
+      end
 
       // band B runs with gaps of 1 to 4 cycles and long idle periods
-      if (run_left > 0) begin
+      if (t < 210) begin
+        b_valid = 1'b0;
+        run_left = 0;
+        idle_left = 40;
+      end else if (run_left > 0) begin
         b_valid = 1'b1;
         run_left--;
       end else begin
@@ -127,8 +143,18 @@ module brc_mix_tb;
           run_left = $urandom_range(1, 6) == 1 ? $urandom_range(1, 4) : $urandom_range(5, 400);
         end
       end
-      // settings change only well inside an idle period
-      if (!b_valid && idle_left == 30) begin
+      // Settings change only well inside an idle period, with the copy's load pulse. The first runs after
+      // the reset use the reset values, which the mixer holds in its bank 0 without a load.
+      load = 1'b0;
+      if (t == 20 || t == 60) begin
+        load = 1'b1;
+        cfg_nco_step = 26'h123456;
+        cfg_nco_mod_k = 8'd7;
+        cfg_nco_phase = 16'h4321;
+        cfg_gain = 12'd1500 + 12'(t);
+      end
+      if (!b_valid && idle_left == 30 && t > 600) begin
+        load = 1'b1;
         case ($urandom_range(0, 3))
           0: cfg_nco_step = 26'($urandom());
           1: cfg_nco_step = 26'($urandom_range(0, 8)) << 22;

@@ -35,7 +35,7 @@ run brc_delay_tb.64 -GDEPTH=64 "$icg_model" "$root/model/fakeregfile_64x64.v" "$
   "$rtl/brc_ram_64x64.sv" "$rtl/brc_delay.sv"
 run brc_delay_tb.128 -GDEPTH=128 "$icg_model" "$root/model/fakeregfile_128x64.v" "$rtl/brc_clock_gate.sv" \
   "$rtl/brc_delay_ram_128x64.sv" "$rtl/brc_delay.sv"
-run brc_mix_tb "$rtl/brc_cos_table_pkg.sv" "$rtl/brc_mix.sv"
+run brc_mix_tb "$icg_model" "$rtl/brc_pkg.sv" "$rtl/brc_cos_table_pkg.sv" "$rtl/brc_clock_gate.sv" "$rtl/brc_mix.sv"
 run brc_xover_tb "$rtl/brc_xover_coef_pkg.sv" "$rtl/brc_xover.sv"
 run brc_merge_tb "$rtl/brc_merge.sv"
 
