@@ -3,7 +3,7 @@ Interface
 
 loughrea-brc takes two ADC bands, each on its own forwarded clock, resamples both onto a common output grid of 5.5 or 5.0 GS/s, aligns them, re-mixes the upper band and merges the two with complementary crossover filters. This note gives everything that can be seen at the ports and in the registers, in enough detail to build a bit-exact model of the block. Sizes that are internal to the RTL (pipeline depths, word widths that cannot overflow) are not given, except where they fix a latency that the user sees.
 
-The same RTL is built as two products with the same ports and timing: ``loughrea_brc``, with band delays of up to 64 core cycles, and ``loughrea_brc_d128``, with up to 128. They differ only in the range of the delays, the width of the ``A_DELAY`` and ``B_DELAY`` fields and the value of ``ID``. Everything else in this note holds for both.
+The same RTL is built as two products with the same ports and timing: ``loughrea_brc``, with band delays of up to 64 core cycles, and ``loughrea_brc_d128``, with up to 128. They differ only in the range of the delays, the width of the ``A_DELAY`` and ``B_DELAY`` fields and the value of ``ID``. Everything else in this note holds for both. This note describes release 4.1 of the RTL; the few places where earlier releases differ say so.
 
 Ports
 -----
@@ -317,8 +317,8 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
    * - 0x000
      - ``ID``
      - RO
-     - 0x5B2C or 0x5B80
-     - product identifier: 0x5B2C for ``loughrea_brc`` (band delays up to 64 cycles), 0x5B80 for ``loughrea_brc_d128`` (up to 128)
+     - 0x5B2D or 0x5B81
+     - product identifier: 0x5B2D for ``loughrea_brc`` (band delays up to 64 cycles), 0x5B81 for ``loughrea_brc_d128`` (up to 128). Releases before 4.1, whose mixer has the load hazard of section Upper-band mixer, read 0x5B2C and 0x5B80.
    * - 0x001
      - ``CONTROL``
      - RW

@@ -551,8 +551,71 @@ From release 4.0 the trunk carries release 3.2's RTL and bench changes in ``rtl/
      - 5.0, 5.5
      - a configuration load 3, 12 and 20 cycles before band B's first word after a gap at the full depth: every word outside band B's first three is compared exactly with the new settings, valid and marker on all of them; the fit of the first three words to the previous or new weights is reported
 
-``nco_hazard`` and ``nco_hazard_at_grade`` run the same procedure and also require that each sample of the first three words fits the previous or the new weights, as the interface note said before release 4.0. They fail on both products for the loads 3 and 12 cycles before the word, where the mixer's prepared slots mix parts of both settings (``make nco-hazard-strict``, listed in ``tb/pending``). The note now leaves those words undefined, the RTL is frozen, and ``nco_load_window`` checks the note as it stands.
+``nco_hazard`` and ``nco_hazard_at_grade`` run the same procedure and also require that each sample of the first three words fits the previous or the new weights, as the interface note said before release 4.0. They failed on both products for the loads 3 and 12 cycles before the word, where the mixer's prepared slots mixed parts of both settings, until release 4.1 (section Release 4.1 below).
 
 Ten mutants of the derivative's changed logic (``tests/faults/d128_*.patch``: 128 and above taken as 127, no clamp above 128, 65 to 127 clamped to 64, the write address or the age one bit short, the age saturating at 64, a 64-word RAM, bit 7 lost in the ring register or in the crossing, the block's ``ID``) and the fourteen write-hold mutants are each caught by ``+test=ring,write_hold,deep_delay`` on the derivative, and the write-hold mutants by ``+test=ring,write_hold`` on the block (``make bench-mutants``, also in CI). The mutant script first simulated the unpatched RTL for the trunk's relative file paths, so a mutant could not fail; with that fixed, the mutant ``write_hold_bit14_zero``, which had passed, is caught.
 
 Weaknesses: the deep-delay checks rest on the bench's own model, cross-checked against the Python model only through ``grade_deep``'s unequal case; ``delay_switch`` on band B needs the NCO at rest; ``nco_load_window`` reaches its load distances by moving ``TB_RELEASE`` between 51 and 67, because the ring's edges keep a fixed phase to the timebase; and the ``ring`` and ``grade`` runs use about 55,000 and 53,500 of the bench's 65,536 cycles.
+
+Release 4.1: one setting per word in the re-mix
+-----------------------------------------------
+
+The bench's model weights band B by the interface note's load rule: it keeps the setting in use and, for each load at its cycle L, the new one, swaps them at L + 15, gives a run that starts at L + 3 or later the new setting from its fourth word with the phase of a run started on it, and weights a run's first three words with one setting from their own ``NCO_PHASE``. After a core reset the setting before the first load is the fields' reset values. Loads whose cycle the bench knows are the core's load after a reset, ``request_at`` and ``apply_config``. The words around an ``apply_config`` load that changes the datapath are skipped as before. The tests were written from the note, not from the RTL, and every word of band B is compared with the model. Each test finds the switch word W at the pins (the first word that fits only the new setting) and prints it against the rule.
+
+.. list-table:: Load tests of release 4.1 (both products, ``make nco-load-tests``)
+   :header-rows: 1
+
+   * - test
+     - rates
+     - checks
+   * - ``nco_hazard``, ``nco_hazard_at_grade``
+     - 5.0, 5.5
+     - release 4.0's strict test: loads 20, 12 and 3 cycles before band B's first word after a gap, every word against the model; the first three words take the new setting at 20 and the previous one at 12 and 3 (W - L = 20, 15, 6); in the sign-off's bench, joined to ``nco_load_window``
+   * - ``nco_offsets``, ``nco_offsets_d64``, ``nco_offsets_d128`` and their ``_at_grade`` forms
+     - 5.0, 5.5
+     - a load at every offset from 30 cycles before to 5 cycles after band B's first word, 36 trials at ``DELAY_B`` 0, 64 and (derivative) 128, four NCO settings of which two carry within three words, the gap from a band B reset and in four trials from a core reset; W - L is g - L for g - L from 15 to 30, g - L + 3 from 3 to 14, and 15 below
+   * - ``nco_release_load``, ``nco_release_load_at_grade``
+     - 5.0, 5.5
+     - a load in the core cycle in which ``rst_b_n`` rises
+   * - ``nco_double_load``, ``nco_double_load_at_grade``
+     - 5.0, 5.5
+     - a request load 1, 3 and 12 cycles after the core's load that follows a core reset
+   * - ``nco_running``, ``nco_running_at_grade``
+     - 5.0, 5.5
+     - a load while band B runs with no gap, in a run that started long after the previous load: W - L = 15, with the phase running on
+   * - ``nco_delay_load``, ``nco_delay_load_at_grade``
+     - 5.0, 5.5
+     - a load that changes ``DELAY_B`` (between 0, half and full depth) with ``NCO_STEP`` while band B runs
+   * - ``nco_restart_carry``, ``nco_restart_carry_at_grade``
+     - 5.0, 5.5
+     - ``NCO_STEP`` 0x000AAA, ``NCO_MOD_M`` 21 and ``NCO_MOD_K`` 14 (carries 0, 1, 1), so that the fourth word's phase, 3 x 0xAAA + 2 = 0x2000 above ``NCO_PHASE``, sits on a boundary of the cosine index, and a lost restart carry moves it
+
+The mixer's unit bench (``tests/unit/brc_mix_tb.sv``) pulses the load with each change of the fields and first fills both restart banks with another setting through two loads, then resets the mixer and runs band B on the reset values without a load, from the bank that the reset refills.
+
+Seventeen mutants of the changed logic (``tests/faults/mix_*.patch``) are each caught, on both products (``make bench-mutants``, also in CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants
+     - caught by
+   * - the swap one cycle early (``mix_swap_early``), a running band's switch a cycle early or late (``mix_late_word_early``, ``mix_late_word_late``), a run from L + 2 taken as new or one from L + 3 as old (``mix_past_start_early``, ``mix_past_start_late``), slot 11 never written (``mix_stale_slot``), the first word always on bank 0 (``mix_bank_stuck``), the second and third words on the bank in use (``mix_run_bank_follows``), the phase offset, the advance or the gain stuck on the setting in use (``mix_offset_stuck``, ``mix_advance_stuck``, ``mix_gain_stuck``), the restart phase stuck on the setting in use (``mix_restart_stale``), the run-start flag never set (``mix_run_new_stuck``), the correction a cycle early (``mix_correction_early``)
+     - ``+test=nco_offsets``
+   * - a load before the previous swap not restarting the count (``mix_second_load_missed``)
+     - ``+test=nco_double_load``
+   * - the third restart carry dropped (``mix_carry3_dropped``)
+     - ``+test=nco_restart_carry``
+   * - a reset leaving the restart banks as they were (``mix_reset_bank_kept``)
+     - ``brc_mix_tb`` (``make unit-mutants``)
+
+In a first version of the tests, ``mix_carry3_dropped`` and ``mix_reset_bank_kept`` survived every run, because a one-LSB phase error shows only on a boundary of the cosine index and the reset values serve only a request load that replaces the core's load before band B's first word. ``nco_restart_carry`` and the unit bench's reset case were added for them.
+
+The sign-off's bench keeps release 4.0's twelve runs, because the command takes at most twelve runs of 40 s together, with ``nco_hazard`` joined to ``nco_load_window`` (33,073 cycles on the derivative). The other load tests run in ``make nco-load-tests``, which ``make signoff`` and CI run on each product.
+
+Listed misses (``tb/pending``):
+
+- ``make nco-reset-merge``: the top-level form of the unit bench's reset case. With ``timebase_sync`` 2 cycles after the core's load, band B's marker 14.5 cycles after the sync and ``TB_RELEASE`` 23, the model puts band B's first word 12 cycles after the request's load, and the RTL gives it one timebase period later. The cause, the model's ready or arming timing near the release point against the RTL's, was not found.
+- ``make phase-mod-load``: a load that changes a running band's ``A_STEP_FRAC`` by one bit gives about 45 words that differ from the note's accumulator with the new step from L. The seven loads that change ``A_MOD_K`` from 24 to 20, which aim at the accumulator's carry decided a cycle ahead, show no difference, because none came where that carry differs.
+- ``make phase-start-load``: a load that changes ``B_START_INT`` and ``B_START_FRAC`` from two cycles before band B's start to four after it gives a run that follows neither start setting (every word for loads 0 to 2 cycles before the start). The note asks software to change a band's fields only while its capture reset holds it.
+
+Weaknesses: ``nco_double_load`` cannot tell two loads from one, since band B starts hundreds of cycles after them; two loads exactly 15 cycles apart (the swap cancelled by the second) are not reached by any test; the ``nco_offsets`` runs use 33,000 to 46,000 of the bench's 65,536 cycles and so each takes a run of its own; and no test drives release 4.0's RTL with a load while band B runs, whose undefined words the note now lists.
