@@ -354,10 +354,10 @@ MIX_SWEEP_PATCHES = $(filter-out $(MIX_OWN_PATCHES),$(sort $(wildcard tests/faul
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
-	BUILD_DIR=$(abspath $(BUILD)/bench_mutants_mix) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/bench_mutants_mix) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=nco_offsets $(MIX_SWEEP_PATCHES)
 	@for pair in $(MIX_MUTANT_RUNS); do patch=$${pair%%:*}; run=$${pair#*:}; \
-	  BUILD_DIR=$(abspath $(BUILD))/bench_mutants_$$patch DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/bench_mutants_$$patch DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=$$run tests/faults/$$patch.patch || exit 1; done
 	$(MAKE) unit-mutants
 
@@ -514,7 +514,8 @@ nco-hazard-strict:
 	  scripts/bench_run.sh +test=nco_hazard,nco_hazard_at_grade
 
 # Release 4.1's load tests of the mixer, each word against the model, one run per group. They run here and
-# in CI rather than in the sign-off's bench, which holds at most twelve runs of 40 s together.
+# in CI rather than in the sign-off's bench, which holds at most twelve runs of 40 s together, and the bench
+# compiles them only under BRC_LOAD_TESTS.
 NCO_LOAD_RUNS = nco_offsets nco_offsets_at_grade nco_offsets_d64 nco_offsets_d64_at_grade \
   nco_release_load,nco_release_load_at_grade,nco_double_load,nco_double_load_at_grade \
   nco_running,nco_running_at_grade,nco_delay_load,nco_delay_load_at_grade \
@@ -522,22 +523,22 @@ NCO_LOAD_RUNS = nco_offsets nco_offsets_at_grade nco_offsets_d64 nco_offsets_d64
   $(if $(D128),nco_offsets_d128 nco_offsets_d128_at_grade)
 nco-load-tests:
 	@status=0; for run in $(NCO_LOAD_RUNS); do \
-	  out=$$(BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
 
 # Listed misses (tb/pending). A request load that replaces the core's load before band B's first word: the
 # model puts that word a timebase period earlier than the RTL does. Loads that change a band's fields while
 # it runs or as it starts, which the interface note leaves to software.
 nco-reset-merge:
-	BUILD_DIR=$(abspath $(BUILD)/nco_reset_merge) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/nco_reset_merge) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=nco_reset_merge,nco_reset_merge_at_grade
 
 phase-mod-load:
-	BUILD_DIR=$(abspath $(BUILD)/phase_mod_load) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/phase_mod_load) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=phase_mod_load,phase_mod_load_at_grade
 
 phase-start-load:
-	BUILD_DIR=$(abspath $(BUILD)/phase_start_load) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/phase_start_load) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=phase_start_load,phase_start_load_at_grade
 
 # The derivative drops into the block's place on the chip: its abstract must equal release 1.1's abstract of

@@ -1013,3 +1013,8 @@ Proofs and bench
 - The merge proof of release 4.0 (the trunk at the block's parameters against release 3.2) no longer holds by design, because the block's trunk carries the fix. Release 4.1 keeps the block's layout at release 3.2, so its rebuild stays at commit e7b3664.
 - The sign-off's equiv check proves the layout's netlist against the fixed RTL's synthesized netlist, and ``make equiv-synth`` proves that netlist against the fixed RTL.
 - The bench's model takes the rule of the interface note, and the strict test, the load-window tests and new load tests compare every word with it, on both products at both rates.
+
+Outcome
+~~~~~~~
+
+The fix was built as planned, with the review's rows taken in (runs 41 to 44, ``runs/run41_one_setting.rst``). The first layout (run 41) kept only +22.1 ps at the offsets' registers, through the late tag that row F1 found, and the offsets now select behind their adders (+46.8 ps on run 42). Synthesis gives the mixer 1,572 registers (release 4.0: 1,273), 11,669 cells (11,236) and 26 clock gates, and the whole derivative 60,867 cells against 60,448, so the fix costs 299 registers and about 130 other cells. The floorplan starts at 54.5% and placement ends at 55.7% (release 4.0: 53.9% and 55.1%), under the 56% ceiling. Setup at SS is +13.0 ps and hold at FF +8.1 ps by the sign-off (release 4.0: +15.6 and +8.2 ps), and ``core_clk``'s tree grew to 283.6 ps of insertion with 67.6 ps of skew with the new gates.

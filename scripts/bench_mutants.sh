@@ -35,7 +35,7 @@ def place(path):
 
 for folder in d.get("inc", []) + bench.get("inc", []):
     print("+incdir+" + place(folder))
-for name in d.get("defines", []) + bench.get("defines", []):
+for name in d.get("defines", []) + bench.get("defines", []) + os.environ.get("BENCH_DEFINES", "").split():
     print("+define+" + name)
 for path in d["files"] + bench["files"]:
     print(place(path))

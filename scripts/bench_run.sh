@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: bench_run.sh PLUSARGS...   One run of the top-level testbench on the design that DESIGN_JSON names,
-# with the simulator hook, in BUILD_DIR. It passes when the run's last verdict is BENCH PASS.
+# with the simulator hook, in BUILD_DIR, with the defines of BENCH_DEFINES as well. It passes when the run's last
+# verdict is BENCH PASS.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:?BUILD_DIR must name an output folder}
@@ -15,7 +16,7 @@ d = json.load(open(design))
 bench = d["bench"]
 for folder in d.get("inc", []) + bench.get("inc", []):
     print("+incdir+" + os.path.join(root, folder))
-for name in d.get("defines", []) + bench.get("defines", []):
+for name in d.get("defines", []) + bench.get("defines", []) + os.environ.get("BENCH_DEFINES", "").split():
     print("+define+" + name)
 for path in d["files"] + bench["files"]:
     print(os.path.join(root, path))

@@ -4304,6 +4304,9 @@ module loughrea_brc_tb;
     end
   endtask
 
+  // The load tests below run in the project's own bench runs, which define BRC_LOAD_TESTS. The sign-off
+  // runs none of them, and they would double the time of its two-state build.
+`ifdef BRC_LOAD_TESTS
   // EVERY LOAD OFFSET
   // Loads from 30 cycles before to 5 after band B's first word after a gap, one trial each, ordered by the
   // release point that each needs. Some of the gaps come from a core reset.
@@ -4706,6 +4709,7 @@ module loughrea_brc_tb;
     end
   endtask
 
+`endif
   // MODEL STATE
   // Set at the start of a run, and again by a test that brings the block up afresh at other rates.
   task automatic init_model_state();
@@ -4921,6 +4925,7 @@ module loughrea_brc_tb;
         "resets_deep": test_resets(DELAY_DEPTH, "resets_deep_");
         "grade_deep": test_grade(16'h00FF, GRADE_DEEP_WINDOW, "grade_deep", DELAY_DEPTH - 28,
                                  $sformatf("tests/cases/out_grade_d%0d.hex", DELAY_DEPTH));
+`ifdef BRC_LOAD_TESTS
         "nco_offsets": test_nco_offsets(1'b0, 0);
         "nco_offsets_at_grade": test_nco_offsets(1'b1, 0);
         "nco_offsets_d64": test_nco_offsets(1'b0, 64);
@@ -4943,6 +4948,7 @@ module loughrea_brc_tb;
         "phase_mod_load_at_grade": test_phase_mod_load(1'b1);
         "phase_start_load": test_phase_start_load(1'b0);
         "phase_start_load_at_grade": test_phase_start_load(1'b1);
+`endif
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
     end
