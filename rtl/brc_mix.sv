@@ -323,7 +323,8 @@ module brc_mix (
   assign slot_weight = gain_weight(slot_high, slot_low, slot_negative, cfg_gain);
 
   // RESTART BANKS
-  // One clock gate per slot of each bank; the bank in use swaps at the end of age 15.
+  // One clock gate and one register per slot of each bank, so that the banks read as
+  // registers rather than a memory; the bank in use swaps at the end of age 15.
   // A reset fills bank 0, the bank in use after it, with the reset setting's weights.
   logic        bank;             // bank in use
   logic        run_bank;         // bank of the current run's first word
@@ -343,7 +344,10 @@ module brc_mix (
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar s = 0; s < 12; s++) begin : g_slot
-      logic slot_write_gclk;
+      localparam logic [12:0] RESET_WEIGHT = reset_weight(s);
+
+      logic        slot_write_gclk;
+      logic [12:0] weight_reg;
 
       brc_clock_gate u_gate (
         .clk     (clk),
@@ -353,7 +357,9 @@ module brc_mix (
       );
 
       always_ff @(posedge slot_write_gclk)
-        restart_weight[b][s] <= rst_n ? slot_weight : reset_weight(s);
+        weight_reg <= rst_n ? slot_weight : RESET_WEIGHT;
+
+      assign restart_weight[b][s] = weight_reg;
     end
   end
 

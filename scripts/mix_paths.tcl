@@ -29,6 +29,7 @@ set groups {
   run_high       u_mix.run_high*
   run_low        u_mix.run_low*
   restart_weight u_mix.restart_weight*
+  restart_bank   u_mix.g_bank*weight_reg*
   restart_phase  u_mix.restart_phase*
   restart_resid  u_mix.restart_residue*
   residue        u_mix.residue*
