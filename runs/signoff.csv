@@ -39,19 +39,19 @@ loughrea_brc_d128,bench_grade_window_to_ns,36518.2
 loughrea_brc_d128,bench_marker_latency_spread_cycles,0
 loughrea_brc_d128,bench_output_samples_per_cycle,4
 loughrea_brc_d128,bench_resets_deep_marker_latency_spread_cycles,0
-loughrea_brc_d128,cell_area_um2,10285.8
+loughrea_brc_d128,cell_area_um2,10401.2
 loughrea_brc_d128,core_area_um2,20956
 loughrea_brc_d128,die_area_um2,22241.8
 loughrea_brc_d128,excepted_endpoints,664
 loughrea_brc_d128,exceptions,18
-loughrea_brc_d128,hold_slack_ns,0.008173
+loughrea_brc_d128,hold_slack_ns,0.008082
 loughrea_brc_d128,max_delays_ns,0.7273
 loughrea_brc_d128,period_ns,0.7273
-loughrea_brc_d128,power_mw,111.276
-loughrea_brc_d128,setup_slack_ns,0.015616
-loughrea_brc_d128,synth_cells,60439
-loughrea_brc_d128,timed_endpoints,46102
-loughrea_brc_d128,wire_length_um,269527
+loughrea_brc_d128,power_mw,110.256
+loughrea_brc_d128,setup_slack_ns,0.015896
+loughrea_brc_d128,synth_cells,60867
+loughrea_brc_d128,timed_endpoints,47350
+loughrea_brc_d128,wire_length_um,274583
 loughrea_brc_write_hold,bench_cycles,4758
 loughrea_brc_write_hold,bench_grade_core_period_ps,727.273
 loughrea_brc_write_hold,bench_grade_delay_core_period_ps,727.273
