@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. The derivative ``loughrea_brc_d128`` (release 4.0) drops into the same place with band delays of up to 128 cycles (section Release 4.0). Release 3.2 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. The derivative ``loughrea_brc_d128`` (releases 4.0 and 4.1) drops into the same place with band delays of up to 128 cycles (section Release 4.0), and release 4.1 fixes the re-mix's configuration-load hazard of every earlier release (section Release 4.1). Release 3.2 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
 
 Views
 -----
@@ -110,7 +110,7 @@ Once chosen, the release point fixes the marker-to-output latency in core cycles
 Register ring
 -------------
 
-The ring is a daisy chain at ``ring_clk``: bytes in on ``ring_in_data`` with ``ring_in_valid``, out on ``ring_out_data`` with ``ring_out_valid`` exactly 3 cycles later. Packets are four bytes. ``ring_id`` (2 bits) must be tied to a different value on each copy. Software writes the fields and then runs the apply handshake (``APPLY_REQ`` and ``APPLY_ACK``). NCO and gain settings should be applied at least 24 core cycles away from a release point, or the first three words of band B after a gap can use the previous settings. The register map is in the interface note.
+The ring is a daisy chain at ``ring_clk``: bytes in on ``ring_in_data`` with ``ring_in_valid``, out on ``ring_out_data`` with ``ring_out_valid`` exactly 3 cycles later. Packets are four bytes. ``ring_id`` (2 bits) must be tied to a different value on each copy. Software writes the fields and then runs the apply handshake (``APPLY_REQ`` and ``APPLY_ACK``). On releases before 4.1, NCO and gain settings must be kept out of the 24 core cycles before band B's first word after a gap and away from a running band B, whose words around the load are undefined there. Release 4.1 takes such a load at any time (section Release 4.1). The register map is in the interface note.
 
 Scan
 ----
@@ -325,6 +325,46 @@ Release 4.0: the derivative loughrea_brc_d128
 - Latency. At delay 0 both products take 27 core cycles from the elastic-buffer read to the east pins. Each delay adds its setting, so the marker latency at a delay of 128 is 49 + 128 = 177 cycles at 5.0 GS/s and 62 + 128 = 190 at 5.5 GS/s, the same after every reset.
 - Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) the derivative draws 111.28 mW, 0.50 mW more than release 3.2's 110.78 mW, and 103.79 mW with both delays at 0 (release 3.2: 103.29 mW), each against the project's goal of 112.0 mW (run 40). The macros draw 50.51 mW of it, flip-flops 28.21, logic 25.23, clock 7.33 and leakage 1.22 mW. On the block's supply bumps and straps, which are unchanged, the static drop at 111.28 mW is 1.31% on VDD and 1.62% on VSS (9.1 and 11.4 mV), within the 3%. The coarser feeds of the table above were not run again on the derivative; each was run at the block's power.
 - Scan. 24 chains as in the block. The ring chain holds 390 flops (388 in release 3.2: the wider delay fields add one bit each) and the 21 core chains 495 or 496, the longest 496. Each chain's scan input now has its buffer by its pin. The chain list is ``build/d128/pnr/scan_chains.txt``, from which patterns for the derivative must be generated afresh.
+
+Release 4.1: one setting per word in the re-mix
+-----------------------------------------------
+
+Release 4.1 is the derivative with the re-mix's load hazard fixed, in a new layout of the same outline, pins, macro places and floorplan. Everything that the section on release 4.0 says holds for it, except what this section names.
+
+- Software. ``ID`` reads 0x5B81 (release 4.0: 0x5B80), so software can tell the releases apart. On release 4.1 a configuration load may come at any time: every word of band B takes the previous or the new NCO and gain setting whole, and the word at which band B changes comes at most 17 core cycles after the load's cycle (the interface note gives the word for each case). A load while band B runs switches 15 cycles after it with the phase running on, and a load that comes 3 to 14 cycles before band B's first word after a gap leaves that word and the next two on the previous setting and gives the fourth the phase of a run started on the new one. On release 4.0 and every release of the block, software must still keep NCO and gain loads out of the 24 cycles before band B's first word after a gap (``DELAY_B`` cycles after band B's start at a release point) and away from a running band B, or re-start band B after the load. On every release a band's phase-accumulator fields (``A_STEP_INT`` to ``A_START_FRAC``, and band B's) change only while its capture reset holds it.
+- Timing views. Release 4.1 has its own Liberty models and plain constraints (``views/release_4_1/``), and the chip must be timed with them. ``make TOP=loughrea_brc_d128 liberty-compare`` lists every arc that differs from release 4.0's. All of them move, since the layout is new, by the amounts below (largest change of any table value, ps, SS / FF). The constraints' budgets are unchanged.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - arcs
+       - change
+     * - ``adc_a_*``, ``adc_b_*``
+       - setup and hold to the forwarded clock
+       - up to 6.2 / 3.0
+     * - ``out_*``
+       - clock to output
+       - up to 32.9 / 36.7
+     * - ``timebase_sync``, ``rst_core_n``
+       - setup and hold
+       - up to 37.3 / 17.0
+     * - ``ring_*``
+       - setup, hold, clock to output (5 ns budgets)
+       - up to 45.0 / 28.0
+     * - ``scan_in``, ``scan_out`` (shift)
+       - setup, hold, clock to output (10 ns period)
+       - up to 56.1 / 25.2
+     * - clock pins
+       - insertion (max and min clock tree path), pulse width
+       - up to 8.9 / 7.5
+     * - clock pins
+       - minimum period (the slowest register-to-register path inside, not a limit on the clock)
+       - up to 88.4 / 57.5 (ring clock 63.7 / 23.4)
+
+  The ``scan_out`` pins' load figures move by up to 12.3 fF, and every other port's capacitance by at most 2.9 fF (``scan_en``, 5.8 to 8.8 fF, whose buffer tree now also reaches the mixer's 26 new clock gates).
+- Scan. 24 chains as before. The 21 core chains hold 509 or 510 flops (release 4.0: 495 or 496), with the mixer's 299 new registers, and the ring and forwarded-clock chains keep 390 and 203. The chain list is ``build/d128/pnr/scan_chains.txt``, and patterns must be generated again for release 4.1.
+- Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) release 4.1 draws 110.26 mW, 1.02 mW less than release 4.0's 111.28 mW, and 102.76 mW with both delays at 0 (release 4.0: 103.79 mW), each against the project's goal of 112.0 mW (run 47, and ``-D workload=grade --only power`` on the same layout). The mixer's slot pipeline now runs only in the 15 cycles after a load, and its restart banks and setting in use are clocked only then, which more than pays for the 299 new registers. The macros draw 50.52 mW of it, flip-flops 28.11, logic 24.92, clock 6.71 and leakage 1.22 mW. On the same bumps and straps the static drop at 110.26 mW is 1.47% on VDD and 1.59% on VSS (10.3 and 11.2 mV), within the 3%.
 
 Estimates and what was not checked
 ----------------------------------

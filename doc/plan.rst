@@ -1017,4 +1017,4 @@ Proofs and bench
 Outcome
 ~~~~~~~
 
-The fix was built as planned, with the review's rows taken in (runs 41 to 44, ``runs/run41_one_setting.rst``). The first layout (run 41) kept only +22.1 ps at the offsets' registers, through the late tag that row F1 found, and the offsets now select behind their adders (+46.8 ps on run 42). Synthesis gives the mixer 1,572 registers (release 4.0: 1,273), 11,669 cells (11,236) and 26 clock gates, and the whole derivative 60,867 cells against 60,448, so the fix costs 299 registers and about 130 other cells. The floorplan starts at 54.5% and placement ends at 55.7% (release 4.0: 53.9% and 55.1%), under the 56% ceiling. Setup at SS is +13.0 ps and hold at FF +8.1 ps by the sign-off (release 4.0: +15.6 and +8.2 ps), and ``core_clk``'s tree grew to 283.6 ps of insertion with 67.6 ps of skew with the new gates.
+The fix was built as planned, with the review's rows taken in (runs 41 to 47, ``runs/run41_one_setting.rst``). The first layout (run 41) kept only +22.1 ps at the offsets' registers, through the late tag that row F1 found, and the offsets now select behind their adders (+46.8 ps on run 42). Synthesis gives the mixer 1,572 registers (release 4.0: 1,273), 11,669 cells (11,236) and 26 clock gates, and the whole derivative 60,867 cells against 60,448, so the fix costs 299 registers and about 130 other cells. The floorplan starts at 54.5% and placement ends at 55.7% (release 4.0: 53.9% and 55.1%), under the 56% ceiling. The sign-off's RTL reader took the restart banks, written slot by slot into one array, for a memory, so each slot became a register of its own (run 45). The release's layout (run 46) keeps +15.9 ps of setup at SS and +8.1 ps of hold at FF by the sign-off (release 4.0: +15.6 and +8.2 ps), and ``core_clk``'s tree grew to 277.3 ps of insertion with 74.1 ps of skew with the new gates.

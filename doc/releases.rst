@@ -1,6 +1,90 @@
 Releases
 ========
 
+4.1
+---
+
+Release 4.1 is the derivative ``loughrea_brc_d128`` with the re-mix's load hazard removed at its cause. After a configuration load every word of band B is weighted wholly with one setting, the previous or the new one, and the word W at which band B changes comes at most 17 core cycles after the load's cycle L (interface note, section Upper-band mixer). The mixer keeps the setting in use beside the live copy, fills an idle bank of restart weights after each load and swaps the banks at L + 15, and a tag set four cycles ahead of each later word picks the setting for every stage of its weight. The fix needs about 300 flops, where the spare islands hold three each (120 in all), so release 4.1 is a new layout of the derivative from the fixed RTL, with release 4.0's outline, pins, macro places, floorplan, power grid and scripts. The trunk's block carries the same RTL (``ID`` 0x5B2D) and passes the strict test at RTL, but its layout stays at release 3.2. It was built in a fresh clone from an empty build folder at commit 521191d (``make TOP=loughrea_brc_d128 release``), run 48 in ``runs/runs.rst``, and gave SIGNOFF PASS (SIGNOFF PASS loughrea_brc_d128: 31 passed; not applicable: frozen, antenna, levels; record 34 of 34 against run 47) with the release bars, with both equivalence proofs, the unit proof, the scan shift simulation, the worst-path report and every own check of ``make signoff`` passing.
+
+What differs from release 4.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - release 4.0
+     - release 4.1
+   * - a load 3 or 12 cycles before band B's first word after a gap
+     - its first three words mix both settings (undefined)
+     - its first three words take the previous setting, the fourth the new one with the phase of a run started on it
+   * - a load while band B runs
+     - the words of cycles L to L + 2 mix settings (undefined)
+     - the word of cycle L + 15 switches, with the phase running on
+   * - ``ID``
+     - 0x5B80
+     - 0x5B81
+   * - mixer: registers, cells, clock gates (synthesis)
+     - 1,273, 11,236, 0
+     - 1,572, 11,669, 26
+   * - registers, synthesized cells
+     - 11,212, 60,448
+     - 11,511, 60,867
+   * - utilization at the floorplan, placed
+     - 53.9%, 55.1%
+     - 54.5%, 55.7%
+   * - setup at SS, TT, FF (func); shift at SS
+     - +15.6, +155.8, +198.5 ps; +6.59 ns
+     - +15.9, +148.0, +190.2 ps; +6.65 ns
+   * - hold at FF, SS, TT
+     - +8.2, +23.2, +15.4 ps
+     - +8.1, +24.2, +13.1 ps
+   * - power, both delays at 2 / both at 0 (TT)
+     - 111.28 / 103.79 mW
+     - 110.26 / 102.76 mW
+   * - static drop VDD / VSS at the heavier workload
+     - 1.31 / 1.62%
+     - 1.47 / 1.59%
+   * - ``core_clk``, ``fclk_a``, ``fclk_b``, ``ring_clk`` insertion / skew at SS
+     - 265.1 / 64.3, 134.3 / 64.1, 133.2 / 62.3, 239.4 / 78.0 ps
+     - 277.3 / 74.1, 134.1 / 63.5, 133.6 / 62.1, 234.1 / 78.0 ps
+   * - accumulator loop at SS, bands A / B
+     - +45.6 / +86.6 ps
+     - +66.3 / +37.9 ps
+   * - lanes, data minus clock; bit spread
+     - -46.3 to -20.6 ps; 13.8 ps
+     - -46.7 to -20.1 ps; 14.4 ps
+   * - marker latency at 5.0 / 5.5 GS/s, delays 0 (and at 128)
+     - 49 / 62 (177 / 190)
+     - 49 / 62 (177 / 190)
+   * - scan chains, longest core chain, ring chain
+     - 24, 496, 390
+     - 24, 510, 390
+   * - SLVT share
+     - 0.04%
+     - 0.03%
+   * - spare cells, reach
+     - 760, 22.9 um
+     - 760, 23.2 um (none used)
+   * - exceptions
+     - 18 on 664 endpoints
+     - 18 on 664 endpoints
+
+Masks: the layout is new from synthesis, so every mask layer is drawn afresh and none was compared with release 4.0's. The outline, pins, register files and spare islands keep release 4.0's places, and no spare cell is used.
+
+What it holds:
+
+- The fixed mixer (``rtl/brc_mix.sv``), its two new ports (the crossing's load pulse and ``scan_en``) in the top's body and the new ``ID`` values. Every other unit is proven equal to release 4.0's at the derivative's parameters, unit by unit (``make TOP=loughrea_brc_d128 unit-proof``, 24 of 24), which the release runs in place of the merge proof.
+- The interface note's load rule, the rule that a band's phase-accumulator fields change only while its capture reset holds it, and the undefined words of the releases before 4.1.
+- The bench's model of the rule, release 4.0's strict test passing on both products at both rates, the load tests of ``make nco-load-tests``, the mixer's unit bench with a load pulse and a reset case, and 17 mutants of the changed logic, each caught (``doc/verification.rst``, section Release 4.1).
+- The design review rows F1 to F11 (``doc/design_review.rst``).
+- Its own hand-off views in ``views/release_4_1/``, which the derivative's configuration compares with the built ones; release 4.0's stay in ``views/loughrea_brc_d128/``.
+
+Known and left open: as release 4.0, except the strict load test, and
+
+- ``make nco-reset-merge``, ``make phase-mod-load`` and ``make phase-start-load`` are listed misses in ``tb/pending``: the top-level form of a request load that replaces the core's load just before band B's first word (the model and the RTL differ on when band B starts, and the unit bench covers the mixer's side), and loads that change a band's phase-accumulator fields while it runs or starts, which the interface note leaves to software and the RTL does not change.
+- ``core_clk``'s insertion at SS rose to 277.3 ps (release 4.0: 265.1 ps) with the 26 new clock gates in the mixer, within the 350 ps limit, and ``ring_clk``'s skew stays the thinnest clock margin at 78.0 ps against the plan's 80 ps.
+- Placed utilization is 55.7%, 0.3 points under the project's 56% ceiling.
+
 4.0
 ---
 

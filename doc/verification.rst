@@ -612,6 +612,8 @@ In a first version of the tests, ``mix_carry3_dropped`` and ``mix_reset_bank_kep
 
 The sign-off's bench keeps release 4.0's twelve runs, because the command takes at most twelve runs of 40 s together, with ``nco_hazard`` joined to ``nco_load_window`` (33,073 cycles on the derivative). The other load tests run in ``make nco-load-tests``, which ``make signoff`` and CI run on each product.
 
+The sign-off's default draw on release 4.1 (runs 47 and 48) caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The survivors, 17, 93 and 106, sit at the sites of survivors 17, 95 and 107 above, argued there, because the mixer's new lines moved the draw's numbers by one. Release 4.0's survivor 14, a clock gate that only a unit bench sees, is not in this draw.
+
 Listed misses (``tb/pending``):
 
 - ``make nco-reset-merge``: the top-level form of the unit bench's reset case. With ``timebase_sync`` 2 cycles after the core's load, band B's marker 14.5 cycles after the sync and ``TB_RELEASE`` 23, the model puts band B's first word 12 cycles after the request's load, and the RTL gives it one timebase period later. The cause, the model's ready or arming timing near the release point against the RTL's, was not found.

@@ -458,3 +458,91 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,448
      - 10,286 (sign-off)
+   * - 41
+     - 3c274bd
+     - release 4.1's first layout of the fixed mixer; the phase offsets' registers keep +22.1 ps through the late tag (review row F1); record ``run41_one_setting.rst``
+     - GDS
+     - +8.0 (flow, routed)
+     - 0
+     - 
+     - 0
+     - 0
+     - 61,144
+     - 
+   * - 42
+     - 165789a
+     - the offsets selected behind their adders, reset values of the setting in use; sign-off slack and electrical only: +13.0 / +8.1 ps
+     - GDS, sign-off slack and electrical
+     - +13.0 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 60,867
+     - 
+   * - 43
+     - 8c0871b, clone with run 42's build
+     - whole sign-off with ``--record``: design check failed on the bench's 21 runs (at most 12); stopped after the timing checks
+     - sign-off (stopped)
+     - +13.0 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 60,867
+     - 
+   * - 44
+     - 7356cb1, the same clone
+     - the same with twelve runs; stopped in the bench's build (685 s of conversion, 104 MB of C++ with the load tests)
+     - sign-off (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 60,867
+     - 
+   * - 45
+     - 7bada22, the same clone
+     - the same with the load tests compiled only under their define: 29 passed, rtl failed (the restart banks read as a memory); power 109.57 mW
+     - whole sign-off
+     - +13.0 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 60,867
+     - 10,354 (sign-off)
+   * - 46
+     - 36e63a7
+     - one register per restart slot; sign-off rtl check passes alone
+     - GDS
+     - +10.8 (flow, routed)
+     - 0
+     - 
+     - 0
+     - 0
+     - 60,867
+     - 
+   * - 47
+     - 36e63a7, clone with run 46's build
+     - the derivative's whole sign-off with ``--record`` (``make TOP=loughrea_brc_d128 record``): SIGNOFF PASS, 30 passed (record not applicable), 32 figures written to ``signoff.csv``; power 110.26 mW (both delays at 2), drop 1.47 / 1.59%
+     - GDS, whole sign-off
+     - +15.9 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 60,867
+     - 10,401 (sign-off)
+   * - 48
+     - 521191d, fresh clone, empty build folder, 8 threads
+     - release 4.1's release run (``make TOP=loughrea_brc_d128 release``): SIGNOFF PASS, 31 checks, record 34 of 34 against run 47; netlist and DEF equal to run 46's; unit proof 24 of 24, worst paths, every own check; record ``run48_release.rst``
+     - GDS, sign-off with the release bars, own checks, unit proof
+     - +15.9 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 60,867
+     - 10,401 (sign-off)
