@@ -1018,3 +1018,97 @@ Outcome
 ~~~~~~~
 
 The fix was built as planned, with the review's rows taken in (runs 41 to 47, ``runs/run41_one_setting.rst``). The first layout (run 41) kept only +22.1 ps at the offsets' registers, through the late tag that row F1 found, and the offsets now select behind their adders (+46.8 ps on run 42). Synthesis gives the mixer 1,572 registers (release 4.0: 1,273), 11,669 cells (11,236) and 26 clock gates, and the whole derivative 60,867 cells against 60,448, so the fix costs 299 registers and about 130 other cells. The floorplan starts at 54.5% and placement ends at 55.7% (release 4.0: 53.9% and 55.1%), under the 56% ceiling. The sign-off's RTL reader took the restart banks, written slot by slot into one array, for a memory, so each slot became a register of its own (run 45). The release's layout (run 46) keeps +15.9 ps of setup at SS and +8.1 ps of hold at FF by the sign-off (release 4.0: +15.6 and +8.2 ps), and ``core_clk``'s tree grew to 277.3 ps of insertion with 74.1 ps of skew with the new gates.
+
+Release 3.3: every configuration load defined
+---------------------------------------------
+
+Release 3.3 is the block ``loughrea_brc`` with the last two load hazards of the trunk removed at their cause, in a new layout of the trunk. It carries release 4.1's mixer (one setting per word of band B) and fixes the phase accumulator, where a load that changes a running band's ``MOD_K`` or ``MOD_M``, or a band's start fields in the three cycles after its start, gives positions on neither setting. The derivative's trunk carries the same RTL, and its layout stays at release 4.1. The section also records why ``make nco-reset-merge`` failed, which turned out to be a fault of the bench's model, not of the RTL.
+
+The reset-merge difference
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make nco-reset-merge`` brings band B up after a core reset with its marked word 14.5 cycles after the ``timebase_sync`` and ``TB_RELEASE`` at 23. The model starts the band from that word, at count 23 of the first period; the RTL starts it one period later, from the next marked word. We traced the band's reset, the forwarded clock, the ready level on both sides of its synchronizer, the running level, the arm and the start cycle by cycle in trial 0 at 800 ps (a monitor in a copy of the bench, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (ns)
+     - core cycle
+     - event
+   * - 3257.300
+     - 4071
+     - ``rst_core_n`` falls. The ready level falls and reaches ``fclk_b``'s side at 3263.476, which stops the receiver.
+   * - 3273.200
+     - 4091
+     - ``rst_b_n`` rises (the test releases band B's capture reset while the core is in reset)
+   * - 3273.232
+     - 4091
+     - ``fclk_b`` edge 1 with the reset pin high, then no edge for 90.8 ns (the test moves the clock's phase)
+   * - 3348.900
+     - 4185
+     - ``rst_core_n`` rises; the core's load comes on the third cycle, the sync restarts the counter and the ready level rises at cycle 4193
+   * - 3364.000
+     - 4204
+     - ``fclk_b`` edge 2 samples the marked word; the band's reset synchronizer releases on this edge
+   * - 3365.951
+     - 4206
+     - edge 3: the receiver's logic leaves reset, and the ready level is through its synchronizer only on this edge, so the marked word is not taken
+   * - 3367.902 on
+     - 4209 on
+     - the receiver waits for the next marked word, 41 words (100 core cycles) later; the arm and the start follow one period later
+
+The interface note (section Ports) states that a domain's logic is out of reset from the third rising edge of its clock at which its reset pin is high, and that a transfer on an earlier edge is ignored. The marked word comes on the second, so the RTL is right and the model is wrong: it let band B take a marked word on the first edges after its capture reset, and it took the ready level as seen by the receiver at a fixed time after the sync, which holds only while the forwarded clock runs. ``ARM_NEAR_B`` is not involved, because band B never arms in the first period. The note is silent on the ready level's own synchronizer, so it gets the rule: the receiver never takes a marked word sampled on the first rising edge of its forwarded clock after the ready level has risen, always takes one sampled on the third or a later edge, and the second is the synchronizer's uncertain edge. The model now applies the reset rule and the ready rule to every marked word.
+
+The test's stimulus stays as it is. With the model fixed, band B starts from the next marked word, 112 cycles after the request's load, so the test no longer reaches the case it was written for (band B's first word 3 to 14 cycles after a request that replaces the core's load) and fails its own check on that distance. It stays in ``tb/pending`` with this reason. A new test, ``nco_reset_merge_edges``, brings the forwarded clock back three words before the marked word, so that the band is out of reset and sees the ready level when that word comes, and reaches the case on both products at both rates. No release carries an RTL fault here.
+
+The phase accumulator
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2's ``brc_phase`` registers every field from the core's copy once (the configuration stage) and runs the loop of cycle t from those registers, which hold the copy of cycle t - 1. Two values break that rule:
+
+- The carry. The carry of cycle t is registered in cycle t - 1 from the residue and the registered M - K, which is the setting of cycle t - 1. In the one cycle after a load that changes K or M, the carry is decided with the previous K and M, while the step and the residue's increment are already the new ones.
+- The start. ``start`` comes in cycle s and the loop's first cycle is s + 3. The fraction is loaded from a register of ``START_FRAC`` at s + 2 (the copy of s + 1), the staging request for the second word reads a register of ``START_INT > 0`` at s + 2 (the copy of s + 1) and the load at s + 3 (the copy of s + 2), and the word base takes ``START_INT - 1`` at s + 3 (the copy of s + 2). A load at s + 1 or s + 2 therefore mixes the two settings.
+
+The fix decides both from the copy itself:
+
+- The carry register takes ``residue_next >= M - K`` with M - K computed from the copy in the same cycle, which is the setting that the next cycle will use. At the start it takes ``K >= M`` from the copy. The registered M - K and ``K >= M`` go.
+- The fraction loads ``START_FRAC`` from the copy directly while the loop waits, so at s + 2 it takes the copy of s + 2, and the second word's staging request at s + 2 reads ``START_INT > 0`` from the copy. The load request at s + 3 and the word base keep their registers, which hold the copy of s + 2. The ``START_FRAC`` register goes.
+
+So every value of the loop's cycle t, from its first cycle on, comes from the copy of cycle t - 1, and a start takes its start fields with the setting of its first cycle. In the note's time, where a load's L is the cycle from which a changed delay takes effect at the delay's output, the resampled word of cycle t is computed from the setting that stood in the copy 13 cycles before the word reaches the delay's input (the accumulator runs 13 cycles ahead of the delay, and its loop takes the copy one cycle late). With the bench's model taking the setting at L + X and a start's fields from the setting of its own cycle, trial 0 of ``make phase-mod-load`` (a change of the step alone) compares clean only at X = 13 (11 errors at X = 10, 4 at 12, 8 at 14), and with X = 13 both ``phase-mod-load`` and ``phase-start-load`` pass at both rates on the fixed RTL. The rule for the note is therefore:
+
+- Words of cycle t >= L + 13 are computed with the new ``STEP``, ``MOD_K`` and ``MOD_M``, every earlier word with the previous ones, and B, F and Q run on across the switch.
+- A start at cycle s takes ``START_INT``, ``START_FRAC`` and its step, K and M from one setting: the new one if s >= L + 13, the previous one otherwise.
+
+Two loads at any distance each follow the rule, so two loads one cycle apart give one cycle on the first load's setting. Valid, marker, the latency of 27 cycles at delay 0, the marker latency, the throughput and the mixer's and the write hold's rules do not change, because no cycle of the start sequence or of the loop moves.
+
+Cost and timing, counted on the RTL and timed on release 4.1's routed database (run 46 as rebuilt in run 48, ``scripts/phase_paths.tcl`` with its SS extraction). Release 3.2's routed database is not on hand here, and rebuilding it would take a layout; its recorded loop slack (run 34, +56.8 / +34.3 ps) is quoted instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 4.1, worst slack at SS
+     - release 3.3, estimate
+   * - the loop, ``frac`` to ``frac`` (and ``carry`` into the add)
+     - +66.3 ps (band A), +28.4 ps (band B, from ``carry``)
+     - unchanged: the loop's add and its multiplexer keep their inputs, the start value only comes from the copy instead of a local register
+   * - ``carry`` (residue step and compare)
+     - +60.7 / +57.8 ps; M - K reaches its register at 715.7 ps (+140.8 ps)
+     - M - K from the copy arrives about 70 ps before the residue step, so the compare waits for the residue as before; about +55 ps
+   * - start fraction into ``frac``
+     - +512.6 / +529.8 ps into the ``START_FRAC`` register
+     - the copy's bits through the loop's multiplexer; about +490 ps
+   * - second word's request from ``START_INT``
+     - +323.2 / +270.6 ps from the ``START_INT > 0`` register into the window
+     - the copy's OR of three bits arrives at 351.6 ps, before that register's output (about 370 ps); about +270 ps
+
+The fix adds no register and no gate inside the loop's cycle. It removes 42 registers (``START_FRAC`` 32, M - K 9, ``K >= M`` 1 in each band's accumulator, 84 in all) and moves a 9-bit subtractor and a 3-bit OR in front of registers that already existed, so the block's register count falls by 84 and its cells by about 80. The release point, the arm and the loop keep their cycles, and no timing exception is added.
+
+Software tells release 3.3 from every other state of the trunk by ``ID``: the block reads 0x5B2E (release 3.2 and earlier: 0x5B2C; the trunk's block at release 4.1's RTL, never released: 0x5B2D), and the derivative's trunk 0x5B82 (release 4.1: 0x5B81, 4.0: 0x5B80).
+
+Layout and proofs
+~~~~~~~~~~~~~~~~~
+
+- A new layout of the block from the trunk, with release 3.1's outline, pins, macro places, floorplan, power grid and 40 spare islands, at 727.3 ps, signed off against the block's locked limits. The fix shrinks the design, so the mixer's 299 new registers of release 4.1 (about 0.6 points) are the main change of utilization: we expect about 55.2% placed, against 54.6% for release 3.1 and the 56% ceiling.
+- ``core_clk``'s skew grew from 64.3 ps (release 4.0) to 74.1 ps (release 4.1) with the mixer's 26 new clock gates. The new layout is read for the leaves and gates that set it, and the tree is balanced by their placement, within the same scripts.
+- Every unit other than ``brc_mix`` and ``brc_phase`` is proven equal to release 3.2's (release 3.1's RTL with release 3.2's patch) at the block's parameters, ``brc_resampler`` with this tree's ``brc_phase`` on both sides, and ``brc_mix`` equal to release 4.1's at the block's parameters (``make unit-proof``).

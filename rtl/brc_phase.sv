@@ -19,11 +19,8 @@ module brc_phase (
   logic [33:0] step_quarter [1:3];      // O_1 to O_3
   logic [8:0]  residue_inc;             // K
   logic [8:0]  residue_inc_wrap;        // K - M
-  logic [8:0]  residue_limit;           // M - K
-  logic        carry_init;
   logic [2:0]  start_base;
   logic        start_late;              // START_INT > 0
-  logic [31:0] start_frac;
 
   logic [34:0] step_cfg;
   logic [36:0] step_triple;
@@ -37,12 +34,20 @@ module brc_phase (
     step_quarter[3]  <= step_triple[35:2];
     residue_inc      <= {1'b0, cfg.mod_k};
     residue_inc_wrap <= {1'b0, cfg.mod_k} - {1'b0, cfg.mod_m};
-    residue_limit    <= {1'b0, cfg.mod_m} - {1'b0, cfg.mod_k};
-    carry_init       <= cfg.mod_k >= cfg.mod_m;
     start_base       <= cfg.start_int - 3'd1;
     start_late       <= cfg.start_int != 3'd0;
-    start_frac       <= {cfg.start_frac, 16'h0000};
   end
+
+  // The carry of the next cycle is decided with the setting that cycle will use, which the copy already holds,
+  // so that a load switches step, K and M on one cycle. For the same reason a start takes its fields from the
+  // copy as it stands in the cycle before the loop's first cycle.
+  logic [8:0] residue_limit;             // M - K of the next cycle
+  logic       carry_init;
+  logic       start_late_now;
+
+  assign residue_limit  = {1'b0, cfg.mod_m} - {1'b0, cfg.mod_k};
+  assign carry_init     = cfg.mod_k >= cfg.mod_m;
+  assign start_late_now = cfg.start_int != 3'd0;
 
   // START SEQUENCE
   // Words 0 and 1 are fetched right after start and the loop waits three
@@ -75,7 +80,7 @@ module brc_phase (
 
   always_ff @(posedge clk) begin
     if (!go) begin
-      frac    <= start_frac;
+      frac    <= {cfg.start_frac, 16'h0000};
       residue <= 8'd0;
       carry   <= carry_init;
     end else begin
@@ -124,7 +129,7 @@ module brc_phase (
   end
 
   // STAGING REQUESTS
-  assign fetch = start || started[1] || (started[2] && start_late) || advance;
+  assign fetch = start || started[1] || (started[2] && start_late_now) || advance;
   assign load  = started[2] || (started[3] && start_late) || advance;
 
 endmodule
