@@ -3,7 +3,7 @@ Interface
 
 loughrea-brc takes two ADC bands, each on its own forwarded clock, resamples both onto a common output grid of 5.5 or 5.0 GS/s, aligns them, re-mixes the upper band and merges the two with complementary crossover filters. This note gives everything that can be seen at the ports and in the registers, in enough detail to build a bit-exact model of the block. Sizes that are internal to the RTL (pipeline depths, word widths that cannot overflow) are not given, except where they fix a latency that the user sees.
 
-The same RTL is built as two products with the same ports and timing: ``loughrea_brc``, with band delays of up to 64 core cycles, and ``loughrea_brc_d128``, with up to 128. They differ only in the range of the delays, the width of the ``A_DELAY`` and ``B_DELAY`` fields and the value of ``ID``. Everything else in this note holds for both. This note describes release 4.1 of the RTL; the few places where earlier releases differ say so.
+The same RTL is built as two products with the same ports and timing: ``loughrea_brc``, with band delays of up to 64 core cycles, and ``loughrea_brc_d128``, with up to 128. They differ only in the range of the delays, the width of the ``A_DELAY`` and ``B_DELAY`` fields and the value of ``ID``. Everything else in this note holds for both. This note describes release 3.3 of the RTL (``ID`` 0x5B2E for ``loughrea_brc``), whose trunk the derivative also carries (``ID`` 0x5B82, laid out as release 4.1 with ``ID`` 0x5B81); the few places where earlier releases differ say so.
 
 Ports
 -----
@@ -161,7 +161,7 @@ Normal operation
 Capture and elastic buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each band's receiver registers its 89 bus signals on every rising edge of its forwarded clock. Out of reset, and while the core's ready level for the band is high, the receiver waits for a word with the marker set. That word is written to address 0 of the band's elastic buffer, and every following word to the next address, one word per forwarded-clock cycle, modulo 32. A word holds the eight samples, their overrange bits and the marker. A bit that flips on every wrap of the write address (the lap bit) is stored with it. Once the first word is written, the band is running. A reset of the capture domain, or a low ready level, stops the writes, and the receiver waits again for a marked word.
+Each band's receiver registers its 89 bus signals on every rising edge of its forwarded clock. Out of reset, and while the core's ready level for the band is high, the receiver waits for a word with the marker set. The receiver sees the ready level through a two-flop synchronizer on its forwarded clock: it never takes a marked word sampled on the first rising edge after the ready level rises, always takes one sampled on the third or a later edge, and the second edge is the synchronizer's uncertain one. Together with the reset rule of section Ports, a marked word that comes on one of the first two edges after the forwarded clock starts again, or after the capture reset ends, is not taken, and the band starts from the next one. That word is written to address 0 of the band's elastic buffer, and every following word to the next address, one word per forwarded-clock cycle, modulo 32. A word holds the eight samples, their overrange bits and the marker. A bit that flips on every wrap of the write address (the lap bit) is stored with it. Once the first word is written, the band is running. A reset of the capture domain, or a low ready level, stops the writes, and the receiver waits again for a marked word.
 
 The core's ready level for band x is low during a core reset and stays low after it until both of these have happened: a ``timebase_sync`` has restarted the timebase counter, and the band's running level, read through its synchronizer once that synchronizer has refilled (from the third cycle after the reset ends), has been seen low. So every core reset, however short, restarts both receivers, and no band can write, arm or start before the counter is aligned to the timebase.
 
@@ -185,7 +185,9 @@ Sample 0 of the start word (the marked word at address 0) is input sample 0, and
 
 Output sample j of cycle t (j = 0 to 3) uses B and F of the beginning of the cycle and sits at position B + (F + O_j) / 2^32, where O_j = floor(j x S / 4). With p_j = F + O_j, the integer offset is n_j = floor(p_j / 2^32) (0 to 3) and the interpolation fraction is mu_j = bits 31 to 22 of p_j, a 10-bit value u_j from 0 to 1023. The carry c is not added to O_j.
 
-The band's fields are taken from the core's copy in the first three cycles of a start and in every cycle while the band runs. Software changes a band's fields (``A_STEP_INT`` to ``A_START_FRAC`` for band A, and the same for band B) only while the band's capture reset holds it stopped. A load that changes them while the band runs, or in the three core cycles after its start, can give positions that follow neither the previous nor the new setting until the band starts again.
+A configuration load changes a band's accumulator on one cycle. Let L be the cycle of the load, as for the delay and the mixer: the cycle from which a changed ``DELAY_x`` takes effect at the delay's output. The carry, advance and output positions of cycle t are computed with the new ``STEP_INT``, ``STEP_FRAC``, ``MOD_K`` and ``MOD_M`` if t >= L + 13, and with the previous ones otherwise. B, F and Q run on across the change, so cycle L + 13 starts from the values that the previous setting left. A start on cycle s (its cycle t = 0) takes ``START_INT``, ``START_FRAC`` and the step, K and M of its cycles from one setting, the new one if s >= L + 13 and the previous one otherwise. Loads at any distance, a core reset's load and a request one cycle apart included, each follow this rule, so software can change a band's fields at any time. A step that does not match the band's input rate drains or fills its elastic buffer, which ends in ``UNDERFLOW_x`` or ``OVERFLOW_x``.
+
+Releases before 3.3 (``loughrea_brc`` up to 3.2 with ``ID`` 0x5B2C, ``loughrea_brc_d128`` 4.0 and 4.1 with 0x5B80 and 0x5B81) differ in two cycles. The carry of cycle L + 13 is decided with the previous ``MOD_K`` and ``MOD_M`` while the step and Q already follow the new ones, so a load that changes K or M while the band runs can leave F and Q one carry away from the new setting's sequence until the band starts again. A start on cycle s = L + 13 takes ``START_FRAC``, its second word's staging request and its first carry from the previous setting and the rest from the new one. Software for those releases changes a band's fields only while its capture reset holds it stopped, or applies them again with the band held and then releases it.
 
 For the 5.0 GS/s grid the defaults are S = 3 x 2^32 + 0x851EB851, M = 25, K = 23 for band A (4r = 88/25) and S = 3 x 2^32 + 0x47AE147A, M = 25, K = 22 for band B (4r = 82/25). The position is then exact every 25 cycles, and the band consumes exactly 352 and 328 samples every 100 cycles.
 
@@ -235,7 +237,7 @@ A run too short to reach its W leaves W to the next run. Every word before W tak
 
 Two loads less than 15 cycles apart occur only as the core's load after a reset followed by a request, since request loads are at least eight ``ring_clk`` cycles apart, and band B has no valid word between the two. The second load then takes the place of the first: the words switch once, by the rules above with L of the second load, from the setting before the first load, which after a core reset is the reset values of the fields. Loads farther apart each follow the rules.
 
-Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. A load while band B runs leaves its words of cycles L, L + 1 and L + 2 undefined in the same way, and so are the second and third words of a run that starts one or two cycles before the load. Every other word follows the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1 reads ``ID`` 0x5B81 and needs no such care.
+Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. A load while band B runs leaves its words of cycles L, L + 1 and L + 2 undefined in the same way, and so are the second and third words of a run that starts one or two cycles before the load. Every other word follows the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1, release 3.3 and the derivative's trunk after it (``ID`` 0x5B81, 0x5B2E and 0x5B82) need no such care.
 
 With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
 
@@ -317,8 +319,8 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
    * - 0x000
      - ``ID``
      - RO
-     - 0x5B2D or 0x5B81
-     - product identifier: 0x5B2D for ``loughrea_brc`` (band delays up to 64 cycles), 0x5B81 for ``loughrea_brc_d128`` (up to 128). Releases before 4.1, whose mixer has the load hazard of section Upper-band mixer, read 0x5B2C and 0x5B80.
+     - 0x5B2E or 0x5B82
+     - product identifier: 0x5B2E for ``loughrea_brc`` (band delays up to 64 cycles), 0x5B82 for ``loughrea_brc_d128`` (up to 128). Earlier states read 0x5B2C (``loughrea_brc`` up to release 3.2, with the load hazards of sections Phase accumulator and Upper-band mixer), 0x5B2D (the block's trunk with release 4.1's mixer, never released), 0x5B80 (release 4.0, both hazards) and 0x5B81 (release 4.1, the accumulator's hazard only).
    * - 0x001
      - ``CONTROL``
      - RW
