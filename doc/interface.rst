@@ -161,9 +161,9 @@ Normal operation
 Capture and elastic buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each band's receiver registers its 89 bus signals on every rising edge of its forwarded clock. Out of reset, and while the core's ready level for the band is high, the receiver waits for a word with the marker set. The receiver sees the ready level through a two-flop synchronizer on its forwarded clock: it never takes a marked word sampled on the first rising edge after the ready level rises, always takes one sampled on the third or a later edge, and the second edge is the synchronizer's uncertain one. Together with the reset rule of section Ports, a marked word that comes on one of the first two edges after the forwarded clock starts again, or after the capture reset ends, is not taken, and the band starts from the next one. That word is written to address 0 of the band's elastic buffer, and every following word to the next address, one word per forwarded-clock cycle, modulo 32. A word holds the eight samples, their overrange bits and the marker. A bit that flips on every wrap of the write address (the lap bit) is stored with it. Once the first word is written, the band is running. A reset of the capture domain, or a low ready level, stops the writes, and the receiver waits again for a marked word.
+Each band's receiver registers its 89 bus signals on every rising edge of its forwarded clock. Out of reset, and while the core's ready level for the band is high, the receiver waits for a word with the marker set. The receiver sees the ready level through a two-flop synchronizer on its forwarded clock. Counting the rising edges of the forwarded clock from the ready level's rise, it never takes a marked word sampled on the first edge, always takes one sampled on the third or a later edge, and takes one on the second edge only if the level rose early enough before the first (the synchronizer's uncertain edge). The reset rule of section Ports counts the same way from the rise of the capture reset pin. A forwarded clock that stops holds both synchronizers as they are, so a stop changes neither count: a band that waits with the ready level long through its synchronizer takes a marked word on the first edge after its clock starts again, and a band whose ready level or reset rose while its clock was stopped does not. A marked word that is not taken leaves the band waiting for the next one. That word is written to address 0 of the band's elastic buffer, and every following word to the next address, one word per forwarded-clock cycle, modulo 32. A word holds the eight samples, their overrange bits and the marker. A bit that flips on every wrap of the write address (the lap bit) is stored with it. Once the first word is written, the band is running. A reset of the capture domain, or a low ready level, stops the writes, and the receiver waits again for a marked word.
 
-The core's ready level for band x is low during a core reset and stays low after it until both of these have happened: a ``timebase_sync`` has restarted the timebase counter, and the band's running level, read through its synchronizer once that synchronizer has refilled (from the third cycle after the reset ends), has been seen low. So every core reset, however short, restarts both receivers, and no band can write, arm or start before the counter is aligned to the timebase.
+The core's ready level for band x is low during a core reset and stays low after it until both of these have happened: a ``timebase_sync`` has restarted the timebase counter, and the band's running level, read through its synchronizer once that synchronizer has refilled (from the third cycle after the reset ends), has been seen low. So every core reset, however short, restarts both receivers, and no band can write, arm or start before the counter is aligned to the timebase. The level rises on the later of two ``core_clk`` edges: the second edge after the one that samples ``timebase_sync`` high, and the edge after the one on which the synchronized running level is first seen low (the third edge after the reset ends, or later).
 
 The system ties the markers to the timebase: the ADC marks one word in each timebase period (every 44 words of band A and every 41 of band B at the specified rates, 80 ns), and ``timebase_sync`` pulses once in the same period, with a fixed phase to the markers.
 
@@ -179,15 +179,15 @@ Each band keeps a position in input samples, counted from sample 0 (lane 0) of t
 
 Sample 0 of the start word (the marked word at address 0) is input sample 0, and word w of the start is the w-th word written after it. At the start (cycle t = 0): B = ``START_INT`` (0 to 7), F = ``START_FRAC`` x 2^16, Q = 0. In every cycle t, from the values of B, F and Q at the beginning of the cycle:
 
-- carry c = 1 if Q + K >= M, else 0; next Q = Q + K - c x M
+- carry c = 1 if K > 0 and Q + K >= M, else 0; next Q = Q + K - c x M
 - sum = F + S + c (35 bits, no overflow)
 - advance a = floor(sum / 2^32), from 2 to 4; next F = sum mod 2^32; next B = B + a
 
 Output sample j of cycle t (j = 0 to 3) uses B and F of the beginning of the cycle and sits at position B + (F + O_j) / 2^32, where O_j = floor(j x S / 4). With p_j = F + O_j, the integer offset is n_j = floor(p_j / 2^32) (0 to 3) and the interpolation fraction is mu_j = bits 31 to 22 of p_j, a 10-bit value u_j from 0 to 1023. The carry c is not added to O_j.
 
-A configuration load changes a band's accumulator on one cycle. Let L be the cycle of the load, as for the delay and the mixer: the cycle from which a changed ``DELAY_x`` takes effect at the delay's output. The carry, advance and output positions of cycle t are computed with the new ``STEP_INT``, ``STEP_FRAC``, ``MOD_K`` and ``MOD_M`` if t >= L + 13, and with the previous ones otherwise. B, F and Q run on across the change, so cycle L + 13 starts from the values that the previous setting left. A start on cycle s (its cycle t = 0) takes ``START_INT``, ``START_FRAC`` and the step, K and M of its cycles from one setting, the new one if s >= L + 13 and the previous one otherwise. Loads at any distance, a core reset's load and a request one cycle apart included, each follow this rule, so software can change a band's fields at any time. A step that does not match the band's input rate drains or fills its elastic buffer, which ends in ``UNDERFLOW_x`` or ``OVERFLOW_x``.
+A configuration load changes a band's accumulator on one cycle. Let L be the cycle of the load, as for the delay and the mixer: the cycle from which a changed ``DELAY_x`` takes effect at the delay's output. Here the resampled word of a cycle is counted at the cycle in which it enters the delay (the cycle in which it leaves the delay when ``DELAY_x`` is 0), whatever the delay. The carry, advance and output positions of the word of cycle t are computed with the new ``STEP_INT``, ``STEP_FRAC``, ``MOD_K`` and ``MOD_M`` if t >= L + 13, and with the previous ones otherwise. B, F and Q run on across the change, so the word of cycle L + 13 starts from the values that the previous setting left. A start whose first word is the word of cycle s takes ``START_INT``, ``START_FRAC`` and the step, K and M of its first word from one setting, the new one if s >= L + 13 and the previous one otherwise. Its later words follow the rule above. Loads at any distance, a core reset's load and a request one cycle apart included, each follow this rule, so software can change a band's fields at any time. Q can be M or more after a load that lowers M. It then carries in every cycle until it is below M - K again, but never while K is 0, so a band switched to a step of 4.0 still advances by at most 4. A step that does not match the band's input rate drains or fills its elastic buffer, which ends in ``UNDERFLOW_x`` or ``OVERFLOW_x``.
 
-Releases before 3.3 (``loughrea_brc`` up to 3.2 with ``ID`` 0x5B2C, ``loughrea_brc_d128`` 4.0 and 4.1 with 0x5B80 and 0x5B81) differ in two cycles. The carry of cycle L + 13 is decided with the previous ``MOD_K`` and ``MOD_M`` while the step and Q already follow the new ones, so a load that changes K or M while the band runs can leave F and Q one carry away from the new setting's sequence until the band starts again. A start on cycle s = L + 13 takes ``START_FRAC``, its second word's staging request and its first carry from the previous setting and the rest from the new one. Software for those releases changes a band's fields only while its capture reset holds it stopped, or applies them again with the band held and then releases it.
+Releases before 3.3 (``loughrea_brc`` up to 3.2 with ``ID`` 0x5B2C, ``loughrea_brc_d128`` 4.0 and 4.1 with 0x5B80 and 0x5B81, and the block's trunk with release 4.1's mixer, 0x5B2D) differ in three places. They carry with K = 0 too, from a Q of M or more. The carry of cycle L + 13 is decided with the previous ``MOD_K`` and ``MOD_M`` while the step and Q already follow the new ones, so a load that changes K or M while the band runs can leave F and Q one carry away from the new setting's sequence until the band starts again. A start on cycle s = L + 13 takes ``START_FRAC``, its second word's staging request and its first carry from the previous setting and the rest from the new one. Software for those releases changes a band's fields only while its capture reset holds it stopped, or applies them again with the band held and then releases it.
 
 For the 5.0 GS/s grid the defaults are S = 3 x 2^32 + 0x851EB851, M = 25, K = 23 for band A (4r = 88/25) and S = 3 x 2^32 + 0x47AE147A, M = 25, K = 22 for band B (4r = 82/25). The position is then exact every 25 cycles, and the band consumes exactly 352 and 328 samples every 100 cycles.
 
@@ -237,7 +237,7 @@ A run too short to reach its W leaves W to the next run. Every word before W tak
 
 Two loads less than 15 cycles apart occur only as the core's load after a reset followed by a request, since request loads are at least eight ``ring_clk`` cycles apart, and band B has no valid word between the two. The second load then takes the place of the first: the words switch once, by the rules above with L of the second load, from the setting before the first load, which after a core reset is the reset values of the fields. Loads farther apart each follow the rules.
 
-Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. A load while band B runs leaves its words of cycles L, L + 1 and L + 2 undefined in the same way, and so are the second and third words of a run that starts one or two cycles before the load. Every other word follows the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1, release 3.3 and the derivative's trunk after it (``ID`` 0x5B81, 0x5B2E and 0x5B82) need no such care.
+Releases before 4.1 (every release of ``loughrea_brc`` up to 3.2, and ``loughrea_brc_d128`` 4.0, ``ID`` 0x5B2C and 0x5B80) prepare the first three words' weights from the setting as it changes, so a load less than 24 core cycles before band B's first valid word after a gap leaves those three words undefined: each of their samples can be weighted with parts of the previous and the new step, phase offsets and gain. A load while band B runs leaves its words of cycles L, L + 1 and L + 2 undefined in the same way, and so are the second and third words of a run that starts one or two cycles before the load. Every other word follows the new setting from L. Software for those releases keeps a load out of the 24 cycles before that word, which leaves the delay ``DELAY_B`` cycles after band B's start at the release point, so at a ``DELAY_B`` near 128 the window lies beyond the next release point. Release 4.1, the block's trunk with its mixer, release 3.3 and the derivative's trunk after it (``ID`` 0x5B81, 0x5B2D, 0x5B2E and 0x5B82) need no such care.
 
 With q = bits 23 to 22 and i = bits 21 to 12 of theta_j, and the quarter-wave table T[i] = round(2047 cos(2 pi (i + 0.5) / 4096)) for i = 0 to 1023:
 

@@ -1004,7 +1004,7 @@ Route
 
 A metal-only change on release 4.0's base does not fit. The second restart bank alone needs 156 flops and the fix about 308, against three spare flops in each island. The mixer's cells (11,195 on run 40) lie between x 63 and 140 um, most of them in the south half and 520 of them above y 70 um. Thirteen islands have 100 or more of them within 25 um of their grid point: ``spare_3_0``, ``spare_3_1``, ``spare_3_3``, ``spare_4_0``, ``spare_4_1``, ``spare_4_2``, ``spare_4_3``, ``spare_5_0``, ``spare_5_1``, ``spare_5_2``, ``spare_5_3``, ``spare_6_0`` and ``spare_6_1``, with 39 flops and 182 gates. All 40 islands hold 120 flops. Release 4.1 is therefore a new layout of the derivative from the fixed RTL, with release 4.0's outline, pins, macro places, floorplan, power grid and scripts, judged by a whole sign-off of its own.
 
-Software tells release 4.1 from 4.0 by ``ID``: the derivative's ``ID`` becomes 0x5B81 (release 4.0: 0x5B80). The trunk's block takes 0x5B2D for any later release with the fix; releases 3.2 and earlier read 0x5B2C. The ring is unchanged, because ``ID`` is a parameter of the top.
+Software tells release 4.1 from 4.0 by ``ID``: the derivative's ``ID`` becomes 0x5B81 (release 4.0: 0x5B80). The trunk's block takes 0x5B2D for any later release with the fix; releases 3.2 and earlier read 0x5B2C. (Release 3.3 reads 0x5B2E, because it also changes the phase accumulator; 0x5B2D was never released.) The ring is unchanged, because ``ID`` is a parameter of the top.
 
 Proofs and bench
 ~~~~~~~~~~~~~~~~
@@ -1072,9 +1072,10 @@ Release 3.2's ``brc_phase`` registers every field from the core's copy once (the
 The fix decides both from the copy itself:
 
 - The carry register takes ``residue_next >= M - K`` with M - K computed from the copy in the same cycle, which is the setting that the next cycle will use. At the start it takes ``K >= M`` from the copy. The registered M - K and ``K >= M`` go.
+- The carry is also held at 0 while the copy's K is 0. Q runs on across a load, so a load that lowers M can leave Q at M or more, and the release 3.2 rule would then carry even with K = 0. At a step of 4.0 and F = 2^32 - 1 that gives an advance of 5, which the window cannot take (review row G5). The gate is an 8-input OR and an AND in the carry's D cone, outside the loop.
 - The fraction loads ``START_FRAC`` from the copy directly while the loop waits, so at s + 2 it takes the copy of s + 2, and the second word's staging request at s + 2 reads ``START_INT > 0`` from the copy. The load request at s + 3 and the word base keep their registers, which hold the copy of s + 2. The ``START_FRAC`` register goes.
 
-So every value of the loop's cycle t, from its first cycle on, comes from the copy of cycle t - 1, and a start takes its start fields with the setting of its first cycle. In the note's time, where a load's L is the cycle from which a changed delay takes effect at the delay's output, the resampled word of cycle t is computed from the setting that stood in the copy 13 cycles before the word reaches the delay's input (the accumulator runs 13 cycles ahead of the delay, and its loop takes the copy one cycle late). With the bench's model taking the setting at L + X and a start's fields from the setting of its own cycle, trial 0 of ``make phase-mod-load`` (a change of the step alone) compares clean only at X = 13 (11 errors at X = 10, 4 at 12, 8 at 14), and with X = 13 both ``phase-mod-load`` and ``phase-start-load`` pass at both rates on the fixed RTL. The rule for the note is therefore:
+So every value of the loop's cycle t, from its first cycle on, comes from the copy of cycle t - 1, and a start takes its start fields with the setting of its first cycle. In the note's time, where a load's L is the cycle from which a changed delay takes effect at the delay's output and the copy holds the new setting from L - 1, the word that enters the delay in cycle t was computed in the loop's cycle t - 13 from the copy of cycle t - 14, so the first word on the new setting enters the delay in cycle L + 13. With the bench's model taking the setting at L + X and a start's fields from the setting of its own cycle, trial 0 of ``make phase-mod-load`` (a change of the step alone) compares clean only at X = 13 (11 errors at X = 10, 4 at 12, 8 at 14), and with X = 13 both ``phase-mod-load`` and ``phase-start-load`` pass at both rates on the fixed RTL. The rule for the note is therefore:
 
 - Words of cycle t >= L + 13 are computed with the new ``STEP``, ``MOD_K`` and ``MOD_M``, every earlier word with the previous ones, and B, F and Q run on across the switch.
 - A start at cycle s takes ``START_INT``, ``START_FRAC`` and its step, K and M from one setting: the new one if s >= L + 13, the previous one otherwise.
@@ -1102,7 +1103,9 @@ Cost and timing, counted on the RTL and timed on release 4.1's routed database (
      - +323.2 / +270.6 ps from the ``START_INT > 0`` register into the window
      - the copy's OR of three bits arrives at 351.6 ps, before that register's output (about 370 ps); about +270 ps
 
-The fix adds no register and no gate inside the loop's cycle. It removes 42 registers (``START_FRAC`` 32, M - K 9, ``K >= M`` 1 in each band's accumulator, 84 in all) and moves a 9-bit subtractor and a 3-bit OR in front of registers that already existed, so the block's register count falls by 84 and its cells by about 80. The release point, the arm and the loop keep their cycles, and no timing exception is added.
+The fix adds no register and no gate inside the loop's cycle. It removes 42 registers (``START_FRAC`` 32, M - K 9, ``K >= M`` 1 in each band's accumulator, 84 in all) and moves a 9-bit subtractor and a 3-bit OR in front of registers that already existed. Synthesis keeps every register bit, the constant half of the ``START_FRAC`` register included, so the count is exact: the trunk at release 4.1's RTL synthesizes at the block's parameters to 60,948 cells with 11,499 registers, and release 3.3 to 60,833 cells with 11,415 registers (release 3.2: 60,425 cells). The release point, the arm and the loop keep their cycles, and no timing exception is added.
+
+On the first layout of the fix (run 49, before the K gate of row G5) the carry registers kept +58.3 and +64.9 ps and the loop +45.9 and +52.2 ps at SS with the flow's extraction, so the estimate above held.
 
 Software tells release 3.3 from every other state of the trunk by ``ID``: the block reads 0x5B2E (release 3.2 and earlier: 0x5B2C; the trunk's block at release 4.1's RTL, never released: 0x5B2D), and the derivative's trunk 0x5B82 (release 4.1: 0x5B81, 4.0: 0x5B80).
 
@@ -1111,4 +1114,4 @@ Layout and proofs
 
 - A new layout of the block from the trunk, with release 3.1's outline, pins, macro places, floorplan, power grid and 40 spare islands, at 727.3 ps, signed off against the block's locked limits. The fix shrinks the design, so the mixer's 299 new registers of release 4.1 (about 0.6 points) are the main change of utilization: we expect about 55.2% placed, against 54.6% for release 3.1 and the 56% ceiling.
 - ``core_clk``'s skew grew from 64.3 ps (release 4.0) to 74.1 ps (release 4.1) with the mixer's 26 new clock gates. The new layout is read for the leaves and gates that set it, and the tree is balanced by their placement, within the same scripts.
-- Every unit other than ``brc_mix`` and ``brc_phase`` is proven equal to release 3.2's (release 3.1's RTL with release 3.2's patch) at the block's parameters, ``brc_resampler`` with this tree's ``brc_phase`` on both sides, and ``brc_mix`` equal to release 4.1's at the block's parameters (``make unit-proof``).
+- Every unit other than ``brc_mix`` and ``brc_phase`` is proven equal to release 3.2's (release 3.1's RTL with release 3.2's patch) at the block's parameters, ``brc_resampler`` with this tree's ``brc_phase`` on both sides, and ``brc_mix`` equal to release 4.1's at the block's parameters (``make unit-proof``). Release 4.0 took the delays out of the configuration types, so ``brc_cfg_cross``, ``brc_ring`` and ``brc_resampler`` have other port widths than release 3.2's. Their release modules are proved through adapters (``tests/unit_proof/``) that have this tree's ports and only rewire them: the delays sit at the end of each band's fields in both trees, and the resampler never reads its band's delay. ``brc_ring`` is proved at release 3.2's ``ID`` value (0x5B2C, its parameter's default), because only the top's value changes. The tops themselves are proved by no unit job; their netlist is the one that the sign-off's equivalence check proves against the RTL.

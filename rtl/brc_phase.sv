@@ -41,12 +41,16 @@ module brc_phase (
   // The carry of the next cycle is decided with the setting that cycle will use, which the copy already holds,
   // so that a load switches step, K and M on one cycle. For the same reason a start takes its fields from the
   // copy as it stands in the cycle before the loop's first cycle.
+  // With K at 0 no carry is taken, not even from a residue that a load of a smaller M has left at M or above,
+  // so that a band switched to a step of 4.0 never advances by 5.
   logic [8:0] residue_limit;             // M - K of the next cycle
+  logic       carry_allowed;
   logic       carry_init;
   logic       start_late_now;
 
   assign residue_limit  = {1'b0, cfg.mod_m} - {1'b0, cfg.mod_k};
-  assign carry_init     = cfg.mod_k >= cfg.mod_m;
+  assign carry_allowed  = cfg.mod_k != 8'd0;
+  assign carry_init     = carry_allowed && cfg.mod_k >= cfg.mod_m;
   assign start_late_now = cfg.start_int != 3'd0;
 
   // START SEQUENCE
@@ -86,7 +90,7 @@ module brc_phase (
     end else begin
       frac    <= frac_sum[31:0];
       residue <= residue_next[7:0];
-      carry   <= {1'b0, residue_next[7:0]} >= residue_limit;
+      carry   <= carry_allowed && {1'b0, residue_next[7:0]} >= residue_limit;
     end
     step_taken <= frac_sum[34:32];
   end
