@@ -123,9 +123,11 @@ foreach entry $ram_clock_pins {
     }
   }
 
-  # A gate adds its own delay ahead of the macro, so its buffer takes the net one level up, which the leaf's
-  # driver feeds, and the gated pin arrives with the registers rather than a buffer's delay behind them.
-  if {$pin eq "CLK" && $leaf_driver ne ""} {
+  # The buffer takes the net one level up, which the leaf's driver feeds, so that it stands in for the leaf's
+  # driver and a macro pin arrives with the registers rather than a buffer's delay behind them. On the leaf
+  # itself the two delay RAMs' write clocks came 36 to 43 ps after the latest register and set the core
+  # tree's skew. A gate still adds its own delay, which the read address paths into the register files use.
+  if {$leaf_driver ne ""} {
     foreach input [$leaf_driver getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
         set best [$input getNet]
