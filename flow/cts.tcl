@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
       set iterm [$gate findITerm CLK]
       set net [$iterm getNet]
     }
-    lappend ram_clock_pins [list $sink $sink_pin [$net getName]]
+    set clock_name [lindex [lmap clock [get_property [get_pins "[$sink getName]/$sink_pin"] clocks] {get_name $clock}] 0]
+    lappend ram_clock_pins [list $sink $sink_pin [$net getName] $clock_name]
     $iterm disconnect
   }
 }
@@ -92,7 +93,7 @@ proc net_distance {net pin_x pin_y} {
 set macro_clock_buffer BUFx4f_ASAP7_75t_L
 set macro_buffers 0
 foreach entry $ram_clock_pins {
-  lassign $entry inst pin net_name
+  lassign $entry inst pin net_name clock_name
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
@@ -127,10 +128,25 @@ foreach entry $ram_clock_pins {
   # driver and a macro pin arrives with the registers rather than a buffer's delay behind them. On the leaf
   # itself the two delay RAMs' write clocks came 36 to 43 ps after the latest register and set the core
   # tree's skew. A gate still adds its own delay, which the read address paths into the register files use.
-  if {$leaf_driver ne ""} {
+  set levels 1
+  if {$pin eq "CLK" && [dict exists $macro_gate_levels $clock_name]} {
+    set levels [dict get $macro_gate_levels $clock_name]
+  }
+  for {set level 0} {$level < $levels && $leaf_driver ne ""} {incr level} {
+    set above ""
     foreach input [$leaf_driver getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
-        set best [$input getNet]
+        set above [$input getNet]
+      }
+    }
+    if {$above eq ""} {
+      break
+    }
+    set best $above
+    set leaf_driver ""
+    foreach driver_pin [$best getITerms] {
+      if {[$driver_pin isOutputSignal]} {
+        set leaf_driver [$driver_pin getInst]
       }
     }
   }
@@ -143,8 +159,8 @@ foreach entry $ram_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  puts [format "clock pin %s/%s on %s through %s, %.1f um from its nearest pin" [$inst getName] $pin \
-    [$best getName] $name [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "clock pin %s/%s of %s on %s through %s, %.1f um from its nearest pin" [$inst getName] $pin \
+    $clock_name [$best getName] $name [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Long clock wires, such as those to far macros, get buffers.

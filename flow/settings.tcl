@@ -97,6 +97,12 @@ set memory_gate_master ICGx4_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 50
+
+# Levels above its leaf at which a register file's clock gate takes its buffer, by the clock that the gate
+# was on. The ring's snapshot reads have a whole 10 ns cycle, and their gates stand 23 to 32 um from the
+# nearest ring leaf, so they go one level higher, where they arrive with the ring's registers. On the core
+# clock the read address paths into the register files use the gate's own delay.
+set macro_gate_levels {ring_clk 2}
 set setup_margin 0
 set hold_margin 10
 set slvt_limit 0.25
