@@ -555,13 +555,14 @@ nco-load-tests:
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
 
-# Listed misses (tb/pending). A request load that replaces the core's load before band B's first word: the
-# model puts that word a timebase period earlier than the RTL does. Loads that change a band's fields while
-# it runs or as it starts, which the interface note leaves to software.
+# Listed miss (tb/pending). A request load that replaces the core's load before band B's first word: the
+# model puts that word a timebase period earlier than the RTL does.
 nco-reset-merge:
 	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/nco_reset_merge) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=nco_reset_merge,nco_reset_merge_at_grade
 
+# Loads that change a band's step, K and M while it runs, and its start fields as it starts, each word against
+# the model.
 phase-mod-load:
 	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/phase_mod_load) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=phase_mod_load,phase_mod_load_at_grade

@@ -727,6 +727,7 @@ module loughrea_brc_tb;
 
   // MODEL CONFIGURATION
   logic [15:0] core_cfg [0:LAST_CONFIG];
+  logic [15:0] reset_copy [0:LAST_CONFIG];
   int delay_at [2][MAX_EDGES];
   int gain_at [MAX_EDGES];
   logic [25:0] nco_step_at [MAX_EDGES];
@@ -738,7 +739,37 @@ module loughrea_brc_tb;
   bit reload_at [MAX_EDGES];          // a further load that the bench places to the cycle
   bit load_at [MAX_EDGES];            // a load reaches the delay's output on this cycle
   bit core_reset_at [MAX_EDGES];      // the core's copy holds its reset values
-  bit follow_loads;                   // a running band's step, M and K change at the load's cycle
+  bit follow_loads;                   // the test places every load to the cycle, so a running band may take new rates
+
+  // The accumulator's word of cycle t, and a start on cycle t, take the band's fields that stood in the core's
+  // copy PHASE_LAG cycles earlier.
+  localparam int PHASE_LAG = 13;
+
+  typedef struct {
+    longint step;
+    int mod_m;
+    int mod_k;
+    int start_int;
+    longint start_frac;
+  } band_fields_t;
+
+  band_fields_t band_fields_at [2][MAX_EDGES];
+
+  function automatic band_fields_t band_fields_of(input int band, input logic [15:0] settings [0:LAST_CONFIG]);
+    band_fields_t fields;
+    int base;
+    base = (band == 0) ? int'(REG_A_STEP_INT) : int'(REG_B_STEP_INT);
+    fields.step = (longint'(settings[base][2:0]) << 32) | (longint'(settings[base + 1]) << 16) | longint'(settings[base + 2]);
+    fields.mod_m = int'(settings[base + 3][7:0]);
+    fields.mod_k = int'(settings[base + 4][7:0]);
+    fields.start_int = int'(settings[base + 5][2:0]);
+    fields.start_frac = longint'(settings[base + 6]) << 16;
+    return fields;
+  endfunction
+
+  function automatic band_fields_t fields_for(input int band, input int t);
+    return band_fields_at[band][(t < PHASE_LAG) ? 0 : t - PHASE_LAG];
+  endfunction
 
   function automatic int cfg_delay(input int band);
     int value;
@@ -839,20 +870,20 @@ module loughrea_brc_tb;
   endtask
 
   task automatic start_band(input int band, input int edge_index);
-    logic [11:0] base;
-    base = (band == 0) ? REG_A_STEP_INT : REG_B_STEP_INT;
-    step[band] = (longint'(core_cfg[base][2:0]) << 32) | (longint'(core_cfg[base + 1]) << 16) | longint'(core_cfg[base + 2]);
-    mod_m[band] = int'(core_cfg[base + 3][7:0]);
-    mod_k[band] = int'(core_cfg[base + 4][7:0]);
-    position[band] = longint'(core_cfg[base + 5][2:0]);
-    fraction[band] = longint'(core_cfg[base + 6]) << 16;
+    band_fields_t fields;
+    fields = fields_for(band, edge_index);
+    step[band] = fields.step;
+    mod_m[band] = fields.mod_m;
+    mod_k[band] = fields.mod_k;
+    position[band] = longint'(fields.start_int);
+    fraction[band] = fields.start_frac;
     residue[band] = 0;
     repeat_fraction[band] = fraction[band];
     repeat_count[band] = 0;
     period_position[band] = position[band];
     band_state[band] = BAND_RUNNING;
     stop_edge[band] = MAX_EDGES;
-    if (band == 0 && core_cfg[REG_A_START_INT][2:0] == 0)
+    if (band == 0 && fields.start_int == 0)
       marker_pending = 1'b1;
     if (band == 0) begin
       starts_a.push_back(edge_index);
@@ -860,12 +891,17 @@ module loughrea_brc_tb;
     end
   endtask
 
-  task automatic take_rate_fields(input int band);
-    logic [11:0] base;
-    base = (band == 0) ? REG_A_STEP_INT : REG_B_STEP_INT;
-    step[band] = (longint'(core_cfg[base][2:0]) << 32) | (longint'(core_cfg[base + 1]) << 16) | longint'(core_cfg[base + 2]);
-    mod_m[band] = int'(core_cfg[base + 3][7:0]);
-    mod_k[band] = int'(core_cfg[base + 4][7:0]);
+  // A running band takes a load's step, K and M with the word of cycle L + PHASE_LAG, with B, F and Q running on.
+  task automatic follow_rate_fields(input int band, input int edge_index);
+    band_fields_t fields;
+    fields = fields_for(band, edge_index);
+    if (fields.step == step[band] && fields.mod_m == mod_m[band] && fields.mod_k == mod_k[band])
+      return;
+    if (!follow_loads)
+      fail($sformatf("model: band %0d's step, K or M changed while it runs, by a load whose cycle the bench does not know", band));
+    step[band] = fields.step;
+    mod_m[band] = fields.mod_m;
+    mod_k[band] = fields.mod_k;
     repeat_fraction[band] = fraction[band];
     repeat_count[band] = 0;
   endtask
@@ -1166,11 +1202,9 @@ module loughrea_brc_tb;
         for (int address = 2; address <= LAST_CONFIG; address++)
           core_cfg[address] = ring_regs[address];
         load_at[cycle] = 1'b1;
-        if (follow_loads)
-          for (int band = 0; band < 2; band++)
-            if (band_state[band] == BAND_RUNNING)
-              take_rate_fields(band);
       end
+      for (int band = 0; band < 2; band++)
+        band_fields_at[band][cycle] = core_reset_at[cycle] ? band_fields_of(band, reset_copy) : band_fields_of(band, core_cfg);
       delay_at[0][cycle] = cfg_delay(0);
       delay_at[1][cycle] = cfg_delay(1);
       gain_at[cycle] = int'(core_cfg[REG_GAIN][11:0]);
@@ -1187,8 +1221,10 @@ module loughrea_brc_tb;
           band_state[band] = BAND_HELD;
         res_valid[band][cycle] = 1'b0;
         res_marker[band][cycle] = 1'b0;
-        if (band_state[band] == BAND_RUNNING)
+        if (band_state[band] == BAND_RUNNING) begin
+          follow_rate_fields(band, cycle);
           resample(band, cycle);
+        end
       end
     end
   end
@@ -4772,8 +4808,10 @@ module loughrea_brc_tb;
     period_from = 0;
     period_to = 0;
     period_edges = 0;
-    for (int address = 0; address <= LAST_CONFIG; address++)
+    for (int address = 0; address <= LAST_CONFIG; address++) begin
       core_cfg[address] = reset_value(12'(address));
+      reset_copy[address] = reset_value(12'(address));
+    end
   endtask
 
   // WATCHDOG
