@@ -793,10 +793,9 @@ module loughrea_brc_tb;
   typedef enum int {BAND_HELD, BAND_WAIT, BAND_SCHEDULED, BAND_RUNNING} band_state_t;
 
   band_state_t band_state [2];
-  longint ready_time [2];           // a marker must be taken at or after this time
-  longint min_word [2];             // and be at least this word
-  longint window_low [2];
-  longint window_high [2];
+  int ready_edge [2];               // the ready level rises on this core edge or later
+  longint running_word [2];         // the receiver's running level falls on this word's edge, or -1
+  longint min_word [2];             // third word with the capture reset released
   bit core_ready_pending [2];
   bit band_reset_held [2];
   longint start_word [2];
@@ -852,21 +851,65 @@ module loughrea_brc_tb;
     note($sformatf("band %0d starts on edge %0d from word %0d", band, start_edge[band], word));
   endtask
 
+  function automatic longint word_time(input int band, input longint word);
+    if (word <= words_sent[band] + 1)
+      return cap_time[band][word % MAX_WORDS];
+    return rise_time(band, word);
+  endfunction
+
+  // The core edge on which the ready level rises, once the receiver's running level has fallen and been seen
+  // low through its synchronizer
+  function automatic int ready_rise_edge(input int band);
+    int seen;
+    if (running_word[band] < 0)
+      return ready_edge[band];
+    seen = edge_at_or_after(word_time(band, running_word[band]) + 1) + 3;
+    return (seen > ready_edge[band]) ? seen : ready_edge[band];
+  endfunction
+
+  // Rising edges of the forwarded clock from the ready level's rise to the word's own, counted up to 3
+  function automatic int ready_edges(input int band, input longint word);
+    int rise;
+    int count;
+    rise = ready_rise_edge(band);
+    count = 0;
+    for (longint earlier = word; earlier >= 0 && count < 3; earlier--) begin
+      if (word_time(band, earlier) < edge_time(rise))
+        break;
+      count++;
+    end
+    return count;
+  endfunction
+
+  // The receiver takes a marked word from the third edge after its capture reset ends, never on the first edge
+  // after the ready level rises, and always from the third. The second is the ready synchronizer's uncertain
+  // edge, where the model takes the word, as a zero-delay simulation of the synchronizer does.
   task automatic look_for_marker(input int band);
     longint word;
+    int edges;
     word = min_word[band];
     if (word < words_sent[band] - 60)
       word = words_sent[band] - 60;
-    for (; word <= words_sent[band]; word++) begin
+    for (; word <= words_sent[band]; word++)
       if (word_marked(band, word)) begin
-        if (cap_time[band][word % MAX_WORDS] >= window_low[band] && cap_time[band][word % MAX_WORDS] <= window_high[band])
+        edges = ready_edges(band, word);
+        if (edges == 2)
           note($sformatf("band %0d marker taken close to the ready level", band));
-        if (cap_time[band][word % MAX_WORDS] >= ready_time[band]) begin
+        if (edges >= 2) begin
           schedule_start(band, word);
           return;
         end
       end
-    end
+  endtask
+
+  // Capture reset pin released: the third rising edge from here on is the first that can take a word.
+  task automatic band_reset_pin_high(input int band);
+    if (band == 0)
+      rst_a_n = 1'b1;
+    else
+      rst_b_n = 1'b1;
+    band_reset_held[band] = 1'b0;
+    min_word[band] = words_sent[band] + 3;
   endtask
 
   task automatic start_band(input int band, input int edge_index);
@@ -1368,6 +1411,8 @@ module loughrea_brc_tb;
     for (int band = 0; band < 2; band++) begin
       if (band_state[band] == BAND_RUNNING)
         stop_edge[band] = first;
+      if (band_state[band] == BAND_RUNNING || band_state[band] == BAND_SCHEDULED)
+        running_word[band] = words_sent[band] + 3;
       band_state[band] = BAND_HELD;
       core_ready_pending[band] = 1'b1;
     end
@@ -1381,7 +1426,6 @@ module loughrea_brc_tb;
   task automatic core_reset_release();
     int first;
     int sync_edge;
-    int ready_edge;
     first = edge_at_or_after($time + 1);
     rst_core_n = 1'b1;
     note("core reset released");
@@ -1391,9 +1435,6 @@ module loughrea_brc_tb;
     sync_edge = first + 2;
     while (timebase_count(sync_edge) != 0)
       sync_edge++;
-    ready_edge = sync_edge;
-    if (ready_edge < reset_low_from + 12)
-      ready_edge = reset_low_from + 12;
     for (int edge_index = first; edge_index < MAX_EDGES; edge_index++)
       skip_out[edge_index] = 1'b0;
     for (int edge_index = reload_edge; edge_index < MAX_EDGES; edge_index++)
@@ -1401,9 +1442,7 @@ module loughrea_brc_tb;
     skip_range(first - 1, first + 3);
     for (int band = 0; band < 2; band++) begin
       core_ready_pending[band] = 1'b0;
-      ready_time[band] = edge_time(ready_edge + 6);
-      window_low[band] = edge_time(ready_edge - 2);
-      window_high[band] = edge_time(ready_edge + 12);
+      ready_edge[band] = (sync_edge + 2 > first + 5) ? sync_edge + 2 : first + 5;
       if (!band_reset_held[band])
         band_state[band] = BAND_WAIT;
     end
@@ -1437,19 +1476,10 @@ module loughrea_brc_tb;
       word++;
     when = (rise_time(band, word - edge_number) + rise_time(band, word - edge_number + 1)) / 2;
     #(when - $time);
-    if (band == 0)
-      rst_a_n = 1'b1;
-    else
-      rst_b_n = 1'b1;
-    band_reset_held[band] = 1'b0;
+    band_reset_pin_high(band);
     note($sformatf("band %0d reset released, marked word %0d on rising edge %0d", band, word, edge_number));
-    min_word[band] = word - edge_number + 3;
-    window_low[band] = 0;
-    window_high[band] = 0;
-    if (!core_ready_pending[band]) begin
-      ready_time[band] = 0;
+    if (!core_ready_pending[band])
       band_state[band] = BAND_WAIT;
-    end
     // keep the stop from pre-empting a restart
     if (stop_edge[band] > edge_at_or_after($time))
       stop_edge[band] = edge_at_or_after($time);
@@ -1591,10 +1621,8 @@ module loughrea_brc_tb;
     repeat (3) @(posedge ring_clk);
     if (grade)
       write_grade_config();
-    rst_a_n = 1'b1;
-    rst_b_n = 1'b1;
-    band_reset_held[0] = 1'b0;
-    band_reset_held[1] = 1'b0;
+    band_reset_pin_high(0);
+    band_reset_pin_high(1);
   endtask
 
   // A ring reset returns these fields to the 5.0 GS/s values, so a grade test writes them again
@@ -3458,10 +3486,8 @@ module loughrea_brc_tb;
     end
 
     // BRING-UP
-    rst_a_n = 1'b1;
-    rst_b_n = 1'b1;
-    band_reset_held[0] = 1'b0;
-    band_reset_held[1] = 1'b0;
+    band_reset_pin_high(0);
+    band_reset_pin_high(1);
     $readmemh("tests/cases/adc_a.hex", case_adc_a);
     $readmemh("tests/cases/adc_b.hex", case_adc_b);
     $readmemh(case_file, case_out);
@@ -3470,7 +3496,7 @@ module loughrea_brc_tb;
     // The case words start at the marked word that each band will start from.
     for (int band = 0; band < 2; band++) begin
       case_from[band] = marker_origin[band];
-      while (rise_time(band, case_from[band]) < ready_time[band])
+      while (case_from[band] < min_word[band] || ready_edges(band, case_from[band]) < 2)
         case_from[band] += marker_period[band];
       if (case_from[band] <= words_sent[band] + 1)
         fail($sformatf("band %0d case word %0d already driven", band, case_from[band]));
@@ -4388,19 +4414,10 @@ module loughrea_brc_tb;
     while (rise_time(band, word) <= when)
       word++;
     #(when - $time);
-    if (band == 0)
-      rst_a_n = 1'b1;
-    else
-      rst_b_n = 1'b1;
-    band_reset_held[band] = 1'b0;
+    band_reset_pin_high(band);
     note($sformatf("band %0d reset released before word %0d", band, word));
-    min_word[band] = word + 2;
-    window_low[band] = 0;
-    window_high[band] = 0;
-    if (!core_ready_pending[band]) begin
-      ready_time[band] = 0;
+    if (!core_ready_pending[band])
       band_state[band] = BAND_WAIT;
-    end
     if (stop_edge[band] > edge_at_or_after($time))
       stop_edge[band] = edge_at_or_after($time);
   endtask
@@ -4625,11 +4642,7 @@ module loughrea_brc_tb;
       first = core_load - 2;
       sync_origin = core_load + SYNC_AFTER;
       rephase_fclk(1, 80000, 41, 41, core_cycles_ps($time, MARK_AFTER) + core_cycles_ps($time, 1) / 2);
-      rst_b_n = 1'b1;
-      band_reset_held[1] = 1'b0;
-      min_word[1] = words_sent[1] + 2;
-      window_low[1] = 0;
-      window_high[1] = 0;
+      band_reset_pin_high(1);
       reload_at[load] = 1'b1;
       fork
         begin
@@ -4779,10 +4792,9 @@ module loughrea_brc_tb;
       band_state[band] = BAND_HELD;
       band_reset_held[band] = 1'b1;
       core_ready_pending[band] = 1'b1;
-      ready_time[band] = 0;
+      ready_edge[band] = 0;
+      running_word[band] = -1;
       min_word[band] = 0;
-      window_low[band] = 0;
-      window_high[band] = 0;
       marker_origin[band] = 0;
       over_from[band] = 0;
       over_to[band] = 0;
@@ -4918,10 +4930,8 @@ module loughrea_brc_tb;
     #(40000);
     rst_ring_n = 1'b1;
     #(7000);
-    rst_a_n = 1'b1;
-    rst_b_n = 1'b1;
-    band_reset_held[0] = 1'b0;
-    band_reset_held[1] = 1'b0;
+    band_reset_pin_high(0);
+    band_reset_pin_high(1);
     repeat (3) @(posedge ring_clk);
 
     foreach (test_list[index]) begin
