@@ -555,8 +555,9 @@ nco-load-tests:
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
 
-# Listed miss (tb/pending). A request load meant to replace the core's load before band B's first word, where
-# the receiver ignores the marked word, so band B starts a timebase period later and misses the case.
+# Listed miss (tb/pending). A request load meant to replace the core's load before band B's first word. The
+# two loads come 27 cycles apart, and with the forwarded clock stopped the receiver also ignores the marked
+# word, so band B starts a timebase period later.
 nco-reset-merge:
 	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/nco_reset_merge) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=nco_reset_merge,nco_reset_merge_at_grade

@@ -736,9 +736,16 @@ module loughrea_brc_tb;
   logic [23:0] nco_phase_at [MAX_EDGES];
   bit skip_out [MAX_EDGES];
   int reload_edge;
+  int own_load_edge;                  // the model takes the core's own load on this edge
   bit reload_at [MAX_EDGES];          // a further load that the bench places to the cycle
   bit load_at [MAX_EDGES];            // a load reaches the delay's output on this cycle
   bit core_reset_at [MAX_EDGES];      // the core's copy holds its reset values
+
+  // The model counts a band's cycles from its start at the release point, so its cycle t is the cycle of the
+  // word at the delay's output, which a start reaches START_TO_DELAY cycles later (at DELAY 0). A request's L
+  // is found at the pins in those cycles. A core reset and the core's own load act on the copy at the ports,
+  // on the reset's first edge and on the fourth edge after its release, and are moved back by that much.
+  localparam int START_TO_DELAY = 16;
   bit follow_loads;                   // the test places every load to the cycle, so a running band may take new rates
 
   // The accumulator's word of cycle t, and a start on cycle t, take the band's fields that stood in the core's
@@ -1238,6 +1245,18 @@ module loughrea_brc_tb;
   endtask
 
   // CORE-SIDE MODEL STEP
+  task automatic record_copy(input int t);
+    for (int band = 0; band < 2; band++)
+      band_fields_at[band][t] = core_reset_at[t] ? band_fields_of(band, reset_copy) : band_fields_of(band, core_cfg);
+    delay_at[0][t] = cfg_delay(0);
+    delay_at[1][t] = cfg_delay(1);
+    gain_at[t] = int'(core_cfg[REG_GAIN][11:0]);
+    nco_step_at[t] = {core_cfg[REG_NCO_STEP_HI][9:0], core_cfg[REG_NCO_STEP_LO]};
+    nco_m_at[t] = int'(core_cfg[REG_NCO_MOD_M][7:0]);
+    nco_k_at[t] = int'(core_cfg[REG_NCO_MOD_K][7:0]);
+    nco_phase_at[t] = {8'h00, core_cfg[REG_NCO_PHASE]};
+  endtask
+
   always @(posedge core_clk) begin
     cycle++;
     if (cycle < MAX_EDGES) begin
@@ -1246,15 +1265,18 @@ module loughrea_brc_tb;
           core_cfg[address] = ring_regs[address];
         load_at[cycle] = 1'b1;
       end
-      for (int band = 0; band < 2; band++)
-        band_fields_at[band][cycle] = core_reset_at[cycle] ? band_fields_of(band, reset_copy) : band_fields_of(band, core_cfg);
-      delay_at[0][cycle] = cfg_delay(0);
-      delay_at[1][cycle] = cfg_delay(1);
-      gain_at[cycle] = int'(core_cfg[REG_GAIN][11:0]);
-      nco_step_at[cycle] = {core_cfg[REG_NCO_STEP_HI][9:0], core_cfg[REG_NCO_STEP_LO]};
-      nco_m_at[cycle] = int'(core_cfg[REG_NCO_MOD_M][7:0]);
-      nco_k_at[cycle] = int'(core_cfg[REG_NCO_MOD_K][7:0]);
-      nco_phase_at[cycle] = {8'h00, core_cfg[REG_NCO_PHASE]};
+
+      // The core's own load is taken from the ring now and reaches the model's cycles from reload_edge on,
+      // which have passed already.
+      if (cycle == own_load_edge) begin
+        for (int address = 2; address <= LAST_CONFIG; address++)
+          core_cfg[address] = ring_regs[address];
+        load_at[reload_edge] = 1'b1;
+        for (int t = (reload_edge < 0 ? 0 : reload_edge); t < cycle; t++)
+          record_copy(t);
+      end
+      record_copy(cycle);
+
       for (int band = 0; band < 2; band++) begin
         if (band_state[band] == BAND_WAIT)
           look_for_marker(band);
@@ -1418,7 +1440,7 @@ module loughrea_brc_tb;
     end
     if (latency >= 0)
       skip_range(first - 1, MAX_EDGES - 1);
-    for (int edge_index = (first < 0 ? 0 : first); edge_index < MAX_EDGES; edge_index++)
+    for (int edge_index = (first < START_TO_DELAY ? 0 : first - START_TO_DELAY); edge_index < MAX_EDGES; edge_index++)
       core_reset_at[edge_index] = 1'b1;
     marker_pending = 1'b0;
   endtask
@@ -1431,7 +1453,8 @@ module loughrea_brc_tb;
     note("core reset released");
     reset_low_to = first + 1;
     model_floor = first;
-    reload_edge = first + 2;
+    own_load_edge = first + 2;
+    reload_edge = first + 4 - START_TO_DELAY;
     sync_edge = first + 2;
     while (timebase_count(sync_edge) != 0)
       sync_edge++;
@@ -4489,7 +4512,8 @@ module loughrea_brc_tb;
       core_reset_assert();
       best = next_arrival() + 8 + trial % ring_phases;
       load = edge_load(best);
-      first = load - distance[trial] - 2;
+      first = load - distance[trial] - 4 + START_TO_DELAY;
+      reload_at[load] = 1'b1;
       fork
         begin
           #(edge_time(first) - 300 - $time);
@@ -4500,7 +4524,6 @@ module loughrea_brc_tb;
           ring_idle(1);
         end
       join
-      reload_at[load] = 1'b1;
       if (reload_edge != load - distance[trial])
         fail($sformatf("%s: core load on cycle %0d, planned %0d", trial_label, reload_edge, load - distance[trial]));
       wait_ack(1'b1, trial_label);
@@ -4766,6 +4789,7 @@ module loughrea_brc_tb;
     latency = -1;
     model_floor = 0;
     reload_edge = -1;
+    own_load_edge = -1;
     valid_count = 0;
     window_start = MAX_EDGES;
     window_end = MAX_EDGES;
