@@ -34,7 +34,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: nco-hazard-strict nco-load-tests nco-reset-merge phase-mod-load phase-start-load unit-mutants merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: nco-hazard-strict nco-load-tests nco-reset-merge nco-reset-merge-edges phase-mod-load phase-start-load unit-mutants merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -555,12 +555,16 @@ nco-load-tests:
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
 
-# Listed miss (tb/pending). A request load meant to replace the core's load before band B's first word. The
+# Listed misses (tb/pending). A request load meant to replace the core's load before band B's first word. The
 # two loads come 27 cycles apart, and with the forwarded clock stopped the receiver also ignores the marked
-# word, so band B starts a timebase period later.
+# word; with the clock back early (the edges form) band B starts in time, but after the core's load's swap.
 nco-reset-merge:
 	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/nco_reset_merge) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  scripts/bench_run.sh +test=nco_reset_merge,nco_reset_merge_at_grade
+
+nco-reset-merge-edges:
+	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/nco_reset_merge_edges) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	  scripts/bench_run.sh +test=nco_reset_merge_edges,nco_reset_merge_edges_at_grade
 
 # Loads that change a band's step, K and M while it runs, and its start fields as it starts, each word against
 # the model.

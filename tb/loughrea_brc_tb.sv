@@ -4625,12 +4625,16 @@ module loughrea_brc_tb;
   // SYNC_AFTER cycles after L1 and band B's marker to MARK_AFTER cycles after the sync, and the release point
   // is RESET_RELEASE counts on. Both banks hold another setting before the reset, so a bank that keeps it
   // shows. Band A stays held, because its markers lose their phase to the moved sync.
+  // The forwarded clock stops while the core is in reset, so its first edges after the gap are also its first
+  // after band B's reset and after the ready level rises, and the receiver ignores a marked word on them. With
+  // `early_clock` the clock comes back EARLY_WORDS words before the marked word, which is then taken.
   localparam int SYNC_AFTER = 2;
   localparam int MARK_AFTER = 14;
   localparam int RESET_RELEASE = 23;
   localparam int RESET_GAP = 13;
+  localparam int EARLY_WORDS = 3;
 
-  task automatic test_nco_reset_merge(input bit grade);
+  task automatic test_nco_reset_merge(input bit grade, input bit early_clock = 1'b0);
     int best;
     int load;
     int core_load;
@@ -4664,7 +4668,12 @@ module loughrea_brc_tb;
       core_load = load - RESET_GAP;
       first = core_load - 2;
       sync_origin = core_load + SYNC_AFTER;
-      rephase_fclk(1, 80000, 41, 41, core_cycles_ps($time, MARK_AFTER) + core_cycles_ps($time, 1) / 2);
+      if (early_clock) begin
+        rephase_fclk(1, 80000, 41, 41, core_cycles_ps($time, MARK_AFTER) + core_cycles_ps($time, 1) / 2 - (EARLY_WORDS * 80000) / 41);
+        marker_origin[1] = fclk_origin_word[1] + EARLY_WORDS;
+      end else begin
+        rephase_fclk(1, 80000, 41, 41, core_cycles_ps($time, MARK_AFTER) + core_cycles_ps($time, 1) / 2);
+      end
       band_reset_pin_high(1);
       reload_at[load] = 1'b1;
       fork
@@ -5016,6 +5025,8 @@ module loughrea_brc_tb;
         "nco_restart_carry_at_grade": test_nco_restart_carry(1'b1);
         "nco_reset_merge": test_nco_reset_merge(1'b0);
         "nco_reset_merge_at_grade": test_nco_reset_merge(1'b1);
+        "nco_reset_merge_edges": test_nco_reset_merge(1'b0, 1'b1);
+        "nco_reset_merge_edges_at_grade": test_nco_reset_merge(1'b1, 1'b1);
         "phase_mod_load": test_phase_mod_load(1'b0);
         "phase_mod_load_at_grade": test_phase_mod_load(1'b1);
         "phase_start_load": test_phase_start_load(1'b0);
