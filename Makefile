@@ -34,7 +34,7 @@ all: finish
 
 include tools/flow.mk
 
-.PHONY: nco-hazard-strict nco-load-tests nco-reset-merge nco-reset-merge-edges phase-mod-load phase-start-load unit-mutants merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
+.PHONY: nco-hazard-strict nco-load-tests nco-reset-merge nco-reset-merge-edges phase-load-tests phase-mod-load phase-start-load unit-mutants merge-proof liberty-compare abstract-check bench-mutants metal-trial metal-trial-signoff metal-trial-timing metal-trial-base-fault spare-check scan-in-hold grade-budget power-breakdown unit record views-commit extract parasitics release worst-paths picture views reset-latency ci checks lane-skew clock-checks latency xcheck floorplan-check all synth floorplan place cts route finish eco eco-trial signoff early ci-flow equiv equiv-synth \
         equiv-place equiv-final scan-sim model clean FORCE
 
 # CONTENT STAMPS
@@ -363,7 +363,7 @@ CHECK_DB = $(PNR_DIR)/6_final.odb
 SPEF_OF_slow = $(SPEF_SLOW)
 SPEF_OF_fast = $(SPEF_FAST)
 
-checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit bench-mutants nco-load-tests $(if $(D128),abstract-check)
+checks: parasitics lane-skew clock-checks latency xcheck floorplan-check spare-check unit bench-mutants nco-load-tests phase-load-tests $(if $(D128),abstract-check)
 
 # Mutants of the logic added since release 3.1, each a patch that a named bench run must catch: release 3.2's
 # write hold (tests/faults/write_hold_*.patch) in both products, and the derivative's depth, clamp, field
@@ -553,6 +553,16 @@ NCO_LOAD_RUNS = nco_offsets nco_offsets_at_grade nco_offsets_d64 nco_offsets_d64
 nco-load-tests:
 	@status=0; for run in $(NCO_LOAD_RUNS); do \
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
+	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
+
+# Release 3.3's load tests of the phase accumulator, each word against the model, one run per group, also
+# under BRC_LOAD_TESTS.
+PHASE_LOAD_RUNS = phase_start_offsets,phase_start_offsets_at_grade phase_running,phase_running_at_grade \
+  phase_double_load,phase_double_load_at_grade,phase_release_load,phase_release_load_at_grade \
+  phase_mod_load,phase_mod_load_at_grade phase_start_load,phase_start_load_at_grade
+phase-load-tests:
+	@status=0; for run in $(PHASE_LOAD_RUNS); do \
+	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/phase_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
 
 # Listed misses (tb/pending). A request load meant to replace the core's load before band B's first word. The

@@ -29,10 +29,12 @@ D128="TOP=loughrea_brc_d128"
 lane_block() {
   step block function signoff run signoff/loughrea_brc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
   step block load-tests make nco-load-tests
+  step block phase-tests make phase-load-tests
 }
 lane_d128() {
   step d128 function-d128 signoff run signoff/loughrea_brc_d128.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-d128
   step d128 load-tests-d128 make $D128 nco-load-tests
+  step d128 phase-tests-d128 make $D128 phase-load-tests
 }
 
 # MUTANTS, AND THE DERIVATIVE'S FLOW THROUGH GLOBAL PLACEMENT
@@ -64,7 +66,7 @@ for lane in block d128 flow; do
   passed=$((passed + $(grep -c '^PASS ' "build/ci/$lane.result")))
   failed=$((failed + $(grep -c '^FAIL ' "build/ci/$lane.result")))
 done
-expected=11
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL $((passed + failed)) step results, $expected expected"
   failed=$((failed + 1))

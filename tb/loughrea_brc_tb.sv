@@ -822,6 +822,9 @@ module loughrea_brc_tb;
   int rate_misses [2];
   longint period_position [2];
   int res_y [2][MAX_EDGES][4];
+  longint position_at [2][MAX_EDGES];   // B, F and Q at the beginning of each cycle of a run
+  longint fraction_at [2][MAX_EDGES];
+  int residue_at [2][MAX_EDGES];
   bit res_valid [2][MAX_EDGES];
   bit res_marker [2][MAX_EDGES];
   int model_floor;
@@ -956,25 +959,26 @@ module loughrea_brc_tb;
     repeat_count[band] = 0;
   endtask
 
-  task automatic resample(input int band, input int edge_index);
-    longint offset;
+  // Sample j of the word that a position, fraction and step give
+  function automatic int word_y(input int band, input longint at, input longint fraction_now, input longint step_now, input int sample);
     longint point;
+    longint first_sample;
+    point = fraction_now + ((longint'(sample) * step_now) >>> 2);
+    first_sample = at + (point >>> 32);
+    return farrow(band_sample(band, first_sample - 1), band_sample(band, first_sample), band_sample(band, first_sample + 1),
+                  band_sample(band, first_sample + 2), int'((point >>> 22) & 1023));
+  endfunction
+
+  task automatic resample(input int band, input int edge_index);
     longint sum;
     longint advance;
-    longint first_sample;
     longint marked_word;
     int carry;
-    int index;
-    int fine;
-    for (int sample = 0; sample < 4; sample++) begin
-      offset = (longint'(sample) * step[band]) >>> 2;
-      point = fraction[band] + offset;
-      index = int'(point >>> 32);
-      fine = int'((point >>> 22) & 1023);
-      first_sample = position[band] + index;
-      res_y[band][edge_index][sample] = farrow(band_sample(band, first_sample - 1), band_sample(band, first_sample),
-                                               band_sample(band, first_sample + 1), band_sample(band, first_sample + 2), fine);
-    end
+    position_at[band][edge_index] = position[band];
+    fraction_at[band][edge_index] = fraction[band];
+    residue_at[band][edge_index] = residue[band];
+    for (int sample = 0; sample < 4; sample++)
+      res_y[band][edge_index][sample] = word_y(band, position[band], fraction[band], step[band], sample);
     carry = (residue[band] + mod_k[band] >= mod_m[band]) ? 1 : 0;
     residue[band] = residue[band] + mod_k[band] - carry * mod_m[band];
     sum = fraction[band] + step[band] + carry;
@@ -1060,6 +1064,7 @@ module loughrea_brc_tb;
   int first_residue;
   nco_setting_t mix_used [MAX_EDGES];
   logic [23:0] mix_run_phase [MAX_EDGES];   // running phase and residue before the word of each cycle
+  logic [23:0] mix_phase_at [MAX_EDGES];    // phase that weights the word of each cycle
   int mix_run_residue [MAX_EDGES];
 
   function automatic nco_setting_t live_setting(input int t);
@@ -1166,6 +1171,7 @@ module loughrea_brc_tb;
     for (int sample = 0; sample < 4; sample++)
       cross_b[t][sample] = nco_weigh(res_y[1][source][sample], setting, phase, sample);
     mix_used[t] = setting;
+    mix_phase_at[t] = phase;
     run_words++;
 
     // the grade's re-mix frequencies make whole turns in every NCO_MOD_M cycles
@@ -4790,6 +4796,571 @@ module loughrea_brc_tb;
     end
   endtask
 
+  // PHASE ACCUMULATOR LOAD TESTS
+  // A band's run is replayed from the model's state of one cycle under another hypothesis: a load's fields from
+  // another cycle than L + PHASE_LAG, the carry of one cycle decided with the fields of the cycle before, or
+  // other start fields. The output words that the replayed words reach are then compared with the pins, so a
+  // hypothesis is judged at the ports alone.
+  localparam int REPLAY_WORDS = 48;
+  localparam longint FRACTION_LOW = 64'h3F_FFFF;    // fraction bits below the interpolation fraction
+  localparam string START_CHOICE [4] = '{"the previous fields", "the new fields", "the previous START_INT with the new START_FRAC",
+                                        "the new START_INT with the previous START_FRAC"};
+
+  int replay_from;
+  int replay_words;
+  int replay_y [REPLAY_WORDS][4];
+
+  // The fields of cycle t with the load of cycle `load` switching them at `switch_at` (-1: as the model has them)
+  function automatic band_fields_t hypothesis_fields(input int band, input int t, input int load, input int switch_at);
+    if (switch_at < 0)
+      return fields_for(band, t);
+    if (t < switch_at)
+      return fields_for(band, (t < load + PHASE_LAG) ? t : load + PHASE_LAG - 1);
+    return fields_for(band, (t >= load + PHASE_LAG) ? t : load + PHASE_LAG);
+  endfunction
+
+  task automatic replay(input int band, input int from, input int words, input longint position_from, input longint fraction_from,
+                        input int residue_from, input int load, input int switch_at, input int old_carry_at);
+    band_fields_t fields;
+    band_fields_t decides;
+    longint at;
+    longint fraction_now;
+    longint sum;
+    int residue_now;
+    int carry;
+    at = position_from;
+    fraction_now = fraction_from;
+    residue_now = residue_from;
+    replay_from = from;
+    replay_words = (words > REPLAY_WORDS) ? REPLAY_WORDS : words;
+    for (int word = 0; word < replay_words; word++) begin
+      fields = hypothesis_fields(band, from + word, load, switch_at);
+      for (int sample = 0; sample < 4; sample++)
+        replay_y[word][sample] = word_y(band, at, fraction_now, fields.step, sample);
+      decides = (from + word == old_carry_at) ? hypothesis_fields(band, from + word - 1, load, switch_at) : fields;
+      carry = (residue_now + decides.mod_k >= decides.mod_m) ? 1 : 0;
+      residue_now = residue_now + fields.mod_k - carry * fields.mod_m;
+      sum = fraction_now + fields.step + carry;
+      at += sum >>> 32;
+      fraction_now = sum & 64'hFFFF_FFFF;
+    end
+  endtask
+
+  function automatic int replayed_sample(input int band, input int word, input int source, input int sample);
+    if (band == 0)
+      return replay_y[source - replay_from][sample];
+    return nco_weigh(replay_y[source - replay_from][sample], mix_used[word], mix_phase_at[word], sample);
+  endfunction
+
+  // The pins against the model with the replayed words in place of the band's own, on every valid output word
+  // that they reach
+  function automatic bit replay_fits(input int band);
+    longint sum;
+    int distance;
+    int word;
+    int source;
+    longint coefficient;
+    logic [47:0] data;
+    for (int t = replay_from; t < replay_from + replay_words + cfg_delay(band) + 3; t++) begin
+      if (port_valid[t + latency] !== 1'b1)
+        continue;
+      for (int sample = 0; sample < 4; sample++) begin
+        sum = merged_sum[t][sample];
+        for (int tap = 0; tap < 11; tap++) begin
+          distance = 4 * t + sample - tap;
+          word = distance / 4;
+          source = word - delay_at[band][word];
+          if (distance < 0 || source < replay_from || source >= replay_from + replay_words ||
+              !(band == 0 ? cross_valid_a[word] : cross_valid_b[word]))
+            continue;
+          coefficient = (band == 0) ? XOVER_TAPS[tap] : (tap == 5 ? 32768 : 0) - XOVER_TAPS[tap];
+          sum += coefficient * longint'(replayed_sample(band, word, source, distance % 4) -
+                                        (band == 0 ? cross_a[word][distance % 4] : cross_b[word][distance % 4]));
+        end
+        data[12 * sample +: 12] = 12'(saturate((sum + 65536) >>> 17, 12));
+      end
+      if (port_data[t + latency] !== data)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The pins are read up to the last output word that a replay of `words` words from cycle `from` reaches.
+  task automatic wait_replay_pins(input int band, input int from, input int words);
+    while (cycle < from + words + cfg_delay(band) + 3 + latency + 2)
+      wait_cycles(1);
+  endtask
+
+  // Switch cycles from `spread` before to `spread` after L + PHASE_LAG, each tried at the pins: the number that
+  // fit, and in `found` the one nearest the rule's that fits.
+  task automatic switch_at_pins(input int band, input int load, input int spread, input int words, output int found,
+                                output int fitting);
+    int rule;
+    int from;
+    int switch_cycle;
+    rule = load + PHASE_LAG;
+    found = -1;
+    fitting = 0;
+    for (int distance = 0; distance <= spread; distance++)
+      for (int side = -1; side <= 1; side += 2) begin
+        if (distance == 0 && side > 0)
+          continue;
+        switch_cycle = rule + side * distance;
+        from = (switch_cycle < rule) ? switch_cycle : rule;
+        replay(band, from, words, position_at[band][from], fraction_at[band][from], residue_at[band][from], load,
+               switch_cycle, -1);
+        if (replay_fits(band)) begin
+          fitting++;
+          if (found < 0)
+            found = switch_cycle;
+        end
+      end
+  endtask
+
+  // Which of START_CHOICE the pins follow for the run that starts on cycle s, a bit for each
+  task automatic start_at_pins(input int band, input int s, input band_fields_t previous, input band_fields_t fresh,
+                               output int fits);
+    fits = 0;
+    for (int choice = 0; choice < 4; choice++) begin
+      replay(band, s, REPLAY_WORDS, longint'((choice % 2 == 1) ? fresh.start_int : previous.start_int),
+             (choice == 1 || choice == 2) ? fresh.start_frac : previous.start_frac, 0, 0, -1, -1);
+      if (replay_fits(band))
+        fits |= 1 << choice;
+    end
+  endtask
+
+  function automatic string start_choices(input int fits);
+    string text;
+    text = "";
+    for (int choice = 0; choice < 4; choice++)
+      if (fits[choice])
+        text = (text == "") ? START_CHOICE[choice] : {text, " and ", START_CHOICE[choice]};
+    return (text == "") ? "none of the four choices" : text;
+  endfunction
+
+  // A band's start on its new fields, a check for each load test
+  task automatic check_start(input int band, input int load, input band_fields_t previous, input band_fields_t fresh,
+                             output string seen);
+    int fits;
+    int rule;
+    rule = (start_edge[band] >= load + PHASE_LAG) ? 2 : 1;
+    wait_replay_pins(band, start_edge[band], REPLAY_WORDS);
+    start_at_pins(band, start_edge[band], previous, fresh, fits);
+    seen = start_choices(fits);
+    if (fits != rule)
+      fail($sformatf("%s: band %0d's start on cycle %0d follows %s at the pins, the rule gives %s (load on cycle %0d)",
+                     trial_label, band, start_edge[band], seen, START_CHOICE[rule - 1], load));
+  endtask
+
+  // Start fields of set 0 or 1 with K and M of the rate's own ratio, written for a band
+  task automatic write_start_set(input int band, input int set, input bit grade);
+    logic [11:0] base;
+    int mod_m;
+    int mod_k;
+    base = (band == 0) ? REG_A_STEP_INT : REG_B_STEP_INT;
+    mod_m = (band == 0) ? (grade ? 5 : 25) : (grade ? 55 : 25);
+    mod_k = (band == 0) ? (grade ? 1 : 23) : (grade ? 29 : 22);
+    ring_write(base + 12'd3, 16'(mod_m * (set + 1)));
+    ring_write(base + 12'd4, 16'(mod_k * (set + 1)));
+    ring_write(base + 12'd5, (set == 1) ? 16'd1 + 16'(band) : 16'd3);
+    ring_write(base + 12'd6, (set == 1) ? 16'h6B3D - 16'(band) * 16'h2A40 : 16'h1180);
+  endtask
+
+  // EVERY LOAD OFFSET AROUND A START
+  // A load that changes B_START_INT and B_START_FRAC at every offset s - (L + PHASE_LAG) from -5 to 5 of band B's
+  // start s, one trial each, ordered by the release point that each needs. Before offset 0 the start takes both
+  // previous fields, from it both new ones, and the pins must show neither mix of the two.
+  task automatic test_phase_start_offsets(input bit grade);
+    int release_point;
+    int shift;
+    int errors;
+    int targets [$];
+    int shifts [$];
+    int order [$];
+    int trial;
+    int load;
+    string seen;
+    release_point = grade ? GRADE_RELEASE : 50;
+    load_test_start(grade, 0, 0);
+    for (int offset = -5; offset <= 5; offset++) begin
+      targets.push_back(PHASE_LAG + offset);
+      shifts.push_back(release_shift(PHASE_LAG + offset, release_point));
+    end
+    for (int wanted = -1; wanted <= 13; wanted++)
+      foreach (targets[index])
+        if (shifts[index] == wanted)
+          order.push_back(index);
+    shift = -1;
+    trial = 0;
+    foreach (order[index]) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      errors = error_count;
+      offset_trial(targets[order[index]], trial + 1, 1'b0, release_point, shift, 1'b1);
+      load = reload_edge;
+      check_start(1, load, band_fields_at[1][load - 1], band_fields_at[1][load], seen);
+      $display("NOTE %s: L %0d, band B's start %0d (s - L - %0d = %0d), the start follows %s, %0d errors", trial_label, load,
+               start_edge[1], PHASE_LAG, start_edge[1] - load - PHASE_LAG, seen, error_count - errors);
+      trial++;
+    end
+  endtask
+
+  // LOADS WHILE A BAND RUNS
+  // Band A runs on a tone through loads that change its step, K and M alone and together, K to and from 0, and
+  // finally to a step of 4.0 with K = 0. Each load that changes K or M is placed where the carry of its switch
+  // cycle L + PHASE_LAG differs between the previous K and M and the new ones, at a residue that the model
+  // predicts, and the fraction is put one LSB short of a 2^22 boundary there, so that this carry moves sample 0
+  // of the next word across an interpolation step, by at least MIN_STEP_Y at the interpolator's output. The step
+  // of a step load before it, or the step of the load itself, is chosen for that. The moduli have no factor 5
+  // or 11, so that the residue at the ring edges' loads takes every value. Every word is compared, the switch
+  // cycle is found at the pins, and the carry decided with the previous K and M must not fit them.
+  localparam int STEP_KEPT = 0;       // the load keeps the step, and a step load before it sets the fraction
+  localparam int STEP_SOLVED = 1;     // the load's own step sets the fraction
+  localparam int STEP_FOUR = 2;       // the load sets 4.0 with K = 0, after a step load
+  localparam int RUN_TRIALS = 7;
+  localparam string RUN_KIND [RUN_TRIALS] = '{"K alone", "M alone", "K to 0", "K from 0", "K and M", "step, K and M",
+                                             "step 4.0 and K to 0"};
+  localparam int RUN_RULE [RUN_TRIALS] = '{STEP_KEPT, STEP_KEPT, STEP_KEPT, STEP_KEPT, STEP_KEPT, STEP_SOLVED, STEP_FOUR};
+  localparam int RUN_START_K [2] = '{21, 1};
+  localparam int RUN_START_M [2] = '{23, 7};
+  localparam int RUN_K [2][RUN_TRIALS] = '{'{4, 4, 0, 6, 16, 2, 0}, '{5, 5, 0, 6, 3, 1, 0}};
+  localparam int RUN_M [2][RUN_TRIALS] = '{'{23, 29, 29, 29, 17, 13, 13}, '{7, 13, 13, 13, 4, 7, 7}};
+  localparam int FOUR_WORDS = 24;     // words compared at 4.0, which drains the buffer
+  localparam int MIN_STEP_Y = 7;      // moves the output word at the centre tap by one LSB or more
+
+  // Band A's position, fraction and residue at the beginning of cycle `target`, on the fields that the model
+  // has now with the step `fresh_step` from cycle `fresh_from` on, and its carries from cycle `count_from` on
+  task automatic predict_band(input int band, input int target, input int count_from, input longint fresh_step,
+                              input int fresh_from, output longint position_out, output longint fraction_out,
+                              output int residue_out, output int carries);
+    band_fields_t fields;
+    band_fields_t current;
+    longint sum;
+    int carry;
+    current = band_fields_of(band, core_cfg);
+    position_out = position[band];
+    fraction_out = fraction[band];
+    residue_out = residue[band];
+    carries = 0;
+    for (int t = cycle + 1; t < target; t++) begin
+      fields = (t - PHASE_LAG <= cycle) ? fields_for(band, t) : current;
+      if (t >= fresh_from)
+        fields.step = fresh_step;
+      carry = (residue_out + fields.mod_k >= fields.mod_m) ? 1 : 0;
+      residue_out += fields.mod_k - carry * fields.mod_m;
+      sum = fraction_out + fields.step + carry;
+      position_out += sum >>> 32;
+      fraction_out = sum & 64'hFFFF_FFFF;
+      if (t >= count_from)
+        carries += carry;
+    end
+  endtask
+
+  // x with count * x + rest = 0 modulo 2^22, for an odd count
+  function automatic longint solve_fraction(input longint rest, input longint count);
+    longint inverse;
+    inverse = 1;
+    for (int round = 0; round < 5; round++)
+      inverse = (inverse * (2 - count * inverse)) & FRACTION_LOW;
+    return ((-rest) * inverse) & FRACTION_LOW;
+  endfunction
+
+  // How far one carry moves sample 0 of the word after a cycle that starts at this position and fraction
+  function automatic int carry_step_y(input int band, input longint at, input longint fraction_now, input longint step_now);
+    longint sum;
+    int y [2];
+    for (int carry = 0; carry < 2; carry++) begin
+      sum = fraction_now + step_now + carry;
+      y[carry] = word_y(band, at + (sum >>> 32), sum & 64'hFFFF_FFFF, step_now, 0);
+    end
+    return (y[1] > y[0]) ? y[1] - y[0] : y[0] - y[1];
+  endfunction
+
+  task automatic write_step(input longint step_now);
+    ring_write(REG_A_STEP_INT, 16'(step_now >>> 32));
+    ring_write(REG_A_STEP_INT + 12'd1, 16'(step_now >>> 16));
+    ring_write(REG_A_STEP_INT + 12'd2, 16'(step_now));
+  endtask
+
+  // A request whose load comes on cycle `load` from a CONTROL write on ring edge `edge_number`
+  task automatic placed_request(input int edge_number, input int load);
+    reload_at[load] = 1'b1;
+    write_at(edge_number, REG_CONTROL, 16'h0001);
+    ring_idle(1);
+    if (control_ring != edge_number)
+      fail($sformatf("%s: CONTROL write on ring edge %0d, planned %0d", trial_label, control_ring, edge_number));
+  endtask
+
+  task automatic end_request();
+    wait_ack(1'b1, trial_label);
+    ring_write(REG_CONTROL, 16'h0000);
+    wait_ack(1'b0, trial_label);
+  endtask
+
+  // The switch of a load at the pins, and for one that changes K or M the carry of its switch cycle
+  task automatic check_running_switch(input int load, input string kind, input bit carry_check, input int words,
+                                      input int errors);
+    int found;
+    int fitting;
+    int rule;
+    int residue_now;
+    int carry_old;
+    int carry_new;
+    band_fields_t previous;
+    band_fields_t fresh;
+    bit shown;
+    string carry_text;
+    rule = load + PHASE_LAG;
+    wait_replay_pins(0, rule + 3, words);
+    switch_at_pins(0, load, 3, words, found, fitting);
+    if (found != rule)
+      fail($sformatf("%s (%s): band A takes the load's fields from cycle %0d at the pins, the rule gives %0d", trial_label, kind,
+                     found, rule));
+    if (!carry_check && fitting != 1)
+      fail($sformatf("%s (%s): %0d switch cycles fit the pins", trial_label, kind, fitting));
+    carry_text = "";
+    if (carry_check) begin
+      previous = fields_for(0, rule - 1);
+      fresh = fields_for(0, rule);
+      residue_now = residue_at[0][rule];
+      carry_old = (residue_now + previous.mod_k >= previous.mod_m) ? 1 : 0;
+      carry_new = (residue_now + fresh.mod_k >= fresh.mod_m) ? 1 : 0;
+      replay(0, rule, words, position_at[0][rule], fraction_at[0][rule], residue_now, load, rule, rule);
+      shown = !replay_fits(0);
+      carry_text = $sformatf(", residue %0d carries %0d with the previous K and M and %0d with the new, the previous carry %s at the pins",
+                             residue_now, carry_old, carry_new, shown ? "shows" : "does not show");
+      if (carry_old == carry_new)
+        fail($sformatf("%s (%s): the load's switch cycle carries %0d with both settings", trial_label, kind, carry_old));
+      if (!shown)
+        fail($sformatf("%s (%s): the carry decided with the previous K and M fits the pins as well", trial_label, kind));
+    end
+    $display("NOTE %s (%s): L %0d, switch %0d, at the pins %0d (%0d of 7 switch cycles fit)%s, %0d errors", trial_label, kind,
+             load, rule, found, fitting, carry_text, error_count - errors);
+  endtask
+
+  task automatic running_trial(input bit grade, input int trial);
+    band_fields_t current;
+    longint position_then;
+    longint fraction_then;
+    longint fraction_step;
+    longint new_step;
+    longint change_step;
+    int residue_then;
+    int carries;
+    int step_edge;
+    int step_load;
+    int change_edge;
+    int change_load;
+    int count;
+    int errors;
+    int moved;
+    bit found;
+    int rule;
+    int new_k;
+    int new_m;
+    rule = RUN_RULE[trial];
+    new_k = RUN_K[grade][trial];
+    new_m = RUN_M[grade][trial];
+    trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+    errors = error_count;
+    @(negedge core_clk);
+    current = band_fields_of(0, core_cfg);
+
+    // Ring edges of the loads: the change where the two carries differ and one carry moves the next word
+    // enough, after the step load if there is one. The step that puts the fraction one LSB short of a 2^22
+    // boundary after the switch cycle is solved for each.
+    step_edge = next_arrival() + 4 + 5 * ((rule == STEP_SOLVED) ? 5 : 2);
+    step_load = edge_load(step_edge);
+    found = 1'b0;
+    for (int extra = 0; extra < 120 && !found; extra++) begin
+      change_edge = (rule == STEP_SOLVED) ? step_edge + extra : step_edge + 64 + extra;
+      change_load = edge_load(change_edge);
+      count = (rule == STEP_FOUR) ? change_load - step_load : change_load - step_load + 1;
+      if (rule != STEP_SOLVED && count % 2 == 0)
+        continue;
+      predict_band(0, change_load + PHASE_LAG, step_load + PHASE_LAG, current.step, 0, position_then, fraction_then,
+                   residue_then, carries);
+      if (((residue_then + current.mod_k >= current.mod_m) ? 1 : 0) == ((residue_then + new_k >= new_m) ? 1 : 0))
+        continue;
+      if (rule == STEP_SOLVED) begin
+        new_step = (current.step & ~FRACTION_LOW) | ((-1 - fraction_then) & FRACTION_LOW);
+        change_step = new_step;
+      end else begin
+        predict_band(0, step_load + PHASE_LAG, 0, current.step, 0, position_then, fraction_step, residue_then, moved);
+        new_step = (current.step & ~FRACTION_LOW) | solve_fraction(fraction_step + carries + 1, count);
+        change_step = (rule == STEP_FOUR) ? 64'h4_0000_0000 : new_step;
+        predict_band(0, change_load + PHASE_LAG, 0, new_step, step_load + PHASE_LAG, position_then, fraction_then,
+                     residue_then, moved);
+      end
+      found = carry_step_y(0, position_then, fraction_then, change_step) >= MIN_STEP_Y;
+    end
+    if (!found) begin
+      fail($sformatf("%s (%s): no ring edge puts the switch where the carries differ and show", trial_label, RUN_KIND[trial]));
+      return;
+    end
+
+    if (rule == STEP_SOLVED) begin
+      write_step(new_step);
+    end else begin
+      ring_write(REG_A_STEP_INT + 12'd1, 16'(new_step >>> 16));
+      ring_write(REG_A_STEP_INT + 12'd2, 16'(new_step));
+      placed_request(step_edge, step_load);
+      wait_ack(1'b1, trial_label);
+      if (rule == STEP_FOUR)
+        write_step(change_step);
+    end
+    if (new_m != current.mod_m)
+      ring_write(REG_A_STEP_INT + 12'd3, 16'(new_m));
+    if (new_k != current.mod_k)
+      ring_write(REG_A_STEP_INT + 12'd4, 16'(new_k));
+    if (rule != STEP_SOLVED)
+      end_request();
+    placed_request(change_edge, change_load);
+
+    // At 4.0 the buffer drains, so band A is stopped once its words have reached the pins.
+    if (rule == STEP_FOUR) begin
+      check_running_switch(change_load, RUN_KIND[trial], 1'b1, FOUR_WORDS, errors);
+      band_reset_assert(0);
+      end_request();
+      check_running_switch(step_load, "step alone", 1'b0, REPLAY_WORDS, errors);
+    end else begin
+      end_request();
+      if (rule != STEP_SOLVED)
+        check_running_switch(step_load, "step alone", 1'b0, REPLAY_WORDS, errors);
+      check_running_switch(change_load, RUN_KIND[trial], 1'b1, REPLAY_WORDS, errors);
+    end
+  endtask
+
+  task automatic test_phase_running(input bit grade);
+    load_test_start(grade, 0, 0);
+    follow_loads = 1'b1;
+    band_reset_assert(0);
+    wait_cycles(DELAY_DEPTH + 60);
+    set_level(0, 0.0, 480.0, 1);
+    ring_write(REG_A_STEP_INT + 12'd3, 16'(RUN_START_M[grade]));
+    ring_write(REG_A_STEP_INT + 12'd4, 16'(RUN_START_K[grade]));
+    apply_config(1'b0);
+    band_reset_release_at_edge(0, 3);
+    while (band_state[0] != BAND_RUNNING)
+      wait_cycles(1);
+    wait_cycles(100);
+    for (int trial = 0; trial < RUN_TRIALS; trial++)
+      running_trial(grade, trial);
+    wait_cycles(DELAY_DEPTH + 60);
+    if (compared_count == 0)
+      fail("no output word compared");
+  endtask
+
+  // TWO LOADS CLOSE TOGETHER
+  // The core's own load and a request 1 and 3 cycles later, placed as nco_double_load places them, with new start
+  // fields and K and M of the same ratio in the ring for both bands. Both loads copy the same fields: a field
+  // write and a CONTROL write are separate packets, and a write inside the load window is dropped, so no field
+  // can change between them. Both bands must start on the loads' fields, not on the reset values.
+  task automatic test_phase_double_load(input bit grade);
+    int distance [2] = '{1, 3};
+    int best;
+    int load;
+    int first;
+    int errors;
+    string seen [2];
+    load_test_start(grade, 0, 0);
+    follow_loads = 1'b1;
+    foreach (distance[trial]) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      errors = error_count;
+      band_reset_assert(1);
+      wait_cycles(20);
+      write_start_set(0, (trial + 1) % 2, grade);
+      write_start_set(1, (trial + 1) % 2, grade);
+
+      core_reset_assert();
+      best = next_arrival() + 8 + trial % ring_phases;
+      load = edge_load(best);
+      first = load - distance[trial] - 4 + START_TO_DELAY;
+      reload_at[load] = 1'b1;
+      fork
+        begin
+          #(edge_time(first) - 300 - $time);
+          core_reset_release();
+        end
+        begin
+          write_at(best, REG_CONTROL, 16'h0001);
+          ring_idle(1);
+        end
+      join
+      if (reload_edge != load - distance[trial])
+        fail($sformatf("%s: core load on cycle %0d, planned %0d", trial_label, reload_edge, load - distance[trial]));
+      end_request();
+      band_reset_release_at_edge(1, 3);
+      while (band_state[0] != BAND_RUNNING || band_state[1] != BAND_RUNNING)
+        wait_cycles(1);
+      for (int band = 0; band < 2; band++)
+        check_start(band, load, band_fields_of(band, reset_copy), band_fields_at[band][load], seen[band]);
+      $display("NOTE %s: core load %0d, request load %0d (+%0d), band A starts on %0d and band B on %0d, band A follows %s and band B %s, %0d errors",
+               trial_label, load - distance[trial], load, distance[trial], start_edge[0], start_edge[1], seen[0], seen[1],
+               error_count - errors);
+    end
+  endtask
+
+  // LOADS AT A RESET'S END
+  // A request whose copy changes in the core cycle in which a band's capture reset pin rises (band B, then band
+  // A), then a core reset, whose own load is the load at its end, each with new start fields and K and M of the
+  // same ratio. The copy changes START_TO_DELAY cycles after the model's cycle of the load. A band starts long
+  // after such a load, so it must start on the new fields.
+  task automatic test_phase_release_load(input bit grade);
+    int best;
+    int load;
+    int errors;
+    int band;
+    string seen [2];
+    load_test_start(grade, 0, 0);
+    follow_loads = 1'b1;
+    for (int trial = 0; trial < 2; trial++) begin
+      band = 1 - trial;
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      errors = error_count;
+      band_reset_assert(band);
+      wait_cycles(DELAY_DEPTH + 60);
+      write_start_set(band, 1, grade);
+      best = next_arrival() + 4 + trial % ring_phases;
+      load = edge_load(best);
+      reload_at[load] = 1'b1;
+      fork
+        band_reset_release_at(band, edge_time(load + START_TO_DELAY) + core_cycles_ps(edge_time(load), 1) / 2);
+        begin
+          write_at(best, REG_CONTROL, 16'h0001);
+          ring_idle(1);
+        end
+      join
+      end_request();
+      while (band_state[band] != BAND_RUNNING)
+        wait_cycles(1);
+      check_start(band, load, band_fields_at[band][load - 1], band_fields_at[band][load], seen[band]);
+      $display("NOTE %s: L %0d, band %s's reset pin rises in the copy's cycle %0d, start %0d, the start follows %s, %0d errors",
+               trial_label, load, (band == 0) ? "A" : "B", load + START_TO_DELAY, start_edge[band], seen[band], error_count - errors);
+    end
+
+    // the core's own load
+    trial_label = $sformatf("%s trial 2", test_list[test_index]);
+    errors = error_count;
+    band_reset_assert(1);
+    wait_cycles(20);
+    write_start_set(0, 0, grade);
+    write_start_set(1, 0, grade);
+    core_reset_assert();
+    wait_cycles(30);
+    @(negedge core_clk);
+    core_reset_release();
+    load = reload_edge;
+    wait_cycles(20);
+    band_reset_release_at_edge(1, 3);
+    while (band_state[0] != BAND_RUNNING || band_state[1] != BAND_RUNNING)
+      wait_cycles(1);
+    for (band = 0; band < 2; band++)
+      check_start(band, load, band_fields_of(band, reset_copy), band_fields_at[band][load], seen[band]);
+    $display("NOTE %s: the core's own load L %0d, band A starts on %0d and band B on %0d, band A follows %s and band B %s, %0d errors",
+             trial_label, load, start_edge[0], start_edge[1], seen[0], seen[1], error_count - errors);
+  endtask
+
 `endif
   // MODEL STATE
   // Set at the start of a run, and again by a test that brings the block up afresh at other rates.
@@ -5031,6 +5602,14 @@ module loughrea_brc_tb;
         "phase_mod_load_at_grade": test_phase_mod_load(1'b1);
         "phase_start_load": test_phase_start_load(1'b0);
         "phase_start_load_at_grade": test_phase_start_load(1'b1);
+        "phase_start_offsets": test_phase_start_offsets(1'b0);
+        "phase_start_offsets_at_grade": test_phase_start_offsets(1'b1);
+        "phase_running": test_phase_running(1'b0);
+        "phase_running_at_grade": test_phase_running(1'b1);
+        "phase_double_load": test_phase_double_load(1'b0);
+        "phase_double_load_at_grade": test_phase_double_load(1'b1);
+        "phase_release_load": test_phase_release_load(1'b0);
+        "phase_release_load_at_grade": test_phase_release_load(1'b1);
 `endif
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
