@@ -380,12 +380,18 @@ MIX_MUTANT_RUNS   = mix_second_load_missed:nco_double_load mix_carry3_dropped:nc
 MIX_UNIT_PATCHES  = tests/faults/mix_reset_bank_kept.patch
 MIX_OWN_PATCHES   = $(foreach pair,$(MIX_MUTANT_RUNS),tests/faults/$(firstword $(subst :, ,$(pair))).patch) $(MIX_UNIT_PATCHES)
 MIX_SWEEP_PATCHES = $(filter-out $(MIX_OWN_PATCHES),$(sort $(wildcard tests/faults/mix_*.patch)))
+
+# Release 3.3's accumulator mutants (tests/faults/phase_*.patch), each with the run that catches it. The second
+# of two close loads lost (phase_second_load_missed) is left out: two loads 1 to 3 cycles apart copy the same
+# fields, so no run can tell it from the RTL.
+PHASE_MUTANT_RUNS = phase_switch_early:phase_running phase_switch_late:phase_running \
+  phase_carry_previous:phase_running phase_start_frac_previous:phase_start_offsets
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
 	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/bench_mutants_mix) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=nco_offsets $(MIX_SWEEP_PATCHES)
-	@for pair in $(MIX_MUTANT_RUNS); do patch=$${pair%%:*}; run=$${pair#*:}; \
+	@for pair in $(MIX_MUTANT_RUNS) $(PHASE_MUTANT_RUNS); do patch=$${pair%%:*}; run=$${pair#*:}; \
 	  BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/bench_mutants_$$patch DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=$$run tests/faults/$$patch.patch || exit 1; done
 	$(MAKE) unit-mutants
