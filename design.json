@@ -95,7 +95,7 @@
       "+test=resets,out_clip,out_clip_at_grade",
       "+test=cases,domain_resets,domain_resets_at_grade",
       "+test=buffer_faults",
-      "+test=rates",
+      "+test=rates,phase_mod_load,phase_mod_load_at_grade",
       "+test=arm_near,offset",
       "+test=grade_delay,grade",
       "+test=nco_load_window,nco_load_window_at_grade,nco_hazard,nco_hazard_at_grade"

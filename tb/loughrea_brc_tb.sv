@@ -4395,9 +4395,88 @@ module loughrea_brc_tb;
     end
   endtask
 
+  // PHASE ACCUMULATOR LOADS
+  // Band A runs on a step 1 LSB short of a multiple of 2^22, with M = 25 and K = 24, so its fraction stays
+  // just below a 2^22 boundary early in a run. A load then changes K to 20 while the residue is small, where
+  // a carry decided with the previous K and M is 1 and with the new ones 0, though none of the seven loads
+  // comes early enough in a run to show it (phase_running does). Trial 0 changes the step alone. The test is in
+  // the sign-off's runs.
+  task automatic test_phase_mod_load(input bit grade);
+    int best;
+    int load;
+    int errors;
+    logic [15:0] frac_high;
+    frac_high = grade ? 16'h32FF : 16'h84FF;
+    load_test_start(grade, 0, 0);
+    follow_loads = 1'b1;
+    for (int trial = 0; trial < 8; trial++) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      band_reset_assert(0);
+      wait_cycles(DELAY_DEPTH + 60);
+      ring_write(REG_A_STEP_INT, 16'd3);
+      ring_write(REG_A_STEP_INT + 12'd1, frac_high);
+      ring_write(REG_A_STEP_INT + 12'd2, 16'hFFFF);
+      ring_write(REG_A_STEP_INT + 12'd3, 16'd25);
+      ring_write(REG_A_STEP_INT + 12'd4, 16'd24);
+      apply_config(1'b0);
+      band_reset_release_at_edge(0, 3);
+      while (band_state[0] != BAND_RUNNING)
+        wait_cycles(1);
+      wait_cycles(10 + 7 * trial);
+      if (trial == 0)
+        ring_write(REG_A_STEP_INT + 12'd1, frac_high + 16'd1);
+      else
+        ring_write(REG_A_STEP_INT + 12'd4, 16'd20);
+      errors = error_count;
+      best = next_arrival() + 4 + trial % ring_phases;
+      load = edge_load(best);
+      reload_edge = load;
+      write_at(best, REG_CONTROL, 16'h0001);
+      ring_idle(1);
+      wait_ack(1'b1, trial_label);
+      ring_write(REG_CONTROL, 16'h0000);
+      wait_ack(1'b0, trial_label);
+      while (cycle < load + latency + 300)
+        wait_cycles(1);
+      $display("NOTE %s: load %0d cycles after band A's start (%0d mod 25), %0d output errors", trial_label,
+               load - start_edge[0], (load - start_edge[0]) % 25, error_count - errors);
+    end
+  endtask
+
   // The load tests below run in the project's own bench runs, which define BRC_LOAD_TESTS. The sign-off
-  // runs none of them, and they would double the time of its two-state build.
+  // runs none of them, and they would double the time and size of its two-state build.
 `ifdef BRC_LOAD_TESTS
+  // Loads that change B_START_INT and B_START_FRAC from 2 cycles before band B's start to 4 after it.
+  task automatic test_phase_start_load(input bit grade);
+    int release_point;
+    int shift;
+    int errors;
+    int targets [$];
+    int shifts [$];
+    int order [$];
+    int trial;
+    release_point = grade ? GRADE_RELEASE : 50;
+    load_test_start(grade, 0, 0);
+    for (int target = 2; target >= -4; target--) begin
+      targets.push_back(target);
+      shifts.push_back(release_shift(target, release_point));
+    end
+    for (int wanted = -1; wanted <= 13; wanted++)
+      foreach (targets[index])
+        if (shifts[index] == wanted)
+          order.push_back(index);
+    shift = -1;
+    trial = 0;
+    foreach (order[index]) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      errors = error_count;
+      offset_trial(targets[order[index]], trial + 1, 1'b0, release_point, shift, 1'b1);
+      $display("NOTE %s: load at band B's start %0d, %0d output errors", trial_label, -targets[order[index]],
+               error_count - errors);
+      trial++;
+    end
+  endtask
+
   // EVERY LOAD OFFSET
   // Loads from 30 cycles before to 5 after band B's first word after a gap, one trial each, ordered by the
   // release point that each needs. Some of the gaps come from a core reset.
@@ -4715,84 +4794,6 @@ module loughrea_brc_tb;
       if (cross_valid_b[first_word - 1] || !cross_valid_b[first_word])
         fail($sformatf("%s: model: band B's first word is not on cycle %0d", trial_label, first_word));
       check_switch(load, settings_old, settings_new);
-    end
-  endtask
-
-  // PHASE ACCUMULATOR LOADS
-  // Band A runs on a step 1 LSB short of a multiple of 2^22, with M = 25 and K = 24, so its fraction stays
-  // just below a 2^22 boundary early in a run. A load then changes K to 20 while the residue is small, where
-  // a carry decided with the previous K and M is 1 and with the new ones 0. The model takes the new fields at
-  // the load's cycle. Trial 0 changes the step alone, to show where the new fields take effect.
-  task automatic test_phase_mod_load(input bit grade);
-    int best;
-    int load;
-    int errors;
-    logic [15:0] frac_high;
-    frac_high = grade ? 16'h32FF : 16'h84FF;
-    load_test_start(grade, 0, 0);
-    follow_loads = 1'b1;
-    for (int trial = 0; trial < 8; trial++) begin
-      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
-      band_reset_assert(0);
-      wait_cycles(DELAY_DEPTH + 60);
-      ring_write(REG_A_STEP_INT, 16'd3);
-      ring_write(REG_A_STEP_INT + 12'd1, frac_high);
-      ring_write(REG_A_STEP_INT + 12'd2, 16'hFFFF);
-      ring_write(REG_A_STEP_INT + 12'd3, 16'd25);
-      ring_write(REG_A_STEP_INT + 12'd4, 16'd24);
-      apply_config(1'b0);
-      band_reset_release_at_edge(0, 3);
-      while (band_state[0] != BAND_RUNNING)
-        wait_cycles(1);
-      wait_cycles(10 + 7 * trial);
-      if (trial == 0)
-        ring_write(REG_A_STEP_INT + 12'd1, frac_high + 16'd1);
-      else
-        ring_write(REG_A_STEP_INT + 12'd4, 16'd20);
-      errors = error_count;
-      best = next_arrival() + 4 + trial % ring_phases;
-      load = edge_load(best);
-      reload_edge = load;
-      write_at(best, REG_CONTROL, 16'h0001);
-      ring_idle(1);
-      wait_ack(1'b1, trial_label);
-      ring_write(REG_CONTROL, 16'h0000);
-      wait_ack(1'b0, trial_label);
-      while (cycle < load + latency + 300)
-        wait_cycles(1);
-      $display("NOTE %s: load %0d cycles after band A's start (%0d mod 25), %0d output errors", trial_label,
-               load - start_edge[0], (load - start_edge[0]) % 25, error_count - errors);
-    end
-  endtask
-
-  // Loads that change B_START_INT and B_START_FRAC from 2 cycles before band B's start to 4 after it.
-  task automatic test_phase_start_load(input bit grade);
-    int release_point;
-    int shift;
-    int errors;
-    int targets [$];
-    int shifts [$];
-    int order [$];
-    int trial;
-    release_point = grade ? GRADE_RELEASE : 50;
-    load_test_start(grade, 0, 0);
-    for (int target = 2; target >= -4; target--) begin
-      targets.push_back(target);
-      shifts.push_back(release_shift(target, release_point));
-    end
-    for (int wanted = -1; wanted <= 13; wanted++)
-      foreach (targets[index])
-        if (shifts[index] == wanted)
-          order.push_back(index);
-    shift = -1;
-    trial = 0;
-    foreach (order[index]) begin
-      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
-      errors = error_count;
-      offset_trial(targets[order[index]], trial + 1, 1'b0, release_point, shift, 1'b1);
-      $display("NOTE %s: load at band B's start %0d, %0d output errors", trial_label, -targets[order[index]],
-               error_count - errors);
-      trial++;
     end
   endtask
 
@@ -5577,7 +5578,11 @@ module loughrea_brc_tb;
         "resets_deep": test_resets(DELAY_DEPTH, "resets_deep_");
         "grade_deep": test_grade(16'h00FF, GRADE_DEEP_WINDOW, "grade_deep", DELAY_DEPTH - 28,
                                  $sformatf("tests/cases/out_grade_d%0d.hex", DELAY_DEPTH));
+        "phase_mod_load": test_phase_mod_load(1'b0);
+        "phase_mod_load_at_grade": test_phase_mod_load(1'b1);
 `ifdef BRC_LOAD_TESTS
+        "phase_start_load": test_phase_start_load(1'b0);
+        "phase_start_load_at_grade": test_phase_start_load(1'b1);
         "nco_offsets": test_nco_offsets(1'b0, 0);
         "nco_offsets_at_grade": test_nco_offsets(1'b1, 0);
         "nco_offsets_d64": test_nco_offsets(1'b0, 64);
@@ -5598,10 +5603,6 @@ module loughrea_brc_tb;
         "nco_reset_merge_at_grade": test_nco_reset_merge(1'b1);
         "nco_reset_merge_edges": test_nco_reset_merge(1'b0, 1'b1);
         "nco_reset_merge_edges_at_grade": test_nco_reset_merge(1'b1, 1'b1);
-        "phase_mod_load": test_phase_mod_load(1'b0);
-        "phase_mod_load_at_grade": test_phase_mod_load(1'b1);
-        "phase_start_load": test_phase_start_load(1'b0);
-        "phase_start_load_at_grade": test_phase_start_load(1'b1);
         "phase_start_offsets": test_phase_start_offsets(1'b0);
         "phase_start_offsets_at_grade": test_phase_start_offsets(1'b1);
         "phase_running": test_phase_running(1'b0);
