@@ -36,7 +36,7 @@ Reference model
 
 The bench carries its own bit-exact model of the data path, written from the Interface note: the phase accumulator with its modulo residue, the Farrow interpolator with the floor rules, the alignment delay, the NCO mixer with gain, both crossover filters and the merge, and the snapshot values. It also models the register ring byte by byte (forwarding, taken bit, reads, writes, cut packets and reset), so every byte on ``ring_out_data`` is compared with the expected byte three ring cycles after it arrived, and every read of a read-write register is compared with the expected value.
 
-The bench predicts each band start from what it drives. After a core reset, the band waits for the first marked word after the first ``timebase_sync`` on or after the third edge. After a reset of its own domain, it waits for the first marked word on or after the third rising edge of its clock. The band then starts on the first release point more than 4 core cycles after that word was taken. The cycle count from a start to the east pins is not given in the Interface note, so the bench learns it from the first ``out_valid`` of the run and then holds it fixed. Every later word is compared in full (``out_valid``, ``out_marker``, ``out_data``), and ``out_data`` and ``out_marker`` must be zero in every cycle with ``out_valid`` low once the first core reset has been released, reset cycles included. An invalid word carries no marker.
+The bench predicts each band start from what it drives. A marked word is taken from the third rising edge of the band's forwarded clock after its capture reset pin rises, and never on the first edge after the core's ready level rises. After a core reset the ready level rises two cycles after the edge that samples the first ``timebase_sync`` on or after the third edge, and once a running receiver's level has been seen low (section Release 3.3 gives the cycles). The band then starts on the first release point more than 4 core cycles after that word was taken. The cycle count from a start to the east pins is not given in the Interface note, so the bench learns it from the first ``out_valid`` of the run and then holds it fixed. Every later word is compared in full (``out_valid``, ``out_marker``, ``out_data``), and ``out_data`` and ``out_marker`` must be zero in every cycle with ``out_valid`` low once the first core reset has been released, reset cycles included. An invalid word carries no marker.
 
 The comparison pauses only where the Interface note leaves the cycle open:
 
@@ -44,7 +44,7 @@ The comparison pauses only where the Interface note leaves the cycle open:
 - around a configuration load that changes the delay, gain or NCO, because the load cycle depends on the handshake synchronizers,
 - from a band reset until the last word read before the stop has left the pipeline.
 
-A start that falls within 8 cycles of its arming, or a marker taken close to the ready level, is reported as a note, because the Interface note allows either outcome there.
+A start that falls within 8 cycles of its arming, or a marked word on the second forwarded-clock edge after the ready level rises, is reported as a note, because the Interface note allows either outcome there.
 
 Runs
 ----
@@ -91,7 +91,7 @@ The sign-off command runs the bench once for each entry below, from the reposito
      -
      -
    * - ``+test=rates``
-     - Band A at 4r = 4.0 exactly (``fclk_a`` 1.600 ns, a marker every 50 words, S = 4 x 2^32, K = 0) and band B at 4r = 52/25 (``fclk_b`` 3.077 ns, a marker every 26 words, S = 2 x 2^32 + 0x147AE147, M = 25, K = 17), every word compared.
+     - Band A at 4r = 4.0 exactly (``fclk_a`` 1.600 ns, a marker every 50 words, S = 4 x 2^32, K = 0) and band B at 4r = 52/25 (``fclk_b`` 3.077 ns, a marker every 26 words, S = 2 x 2^32 + 0x147AE147, M = 25, K = 17), every word compared. From release 3.3 the run goes on with ``phase_mod_load`` at both rates (section Release 3.3).
      - R2, R11
      -
    * - ``+test=offset``
@@ -621,3 +621,154 @@ Listed misses (``tb/pending``):
 - ``make phase-start-load``: a load that changes ``B_START_INT`` and ``B_START_FRAC`` from two cycles before band B's start to four after it gives a run that follows neither start setting (every word for loads 0 to 2 cycles before the start). The note asks software to change a band's fields only while its capture reset holds it.
 
 Weaknesses: ``nco_double_load`` cannot tell two loads from one, since band B starts hundreds of cycles after them; two loads exactly 15 cycles apart (the swap cancelled by the second) are not reached by any test; the ``nco_offsets`` runs use 33,000 to 46,000 of the bench's 65,536 cycles and so each takes a run of its own; and no test drives release 4.0's RTL with a load while band B runs, whose undefined words the note now lists.
+
+Release 3.3: every load defined in the phase accumulator
+--------------------------------------------------------
+
+Release 3.3's ``brc_phase`` switches a band's step, K and M on one cycle and gives a start its fields from one setting (interface note, section Phase accumulator). We changed the bench's model to the note's rule for every load and wrote the new tests from the note, not from the RTL change. The derivative's trunk carries the same RTL, so every run below was made on both products.
+
+The model
+~~~~~~~~~
+
+- The model keeps each band's ``STEP_INT``, ``STEP_FRAC``, ``MOD_M``, ``MOD_K``, ``START_INT`` and ``START_FRAC`` for every cycle as the core's copy holds them, with the reset values while the copy is reset. The word of cycle t is resampled with the fields of cycle t - 13, and a start on cycle s takes its start fields and its first step, K and M from cycle s - 13. B, F and Q run on across a change. With this the strict tests ``phase_mod_load`` and ``phase_start_load`` pass unchanged on both products at both rates, so their rows left ``tb/pending``.
+- The rule holds in every test. ``follow_loads`` no longer decides whether a running band takes a load's rate fields. It now states that the test places its loads to the cycle, and the model fails a run in which a running band's step, K or M is changed by a load whose cycle the bench does not know, because ``apply_config`` takes the copy when the write is sent, some cycles before the load. No existing run does that, and every one passes on both products.
+- A marked word is taken only from the third rising edge of the forwarded clock after the band's capture reset pin rises, and never on the first edge after the core's ready level rises. The second edge is the ready synchronizer's uncertain one, where the model takes the word, as a zero-delay synchronizer does, and prints a note. No run reaches that edge.
+- After a core reset the ready level rises two cycles after the edge that samples the aligning ``timebase_sync``, not before the fifth edge after the release edge, and three cycles after the first core edge that follows the fall of a running receiver's level, which falls on the third forwarded-clock edge after the core reset is asserted. Before, the model took the ready level at a fixed time after the sync, which holds only while the forwarded clock runs.
+- The model counts a band's cycles from its start at the release point, so its cycle t is the cycle of the word at the delay's output, and a request's L is found at the pins in those cycles. The core reset and the core's own load act on the copy at the ports, on the reset's first edge and on the fourth edge after the release edge, which is 16 model cycles later (the start sequence's 3 cycles and the accumulator's 13 ahead of the delay). A trace of ``nco_reset_merge_edges`` showed the RTL's copy loading on edges 4190 and 4217 for the model's own load at 4188 and request at 4201. The model now writes the own load into its cycles from the release edge - 12 and still takes the copy from the ring on the second edge after the release.
+
+The last point moves two earlier tests. ``nco_double_load`` put its request 1, 3 and 12 cycles after an own load that the model placed 14 cycles late, so the RTL saw the loads 15, 17 and 26 cycles apart. The test now releases the reset 14 cycles later and places them 1, 3 and 12 apart. It passes on both products at both rates, and ``mix_second_load_missed`` is still caught by it. Release 4.1's weakness that no test reaches two loads exactly 15 cycles apart was wrong: the first trial did. ``nco_reset_merge``'s two loads are 27 cycles apart, and the test now also fails its own check of the core's load cycle.
+
+Tests
+~~~~~
+
+The tests compile under ``BRC_LOAD_TESTS`` and run in ``make phase-load-tests`` on each product (also in ``make checks`` and in both CI lanes), each group in one simulation at both rates. Every output word is compared with the model. Each test also judges its loads at the pins alone: the band's run is replayed from the model's state of one cycle under another hypothesis (the load's fields from another cycle, the switch cycle's carry decided with the previous K and M, or other start fields), and the output words that the replayed words reach are compared with the pins. Each trial prints a NOTE line with L, the start or switch cycle, what the pins follow and its errors.
+
+.. list-table:: Load tests of release 3.3 (both products, both rates)
+   :header-rows: 1
+
+   * - test
+     - loads
+     - result on both products at both rates
+   * - ``phase_start_offsets``
+     - ``B_START_INT`` and ``B_START_FRAC`` loaded together at every s - (L + 13) from -5 to 5 of band B's start, 11 trials, each with both fields changed (0 and 2 against 0x0000 and 0xA3C5)
+     - at -5 to -1 the pins follow the previous fields and at 0 to 5 the new ones, and neither mix of the two fits anywhere; 29,970 cycles
+   * - ``phase_running``
+     - band A on a tone of 480 LSB through loads of K alone, M alone, K to 0, K from 0, K and M, step, K and M, and 4.0 with K = 0, and six loads of the step alone before them
+     - every switch at L + 13 at the pins; a step load fits one switch cycle of the seven tried (L + 10 to L + 16), a load of K or M alone fits four (L + 10 to L + 13); the carry of every K or M load's switch cycle differs between the two settings (residues 4, 22, 28, 28, 8, 4, 11 at 5.0 GS/s and 2, 3, 11, 11, 5, 2, 6 at 5.5 GS/s), and the carry decided with the previous K and M never fits the pins; 27,366 cycles (block)
+   * - ``phase_double_load``
+     - the core's own load and a request 1 and 3 cycles later, new start fields and K and M of the same ratio for both bands
+     - both bands start on the loads' fields, not on the reset values or a mix; 22,839 cycles with ``phase_release_load`` (block)
+   * - ``phase_release_load``
+     - a request whose copy changes in the cycle in which band B's, then band A's, capture reset pin rises, and the core's own load at a core reset's end
+     - each band starts 79 to 123 cycles after the load on the new fields
+   * - ``phase_mod_load``, ``phase_start_load``
+     - release 4.1's strict tests, unchanged
+     - pass; their K loads come too late in a run for the carry to show
+
+``phase_running`` places each load that changes K or M where the model predicts a residue at which the two carries of its switch cycle differ, and sets the fraction one LSB short of a 2^22 boundary there, so that this carry moves sample 0 of the next word across an interpolation step. The step of the step load before it, or the step of the load itself, is solved for that, and the trial is placed only where one carry moves that sample by 7 or more at the interpolator's output, which moves the output word at the centre tap by at least one LSB. The moduli have no factor 5 or 11, because the ring's loads come every 12.5 or 13.75 cycles and a modulus of 25 gave only two residues at them. The step at 4.0 drains band A's buffer, so its trial compares 24 words and then resets band A.
+
+``phase_double_load`` cannot show which of its two loads the accumulator took, because both copy the same fields: a field write and the ``CONTROL`` write are separate packets at least four ring cycles apart, and a field write inside the load window is dropped, so no field can change between two loads 1 to 3 cycles apart.
+
+Mutants
+~~~~~~~
+
+The patches in ``tests/faults/phase_*.patch`` change the new logic of ``brc_phase`` in a copy of the RTL (``scripts/bench_mutants.sh``, ``PHASE_MUTANT_RUNS`` in ``make bench-mutants``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by (both products)
+   * - ``phase_switch_early``
+     - the loop and the output positions take the step, K and M of the copy in their own cycle
+     - ``+test=phase_running``
+   * - ``phase_switch_late``
+     - one more register on the step, K, M and the carry's M - K
+     - ``+test=phase_running``
+   * - ``phase_carry_previous``
+     - release 3.2's carry, M - K and K >= M registered from the copy a cycle earlier
+     - ``+test=phase_running`` (the pins follow a switch at L + 14 for K and M, and the previous carry fits them)
+   * - ``phase_start_frac_previous``
+     - ``START_FRAC`` from a register a cycle old, so a start at L + 13 takes it from the previous setting and ``START_INT`` from the new one
+     - ``+test=phase_start_offsets``
+   * - ``phase_second_load_missed``
+     - a change of the copy within three cycles of the one before is not taken
+     - none: it passes every run of the sign-off's bench and every load run on the block, and is left out of ``make bench-mutants``
+
+The last mutant cannot be caught, because two loads 1 to 3 cycles apart always copy the same fields (see Tests). The early and late mutants are caught by the step loads, which fit one switch cycle only. ``phase_start_offsets`` does not catch them, because it changes no rate field, and ``phase_running`` does not catch the start mutant.
+
+Sign-off runs and the two-state build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``phase_mod_load`` and ``phase_mod_load_at_grade`` left the guard and run in the sign-off's bench after ``rates`` (33,186 cycles on the block, 43,167 on the derivative with ``delay_ram``), so both products keep twelve runs. ``phase_start_load`` stays under the guard: it calls ``offset_trial`` and ``release_shift``, which the sign-off's build otherwise drops, and its C++ grows by 32%. We measured the converter that gave release 4.1's figures (Verilator 5.046) with the sign-off's options on the derivative, without the sign-off's own probe module, so the sizes are a little below the 49 MB of run 44. The conversion times depend on the other jobs on the machine, and only those in the same row of load are compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - C++
+     - conversion
+   * - release 4.1's bench (commit b5cc98d)
+     - 42.76 MB
+     - 188 s, beside another build
+   * - this section's model, load tests under the guard (0c6f761)
+     - 42.15 MB
+     - 172 s, beside another build
+   * - ``phase_mod_load`` outside the guard (cad4ae9)
+     - 44.87 MB (+6.5%)
+     - 170 s, beside another build
+   * - ``phase_start_load`` outside the guard alone
+     - 55.58 MB (+32%)
+     - 186 s, beside another build
+   * - both outside the guard
+     - 58.31 MB (+38%)
+     - 208 s, beside two other builds
+
+The sign-off's own converter (the simulator's Verilator interface, ``tools/README.rst``) writes no C++ but a program of its own, which took 1.4 to 2.3 s for every row and was 16 to 26 MB, varying from run to run on the same sources, so it gives no size to compare.
+
+Listed misses
+~~~~~~~~~~~~~
+
+- ``make nco-reset-merge`` (both products): its two loads are 27 cycles apart, so it fails its check of the core's load cycle. Its marked word for band B comes on the second rising edge of ``fclk_b`` after band B's capture reset ends and on the first after the ready level rises, because the clock is stopped while the core is in reset, so the receiver ignores it and band B starts from the next marked word, 112 cycles after the request's load at 5.0 GS/s and 122 at 5.5 GS/s, where the test wants 3 to 14. Every output word agrees with the model.
+- ``make nco-reset-merge-edges`` (both products): the same with ``fclk_b`` brought back three words before the marked word, which the receiver then takes, so band B's first word comes 12 cycles after the request's load and every output word agrees with the model. The core's own load has swapped before the request, so band B's first three words take the request's setting, which is also the own load's, rather than the reset values, and the test fails its check of the core's load cycle and of the switch word that a merge gives. No placement reaches the merge at the ports: a request that merges with the own load needs band B's first word within 16 model cycles of the reset's release edge at ``DELAY_B`` 0, and the earliest start with a defined arm comes about 19 cycles after it (sync on the third edge, ready level two cycles later, marked word on the third ``fclk_b`` edge after that, arm count more than 3 from the release point). The mixer's unit bench covers the case.
+
+Weaknesses
+~~~~~~~~~~
+
+- The ready rule's second edge, where the model takes the word, is not reached by any run, so the model's choice there is untested.
+- The ready level's cycle after a short core reset that stops a running receiver rests on the model's count of the receiver's level through two synchronizers, which the note does not give.
+- ``START_TO_DELAY`` (16) comes from one trace and the plan's accumulator lag, not from the note. A request's load is calibrated at the pins, but the core's own load cannot be, because no word crosses a core reset.
+- A load of K or M alone fixes its switch to L + 13 or earlier at the pins. The step loads fix the switch exactly and catch the early mutant.
+- ``phase_running`` shows the carry on sample 0 of one word per load, on a tone, and on band A only. Band B's accumulator has the same RTL and is covered by ``phase_start_offsets`` and the strict tests.
+- Loads while a band runs in ``apply_config``'s way, with the copy taken at the write, are refused by the model rather than modelled.
+
+Runs made
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block
+     - derivative
+   * - the sign-off's twelve runs, without ``BRC_LOAD_TESTS``, in the four-state simulator
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - ``make nco-load-tests``
+     - pass
+     - pass
+   * - ``make phase-load-tests``
+     - pass
+     - pass
+   * - ``make phase-mod-load``, ``make phase-start-load``
+     - pass
+     - pass
+   * - ``make bench-mutants``
+     - pass (14 write hold, 14 + 2 mixer, 4 accumulator, the mixer's unit mutant)
+     - pass (24 write hold and derivative, 14 + 2 mixer, 4 accumulator, the mixer's unit mutant)
+   * - ``make nco-reset-merge``, ``make nco-reset-merge-edges``
+     - fail, listed
+     - fail, listed
+
+Not run: the sign-off command itself, its coverage and mutation draws, the gate simulation of the new runs on the netlists, the unit benches other than the mixer's reset case, and the Verilator build of the whole bench through to its runs' times, so the 40 s limit of the sign-off's bench is not checked with the added ``phase_mod_load`` runs. A new layout of release 3.3 is not part of this work.
