@@ -4869,10 +4869,11 @@ module loughrea_brc_tb;
         sum = merged_sum[t][sample];
         for (int tap = 0; tap < 11; tap++) begin
           distance = 4 * t + sample - tap;
+          if (distance < 0)
+            continue;
           word = distance / 4;
           source = word - delay_at[band][word];
-          if (distance < 0 || source < replay_from || source >= replay_from + replay_words ||
-              !(band == 0 ? cross_valid_a[word] : cross_valid_b[word]))
+          if (source < replay_from || source >= replay_from + replay_words || !(band == 0 ? cross_valid_a[word] : cross_valid_b[word]))
             continue;
           coefficient = (band == 0) ? XOVER_TAPS[tap] : (tap == 5 ? 32768 : 0) - XOVER_TAPS[tap];
           sum += coefficient * longint'(replayed_sample(band, word, source, distance % 4) -
@@ -5153,7 +5154,7 @@ module loughrea_brc_tb;
     int change_load;
     int count;
     int errors;
-    int moved;
+    int ignored;
     bit found;
     int rule;
     int new_k;
@@ -5186,11 +5187,11 @@ module loughrea_brc_tb;
         new_step = (current.step & ~FRACTION_LOW) | ((-1 - fraction_then) & FRACTION_LOW);
         change_step = new_step;
       end else begin
-        predict_band(0, step_load + PHASE_LAG, 0, current.step, 0, position_then, fraction_step, residue_then, moved);
+        predict_band(0, step_load + PHASE_LAG, 0, current.step, 0, position_then, fraction_step, residue_then, ignored);
         new_step = (current.step & ~FRACTION_LOW) | solve_fraction(fraction_step + carries + 1, count);
         change_step = (rule == STEP_FOUR) ? 64'h4_0000_0000 : new_step;
         predict_band(0, change_load + PHASE_LAG, 0, new_step, step_load + PHASE_LAG, position_then, fraction_then,
-                     residue_then, moved);
+                     residue_then, ignored);
       end
       found = carry_step_y(0, position_then, fraction_then, change_step) >= MIN_STEP_Y;
     end
