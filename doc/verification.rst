@@ -725,7 +725,7 @@ Sign-off runs and the two-state build
      - 58.31 MB (+38%)
      - 208 s, beside two other builds
 
-The sign-off's own converter (the simulator's Verilator interface, ``tools/README.rst``) writes no C++ but a program of its own, which took 1.4 to 2.3 s for every row and was 16 to 26 MB, varying from run to run on the same sources, so it gives no size to compare.
+The sign-off's own converter (the simulator's Verilator interface, ``tools/README.rst``) writes no C++ but a program of its own, which took 1.4 to 2.3 s for every row and was 16 to 26 MB, varying from run to run on the same sources, so it gives no size to compare. Its build of the bench ran the twelve runs in 9.2 s on the block and 9.9 s on the derivative, well inside the sign-off's 40 s. ``phase_mod_load`` took the ``rates`` run from 0.12 to 0.71 s on the block and from 0.38 to 1.04 s on the derivative.
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -771,4 +771,4 @@ Runs made
      - fail, listed
      - fail, listed
 
-Not run: the sign-off command itself, its coverage and mutation draws, the gate simulation of the new runs on the netlists, the unit benches other than the mixer's reset case, and the Verilator build of the whole bench through to its runs' times, so the 40 s limit of the sign-off's bench is not checked with the added ``phase_mod_load`` runs. A new layout of release 3.3 is not part of this work.
+Not run: the sign-off command itself, its coverage and mutation draws, the gate simulation of the new runs on the netlists, the unit benches other than the mixer's reset case, and a C++ compile of the Verilator build (its largest file, 38 MB, was still compiling after 20 minutes and was stopped). A new layout of release 3.3 is not part of this work.
