@@ -312,10 +312,12 @@ FORCE:
 PICTURE = doc/$(if $(D128),layout_d128.png,layout.png)
 MIX_NEW_LABEL = release 4.1 mixer logic
 MIX_NEW_CELLS = ^u_mix\.(restart_weight|g_bank|u_active_gate|u_slot_gate|active_|advance_|gain_low|base_step3|age|bank|run_bank|run_new|tag)
+PHASE_NEW_LABEL = release 3.3 phase logic
+PHASE_NEW_CELLS = ^u_resampler_[ab]\.u_phase\.(carry|frac\[|started|go)
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
 	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates' --mark '^spare_=spare cell islands' \
-	  $(if $(D128),--mark '$(MIX_NEW_CELLS)=$(MIX_NEW_LABEL)')
+	  --mark '$(MIX_NEW_CELLS)=$(MIX_NEW_LABEL)' $(if $(D128),,--mark '$(PHASE_NEW_CELLS)=$(PHASE_NEW_LABEL)')
 	cp $(PNR_DIR)/floorplan.png $(PICTURE)
 
 # WORST PATHS
