@@ -533,3 +533,63 @@ The fix's design (the plan's section Release 4.1 and the interface note's load r
      - low
      - Corrected to 13 islands with 39 flops and 182 gates. The route does not change, because the fix needs about 300 flops against 120 in all 40 islands.
      - None needed beyond run 40's DEF and spare list
+
+Release 3.3: every configuration load defined
+---------------------------------------------
+
+The reset-merge diagnosis and the phase accumulator's design (the plan's section Release 3.3 and the interface note's new rules) were reviewed before the release's layout by one reviewer who had no part in them and had only the specification, the plan and the interface note. The reviewer worked loads at each cycle from five before to five after a start, running loads at a carry cycle, K changed to and from 0, the step at 4.0, loads one and three cycles apart, each reset alone with a load in its first cycle, the scan and reset of the changed flops and the loop's timing, and found the fix's cycles sound in every case. Nine rows came back. The RTL, the plan and the note were changed as each row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - G1
+     - The note's first ready rule said that a marked word on either of the first two edges after a forwarded clock starts again is not taken. A stopped clock holds both synchronizer flops, so a band that waits with the ready level long through takes a word on the first edge after a restart, and a level that rose well before a restart lets a word on the second edge through. The note also did not give the core edge on which the ready level rises.
+     - medium
+     - The note counts edges from the ready level's rise and from the capture reset pin's rise, says that a stop changes neither count, and gives the core edge of the ready level's rise. The model counts the same way.
+     - ``phase_restart_edges`` (the clock restarted 0, 1 and 2 words before the marked word, and a stop and restart while a band waits), both products, both rates
+   * - G2
+     - The trace blocked the marked word by both rules at once, so it did not show the capture reset's edge rule on its own, and no test placed a marker on the first edges after a capture reset with the ready level high.
+     - medium
+     - None in the RTL. A test of the reset rule alone.
+     - ``capture_reset_edges`` (a marker on edges 1 to 4 after the release of ``rst_a_n`` and of ``rst_b_n``, ready high throughout), both products, both rates
+   * - G3
+     - With the model fixed, ``make nco-reset-merge`` fails on every run on its own check of the first word's distance from the request (112 cycles, 3 to 14 planned).
+     - low
+     - Kept as it is, failing and listed: its stimulus was written for a case that it does not reach, and replacing its distance check would turn a test that shows this into one that does not. ``nco_reset_merge_edges`` reaches the case.
+     - ``make nco-reset-merge`` (listed miss), ``nco_reset_merge_edges``
+   * - G4
+     - The note did not say where along the pipeline t and s are counted. With ``DELAY_A`` = 5, a model that counts t at the delay's output switches five words early. The plan's sentence gave the copy of t - 13 where the count is t - 14.
+     - medium
+     - The note counts a word's cycle where it enters the delay, and a start takes the step, K and M of its first word. The plan's sentence is corrected.
+     - ``phase_delay_load`` (the strict loads at ``DELAY_x`` 0 and 5, and with ``DELAY_x`` changed by the same load), both products, both rates
+   * - G5
+     - Q runs on across a load, so a load that lowers M can leave Q at M or more. With S = 4.0, K = 0 and F = 2^32 - 1 the old carry rule then gives an advance of 5, which the window cannot take.
+     - medium
+     - No carry while K is 0, in the RTL (one gate in the carry's cone, outside the loop), the note and the model.
+     - ``phase_step4_load`` (a running band switched from M = 2, K = 1 to S = 4.0, M = 1, K = 0), both products, both rates; mutant ``phase_carry_k0`` (the gate removed)
+   * - G6
+     - The plan's carry estimate (about +55 ps) did not follow from the figures it gave; M - K and the residue arrive at about the same time, so the slack could lie anywhere from +40 to +60 ps.
+     - low
+     - Measured on the first layout of the fix (run 49): +58.3 and +64.9 ps at the carry registers, +45.9 and +52.2 ps on the loop.
+     - ``scripts/phase_paths.tcl`` on runs 49 and 51; the sign-off's loop figure
+   * - G7
+     - The unit proof against release 3.2 could not pass as written: the configuration types lost the delay fields in release 4.0, so the crossing, the ring and the resampler have other port widths, and the top's ``ID`` differs.
+     - medium
+     - The three units are proved through adapters that only rewire this tree's ports onto release 3.2's modules, and the ring at release 3.2's ``ID`` value. The tops are covered by the sign-off's equivalence check of the layout's netlist against the RTL.
+     - ``make unit-proof`` (23 of 23)
+   * - G8
+     - The counts: a 32-bit ``START_FRAC`` register has 16 constant bits, which synthesis might drop, and a scan flop brings an inverter, so the cell count would not fall by about 80.
+     - low
+     - Synthesis keeps every register bit. The counts are now from synthesis of both trees: 84 registers and 115 cells fewer than the trunk at release 4.1's RTL.
+     - The synthesis figures of runs 49 to 51
+   * - G9
+     - The accumulator's hazard list left out 0x5B2D (the trunk with release 4.1's mixer, which bench and CI builds read), the mixer's list did too, and the plan's release 4.1 section still gave 0x5B2D to any later release.
+     - low
+     - Both lists name 0x5B2D, and the release 4.1 section points to 0x5B2E.
+     - Documents only
