@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs the CI steps in three lanes side by side, keeps going after a failure, and prints one line per step and
 # a total. Each product's function checks spend most of their time compiling its bench, on one core, so the
-# two products and the derivative's flow run at once; the steps within a lane run in order.
+# two products and the block's flow run at once; the steps within a lane run in order.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -37,15 +37,15 @@ lane_d128() {
   step d128 phase-tests-d128 make $D128 phase-load-tests
 }
 
-# MUTANTS, AND THE DERIVATIVE'S FLOW THROUGH GLOBAL PLACEMENT
+# MUTANTS, AND THE BLOCK'S FLOW THROUGH GLOBAL PLACEMENT
 lane_flow() {
   step flow mutants make bench-mutants
   step flow mutants-d128 make $D128 bench-mutants
-  step flow flow-d128 make $D128 ci-flow
-  step flow equivalence-d128 make $D128 equiv
-  step flow early-d128 signoff run signoff/loughrea_brc_d128.toml --early build/d128/pnr/3_place.def --out build/signoff/ci-early-d128
-  step flow floorplan-d128 python3 scripts/check_floorplan.py build/d128/pnr/3_place.def --chains build/d128/pnr/scan_chains.txt
-  step flow spares-d128 python3 scripts/check_spares.py build/d128/pnr/3_place.def --record build/d128/pnr/spares.txt
+  step flow flow make ci-flow
+  step flow equivalence make equiv
+  step flow early signoff run signoff/loughrea_brc.toml --early build/pnr/3_place.def --out build/signoff/ci-early
+  step flow floorplan python3 scripts/check_floorplan.py build/pnr/3_place.def --chains build/pnr/scan_chains.txt
+  step flow spares python3 scripts/check_spares.py build/pnr/3_place.def --record build/pnr/spares.txt
 }
 
 lane_block &
