@@ -701,31 +701,36 @@ The last mutant cannot be caught, because two loads 1 to 3 cycles apart always c
 Sign-off runs and the two-state build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``phase_mod_load`` and ``phase_mod_load_at_grade`` left the guard and run in the sign-off's bench after ``rates`` (33,186 cycles on the block, 43,167 on the derivative with ``delay_ram``), so both products keep twelve runs. ``phase_start_load`` stays under the guard: it calls ``offset_trial`` and ``release_shift``, which the sign-off's build otherwise drops, and its C++ grows by 32%. We measured the converter that gave release 4.1's figures (Verilator 5.046) with the sign-off's options on the derivative, without the sign-off's own probe module, so the sizes are a little below the 49 MB of run 44. The conversion times depend on the other jobs on the machine, and only those in the same row of load are compared.
+``phase_mod_load`` and ``phase_mod_load_at_grade`` left the guard and run in the sign-off's bench after ``rates`` (33,186 cycles on the block, 43,167 on the derivative with ``delay_ram``), so both products keep twelve runs. ``phase_start_load`` stays under the guard: it calls ``offset_trial`` and ``release_shift``, which the sign-off's build otherwise drops, and the build's C++ grows by 32% with it.
+
+We measured the sign-off's own bench check (``signoff run ... --only design,bench``), which converts the bench with Verilator 5.046 and its own probe module, compiles it and runs the twelve runs, at the commits before and after the move on both products, with the machine otherwise idle. The other variants were converted alone with the same options on the derivative, without the probe and beside another build, so only their sizes compare.
 
 .. list-table::
    :header-rows: 1
 
    * - bench
-     - C++
-     - conversion
+     - converter alone, derivative
+     - sign-off's bench check, block / derivative
    * - release 4.1's bench (commit b5cc98d)
-     - 42.76 MB
-     - 188 s, beside another build
+     - 42.76 MB, 188 s
+     -
    * - this section's model, load tests under the guard (0c6f761)
-     - 42.15 MB
-     - 172 s, beside another build
+     - 42.15 MB, 172 s
+     - 42.18 MB of C++, 84 / 81 s of conversion, 259 / 240 s for the check
    * - ``phase_mod_load`` outside the guard (cad4ae9)
-     - 44.87 MB (+6.5%)
-     - 170 s, beside another build
+     - 44.87 MB (+6.5%), 170 s
+     - 44.79 / 44.78 MB (+6.2%), 84 / 88 s, 285 / 274 s
    * - ``phase_start_load`` outside the guard alone
-     - 55.58 MB (+32%)
-     - 186 s, beside another build
+     - 55.58 MB (+32%), 186 s
+     -
    * - both outside the guard
-     - 58.31 MB (+38%)
-     - 208 s, beside two other builds
+     - 58.31 MB (+38%), 208 s
+     -
+   * - every load test (``BRC_LOAD_TESTS``)
+     - 241.2 MB, 1,239 s
+     -
 
-The sign-off's own converter (the simulator's Verilator interface, ``tools/README.rst``) writes no C++ but a program of its own, which took 1.4 to 2.3 s for every row and was 16 to 26 MB, varying from run to run on the same sources, so it gives no size to compare. Its build of the bench ran the twelve runs in 9.2 s on the block and 9.9 s on the derivative, well inside the sign-off's 40 s. ``phase_mod_load`` took the ``rates`` run from 0.12 to 0.71 s on the block and from 0.38 to 1.04 s on the derivative.
+Both checks passed (design 14 of 14, bench 18 of 18 on each product), and the runs, which the check starts side by side, ended within two seconds of each other. The simulator's own converter (``tools/README.rst``) writes no C++ but a program of its own, which took 1.4 to 2.3 s for every variant and was 16 to 26 MB, varying from run to run on the same sources. Its build ran the twelve runs one after another in 9.2 s on the block and 9.9 s on the derivative, and ``phase_mod_load`` took the ``rates`` run from 0.12 to 0.71 s and from 0.38 to 1.04 s.
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -755,6 +760,9 @@ Runs made
    * - the sign-off's twelve runs, without ``BRC_LOAD_TESTS``, in the four-state simulator
      - 12 of 12 pass
      - 12 of 12 pass
+   * - the sign-off's lock, design and bench checks (``--only lock,design,bench``, and ``design,bench`` on the derivative)
+     - pass (2, 14 and 18 items)
+     - pass (14 and 18 items)
    * - ``make nco-load-tests``
      - pass
      - pass
@@ -771,4 +779,4 @@ Runs made
      - fail, listed
      - fail, listed
 
-Not run: the sign-off command itself, its coverage and mutation draws, the gate simulation of the new runs on the netlists, the unit benches other than the mixer's reset case, and a C++ compile of the Verilator build (its largest file, 38 MB, was still compiling after 20 minutes and was stopped). A new layout of release 3.3 is not part of this work.
+Not run: the rest of the sign-off command, among them its coverage and mutation draws and the gate simulation of the new runs on the netlists, and the unit benches other than the mixer's reset case. A new layout of release 3.3 is not part of this work.
