@@ -760,9 +760,9 @@ Runs made
    * - the sign-off's twelve runs, without ``BRC_LOAD_TESTS``, in the four-state simulator
      - 12 of 12 pass
      - 12 of 12 pass
-   * - the sign-off's lock, design and bench checks (``--only lock,design,bench``, and ``design,bench`` on the derivative)
-     - pass (2, 14 and 18 items)
-     - pass (14 and 18 items)
+   * - the sign-off's function checks of CI (``--only lock,design,bench,mutants,coverage``)
+     - pass: 99.3% of lines, 97.5% of branches, 29 of 30 and 18 of 20 mutants caught (survivors 17, 93 and 106, as at release 4.1)
+     - pass, the same figures
    * - ``make nco-load-tests``
      - pass
      - pass
@@ -779,4 +779,4 @@ Runs made
      - fail, listed
      - fail, listed
 
-Not run: the rest of the sign-off command, among them its coverage and mutation draws and the gate simulation of the new runs on the netlists, and the unit benches other than the mixer's reset case. A new layout of release 3.3 is not part of this work.
+Not run: the rest of the sign-off command, among it the gate simulation of the new runs on the netlists, CI itself, and the unit benches other than the mixer's reset case. A new layout of release 3.3 is not part of this work.

@@ -891,9 +891,9 @@ module loughrea_brc_tb;
     return count;
   endfunction
 
-  // The receiver takes a marked word from the third edge after its capture reset ends, never on the first edge
-  // after the ready level rises, and always from the third. The second is the ready synchronizer's uncertain
-  // edge, where the model takes the word, as a zero-delay simulation of the synchronizer does.
+  // The receiver takes a marked word from the third rising edge after its capture reset pin rises, never on the
+  // first edge after the ready level rises, and always from the third. The second is the ready synchronizer's
+  // uncertain edge, where the model takes the word, as a zero-delay simulation of the synchronizer does.
   task automatic look_for_marker(input int band);
     longint word;
     int edges;
