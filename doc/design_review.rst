@@ -561,8 +561,8 @@ The reset-merge diagnosis and the phase accumulator's design (the plan's section
    * - G3
      - With the model fixed, ``make nco-reset-merge`` fails on every run on its own check of the first word's distance from the request (112 cycles, 3 to 14 planned).
      - low
-     - Kept as it is, failing and listed: its stimulus was written for a case that it does not reach, and replacing its distance check would turn a test that shows this into one that does not. ``nco_reset_merge_edges`` reaches the case.
-     - ``make nco-reset-merge`` (listed miss), ``nco_reset_merge_edges``
+     - Kept as it is, failing and listed: its stimulus was written for a case that it does not reach, and replacing its distance check would turn a test that shows this into one that does not. ``nco_reset_merge_edges`` brings the clock back early and gets the marked word taken, but showed that the model had placed the core's own load 14 cycles late, so the two loads are 27 cycles apart and the merged case cannot be reached at the ports. Both stay listed, and the mixer's unit bench covers the merge.
+     - ``make nco-reset-merge`` and ``make nco-reset-merge-edges`` (listed misses), ``make unit-mutants``
    * - G4
      - The note did not say where along the pipeline t and s are counted. With ``DELAY_A`` = 5, a model that counts t at the delay's output switches five words early. The plan's sentence gave the copy of t - 13 where the count is t - 14.
      - medium

@@ -1059,7 +1059,7 @@ The reset-merge difference
 
 The interface note (section Ports) states that a domain's logic is out of reset from the third rising edge of its clock at which its reset pin is high, and that a transfer on an earlier edge is ignored. The marked word comes on the second, so the RTL is right and the model is wrong: it let band B take a marked word on the first edges after its capture reset, and it took the ready level as seen by the receiver at a fixed time after the sync, which holds only while the forwarded clock runs. ``ARM_NEAR_B`` is not involved, because band B never arms in the first period. The note is silent on the ready level's own synchronizer, so it gets the rule: the receiver never takes a marked word sampled on the first rising edge of its forwarded clock after the ready level has risen, always takes one sampled on the third or a later edge, and the second is the synchronizer's uncertain edge. The model now applies the reset rule and the ready rule to every marked word.
 
-The test's stimulus stays as it is. With the model fixed, band B starts from the next marked word, 112 cycles after the request's load, so the test no longer reaches the case it was written for (band B's first word 3 to 14 cycles after a request that replaces the core's load) and fails its own check on that distance. It stays in ``tb/pending`` with this reason. A new test, ``nco_reset_merge_edges``, brings the forwarded clock back three words before the marked word, so that the band is out of reset and sees the ready level when that word comes, and reaches the case on both products at both rates. No release carries an RTL fault here.
+The test's stimulus stays as it is. With the model fixed, band B starts from the next marked word, 112 cycles after the request's load, so the test no longer reaches the case it was written for (band B's first word 3 to 14 cycles after a request that replaces the core's load) and fails its own check on that distance. It stays in ``tb/pending`` with this reason. A new test, ``nco_reset_merge_edges``, brings the forwarded clock back three words before the marked word, so that the band is out of reset and sees the ready level when that word comes. The receiver then takes the word and every output word agrees with the model, but the test showed a second fault of the model: it placed the core's own load 14 cycles late against the request loads, which the bench finds at the pins, so the two loads of ``nco_reset_merge`` are 27 cycles apart, not 13, and do not merge. The merged case cannot be reached at the ports at all. A request that merges with the core's own load needs band B's first word within 16 cycles of the reset's release edge at ``DELAY_B`` 0, and the earliest start with a defined arm comes about 19 cycles after it. Both tests stay listed, and the mixer's unit bench keeps the case (``make unit-mutants``). The same fault of the model had made ``nco_double_load``'s loads of release 4.1, meant 1, 3 and 12 cycles apart, 15, 17 and 26 apart. The test now releases the reset so that they are 1, 3 and 12 apart, and passes. No release carries an RTL fault here.
 
 The phase accumulator
 ~~~~~~~~~~~~~~~~~~~~~
