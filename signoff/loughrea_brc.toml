@@ -1,11 +1,14 @@
-include = ["signoff/loughrea_brc.limits.toml", "signoff/feed_$feed.toml"]
+include = ["signoff/loughrea_brc.limits.toml", "signoff/feed_$feed.toml", "signoff/power_$workload.toml"]
 design = "design.json"
 patience = 3
 
 # Supply feed points of the drop analysis (scripts/feed_points.py writes them). The block is signed off on
-# 16 um bumps at 43.2 x 42 um per rail; -D feed=NAME runs the analysis on a coarser chip grid.
+# 16 um bumps at 43.2 x 42 um per rail; -D feed=NAME runs the analysis on a coarser chip grid. Power is
+# judged at the heavier of the grade's two workloads, both delays at 2, as release 3.2 was; -D workload=grade
+# judges the lighter one.
 [vars]
 feed = "bumps"
+workload = "grade_delay"
 layout = "build/pnr/6_final"                # -D layout=... judges another routed database, such as an ECO trial's
 
 [files]
@@ -175,18 +178,12 @@ min = 4.0
 figure = "bench_grade_marker_latency_spread_cycles"
 max = 0.0
 
-# Power at the grade's workload at most 112.0 mW, typical corner, functional mode. The grade test alone runs
-# the core at 727.3 ps from its first edge, and power is averaged over its 16 us window of sustained traffic
-# at 5.5 GS/s with both delays at 0, the NCO at 0 Hz and every register file's gate as the traffic sets it.
-# Release 2.0's goal of 107.0 mW was for the 5.0 GS/s workload.
+# Power at the grade's heavier workload at most 112.0 mW, typical corner, functional mode: both delays at 2,
+# so that both delay RAMs are read and written on every cycle (signoff/power_grade_delay.toml). Release 2.0's
+# goal of 107.0 mW was for the 5.0 GS/s workload.
 [[goal]]
 figure = "power_mw"
 max = 112.0
-
-[power]
-workload = "+test=grade"
-from_ns = "grade_window_from_ns"
-to_ns = "grade_window_to_ns"
 
 # HAND-OFF VIEWS
 # The committed views (release 3.3's, in their own folder) equal the ones that make views writes from the
