@@ -289,12 +289,12 @@ signoff: finish views
 # The release run: every stage and view, the whole sign-off with the release bars (no open item, the slow
 # faults too, figures within the record's tolerance), the own checks and the worst paths. The sign-off
 # command writes a new record only in a run of its own (make record), which is committed after the release.
-# The derivative's release also proves each of its units, the upper-band mixer and the tops aside, equal to
-# release 4.0's (make unit-proof).
+# Each release also proves its units equal to the product's last release's, the changed ones aside
+# (make unit-proof).
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) worst-paths
-	$(if $(D128),$(MAKE) unit-proof)
+	$(MAKE) unit-proof
 
 record: finish views
 	$(SIGNOFF_RUN) $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/record
