@@ -58,7 +58,7 @@ def phase_accumulator(band, cycles):
     residue = 0
     states = []
     for _ in range(cycles):
-        carry = 1 if residue + count >= modulus else 0
+        carry = 1 if count > 0 and residue + count >= modulus else 0
         total = fraction + step + carry
         advance = total >> 32
 

@@ -969,6 +969,11 @@ module loughrea_brc_tb;
                   band_sample(band, first_sample + 2), int'((point >>> 22) & 1023));
   endfunction
 
+  // No carry while K is 0, not even from a Q that a load of a smaller M has left at M or above.
+  function automatic int phase_carry(input int residue_now, input int count, input int modulus);
+    return (count > 0 && residue_now + count >= modulus) ? 1 : 0;
+  endfunction
+
   task automatic resample(input int band, input int edge_index);
     longint sum;
     longint advance;
@@ -979,7 +984,7 @@ module loughrea_brc_tb;
     residue_at[band][edge_index] = residue[band];
     for (int sample = 0; sample < 4; sample++)
       res_y[band][edge_index][sample] = word_y(band, position[band], fraction[band], step[band], sample);
-    carry = (residue[band] + mod_k[band] >= mod_m[band]) ? 1 : 0;
+    carry = phase_carry(residue[band], mod_k[band], mod_m[band]);
     residue[band] = residue[band] + mod_k[band] - carry * mod_m[band];
     sum = fraction[band] + step[band] + carry;
     advance = sum >>> 32;
@@ -4839,7 +4844,7 @@ module loughrea_brc_tb;
       for (int sample = 0; sample < 4; sample++)
         replay_y[word][sample] = word_y(band, at, fraction_now, fields.step, sample);
       decides = (from + word == old_carry_at) ? hypothesis_fields(band, from + word - 1, load, switch_at) : fields;
-      carry = (residue_now + decides.mod_k >= decides.mod_m) ? 1 : 0;
+      carry = phase_carry(residue_now, decides.mod_k, decides.mod_m);
       residue_now = residue_now + fields.mod_k - carry * fields.mod_m;
       sum = fraction_now + fields.step + carry;
       at += sum >>> 32;
@@ -5047,7 +5052,7 @@ module loughrea_brc_tb;
       fields = (t - PHASE_LAG <= cycle) ? fields_for(band, t) : current;
       if (t >= fresh_from)
         fields.step = fresh_step;
-      carry = (residue_out + fields.mod_k >= fields.mod_m) ? 1 : 0;
+      carry = phase_carry(residue_out, fields.mod_k, fields.mod_m);
       residue_out += fields.mod_k - carry * fields.mod_m;
       sum = fraction_out + fields.step + carry;
       position_out += sum >>> 32;
@@ -5124,8 +5129,8 @@ module loughrea_brc_tb;
       previous = fields_for(0, rule - 1);
       fresh = fields_for(0, rule);
       residue_now = residue_at[0][rule];
-      carry_old = (residue_now + previous.mod_k >= previous.mod_m) ? 1 : 0;
-      carry_new = (residue_now + fresh.mod_k >= fresh.mod_m) ? 1 : 0;
+      carry_old = phase_carry(residue_now, previous.mod_k, previous.mod_m);
+      carry_new = phase_carry(residue_now, fresh.mod_k, fresh.mod_m);
       replay(0, rule, words, position_at[0][rule], fraction_at[0][rule], residue_now, load, rule, rule);
       shown = !replay_fits(0);
       carry_text = $sformatf(", residue %0d carries %0d with the previous K and M and %0d with the new, the previous carry %s at the pins",
@@ -5181,7 +5186,7 @@ module loughrea_brc_tb;
         continue;
       predict_band(0, change_load + PHASE_LAG, step_load + PHASE_LAG, current.step, 0, position_then, fraction_then,
                    residue_then, carries);
-      if (((residue_then + current.mod_k >= current.mod_m) ? 1 : 0) == ((residue_then + new_k >= new_m) ? 1 : 0))
+      if (phase_carry(residue_then, current.mod_k, current.mod_m) == phase_carry(residue_then, new_k, new_m))
         continue;
       if (rule == STEP_SOLVED) begin
         new_step = (current.step & ~FRACTION_LOW) | ((-1 - fraction_then) & FRACTION_LOW);
