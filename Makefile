@@ -563,11 +563,12 @@ nco-load-tests:
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/nco_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    scripts/bench_run.sh +test=$$run) || status=1; echo "$$out" | tail -1; done; exit $$status
 
-# Release 3.3's load tests of the phase accumulator, each word against the model, one run per group, also
-# under BRC_LOAD_TESTS.
+# Release 3.3's load tests of the phase accumulator and the receiver's edge tests, each word against the model,
+# one run per group, also under BRC_LOAD_TESTS.
 PHASE_LOAD_RUNS = phase_start_offsets,phase_start_offsets_at_grade phase_running,phase_running_at_grade \
   phase_double_load,phase_double_load_at_grade,phase_release_load,phase_release_load_at_grade \
-  phase_mod_load,phase_mod_load_at_grade phase_start_load,phase_start_load_at_grade
+  phase_mod_load,phase_mod_load_at_grade phase_start_load,phase_start_load_at_grade \
+  phase_restart_edges,phase_restart_edges_at_grade,capture_reset_edges,capture_reset_edges_at_grade
 phase-load-tests:
 	@status=0; for run in $(PHASE_LOAD_RUNS); do \
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/phase_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \

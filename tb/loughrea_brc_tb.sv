@@ -5368,6 +5368,245 @@ module loughrea_brc_tb;
              trial_label, load, start_edge[0], start_edge[1], seen[0], seen[1], error_count - errors);
   endtask
 
+  // BAND AT THE PINS
+  // The output word of cycle t with one band's words taken out of the model's, valid bit first
+  function automatic logic [48:0] output_without(input int band, input int t);
+    longint sum;
+    int n;
+    bit valid;
+    logic [47:0] data;
+    valid = (band == 0) ? cross_valid_b[t] : cross_valid_a[t];
+    data = '0;
+    for (int sample = 0; sample < 4 && valid; sample++) begin
+      sum = 0;
+      for (int tap = 0; tap < 11; tap++) begin
+        n = 4 * t + sample - tap;
+        if (n < 0)
+          continue;
+        if (band == 1)
+          sum += longint'(XOVER_TAPS[tap]) * cross_a[n / 4][n % 4];
+        else
+          sum -= longint'(XOVER_TAPS[tap]) * cross_b[n / 4][n % 4];
+      end
+      n = 4 * t + sample - 5;
+      if (band == 0 && n >= 0)
+        sum += 32768 * longint'(cross_b[n / 4][n % 4]);
+      data[12 * sample +: 12] = 12'(saturate((sum + 65536) >>> 17, 12));
+    end
+    return {valid, data};
+  endfunction
+
+  // The first output word from `first` to `last` that differs from the output without the band, at the pins or
+  // in the model, or -1
+  function automatic int first_shown(input int band, input int first, input int last, input bit pins);
+    logic [48:0] word;
+    bit valid;
+    for (int t = (first < 0 ? 0 : first); t <= last; t++) begin
+      if (pins) begin
+        word = {port_valid[t + latency] === 1'b1, port_data[t + latency]};
+      end else begin
+        valid = cross_valid_a[t] || cross_valid_b[t];
+        word = '0;
+        word[48] = valid;
+        for (int sample = 0; sample < 4 && valid; sample++)
+          word[12 * sample +: 12] = 12'(saturate((merged_sum[t][sample] + 65536) >>> 17, 12));
+      end
+      if (word !== output_without(band, t))
+        return t;
+    end
+    return -1;
+  endfunction
+
+  // RECEIVER EDGES
+  // The note's choice of a placed marked word or the next one, against the model's start and the band's first
+  // word at the pins
+  localparam longint MARKER_OFFSET [2] = '{16300, 20150};    // marked words after the sync edge, as start_rates puts them
+  localparam longint EDGE_MARGIN_PS = 100;
+
+  // A word's rise time is taken from cap_time only once run_fclk has placed it, on the falling edge before it.
+  // word_time reads cap_time for the next word while the clock is still high, where it holds an older lap's time.
+  function automatic longint placed_time(input int band, input longint word);
+    if (word <= words_sent[band] || (word == words_sent[band] + 1 && ((band == 0) ? fclk_a : fclk_b) === 1'b0))
+      return cap_time[band][word % MAX_WORDS];
+    return rise_time(band, word);
+  endfunction
+
+  function automatic int start_after_word(input int band, input longint word);
+    longint capture;
+    capture = placed_time(band, word);
+    return release_after(capture + core_cycles_ps(capture, ARM_CYCLES));
+  endfunction
+
+  task automatic release_pin_at(input int band, input longint when);
+    #(when - $time);
+    band_reset_pin_high(band);
+    if (!core_ready_pending[band])
+      band_state[band] = BAND_WAIT;
+    if (stop_edge[band] > edge_at_or_after($time))
+      stop_edge[band] = edge_at_or_after($time);
+  endtask
+
+  task automatic check_marked_word(input int band, input longint word, input bit taken, input string placed,
+                                   input int errors);
+    longint next_word;
+    int start_taken;
+    int start_next;
+    int start_rule;
+    int model_first;
+    int pins_first;
+    bit shows_marked;
+    next_word = word + marker_period[band];
+    start_taken = start_after_word(band, word);
+    start_next = start_after_word(band, next_word);
+    start_rule = taken ? start_taken : start_next;
+    while (cycle < start_next + cfg_delay(band) + latency + 12)
+      wait_cycles(1);
+    model_first = first_shown(band, start_taken + cfg_delay(band) - 8, start_next + cfg_delay(band) + 8, 1'b0);
+    pins_first = first_shown(band, start_taken + cfg_delay(band) - 8, start_next + cfg_delay(band) + 8, 1'b1);
+    if (band_state[band] != BAND_RUNNING || start_word[band] != (taken ? word : next_word) || start_edge[band] != start_rule)
+      fail($sformatf("%s: model: band %0d starts on cycle %0d from word %0d, the note gives %0d from word %0d", trial_label, band,
+                     start_edge[band], start_word[band], start_rule, taken ? word : next_word));
+    if (pins_first != model_first || model_first < start_rule + cfg_delay(band) || model_first > start_rule + cfg_delay(band) + 2)
+      fail($sformatf("%s: band %0d's first word at the pins on cycle %0d, in the model %0d, the note gives %0d", trial_label,
+                     band, pins_first, model_first, start_rule + cfg_delay(band)));
+    shows_marked = pins_first >= start_taken + cfg_delay(band) && pins_first <= start_taken + cfg_delay(band) + 2;
+    $display("NOTE %s: %s, marked word %0d %s by the note, band %0d starts from word %0d on cycle %0d, first word at the pins %0d (%s), %0d errors",
+             trial_label, placed, word, taken ? "taken" : "not taken", band, start_word[band], start_edge[band], pins_first,
+             shows_marked ? "the marked word's" : "the next marked word's", error_count - errors);
+  endtask
+
+  // A marker on edge 1 to 4 after rst_a_n or rst_b_n rises, the pin EDGE_MARGIN_PS after the edge before or
+  // ahead of the edge after, with the clock running and the ready level high
+  task automatic test_capture_reset_edges(input bit grade);
+    longint word;
+    longint when;
+    int errors;
+    int trial;
+    start_rates(grade);
+    watchdog_end = $time + longint'(MAX_EDGES) * 800;
+    bring_up(30);
+    wait_running(600);
+    wait_cycles(200);
+    trial = 0;
+    for (int band = 0; band < 2; band++)
+      for (int edge_number = 1; edge_number <= 4; edge_number++)
+        for (int side = 0; side < 2; side++) begin
+          trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+          errors = error_count;
+          band_reset_assert(band);
+          wait_cycles(DELAY_DEPTH + 60);
+          word = words_sent[band] + 6;
+          while (!word_marked(band, word))
+            word++;
+          when = (side == 0) ? rise_time(band, word - edge_number) + EDGE_MARGIN_PS
+                             : rise_time(band, word - edge_number + 1) - EDGE_MARGIN_PS;
+          release_pin_at(band, when);
+          check_marked_word(band, word, edge_number >= 3,
+                            $sformatf("%s released %0d ps %s an edge, marker on edge %0d", (band == 0) ? "rst_a_n" : "rst_b_n",
+                                      EDGE_MARGIN_PS, (side == 0) ? "after" : "before", edge_number), errors);
+          trial++;
+        end
+    if (compared_count == 0)
+      fail("no output word compared");
+  endtask
+
+  // STOPPED FORWARDED CLOCK
+  // Stop a forwarded clock after the word it has placed and start it again `words_before` words ahead of a
+  // marked word at its place after sync edge `sync_edge`. Called on a falling edge, when the next word is placed.
+  task automatic restart_fclk(input int band, input int sync_edge, input int words_before);
+    fclk_origin_word[band] = words_sent[band] + 2;
+    fclk_origin_time[band] = edge_time(sync_edge) + MARKER_OFFSET[band]
+                             - (longint'(words_before) * fclk_num[band]) / fclk_den[band];
+    marker_origin[band] = fclk_origin_word[band] + words_before;
+  endtask
+
+  task automatic wait_fclk_fall(input int band);
+    if (band == 0)
+      @(negedge fclk_a);
+    else
+      @(negedge fclk_b);
+  endtask
+
+  function automatic int sync_after(input int edge_index);
+    int sync_edge;
+    sync_edge = edge_index;
+    while (timebase_count(sync_edge) != 0)
+      sync_edge++;
+    return sync_edge;
+  endfunction
+
+  // Band B's forwarded clock stopped and started again 0, 1 and 2 words before its marked word: with rst_b_n
+  // rising while it is stopped, with the ready level rising while it is stopped (a core reset), and with band B
+  // waiting, its reset and ready level long through. The ready level rises some 15 ns before the first edge, so
+  // a marked word on the second edge is taken.
+  localparam string RESTART_CASE [3] = '{"rst_b_n rises while fclk_b is stopped", "the ready level rises while fclk_b is stopped",
+                                        "band B waits with its reset and ready level long through"};
+
+  task automatic test_phase_restart_edges(input bit grade);
+    longint word;
+    longint stop_time;
+    int sync_edge;
+    int release_edge;
+    int errors;
+    bit taken;
+    start_rates(grade);
+    watchdog_end = $time + longint'(MAX_EDGES) * 800;
+    bring_up(30);
+    wait_running(600);
+    wait_cycles(200);
+    for (int restart_case = 0; restart_case < 3; restart_case++)
+      for (int words_before = 0; words_before < 3; words_before++) begin
+        trial_label = $sformatf("%s trial %0d", test_list[test_index], 3 * restart_case + words_before);
+        errors = error_count;
+        band_reset_assert(1);
+        wait_cycles(DELAY_DEPTH + 60);
+        case (restart_case)
+          0: begin
+            wait_fclk_fall(1);
+            stop_time = cap_time[1][(words_sent[1] + 1) % MAX_WORDS];
+            sync_edge = sync_after(cycle + 2 * sync_period);
+            restart_fclk(1, sync_edge, words_before);
+            release_pin_at(1, (stop_time + rise_time(1, fclk_origin_word[1])) / 2);
+            taken = words_before >= 2;
+          end
+          1: begin
+            core_reset_assert();
+            wait_cycles(10);
+            word = words_sent[1] + 2;
+            release_pin_at(1, (rise_time(1, word) + rise_time(1, word + 1)) / 2);
+            repeat (6)
+              wait_fclk_fall(1);
+            release_edge = cycle + 1;
+            while (timebase_count(release_edge) != 30)
+              release_edge++;
+            sync_edge = sync_after(release_edge);
+            restart_fclk(1, sync_edge, words_before);
+            bring_up(30);
+            if (ready_rise_edge(1) != sync_edge + 2)
+              fail($sformatf("%s: model: band B's ready level rises on cycle %0d, planned %0d", trial_label, ready_rise_edge(1),
+                             sync_edge + 2));
+            taken = words_before >= 1;
+          end
+          default: begin
+            word = words_sent[1] + 3;
+            while (!word_marked(1, word))
+              word++;
+            release_pin_at(1, (rise_time(1, word) + rise_time(1, word + 1)) / 2);
+            repeat (8)
+              wait_fclk_fall(1);
+            sync_edge = sync_after(cycle + sync_period + 40);
+            restart_fclk(1, sync_edge, words_before);
+            taken = 1'b1;
+          end
+        endcase
+        check_marked_word(1, fclk_origin_word[1] + words_before, taken,
+                          $sformatf("%s, fclk_b back %0d words before the marked word", RESTART_CASE[restart_case], words_before),
+                          errors);
+      end
+    if (compared_count == 0)
+      fail("no output word compared");
+  endtask
+
 `endif
   // MODEL STATE
   // Set at the start of a run, and again by a test that brings the block up afresh at other rates.
@@ -5617,6 +5856,10 @@ module loughrea_brc_tb;
         "phase_double_load_at_grade": test_phase_double_load(1'b1);
         "phase_release_load": test_phase_release_load(1'b0);
         "phase_release_load_at_grade": test_phase_release_load(1'b1);
+        "phase_restart_edges": test_phase_restart_edges(1'b0);
+        "phase_restart_edges_at_grade": test_phase_restart_edges(1'b1);
+        "capture_reset_edges": test_capture_reset_edges(1'b0);
+        "capture_reset_edges_at_grade": test_capture_reset_edges(1'b1);
 `endif
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
