@@ -568,7 +568,8 @@ nco-load-tests:
 PHASE_LOAD_RUNS = phase_start_offsets,phase_start_offsets_at_grade phase_running,phase_running_at_grade \
   phase_double_load,phase_double_load_at_grade,phase_release_load,phase_release_load_at_grade \
   phase_mod_load,phase_mod_load_at_grade phase_start_load,phase_start_load_at_grade \
-  phase_restart_edges,phase_restart_edges_at_grade,capture_reset_edges,capture_reset_edges_at_grade
+  phase_restart_edges,phase_restart_edges_at_grade,capture_reset_edges,capture_reset_edges_at_grade \
+  phase_delay_load,phase_delay_load_at_grade
 phase-load-tests:
 	@status=0; for run in $(PHASE_LOAD_RUNS); do \
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/phase_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \

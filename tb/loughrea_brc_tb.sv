@@ -5607,6 +5607,182 @@ module loughrea_brc_tb;
       fail("no output word compared");
   endtask
 
+  // LOADS AT A DELAY
+  // Each band in turn: loads of its step alone while it runs at DELAY_x 0 and 5, loads that change DELAY_x
+  // between 0 and 5 with the step, and loads of its start fields at s - (L + PHASE_LAG) of -5, -1 and 0 at both
+  // delays. A running switch is tried from DELAY_SPREAD cycles before to DELAY_SPREAD after L + PHASE_LAG, so a
+  // switch counted where the word leaves the delay would show at a delay of 5, and so would a start at -5 to -1.
+  localparam int LOAD_DELAY = 5;
+  localparam int DELAY_SPREAD = 6;
+  localparam longint STEP_NUDGE = 64'h200_0000;    // 1/128 of a sample in every cycle
+  localparam int DELAY_OFFSETS [3] = '{-5, -1, 0};
+
+  function automatic logic [11:0] delay_register(input int band);
+    return (band == 0) ? REG_A_DELAY : REG_B_DELAY;
+  endfunction
+
+  // The smallest shift of the release point that puts a load `target` cycles before a start, or -1
+  function automatic int start_shift(input int target, input int release_point);
+    int start;
+    int load;
+    for (int shift = 0; shift <= 13; shift++) begin
+      start = release_at(edge_time(cycle + 1000), release_point + shift);
+      if (exact_load_edge(start, target, ring_edge_after(edge_time(start - 200)), load) >= 0)
+        return shift;
+    end
+    return -1;
+  endfunction
+
+  task automatic delay_step_trial(input int band, input int delay_new, input longint nudge, input string kind);
+    logic [11:0] base;
+    band_fields_t current;
+    longint step_new;
+    int delay_old;
+    int best;
+    int load;
+    int found;
+    int fitting;
+    int errors;
+    errors = error_count;
+    base = (band == 0) ? REG_A_STEP_INT : REG_B_STEP_INT;
+    current = band_fields_of(band, core_cfg);
+    step_new = current.step + nudge;
+    delay_old = cfg_delay(band);
+    ring_write(base, 16'(step_new >>> 32));
+    ring_write(base + 12'd1, 16'(step_new >>> 16));
+    ring_write(base + 12'd2, 16'(step_new));
+    if (delay_new != delay_old)
+      ring_write(delay_register(band), 16'(delay_new));
+    best = next_arrival() + 4;
+    load = edge_load(best);
+    placed_request(best, load);
+    end_request();
+    wait_replay_pins(band, load + PHASE_LAG + DELAY_SPREAD, REPLAY_WORDS);
+    switch_at_pins(band, load, DELAY_SPREAD, REPLAY_WORDS, found, fitting);
+    if (found != load + PHASE_LAG || fitting != 1)
+      fail($sformatf("%s (%s): band %0d takes the load's step from cycle %0d at the pins, %0d switch cycles fit, the rule gives %0d",
+                     trial_label, kind, band, found, fitting, load + PHASE_LAG));
+    $display("NOTE %s (%s): band %s, DELAY %0d to %0d, L %0d, switch %0d, at the pins %0d (%0d of %0d switch cycles fit), %0d errors",
+             trial_label, kind, (band == 0) ? "A" : "B", delay_old, delay_new, load, load + PHASE_LAG, found, fitting,
+             2 * DELAY_SPREAD + 1, error_count - errors);
+  endtask
+
+  task automatic delay_start_trial(input int band, input int offset, input int release_point, inout int shift);
+    logic [11:0] start_int;
+    logic [11:0] start_frac;
+    longint word;
+    int target;
+    int wanted;
+    int start;
+    int best;
+    int load;
+    int errors;
+    string seen;
+    errors = error_count;
+    target = PHASE_LAG + offset;
+    if (cycle > MAX_EDGES - TRIAL_EDGES) begin
+      fail($sformatf("%s: no room left in the model's cycle arrays", trial_label));
+      return;
+    end
+    if (!band_reset_held[band]) begin
+      band_reset_assert(band);
+      wait_cycles(DELAY_DEPTH + 60);
+    end
+    wanted = start_shift(target, release_point);
+    if (wanted < 0) begin
+      fail($sformatf("%s: no release point gives a load %0d cycles before band %0d's start", trial_label, target, band));
+      return;
+    end
+    if (wanted != shift) begin
+      ring_write(REG_TB_RELEASE, 16'(release_point + wanted));
+      apply_config(1'b0);
+    end
+    shift = wanted;
+    start_int = (band == 0) ? REG_A_START_INT : REG_B_START_INT;
+    start_frac = (band == 0) ? REG_A_START_FRAC : REG_B_START_FRAC;
+    if (ring_regs[start_int] == 16'd2) begin
+      ring_write(start_int, 16'd0);
+      ring_write(start_frac, 16'h0000);
+    end else begin
+      ring_write(start_int, 16'd2);
+      ring_write(start_frac, 16'hA3C5);
+    end
+
+    // the first marked word six or more words on whose start a ring edge can reach
+    best = -1;
+    for (int attempt = 0; attempt < 3 && best < 0; attempt++) begin
+      word = words_sent[band] + 6;
+      while (!word_marked(band, word))
+        word++;
+      start = start_after_word(band, word);
+      best = exact_load_edge(start, target, next_arrival() + 4, load);
+      if (best < 0)
+        wait_cycles(sync_period / 2);
+    end
+    if (best < 0) begin
+      fail($sformatf("%s: no ring edge puts a load %0d cycles before band %0d's start", trial_label, target, band));
+      return;
+    end
+    fork
+      band_reset_release_at_edge(band, 3);
+      placed_request(best, load);
+    join
+    end_request();
+    if (start_edge[band] != start)
+      fail($sformatf("%s: band %0d starts on cycle %0d, planned %0d", trial_label, band, start_edge[band], start));
+    check_start(band, load, band_fields_at[band][load - 1], band_fields_at[band][load], seen);
+    $display("NOTE %s: band %s at DELAY %0d, L %0d, start %0d (s - L - %0d = %0d), the start follows %s, %0d errors", trial_label,
+             (band == 0) ? "A" : "B", cfg_delay(band), load, start_edge[band], PHASE_LAG, start_edge[band] - load - PHASE_LAG, seen,
+             error_count - errors);
+  endtask
+
+  task automatic test_phase_delay_load(input bit grade);
+    int release_point;
+    int shift;
+    int trial;
+    release_point = grade ? GRADE_RELEASE : 50;
+    load_test_start(grade, 0, 0);
+    follow_loads = 1'b1;
+    shift = 0;
+    trial = 0;
+    for (int band = 0; band < 2; band++) begin
+      if (!band_reset_held[band]) begin
+        band_reset_assert(band);
+        wait_cycles(DELAY_DEPTH + 60);
+      end
+      ring_write(delay_register(band), 16'd0);
+      apply_config(1'b0);
+      band_reset_release_at_edge(band, 3);
+      while (band_state[band] != BAND_RUNNING)
+        wait_cycles(1);
+      wait_cycles(100);
+
+      // running loads
+      for (int step_trial = 0; step_trial < 4; step_trial++) begin
+        trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+        delay_step_trial(band, (step_trial == 1 || step_trial == 2) ? LOAD_DELAY : 0, (step_trial % 2 == 0) ? STEP_NUDGE : -STEP_NUDGE,
+                         (step_trial % 2 == 0) ? "step alone" : "step and DELAY");
+        trial++;
+      end
+
+      // start loads at both delays
+      for (int delay = 0; delay <= LOAD_DELAY; delay += LOAD_DELAY) begin
+        band_reset_assert(band);
+        wait_cycles(DELAY_DEPTH + 60);
+        ring_write(delay_register(band), 16'(delay));
+        apply_config(1'b0);
+        foreach (DELAY_OFFSETS[index]) begin
+          trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+          delay_start_trial(band, DELAY_OFFSETS[index], release_point, shift);
+          trial++;
+        end
+      end
+    end
+    wait_cycles(DELAY_DEPTH + 60);
+    if (compared_count == 0)
+      fail("no output word compared");
+  endtask
+
 `endif
   // MODEL STATE
   // Set at the start of a run, and again by a test that brings the block up afresh at other rates.
@@ -5860,6 +6036,8 @@ module loughrea_brc_tb;
         "phase_restart_edges_at_grade": test_phase_restart_edges(1'b1);
         "capture_reset_edges": test_capture_reset_edges(1'b0);
         "capture_reset_edges_at_grade": test_capture_reset_edges(1'b1);
+        "phase_delay_load": test_phase_delay_load(1'b0);
+        "phase_delay_load_at_grade": test_phase_delay_load(1'b1);
 `endif
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
