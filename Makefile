@@ -385,9 +385,11 @@ MIX_SWEEP_PATCHES = $(filter-out $(MIX_OWN_PATCHES),$(sort $(wildcard tests/faul
 
 # Release 3.3's accumulator mutants (tests/faults/phase_*.patch), each with the run that catches it. The second
 # of two close loads lost (phase_second_load_missed) is left out: two loads 1 to 3 cycles apart copy the same
-# fields, so no run can tell it from the RTL.
+# fields, so no run can tell it from the RTL. phase_residue_bit5 belongs to the failure demonstrations of the
+# verification notes, which run it through cases,grade.
 PHASE_MUTANT_RUNS = phase_switch_early:phase_running phase_switch_late:phase_running \
-  phase_carry_previous:phase_running phase_start_frac_previous:phase_start_offsets
+  phase_carry_previous:phase_running phase_start_frac_previous:phase_start_offsets \
+  phase_carry_k0:phase_step4_load
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
@@ -569,7 +571,7 @@ PHASE_LOAD_RUNS = phase_start_offsets,phase_start_offsets_at_grade phase_running
   phase_double_load,phase_double_load_at_grade,phase_release_load,phase_release_load_at_grade \
   phase_mod_load,phase_mod_load_at_grade phase_start_load,phase_start_load_at_grade \
   phase_restart_edges,phase_restart_edges_at_grade,capture_reset_edges,capture_reset_edges_at_grade \
-  phase_delay_load,phase_delay_load_at_grade
+  phase_delay_load,phase_delay_load_at_grade phase_step4_load,phase_step4_load_at_grade
 phase-load-tests:
 	@status=0; for run in $(PHASE_LOAD_RUNS); do \
 	  out=$$(BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/phase_load/$$run DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \

@@ -4804,9 +4804,9 @@ module loughrea_brc_tb;
 
   // PHASE ACCUMULATOR LOAD TESTS
   // A band's run is replayed from the model's state of one cycle under another hypothesis: a load's fields from
-  // another cycle than L + PHASE_LAG, the carry of one cycle decided with the fields of the cycle before, or
-  // other start fields. The output words that the replayed words reach are then compared with the pins, so a
-  // hypothesis is judged at the ports alone.
+  // another cycle than L + PHASE_LAG, the carry of one cycle decided with the fields of the cycle before, release
+  // 3.2's carry with K at 0, or other start fields. The output words that the replayed words reach are then
+  // compared with the pins, so a hypothesis is judged at the ports alone.
   localparam int REPLAY_WORDS = 48;
   localparam longint FRACTION_LOW = 64'h3F_FFFF;    // fraction bits below the interpolation fraction
   localparam string START_CHOICE [4] = '{"the previous fields", "the new fields", "the previous START_INT with the new START_FRAC",
@@ -4826,7 +4826,8 @@ module loughrea_brc_tb;
   endfunction
 
   task automatic replay(input int band, input int from, input int words, input longint position_from, input longint fraction_from,
-                        input int residue_from, input int load, input int switch_at, input int old_carry_at);
+                        input int residue_from, input int load, input int switch_at, input int old_carry_at,
+                        input bit k0_carry = 1'b0);
     band_fields_t fields;
     band_fields_t decides;
     longint at;
@@ -4844,7 +4845,10 @@ module loughrea_brc_tb;
       for (int sample = 0; sample < 4; sample++)
         replay_y[word][sample] = word_y(band, at, fraction_now, fields.step, sample);
       decides = (from + word == old_carry_at) ? hypothesis_fields(band, from + word - 1, load, switch_at) : fields;
-      carry = phase_carry(residue_now, decides.mod_k, decides.mod_m);
+      if (k0_carry)
+        carry = (residue_now + decides.mod_k >= decides.mod_m) ? 1 : 0;
+      else
+        carry = phase_carry(residue_now, decides.mod_k, decides.mod_m);
       residue_now = residue_now + fields.mod_k - carry * fields.mod_m;
       sum = fraction_now + fields.step + carry;
       at += sum >>> 32;
@@ -5783,6 +5787,124 @@ module loughrea_brc_tb;
       fail("no output word compared");
   endtask
 
+  // STEP OF 4.0 AFTER A LOWERED M
+  // Band A runs on M = 2, K = 1 and S = 4 x 2^32 - d, its clock at 4r = 4.0, and is switched to S = 4.0, M = 1,
+  // K = 0. Q is 1 and K is 0 at the switch cycle, where release 3.2's carry would be taken. d and START_FRAC are
+  // solved so that F is exactly 2^32 - 1 there, so that carry would advance the band by 5. d stays below 2^16,
+  // which keeps the rate within 2^-16 of a sample per cycle of the clock's.
+  localparam longint STEP4_LEAD_PS = 2_500_000;    // for the ring's writes before band A's marked word
+  localparam int STEP4_TRIALS = 2;
+  localparam int STEP4_WORDS = 300;   // words compared after the switch
+
+  // d and START_FRAC x 2^16 that put F at 2^32 - 1 on cycle `count` of a run (odd, so that Q is 1), or d = 0
+  task automatic step4_solve(input longint count, output longint deficit, output longint start_fraction);
+    longint inverse;
+    inverse = 1;
+    for (int round = 0; round < 5; round++)
+      inverse = (inverse * (2 - count * inverse)) & 64'hFFFF;
+    deficit = (((count + 1) / 2) * inverse) & 64'hFFFF;
+    start_fraction = (deficit * count - (count + 1) / 2) & 64'hFFFF_FFFF;
+  endtask
+
+  task automatic test_phase_step4_load(input bit grade);
+    longint word;
+    longint deficit;
+    longint start_fraction;
+    longint sum;
+    int start;
+    int best;
+    int load;
+    int switch_cycle;
+    int errors;
+    int words_per_period;
+    bit fits_note;
+    bit fits_old;
+    band_fields_t previous;
+    band_fields_t fresh;
+    load_test_start(grade, 0, 0);
+    follow_loads = 1'b1;
+    words_per_period = sync_period / 2;
+    for (int trial = 0; trial < STEP4_TRIALS; trial++) begin
+      trial_label = $sformatf("%s trial %0d", test_list[test_index], trial);
+      errors = error_count;
+      band_reset_assert(0);
+      wait_cycles(DELAY_DEPTH + 60);
+      if (trial == 0) begin
+        wait_fclk_fall(0);
+        rephase_fclk(0, 80000, words_per_period, words_per_period, MARKER_OFFSET[0]);
+      end
+
+      // marked word, start and load, the switch on an odd cycle of the run
+      word = words_sent[0] + 6;
+      while (!word_marked(0, word) || rise_time(0, word) < $time + STEP4_LEAD_PS)
+        word++;
+      start = start_after_word(0, word);
+      best = ring_edge_after(edge_time(start - 20));
+      deficit = 0;
+      while (deficit == 0) begin
+        best++;
+        load = edge_load(best);
+        switch_cycle = load + PHASE_LAG;
+        if (switch_cycle - start >= 9 + 100 * trial && (switch_cycle - start) % 2 == 1)
+          step4_solve(switch_cycle - start, deficit, start_fraction);
+      end
+      if (start_fraction[15:0] != 16'h0000)
+        fail($sformatf("%s: START_FRAC solved as %h", trial_label, start_fraction));
+
+      // the first setting loaded while band A is held, the second waiting in the ring
+      write_step(64'h4_0000_0000 - deficit);
+      ring_write(REG_A_STEP_INT + 12'd3, 16'd2);
+      ring_write(REG_A_STEP_INT + 12'd4, 16'd1);
+      ring_write(REG_A_START_INT, 16'd0);
+      ring_write(REG_A_START_FRAC, 16'(start_fraction >>> 16));
+      apply_config(1'b0);
+      write_step(64'h4_0000_0000);
+      ring_write(REG_A_STEP_INT + 12'd3, 16'd1);
+      ring_write(REG_A_STEP_INT + 12'd4, 16'd0);
+      if (rise_time(0, word - 3) < $time + 40000)
+        fail($sformatf("%s: the ring's writes end %0d ps before the marked word's release", trial_label,
+                       rise_time(0, word - 3) - $time));
+      fork
+        release_pin_at(0, (rise_time(0, word - 3) + rise_time(0, word - 2)) / 2);
+        placed_request(best, load);
+      join
+      end_request();
+      wait_replay_pins(0, switch_cycle, REPLAY_WORDS);
+
+      // the switch cycle's state, and the carry of each rule at the pins
+      previous = fields_for(0, switch_cycle - 1);
+      fresh = fields_for(0, switch_cycle);
+      if (start_edge[0] != start || start_word[0] != word)
+        fail($sformatf("%s: band A starts on cycle %0d from word %0d, planned %0d from %0d", trial_label, start_edge[0],
+                       start_word[0], start, word));
+      if (previous.mod_m != 2 || previous.mod_k != 1 || fresh.mod_m != 1 || fresh.mod_k != 0 || fresh.step != 64'h4_0000_0000)
+        fail($sformatf("%s: model: the fields do not switch on cycle %0d", trial_label, switch_cycle));
+      if (residue_at[0][switch_cycle] != 1 || fraction_at[0][switch_cycle] != 64'hFFFF_FFFF)
+        fail($sformatf("%s: Q %0d and F %h at the switch cycle, planned 1 and ffffffff", trial_label, residue_at[0][switch_cycle],
+                       32'(fraction_at[0][switch_cycle])));
+      sum = fraction_at[0][switch_cycle] + fresh.step + 1;
+      replay(0, switch_cycle, REPLAY_WORDS, position_at[0][switch_cycle], fraction_at[0][switch_cycle], residue_at[0][switch_cycle],
+             0, -1, -1);
+      fits_note = replay_fits(0);
+      replay(0, switch_cycle, REPLAY_WORDS, position_at[0][switch_cycle], fraction_at[0][switch_cycle], residue_at[0][switch_cycle],
+             0, -1, -1, 1'b1);
+      fits_old = replay_fits(0);
+      if (!fits_note)
+        fail($sformatf("%s: the pins do not follow the note's carry from cycle %0d", trial_label, switch_cycle));
+      if (fits_old)
+        fail($sformatf("%s: release 3.2's carry fits the pins as well", trial_label));
+      while (cycle < switch_cycle + STEP4_WORDS + latency)
+        wait_cycles(1);
+      $display("NOTE %s: d %0d, START_FRAC %h, L %0d, switch %0d (cycle %0d of the run), Q %0d and F %h there, advance 4 by the note and %0d with release 3.2's carry, which %s at the pins, %0d errors",
+               trial_label, deficit, 16'(start_fraction >>> 16), load, switch_cycle, switch_cycle - start, residue_at[0][switch_cycle],
+               32'(fraction_at[0][switch_cycle]), sum >>> 32, fits_old ? "fits" : "does not fit", error_count - errors);
+    end
+    band_reset_assert(0);
+    wait_cycles(DELAY_DEPTH + 60);
+    if (compared_count == 0)
+      fail("no output word compared");
+  endtask
+
 `endif
   // MODEL STATE
   // Set at the start of a run, and again by a test that brings the block up afresh at other rates.
@@ -6038,6 +6160,8 @@ module loughrea_brc_tb;
         "capture_reset_edges_at_grade": test_capture_reset_edges(1'b1);
         "phase_delay_load": test_phase_delay_load(1'b0);
         "phase_delay_load_at_grade": test_phase_delay_load(1'b1);
+        "phase_step4_load": test_phase_step4_load(1'b0);
+        "phase_step4_load_at_grade": test_phase_step4_load(1'b1);
 `endif
         default: fail($sformatf("unknown test %s", test_list[index]));
       endcase
