@@ -4871,7 +4871,7 @@ module loughrea_brc_tb;
     int source;
     longint coefficient;
     logic [47:0] data;
-    for (int t = replay_from; t < replay_from + replay_words + cfg_delay(band) + 3; t++) begin
+    for (int t = replay_from; t < replay_from + replay_words + cfg_delay(band); t++) begin
       if (port_valid[t + latency] !== 1'b1)
         continue;
       for (int sample = 0; sample < 4; sample++) begin
