@@ -36,7 +36,7 @@ Reference model
 
 The bench carries its own bit-exact model of the data path, written from the Interface note: the phase accumulator with its modulo residue, the Farrow interpolator with the floor rules, the alignment delay, the NCO mixer with gain, both crossover filters and the merge, and the snapshot values. It also models the register ring byte by byte (forwarding, taken bit, reads, writes, cut packets and reset), so every byte on ``ring_out_data`` is compared with the expected byte three ring cycles after it arrived, and every read of a read-write register is compared with the expected value.
 
-The bench predicts each band start from what it drives. A marked word is taken from the third rising edge of the band's forwarded clock after its capture reset pin rises, and never on the first edge after the core's ready level rises. After a core reset the ready level rises two cycles after the edge that samples the first ``timebase_sync`` on or after the third edge, and once a running receiver's level has been seen low (section Release 3.3 gives the cycles). The band then starts on the first release point more than 4 core cycles after that word was taken. The cycle count from a start to the east pins is not given in the Interface note, so the bench learns it from the first ``out_valid`` of the run and then holds it fixed. Every later word is compared in full (``out_valid``, ``out_marker``, ``out_data``), and ``out_data`` and ``out_marker`` must be zero in every cycle with ``out_valid`` low once the first core reset has been released, reset cycles included. An invalid word carries no marker.
+The bench predicts each band start from what it drives. A marked word is taken from the third rising edge of the band's forwarded clock after its capture reset pin rises, and never on the first edge after the core's ready level rises. Both are counted in the clock's own edges, so a forwarded clock that stops in between changes neither count. After a core reset the ready level rises two cycles after the edge that samples the first ``timebase_sync`` on or after the third edge, and once a running receiver's level has been seen low (section Release 3.3 gives the cycles). The band then starts on the first release point more than 4 core cycles after that word was taken. The cycle count from a start to the east pins is not given in the Interface note, so the bench learns it from the first ``out_valid`` of the run and then holds it fixed. Every later word is compared in full (``out_valid``, ``out_marker``, ``out_data``), and ``out_data`` and ``out_marker`` must be zero in every cycle with ``out_valid`` low once the first core reset has been released, reset cycles included. An invalid word carries no marker.
 
 The comparison pauses only where the Interface note leaves the cycle open:
 
@@ -456,6 +456,8 @@ An RTL fault that only the grade reaches (``tests/faults/phase_residue_bit5.patc
     NOTE cases,grade: 28996 core cycles, 26651 valid words compared, 481 errors
     BENCH FAIL
 
+The RTL patch was drawn again on release 3.3's RTL after its design review (section Release 3.3 after the design review). It still fails ``cases,grade`` with the lines above and 481 errors, and of today's twelve sign-off runs it fails the seven that run band B at the grade's M = 55.
+
 Neither patch is listed among the sign-off's faults, which are the project's own checks. The bench patch's line numbers follow the bench, so it must be made again after the bench changes.
 
 Not checked
@@ -684,14 +686,17 @@ The patches in ``tests/faults/phase_*.patch`` change the new logic of ``brc_phas
      - the loop and the output positions take the step, K and M of the copy in their own cycle
      - ``+test=phase_running``
    * - ``phase_switch_late``
-     - one more register on the step, K, M and the carry's M - K
+     - one more register on the step, K, M, the carry's M - K and its K = 0 gate
      - ``+test=phase_running``
    * - ``phase_carry_previous``
-     - release 3.2's carry, M - K and K >= M registered from the copy a cycle earlier
+     - release 3.2's timing of the carry, with M - K, K >= M and the K = 0 gate registered from the copy a cycle earlier
      - ``+test=phase_running`` (the pins follow a switch at L + 14 for K and M, and the previous carry fits them)
    * - ``phase_start_frac_previous``
      - ``START_FRAC`` from a register a cycle old, so a start at L + 13 takes it from the previous setting and ``START_INT`` from the new one
      - ``+test=phase_start_offsets``
+   * - ``phase_carry_k0``
+     - the K = 0 gate removed, release 3.2's carry rule
+     - ``+test=phase_step4_load`` (section Release 3.3 after the design review)
    * - ``phase_second_load_missed``
      - a change of the copy within three cycles of the one before is not taken
      - none: it passes every run of the sign-off's bench and every load run on the block, and is left out of ``make bench-mutants``
@@ -780,3 +785,121 @@ Runs made
      - fail, listed
 
 Not run: the rest of the sign-off command, among it the gate simulation of the new runs on the netlists, CI itself, and the unit benches other than the mixer's reset case. A new layout of release 3.3 is not part of this work.
+
+Release 3.3 after the design review
+-----------------------------------
+
+The design review of release 3.3 changed ``brc_phase`` and the interface note (commit 2bba010). The accumulator takes no carry while the copy's K is 0, a word's cycle is counted where the word enters the delay whatever ``DELAY_x``, and a start takes the step, K and M of its first word. The receiver's ready and reset edges are counted from the rise of the ready level and of the capture reset pin, and a stopped forwarded clock changes neither count. We changed the model's carry rule, checked its receiver rules against the new wording, drew the accumulator's mutants again on the new RTL and wrote four tests from the note. The RTL was not changed.
+
+The model
+~~~~~~~~~
+
+- The carry is c = 1 if K > 0 and Q + K >= M (``phase_carry``), in the model's words and in the load tests' replays and predictions. The Python model's accumulator takes the same rule. No earlier run leaves Q at M or above with K at 0, so the twelve sign-off runs of both products and the runs of ``make phase-load-tests`` gave the same logs line for line before and after the change.
+- The receiver rules were already counted in forwarded-clock edges. A marked word is taken from the third word after the capture reset pin rises, and the ready rule counts the words from the ready level's core edge. A stop moves the words in time but keeps their order, so a band whose reset or ready level rose during a stop counts from its first word after the stop, and a band that waited through both takes its first marked word. The ready level rises on the later of two edges, as the note now gives them. One is the second edge after the one that samples ``timebase_sync``, and the other the third edge after the first core edge that follows the fall of the running level, or the sixth edge after the release if the level was low already. ``capture_reset_edges`` and ``phase_restart_edges`` confirm these rules at the pins, so they were left as they were.
+- The replays of the load tests judge a hypothesis on the output words whose band words were all replayed or come before the replay. The last three words of the old window also held the model's own next words, so a hypothesis whose change lasts beyond the 48 replayed words could never fit. With ``phase_carry_k0`` the pins follow release 3.2's carry, and its replay fits them only with the narrower window. Every earlier load test gave the same notes with it.
+
+Tests
+~~~~~
+
+The four tests compile under ``BRC_LOAD_TESTS`` and run in ``make phase-load-tests`` on each product, each at both rates in one simulation, with every output word compared with the model. The two receiver tests find a band's first word at the pins as the first output word that differs from the model's output with that band's words taken out, and require it to be the word that the note's choice of marked word gives and the model's start to be that choice. In ``make phase-load-tests`` the two receiver tests share one simulation (25,055 cycles on the block, 27,885 on the derivative).
+
+.. list-table:: Tests of release 3.3 after the design review (both products, both rates)
+   :header-rows: 1
+
+   * - test
+     - stimulus
+     - result on both products at both rates
+     - cycles, block and derivative
+   * - ``capture_reset_edges``
+     - ``rst_a_n``, then ``rst_b_n``, released so that the band's marked word comes on edge 1, 2, 3 or 4 after the pin rises, 100 ps after the edge before or 100 ps ahead of the edge after, with the clock running and the ready level high, 16 trials a rate
+     - a marker on edge 1 or 2 is not taken and the band starts from the next marked word, one on edge 3 or 4 is taken
+     - 13,385 and 15,245
+   * - ``phase_restart_edges``
+     - ``fclk_b`` stopped for 74 to 256 ns and started 0, 1 and 2 words before band B's marked word, with ``rst_b_n`` rising during the stop, with the ready level rising during the stop (a core reset released in it, the level up 14.6 to 18.7 ns before the first edge), and with band B waiting, its reset and ready level long through, 9 trials a rate
+     - after the reset's rise the word is taken 2 words after the restart (the third edge) and not before, after the ready level's rise it is taken from 1 word after (the second edge) and not on the first, and a waiting band takes it on the first edge
+     - 11,555 and 12,625
+   * - ``phase_delay_load``
+     - on each band, a step load while it runs at ``DELAY_x`` 0 and at 5 and a step load that changes ``DELAY_x`` from 0 to 5 and one from 5 to 0 (steps 2^25 LSB apart), each switch tried at the pins from L + 7 to L + 19, and ``START_INT`` with ``START_FRAC`` loaded at s - (L + 13) of -5, -1 and 0 at ``DELAY_x`` 0 and 5, 20 trials a rate
+     - every step switch fits L + 13 alone (1 of 13 cycles), and every start takes the previous fields at -5 and -1 and the new ones at 0, at both delays
+     - 51,080 and 53,296
+   * - ``phase_step4_load``
+     - band A's clock at 4r = 4.0 (50 words per 80 ns at 5.0 GS/s, 55 at 5.5 GS/s) on M = 2, K = 1 and S = 4 x 2^32 - d, switched to S = 4.0, M = 1, K = 0 on a cycle where Q = 1 and F = 2^32 - 1, two loads a rate, 300 words compared after each
+     - no carry at the switch, so the band advances by 4, and release 3.2's carry (an advance of 5) does not fit the pins
+     - 22,768 and 22,894
+
+A rule counted where the word leaves the delay would switch at L + 8 at a delay of 5 and would start a band on the new fields from -5, so ``phase_delay_load`` tells the two apart. The step changes alternate in sign, so band A's and band B's buffers keep their fill.
+
+In ``phase_step4_load`` the carry falls on every odd cycle of a run, so F on an odd cycle t is F0 - d x t + (t - 1) / 2 modulo 2^32. For the switch's t we take d = ((t + 1) / 2) x t^-1 modulo 2^16 and F0 = d x t - (t + 1) / 2, whose low 16 bits are then 0, so ``START_FRAC`` sets it. A d below 2^16 keeps the rate within 2^-16 of a sample a cycle of the clock's. The switches came on cycles 27 and 127 of their runs at 5.0 GS/s (d = 60,682 and 57,280, both products), and on cycles 71 (block, d = 54,460) or 17 (derivative, d = 30,841) and 113 (d = 57,417) at 5.5 GS/s. The carry moves F from 2^32 - 1 to 0 and B one sample on, which changes every later sample by its interpolation at u = 1023 against an input sample, about half an LSB at the pins. The test therefore compares 300 words and does not rest on a single word.
+
+To see that the receiver tests can fail, two faults were planted in copies of ``brc_rx`` outside the repository and run through both tests on the block. With the write stage out of reset one edge later, the markers on the third edge were missed in both tests (1,090 errors). With one more register on the synchronized ready level, the word on the second edge after a ready rise during the stop was missed (218 errors), which only ``phase_restart_edges`` reaches.
+
+Mutants
+~~~~~~~
+
+The patches ``phase_carry_previous``, ``phase_switch_late`` and ``phase_residue_bit5`` no longer applied to ``brc_phase`` and ``phase_start_frac_previous`` applied only with fuzz, so we drew them again with the same meaning (section Release 3.3, Mutants, for the changes). The K = 0 gate goes with the timing that each mutant moves, so ``phase_carry_previous`` registers it with M - K and ``phase_switch_late`` delays it with the loop's fields, while the start's carry stays on the copy. The new ``phase_carry_k0`` removes the gate.
+
+.. list-table:: Accumulator mutants against the runs (both products)
+   :header-rows: 1
+
+   * - mutant
+     - ``make bench-mutants``
+     - also fails
+   * - ``phase_switch_early``
+     - ``phase_running``
+     - ``phase_delay_load``, ``phase_step4_load``
+   * - ``phase_switch_late``
+     - ``phase_running``
+     - ``phase_delay_load``
+   * - ``phase_carry_previous``
+     - ``phase_running``
+     - ``phase_step4_load``
+   * - ``phase_start_frac_previous``
+     - ``phase_start_offsets``
+     - ``phase_delay_load``
+   * - ``phase_carry_k0``
+     - ``phase_step4_load`` (841 errors on the block, release 3.2's carry fits the pins)
+     - none of the other load runs (block)
+   * - ``phase_residue_bit5``
+     - not listed, ``cases,grade`` fails with 481 errors
+     - the four new runs (band B at M = 55), 7 of the block's 12 sign-off runs
+   * - ``phase_second_load_missed``
+     - not listed
+     - none of the new runs
+
+Runs made
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - block
+     - derivative
+   * - the sign-off's twelve runs, without ``BRC_LOAD_TESTS``, in the four-state simulator, before and after the carry rule
+     - 12 of 12 pass, logs equal
+     - 12 of 12 pass, logs equal
+   * - ``make phase-load-tests`` (8 runs)
+     - pass
+     - pass
+   * - ``make phase-mod-load``, ``make phase-start-load``, ``make nco-load-tests``
+     - pass
+     - pass
+   * - ``make bench-mutants``
+     - pass (14 write hold, 14 + 2 mixer, 5 accumulator, the mixer's unit mutant)
+     - pass (24 write hold and derivative, 14 + 2 mixer, 5 accumulator, the mixer's unit mutant)
+   * - ``make nco-reset-merge``, ``make nco-reset-merge-edges``
+     - fail, listed, as before
+     - fail, listed, as before
+   * - ``signoff run ... --only lock,design,bench,mutants,coverage``
+     - pass: lock 2, design 14, bench 18 of 18 items, coverage 99.34% of lines and 97.48% of branches, mutants 29 of 30 and 18 of 20 (survivors 17, 93, 106)
+     - pass, with the block's items, coverage and mutant figures and the same survivors
+
+The sign-off's bench build converts no load test, and its figures equal the ``FIGURE`` lines of the simulator's runs before this work (``bench_cycles`` 4758, ``bench_max_cycles`` 54,998). Not run: the sign-off's gate simulation and its other checks, the unit benches other than the mixer's reset case, and a new layout.
+
+Weaknesses
+~~~~~~~~~~
+
+- The model takes a marked word on the ready synchronizer's second edge however late the level rose, with a note. The note now takes it only if the level rose early enough, and the only trials that reach that edge have the level up about 15 ns before the first edge.
+- ``word_time`` reads the next word's time from ``cap_time`` while the forwarded clock is still high, before ``run_fclk`` has placed that word, and then gets an older lap's time. The new tests use their own lookup. The receiver's own checks read it only for words already sampled, except the running level's fall after a core reset, where a wrong time can only move the ready edge for half a forwarded-clock cycle. It is compiled outside ``BRC_LOAD_TESTS`` and was left as it is while the sign-off record is made.
+- ``phase_restart_edges`` stops band B's clock only. Band A's receiver is the same RTL, and ``capture_reset_edges`` covers both bands with the clock running. The ready level rises only after a core reset, so that case also restarts band A.
+- ``phase_delay_load`` runs at delays of 0 and 5, so a rule that counted a few cycles into the delay would show, but one tied to the delay's depth would be seen only through the earlier tests at 64 and 128.
