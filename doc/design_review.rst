@@ -537,7 +537,7 @@ The fix's design (the plan's section Release 4.1 and the interface note's load r
 Release 3.3: every configuration load defined
 ---------------------------------------------
 
-The reset-merge diagnosis and the phase accumulator's design (the plan's section Release 3.3 and the interface note's new rules) were reviewed before the release's layout by one reviewer who had no part in them and had only the specification, the plan and the interface note. The reviewer worked loads at each cycle from five before to five after a start, running loads at a carry cycle, K changed to and from 0, the step at 4.0, loads one and three cycles apart, each reset alone with a load in its first cycle, the scan and reset of the changed flops and the loop's timing, and found the fix's cycles sound in every case. Nine rows came back. The RTL, the plan and the note were changed as each row says.
+The reset-merge diagnosis and the phase accumulator's design (the plan's section Release 3.3 and the interface note's new rules) were reviewed before the release's layout by one reviewer who had no part in them and had only the specification, the plan and the interface note. The reviewer worked loads at each cycle from five before to five after a start, running loads at a carry cycle, K changed to and from 0, the step at 4.0, loads one and three cycles apart, each reset alone with a load in its first cycle, the scan and reset of the changed flops and the loop's timing, and found the fix's cycles sound in every case. Nine rows came back, named G1 to G9 as the release asked (the grade's review of release 3.0 above has rows G1 to G6 of its own). The RTL, the plan and the note were changed as each row says.
 
 .. list-table::
    :header-rows: 1

@@ -1072,7 +1072,7 @@ Release 3.2's ``brc_phase`` registers every field from the core's copy once (the
 The fix decides both from the copy itself:
 
 - The carry register takes ``residue_next >= M - K`` with M - K computed from the copy in the same cycle, which is the setting that the next cycle will use. At the start it takes ``K >= M`` from the copy. The registered M - K and ``K >= M`` go.
-- The carry is also held at 0 while the copy's K is 0. Q runs on across a load, so a load that lowers M can leave Q at M or more, and the release 3.2 rule would then carry even with K = 0. At a step of 4.0 and F = 2^32 - 1 that gives an advance of 5, which the window cannot take (review row G5). The gate is an 8-input OR and an AND in the carry's D cone, outside the loop.
+- The carry is also held at 0 while the copy's K is 0. Q runs on across a load, so a load that lowers M can leave Q at M or more, and the release 3.2 rule would then carry even with K = 0. At a step of 4.0 and F = 2^32 - 1 that gives an advance of 5, which the window cannot take (row G5 of release 3.3's review in doc/design_review.rst). The gate is an 8-input OR and an AND in the carry's D cone, outside the loop.
 - The fraction loads ``START_FRAC`` from the copy directly while the loop waits, so at s + 2 it takes the copy of s + 2, and the second word's staging request at s + 2 reads ``START_INT > 0`` from the copy. The load request at s + 3 and the word base keep their registers, which hold the copy of s + 2. The ``START_FRAC`` register goes.
 
 So every value of the loop's cycle t, from its first cycle on, comes from the copy of cycle t - 1, and a start takes its start fields with the setting of its first cycle. In the note's time, where a load's L is the cycle from which a changed delay takes effect at the delay's output and the copy holds the new setting from L - 1, the word that enters the delay in cycle t was computed in the loop's cycle t - 13 from the copy of cycle t - 14, so the first word on the new setting enters the delay in cycle L + 13. With the bench's model taking the setting at L + X and a start's fields from the setting of its own cycle, trial 0 of ``make phase-mod-load`` (a change of the step alone) compares clean only at X = 13 (11 errors at X = 10, 4 at 12, 8 at 14), and with X = 13 both ``phase-mod-load`` and ``phase-start-load`` pass at both rates on the fixed RTL. The rule for the note is therefore:
@@ -1105,7 +1105,7 @@ Cost and timing, counted on the RTL and timed on release 4.1's routed database (
 
 The fix adds no register and no gate inside the loop's cycle. It removes 42 registers (``START_FRAC`` 32, M - K 9, ``K >= M`` 1 in each band's accumulator, 84 in all) and moves a 9-bit subtractor and a 3-bit OR in front of registers that already existed. Synthesis keeps every register bit, the constant half of the ``START_FRAC`` register included, so the count is exact: the trunk at release 4.1's RTL synthesizes at the block's parameters to 60,948 cells with 11,499 registers, and release 3.3 to 60,833 cells with 11,415 registers (release 3.2: 60,425 cells). The release point, the arm and the loop keep their cycles, and no timing exception is added.
 
-On the first layout of the fix (run 49, before the K gate of row G5) the carry registers kept +58.3 and +64.9 ps and the loop +45.9 and +52.2 ps at SS with the flow's extraction, so the estimate above held.
+On the first layout of the fix (run 49, before the K gate of release 3.3's review row G5) the carry registers kept +58.3 and +64.9 ps and the loop +45.9 and +52.2 ps at SS with the flow's extraction, so the estimate above held.
 
 Software tells release 3.3 from every other state of the trunk by ``ID``: the block reads 0x5B2E (release 3.2 and earlier: 0x5B2C; the trunk's block at release 4.1's RTL, never released: 0x5B2D), and the derivative's trunk 0x5B82 (release 4.1: 0x5B81, 4.0: 0x5B80).
 
