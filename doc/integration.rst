@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. The derivative ``loughrea_brc_d128`` (releases 4.0 and 4.1) drops into the same place with band delays of up to 128 cycles (section Release 4.0), and release 4.1 fixes the re-mix's configuration-load hazard of every earlier release (section Release 4.1). Release 3.2 is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. The derivative ``loughrea_brc_d128`` (releases 4.0 and 4.1) drops into the same place with band delays of up to 128 cycles (section Release 4.0), and release 4.1 fixes the re-mix's configuration-load hazard of every earlier release (section Release 4.1). Release 3.3 of the block is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a new layout of the trunk with every configuration load defined (section Release 3.3), after release 3.2, a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
 
 Views
 -----
@@ -365,6 +365,47 @@ Release 4.1 is the derivative with the re-mix's load hazard fixed, in a new layo
   The ``scan_out`` pins' load figures move by up to 12.3 fF, and every other port's capacitance by at most 2.9 fF (``scan_en``, 5.8 to 8.8 fF, whose buffer tree now also reaches the mixer's 26 new clock gates).
 - Scan. 24 chains as before. The 21 core chains hold 509 or 510 flops (release 4.0: 495 or 496), with the mixer's 299 new registers, and the ring and forwarded-clock chains keep 390 and 203. The chain list is ``build/d128/pnr/scan_chains.txt``, and patterns must be generated again for release 4.1.
 - Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) release 4.1 draws 110.26 mW, 1.02 mW less than release 4.0's 111.28 mW, and 102.76 mW with both delays at 0 (release 4.0: 103.79 mW), each against the project's goal of 112.0 mW (run 47, and ``-D workload=grade --only power`` on the same layout). The mixer's slot pipeline now runs only in the 15 cycles after a load, and its restart banks and setting in use are clocked only then, which more than pays for the 299 new registers. The macros draw 50.52 mW of it, flip-flops 28.11, logic 24.92, clock 6.71 and leakage 1.22 mW. On the same bumps and straps the static drop at 110.26 mW is 1.47% on VDD and 1.59% on VSS (10.3 and 11.2 mV), within the 3%.
+
+Release 3.3: every configuration load defined
+---------------------------------------------
+
+Release 3.3 is the block ``loughrea_brc`` with release 4.1's mixer and the phase accumulator's load hazards fixed, in a new layout of release 3.1's outline, pins, macro places, floorplan and spare islands. Everything that the sections on releases 3.1 and 3.2 say holds for it, except what this section names.
+
+- Software. ``ID`` reads 0x5B2E (release 3.2 and earlier: 0x5B2C), so software can tell release 3.3 from every earlier state of the block. On release 3.3 a configuration load may come at any time. A band's step, K and M switch together from the word that enters the delay 13 cycles after the load's cycle L, and a start takes its start fields and rates from one setting, the new one if the start's first word comes at L + 13 or later. Band B's NCO and gain follow release 4.1's rule. On release 3.2 and earlier, and on the derivative's releases 4.0 and 4.1, software changes a band's fields (``A_STEP_INT`` to ``A_START_FRAC``, and band B's) only while its capture reset holds it, and on release 3.2 and earlier keeps NCO and gain loads out of the 24 cycles before band B's first word after a gap and away from a running band B (interface note, sections Phase accumulator and Upper-band mixer).
+- Timing views. Release 3.3 has its own Liberty models and plain constraints (``views/release_3_3/``), and the chip must be timed with them. ``make liberty-compare`` lists every arc that differs from release 3.2's (1,895 at each corner). All of them move, since the layout is new, by the amounts below (largest change of any table value, ps, SS / FF). The constraints' budgets are unchanged.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - arcs
+       - change
+     * - ``adc_a_*``, ``adc_b_*``
+       - setup and hold to the forwarded clock
+       - up to 7.4 / 3.8
+     * - ``out_*``
+       - clock to output
+       - up to 19.8 / 21.2
+     * - ``timebase_sync``, ``rst_core_n``
+       - setup and hold
+       - up to 14.5 / 9.8
+     * - ``ring_*``
+       - setup, hold, clock to output (5 ns budgets)
+       - up to 73.6 / 50.5
+     * - ``scan_in``, ``scan_out`` (shift)
+       - setup, hold, clock to output (10 ns period)
+       - up to 98.3 / 41.1
+     * - clock pins
+       - insertion (max and min clock tree path), pulse width
+       - up to 23.6 / 13.0
+     * - clock pins
+       - minimum period (the slowest register-to-register path inside, not a limit on the clock)
+       - ``core_clk`` 0.7 / 11.6, forwarded clocks up to 0.4 / 8.5, ``ring_clk`` 160.9 / 62.9 (1,283.6 ps at SS against a 10 ns period)
+
+  The scan ports' load figures move by up to 18.0 fF, ``test_mode``'s by 3.7 fF and every other port's capacitance by at most 2.3 fF.
+- Clock trees. The register files' clock pins now arrive with the registers. At SS ``core_clk`` has 250.5 ps of insertion and 52.8 ps of skew (release 3.2: 271.0 / 68.5 ps), the forwarded clocks 103.5 / 25.4 and 98.8 / 23.3 ps (137.0 / 62.0 and 136.7 / 60.6 ps) and ``ring_clk`` 201.9 / 51.7 ps (229.8 / 66.2 ps). The capture flops' insertion (79.9 and 77.2 ps) and the lanes (-52.3 to -23.6 ps, bit spread 14.2 ps) are as before.
+- Scan. 24 chains as before. The 21 core chains hold 505 or 506 flops (release 3.2: 495 or 496), with release 4.1's mixer registers and 84 fewer in the phase accumulators, the ring chain 388 and the forwarded-clock chains 203. The chain list is ``build/pnr/scan_chains.txt``, and patterns must be generated again for release 3.3.
+- Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) release 3.3 draws 110.53 mW (release 3.2: 110.78 mW), and 103.03 mW with both delays at 0 (release 3.2: 103.29 mW), each against the project's goal of 112.0 mW (runs 54 and 53 on the same layout). On the same bumps and straps the static drop at 110.53 mW is 1.08% on VDD and 1.52% on VSS (7.6 and 10.6 mV), within the 3%. The macros draw 50.51 mW of it, flip-flops 27.67, logic 25.20, clock 7.15 and leakage 1.21 mW.
 
 Estimates and what was not checked
 ----------------------------------

@@ -1115,3 +1115,8 @@ Layout and proofs
 - A new layout of the block from the trunk, with release 3.1's outline, pins, macro places, floorplan, power grid and 40 spare islands, at 727.3 ps, signed off against the block's locked limits. The fix shrinks the design, so the mixer's 299 new registers of release 4.1 (about 0.6 points) are the main change of utilization: we expect about 55.2% placed, against 54.6% for release 3.1 and the 56% ceiling.
 - ``core_clk``'s skew grew from 64.3 ps (release 4.0) to 74.1 ps (release 4.1) with the mixer's 26 new clock gates. The new layout is read for the leaves and gates that set it, and the tree is balanced by their placement, within the same scripts.
 - Every unit other than ``brc_mix`` and ``brc_phase`` is proven equal to release 3.2's (release 3.1's RTL with release 3.2's patch) at the block's parameters, ``brc_resampler`` with this tree's ``brc_phase`` on both sides, and ``brc_mix`` equal to release 4.1's at the block's parameters (``make unit-proof``). Release 4.0 took the delays out of the configuration types, so ``brc_cfg_cross``, ``brc_ring`` and ``brc_resampler`` have other port widths than release 3.2's. Their release modules are proved through adapters (``tests/unit_proof/``) that have this tree's ports and only rewire them: the delays sit at the end of each band's fields in both trees, and the resampler never reads its band's delay. ``brc_ring`` is proved at release 3.2's ``ID`` value (0x5B2C, its parameter's default), because only the top's value changes. The tops themselves are proved by no unit job; their netlist is the one that the sign-off's equivalence check proves against the RTL.
+
+Outcome
+~~~~~~~
+
+The fix was built as planned, with the review's rows taken in (runs 49 to 55, ``runs/run49_phase_loads.rst``). The gate that holds the carry at 0 while K is 0 (row G5 of the review) is the one change to the design after the review. Synthesis gives 60,833 cells with 11,415 registers (the sign-off counts 60,824), 84 registers and 115 cells fewer than the trunk at release 4.1's RTL, and placement ends at 55.1%. The loop keeps +52.0 and +80.8 ps at SS and the carry registers +61.4 and +78.9 ps. The skew read found that the register files' clock pins, and not the mixer's gates, set the trees' skew, because they hung a buffer or a gate below the registers' leaves. Taking their buffers one level up (two on the ring clock) brought ``core_clk`` to 52.8 ps, the forwarded clocks to 25.4 and 23.3 ps and ``ring_clk`` to 51.7 ps, with the write sides of the register files keeping over +300 ps. The release's layout (run 52) keeps +15.8 ps of setup at SS and +8.6 ps of hold at FF by the sign-off, and draws 110.53 mW at the heavier workload. Two tests written for the reset-merge case stay listed, because that case cannot be reached at the ports.

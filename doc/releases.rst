@@ -1,6 +1,86 @@
 Releases
 ========
 
+3.3
+---
+
+Release 3.3 is the block ``loughrea_brc`` with every configuration load defined. It carries release 4.1's mixer, so every word of band B is weighted wholly with one NCO and gain setting, and it fixes the phase accumulator's two load hazards at their cause: the carry of each cycle is decided with that cycle's own ``MOD_K`` and ``MOD_M``, a start takes ``START_INT``, ``START_FRAC`` and its rates from one setting, and no carry is taken while K is 0. A load now switches a band's step, K and M from the word that enters the delay at L + 13, and a start on the word of cycle s takes the new fields if s >= L + 13 (interface note, section Phase accumulator). The fix removes 84 registers and adds no logic inside the loop's cycle. Release 3.3 is a new layout of the trunk with release 3.1's outline, pins, macro places, floorplan, power grid and 40 spare islands, at 727.3 ps, with the register files' clock pins balanced against the registers in the clock trees. It was built in a fresh clone from an empty build folder at commit 3c9813d (``make release``), run 55 in ``runs/runs.rst``, and gave SIGNOFF PASS (SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels; record 28 of 28 against run 54) with the release bars, with both equivalence proofs, the unit proof (23 of 23 units equal to release 3.2's, the mixer to release 4.1's), the scan shift simulation, the worst-path report and every own check of ``make signoff`` passing. The derivative's trunk carries the same RTL (``ID`` 0x5B82), and its layout stays at release 4.1.
+
+What differs from release 3.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release 3.2 (run 34)
+     - release 3.3 (run 55)
+   * - a load while a band runs that changes ``MOD_K`` or ``MOD_M``
+     - the carry of the switch cycle follows the previous K and M (F and Q one carry off until the band starts again)
+     - every word from L + 13 on the new step, K and M together
+   * - a load at a band's start
+     - a start at s = L + 13 mixes the two settings' start fields and first carry
+     - a start takes its fields from one setting, the new one from s = L + 13
+   * - a load before band B's first word after a gap, or while band B runs
+     - up to three words of band B weighted with parts of both settings
+     - release 4.1's rule: every word with one setting, W at most 17 cycles after L
+   * - ``ID``
+     - 0x5B2C
+     - 0x5B2E
+   * - registers, synthesized cells
+     - 60,425 cells
+     - 11,415, 60,833 (60,824 counted by the sign-off)
+   * - utilization placed
+     - 54.6%
+     - 55.1%
+   * - setup at SS, TT, FF (func); shift at SS
+     - +15.2, +160.8, +198.4 ps; +7.12 ns
+     - +15.8, +152.4, +191.6 ps; +6.93 ns
+   * - hold at FF, SS, TT
+     - +6.9, +23.6, +14.0 ps
+     - +8.6, +22.6, +14.9 ps
+   * - power, both delays at 2 / both at 0 (TT)
+     - 110.78 / 103.29 mW
+     - 110.53 / 103.03 mW
+   * - static drop VDD / VSS at the heavier workload
+     - 1.43 / 1.88%
+     - 1.08 / 1.52%
+   * - ``core_clk``, ``fclk_a``, ``fclk_b``, ``ring_clk`` insertion / skew at SS
+     - 271.0 / 68.5, 137.0 / 62.0, 136.7 / 60.6, 229.8 / 66.2 ps
+     - 250.5 / 52.8, 103.5 / 25.4, 98.8 / 23.3, 201.9 / 51.7 ps
+   * - accumulator loop at SS, bands A / B
+     - +56.8 / +34.3 ps
+     - +52.0 / +80.8 ps
+   * - lanes, data minus clock; bit spread
+     - -50.0 to -23.7 ps; 13.4 ps
+     - -52.3 to -23.6 ps; 14.2 ps
+   * - marker latency at 5.0 / 5.5 GS/s (with both delays at 2)
+     - 49 / 62 (64)
+     - 49 / 62 (64)
+   * - scan chains, longest core chain, ring chain
+     - 24, 496, 388
+     - 24, 506, 388
+   * - exceptions
+     - 18 on 660 endpoints
+     - 18 on 660 endpoints
+
+Masks: the layout is new from synthesis, so every mask layer is drawn afresh and none was compared with release 3.2's. The outline, pins, register files and spare islands keep release 3.1's places, and no spare cell is used.
+
+What it holds:
+
+- The phase accumulator's fix (``rtl/brc_phase.sv``), release 4.1's mixer and the new ``ID`` values in the tops. Every other unit is proven equal to release 3.2's at the block's parameters, and the mixer to release 4.1's (``make unit-proof``, 23 of 23).
+- The clock trees' balance of the register files' clock pins (``flow/cts.tcl``, ``macro_gate_levels`` in ``flow/settings.tcl``), which takes ``core_clk``'s skew from 71.0 to 52.8 ps, the forwarded clocks' from about 61 to 25 ps and ``ring_clk``'s from 74.9 to 51.7 ps (``runs/run49_phase_loads.rst``).
+- The interface note's rules for the accumulator's loads, the receiver's ready and reset edges, the ``ID`` of every state, and what software does for the releases before 3.3.
+- The bench's model of the rules, the strict tests passing on both products at both rates, the load tests of ``make phase-load-tests`` and the mutants of the changed logic (``doc/verification.rst``, section Release 3.3), and the diagnosis of ``make nco-reset-merge``, a fault of the bench's model and not of the RTL.
+- The design review's rows G1 to G9 of release 3.3 (``doc/design_review.rst``, section Release 3.3; the grade's review of release 3.0 has rows of its own under the same names).
+- Its own hand-off views in ``views/release_3_3/``, which the block's configuration compares with the built ones. The LEF abstract stays release 1.1's.
+
+Known and left open:
+
+- ``make nco-reset-merge`` and ``make nco-reset-merge-edges`` are listed misses in ``tb/pending``. The first was written for a case that it does not reach (its marked word comes on an edge that the receiver ignores, and its two loads are 27 cycles apart), and the second shows that a request merging with the core's own load cannot be reached at the ports. The mixer's unit bench covers that case.
+- The mutant that drops the second of two loads one to three cycles apart survives, because two such loads always copy the same fields (a field write and the ``CONTROL`` write are packets at least four ring cycles apart).
+- The derivative's layout stays at release 4.1, which keeps the accumulator's hazards. A release of the derivative with this RTL would be a new layout.
+- Patterns must be generated again for release 3.3's chains.
+
 4.1
 ---
 

@@ -784,7 +784,7 @@ Runs made
      - fail, listed
      - fail, listed
 
-Not run: the rest of the sign-off command, among it the gate simulation of the new runs on the netlists, CI itself, and the unit benches other than the mixer's reset case. A new layout of release 3.3 is not part of this work.
+Not run: the rest of the sign-off command, among it the gate simulation of the new runs on the netlists, CI itself, and the unit benches other than the mixer's reset case.
 
 Release 3.3 after the design review
 -----------------------------------

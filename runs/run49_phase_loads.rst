@@ -81,3 +81,30 @@ Run 51 (commit b73fe88) gives every register-file clock pin's buffer the net one
 Run 52's lanes lie from -52.3 to -23.6 ps (data delay minus clock insertion, SS and FF) with a bit spread of 14.2 ps, and the marker latency over nine starts is 49 cycles at 5.0 GS/s. The phase units keep +61.4 / +78.9 ps at the carry registers and +287 / +296 ps on the paths from the start flag. Run 52 is release 3.3's layout. Its hand-off views are in ``views/release_3_3`` (commit b4c7120).
 
 On run 52 the core tree's registers span 197.7 to 224.4 ps (26.7 ps, the latest being registers of the mixer's restart banks behind their gates), and its skew of 52.8 ps is now set by the snapshot RAMs' gated write clocks at 249.7 and 250.5 ps. The ring's registers span 150.2 to 160.9 ps and its skew of 51.7 ps is set by the snapshot read clocks (201.9 ps). Band A's registers span 78.1 to 79.9 ps and the elastic buffers' write clocks come at 102.0 and 103.5 ps.
+
+Run 53 is the whole sign-off with ``--record`` at commit 4b2f110 on run 52's layout, in a clone with a copy of run 52's build, 10 sign-off jobs. It passed every check (``SIGNOFF PASS loughrea_brc: 30 passed; not applicable: frozen, antenna, levels, record``), with +15.8 ps of setup at SS (TT +152.4, FF +191.6 ps; shift +6.93 ns), +8.6 ps of hold at FF (SS +22.6, TT +14.9 ps) and 103.03 mW. That power was the lighter workload's (both delays at 0): the block's configuration still judged the goal there, where release 3.2's configuration had judged it at the heavier one, both delays at 2. Commit a62200f moved the block's goal to the heavier workload, as the derivative's is, so run 53 was not kept as the record and stands as the lighter workload's figure (drop 1.07% on VDD and 1.49% on VSS at 103.03 mW).
+
+Run 54 is the same at commit a62200f, 33 minutes:
+
+::
+
+    PASS  power        6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+            1.0793 % (at most 3), 7.55 mV at u_resampler_b.u_window._1887_ (26.649, 33.75)
+            1.5177 % (at most 3), 10.6 mV at u_resampler_b.g_farrow[1].u_farrow.h1_5[14]$_DFF_P_ (21.627, 10.8)
+    PASS  faults       8 of 8 items passed, 66 s
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS loughrea_brc: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures were committed as the record (``runs/signoff.csv``, commit 3c9813d): setup +15.8 ps and hold +8.6 ps as run 53, 110.53 mW at the heavier workload (release 3.2: 110.78 mW), of which the macros draw 50.51 mW, flip-flops 27.67, logic 25.20, clock 7.15 and leakage 1.21 mW, 60,824 cells counted by the sign-off and 10,395 um2 of cells. The sign-off's mutants caught 29 of 30 and 18 of 20 (survivors 17, 93 and 106), coverage reached 99.3% of lines and 97.5% of branches, and the gate simulation passed 24 of 24.
+
+Run 55 is release 3.3's release run: ``make release`` in a fresh clone at commit 3c9813d with an empty build folder, 8 layout threads and 10 sign-off jobs, 50 minutes. Synthesis, placement, clock trees and routing gave run 52's netlist and final DEF byte for byte (DEF md5 e8ea530b), and the sign-off passed with the release bars:
+
+::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 81 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels
+
+Both equivalence proofs, the scan shift simulation through the 24 chains, the parasitics, lane, clock, latency, X, floorplan and spare checks, the unit benches, the mutants of the write hold, the mixer and the phase accumulator, the load tests of both releases, the worst-path report and the unit proof (23 of 23) passed in the same run (``runs/excerpts/signoff_run55.txt``). Not run again on this layout: the coarser supply feeds of ``runs/supply_feed.rst`` and the DRC windows outside the sign-off's sample of 47.

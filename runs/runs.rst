@@ -546,3 +546,80 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,867
      - 10,401 (sign-off)
+   * - 49
+     - b5cc98d, 8 threads
+     - release 3.3's first layout (phase accumulator's fix); sign-off slack and electrical +16.0 / +8.6 ps; record ``run49_phase_loads.rst``
+     - GDS, sign-off slack and electrical
+     - +7.3
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 60,791
+     - 11,544 (placed)
+   * - 50
+     - 2bba010, 8 threads
+     - no carry while K is 0 (review row G5); ``core_clk`` skew 71.0 ps, set by the delay RAMs' write clocks
+     - GDS
+     - +6.5
+     - 0
+     - not run
+     - 0
+     - 0
+     - 60,833
+     - 11,547 (placed)
+   * - 51
+     - b73fe88, 8 threads
+     - register-file clock pins one level above their leaf: ``core_clk`` skew 53.3 ps, forwarded clocks 25.4 / 23.3 ps
+     - GDS, sign-off slack and electrical
+     - +8.0
+     - 0
+     - +6.0 (FF, sign-off)
+     - 0
+     - 0
+     - 60,833
+     - 11,547 (placed)
+   * - 52
+     - 1917983, 8 threads
+     - the ring's snapshot read gates two levels up: ``ring_clk`` skew 51.7 ps; release 3.3's layout
+     - GDS, sign-off slack and electrical
+     - +8.2
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 60,833
+     - 11,547 (placed)
+   * - 53
+     - 4b2f110, clone with run 52's build
+     - whole sign-off with ``--record`` (power at the lighter workload, 103.03 mW): SIGNOFF PASS, 30 checks; not kept as the record, because the block's configuration then judged power at the lighter workload
+     - sign-off
+     - +15.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 60,824
+     - 10,395 (sign-off)
+   * - 54
+     - a62200f, clone with run 52's build
+     - whole sign-off with ``--record``, power at the heavier workload (110.53 mW): SIGNOFF PASS, 30 checks; the record, committed as 3c9813d
+     - sign-off
+     - +15.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 60,824
+     - 10,395 (sign-off)
+   * - 55
+     - 3c9813d, fresh clone, empty build folder, 8 threads
+     - release 3.3's release run (``make release``): SIGNOFF PASS, 31 checks, record 28 of 28 against run 54; netlist and DEF equal to run 52's; unit proof 23 of 23, worst paths, every own check; record ``run49_phase_loads.rst``
+     - GDS, sign-off with the release bars, own checks, unit proof
+     - +15.8 (sign-off)
+     - 0
+     - +8.6 (FF, sign-off)
+     - 0
+     - 0
+     - 60,824
+     - 10,395 (sign-off)
