@@ -14,6 +14,8 @@ module brc_timebase (
   output logic       start_b,
   output logic       run_a,
   output logic       run_b,
+  output logic       armed_a,
+  output logic       armed_b,
   output logic [9:0] arm_count_a,
   output logic [9:0] arm_count_b,
   output logic       arm_near_a,
@@ -147,6 +149,7 @@ module brc_timebase (
   assign {ready_b, ready_a}       = ready;
   assign {start_b, start_a}       = start;
   assign {run_b, run_a}           = run;
+  assign {armed_b, armed_a}       = armed;
   assign {arm_near_b, arm_near_a} = arm_near;
   assign arm_count_a              = arm_count[0];
   assign arm_count_b              = arm_count[1];

@@ -96,6 +96,8 @@
   logic       start_b;
   logic       run_a;
   logic       run_b;
+  logic       armed_a;
+  logic       armed_b;
   logic [9:0] arm_count_a;
   logic [9:0] arm_count_b;
   logic       arm_near_a;
@@ -105,7 +107,7 @@
     .clk(core_clk), .rst_n(core_rst_n), .timebase_sync(timebase_sync),
     .cfg_period(cfg.tb_period), .cfg_release(cfg.tb_release), .clear(cfg_load),
     .running_a(running_a_core), .running_b(running_b_core), .ready_a(ready_a), .ready_b(ready_b),
-    .start_a(start_a), .start_b(start_b), .run_a(run_a), .run_b(run_b),
+    .start_a(start_a), .start_b(start_b), .run_a(run_a), .run_b(run_b), .armed_a(armed_a), .armed_b(armed_b),
     .arm_count_a(arm_count_a), .arm_count_b(arm_count_b), .arm_near_a(arm_near_a), .arm_near_b(arm_near_b)
   );
 
@@ -126,14 +128,14 @@
   logic        overrange_b;
 
   brc_resampler u_resampler_a (
-    .clk(core_clk), .rst_n(core_rst_n), .start(start_a), .run(run_a), .clear(cfg_load), .cfg(cfg.a),
+    .clk(core_clk), .rst_n(core_rst_n), .start(start_a), .armed(armed_a), .run(run_a), .clear(cfg_load), .cfg(cfg.a),
     .rd_en(rd_en_a), .rd_addr(rd_addr_a), .rd_word0(rd_word0_a), .rd_word1(rd_word1_a), .wr_ptr(wr_ptr_a),
     .rs_valid(rs_valid_a), .rs_marker(rs_marker_a), .rs_data(rs_data_a),
     .fill(fill_a), .overflow(overflow_a), .underflow(underflow_a), .overrange(overrange_a)
   );
 
   brc_resampler u_resampler_b (
-    .clk(core_clk), .rst_n(core_rst_n), .start(start_b), .run(run_b), .clear(cfg_load), .cfg(cfg.b),
+    .clk(core_clk), .rst_n(core_rst_n), .start(start_b), .armed(armed_b), .run(run_b), .clear(cfg_load), .cfg(cfg.b),
     .rd_en(rd_en_b), .rd_addr(rd_addr_b), .rd_word0(rd_word0_b), .rd_word1(rd_word1_b), .wr_ptr(wr_ptr_b),
     .rs_valid(rs_valid_b), .rs_marker(rs_marker_b), .rs_data(rs_data_b),
     .fill(fill_b), .overflow(overflow_b), .underflow(underflow_b), .overrange(overrange_b)

@@ -3,6 +3,7 @@ module brc_window (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
+  input  logic         armed,
   input  logic         run,
   input  logic         clear,
   input  logic         fetch,
@@ -84,7 +85,8 @@ module brc_window (
         overrange <= 1'b0;
       end else begin
         // A fill of 48 or more means the reader has passed the writer, which is an underflow.
-        if (run && fill >= 6'd31 && fill < 6'd48)
+        // A waiting band reads nothing, so its fill passes 31 to 47 before it can wrap.
+        if ((armed || run) && fill >= 6'd31 && fill < 6'd48)
           overflow <= 1'b1;
         if (run && arrive && lap_error)
           underflow <= 1'b1;

@@ -3,7 +3,7 @@ module loughrea_brc
   import brc_pkg::*;
 #(
   parameter int          DELAY_DEPTH = 64,        // words of each band delay RAM
-  parameter logic [15:0] ID          = 16'h5B2E   // ID register
+  parameter logic [15:0] ID          = 16'h5B2F   // ID register
 ) (
 `include "brc_top_ports.svh"
 );

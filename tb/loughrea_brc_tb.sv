@@ -60,10 +60,10 @@ module loughrea_brc_tb;
   // The derivative has band delays of up to 128 cycles and a delay field one bit wider.
 `ifdef BRC_D128
   localparam int DELAY_DEPTH = 128;
-  localparam logic [15:0] ID_VALUE = 16'h5B82;
+  localparam logic [15:0] ID_VALUE = 16'h5B83;
 `else
   localparam int DELAY_DEPTH = 64;
-  localparam logic [15:0] ID_VALUE = 16'h5B2E;
+  localparam logic [15:0] ID_VALUE = 16'h5B2F;
 `endif
   localparam logic [15:0] DELAY_MASK = 16'(2 * DELAY_DEPTH - 1);
 
