@@ -165,66 +165,46 @@ merge-proof: $(SYNTH_NETLIST) $(CHECK_LIBS)
 	$(call run_equiv_netlist,$(MERGE_DIR)/equiv,$(SYNTH_NETLIST),$(MERGE_DIR)/golden.v)
 
 # UNIT PROOF
-# Release 3.3 changes the phase accumulator and the tops' ID values, and the block takes release 4.1's mixer.
-# Every other unit must equal the product's last release at the parameters of its instances, so each is
-# synthesized from this tree on its own and proved against the release's RTL of the same unit, in a job of
-# its own: the block's against release 3.2 (release 3.1's RTL at e7b3664 with eco/write_hold/rtl.patch), the
-# derivative's against release 4.1. The block's mixer is proved against release 4.1's mixer at the block's
-# parameters. brc_resampler holds the phase accumulator, so both sides of its proof read this tree's
-# brc_phase, and brc_phase itself and the tops are read on neither side. brc_ring takes the release's ID
-# value on both sides, because only the top's value changes. A release module missing from the list, a job
+# Release 3.4 changes the elastic-buffer reader's overflow judgement, which takes the timebase's armed level
+# through the resampler into the window, and the tops' ID values. Every other unit must equal the product's
+# last release at the parameters of its instances, so each is synthesized from this tree on its own and proved
+# against the release's RTL of the same unit, in a job of its own: the block's against release 3.3, the
+# derivative's against release 4.1, whose phase accumulator release 3.3 replaced. brc_ring takes the release's
+# ID value on both sides, because only the top's value changes. A release module missing from the list, a job
 # without a result or a checker exit other than 0 fails the target.
-UNIT_RELEASE     = $(if $(D128),521191d,e7b3664)
-UNIT_RELEASE_ID  = $(if $(D128),23425,23340)
-UNIT_MIX_RELEASE = 521191d
+UNIT_RELEASE     = $(if $(D128),521191d,3c9813d)
+UNIT_RELEASE_ID  = 23425
 UNIT_PROOF_DIR   = $(BUILD)/unit_proof
-UNIT_SKIP        = loughrea_brc loughrea_brc_d128 $(if $(D128),,brc_mix)
-UNIT_NOT_PROVED  = brc_phase $(addsuffix _release,$(UNIT_ADAPTED))
+UNIT_SKIP        = loughrea_brc loughrea_brc_d128
+UNIT_NOT_PROVED  = brc_resampler brc_timebase brc_window $(if $(D128),brc_phase)
 
-# Release 4.0 took the delay fields out of the configuration types, so three of the block's units have other
-# port widths than release 3.2's. For those the release's module is renamed and proved through an adapter
-# (tests/unit_proof/) that has this tree's ports and only rewires them: the delays sit at the end of each
-# band's fields in both, and the resampler never reads its band's delay.
-UNIT_ADAPTED     = $(if $(D128),,brc_cfg_cross brc_resampler brc_ring)
 UNIT_PROOF_UNITS = $(if $(D128),$(UNIT_PROOF_D128),$(UNIT_PROOF_BLOCK))
 UNIT_PROOF_COMMON = \
-  brc_clock_gate brc_ebuf brc_farrow brc_merge brc_ram_128x64 brc_ram_32x46 brc_ram_64x64 brc_resampler \
+  brc_clock_gate brc_delay_ram_128x64 brc_ebuf brc_farrow brc_merge brc_mix brc_ram_128x64 brc_ram_32x46 brc_ram_64x64 \
   brc_reset_sync brc_rx brc_snapshot brc_sync:WIDTH=1 brc_sync:WIDTH=6 brc_sync:WIDTH=11 brc_sync:WIDTH=246 \
-  brc_timebase brc_window brc_xover:TAPS=11,COMPLEMENT=0 brc_xover:TAPS=11,COMPLEMENT=1
-UNIT_PROOF_BLOCK = $(UNIT_PROOF_COMMON) brc_cfg_cross brc_delay brc_ring
-UNIT_PROOF_D128  = $(UNIT_PROOF_COMMON) brc_cfg_cross:DELAY_BITS=8 brc_delay:DEPTH=128 brc_delay_ram_128x64 \
-  brc_mix brc_ring:DELAY_BITS=8,ID_VALUE=$(UNIT_RELEASE_ID)
+  brc_xover:TAPS=11,COMPLEMENT=0 brc_xover:TAPS=11,COMPLEMENT=1
+UNIT_PROOF_BLOCK = $(UNIT_PROOF_COMMON) brc_cfg_cross brc_delay brc_phase brc_ring
+UNIT_PROOF_D128  = $(UNIT_PROOF_COMMON) brc_cfg_cross:DELAY_BITS=8 brc_delay:DEPTH=128 \
+  brc_ring:DELAY_BITS=8,ID_VALUE=$(UNIT_RELEASE_ID)
 
 comma := ,
 unit_job    = $(subst :,.,$(subst =,,$(subst $(comma),.,$(1))))
 unit_module = $(firstword $(subst :, ,$(1)))
 unit_params = $(subst $(comma), ,$(word 2,$(subst :, ,$(1))))
 
-# Only the files that the release has are read from this tree, and the release's brc_phase is replaced by
-# this tree's. The block's release has no brc_delay_ram_128x64, which this tree's brc_delay names in its deep
-# branch.
+# Only the files that the release has are read from this tree.
 UNIT_SKIP_FILES    = $(addprefix %/,$(addsuffix .sv,$(UNIT_SKIP)))
 UNIT_RELEASE_SRC   = $(UNIT_PROOF_DIR)/release
 UNIT_RELEASE_FILES = $(filter-out $(UNIT_SKIP_FILES),$(addprefix $(UNIT_RELEASE_SRC)/, \
-  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(UNIT_RELEASE_SRC)/$(DESIGN_JSON)"))["files"]))' 2>/dev/null))) \
-  $(addprefix tests/unit_proof/,$(addsuffix .sv,$(UNIT_ADAPTED)))
-UNIT_FILES         = $(filter $(addprefix %/,$(notdir $(UNIT_RELEASE_FILES)) brc_delay_ram_128x64.sv),$(RTL_FILES))
-UNIT_PROOF_JOBS    = $(foreach unit,$(UNIT_PROOF_UNITS),unit-proof.$(call unit_job,$(unit))) $(if $(D128),,unit-proof.brc_mix)
-
-# The block's mixer against release 4.1's, with every file of both trees but the tops
-UNIT_MIX_SRC   = $(UNIT_PROOF_DIR)/mix_release
-UNIT_MIX_FILES = $(filter-out %/loughrea_brc.sv %/loughrea_brc_d128.sv,$(addprefix $(UNIT_MIX_SRC)/, \
-  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(UNIT_MIX_SRC)/design.json"))["files"]))' 2>/dev/null)))
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(UNIT_RELEASE_SRC)/$(DESIGN_JSON)"))["files"]))' 2>/dev/null)))
+UNIT_FILES         = $(filter $(addprefix %/,$(notdir $(UNIT_RELEASE_FILES))),$(RTL_FILES))
+UNIT_PROOF_JOBS    = $(foreach unit,$(UNIT_PROOF_UNITS),unit-proof.$(call unit_job,$(unit)))
 
 .PHONY: unit-proof unit-proof-summary $(UNIT_PROOF_JOBS)
 
 unit-proof: $(CHECK_LIBS)
-	@rm -rf $(UNIT_PROOF_DIR) && mkdir -p $(UNIT_RELEASE_SRC) $(UNIT_MIX_SRC)
-	git archive $(UNIT_RELEASE) rtl $(DESIGN_JSON) $(if $(D128),,eco/write_hold/rtl.patch) | tar -x -C $(UNIT_RELEASE_SRC)
-	$(if $(D128),,patch -p1 -s -d $(UNIT_RELEASE_SRC) < $(UNIT_RELEASE_SRC)/eco/write_hold/rtl.patch)
-	cp rtl/brc_phase.sv $(UNIT_RELEASE_SRC)/rtl/brc_phase.sv
-	$(foreach unit,$(UNIT_ADAPTED),sed -i -E 's/^module $(unit)( |$$)/module $(unit)_release\1/' $(UNIT_RELEASE_SRC)/rtl/$(unit).sv && grep -q '^module $(unit)_release' $(UNIT_RELEASE_SRC)/rtl/$(unit).sv &&) true
-	$(if $(D128),,git archive $(UNIT_MIX_RELEASE) rtl design.json | tar -x -C $(UNIT_MIX_SRC))
+	@rm -rf $(UNIT_PROOF_DIR) && mkdir -p $(UNIT_RELEASE_SRC)
+	git archive $(UNIT_RELEASE) rtl $(DESIGN_JSON) | tar -x -C $(UNIT_RELEASE_SRC)
 	@$(MAKE) -k --no-print-directory $(UNIT_PROOF_JOBS) || true
 	@$(MAKE) --no-print-directory unit-proof-summary
 
@@ -233,11 +213,6 @@ unit-proof.$(call unit_job,$(1)):
 	$$(call run_equiv_unit,$(UNIT_PROOF_DIR)/$(call unit_job,$(1)),$(call unit_module,$(1)),$(call unit_params,$(1)),$$(UNIT_FILES),$$(UNIT_RELEASE_FILES))
 endef
 $(foreach unit,$(UNIT_PROOF_UNITS),$(eval $(call unit_proof_rule,$(unit))))
-
-ifeq ($(D128),)
-unit-proof.brc_mix:
-	$(call run_equiv_unit,$(UNIT_PROOF_DIR)/brc_mix,brc_mix,,$(filter-out %/loughrea_brc.sv %/loughrea_brc_d128.sv,$(RTL_FILES)),$(UNIT_MIX_FILES))
-endif
 
 # Every module that the release's sources declare must be in the list, or be one of those left out.
 unit-proof-summary:
