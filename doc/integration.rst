@@ -92,7 +92,7 @@ Each bus must be stable from 350 ps before to 350 ps after each rising edge of i
 Resets
 ------
 
-Every domain has its own active-low reset (``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``rst_ring_n``), asserted asynchronously and released through a two-flop synchronizer in its own domain. They may be asserted at any time, for any length, and released in any order. The effect of a reset of one domain alone is in the interface note (section Resets of one domain). In short, a capture reset restarts its band at the next marked word and the next release point while the other band keeps running; a core reset stops the output and both receivers, which restart after the next ``timebase_sync``; a ring reset returns the registers to their defaults while the core keeps its copy. A ``timebase_sync`` must follow every core reset, because the receivers are held off until the counter is aligned.
+Every domain has its own active-low reset (``rst_core_n``, ``rst_a_n``, ``rst_b_n``, ``rst_ring_n``), which acts on its domain's clock edges and is released through a two-flop synchronizer in its own domain (interface note, section Ports). They may be asserted at any time, and each acts once its own clock runs. They may be held for any length and released in any order. The effect of a reset of one domain alone is in the interface note (section Resets of one domain). In short, a capture reset restarts its band at the next marked word and the next release point while the other band keeps running; a core reset stops the output and both receivers, which restart after the next ``timebase_sync``; a ring reset returns the registers to their defaults while the core keeps its copy. A ``timebase_sync`` must follow every core reset, because the receivers are held off until the counter is aligned.
 
 Timebase, markers and the release point
 ---------------------------------------

@@ -109,7 +109,7 @@ Ports
 
 Every ``scan_out`` is 0 while ``scan_en`` is 0. In scan shift, chain 0 runs on ``fclk_a``, chain 1 on ``fclk_b``, chain 2 on ``ring_clk`` and chains 3 to 23 on ``core_clk``; each flop inverts, so a bit arrives at ``scan_out`` complemented once for every flop of its chain.
 
-All resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. A domain's logic is out of reset from the third rising edge of its clock at which its reset pin is high: a transfer on that edge is accepted, and one on an earlier edge is ignored. While ``test_mode`` is 1 the synchronizers are bypassed.
+Each reset clears its two-flop synchronizer at once and the rest of its domain on the domain's rising clock edges, so a reset acts from the first edge of its own clock after the pin falls. A domain whose clock is stopped, or has not run since power-up, keeps its state until its clock runs. The reset is released through the synchronizer. A domain's logic is out of reset from the third rising edge of its clock at which its reset pin is high: a transfer on that edge is accepted, and one on an earlier edge is ignored. While ``test_mode`` is 1 the synchronizers are bypassed.
 
 Operating points
 ----------------
@@ -166,6 +166,8 @@ Each band's receiver registers its 89 bus signals on every rising edge of its fo
 The core's ready level for band x is low during a core reset and stays low after it until both of these have happened: a ``timebase_sync`` has restarted the timebase counter, and the band's running level, read through its synchronizer once that synchronizer has refilled (from the third cycle after the reset ends), has been seen low. So every core reset, however short, restarts both receivers, and no band can write, arm or start before the counter is aligned to the timebase. The level rises on the later of two ``core_clk`` edges: the second edge after the one that samples ``timebase_sync`` high, and the edge after the one on which the synchronized running level is first seen low (the third edge after the reset ends, or later).
 
 The system ties the markers to the timebase: the ADC marks one word in each timebase period (every 44 words of band A and every 41 of band B at the specified rates, 80 ns), and ``timebase_sync`` pulses once in the same period, with a fixed phase to the markers.
+
+A stop of ``core_clk`` while a band runs overruns that band's buffer, and its words, ``FILL_x``, ``OVERFLOW_x`` and ``UNDERFLOW_x`` are then undefined until the band restarts.
 
 Timebase and release
 ~~~~~~~~~~~~~~~~~~~~
@@ -496,7 +498,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``WRITE_DROPPED``
      - sticky, ring domain, from release 3.2 (reads 0 before): a write to a configuration field was dropped because it came inside the load window (see Configuration and apply)
 
-Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. A read samples the register when byte 1 of its packet arrives, and sees a core flag as it stood two to three ``ring_clk`` edges earlier. The synchronizers have no reset and keep sampling through a ring reset, so the first read after a ring reset already returns the core's flags, and a ring reset alone leaves every core flag as it was. A core reset clears the core's sticky flags on its first ``core_clk`` edge, so a read whose byte 1 arrives three or more ``ring_clk`` cycles after ``rst_core_n`` falls returns them as 0. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
+Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. A read samples the register when byte 1 of its packet arrives, and sees a core flag as it stood two to three ``ring_clk`` edges earlier. The synchronizers have no reset and keep sampling through a ring reset, so the first read after a ring reset already returns the core's flags, and a ring reset alone leaves every core flag as it was. A core reset clears the core's sticky flags on its first ``core_clk`` edge, so while ``core_clk`` runs, a read whose byte 1 arrives three or more ``ring_clk`` cycles after ``rst_core_n`` falls returns them as 0. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,7 +516,7 @@ From release 3.2 the block holds the fields still itself. A write to a configura
 
 The window covers every core cycle in which a request can be copying the fields. If the ``CONTROL`` write that sets ``APPLY_REQ`` has its byte 3 on edge m, ``APPLY_REQ`` reads 1 from edge m + 1. The core loads its copy about three ``core_clk`` cycles later and raises its acknowledge, which the ring's synchronizer samples on edge m + 2, so ``APPLY_ACK`` reads 1 from edge m + 3 while ``core_clk`` runs at either operating point. A packet that follows back to back has its byte 3 on edge m + 4, so in normal operation no write is dropped. The window matters when the core does not answer at once:
 
-- During a core reset with ``APPLY_REQ`` = 1, ``APPLY_ACK`` reads 0 one to two ``ring_clk`` cycles after ``rst_core_n`` falls and reads 1 again one to two ``ring_clk`` cycles after the reset ends, when the core's reset load (which takes the pending request with it) is done. Field writes in between are dropped and flagged. The window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), so that the ring sees the acknowledge fall before the load. A shorter core reset can load a field that a write is changing, or load before the write and leave it out of the copy, while ``APPLY_ACK`` reads 1 and no flag is set.
+- During a core reset with ``APPLY_REQ`` = 1 and ``core_clk`` running, ``APPLY_ACK`` reads 0 one to two ``ring_clk`` cycles after ``rst_core_n`` falls and reads 1 again one to two ``ring_clk`` cycles after the reset ends, when the core's reset load (which takes the pending request with it) is done. Field writes in between are dropped and flagged. The window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), so that the ring sees the acknowledge fall before the load. A shorter core reset can load a field that a write is changing, or load before the write and leave it out of the copy, while ``APPLY_ACK`` reads 1 and no flag is set.
 - While ``core_clk`` is stopped, or so slow that the core answers later than the next packet, with ``APPLY_REQ`` = 1 and ``APPLY_ACK`` = 0.
 - A ring reset clears ``APPLY_REQ`` and closes the window. The first write after the ring reset ends is stored. A ring reset returns the fields to their reset values, so a load that a slow core has still to make after a ring reset takes the reset values, or a mix of old and reset values bit by bit.
 
@@ -539,11 +541,11 @@ Resets of one domain
    * - reset
      - effect
    * - ``rst_a_n`` (or ``rst_b_n``)
-     - the band's writes stop and its running level falls, which stops its read side at once. The band restarts at the first marked word after the reset ends and starts reading at the next release point. The other band and the output keep running; the stopped band adds zero.
+     - the band's writes stop and its running level falls, which stops its read side at once. The band restarts at the first marked word after the reset ends and starts reading at the next release point. The other band and the output keep running, and the stopped band adds zero. While ``fclk_x`` is stopped, its running level cannot fall, so the band keeps running. Its read side passes the writer (``UNDERFLOW_x``) and its words stay valid until ``fclk_x`` runs again, or until a core reset stops it. Before ``fclk_x`` has first run, ``FILL_x`` is undefined and the band can start one marked word later than the reset rule gives.
    * - ``rst_core_n``
-     - ``out_valid`` falls and both receivers stop; they restart on the next marked word after the reset ends, so the reader never meets a writer in the middle of a lap. The configuration copy is reloaded on the third cycle after the reset ends.
+     - ``out_valid`` falls and both receivers stop; they restart on the next marked word after the reset ends, so the reader never meets a writer in the middle of a lap. The configuration copy is reloaded on the third cycle after the reset ends. While ``core_clk`` is stopped, ``APPLY_ACK``, the status flags and ``out_*`` keep their values until its first edge, and the load window does not open.
    * - ``rst_ring_n``
-     - the ring is silent and the registers return to their reset values, ``WRITE_DROPPED`` included; the core keeps its copy and keeps running.
+     - the ring is silent and the registers return to their reset values, ``WRITE_DROPPED`` included. The core keeps its copy and keeps running. After power-up the registers hold their power-up values until ``ring_clk`` has run with the reset applied, and a core reset's load takes them, so ``ring_clk`` must run before ``rst_core_n`` ends, or the fields must be applied once it runs. A load before the first ``ring_clk`` edge after ``rst_ring_n`` falls takes the values from before the reset.
 
 Requests that can meet
 ----------------------
