@@ -161,18 +161,18 @@ Normal operation
 Capture and elastic buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each band's receiver registers its 89 bus signals on every rising edge of its forwarded clock. Out of reset, and while the core's ready level for the band is high, the receiver waits for a word with the marker set. The receiver sees the ready level through a two-flop synchronizer on its forwarded clock. Counting the rising edges of the forwarded clock from the ready level's rise, it never takes a marked word sampled on the first edge, always takes one sampled on the third or a later edge, and takes one on the second edge only if the level rose early enough before the first (the synchronizer's uncertain edge). The reset rule of section Ports counts the same way from the rise of the capture reset pin. A forwarded clock that stops holds both synchronizers as they are, so a stop changes neither count: a band that waits with the ready level long through its synchronizer takes a marked word on the first edge after its clock starts again, and a band whose ready level or reset rose while its clock was stopped does not. A marked word that is not taken leaves the band waiting for the next one. That word is written to address 0 of the band's elastic buffer, and every following word to the next address, one word per forwarded-clock cycle, modulo 32. A word holds the eight samples, their overrange bits and the marker. A bit that flips on every wrap of the write address (the lap bit) is stored with it. Once the first word is written, the band is running. A reset of the capture domain, or a low ready level, stops the writes, and the receiver waits again for a marked word.
+Each band's receiver registers its 89 bus signals on every rising edge of its forwarded clock. Out of reset, and while the core's ready level for the band is high, the receiver waits for a word with the marker set. The receiver sees the ready level through a two-flop synchronizer on its forwarded clock. Counting the rising edges of the forwarded clock from the ready level's rise, it never takes a marked word sampled on the first edge, always takes one sampled on the third or a later edge, and takes one on the second edge only if the level rose early enough before the first (the synchronizer's uncertain edge). After the capture reset pin rises, a marked word on the first or second edge is ignored and one on the third or a later edge is taken. A forwarded clock that stops holds both synchronizers as they are, so a stop changes neither count: a band that waits with the ready level long through its synchronizer takes a marked word on the first edge after its clock starts again, and a band whose ready level or reset rose while its clock was stopped does not. A marked word that is not taken leaves the band waiting for the next one. That word is written to address 0 of the band's elastic buffer, and every following word to the next address, one word per forwarded-clock cycle, modulo 32. A word holds the eight samples, their overrange bits and the marker. A bit that flips on every wrap of the write address (the lap bit) is stored with it. Once the first word is written, the band is running. A reset of the capture domain, or a low ready level, stops the writes, and the receiver waits again for a marked word.
 
 The core's ready level for band x is low during a core reset and stays low after it until both of these have happened: a ``timebase_sync`` has restarted the timebase counter, and the band's running level, read through its synchronizer once that synchronizer has refilled (from the third cycle after the reset ends), has been seen low. So every core reset, however short, restarts both receivers, and no band can write, arm or start before the counter is aligned to the timebase. The level rises on the later of two ``core_clk`` edges: the second edge after the one that samples ``timebase_sync`` high, and the edge after the one on which the synchronized running level is first seen low (the third edge after the reset ends, or later).
 
 The system ties the markers to the timebase: the ADC marks one word in each timebase period (every 44 words of band A and every 41 of band B at the specified rates, 80 ns), and ``timebase_sync`` pulses once in the same period, with a fixed phase to the markers.
 
-A stop of ``core_clk`` while a band runs overruns that band's buffer, and its words, ``FILL_x``, ``OVERFLOW_x`` and ``UNDERFLOW_x`` are then undefined until the band restarts.
+After an overflow or underflow the band's words, ``FILL_x`` and further ``OVERFLOW_x`` and ``UNDERFLOW_x`` events are undefined until the band restarts. A stop of ``core_clk`` while a band runs overruns that band's buffer, and its words, ``FILL_x``, ``OVERFLOW_x`` and ``UNDERFLOW_x`` are then undefined until the band restarts.
 
 Timebase and release
 ~~~~~~~~~~~~~~~~~~~~
 
-A timebase counter counts core cycles from 0 to ``TB_PERIOD`` - 1 and wraps. A cycle with ``timebase_sync`` sampled high makes the counter 0 on the next edge. The core sees each band's running level through a synchronizer. A rising running level arms the band's read side, and the counter's value at that moment is kept in ``ARM_COUNT_x``. If that value lies within 3 counts of ``TB_RELEASE`` (circular distance 0 to 3), the sticky flag ``ARM_NEAR_x`` is set, because the synchronizer's uncertain cycle then decides which period the band starts in. An armed band starts on the next cycle at which the counter equals ``TB_RELEASE``. It then reads its elastic buffer from address 0 in order. A falling running level stops the band's read side at once, and the band stays stopped until running rises again and the next release comes. The release point must be chosen by integration so that a band starts fewer than 32 words after its marked word was written.
+A timebase counter counts core cycles from 0 to ``TB_PERIOD`` - 1 and wraps. A cycle with ``timebase_sync`` sampled high makes the counter 0 on the next edge. The core sees each band's running level through a synchronizer. A rising running level arms the band's read side, and the counter's value at that moment is kept in ``ARM_COUNT_x``. If that value lies within 3 counts of ``TB_RELEASE`` (circular distance 0 to 3), the sticky flag ``ARM_NEAR_x`` is set, because the synchronizer's uncertain cycle then decides which period the band starts in. An armed band starts on a cycle at which the counter equals ``TB_RELEASE``. With d = (``TB_RELEASE`` - ``ARM_COUNT_x``) mod ``TB_PERIOD``, the band starts d cycles after the cycle in which it armed if d is 2 or more, and one period later (d + ``TB_PERIOD`` cycles) if d is 0 or 1. It then reads its elastic buffer from address 0 in order. A falling running level stops the band's read side at once, and the words already read from the buffer are dropped. The band stays stopped until running rises again and the next release comes. The release point must be chosen by integration so that a band starts fewer than 32 words after its marked word was written.
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
@@ -303,7 +303,7 @@ The ring carries packets of four bytes on consecutive cycles with ``ring_in_vali
      - 7:0
      - data bits 7 to 0
 
-Every byte is forwarded to ``ring_out_data`` with ``ring_out_valid`` exactly 3 ``ring_clk`` cycles after it arrived. A packet for another address passes unchanged. A packet whose target equals ``ring_id`` is served: its taken bit is set, a write stores bytes 2 and 3 into the register when byte 3 arrives, and a read replaces bytes 2 and 3 with the register's value, read when byte 1 arrives. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A packet cut short by a low ``ring_in_valid`` is forwarded as far as it came and writes nothing; a cut-short read still carries the register's data in byte 2 if byte 2 arrived. ``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is 0. While the ring domain is in reset, ``ring_out_valid`` and ``ring_out_data`` are 0 and incoming bytes are dropped. The ring outputs come from registers, so a byte already on its way can still leave on the first ``ring_clk`` edge after ``rst_ring_n`` falls.
+Every byte is forwarded to ``ring_out_data`` with ``ring_out_valid`` 3 ``ring_clk`` cycles after it arrived. A byte that arrives on edge n (the edge that samples it from ``ring_in_data``) is on ``ring_out_data`` from edge n + 2, so the next block samples it on edge n + 3. A packet for another address passes unchanged. A packet whose target equals ``ring_id`` is served: its taken bit is set, a write stores bytes 2 and 3 into the register when byte 3 arrives, and a read replaces bytes 2 and 3 with the register's value, read when byte 1 arrives. A write to a read-only or unused address changes nothing, and a read of an unused address returns 0. A packet cut short by a low ``ring_in_valid`` is forwarded as far as it came and writes nothing; a cut-short read still carries the register's data in byte 2 if byte 2 arrived. ``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is 0. While the ring domain is in reset, ``ring_out_valid`` and ``ring_out_data`` are 0 and incoming bytes are dropped. The ring outputs come from registers, so a byte already on its way can still leave on the first ``ring_clk`` edge after ``rst_ring_n`` falls.
 
 Registers
 ---------
@@ -422,7 +422,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``ARM_COUNT_A``
      - RO
      - 0
-     - bits 9:0, timebase count when band A last armed
+     - bits 9:0, timebase count when band A last armed. A core reset sets ``ARM_COUNT_x``, ``FILL_x`` and ``MARKER_SKEW_B`` to 0.
    * - 0x022
      - ``ARM_COUNT_B``
      - RO
@@ -498,7 +498,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - ``WRITE_DROPPED``
      - sticky, ring domain, from release 3.2 (reads 0 before): a write to a configuration field was dropped because it came inside the load window (see Configuration and apply)
 
-Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. A read samples the register when byte 1 of its packet arrives, and sees a core flag as it stood two to three ``ring_clk`` edges earlier. The synchronizers have no reset and keep sampling through a ring reset, so the first read after a ring reset already returns the core's flags, and a ring reset alone leaves every core flag as it was. A core reset clears the core's sticky flags on its first ``core_clk`` edge, so while ``core_clk`` runs, a read whose byte 1 arrives three or more ``ring_clk`` cycles after ``rst_core_n`` falls returns them as 0. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier.
+Single-bit status levels cross from the core domain through level synchronizers, so a flag that is changing can be read one update late. A read samples the register when byte 1 of its packet arrives, and sees a core flag as it stood two to three ``ring_clk`` edges earlier. The synchronizers have no reset and keep sampling through a ring reset, so the first read after a ring reset already returns the core's flags, and a ring reset alone leaves every core flag as it was. A core reset clears the core's sticky flags on its first ``core_clk`` edge, so while ``core_clk`` runs, a read whose byte 1 arrives three or more ``ring_clk`` cycles after ``rst_core_n`` falls returns them as 0. The multi-bit values (``ARM_COUNT_x``, ``FILL_x``, ``MARKER_SKEW_B``) are copied by the core into a holding register on a synchronized request from the ring domain, which takes them only after the core's synchronized acknowledge and then starts the next request. The loop repeats every six ring cycles, so a read returns a coherent value that was true at most about 90 ns earlier. After a ring reset ``ARM_COUNT_x``, ``FILL_x`` and ``MARKER_SKEW_B`` read 0 until the loop's first copy. A read whose byte 1 arrives on the 8th ``ring_clk`` edge after ``rst_ring_n`` rises, or later, returns the core's values.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,7 +514,7 @@ From release 3.2 the block holds the fields still itself. A write to a configura
 
 ``WRITE_DROPPED`` lives in the ring domain. It is cleared by a ring reset and by a write to ``CONTROL`` with bit 2 set, on the edge on which that write stores. A core reset and a configuration load leave it as it is. A clear and a dropped write can never meet on one edge, because each is the store of its own packet.
 
-The window covers every core cycle in which a request can be copying the fields. If the ``CONTROL`` write that sets ``APPLY_REQ`` has its byte 3 on edge m, ``APPLY_REQ`` reads 1 from edge m + 1. The core loads its copy about three ``core_clk`` cycles later and raises its acknowledge, which the ring's synchronizer samples on edge m + 2, so ``APPLY_ACK`` reads 1 from edge m + 3 while ``core_clk`` runs at either operating point. A packet that follows back to back has its byte 3 on edge m + 4, so in normal operation no write is dropped. The window matters when the core does not answer at once:
+The window covers every core cycle in which a request can be copying the fields. If the ``CONTROL`` write that sets ``APPLY_REQ`` has its byte 3 on edge m, ``APPLY_REQ`` reads 1 from edge m + 1. The core loads its copy about three ``core_clk`` cycles later and raises its acknowledge, which the ring's synchronizer samples on edge m + 2, so ``APPLY_ACK`` reads 1 from edge m + 3 while ``core_clk`` runs at either operating point. After a ``CONTROL`` write that clears ``APPLY_REQ`` with its byte 3 on edge m, ``APPLY_ACK`` reads 0 from edge m + 3. A packet that follows back to back has its byte 3 on edge m + 4, so in normal operation no write is dropped. The window matters when the core does not answer at once:
 
 - During a core reset with ``APPLY_REQ`` = 1 and ``core_clk`` running, ``APPLY_ACK`` reads 0 one to two ``ring_clk`` cycles after ``rst_core_n`` falls and reads 1 again one to two ``ring_clk`` cycles after the reset ends, when the core's reset load (which takes the pending request with it) is done. Field writes in between are dropped and flagged. The window covers the reset load only if ``rst_core_n`` stays low for at least three ``ring_clk`` cycles (30 ns), so that the ring sees the acknowledge fall before the load. A shorter core reset can load a field that a write is changing, or load before the write and leave it out of the copy, while ``APPLY_ACK`` reads 1 and no flag is set.
 - While ``core_clk`` is stopped, or so slow that the core answers later than the next packet, with ``APPLY_REQ`` = 1 and ``APPLY_ACK`` = 0.
@@ -530,7 +530,7 @@ What the window does not cover, and what software must still do:
 Snapshot
 ~~~~~~~~
 
-Software sets ``SNAP_REQ``. On the first word after that which carries band A's marker at the crossover input, the core writes 128 consecutive words of band A (after alignment, 15-bit values sign-extended to 16) and band B (after mixing, 16-bit) into ``SNAP_A`` and ``SNAP_B``. ``SNAP_MERGED`` holds 128 words of sat16(floor(S(n) / 32768)), starting with the merge's word of that same marked cycle, so the three snapshots cover the same 128 cycles. When all three are written, ``SNAP_DONE`` rises. Software reads the snapshot only while ``SNAP_DONE`` is 1, and clears ``SNAP_REQ``, upon which ``SNAP_DONE`` falls. An invalid word is captured as zero.
+Software sets ``SNAP_REQ``. On the first word after that which carries band A's marker at the crossover input, the core writes 128 consecutive words of band A (after alignment, 15-bit values sign-extended to 16) and band B (after mixing, 16-bit) into ``SNAP_A`` and ``SNAP_B``. ``SNAP_MERGED`` holds 128 words of sat16(floor(S(n) / 32768)), starting with the merge's word of that same marked cycle, so the three snapshots cover the same 128 cycles. When all three are written, ``SNAP_DONE`` rises. Software reads the snapshot only while ``SNAP_DONE`` is 1, and clears ``SNAP_REQ``, upon which ``SNAP_DONE`` falls. An invalid word is captured as zero. A core reset ends a capture and clears ``SNAP_DONE``. With ``SNAP_REQ`` still 1 the core captures again from the first marked band A word after the reset.
 
 Resets of one domain
 --------------------
@@ -541,7 +541,7 @@ Resets of one domain
    * - reset
      - effect
    * - ``rst_a_n`` (or ``rst_b_n``)
-     - the band's writes stop and its running level falls, which stops its read side at once. The band restarts at the first marked word after the reset ends and starts reading at the next release point. The other band and the output keep running, and the stopped band adds zero. While ``fclk_x`` is stopped, its running level cannot fall, so the band keeps running. Its read side passes the writer (``UNDERFLOW_x``) and its words stay valid until ``fclk_x`` runs again, or until a core reset stops it. Before ``fclk_x`` has first run, ``FILL_x`` is undefined and the band can start one marked word later than the reset rule gives.
+     - the band's writes stop and its running level falls, which stops its read side. While ``fclk_x`` runs, the band's first missing word is on ``out_*`` after the 16th to 19th ``core_clk`` edge after ``rst_x_n`` falls. The band restarts at the first marked word after the reset ends and starts reading at the next release point. The other band and the output keep running, and the stopped band adds zero. While ``fclk_x`` is stopped, its running level cannot fall, so the band keeps running. Its read side passes the writer (``UNDERFLOW_x``) and its words stay valid until ``fclk_x`` runs again, or until a core reset stops it. Before ``fclk_x`` has first run, ``FILL_x`` is undefined and the band can start one marked word later than the reset rule gives.
    * - ``rst_core_n``
      - ``out_valid`` falls and both receivers stop; they restart on the next marked word after the reset ends, so the reader never meets a writer in the middle of a lap. The configuration copy is reloaded on the third cycle after the reset ends. While ``core_clk`` is stopped, ``APPLY_ACK``, the status flags and ``out_*`` keep their values until its first edge, and the load window does not open.
    * - ``rst_ring_n``
@@ -554,5 +554,5 @@ Requests that can meet
 - A ring read of ``SNAP_x`` while a capture writes it: the value is undefined. Reads are allowed only while ``SNAP_DONE`` is 1, when no capture runs.
 - A ring read of a status register on the cycle its synchronized value changes returns the old or the new value; the order is free.
 - A sticky flag's event and a configuration load's clear in the same core cycle: ``ARM_NEAR_x`` and ``OUT_CLIP`` are set, ``OVERFLOW_x``, ``UNDERFLOW_x`` and ``OVERRANGE_x`` are cleared.
-- Elastic-buffer write and read of the same address in one core cycle cannot happen in normal operation, because a started band reads only words that the lap bit shows as written; if it does, ``UNDERFLOW_x`` is set.
+- Elastic-buffer write and read of the same address in one core cycle cannot happen in normal operation, because a started band reads only words that the lap bit shows as written; if it does before an overflow, ``UNDERFLOW_x`` is set.
 - A packet addressed to this block with the taken bit already set is served as any other, and the bit stays set.
