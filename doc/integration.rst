@@ -102,7 +102,7 @@ The shortest period common to all clocks is 80 ns: 110 core cycles at 5.5 GS/s (
 Each band starts reading its elastic buffer at the release point ``TB_RELEASE``, a count of the timebase. The count at which a band arms is shown in ``ARM_COUNT_x``. Integration chooses the release point once, at bring-up:
 
 - It must lie more than 3 counts from both bands' arming counts, on either side (circular distance), or ``ARM_NEAR_x`` is set and the start may move by a period between resets.
-- A band must start fewer than 32 words after its marked word was written, or the writer overtakes the reader. At 0.44 and 0.41 words per core cycle (0.40 and 0.37 at 5.5 GS/s) that allows about 70 counts (about 77 at 5.5 GS/s) between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands inside, with 6 to 17 words in each buffer at the start.
+- A band must start with fewer than 31 words in its buffer, counted from its marked word, or ``OVERFLOW_x`` is set while it waits and the writer soon overtakes the reader. At 0.44 and 0.41 words per core cycle (0.40 and 0.37 at 5.5 GS/s) that allows about 70 counts (about 77 at 5.5 GS/s) between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands inside, with 6 to 17 words in each buffer at the start.
 - ``FILL_A`` and ``FILL_B`` read after a start must be the same after every reset. They are the simplest check that the release point is stable.
 
 Once chosen, the release point fixes the marker-to-output latency in core cycles. The latency from a band's elastic-buffer read of its start word to the east pins is 27 core cycles at delay 0, and the programmed delay adds to it. A band's first word is on ``out_*`` 28 ``core_clk`` edges after the edge on which the timebase counter becomes ``TB_RELEASE``, at delay 0. In the testbench's repeated-reset run at 5.0 GS/s (``TB_RELEASE`` 50 of 100) the ADC marker to output marker latency was 49 core cycles at each of its 9 starts (``build/views/reset_latency.txt``). In its grade run at 5.5 GS/s (``TB_RELEASE`` 55 of 110) it was 62 core cycles (45.1 ns) at each of 9 starts. The part before the elastic-buffer read is set in ns and timebase counts, so the count in core cycles differs between the two rates.
