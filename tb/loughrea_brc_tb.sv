@@ -2922,6 +2922,127 @@ module loughrea_brc_tb;
     check_status("rate mismatch", 16'h0060, 16'h0060);
   endtask
 
+  // RELEASE POINT LATE IN A LONG TIMEBASE PERIOD
+  // The sync comes once in ten 80 ns periods (nine at the grade, so that TB_PERIOD fits its 10 bits) and
+  // the marked words 60 ns and 64 ns after it. A release early in the period makes both bands wait most of
+  // a period, hundreds of words, with nothing read.
+  localparam int WAIT_PERIODS = 10;
+  localparam int WAIT_PERIODS_GRADE = 9;
+  localparam longint WAIT_MARKER_PS [2] = '{60000, 64000};
+  localparam int WAIT_LATE_RELEASE = 45;
+  localparam int WAIT_RELEASE_AFTER_ARM = 55;   // band A then starts 25 to 27 words after its marked word
+  localparam int WAIT_WORDS = 48;               // a wait that wraps a 6-bit count of written words
+  localparam int BUFFER_WORDS = 32;
+  localparam longint STATUS_AGE_PS = 100000;    // a read returns a value up to about 90 ns old
+
+  // Words written after the band's marked word, up to its start edge
+  function automatic int words_waited(input int band);
+    longint word;
+    word = start_word[band];
+    while (word < words_sent[band] && cap_time[band][(word + 1) % MAX_WORDS] < edge_time(start_edge[band]))
+      word++;
+    return int'(word - start_word[band]);
+  endfunction
+
+  // Core reset with a new release point, released 10 cycles before a sync, until both bands have taken
+  // their marked words. The forwarded clocks must run before the reset ends, because a marked word on
+  // the first edge after a stopped clock starts again is not taken.
+  task automatic release_wait_restart(input int release_point);
+    int waited;
+    ring_write(REG_TB_RELEASE, 16'(release_point));
+    if (rst_core_n === 1'b1) begin
+      wait_counter(sync_period - 35);
+      core_reset_assert();
+    end
+    while (words_sent[0] < marker_origin[0] || words_sent[1] < marker_origin[1])
+      wait_cycles(1);
+    bring_up(sync_period - 10);
+    waited = 0;
+    while ((band_state[0] < BAND_SCHEDULED || band_state[1] < BAND_SCHEDULED) && waited < 2 * sync_period) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (band_state[0] < BAND_SCHEDULED || band_state[1] < BAND_SCHEDULED)
+      fail($sformatf("release %0d: no marked word taken within two periods", release_point));
+  endtask
+
+  task automatic wait_both_started(input int cycles_after);
+    int last;
+    last = (start_edge[0] > start_edge[1]) ? start_edge[0] : start_edge[1];
+    while (cycle < last + cycles_after)
+      wait_cycles(1);
+  endtask
+
+  task automatic test_release_wait(input bit grade = 1'b0);
+    logic [11:0] addresses [$];
+    logic [15:0] values [$];
+    int long_period;
+    int release_point;
+    int arm_counts [2];
+    int waited [2];
+    bit read_late;
+    logic [15:0] status;
+
+    start_rates(grade);
+    check_data = 1'b0;
+    long_period = grade ? WAIT_PERIODS_GRADE * GRADE_PERIOD : WAIT_PERIODS * SYNC_PERIOD;
+    sync_period = long_period;
+    rephase_fclk(0, 80000, 44, 44, WAIT_MARKER_PS[0]);
+    rephase_fclk(1, 80000, 41, 41, WAIT_MARKER_PS[1]);
+    ring_write(REG_TB_PERIOD, 16'(long_period));
+
+    // LATE RELEASE
+    // Read while both bands wait, once 48 words and the read's age have passed since the later marked
+    // word. OVERFLOW_x must be set and stay set after the start, and UNDERFLOW_x clear while waiting.
+    release_wait_restart(WAIT_LATE_RELEASE);
+    while (words_sent[0] < start_word[0] + WAIT_WORDS || words_sent[1] < start_word[1] + WAIT_WORDS)
+      wait_cycles(1);
+    #(STATUS_AGE_PS);
+    addresses = {REG_STATUS, REG_ARM_COUNT_A, REG_ARM_COUNT_A + 12'd1};
+    ring_read_burst(addresses, values);
+    read_late = cycle >= start_edge[0] || cycle >= start_edge[1];
+    status = values[0];
+    arm_counts[0] = int'(values[1]);
+    arm_counts[1] = int'(values[2]);
+    $display("NOTE release %0d of %0d, waiting: STATUS %h, ARM_COUNT_A %0d, ARM_COUNT_B %0d",
+             WAIT_LATE_RELEASE, long_period, status, arm_counts[0], arm_counts[1]);
+    if (read_late)
+      fail("late release: STATUS read after a band had started");
+    if ((status & 16'h0CFC) !== 16'h0030)
+      fail($sformatf("late release, waiting: STATUS %h, expected 0030 under mask 0CFC", status));
+
+    wait_both_started(200);
+    for (int band = 0; band < 2; band++)
+      waited[band] = words_waited(band);
+    read_status(status);
+    $display("NOTE release %0d of %0d, started after %0d and %0d words: STATUS %h",
+             WAIT_LATE_RELEASE, long_period, waited[0], waited[1], status);
+    if (waited[0] < WAIT_WORDS || waited[1] < WAIT_WORDS)
+      fail($sformatf("late release: bands waited %0d and %0d words, fewer than %0d", waited[0], waited[1], WAIT_WORDS));
+    if ((status & 16'h0C3C) !== 16'h003C)
+      fail($sformatf("late release, started: STATUS %h, expected 003C under mask 0C3C", status));
+
+    // RELEASE IN RANGE
+    // The same period with the release 55 counts after the later arming count, past the 15 to 40 that the
+    // integration note suggests but with each band starting fewer than 32 words after its marked word.
+    // Neither flag may be set, so a flag raised early in the wait fails here.
+    release_point = ((arm_counts[0] > arm_counts[1]) ? arm_counts[0] : arm_counts[1]) + WAIT_RELEASE_AFTER_ARM;
+    release_wait_restart(release_point);
+    wait_both_started(long_period);
+    for (int band = 0; band < 2; band++)
+      waited[band] = words_waited(band);
+    read_status(status);
+    $display("NOTE release %0d of %0d, started after %0d and %0d words: STATUS %h",
+             release_point, long_period, waited[0], waited[1], status);
+    if (waited[0] >= BUFFER_WORDS || waited[1] >= BUFFER_WORDS)
+      fail($sformatf("release in range: bands waited %0d and %0d words", waited[0], waited[1]));
+    if ((status & 16'h0CFC) !== 16'h000C)
+      fail($sformatf("release in range: STATUS %h, expected 000C under mask 0CFC", status));
+
+    // the bench's own timebase for the tests that follow
+    start_rates(grade);
+  endtask
+
   // BOTH ENDS OF THE RATE RANGE
   task automatic test_rates();
     ring_write(REG_A_STEP_INT, 16'd4);
@@ -6100,6 +6221,8 @@ module loughrea_brc_tb;
         "resets": test_resets();
         "domain_resets": test_domain_resets();
         "buffer_faults": test_buffer_faults();
+        "release_wait": test_release_wait();
+        "release_wait_at_grade": test_release_wait(1'b1);
         "rates": test_rates();
         "offset": test_offset();
         "arm_near": test_arm_near();
