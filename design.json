@@ -94,7 +94,7 @@
       "+test=snapshot,snapshot_at_grade",
       "+test=resets,out_clip,out_clip_at_grade",
       "+test=cases,domain_resets,domain_resets_at_grade",
-      "+test=buffer_faults",
+      "+test=buffer_faults,release_wait,release_wait_at_grade",
       "+test=rates,phase_mod_load,phase_mod_load_at_grade",
       "+test=arm_near,offset",
       "+test=grade_delay,grade",
