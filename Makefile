@@ -492,7 +492,7 @@ $(VIEW_DIR)/views_timing.txt: $(VIEW_PORTS) scripts/views_compare.py
 # holds that to release 1.1's.
 VIEW_TEXTS = $(TOP).SS.lib $(TOP).FF.lib $(notdir $(HANDOFF_SDCS)) $(if $(D128),$(TOP).lef)
 
-VIEW_COMMIT_DIR = $(if $(D128),views/release_4_1,views/release_3_3)
+VIEW_COMMIT_DIR = $(if $(D128),views/release_4_1,views/release_3_4)
 views-commit: views
 	@mkdir -p $(VIEW_COMMIT_DIR)
 	cd $(VIEW_DIR) && cp $(VIEW_TEXTS) $(CURDIR)/$(VIEW_COMMIT_DIR)/
@@ -508,11 +508,11 @@ views: $(PNR_DIR)/6_final.gds $(VIEW_DIR)/handoff_sdc.txt $(VIEW_DIR)/views_timi
 	@ls -l $(VIEW_DIR)
 
 # The Liberty models of this build against the release before it (at its commit), port by port and arc by
-# arc: the derivative's against release 4.0's, the block's against release 3.2's. The integration notes list
+# arc: the derivative's against release 4.0's, the block's against release 3.3's. The integration notes list
 # the differences.
-LIBERTY_RELEASE = $(if $(D128),e1bc913,e7b3664)
-LIBERTY_PATH    = $(if $(D128),views/loughrea_brc_d128/loughrea_brc_d128,views/write_hold/loughrea_brc)
-LIBERTY_NAME    = $(if $(D128),release_4_0,release_3_2)
+LIBERTY_RELEASE = $(if $(D128),e1bc913,3c9813d)
+LIBERTY_PATH    = $(if $(D128),views/loughrea_brc_d128/loughrea_brc_d128,views/release_3_3/loughrea_brc)
+LIBERTY_NAME    = $(if $(D128),release_4_0,release_3_3)
 LIBERTY_OUT     = $(BUILD)/liberty_compare
 liberty-compare: $(VIEW_DIR)/$(TOP).SS.lib $(VIEW_DIR)/$(TOP).FF.lib
 	@mkdir -p $(LIBERTY_OUT)

@@ -186,7 +186,7 @@ figure = "power_mw"
 max = 112.0
 
 # HAND-OFF VIEWS
-# The committed views (release 3.3's, in their own folder) equal the ones that make views writes from the
+# The committed views (release 3.4's, in their own folder) equal the ones that make views writes from the
 # final layout. The LEF abstract is release 1.1's, kept as it was, so that a moved pin or a changed outline
 # fails here.
 [[rebuilt]]
@@ -194,25 +194,25 @@ committed = "views/loughrea_brc.lef"
 built = "build/views/loughrea_brc.lef"
 
 [[rebuilt]]
-committed = "views/release_3_3/loughrea_brc.SS.lib"
+committed = "views/release_3_4/loughrea_brc.SS.lib"
 built = "build/views/loughrea_brc.SS.lib"
 
 [[rebuilt]]
-committed = "views/release_3_3/loughrea_brc.FF.lib"
+committed = "views/release_3_4/loughrea_brc.FF.lib"
 built = "build/views/loughrea_brc.FF.lib"
 
 [[rebuilt]]
-committed = "views/release_3_3/loughrea_brc.func.SS.sdc"
+committed = "views/release_3_4/loughrea_brc.func.SS.sdc"
 built = "build/views/loughrea_brc.func.SS.sdc"
 
 [[rebuilt]]
-committed = "views/release_3_3/loughrea_brc.func.FF.sdc"
+committed = "views/release_3_4/loughrea_brc.func.FF.sdc"
 built = "build/views/loughrea_brc.func.FF.sdc"
 
 [[rebuilt]]
-committed = "views/release_3_3/loughrea_brc.shift.SS.sdc"
+committed = "views/release_3_4/loughrea_brc.shift.SS.sdc"
 built = "build/views/loughrea_brc.shift.SS.sdc"
 
 [[rebuilt]]
-committed = "views/release_3_3/loughrea_brc.shift.FF.sdc"
+committed = "views/release_3_4/loughrea_brc.shift.FF.sdc"
 built = "build/views/loughrea_brc.shift.FF.sdc"
