@@ -3,7 +3,7 @@ Interface
 
 loughrea-brc takes two ADC bands, each on its own forwarded clock, resamples both onto a common output grid of 5.5 or 5.0 GS/s, aligns them, re-mixes the upper band and merges the two with complementary crossover filters. This note gives everything that can be seen at the ports and in the registers, in enough detail to build a bit-exact model of the block. Sizes that are internal to the RTL (pipeline depths, word widths that cannot overflow) are not given, except where they fix a latency that the user sees.
 
-The same RTL is built as two products with the same ports and timing: ``loughrea_brc``, with band delays of up to 64 core cycles, and ``loughrea_brc_d128``, with up to 128. They differ only in the range of the delays, the width of the ``A_DELAY`` and ``B_DELAY`` fields and the value of ``ID``. Everything else in this note holds for both. This note describes release 3.3 of the RTL (``ID`` 0x5B2E for ``loughrea_brc``), whose trunk the derivative also carries (``ID`` 0x5B82, laid out as release 4.1 with ``ID`` 0x5B81); the few places where earlier releases differ say so.
+The same RTL is built as two products with the same ports and timing: ``loughrea_brc``, with band delays of up to 64 core cycles, and ``loughrea_brc_d128``, with up to 128. They differ only in the range of the delays, the width of the ``A_DELAY`` and ``B_DELAY`` fields and the value of ``ID``. Everything else in this note holds for both. This note describes release 3.4 of the RTL (``ID`` 0x5B2F for ``loughrea_brc``), whose trunk the derivative also carries (``ID`` 0x5B83, laid out as release 4.1 with ``ID`` 0x5B81). The few places where earlier releases differ say so.
 
 Ports
 -----
@@ -321,8 +321,8 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
    * - 0x000
      - ``ID``
      - RO
-     - 0x5B2E or 0x5B82
-     - product identifier: 0x5B2E for ``loughrea_brc`` (band delays up to 64 cycles), 0x5B82 for ``loughrea_brc_d128`` (up to 128). Earlier states read 0x5B2C (``loughrea_brc`` up to release 3.2, with the load hazards of sections Phase accumulator and Upper-band mixer), 0x5B2D (the block's trunk with release 4.1's mixer, never released), 0x5B80 (release 4.0, both hazards) and 0x5B81 (release 4.1, the accumulator's hazard only).
+     - 0x5B2F or 0x5B83
+     - product identifier: 0x5B2F for ``loughrea_brc`` (band delays up to 64 cycles), 0x5B83 for ``loughrea_brc_d128`` (up to 128). Earlier states read 0x5B2C (``loughrea_brc`` up to release 3.2, with the load hazards of sections Phase accumulator and Upper-band mixer), 0x5B2D (the block's trunk with release 4.1's mixer, never released), 0x5B2E (release 3.3), 0x5B80 (release 4.0, both hazards), 0x5B81 (release 4.1, the accumulator's hazard only) and 0x5B82 (the derivative's trunk at release 3.3's RTL, never laid out). Every earlier state judges ``OVERFLOW_x`` only once the band runs (bits 4 and 5 of ``STATUS``).
    * - 0x001
      - ``CONTROL``
      - RW
@@ -478,7 +478,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - the band's read side is started
    * - 4, 5
      - ``OVERFLOW_A``, ``OVERFLOW_B``
-     - sticky: the writer came within one word of the reader's unread data (a fill of 31 words), judged from the band's arming on. A band that reaches that fill while it waits for its release point sets it, which shows a release point that is too late.
+     - sticky: the writer came within one word of the reader's unread data (a fill of 31 words), judged from the band's arming on. A band that reaches that fill while it waits for its release point sets it, which shows a release point that is too late. Releases before 3.4 of ``loughrea_brc`` and releases 4.0 and 4.1 of ``loughrea_brc_d128`` judge it only once the band runs, so a band that waited 48 words or more can start on overwritten words with neither flag set.
    * - 6, 7
      - ``UNDERFLOW_A``, ``UNDERFLOW_B``
      - sticky: the reader read a word whose lap bit showed it was not yet written
