@@ -289,10 +289,12 @@ MIX_NEW_LABEL = release 4.1 mixer logic
 MIX_NEW_CELLS = ^u_mix\.(restart_weight|g_bank|u_active_gate|u_slot_gate|active_|advance_|gain_low|base_step3|age|bank|run_bank|run_new|tag)
 PHASE_NEW_LABEL = release 3.3 phase logic
 PHASE_NEW_CELLS = ^u_resampler_[ab]\.u_phase\.(carry|frac\[|started|go)
+WAIT_NEW_LABEL = release 3.4 overflow and armed registers
+WAIT_NEW_CELLS = ^(u_resampler_[ab]\.u_window\.overflow|u_timebase\.armed)
 picture: $(PNR_DIR)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PNR_DIR)/6_final.def $(PNR_DIR)/floorplan.png \
 	  --clock $(PNR_DIR)/clock_tree.png --mark 'u_(read|write)_gate\.u_icg$$=memory clock gates' --mark '^spare_=spare cell islands' \
-	  --mark '$(MIX_NEW_CELLS)=$(MIX_NEW_LABEL)' $(if $(D128),,--mark '$(PHASE_NEW_CELLS)=$(PHASE_NEW_LABEL)')
+	  --mark '$(MIX_NEW_CELLS)=$(MIX_NEW_LABEL)' $(if $(D128),,--mark '$(PHASE_NEW_CELLS)=$(PHASE_NEW_LABEL)' --mark '$(WAIT_NEW_CELLS)=$(WAIT_NEW_LABEL)')
 	cp $(PNR_DIR)/floorplan.png $(PICTURE)
 
 # WORST PATHS

@@ -40,7 +40,7 @@ CLOCK_COLOUR = "#000000"
 CAPTURE_COLOUR = "#ff0000"
 MACRO_COLOUR = "#404040"
 STRAP_COLOUR = "#c8c8c8"
-MARK_COLOURS = ["#ff00ff", "#00d000", "#ffd700", "#00bfff"]
+MARK_COLOURS = ["#ff00ff", "#00d000", "#ffd700", "#00bfff", "#9400d3"]
 PIN_GROUPS = [
     (r"^adc_a_|^fclk_a$", "#4f81bd", "band A bus"),
     (r"^adc_b_|^fclk_b$", "#9bbb59", "band B bus"),
