@@ -367,12 +367,17 @@ MIX_SWEEP_PATCHES = $(filter-out $(MIX_OWN_PATCHES),$(sort $(wildcard tests/faul
 PHASE_MUTANT_RUNS = phase_switch_early:phase_running phase_switch_late:phase_running \
   phase_carry_previous:phase_running phase_start_frac_previous:phase_start_offsets \
   phase_carry_k0:phase_step4_load
+
+# The elastic buffer's overflow judged only while the band runs (tests/faults/buffer_overflow_run_only.patch),
+# release 3.3's rule, in both products. A band that waits 48 words or more for its release point then starts
+# with neither buffer flag, which release_wait catches in the sign-off's buffer_faults run.
+BUFFER_MUTANT_RUNS = buffer_overflow_run_only:buffer_faults,release_wait,release_wait_at_grade
 bench-mutants:
 	BUILD_DIR=$(abspath $(BUILD)/bench_mutants) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. $(MUTANT_RUN) $(MUTANT_PATCHES)
 	BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD)/bench_mutants_mix) DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	  JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=nco_offsets $(MIX_SWEEP_PATCHES)
-	@for pair in $(MIX_MUTANT_RUNS) $(PHASE_MUTANT_RUNS); do patch=$${pair%%:*}; run=$${pair#*:}; \
+	@for pair in $(MIX_MUTANT_RUNS) $(PHASE_MUTANT_RUNS) $(BUFFER_MUTANT_RUNS); do patch=$${pair%%:*}; run=$${pair#*:}; \
 	  BENCH_DEFINES=BRC_LOAD_TESTS BUILD_DIR=$(abspath $(BUILD))/bench_mutants_$$patch DESIGN_JSON=$(abspath $(DESIGN_JSON)) FLOW_HOME=$(FLOW_HOME) \
 	    JOBS=$(SIDE_THREADS) scripts/bench_mutants.sh $(RTL_DIR)/.. +test=$$run tests/faults/$$patch.patch || exit 1; done
 	$(MAKE) unit-mutants
