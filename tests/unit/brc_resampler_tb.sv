@@ -283,6 +283,23 @@ module brc_resampler_tb;
                      overflow, underflow, overrange, over, under, range));
   endtask
 
+  // Armed and waiting for the release point, so nothing is read and all the writer's lead is unread
+  task automatic waiting_case(int lead, bit over);
+    $display("case waiting: writer %0d words ahead of address 0", lead);
+    cfg   = BAND_A_RESET;
+    clear = 1'b1;
+    run   = 1'b0;
+    make_stream();
+    restart_writer(lead, 1.0);
+    writing = 1'b0;
+    armed   = 1'b1;
+    idle(20);
+    expect_flags(over, 0, 0);
+    armed = 1'b0;
+    clear = 1'b1;
+    next_cycle();
+  endtask
+
   // Every M cycles the position advances by exactly M S + K, and the reads follow it.
   task automatic check_period(int samples_per_100, int words_per_100);
     longint b0, f0;
@@ -402,6 +419,11 @@ module brc_resampler_tb;
     next_cycle();
     expect_flags(0, 0, 0);
     idle(20);
+
+    // a waiting band's unread data starts at address 0
+    waiting_case(20, 1'b0);
+    waiting_case(40, 1'b1);
+    expect_flags(0, 0, 0);
 
     $display("checked %0d words with %0d markers, %0d errors", checked_words, checked_markers, errors);
     if (errors != 0)
