@@ -2932,7 +2932,7 @@ module loughrea_brc_tb;
   localparam int WAIT_LATE_RELEASE = 45;
   localparam int WAIT_RELEASE_AFTER_ARM = 55;   // band A then starts 25 to 27 words after its marked word
   localparam int WAIT_WORDS = 48;               // a wait that wraps a 6-bit count of written words
-  localparam int BUFFER_WORDS = 32;
+  localparam int START_FILL_LIMIT = 31;        // words in the buffer at a start, from the marked word on
   localparam longint STATUS_AGE_PS = 100000;    // a read returns a value up to about 90 ns old
 
   // Words written after the band's marked word, up to its start edge
@@ -3024,8 +3024,8 @@ module loughrea_brc_tb;
 
     // RELEASE IN RANGE
     // The same period with the release 55 counts after the later arming count, past the 15 to 40 that the
-    // integration note suggests but with each band starting fewer than 32 words after its marked word.
-    // Neither flag may be set, so a flag raised early in the wait fails here.
+    // integration note suggests but with fewer than 31 words in each buffer at the start. Neither flag may
+    // be set, so a flag raised early in the wait fails here.
     release_point = ((arm_counts[0] > arm_counts[1]) ? arm_counts[0] : arm_counts[1]) + WAIT_RELEASE_AFTER_ARM;
     release_wait_restart(release_point);
     wait_both_started(long_period);
@@ -3034,8 +3034,8 @@ module loughrea_brc_tb;
     read_status(status);
     $display("NOTE release %0d of %0d, started after %0d and %0d words: STATUS %h",
              release_point, long_period, waited[0], waited[1], status);
-    if (waited[0] >= BUFFER_WORDS || waited[1] >= BUFFER_WORDS)
-      fail($sformatf("release in range: bands waited %0d and %0d words", waited[0], waited[1]));
+    if (waited[0] + 1 >= START_FILL_LIMIT || waited[1] + 1 >= START_FILL_LIMIT)
+      fail($sformatf("release in range: bands started with %0d and %0d words in the buffer", waited[0] + 1, waited[1] + 1));
     if ((status & 16'h0CFC) !== 16'h000C)
       fail($sformatf("release in range: STATUS %h, expected 000C under mask 0CFC", status));
 
