@@ -12,19 +12,19 @@ loughrea_brc,bench_grade_window_from_ns,20518.2
 loughrea_brc,bench_grade_window_to_ns,36518.2
 loughrea_brc,bench_marker_latency_spread_cycles,0
 loughrea_brc,bench_output_samples_per_cycle,4
-loughrea_brc,cell_area_um2,10395.2
+loughrea_brc,cell_area_um2,10310.9
 loughrea_brc,core_area_um2,20956
 loughrea_brc,die_area_um2,22241.8
 loughrea_brc,excepted_endpoints,660
 loughrea_brc,exceptions,18
-loughrea_brc,hold_slack_ns,0.008619
+loughrea_brc,hold_slack_ns,0.007841
 loughrea_brc,max_delays_ns,0.7273
 loughrea_brc,period_ns,0.7273
-loughrea_brc,power_mw,110.526
-loughrea_brc,setup_slack_ns,0.015829
-loughrea_brc,synth_cells,60824
+loughrea_brc,power_mw,110.134
+loughrea_brc,setup_slack_ns,0.012633
+loughrea_brc,synth_cells,60970
 loughrea_brc,timed_endpoints,47022
-loughrea_brc,wire_length_um,269387
+loughrea_brc,wire_length_um,267353
 loughrea_brc_d128,bench_cycles,4758
 loughrea_brc_d128,bench_grade_core_period_ps,727.273
 loughrea_brc_d128,bench_grade_deep_core_period_ps,727.273
