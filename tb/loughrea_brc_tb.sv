@@ -2980,6 +2980,7 @@ module loughrea_brc_tb;
     int release_point;
     int arm_counts [2];
     int waited [2];
+    int compared_before;
     bit read_late;
     logic [15:0] status;
 
@@ -3025,10 +3026,15 @@ module loughrea_brc_tb;
     // RELEASE IN RANGE
     // The same period with the release 55 counts after the later arming count, past the 15 to 40 that the
     // integration note suggests but with fewer than 31 words in each buffer at the start. Neither flag may
-    // be set, so a flag raised early in the wait fails here.
+    // be set, so a flag raised early in the wait fails here. The words of the core reset's restart are
+    // compared with the model again.
     release_point = ((arm_counts[0] > arm_counts[1]) ? arm_counts[0] : arm_counts[1]) + WAIT_RELEASE_AFTER_ARM;
     release_wait_restart(release_point);
+    check_data = 1'b1;
+    compared_before = compared_count;
     wait_both_started(long_period);
+    if (compared_count == compared_before)
+      fail("release in range: no output word compared");
     for (int band = 0; band < 2; band++)
       waited[band] = words_waited(band);
     read_status(status);
