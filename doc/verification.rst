@@ -109,7 +109,7 @@ The sign-off command runs the bench once for each entry below, from the reposito
 
 Every run prints ``FIGURE cycles`` and the learnt start-to-pins latency. The latency from an elastic-buffer read to the east pins (R11) is read from that line in ``rates`` and ``workload``. Review findings R9, R10 and R12 are covered by the timing, skew and size reports, not by this testbench.
 
-``release_wait`` and ``release_wait_at_grade`` check ``OVERFLOW_x`` while a band waits for its release point. The sync and ``TB_PERIOD`` are set to ten 80 ns periods (1000 cycles, or nine periods and 990 cycles at the grade, because the field has 10 bits), with the marked words 60 ns and 64 ns after each sync. With the release point at 45, both bands wait most of a period, 426 and 395 words (380 and 352 at the grade). A ``STATUS`` read made 100 ns after the 48th word past each marked word, before either start, must show ``OVERFLOW_A`` and ``OVERFLOW_B`` set and ``UNDERFLOW_x``, ``RUNNING_x`` and ``ARM_NEAR_x`` clear, and both overflow flags must still be set after the starts. Underflow and data are not judged after such a start. A release point 55 counts after the later arming count on the same period, where the bands start with 28 and 24 words in their buffers (26 and 22 at the grade), must leave both flags clear, so a flag raised early in the wait also fails. The bench counts the words waited from its own model of each start and fails the run if the late case waits fewer than 48 words or the in-range case starts with 31 or more words in a buffer. The resampler's unit bench has the same case at its own ports: a band armed and not running, with the writer 40 words ahead of address 0, sets the flag, and 20 words ahead does not.
+``release_wait`` and ``release_wait_at_grade`` check ``OVERFLOW_x`` while a band waits for its release point. The sync and ``TB_PERIOD`` are set to ten 80 ns periods (1000 cycles, or nine periods and 990 cycles at the grade, because the field has 10 bits), with the marked words 60 ns and 64 ns after each sync. With the release point at 45, both bands wait most of a period, 426 and 395 words (380 and 352 at the grade). A ``STATUS`` read made 100 ns after the 48th word past each marked word, before either start, must show ``OVERFLOW_A`` and ``OVERFLOW_B`` set and ``UNDERFLOW_x``, ``RUNNING_x`` and ``ARM_NEAR_x`` clear, and both overflow flags must still be set after the starts. Underflow and data are not judged after such a start. A release point 55 counts after the later arming count on the same period, where the bands start with 28 and 24 words in their buffers (26 and 22 at the grade), must leave both flags clear, so a flag raised early in the wait also fails, and every output word of that restart is compared with the model. The bench counts the words waited from its own model of each start and fails the run if the late case waits fewer than 48 words or the in-range case starts with 31 or more words in a buffer. The resampler's unit bench has the same case at its own ports: a band armed and not running, with the writer 40 words ahead of address 0, sets the flag, and 20 words ahead does not.
 
 On release 3.3's RTL (commit 3c9813d) the run fails on both products at both rates, first with no flag while the bands wait (the block at 5.0 GS/s)::
 
