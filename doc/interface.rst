@@ -172,7 +172,7 @@ After an overflow or underflow the band's words, ``FILL_x`` and further ``OVERFL
 Timebase and release
 ~~~~~~~~~~~~~~~~~~~~
 
-A timebase counter counts core cycles from 0 to ``TB_PERIOD`` - 1 and wraps. A cycle with ``timebase_sync`` sampled high makes the counter 0 on the next edge. The core sees each band's running level through a synchronizer. A rising running level arms the band's read side, and the counter's value at that moment is kept in ``ARM_COUNT_x``. If that value lies within 3 counts of ``TB_RELEASE`` (circular distance 0 to 3), the sticky flag ``ARM_NEAR_x`` is set, because the synchronizer's uncertain cycle then decides which period the band starts in. An armed band starts on a cycle at which the counter equals ``TB_RELEASE``. With d = (``TB_RELEASE`` - ``ARM_COUNT_x``) mod ``TB_PERIOD``, the band starts d cycles after the cycle in which it armed if d is 2 or more, and one period later (d + ``TB_PERIOD`` cycles) if d is 0 or 1. It then reads its elastic buffer from address 0 in order. A falling running level stops the band's read side at once, and the words already read from the buffer are dropped. The band stays stopped until running rises again and the next release comes. The release point must be chosen by integration so that a band starts with fewer than 31 words in its buffer, or ``OVERFLOW_x`` is set while it waits.
+A timebase counter counts core cycles from 0 to ``TB_PERIOD`` - 1 and wraps. A cycle with ``timebase_sync`` sampled high makes the counter 0 on the next edge. The core sees each band's running level through a synchronizer. A rising running level arms the band's read side, and the counter's value at that moment is kept in ``ARM_COUNT_x``. If that value lies within 3 counts of ``TB_RELEASE`` (circular distance 0 to 3), the sticky flag ``ARM_NEAR_x`` is set, because the synchronizer's uncertain cycle then decides which period the band starts in. An armed band starts on a cycle at which the counter equals ``TB_RELEASE``. With d = (``TB_RELEASE`` - ``ARM_COUNT_x``) mod ``TB_PERIOD``, the band starts d cycles after the cycle in which it armed if d is 2 or more, and one period later (d + ``TB_PERIOD`` cycles) if d is 0 or 1. It then reads its elastic buffer from address 0 in order. A falling running level stops the band's read side at once, and the words already read from the buffer are dropped. The band stays stopped until running rises again and the next release comes. The release point must be chosen by integration so that a band starts with fewer than 31 words in its buffer. ``OVERFLOW_x`` is set once the fill that the core sees reaches 31 while the band waits or runs. That fill counts a word once it is written and its write pointer has crossed into the core clock, which is up to about two words after the word at the pins.
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
@@ -478,7 +478,7 @@ Addresses are 12-bit word addresses of 16-bit registers. Fields start at bit 0. 
      - the band's read side is started
    * - 4, 5
      - ``OVERFLOW_A``, ``OVERFLOW_B``
-     - sticky: the writer came within one word of the reader's unread data (a fill of 31 words), judged from the band's arming on. A band that reaches that fill while it waits for its release point sets it, which shows a release point that is too late. Releases before 3.4 of ``loughrea_brc`` and releases 4.0 and 4.1 of ``loughrea_brc_d128`` judge it only once the band runs, so a band that waited 48 words or more can start on overwritten words with neither flag set.
+     - sticky: the writer came within one word of the reader's unread data (a fill of 31 words as the core sees it, up to about two words behind the pins), judged from the band's arming on. A band that reaches that fill while it waits for its release point sets it, which shows a release point that is too late. Releases before 3.4 of ``loughrea_brc`` and releases 4.0 and 4.1 of ``loughrea_brc_d128`` judge it only once the band runs, so a band that waited 48 words or more can start on overwritten words with neither flag set.
    * - 6, 7
      - ``UNDERFLOW_A``, ``UNDERFLOW_B``
      - sticky: the reader read a word whose lap bit showed it was not yet written
