@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. The derivative ``loughrea_brc_d128`` (releases 4.0 and 4.1) drops into the same place with band delays of up to 128 cycles (section Release 4.0), and release 4.1 fixes the re-mix's configuration-load hazard of every earlier release (section Release 4.1). Release 3.3 of the block is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a new layout of the trunk with every configuration load defined (section Release 3.3), after release 3.2, a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
+The chip carries four copies of loughrea-brc, one per channel. Each copy is a flat hard block of 174.528 x 127.440 um in ASAP7 with its own register-ring address (``ring_id``), and the copies share the core clock, the timebase sync and the ring. This note gives what the chip around the block needs and can use. The derivative ``loughrea_brc_d128`` (releases 4.0 and 4.1) drops into the same place with band delays of up to 128 cycles (section Release 4.0), and release 4.1 fixes the re-mix's configuration-load hazard of every earlier release (section Release 4.1). Release 3.4 of the block is signed off with ``core_clk`` at 727.3 ps for the digitizer's 5.5 GS/s part, and the same block runs the 5.0 GS/s grid at 800 ps. It is a new layout of the trunk with ``OVERFLOW_x`` judged while a band waits (section Release 3.4), after release 3.3, a new layout with every configuration load defined (section Release 3.3), and release 3.2, a metal-only change of release 3.1, which is release 3.0's function with spare cells (sections Release 3.1 and Release 3.2). Figures without a release named are release 3.0's, from its release run (run 26) or from run 25, whose layout it rebuilt to the byte, unless the section on release 3.1 gives its own. What the block does at its ports is specified in the interface note (:doc:`interface`).
 
 Views
 -----
@@ -102,7 +102,7 @@ The shortest period common to all clocks is 80 ns: 110 core cycles at 5.5 GS/s (
 Each band starts reading its elastic buffer at the release point ``TB_RELEASE``, a count of the timebase. The count at which a band arms is shown in ``ARM_COUNT_x``. Integration chooses the release point once, at bring-up:
 
 - It must lie more than 3 counts from both bands' arming counts, on either side (circular distance), or ``ARM_NEAR_x`` is set and the start may move by a period between resets.
-- A band must start with fewer than 31 words in its buffer, counted from its marked word, or ``OVERFLOW_x`` is set while it waits and the writer soon overtakes the reader. At 0.44 and 0.41 words per core cycle (0.40 and 0.37 at 5.5 GS/s) that allows about 70 counts (about 77 at 5.5 GS/s) between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands inside, with 6 to 17 words in each buffer at the start.
+- A band must start with fewer than 31 words in its buffer, counted from its marked word, or the writer soon overtakes the reader. ``OVERFLOW_x`` reports a band that breaks the rule, about two words late, because the core sees the fill through the write pointer's synchronizer. At 0.44 and 0.41 words per core cycle (0.40 and 0.37 at 5.5 GS/s) that allows about 70 counts (about 77 at 5.5 GS/s) between the marker and the release. About 15 to 40 counts after the later of the two arming counts keeps both bands inside, with 6 to 17 words in each buffer at the start.
 - ``FILL_A`` and ``FILL_B`` read after a start must be the same after every reset. They are the simplest check that the release point is stable.
 
 Once chosen, the release point fixes the marker-to-output latency in core cycles. The latency from a band's elastic-buffer read of its start word to the east pins is 27 core cycles at delay 0, and the programmed delay adds to it. A band's first word is on ``out_*`` 28 ``core_clk`` edges after the edge on which the timebase counter becomes ``TB_RELEASE``, at delay 0. In the testbench's repeated-reset run at 5.0 GS/s (``TB_RELEASE`` 50 of 100) the ADC marker to output marker latency was 49 core cycles at each of its 9 starts (``build/views/reset_latency.txt``). In its grade run at 5.5 GS/s (``TB_RELEASE`` 55 of 110) it was 62 core cycles (45.1 ns) at each of 9 starts. The part before the elastic-buffer read is set in ns and timebase counts, so the count in core cycles differs between the two rates.
@@ -406,6 +406,47 @@ Release 3.3 is the block ``loughrea_brc`` with release 4.1's mixer and the phase
 - Clock trees. The register files' clock pins now arrive with the registers. At SS ``core_clk`` has 250.5 ps of insertion and 52.8 ps of skew (release 3.2: 271.0 / 68.5 ps), the forwarded clocks 103.5 / 25.4 and 98.8 / 23.3 ps (137.0 / 62.0 and 136.7 / 60.6 ps) and ``ring_clk`` 201.9 / 51.7 ps (229.8 / 66.2 ps). The capture flops' insertion (79.9 and 77.2 ps) and the lanes (-52.3 to -23.6 ps, bit spread 14.2 ps) are as before.
 - Scan. 24 chains as before. The 21 core chains hold 505 or 506 flops (release 3.2: 495 or 496), with release 4.1's mixer registers and 84 fewer in the phase accumulators, the ring chain 388 and the forwarded-clock chains 203. The chain list is ``build/pnr/scan_chains.txt``, and patterns must be generated again for release 3.3.
 - Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) release 3.3 draws 110.53 mW (release 3.2: 110.78 mW), and 103.03 mW with both delays at 0 (release 3.2: 103.29 mW), each against the project's goal of 112.0 mW (runs 54 and 53 on the same layout). On the same bumps and straps the static drop at 110.53 mW is 1.08% on VDD and 1.52% on VSS (7.6 and 10.6 mV), within the 3%. The macros draw 50.51 mW of it, flip-flops 27.67, logic 25.20, clock 7.15 and leakage 1.21 mW.
+
+Release 3.4: overflow judged while a band waits
+-----------------------------------------------
+
+Release 3.4 is release 3.3's function with ``OVERFLOW_x`` also judged while a band waits for its release point, in a new layout of the same outline, pins, macro places, floorplan, spare islands and scripts. Everything that the section on release 3.3 says holds for it, except what this section names.
+
+- Software. ``ID`` reads 0x5B2F (release 3.3: 0x5B2E). On release 3.4 ``OVERFLOW_x`` is set once a waiting band's fill, as the core sees it, reaches 31 words, so a release point that is too late for a long ``TB_PERIOD`` shows in ``STATUS`` before the band starts. Releases up to 3.3 and the derivative's releases 4.0 and 4.1 judge the flag only once the band runs, and miss a wait of 48 words or more, which only a ``TB_PERIOD`` longer than one 80 ns period allows. With such a period, software for them holds the release point to the rule of section Timebase, markers and the release point by reading ``ARM_COUNT_x``.
+- Timing views. Release 3.4 has its own Liberty models and plain constraints (``views/release_3_4/``), and the chip must be timed with them. ``make liberty-compare`` lists every arc that differs from release 3.3's (1,895 at each corner). All of them move, since the layout is new, by the amounts below (largest change of any table value, ps, SS / FF). The constraints' budgets are unchanged.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - arcs
+       - change
+     * - ``adc_a_*``, ``adc_b_*``
+       - setup and hold to the forwarded clock
+       - up to 9.5 / 6.1
+     * - ``out_*``
+       - clock to output
+       - up to 20.6 / 19.6
+     * - ``timebase_sync``, ``rst_core_n``
+       - setup and hold
+       - up to 34.2 / 18.2
+     * - ``ring_*``, ``rst_ring_n``
+       - setup, hold, clock to output (5 ns budgets)
+       - up to 61.0 / 54.2
+     * - ``scan_in``, ``scan_out`` (shift)
+       - setup, hold, clock to output (10 ns period)
+       - up to 88.6 / 41.1
+     * - clock pins
+       - insertion (max and min clock tree path), pulse width
+       - up to 23.6 / 11.6
+     * - clock pins
+       - minimum period (the slowest register-to-register path inside, not a limit on the clock)
+       - ``core_clk`` 4.3 / 4.9 (715.9 ps at SS), ``fclk_a`` 131.0 / 70.2 (657.8 ps at SS against 1,818 ps), ``fclk_b`` 298.0 / 147.3 (840.3 ps against 1,951 ps), ``ring_clk`` 55.1 / 16.7 (1,228.6 ps against 10 ns)
+
+  The scan ports' load figures move by up to 14.4 fF, ``test_mode``'s by 1.6 fF and every other port's capacitance by at most 2.2 fF.
+- Clock trees. At SS ``core_clk`` has 269.3 ps of insertion and 55.0 ps of skew (release 3.3: 250.5 / 52.8 ps), the forwarded clocks 105.0 / 31.7 and 103.6 / 30.9 ps (103.5 / 25.4 and 98.8 / 23.3 ps) and ``ring_clk`` 222.2 / 56.9 ps (201.9 / 51.7 ps). The capture flops' insertion is 75.0 and 75.1 ps, and the lanes lie at -48.5 to -21.4 ps with a bit spread of 14.3 ps.
+- Scan. 24 chains with the same lengths as release 3.3 (core 505 or 506 flops, ring 388, forwarded clocks 203). The flops stand in other places, so the chain order is new: the chain list is ``build/pnr/scan_chains.txt``, and patterns must be generated again for release 3.4.
+- Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) release 3.4 draws 110.13 mW (release 3.3: 110.53 mW) against the project's goal of 112.0 mW. On the same bumps and straps the static drop is 1.15% on VDD and 1.61% on VSS (8.0 and 11.3 mV), within the 3%. The macros draw 50.52 mW of it, flip-flops 27.84, logic 24.38, clock 7.40 and leakage 1.22 mW. The lighter workload (both delays at 0) was not run on release 3.4.
 
 Estimates and what was not checked
 ----------------------------------

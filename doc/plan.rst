@@ -1120,3 +1120,28 @@ Outcome
 ~~~~~~~
 
 The fix was built as planned, with the review's rows taken in (runs 49 to 55, ``runs/run49_phase_loads.rst``). The gate that holds the carry at 0 while K is 0 (row G5 of the review) is the one change to the design after the review. Synthesis gives 60,833 cells with 11,415 registers (the sign-off counts 60,824), 84 registers and 115 cells fewer than the trunk at release 4.1's RTL, and placement ends at 55.1%. The loop keeps +52.0 and +80.8 ps at SS and the carry registers +61.4 and +78.9 ps. The skew read found that the register files' clock pins, and not the mixer's gates, set the trees' skew, because they hung a buffer or a gate below the registers' leaves. Taking their buffers one level up (two on the ring clock) brought ``core_clk`` to 52.8 ps, the forwarded clocks to 25.4 and 23.3 ps and ``ring_clk`` to 51.7 ps, with the write sides of the register files keeping over +300 ps. The release's layout (run 52) keeps +15.8 ps of setup at SS and +8.6 ps of hold at FF by the sign-off, and draws 110.53 mW at the heavier workload. Two tests written for the reset-merge case stay listed, because that case cannot be reached at the ports.
+
+Release 3.4: overflow judged while a band waits
+-----------------------------------------------
+
+Release 3.4 is the block ``loughrea_brc`` with ``OVERFLOW_x`` set while a band waits for its release point. Up to release 3.3, and in the derivative's releases 4.0 and 4.1, ``brc_window`` judged the fill only while the band ran. A waiting band reads nothing, so its fill is the number of words written since its marked word. With ``TB_PERIOD`` at 100 a band waits at most one period (44 words of band A), and a fill of 31 to 47 at the start still set the flag. With ``TB_PERIOD`` a multiple of the period and a release point late in it, a band can wait hundreds of words. The 6-bit fill then wraps, a fill of 48 or more reads as a reader past the writer, and the band starts on words written laps after its marked word with neither flag set. A case with ``TB_PERIOD`` = 1000 and ``TB_RELEASE`` = 45 waits 426 words on band A and 395 on band B, and ``STATUS`` read 0x0000 during the wait.
+
+Fix
+~~~
+
+- The timebase's armed level of each band (high from the band's arming to its start) goes through the resampler to the window, and the window judges the fill while the band is armed or running, against the same range of 31 to 47.
+- The fill of a waiting band steps by at most one word a core cycle, because the writer's words come at 550 or 512.5 MHz against a core clock of 1.25 or 1.375 GHz. It therefore passes every value from 31 to 47 before it can wrap, and the sticky flag is set after 31 words written.
+- No register is added. The change is an OR of the armed and run levels in each flag's enable. Its path starts at a core register and ends at a core register in the same cycle, so it needs no exception.
+- ``ID`` reads 0x5B2F for the block (release 3.3: 0x5B2E) and 0x5B83 for the derivative's trunk (0x5B82), so software can tell whether the flag covers the wait.
+
+Layout and proofs
+~~~~~~~~~~~~~~~~~
+
+- The block is laid out again from the trunk with release 3.3's scripts and settings unchanged: release 3.1's outline, pins, macro places, floorplan, power grid and 40 spare islands, at 727.3 ps. A metal-only change of release 3.3 would need new wiring from the timebase's armed registers to both windows and an own configuration with a frozen base. The trunk carries the fix for both products, and a new layout is rebuilt by ``make`` from the trunk alone, so we take the new layout. The scripts and patches of the earlier changes (release 1.1's functional change in ``eco/out_clip``, release 3.2's metal-only change in ``eco/write_hold``) stay in the tree and run at their own commits.
+- Every unit other than ``brc_window``, ``brc_timebase``, ``brc_resampler`` (which carries the armed level) and the tops is proven equal to release 3.3's at the block's parameters (``make unit-proof``). The derivative's units are proven against release 4.1's, with the same three units and ``brc_phase`` left out.
+- The derivative's layout stays at release 4.1.
+
+Outcome
+~~~~~~~
+
+The fix was built as planned (runs 56 to 58, ``runs/run56_release_wait.rst``). Synthesis gives 60,979 cells with the same 11,415 registers as release 3.3, and placement ends at 55.1%. The layout from release 3.3's unchanged scripts met every target in its first run: +12.6 ps of setup at SS and +7.8 ps of hold at FF by the sign-off, ``core_clk`` at 269.3 / 55.0 ps (insertion / skew at SS), the loop at +45.4 and +46.0 ps, 110.13 mW at the heavier workload and a drop of 1.15% and 1.61%. The release run at commit 39d5716 gave SIGNOFF PASS with the release bars and rebuilt the layout byte for byte.

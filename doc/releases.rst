@@ -1,6 +1,76 @@
 Releases
 ========
 
+3.4
+---
+
+Release 3.4 is the block ``loughrea_brc`` with ``OVERFLOW_x`` also judged while a band waits for its release point, so a release point that leaves a band waiting 31 words or more is reported before the band starts. The timebase's armed level reaches each band's reader, and no register is added. Release 3.4 is a new layout of the trunk with release 3.3's scripts and settings unchanged. It was built in a fresh clone from an empty build folder at commit 39d5716 (``make release``), run 58 in ``runs/runs.rst``, and gave SIGNOFF PASS (SIGNOFF PASS loughrea_brc: 31 passed; not applicable: frozen, antenna, levels; record 28 of 28 against run 57) with the release bars, with both equivalence proofs, the unit proof (22 of 22 units equal to release 3.3's), the scan shift simulation, the worst-path report and every own check of ``make signoff`` passing. The derivative's trunk carries the same RTL (``ID`` 0x5B83), and its layout stays at release 4.1.
+
+What differs from release 3.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release 3.3 (run 55)
+     - release 3.4 (run 58)
+   * - ``OVERFLOW_x`` while a band waits for its release point
+     - not judged: a wait of 48 words or more can start on overwritten words with neither flag set
+     - set once the band's fill, as the core sees it, reaches 31 words
+   * - ``ID``
+     - 0x5B2E
+     - 0x5B2F
+   * - synthesized cells, registers
+     - 60,833, 11,415 (60,824 counted by the sign-off)
+     - 60,979, 11,415 (60,970 counted by the sign-off)
+   * - utilization placed
+     - 55.1%
+     - 55.1%
+   * - setup at SS, TT, FF (func); shift at SS
+     - +15.8, +152.4, +191.6 ps; +6.93 ns
+     - +12.6, +157.5, +196.6 ps; +6.95 ns
+   * - hold at FF, SS, TT
+     - +8.6, +22.6, +14.9 ps
+     - +7.8, +27.4, +15.8 ps
+   * - power, both delays at 2 (TT)
+     - 110.53 mW
+     - 110.13 mW
+   * - static drop VDD / VSS at the heavier workload
+     - 1.08 / 1.52%
+     - 1.15 / 1.61%
+   * - ``core_clk``, ``fclk_a``, ``fclk_b``, ``ring_clk`` insertion / skew at SS
+     - 250.5 / 52.8, 103.5 / 25.4, 98.8 / 23.3, 201.9 / 51.7 ps
+     - 269.3 / 55.0, 105.0 / 31.7, 103.6 / 30.9, 222.2 / 56.9 ps
+   * - accumulator loop at SS, bands A / B
+     - +52.0 / +80.8 ps
+     - +45.4 / +46.0 ps
+   * - lanes, data minus clock; bit spread
+     - -52.3 to -23.6 ps; 14.2 ps
+     - -48.5 to -21.4 ps; 14.3 ps
+   * - marker latency at 5.0 / 5.5 GS/s (with both delays at 2)
+     - 49 / 62 (64)
+     - 49 / 62 (64)
+   * - scan chains, longest core chain, ring chain
+     - 24, 506, 388
+     - 24, 506, 388
+   * - exceptions
+     - 18 on 660 endpoints
+     - 18 on 660 endpoints
+
+Masks: the layout is new from synthesis, so every mask layer is drawn afresh and none was compared with release 3.3's. The outline, pins, register files and spare islands keep release 3.1's places, and no spare cell is used.
+
+What it holds:
+
+- The reader's overflow judgement (``rtl/brc_window.sv``), the armed level from ``rtl/brc_timebase.sv`` through ``rtl/brc_resampler.sv``, and the new ``ID`` values in the tops. Every other unit is proven equal to release 3.3's at the block's parameters (``make unit-proof``, 22 of 22).
+- The testbench's ``release_wait`` runs at both rates in the sign-off's bench, the mutant that restores release 3.3's rule in ``make bench-mutants``, and a waiting case in the resampler's unit bench (``doc/verification.rst``).
+- The interface and integration notes' rules for resets with a stopped clock, the rules that were left open (ring latency by edge, the capture reset's stop and edges, the start period, the counts after resets, ``APPLY_ACK``'s fall, the first word at the pins, the buffer after an overrun, a snapshot across a core reset) and the release-point rule of fewer than 31 words.
+- Its own hand-off views in ``views/release_3_4/``, which the block's configuration compares with the built ones. The LEF abstract stays release 1.1's.
+- The scripts and patches of release 1.1's and release 3.2's changes (``eco/``), outside the build and CI, which run at commits de3e770 and e7b3664.
+
+Known and left open:
+
+- Everything that release 3.3 leaves open below, unchanged. The lighter workload's power and the coarser supply feeds were not run on release 3.4.
+
 3.3
 ---
 

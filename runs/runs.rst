@@ -623,3 +623,36 @@ Figures are the flow's own reports at the slow corner (SS, 0.63 V, 100 C, 5% OCV
      - 0
      - 60,824
      - 10,395 (sign-off)
+   * - 56
+     - 148bb0f, empty build folder, 8 threads
+     - ``OVERFLOW_x`` judged while a band waits (armed level into each reader); release 3.3's scripts unchanged; release 3.4's layout
+     - GDS, sign-off slack and electrical
+     - +7.9
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 60,979
+     - 11,540 (placed)
+   * - 57
+     - e5e45df, run 56's build
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; the record, committed as 39d5716
+     - sign-off
+     - +12.6 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 60,970
+     - 10,311 (sign-off)
+   * - 58
+     - 39d5716, fresh clone, empty build folder, 8 threads
+     - release 3.4's release run (``make release``): SIGNOFF PASS, 31 checks, record 28 of 28 against run 57; netlist and DEF equal to run 56's; unit proof 22 of 22, worst paths, every own check; record ``run56_release_wait.rst``
+     - GDS, sign-off with the release bars, own checks, unit proof
+     - +12.6 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 60,970
+     - 10,311 (sign-off)
