@@ -118,6 +118,8 @@ On release 3.3's RTL (commit 3c9813d) the run fails on both products at both rat
 
 The mutant ``buffer_overflow_run_only`` judges the overflow only once the band runs, as release 3.3 did, and fails with the same lines. ``make bench-mutants`` runs it with ``+test=buffer_faults,release_wait,release_wait_at_grade`` on both products. The earlier ``buffer_faults`` run and ``arm_near,offset`` do not catch it.
 
+Weaknesses of these runs: the late case waits 48 words or more and the in-range case starts with 28 and 24, so the word at which the flag rises is not pinned. A trial at the pins found no ``OVERFLOW_A`` with 32 words in band A's buffer at the start (33 at the grade), because the core sees the fill through the write pointer's synchronizer, and the interface note gives that lag instead of a word count. Band B's flag was not isolated from band A's in that trial. ``arm_near`` and ``rates`` set up their timebase only as the first test of a run, and fail when another test comes before them in the same run, as they did before ``release_wait``.
+
 Four-state simulation
 ---------------------
 
