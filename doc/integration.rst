@@ -446,7 +446,7 @@ Release 3.4 is release 3.3's function with ``OVERFLOW_x`` also judged while a ba
   The scan ports' load figures move by up to 14.4 fF, ``test_mode``'s by 1.6 fF and every other port's capacitance by at most 2.2 fF.
 - Clock trees. At SS ``core_clk`` has 269.3 ps of insertion and 55.0 ps of skew (release 3.3: 250.5 / 52.8 ps), the forwarded clocks 105.0 / 31.7 and 103.6 / 30.9 ps (103.5 / 25.4 and 98.8 / 23.3 ps) and ``ring_clk`` 222.2 / 56.9 ps (201.9 / 51.7 ps). The capture flops' insertion is 75.0 and 75.1 ps, and the lanes lie at -48.5 to -21.4 ps with a bit spread of 14.3 ps.
 - Scan. 24 chains with the same lengths as release 3.3 (core 505 or 506 flops, ring 388, forwarded clocks 203). The flops stand in other places, so the chain order is new: the chain list is ``build/pnr/scan_chains.txt``, and patterns must be generated again for release 3.4.
-- Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) release 3.4 draws 110.13 mW (release 3.3: 110.53 mW) against the project's goal of 112.0 mW. On the same bumps and straps the static drop is 1.15% on VDD and 1.61% on VSS (8.0 and 11.3 mV), within the 3%. The macros draw 50.52 mW of it, flip-flops 27.84, logic 24.38, clock 7.40 and leakage 1.22 mW. The lighter workload (both delays at 0) was not run on release 3.4.
+- Supply. At the heavier workload of the grade (TT, 5.5 GS/s, both delays at 2) release 3.4 draws 110.13 mW (release 3.3: 110.53 mW) against the project's goal of 112.0 mW. On the same bumps and straps the static drop is 1.15% on VDD and 1.61% on VSS (8.0 and 11.3 mV), within the 3%. The macros draw 50.52 mW of it, flip-flops 27.84, logic 24.38, clock 7.40 and leakage 1.22 mW. With both delays at 0 it draws 102.63 mW (release 3.3: 103.03 mW), from the sign-off's power check alone on the same layout.
 
 Estimates and what was not checked
 ----------------------------------

@@ -32,9 +32,9 @@ What differs from release 3.3:
    * - hold at FF, SS, TT
      - +8.6, +22.6, +14.9 ps
      - +7.8, +27.4, +15.8 ps
-   * - power, both delays at 2 (TT)
-     - 110.53 mW
-     - 110.13 mW
+   * - power, both delays at 2 / both at 0 (TT)
+     - 110.53 / 103.03 mW
+     - 110.13 / 102.63 mW
    * - static drop VDD / VSS at the heavier workload
      - 1.08 / 1.52%
      - 1.15 / 1.61%
@@ -69,7 +69,7 @@ What it holds:
 
 Known and left open:
 
-- Everything that release 3.3 leaves open below, unchanged. The lighter workload's power and the coarser supply feeds were not run on release 3.4.
+- Everything that release 3.3 leaves open below, unchanged. The coarser supply feeds were not run on release 3.4.
 
 3.3
 ---

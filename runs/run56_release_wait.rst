@@ -73,6 +73,6 @@ Run 58, ``make THREADS=8 SIGNOFF_JOBS=10 release`` in a fresh clone at 39d5716 w
      - -48.5 to -21.4 ps; 14.3 ps
      - the same
 
-The new layout moves every tree by a few picoseconds against release 3.3's, and all stay well inside the specification's 80 ps of skew and 350 ps of insertion. The loop's slack on band B fell from +80.8 to +46.0 ps, which is the placement of a new run, not a change of the loop's logic. What was not run on release 3.4: the lighter workload's power (both delays at 0) and the coarser supply feeds.
+The new layout moves every tree by a few picoseconds against release 3.3's, and all stay well inside the specification's 80 ps of skew and 350 ps of insertion. The loop's slack on band B fell from +80.8 to +46.0 ps, which is the placement of a new run, not a change of the loop's logic. The lighter workload (both delays at 0), run as ``--only power -D workload=grade`` on run 56's build, draws 102.63 mW (release 3.3: 103.03 mW). The coarser supply feeds were not run on release 3.4.
 
 After the release commit the ``release_wait`` runs were made to compare every output word of their in-range restart with the model (commit bfc65f0, 2,127 words at both rates, all equal). ``signoff run signoff/loughrea_brc.toml --only bench,coverage,mutants,gatesim`` at commit b7ffc64 on run 56's build passed: bench 18 of 18, gate simulation 24 of 24, coverage 99.34% of lines and 97.48% of branches, mutants 29 of 30 and 18 of 20 with the same survivors (17, 93, 106).
