@@ -545,7 +545,7 @@ Resets of one domain
    * - ``rst_core_n``
      - ``out_valid`` falls and both receivers stop; they restart on the next marked word after the reset ends, so the reader never meets a writer in the middle of a lap. The configuration copy is reloaded on the third cycle after the reset ends. While ``core_clk`` is stopped, ``APPLY_ACK``, the status flags and ``out_*`` keep their values until its first edge, and the load window does not open.
    * - ``rst_ring_n``
-     - the ring is silent and the registers return to their reset values, ``WRITE_DROPPED`` included. The core keeps its copy and keeps running. After power-up the registers hold their power-up values until ``ring_clk`` has run with the reset applied, and a core reset's load takes them, so ``ring_clk`` must run before ``rst_core_n`` ends, or the fields must be applied once it runs. A load before the first ``ring_clk`` edge after ``rst_ring_n`` falls takes the values from before the reset.
+     - the ring is silent and the registers return to their reset values, ``WRITE_DROPPED`` included. The core keeps its copy and keeps running. After power-up the registers hold their power-up values until ``ring_clk`` has run with the reset applied, and a core reset's load takes them, so ``ring_clk`` must run before ``rst_core_n`` ends, or the core must be reset again once it runs. A load before the first ``ring_clk`` edge after ``rst_ring_n`` falls takes the values from before the reset.
 
 Requests that can meet
 ----------------------

@@ -474,7 +474,7 @@ The pipeline keeps its depth, so every latency inside the block stays release 2.
      - 49 cycles, 39.2 ns (``TB_RELEASE`` = 50 of 100)
      - 62 cycles, 45.1 ns (``TB_RELEASE`` = 55 of 110), measured by the bench's grade test at 9 starts
 
-The marker latency is whatever the release point makes it. What the specification asks is that it be the same after every reset, and the grade test shows that at the grade's rates (spread 0 over 9 starts). At 55 of 110 the bands arm at counts 25 and 31 and start 13 and 10 words after their marked words. The release rule is stated in words and does not change: a band must start fewer than 32 words after its marked word was written. Integration chooses ``TB_RELEASE`` for the chip's marker phase as before, and the arming count and ``ARM_NEAR_x`` tell it where each band armed. The interface note gives both operating points with their settings and latencies, and the integration notes give the grade's latencies, the crossover's consequences and the power.
+The marker latency is whatever the release point makes it. What the specification asks is that it be the same after every reset, and the grade test shows that at the grade's rates (spread 0 over 9 starts). At 55 of 110 the bands arm at counts 25 and 31 and start 13 and 10 words after their marked words. The release rule is given in the integration notes (section Timebase, markers and the release point). Integration chooses ``TB_RELEASE`` for the chip's marker phase as before, and the arming count and ``ARM_NEAR_x`` tell it where each band armed. The interface note gives both operating points with their settings and latencies, and the integration notes give the grade's latencies, the crossover's consequences and the power.
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
